@@ -1,0 +1,111 @@
+# Dibang-RWV sign-off limits, from the statement of work
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 62000
+
+[limits]
+ir_drop_pct = 3.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# Functional clocks: setup uncertainty 3% of the period, hold 50 ps
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = "clk_rda"
+modes = ["func"]
+period_ns = 25.0
+uncertainty_ns = [0.05, 0.75]
+
+[[timing.clock]]
+name = "clk_rdb"
+modes = ["func"]
+period_ns = 25.0
+uncertainty_ns = [0.05, 0.75]
+
+[[timing.clock]]
+name = "clk_ring"
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# Scan shift at 25 MHz from the test clock pin
+[[timing.clock]]
+name = "clk_scan"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# Read-back data valid 2.0 to 11.0 ns after the forwarded rising edge at the pin
+[[timing.port]]
+name = "rda_data*"
+modes = ["func"]
+input_ns = [2.0, 11.0]
+against = "pin"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rda_valid*"
+modes = ["func"]
+input_ns = [2.0, 11.0]
+against = "pin"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rdb_data*"
+modes = ["func"]
+input_ns = [2.0, 11.0]
+against = "pin"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rdb_valid*"
+modes = ["func"]
+input_ns = [2.0, 11.0]
+against = "pin"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Formatter ports: 3.3 ns input and output delay
+[[timing.port]]
+name = "fmt_*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Ring ports: 20 ns input and output delay
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Every other port, clocks included, in both modes
+[[timing.port]]
+name = "*"
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Throughput: one byte per track every three core cycles
+[[goal]]
+figure = "bench_cycles_per_track_byte"
+max = 3.0
+
+# Rewrite record at most 13 core cycles after the pair's last byte leaves its FIFO
+[[goal]]
+figure = "bench_record_latency_cycles"
+max = 13
