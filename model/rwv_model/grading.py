@@ -24,7 +24,7 @@ BURST_LIMIT_RESET = 4
 
 
 def cause_names(causes):
-    return [name for bit, name in CAUSE_NAMES if causes & bit] or ["none"]
+    return [name for bit, name in CAUSE_NAMES if causes & bit]
 
 
 def agrees(count, positions, location):
