@@ -373,10 +373,7 @@ def test_random_events_give_one_outcome_per_pair():
 def test_replay_matches_direct_events():
     events = [("start",), ("words", 0, 5), ("released",), ("begin", 0), ("stop",),
               ("words", 1, 6, 30), ("start",), ("released",), ("words", 1, 6, 30)]
-    assert replay_kinds(events) == [(5, "cut"), (6, "unread")]
+    outcomes = slots.replay(events)
+    assert [(outcome.pair, outcome.kind) for outcome in outcomes] == [(5, "cut"), (6, "unread")]
     with pytest.raises(ValueError):
         slots.replay([("jump",)])
-
-
-def replay_kinds(events):
-    return [(outcome.pair, outcome.kind) for outcome in slots.replay(events)]
