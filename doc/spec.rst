@@ -1,0 +1,736 @@
+.. ============================================================================
+.. spec.rst  -  Dibang-RWV block specification
+.. ============================================================================
+
+##############################
+Dibang-RWV Block Specification
+##############################
+
+=========
+1  Design
+=========
+
+Dibang-RWV is the read-while-write verify grader of a 16-track tape drive
+controller. As the trailing read elements return the bytes just written, the
+block compares each byte with the reference byte that the formatter sent,
+computes the syndromes of each Reed-Solomon codeword from the read-back bytes,
+and places up to two errors per codeword with a shared closed-form locator.
+A pair that passes sends nothing. A pair that exceeds a threshold, whose
+locator result disagrees with the compare, or that a domain stop cut or left
+unread, is reported to the formatter in a 32-bit rewrite record.
+
+The block is one flat level, ``dibang_rwv``, in IHP SG13G2. It runs its
+grading logic on a 120 MHz core clock and holds the reference data in eight
+single-port SRAMs (RM_IHPSG13_1P_512x64_c2_bm_bist). Each of the two read
+channels keeps its own clock, which stops and restarts while the rest of the
+block runs. Thresholds, counters and domain commands sit on the controller's
+register ring.
+
+The block contains the units below.
+
+=========================  ==================  ===================  ==========================================
+Unit                       Instances           Clock                Function
+=========================  ==================  ===================  ==========================================
+Read-back front end        2 (A west, B east)  clk_rda or clk_rdb,  pin registers, eight track FIFOs, clock
+                                               clk_core             root with scan mux and gate
+Domain control             2                   clk_core             stop and start, domain reset, gate enable
+Reference buffer           1 (eight banks)     clk_core             formatter intake, bank arbiters, capture
+                                                                    and word registers
+Slot table                 1 (64 slots)        clk_core             pair framing, stop and start marking,
+                                                                    record scanner
+Track and compare          16                  clk_core             pop control, compare, counts, burst
+Syndrome engine            SYNDROME_ENGINES    clk_core             ten syndromes per codeword
+Locator                    1                   clk_core             closed-form placement of up to two errors
+                                                                    and the agreement check
+Grader and grading queue   1                   clk_core             causes against thresholds, 16-entry queue
+Ring node                  1                   clk_ring, clk_core   framing, register access, shadows
+=========================  ==================  ===================  ==========================================
+
+The data of one track flows from the pins through its FIFO to the track's
+byte register. The compare and the syndrome engine take the byte in the next
+cycle, and at the end of each pair the track hands its syndromes and compare
+results to the locator. The grader combines the locator outcome with the
+compare and the thresholds, writes the cause into the pair's slot, and the
+record scanner moves every nonzero cause into the grading queue.
+
+==============
+2  Data Format
+==============
+
+2.1  Code
+---------
+
+The code parameters below are fixed for the RTL, the reference model and the
+testbench alike.
+
+===================  =========================================================
+Item                 Value
+===================  =========================================================
+Field                GF(2^8), p(x) = x^8 + x^4 + x^3 + x^2 + 1 (0x11D)
+Primitive element    alpha = 0x02
+Code                 RS(240,230), ten check bytes, minimum distance 11
+Generator            g(x) = (x - alpha^0)(x - alpha^1) ... (x - alpha^9)
+Byte position        n = 0 to 239, n = 0 sent first, coefficient of x^(239-n)
+Data and check       n = 0 to 229 data, n = 230 to 239 the remainder of
+                     d(x) x^10 mod g(x)
+Locator value        X = alpha^(239-n), a valid position only if log X <= 239
+Syndromes            S_j = r(alpha^j), j = 0 to 9
+===================  =========================================================
+
+2.2  Pairs and Words
+--------------------
+
+Each track's codewords are byte-interleaved two ways, so that a burst splits
+between them. The pair and word layout is given in the following table.
+
+===================  =========================================================
+Item                 Value
+===================  =========================================================
+Pair                 480 bytes, pair byte b = 0 to 479
+Codeword of byte b   b mod 2 (even bytes belong to codeword 0)
+Position of byte b   n = b div 2
+Word                 w = 0 to 59, holding pair bytes 8w to 8w+7
+Byte lane            byte 8w+k in bits [8k+7:8k] of word w
+Pair number          16 bits, carried with every word of the pair
+===================  =========================================================
+
+The read channel returns the same 480 bytes in the same order, one byte per
+track per beat. The formatter sends a pair as 60 words of 64 bits.
+
+=====================
+3  Units and Pipeline
+=====================
+
+3.1  Read-Back Front Ends
+-------------------------
+
+Each front end takes the eight tracks of one read-channel die. Track t of die
+A arrives in bits [8t+7:8t] of ``rda_data`` with its own valid bit, and die B
+carries tracks 8 to 15 in the same way. Data and valid are registered at the
+pins on the gated read clock. At the next read edge every byte whose valid
+was high is written into its track's asynchronous FIFO (``rwv_async_fifo``,
+FIFO_DEPTH bytes, Gray-coded pointers).
+
+The core side sees the write pointer through a two-flop synchronizer and
+pops the head byte of each lane. It also reports the occupancy of each lane
+as the synchronized write pointer minus the read pointer. A valid byte that
+finds its FIFO full is dropped and sets a sticky overflow flag, which stops
+the domain because pair framing is lost.
+
+The root of each read clock holds a clock mux for scan followed by a
+test-enabled clock gate. A toggle detector runs on the ungated clock, so the
+core can tell that the clock is running before the gate is opened.
+
+3.2  Domain Control
+-------------------
+
+Each die has one domain control in the core. Its state is STOPPED (the reset
+state), STARTING or RUNNING. The outcome of every command in every state is
+given in the interface specification, section 8.
+
+A start is taken in STOPPED only with the lock pin high and a toggle of the
+ungated read clock seen in the last 32 core cycles. The start then runs as
+follows:
+
+1. The gate enable is set and passes a two-flop synchronizer on the ungated
+   read clock, which opens the gate.
+2. The domain reset is released by a two-flop synchronizer on the gated
+   clock, two edges after the gate opens.
+3. The core sees the released reset through a two-flop synchronizer, enters
+   RUNNING and releases the read side of the eight FIFOs.
+
+A domain is stopped by a ring stop command, by loss of lock, by a FIFO
+overflow, or by loss of its clock. Loss of clock is the absence of any
+toggle of the ungated read clock for 32 core cycles (267 ns) while STARTING
+or RUNNING. At the slowest read clock of 10 MHz a toggle comes every 12 core
+cycles. In the first cycle of STOPPED the gate enable is cleared and the
+domain reset asserted, both asynchronously from the core register, the FIFO
+read side is held clear, and the track byte counters return to pair byte 0.
+
+3.3  Reference Buffer and Banks
+-------------------------------
+
+The formatter stream is registered at the south pins and distributed to the
+bank of its track. Bank b holds tracks 2b and 2b+1, so each SRAM output feeds
+only two compare units. The word address is {track bit, slot[1:0], word[5:0]}.
+Words 0 to 59 of a slot hold the pair and words 60 to 63 are unused, so the
+buffer holds 4 x 16 x 60 = 3,840 of its 4,096 words.
+
+Each bank has one arbiter for its single port. A read has priority over a
+write, and the write waits in the bank's write register. The SRAM read path
+is 6.4 to 6.7 ns at the slow corner, so the data of a read issued in cycle t
+is captured at the next edge in registers placed along the SRAM pin edge, and
+loaded into the track's 64-bit word register one cycle later. The SRAM input hold at the slow corner is about 1 ns and
+must be covered by the hold budget of the write and address registers.
+
+Every SRAM is instantiated through ``rwv_sram``, with A_DLY tied high, A_BM
+all ones and the BIST pins tied off.
+
+3.4  Slots
+----------
+
+Each track has four slots, allocated in order by a write pointer and read
+back in order by a read pointer. A slot holds its state, an UNREAD bit and
+the pair number from its word 0. Its states and transitions are given in
+section 5.
+
+Pair framing uses the pair number. A word whose pair number differs from that
+of the track's receiving slot ends that slot early, with cause UNREAD, and the
+word is taken as word 0 of the next slot. After a core reset the first word
+of each track is taken as word 0. A formatter that resumes in mid-pair is
+therefore re-framed at its next pair, and the partial pair is reported
+unread.
+
+A track reads the oldest slot that is ready and not marked UNREAD. Slots
+marked UNREAD are skipped by the read pointer and leave through their record.
+
+3.5  Tracks and Compare
+-----------------------
+
+A track pops its FIFO head when all of the following hold: the domain is
+RUNNING, the head is valid, the track has its engine turn, the reference word
+of the byte is in the word register, a slot is ready for byte 0 of a pair,
+and no locator request of the track is outstanding. The pipeline of a track
+is shown below.
+
+=====  ====================================================================
+Cycle  Stage
+=====  ====================================================================
+0      byte popped into the track's byte register, byte counter advanced
+1      compare, symbol-error count, burst tracking and syndrome update
+2      at byte 479, codeword results final and the locator request raised
+=====  ====================================================================
+
+A byte is in error when the read byte differs from the reference byte. For
+each codeword c the compare keeps count[c] (8 bits, 0 to 240) and the
+positions n of its first two errors, pos[c][0] and pos[c][1]. The burst is the
+longest run of consecutive error bytes in pair byte order across both
+codewords (9 bits, 0 to 480). All of this finishes in the one cycle after the
+pop.
+
+3.6  Syndrome Engines
+---------------------
+
+An engine updates the ten syndromes of a codeword by Horner's rule, one byte
+per cycle, and keeps the syndromes of both codewords of every track that it
+serves.
+
+.. math::
+
+   S_j \leftarrow r_0 \ \text{(first byte)}, \qquad
+   S_j \leftarrow S_j \cdot \alpha^j \oplus r_n \ \text{(later bytes)},
+   \qquad j = 0 \ldots 9
+
+SYNDROME_ENGINES (E, 8 to 16) sets the number of engines. Engine e, for
+e = 0 to 15 - E, serves the two tracks of bank e on alternate cycles, and the
+remaining engines serve one track each, in track order. A shared engine gives
+each of its tracks a byte every second cycle, which is the lowest drain rate
+allowed (section 9.2). After byte 479 the engine holds the final syndromes
+until the locator takes them, and the track's FIFO absorbs the wait.
+
+3.7  Locator
+------------
+
+The locator takes one codeword per cycle through five register stages (L1 to
+L5). The work may be split among the stages in any way, but the latency is five
+cycles. It places up to two errors in closed form without a Chien
+search, as in the direct location used for short Reed-Solomon codes [1]. The
+outcome of a codeword is decided in the order below.
+
+NONE
+   All S_j are zero.
+
+ONE at X
+   S_0 is nonzero, X = S_1 / S_0 is nonzero, S_(j+1) = X S_j for j = 0 to 8,
+   and log X <= 239. The position is n = 239 - log X.
+
+TWO at X_1, X_2
+   The following values are formed.
+
+   .. math::
+
+      D = S_0 S_2 + S_1^2, \qquad
+      \sigma_1 = \frac{S_0 S_3 + S_1 S_2}{D}, \qquad
+      \sigma_2 = \frac{S_1 S_3 + S_2^2}{D}
+
+   D, sigma_1 and sigma_2 must be nonzero, and the recurrence
+   S_(j+2) = sigma_1 S_(j+1) + sigma_2 S_j must hold for j = 0 to 7. The roots
+   of z^2 + sigma_1 z + sigma_2 are found with z = sigma_1 y, where
+   y^2 + y = sigma_2 / sigma_1^2 is solvable only if the trace of the right side
+   is zero, and y then follows from a fixed GF(2) linear map. The roots are
+   X_1 = sigma_1 y and X_2 = sigma_1 (y + 1), and both must have log <= 239.
+   The magnitudes e_1 = (S_1 + X_2 S_0) / sigma_1 and e_2 = S_0 + e_1 must be
+   nonzero. The two positions are reported in increasing order of n.
+
+FAIL
+   Any other syndrome set.
+
+Because the solution must satisfy all ten syndromes and the code distance is
+11, every pattern of three to eight errors gives FAIL.
+
+The locator agrees with the compare for a codeword when one of the following
+holds, and otherwise reports a disagreement:
+
+* count = 0 and NONE,
+* count = 1 and ONE at pos[c][0],
+* count = 2 and TWO at pos[c][0] and pos[c][1],
+* count >= 3 and FAIL.
+
+A nonzero syndrome with no compare error, for example from a corrupted
+reference, is a disagreement.
+
+Each die has a round-robin arbiter over its eight tracks (``rwv_locator_arbiter``),
+which passes codeword 0 and then codeword 1 of the granted track. The two
+half arbiters alternate at the locator's centre register.
+
+3.8  Grader and Grading Queue
+-----------------------------
+
+The grader forms the pair's cause mask when codeword 1 leaves the locator and
+writes it into the pair's slot. It sets SYMBOLS when either codeword counts
+more errors than SYM_LIMIT, BURST when the burst exceeds BURST_LIMIT, and
+DISAGREE when the locator disagrees with the compare in either codeword. The
+cause bits and the record format are given in the interface specification,
+section 3, together with CUT and UNREAD, which the slot table sets.
+
+The record scanner takes one graded slot with a nonzero cause
+per cycle, in rotating order, and moves it into the 16-entry grading queue,
+which drives the formatter record port. A record waits in its slot while the
+queue is full and is never dropped, so the slot stays occupied until the
+record is queued.
+
+3.9  Ring Node
+--------------
+
+The ring node forwards the 16-bit beats of the register ring with one
+clk_ring cycle of latency and serves the frames addressed to it. Reads are
+answered from ring-domain shadows, which the core refreshes continuously
+through a four-phase handshake, so the ring never waits for the core. Writes
+pass to the core through a second four-phase handshake whose address and data
+registers have no reset and load only while the channel is idle. The frame
+format, the register map and the reset rules are given in the interface
+specification, sections 5 and 6.
+
+=================
+4  Record Latency
+=================
+
+The record latency is counted from the cycle in which the pair's last byte
+is popped from its FIFO. Without another pair competing, it is budgeted as
+follows.
+
+=====  =====================================================================
+Cycle  Stage
+=====  =====================================================================
+0      byte 479 popped into the track's byte register
+1      compare, count, burst and syndrome update
+2      codeword results final, locator request raised
+3      half arbiter holds codeword 0
+4      centre register at the locator holds codeword 0, codeword 1 follows
+5-9    locator stages L1 to L5 (codeword 1 one cycle behind)
+10     pair graded against the thresholds and written to its slot
+11     record scanner moves the record into the queue
+12     record valid at ``fmt_rec_data``
+=====  =====================================================================
+
+The budget of 12 cycles leaves one cycle of margin to the limit of 13.
+
+The locator takes one pair every two cycles. The eight tracks of a die share
+one beat, so pair ends that coincide are normal. With all 16 pairs ending in
+one cycle, the last pair waits for 15 others, and its record is valid within
+12 + 2 x 15 + 2 = 44 cycles. The last two cycles cover the alternation of the
+half arbiters. The bound holds for any pattern of pair ends, because each
+track has at most one request outstanding.
+
+==============
+5  Slot States
+==============
+
+A slot is in exactly one state and sends at most one record. The transitions
+are listed in the following table. Stop marking applies to the eight tracks
+of the stopped domain in the first cycle of STOPPED.
+
+==========  ===========================================  ==========  =========
+From        Event                                        To          Record
+==========  ===========================================  ==========  =========
+FREE        word 0 accepted at the write pointer         RECEIVING   none
+RECEIVING   word 59 accepted, UNREAD clear               READY       none
+RECEIVING   word 59 accepted, UNREAD set                 GRADED      UNREAD
+RECEIVING   word with another pair number                GRADED      UNREAD
+RECEIVING   stop of the domain                           RECEIVING   sets
+                                                                     UNREAD
+READY       byte 0 popped                                READING     none
+READY       stop of the domain                           GRADED      UNREAD
+READING     byte 479 popped                              GRADING     none
+READING     stop of the domain                           GRADED      CUT
+GRADING     grade with an empty cause mask               FREE        none
+GRADING     grade with a nonzero cause mask              GRADED      mask
+GRADED      record moved into the queue                  FREE        sent
+any         core reset                                   FREE        none
+==========  ===========================================  ==========  =========
+
+A slot whose word 0 is accepted while its domain is STOPPED gets the UNREAD
+bit. A slot begun while the domain is STARTING or RUNNING is eligible for
+compare. A word accepted in the cycle in which a start is taken still sees
+STOPPED. A pair in GRADING is not touched by a stop, and neither is a pair
+whose locator request is still waiting. Its engine state and request are kept
+and it is graded normally. A stop clears the compare and engine state and the
+locator request of a READING pair in the cycle of the stop.
+
+=============
+6  FIFO Depth
+=============
+
+FIFO_DEPTH is derived from the worst normal case, all 16 pairs ending in one
+cycle, with the read clocks at 24.5 ns. A read clock then delivers one byte
+per 24.5 / 8.333 = 2.94 core cycles. The last track to be granted pops no byte
+of its next pair until its request is taken, and its write side sees the freed
+entries only after the read pointer has crossed back. The time in which the
+write side of that track sees no entry freed is counted below.
+
+=================================================================  ===========
+Term                                                               Core cycles
+=================================================================  ===========
+Compare, request, arbiter and centre register (cycles 1 to 4)      4
+Fifteen pairs ahead at the locator, two codewords each             30
+Alternation of the half arbiters                                   2
+Own two codewords taken, grant and first pop                       2
+Read pointer synchronization, two read clock edges                 6
+Total                                                              44
+=================================================================  ===========
+
+At most floor(44 / 2.94) + 1 = 15 bytes arrive in 44 cycles. At most two bytes
+of the next pair are already in the FIFO at cycle 0, because the core pops a
+byte within about three cycles of its arrival. The peak occupancy seen by the
+write side is therefore 2 + 15 = 17 bytes.
+
+Four entries must stay free, so the depth must be at least 17 + 4 = 21, and
+the next power of two is 32. At FIFO_DEPTH = 32 the peak leaves 15 entries
+free, which absorbs another 44 cycles of locator wait. A depth of 16 cannot
+keep four entries free in this case. Once popping resumes, the FIFO drains by
+at least 1/2 - 1/2.94 = 0.16 bytes per cycle and is empty again within about
+110 cycles, against a pair time of 480 x 2.94 = 1,411 cycles.
+
+The PEAK_FILL register reports the core-side view of the occupancy, which is
+up to two bytes lower than the write side's.
+
+===========================
+7  Clocks, Resets and Modes
+===========================
+
+7.1  Clocks
+-----------
+
+The clocks are listed in the following table. The setup uncertainty given is
+3% of the period in the specification's limits, the hold uncertainty is 50 ps,
+and each port is named after its clock.
+
+=========  ==============  ===========  ===========  =============================  =================
+Clock      Frequency       Constrained  Uncertainty  Source and edge                Flops (estimate)
+=========  ==============  ===========  ===========  =============================  =================
+clk_core   120 MHz         8.333 ns     0.25 ns      chip tree, south               8,000 and 8 SRAMs
+clk_rda    10 to 40 MHz    24.5 ns      0.75 ns      read channel A, west           2,300
+clk_rdb    10 to 40 MHz    24.5 ns      0.75 ns      read channel B, east           2,300
+clk_ring   25 MHz          40 ns        1.2 ns       register ring, north           400
+clk_scan   25 MHz          40 ns        1.2 ns       test pin, north, shift only    all
+=========  ==============  ===========  ===========  =============================  =================
+
+The read clocks are constrained and simulated at 24.5 ns, 2% above 40 MHz,
+because a read clock follows tape speed and can run slightly fast. Their setup
+uncertainty stays at 0.75 ns, which is 3% of the 25 ns period in the
+specification's limits.
+
+Every clock passes a clock mux (``rwv_clock_mux``) at its root, which selects
+clk_scan when ``test_mode`` is high. The read clocks then pass a test-enabled
+clock gate (``rwv_clock_gate``, an sg13g2_slgcp_1 with the gate enable on
+GATE and ``scan_en`` on SCE). No other clock is gated, and clk_core and
+clk_ring never stop.
+
+All functional clocks are asynchronous to each other. Every crossing is one of
+the following: a two-flop synchronizer (``rwv_sync``), a Gray-coded FIFO
+pointer, a reset synchronizer (``rwv_reset_sync``), or data held stable under
+a four-phase handshake.
+
+7.2  Resets
+-----------
+
+Two resets enter the block. ``rst_core_n`` resets the core domain and, through
+the domain controls, both read domains. ``rst_ring_n`` resets the ring domain
+alone. Both are asserted asynchronously and released through a two-flop
+synchronizer. The core reset net is as large as the clock net, so it is
+distributed as a buffered tree from replicated release stages, one per band
+and one for the centre, and its recovery is timed at 120 MHz. The stop of a
+read domain is that domain's reset.
+
+The effect of each reset on its own is given in the following table. While the
+logic behind a port is in reset, that port accepts no transfer.
+
++----------------+-----------------------------+-----------------------------+-----------------------------+
+| Event          | Core domain                 | Read domains                | Ring domain                 |
++================+=============================+=============================+=============================+
+| ``rst_core_n`` | slots free, queue empty,    | both STOPPED, gates closed, | shadows invalid, core       |
+|                | thresholds and counters to  | domain resets asserted      | register accesses not       |
+|                | reset values,               |                             | acknowledged, forwarding    |
+|                | ``fmt_ref_ready`` and       |                             | continues                   |
+|                | ``fmt_rec_valid`` low       |                             |                             |
++----------------+-----------------------------+-----------------------------+-----------------------------+
+| ``rst_ring_n`` | unchanged, a write in       | unchanged                   | framing reset, shadows      |
+|                | flight done whole or not    |                             | invalid, ``ring_out_valid`` |
+|                | at all                      |                             | low until the first idle    |
+|                |                             |                             | input beat                  |
++----------------+-----------------------------+-----------------------------+-----------------------------+
+| Stop of one    | slots of its eight tracks   | that domain's reset         | unchanged                   |
+| read domain    | marked (section 5), FIFO    | asserted and its gate       |                             |
+|                | read side held clear        | closed, the other domain    |                             |
+|                |                             | runs on                     |                             |
++----------------+-----------------------------+-----------------------------+-----------------------------+
+
+Configuration lives in the core domain, so a ring reset leaves grading
+unchanged.
+
+7.3  Modes
+----------
+
+The block has two modes, set as follows.
+
+=====  =============  ===========  =================================================
+Mode   ``test_mode``  ``scan_en``  Clocks
+=====  =============  ===========  =================================================
+func   0              0            clk_core, clk_rda, clk_rdb, clk_ring
+shift  1              1            clk_scan at all four root muxes, 25 MHz
+=====  =============  ===========  =================================================
+
+In shift mode every clock gate is open, the reset synchronizers are bypassed
+so that every asynchronous reset pin follows its reset port, and the domain
+resets of the read clocks follow ``rst_core_n``. clk_scan reaches the four
+root muxes with matched arrival, so that the registers at the scan ports sit
+near the mean arrival.
+
+7.4  Scan
+---------
+
+Full scan uses 16 chains. No chain crosses a clock domain, and no chain ends on
+the first stage of a synchronizer. Chains are given to each domain in
+proportion to its flops, as planned below, so that the 15 chains outside the
+ring domain stay within 10% of their mean length of 840 flops.
+
+=========  ==============  ======  ===================
+Domain     Flops (est.)    Chains  Flops per chain
+=========  ==============  ======  ===================
+clk_core   8,000           9       889
+clk_rda    2,300           3       767
+clk_rdb    2,300           3       767
+clk_ring   400             1       400
+=========  ==============  ======  ===================
+
+A load of the longest chain takes 889 x 40 ns = 35.6 us. The chains are
+stitched by location after the first global placement. In the RTL
+``scan_out`` is tied low.
+
+=========================
+8  Floorplan and Clocking
+=========================
+
+The figures in this section are planned. The flow measures them, and the
+measured values replace these in the README's table of results.
+
+8.1  Core and Macros
+--------------------
+
+The core is about 2,540 by 1,700 um (4.32 mm2, 1.49:1) and is fixed from the
+first synthesis. The SRAMs (784.48 by 191.34 um, signal pins along one long
+edge) stand in two columns, banks 0 to 3 on the west and 4 to 7 on the east,
+each column 150 um in from its edge. The planned lower-left corners are given
+below.
+
+======  ======  ===========  ========  ===================
+Bank    Column  Orientation  Pins      Lower left (um)
+======  ======  ===========  ========  ===================
+0       west    MX           north     (150.00, 0.00)
+1       west    R0           south     (150.00, 658.66)
+2       west    MX           north     (150.00, 850.00)
+3       west    R0           south     (150.00, 1508.66)
+4       east    MX           north     (1605.52, 0.00)
+5       east    R0           south     (1605.52, 658.66)
+6       east    MX           north     (1605.52, 850.00)
+7       east    R0           south     (1605.52, 1508.66)
+======  ======  ===========  ========  ===================
+
+Banks 1 and 2 stand back to back. The column height leaves
+(1,700 - 4 x 191.34) / 2 = 467.32 um for each of the two logic bands, and a
+keep-out of at least 20 um is kept along each SRAM pin edge.
+
+8.2  Regions
+------------
+
+Besides the SRAMs, the core is divided into the regions below.
+
+===============  ===================  ==========  =========================================
+Region           Size (um)            Area mm2    Contents
+===============  ===================  ==========  =========================================
+West strip       150 x 1,700          0.255       clk_rda pin registers, FIFO storage and
+                                                  write side, clock root
+Band (four)      784.48 x 467.32      0.367       capture and write registers of two banks,
+                                                  word registers, compares and engines of
+                                                  four tracks, their slot control and FIFO
+                                                  read sides
+Centre column    671.04 x 1,700       1.141       formatter registers, write distribution
+                                                  and queue (south), locator and domain
+                                                  controls (middle), ring node and test
+                                                  logic (north)
+East strip       150 x 1,700          0.255       as the west strip, for clk_rdb
+===============  ===================  ==========  =========================================
+
+Band 0-1 of each column holds tracks 0 to 3 (east 8 to 11) and band 2-3 holds
+tracks 4 to 7 (east 12 to 15). Data flows inward from the edge pins through
+the band to the centre, and the design is symmetric about its north-south
+centre line. The strip is the densest region. Its 2,300 scan flops of about
+64 um2 take 0.15 mm2, 57% of the strip, before any logic, so the FIFO read
+multiplexers and core-side synchronizers are placed in the band.
+
+8.3  Pins
+---------
+
+Read channel A is on the west edge, B on the east, the formatter, clk_core and
+``rst_core_n`` on the south, and the ring and test ports on the north. The
+pins of tracks 0 to 3 lie beside band 0-1 and those of tracks 4 to 7 beside
+band 2-3, with the read clock and lock between them. The pin order is given
+in the integration notes.
+
+8.4  Clock Trees
+----------------
+
+clk_core enters at the south centre. Its farthest sinks, the capture registers
+at the outer end of banks 3 and 7, lie about 1,120 + 1,510 = 2,630 um away. A
+placed buffer trunk on Metal5 and Metal4, with segments of about 400 um and a
+non-default rule, runs north up the centre column and splits into an H to the
+four bands. The tree builder works below the trunk taps. clk_core has no root
+gate. The insertion budget is 2.5 ns at the slow corner with derates, 0.2 ns
+under the limit of 2.7 ns, and skew within the domain is at most 0.6 ns.
+
+Each read clock enters at the middle of its edge and runs as a trunk along its
+strip, so that no branch is longer than about 850 um. Its insertion is kept to
+about 1.8 ns at the slow corner. Read-back data is valid from 2.0 ns after the
+edge at the pin, so hold at the pin registers closes without delay cells.
+clk_ring is a small tree in the north centre. Registers on the formatter and
+ring ports are balanced to the mean arrival of their clock.
+
+8.5  Power Grid
+---------------
+
+The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps over the whole core, the SRAMs included. The Metal5 straps cross the
+Metal4 supply pins of the SRAMs. TopMetal2 carries nothing of the block. The
+block's supply pins are its TopMetal1 straps, fed where the chip's TopMetal2
+straps cross them, and the integration notes give the strap pitch assumed for
+the IR-drop analysis. Signals use Metal1 to Metal5.
+
+====================
+9  Sizes and Margins
+====================
+
+9.1  Area
+---------
+
+The estimate below, at synthesis and before scan, sets the planned size. It
+is corrected from the first synthesis.
+
+======================================  ======
+Unit                                    Cells
+======================================  ======
+Front ends with 16 FIFOs of 32 bytes    6,500
+Reference buffer                        4,000
+Compare, 16                             2,500
+Syndrome engines, 16                    6,500
+Locator                                 5,000
+Grader and queue                        1,500
+Ring node, registers, domain control    2,000
+Total                                   28,000
+======================================  ======
+
+Scan, the clock trees and repair add about 20%, which gives about 33,500 cells
+as placed with 16 engines. The placed-cell estimate of 1.1 mm2 gives an
+average of 32.8 um2 per cell. The utilization counts cells and macros over
+the core, as follows.
+
+===========================================  ================================
+Quantity                                     Value
+===========================================  ================================
+One SRAM                                     784.48 x 191.34 um = 0.1501 mm2
+Eight SRAMs                                  1.2008 mm2
+Core                                         2,540 x 1,700 um = 4.318 mm2
+Placed area at 52%                           2.2454 mm2
+Area left for cells                          1.0445 mm2
+Cells that fit at 32.8 um2                   about 31,800
+Planned 33,500 cells (1.10 mm2)              53.3%
+===========================================  ================================
+
+The plan with 16 engines is 1.3 points over the target, so SYNDROME_ENGINES
+and the core size are set together from the first synthesis. SYNDROME_ENGINES
+stays at 16 until then. Sharing an engine removes its update logic but keeps
+the syndrome registers of both tracks, so an engine removed saves less than
+the 406 cells of the estimate.
+
+9.2  Throughput
+---------------
+
+The required throughput is one byte per track every three core cycles, which
+equals a 40 MHz read clock with every beat valid. The loads that follow from
+the read clocks at 24.5 ns are listed below.
+
+=========================================  ==================================
+Quantity                                   Value
+=========================================  ==================================
+Offered rate per track                     one byte per 2.94 core cycles
+Lowest drain rate per track (shared        one byte per 2 core cycles, 1.47
+engine)                                    times the offered rate
+Pair time                                  480 x 2.94 = 1,411 core cycles
+Locator load, 32 codewords per pair time   2.3%
+Bank load, two tracks                      two reads and two writes per 23.5
+                                           cycles, busy 17%
+Formatter stream load                      16 words per 23.5 cycles, 68%
+=========================================  ==================================
+
+Because the drain is faster than the fill, the FIFOs fill only while a track
+waits and then empty again. A read that delays a bank write by one cycle costs
+the formatter stream nothing on average, because the stream has 32% spare.
+The workload run measures the cycles per track byte over the sustained window
+and expects 2.94.
+
+9.3  Margins
+------------
+
+The main targets, their planned values and the margins are listed below.
+
+==================================  ==============  ==============  =============
+Target                              Limit           Planned         Margin
+==================================  ==============  ==============  =============
+Cycles per track byte               3.0             2.94            2%
+Record latency, uncontended         13 cycles       12 cycles       1 cycle
+Free FIFO entries at the peak       4               15              11 entries
+clk_core insertion                  2.7 ns          2.5 ns          0.2 ns
+Read clock insertion                2.7 ns          1.8 ns          0.9 ns
+Utilization                         52%             53.3%           -1.3 points
+==================================  ==============  ==============  =============
+
+9.4  Parameters
+---------------
+
+The parameters of the top level are listed below.
+
+==================  ===========  ==========================================
+Parameter           Value        Range and use
+==================  ===========  ==========================================
+SYNDROME_ENGINES    16, planned  8 to 16, set by the first synthesis
+FIFO_DEPTH          32           bytes per track FIFO, a power of two
+RING_NODE           4'h3         node number on the register ring
+==================  ===========  ==========================================
+
+==============
+10  References
+==============
+
+[1] H. Xia, H. Zhang, A. Nayak, B. Wilson and J. Yao, "A Study of Forward
+    Error Correction Codes for SAS Channels". The RS(30,26) code studied there
+    was chosen in part because its error locations are found directly, without
+    a Chien search.
