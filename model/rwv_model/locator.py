@@ -57,16 +57,12 @@ def _locate_one(s):
     if s[0] == 0:
         return None
     value = gf.div(s[1], s[0])
-
-    # S1 = 0 gives X = 0, which has no position. A log table that returns 0
-    # for it would report position 239, so X must be tested for zero first.
-    if value == 0:
-        return None
-
     for j in range(CHECK_BYTES - 1):
         if s[j + 1] != gf.mul(value, s[j]):
             return None
 
+    # S0 alone gives X = 0, which has no position. A log table that returns
+    # 0 for it would report position 239, so X = 0 is rejected here.
     position = position_of(value)
     if position is None:
         return None
