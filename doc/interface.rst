@@ -1,0 +1,385 @@
+.. ============================================================================
+.. interface.rst  -  Dibang-RWV ports, registers and protocols
+.. ============================================================================
+
+####################
+Dibang-RWV Interface
+####################
+
+========
+1  Ports
+========
+
+The block talks to four neighbours: the two read-channel dies, the write
+formatter and the controller's register ring. A test interface serves scan
+shift only. Read-back data is timed against the forwarded clock at the pin.
+Formatter and ring ports are timed against the mean arrival of their clock at
+the port registers. Every port is driven by an sg13g2_buf_4 and loaded with
+10 fF. The ports are listed in the following table.
+
+==================  =====  ===  ========  =====  ===============================================
+Port                Width  Dir  Clock     Edge   Timing
+==================  =====  ===  ========  =====  ===============================================
+clk_rda             1      in   (clock)   west   10 to 40 MHz, period at least 24.5 ns
+rda_data            64     in   clk_rda   west   valid 2.0 to 11.0 ns after the rising edge
+rda_valid           8      in   clk_rda   west   valid 2.0 to 11.0 ns after the rising edge
+rda_lock            1      in   none      west   asynchronous, synchronized in the core
+clk_rdb             1      in   (clock)   east   as clk_rda
+rdb_data            64     in   clk_rdb   east   as rda_data
+rdb_valid           8      in   clk_rdb   east   as rda_valid
+rdb_lock            1      in   none      east   as rda_lock
+clk_core            1      in   (clock)   south  120 MHz
+rst_core_n          1      in   none      south  asserted asynchronously, released through a
+                                                 synchronizer
+fmt_ref_valid       1      in   clk_core  south  3.3 ns input delay
+fmt_ref_ready       1      out  clk_core  south  3.3 ns output delay, driven by a register
+fmt_ref_data        64     in   clk_core  south  3.3 ns input delay
+fmt_ref_track       4      in   clk_core  south  3.3 ns input delay
+fmt_ref_pair        16     in   clk_core  south  3.3 ns input delay
+fmt_rec_valid       1      out  clk_core  south  3.3 ns output delay, driven by a register
+fmt_rec_ready       1      in   clk_core  south  3.3 ns input delay
+fmt_rec_data        32     out  clk_core  south  3.3 ns output delay, driven by a register
+clk_ring            1      in   (clock)   north  25 MHz
+rst_ring_n          1      in   none      north  asserted asynchronously, released through a
+                                                 synchronizer
+ring_in_valid       1      in   clk_ring  north  20 ns input delay
+ring_in_data        16     in   clk_ring  north  20 ns input delay
+ring_out_valid      1      out  clk_ring  north  20 ns output delay
+ring_out_data       16     out  clk_ring  north  20 ns output delay
+clk_scan            1      in   (clock)   north  25 MHz, shift mode only
+test_mode           1      in   none      north  static, high in shift mode
+scan_en             1      in   none      north  static, high in shift mode
+scan_in             16     in   clk_scan  north  shift mode only, chain i on bit i
+scan_out            16     out  clk_scan  north  shift mode only, chain i on bit i
+==================  =====  ===  ========  =====  ===============================================
+
+The block has 341 signal pins. Track t of die A is carried in bits
+[8t+7:8t] of ``rda_data`` and bit t of ``rda_valid``. Die B carries tracks 8
+to 15 in the same lanes of its own ports.
+
+=============================
+2  Formatter Reference Stream
+=============================
+
+A reference word is transferred at a rising edge of clk_core when
+``fmt_ref_valid`` and ``fmt_ref_ready`` are both high. It consists of
+``fmt_ref_data``, the track on ``fmt_ref_track`` and the pair number on
+``fmt_ref_pair``. Once the formatter raises ``fmt_ref_valid`` it must hold the
+word stable until it is taken.
+
+The words of one track's pair are sent in order, word 0 to word 59, in the
+byte order of the specification, section 2.2. Words of different tracks may
+interleave freely at word granularity. Every word of a pair carries the same
+pair number, and two consecutive pairs of one track must carry different pair
+numbers, because the block frames pairs by the pair number. A pair whose
+words stop before word 59 and are followed by a word with a new pair number
+is ended early and reported UNREAD.
+
+``fmt_ref_ready`` is driven by a register and does not depend on the inputs
+of the same cycle. It is low while the core is in reset, and the block may
+hold it low while a word waits for a free slot at its track's write pointer or
+for its bank. A word that has been taken is never lost. With a free slot on
+every track the intake sustains 0.68 words per cycle, the stream load at full
+tape speed.
+
+The formatter writes a pair to tape only after all 60 of its reference words
+have been taken. It must take records independently of its own reference
+stream, because a record that waits keeps its slot and can hold
+``fmt_ref_ready`` low.
+
+================
+3  Record Stream
+================
+
+A rewrite record is transferred at a rising edge of clk_core when
+``fmt_rec_valid`` and ``fmt_rec_ready`` are both high. The block holds
+``fmt_rec_valid`` and ``fmt_rec_data`` stable until the record is taken. The
+record fields are given below.
+
+=======  ==========  =======================================================
+Bits     Field       Contents
+=======  ==========  =======================================================
+31:28    track       track number, 0 to 15
+27:12    pair        pair number from the pair's word 0
+11:0     cause       cause mask, bits 11:5 zero
+=======  ==========  =======================================================
+
+The cause bits are defined in the following table. A pair with an empty cause
+mask sends no record, and every pair sends at most one record. SYMBOLS, BURST
+and DISAGREE may appear together. CUT and UNREAD records carry only their own
+bit.
+
+===  ========  ===============================================================
+Bit  Cause     Condition
+===  ========  ===============================================================
+0    SYMBOLS   count[0] > SYM_LIMIT or count[1] > SYM_LIMIT
+1    BURST     burst > BURST_LIMIT
+2    DISAGREE  the locator disagrees with the compare in either codeword
+3    CUT       the pair was being read when its domain stopped
+4    UNREAD    the pair was never read back, because its reference arrived
+               before or during a stop, or the pair was ended early
+===  ========  ===============================================================
+
+The count, burst and agreement are defined in the specification, sections 3.5
+and 3.7. The order of records, within a track and between tracks, is free.
+The formatter identifies a pair by its track and pair number. Records wait for
+queue space and are never dropped. While ``fmt_rec_ready`` is low they fill
+the 16-entry queue and then stay in their slots, and the reference stream
+stalls once a track has no free slot.
+
+================
+4  Read Channels
+================
+
+A read-back byte is taken at a rising edge of the forwarded clock when its
+lane's valid bit is high. Data and valid are valid from 2.0 ns to 11.0 ns
+after the rising edge at the pin. The clock runs at 10 to 40 MHz and its
+period is never shorter than 24.5 ns. A clock that shows no edge for 32 core
+cycles (267 ns) is taken as stopped.
+
+Each track returns the 480 bytes of each pair in pair byte order, and its
+pairs in the order of their references. Beats with valid low may fall
+anywhere. The block frames pairs by counting bytes from the first byte after a
+start, so the read channel must never insert or drop a byte. Only pairs whose
+reference has been taken are on tape, so read-back never outruns the
+reference stream.
+
+After a start, the read channel returns on each track only pairs whose first
+reference word was taken after the start was taken. It holds valid low on
+each track until byte 0 of the first such pair, and byte 0 must reach the
+pins after STATUS shows the domain RUNNING. Bytes presented earlier are not
+taken, because the domain is still in reset.
+
+``rda_lock`` and ``rdb_lock`` are asynchronous. A start is taken only with
+lock high, and lock falling while the domain is STARTING or RUNNING stops the
+domain. The read clock may stop at any time, for example at a wrap turn, with
+lock high or low. A byte that finds its FIFO full is dropped and stops the
+domain.
+
+================
+5  Register Ring
+================
+
+5.1  Frames
+-----------
+
+The ring carries 16-bit beats on ``ring_in_data`` with ``ring_in_valid`` and
+forwards them to ``ring_out_data`` and ``ring_out_valid`` with one clk_ring
+cycle of latency. A frame is three consecutive valid beats: a header, the data
+bits 31:16 and the data bits 15:0. Frames are separated by at least one idle
+beat (valid low). An idle beat inside a frame ends it, and a write whose two
+data beats did not both arrive is not performed. The header is laid out as
+follows.
+
+=======  ===========  =========================================================
+Bits     Field        Contents
+=======  ===========  =========================================================
+15:12    node         node number, RING_NODE (default 4'h3) for this block
+11       write        1 for a write, 0 for a read
+10       acknowledge  0 as sent, set to 1 by the node that serves the frame
+9:8      zero         0
+7:0      address      register address
+=======  ===========  =========================================================
+
+5.2  Node Behaviour
+-------------------
+
+Frames for other nodes, and frames for this node that already carry
+acknowledge 1, pass unchanged. A frame for this node with acknowledge 0 is
+served as below.
+
+Read
+   When the shadows are valid, the frame is forwarded with acknowledge 1 and
+   its data beats replaced by the register value. Otherwise it is forwarded
+   unchanged.
+
+Write
+   When the core is out of reset and the write channel is idle, the frame is
+   forwarded with acknowledge 1 and its data beats unchanged, and the write is
+   performed. Otherwise it is forwarded unchanged and not performed.
+
+A frame that comes back with acknowledge 0 was not served, and the controller
+repeats it. Every write of the register map can be repeated without harm. The
+write channel is idle again at most 16 clk_ring cycles after the last data
+beat of a write. The two data beats of a read come from one shadow register,
+so a 32-bit value is never torn.
+
+5.3  Shadows
+------------
+
+Reads are answered from ring-domain shadows. The core takes a snapshot of its
+registers and passes it to the shadows by a four-phase handshake, over and
+over. A value read was taken in the core at most 24 clk_ring cycles before the
+header of the read arrived. SHADOW_VALID is cleared by either reset and set
+after one complete refresh, and no read is acknowledged before it is set.
+
+============
+6  Registers
+============
+
+The register map is given below. Values are 32 bits wide, bits not listed
+read 0, and the reset values are loaded by the core reset. A ring reset does
+not change any register.
+
+=====  ===========  ======  ==========  =================================================
+Addr   Name         Access  Reset       Contents
+=====  ===========  ======  ==========  =================================================
+0x00   ID           R       5257_0001   block identifier
+0x01   CONTROL      W       0           bit 0 stop A, bit 1 start A, bit 2 stop B,
+                                        bit 3 start B, one-cycle commands, reads 0
+0x02   STATUS       R       0001_0000   [1:0] domain A state, [3:2] domain B state
+                                        (0 STOPPED, 1 STARTING, 2 RUNNING),
+                                        [6:4] last stop cause of A, [10:8] of B,
+                                        [16] SHADOW_VALID
+0x03   SYM_LIMIT    R/W     2           [7:0] symbol-error threshold per codeword
+0x04   BURST_LIMIT  R/W     4           [8:0] burst threshold
+0x05   RECORDS      R       0           records sent, wraps
+0x06   PAIRS        R       0           pairs graded by the locator path, pass or
+                                        record, wraps
+0x07   CUTS         R       0           [15:0] CUT records sent, [31:16] UNREAD
+                                        records sent, each wraps
+0x08   PEAK_FILL    R/W     0           [5:0] peak FIFO occupancy of die A, [13:8] of
+                                        die B, a write of any value clears both
+0x09   DISAGREE     R       0           [15:0] records sent with DISAGREE, wraps
+=====  ===========  ======  ==========  =================================================
+
+After a core reset STATUS reads both domains STOPPED with stop causes 0. Its
+SHADOW_VALID bit always reads 1, because a read is acknowledged only once the
+shadows are valid. The last stop cause is coded 1 for a command, 2 for loss of lock, 3 for a FIFO
+overflow and 4 for loss of clock. When several causes come in one cycle, the
+lowest code is recorded. Addresses not listed read 0, and writes to them have
+no effect. Both are acknowledged under the rules of section 5.2.
+
+RECORDS, CUTS and DISAGREE count at the transfer of a record on the record
+port, and PAIRS counts when the grader grades a pair. PEAK_FILL holds the
+largest occupancy seen by the core side of any FIFO of the die since it was
+last cleared.
+
+=================
+7  Record Latency
+=================
+
+The latency of a record is counted in core cycles from the cycle in which the
+pair's last byte is popped from its FIFO to the cycle in which the record is
+valid at ``fmt_rec_data``. It holds while ``fmt_rec_ready`` is high and no stop
+of a domain is being graded. The bounds are given below.
+
+===================================================  ==========
+Case                                                 Bound
+===================================================  ==========
+No other pair end within the locator window          12 cycles
+Any pattern of pair ends, up to all 16 in one cycle  44 cycles
+===================================================  ==========
+
+The workload run reports the first bound as ``record_latency_cycles`` with
+track starts staggered by at least two beats, and the in-step run checks the
+second.
+
+======================
+8  Concurrent Requests
+======================
+
+8.1  Domain Commands
+--------------------
+
+A stop is a stop command, loss of lock, a FIFO overflow or loss of clock.
+Each command is judged against the state of its cycle, and the outcome in
+each domain state is given in the following table.
+
+==========  =====================================  =============  ==================
+State       Start                                  Stop           Start and stop in
+                                                                  one cycle
+==========  =====================================  =============  ==================
+STOPPED     to STARTING, if lock is high and the   ignored        as a start alone
+            clock toggled in the last 32 cycles,
+            otherwise ignored
+STARTING    ignored                                to STOPPED     to STOPPED
+RUNNING     ignored                                to STOPPED     to STOPPED
+==========  =====================================  =============  ==================
+
+The controller learns whether a start was taken from STATUS.
+
+8.2  Other Meetings
+-------------------
+
+Where two requests can meet on one address or resource, the outcome is given
+below.
+
++-------------------------------+--------------------------------------------------------------+
+| Meeting                       | Outcome                                                      |
++===============================+==============================================================+
+| Bank read and formatter write | The read goes first and the write waits in the bank's write  |
+| in one cycle                  | register, at most two cycles. Two reads of one bank go in    |
+|                               | either order.                                                |
++-------------------------------+--------------------------------------------------------------+
+| Ring write and core update    | PEAK_FILL is the only register both write. The clear wins,   |
+| of one register               | and the occupancy of that cycle is seen again in the next.   |
++-------------------------------+--------------------------------------------------------------+
+| Threshold write and a grade   | A grade uses the threshold held in its cycle. A write        |
+| in one cycle                  | applies to grades from the next cycle.                       |
++-------------------------------+--------------------------------------------------------------+
+| Stop and a pair end           | The cut is made at the FIFO exit. A pair whose byte 479 was  |
+|                               | popped while the domain was still RUNNING is graded          |
+|                               | normally, with or without its request granted. Any other     |
+|                               | pair being read is graded CUT.                               |
++-------------------------------+--------------------------------------------------------------+
+| Stop and word 59 of a pair    | The pair sends one UNREAD record.                            |
+| being received                |                                                              |
++-------------------------------+--------------------------------------------------------------+
+| Start and word 0 of a pair in | The word counts as taken before the start, and the pair is   |
+| one cycle                     | graded UNREAD.                                               |
++-------------------------------+--------------------------------------------------------------+
+| Stop and a full grading queue | The CUT and UNREAD records wait in their slots and are       |
+|                               | never dropped. The scanner moves one per cycle as space      |
+|                               | frees.                                                       |
++-------------------------------+--------------------------------------------------------------+
+| Slot freed and word 0 for it  | A slot freed in one cycle can take word 0 from the next.     |
++-------------------------------+--------------------------------------------------------------+
+| Coinciding locator requests   | Served in round-robin order within a die, the dies           |
+|                               | alternating. The order is free within the bound of           |
+|                               | section 7.                                                   |
++-------------------------------+--------------------------------------------------------------+
+| Ring reset and a write in     | The write is performed in full or not at all. A write whose  |
+| flight                        | last data beat arrived at least two clk_ring cycles before   |
+|                               | ``rst_ring_n`` fell is performed.                            |
++-------------------------------+--------------------------------------------------------------+
+| Ring reset and a frame on the | The node forwards nothing until the first idle input beat    |
+| ring                          | after the reset. Frames cut by the reset are removed from    |
+|                               | the ring and the controller repeats them.                    |
++-------------------------------+--------------------------------------------------------------+
+| Core reset and a ring access  | No read or write is acknowledged while the core is in reset. |
+|                               | A write in flight when ``rst_core_n`` falls is performed     |
+|                               | after the reset ends or not at all.                          |
++-------------------------------+--------------------------------------------------------------+
+| Core reset and records        | Slots and queued records are discarded.                      |
++-------------------------------+--------------------------------------------------------------+
+
+==================
+9  Reset Behaviour
+==================
+
+The core reset is released at the second rising edge of clk_core after
+``rst_core_n`` rises, and the ring reset at the second rising edge of
+clk_ring after ``rst_ring_n`` rises. A domain reset is released two edges of
+the gated read clock after its gate opens. In shift mode every reset pin
+follows its port directly. The behaviour of each port is given in the
+following table.
+
+==================  ===============================  =============================================
+Port                During its reset                 After release
+==================  ===============================  =============================================
+fmt_ref_ready       low (core reset)                 rises from the next clk_core edge
+fmt_ref_valid and   ignored (core reset)             a word offered in the first cycle is taken
+word                                                 once ``fmt_ref_ready`` is high
+fmt_rec_valid       low (core reset)                 low until a pair is graded
+fmt_rec_data        don't care (core reset)          valid with ``fmt_rec_valid``
+rda_* and rdb_*     ignored (domain STOPPED, or      bytes taken from the first gated edge after
+                    its reset not yet released)      the domain reset is released
+ring_out_valid      low (ring reset)                 low until the first idle input beat, then
+                                                     forwarding
+ring_out_data       don't care (ring reset)          valid with ``ring_out_valid``
+ring_in_*           ignored (ring reset)             ignored up to the first idle beat
+ring accesses to    not acknowledged (core reset)    reads acknowledged after SHADOW_VALID,
+core registers                                       writes at once
+scan_out            no reset                         shift mode only
+==================  ===============================  =============================================
