@@ -1,0 +1,127 @@
+.. ============================================================================
+.. design_review.rst  -  Dibang-RWV plan review results
+.. ============================================================================
+
+########################
+Dibang-RWV Design Review
+########################
+
+=========
+1  Result
+=========
+
+The plan was checked against the requirements before design work began, by
+working concrete cases through it: area and pins against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans, and
+the design's own hazards. Cases DR-1 to DR-12 come from the first pass over
+the plan and R2-1 to R2-6 from a second pass. Every case held for the plan as
+it then stood, and each was fixed or settled in the specification. No fix
+eases a requirement. The cases, their fixes and the runs that cover them are
+listed in the following table.
+
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| Case  | Failing case                                 | Severity | Fix                                          | Covered by                   |
++=======+==============================================+==========+==============================================+==============================+
+| DR-1  | A reference pair that straddled a stop was   | high     | A slot receiving at a stop, or begun while   | test=restart with stops and  |
+|       | graded unread at the stop and again at its   |          | the domain is stopped, gets the UNREAD bit   | starts at random reference   |
+|       | last word. A pair begun while stopped and    |          | and sends its one record at word 59. After a | words, slot protocol model   |
+|       | finished after the start got no record and   |          | start, read-back is matched with the first   |                              |
+|       | kept its slot, so a few restarts blocked the |          | slot begun after the start.                  |                              |
+|       | reference stream.                            |          |                                              |                              |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| DR-2  | A stop inside the locator window graded a    | high     | The cut is made at the FIFO exit. A pair     | test=restart with stops at   |
+|       | pair cut that the locator path then graded   |          | whose last byte has left is graded normally. | bytes 470 to 479 and in each |
+|       | again. A stop between bytes 478 and 479 left |          | A pair being read is cut, and its compare,   | cycle of the locator window, |
+|       | codeword 0 alone at the locator and blocked  |          | engine state and request are cleared in the  | grading pipeline model       |
+|       | the engine after the restart.                |          | cycle of the stop.                           |                              |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| DR-3  | A ring reset released during a data beat     | high     | Frames are separated by an idle beat, and    | test=ringreset, test=resets  |
+|       | made the node take that beat as a header,    |          | the node resumes at the first idle beat.     | with an access in the first  |
+|       | which could write a core register. A read in |          | SHADOW_VALID holds back read acknowledges    | frame after each reset       |
+|       | the first frame after the reset returned a   |          | until one full refresh.                      |                              |
+|       | reset shadow with acknowledge.               |          |                                              |                              |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| DR-4  | 1.0 mm2 of cells and 1.2 mm2 of SRAM in a    | high     | The core is about 2,540 by 1,700 um, sized   | utilization and floorplan    |
+|       | 2,450 by 1,635 um core came to 54.9% against |          | from the first synthesis with cells and      | check script at every        |
+|       | 52%, with about 7 um of keep-out at each     |          | macros counted over the core. Keep-outs      | placement                    |
+|       | SRAM pin edge.                               |          | along pin edges are at least 20 um.          |                              |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| DR-5  | With read clocks at exactly 40 MHz the       | medium   | The core drains at least one byte per two    | test=workload,               |
+|       | throughput figure is the clock ratio         |          | cycles per track. The read clocks are        | cycles_per_track_byte near   |
+|       | whatever the grader does, and a grader       |          | constrained and simulated at 24.5 ns, and    | 2.94                         |
+|       | draining exactly one byte in three cycles    |          | the workload run fails on any domain stop.   |                              |
+|       | overflows within 0.33 ms at a read clock     |          |                                              |                              |
+|       | 0.1% fast.                                   |          |                                              |                              |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| DR-6  | A 5-byte burst gives codeword 0 three        | medium   | The locator solution must satisfy all ten    | test=errors with 0 to 6      |
+|       | errors, and a fit from four syndromes placed |          | syndromes, and agreement is defined for      | errors per codeword and      |
+|       | two wrong positions in about 44% of such     |          | counts of 0, 1, 2 and 3 or more.             | bursts across the interleave |
+|       | codewords, so the verdict depended on the    |          |                                              |                              |
+|       | data.                                        |          |                                              |                              |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| DR-7  | Sixteen pairs ending together queue 32       | medium   | The contended bound of 44 cycles is part of  | test=workload for the        |
+|       | codewords at the locator and the last record |          | the interface. The latency figure is taken   | figure, test=instep for the  |
+|       | comes about 30 cycles later. An in-step      |          | with track starts staggered by at least two  | bound                        |
+|       | workload gave the latency figure no sample.  |          | beats.                                       |                              |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| DR-8  | A formatter holding fmt_rec_ready low fills  | medium   | A pair is written to tape only after its     | test=backpressure            |
+|       | the slots, and read-back of pairs without a  |          | reference is taken, so a record pause stalls |                              |
+|       | reference would then fill the FIFOs.         |          | the formatter through fmt_ref_ready and      |                              |
+|       |                                              |          | nothing is lost.                             |                              |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| DR-9  | With FIFOs of 16 bytes and 16 coinciding     | medium   | FIFO_DEPTH is 32, derived at 24.5 ns with    | test=instep, which reports   |
+|       | pair ends, the last track's write side saw   |          | four entries kept free. The derived peak is  | the peak occupancy and fails |
+|       | 15 of 16 entries in use, one cycle from a    |          | 17 bytes.                                    | on a full FIFO               |
+|       | domain stop.                                 |          |                                              |                              |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| DR-10 | A port buffer, the scan mux, a root gate and | medium   | clk_core has no root gate and runs on a      | insertion and skew script    |
+|       | a trunk of buf_16 at 200 um spacing put      |          | placed Metal5 and Metal4 trunk with 400 um   | after clock tree synthesis,  |
+|       | clk_core at about 2.80 ns at bank 3, over    |          | segments and a non-default rule, budget 2.5  | every functional clock       |
+|       | the 2.7 ns limit.                            |          | ns. Read clocks are kept to about 1.8 ns so  |                              |
+|       |                                              |          | that pin hold closes.                        |                              |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| DR-11 | In shift mode clk_scan reached the ring      | medium   | clk_scan reaches the four root muxes with    | sign-off clocks check in     |
+|       | registers at about 1.4 ns and the core       |          | matched arrival.                             | shift mode                   |
+|       | registers at about 3.4 ns, so the ring       |          |                                              |                              |
+|       | chain's port registers sat 1.9 ns from the   |          |                                              |                              |
+|       | mean, over the 1.2 ns allowed.               |          |                                              |                              |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| DR-12 | One chain per read domain held 1,200 flops   | medium   | Sixteen chains are shared in proportion to   | floorplan and scan check     |
+|       | against 615 in each core chain, which is 78% |          | the flops (9, 3, 3 and 1), within 10% of the | script, shift simulation     |
+|       | more shift time.                             |          | mean length and none across a domain.        | through every chain          |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| R2-1  | A slot begun while the domain was starting   | high     | Only slots begun while the domain is STOPPED | test=restart with word 0     |
+|       | was both marked unread and chosen as the     |          | get the UNREAD bit. A slot begun while       | arriving while STARTING at a |
+|       | first match after the start, so the track    |          | STARTING is eligible for compare.            | 10 MHz read clock, slot      |
+|       | was either graded one pair off or the pair   |          |                                              | protocol model               |
+|       | was graded twice.                            |          |                                              |                              |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| R2-2  | A pair whose reference was complete before a | high     | Settled as an interface rule. After a start  | test=restart, whose read     |
+|       | start but that was written to tape after it  |          | the read channel returns only pairs whose    | channel model keeps the rule |
+|       | could come back from the read channel, and   |          | first reference word was taken after the     |                              |
+|       | the block matched it with the next slot.     |          | start was taken, and holds valid low until   |                              |
+|       |                                              |          | then.                                        |                              |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| R2-3  | A core reset while the formatter held word   | high     | Pairs are framed by the pair number. A word  | test=resets with a core      |
+|       | 23 of a pair made the block take that word   |          | with a new number ends the receiving slot    | reset in mid-pair,           |
+|       | as word 0, and every later slot of the track |          | early as UNREAD, so a formatter that resumes | test=xcheck                  |
+|       | was shifted by 23 words.                     |          | mid-pair is re-framed at its next pair. No   |                              |
+|       |                                              |          | first-word flag is needed.                   |                              |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| R2-4  | After a ring reset that swallowed a header,  | high     | ring_out_valid stays low after a ring reset  | test=ringreset with the      |
+|       | the node forwarded the two data beats of     |          | until the first idle input beat, then        | reset at every beat of a     |
+|       | that frame, and the next node could decode   |          | forwarding and framing start together. An    | frame                        |
+|       | the first as a header.                       |          | idle beat inside a frame ends it.            |                              |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| R2-5  | A read clock that stopped at a wrap turn     | high     | No toggle of the ungated read clock for 32   | test=restart with the clock  |
+|       | with lock high left the domain running with  |          | core cycles while STARTING or RUNNING stops  | stopped and lock high        |
+|       | a pair in reading, so the next wrap was      |          | the domain with cause 4.                     |                              |
+|       | compared against the old pair and the next   |          |                                              |                              |
+|       | start was ignored.                           |          |                                              |                              |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| R2-6  | A ring reset during a register write cleared | high     | The address and data registers have no reset | test=ringreset with the      |
+|       | the address and data registers while the     |          | and load only while the channel is idle. The | reset in each cycle of a     |
+|       | core captured them, so the core could store  |          | level request is cleared by the ring reset,  | write handshake, sign-off    |
+|       | mixed bits or decode a false stop.           |          | and no new request starts until the          | crossing check               |
+|       |                                              |          | acknowledge is seen low.                     |                              |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
