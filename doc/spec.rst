@@ -176,7 +176,9 @@ section 5.
 
 Pair framing uses the pair number. A word whose pair number differs from that
 of the track's receiving slot ends that slot early, with cause UNREAD, and the
-word is taken as word 0 of the next slot. After a core reset the first word
+word is taken as word 0 of the next slot. The early end takes effect only when
+that word is taken, which waits while the next slot is not free. After a core
+reset the first word
 of each track is taken as word 0. A formatter that resumes in mid-pair is
 therefore re-framed at its next pair, and the partial pair is reported
 unread.
@@ -537,28 +539,31 @@ measured values replace these in the README's table of results.
 8.1  Core and Macros
 --------------------
 
-The core is about 2,540 by 1,700 um (4.32 mm2, 1.49:1) and is fixed from the
-first synthesis. The SRAMs (784.48 by 191.34 um, signal pins along one long
-edge) stand in two columns, banks 0 to 3 on the west and 4 to 7 on the east,
-each column 150 um in from its edge. The planned lower-left corners are given
-below.
+The core is 2,540.16 by 1,701.00 um (5,292 sites by 450 rows, 4.32 mm2,
+1.49:1) inside a die of 2,560.32 by 1,721.16 um, and is fixed from the first
+synthesis. The SRAMs (784.48 by 191.34 um, signal pins along one long edge)
+stand in two columns, banks 0 to 3 on the west and 4 to 7 on the east, each
+column 150 um in from its core edge. The planned lower-left corners in die
+coordinates, snapped to the site and row grid, are given below.
 
 ======  ======  ===========  ========  ===================
 Bank    Column  Orientation  Pins      Lower left (um)
 ======  ======  ===========  ========  ===================
-0       west    MX           north     (150.00, 0.00)
-1       west    R0           south     (150.00, 658.66)
-2       west    MX           north     (150.00, 850.00)
-3       west    R0           south     (150.00, 1508.66)
-4       east    MX           north     (1605.52, 0.00)
-5       east    R0           south     (1605.52, 658.66)
-6       east    MX           north     (1605.52, 850.00)
-7       east    R0           south     (1605.52, 1508.66)
+0       west    MX           north     (159.84, 10.08)
+1       west    R0           south     (159.84, 667.80)
+2       west    MX           north     (159.84, 859.14)
+3       west    R0           south     (159.84, 1519.74)
+4       east    MX           north     (1615.68, 10.08)
+5       east    R0           south     (1615.68, 667.80)
+6       east    MX           north     (1615.68, 859.14)
+7       east    R0           south     (1615.68, 1519.74)
 ======  ======  ===========  ========  ===================
 
 Banks 1 and 2 stand back to back. The column height leaves
-(1,700 - 4 x 191.34) / 2 = 467.32 um for each of the two logic bands, and a
-keep-out of at least 20 um is kept along each SRAM pin edge.
+(1,701.00 - 4 x 191.34) / 2 = 467.82 um for each of the two logic bands.
+Because banks 1 and 2 snap down to a row, band 0-1 is 466.38 um tall and band
+2-3 is 469.26 um. A keep-out of 20 um lies along each SRAM pin edge and one of
+5 um along the other sides.
 
 8.2  Regions
 ------------
@@ -568,17 +573,17 @@ Besides the SRAMs, the core is divided into the regions below.
 ===============  ===================  ==========  =========================================
 Region           Size (um)            Area mm2    Contents
 ===============  ===================  ==========  =========================================
-West strip       150 x 1,700          0.255       clk_rda pin registers, FIFO storage and
+West strip       150 x 1,701          0.255       clk_rda pin registers, FIFO storage and
                                                   write side, clock root
-Band (four)      784.48 x 467.32      0.367       capture and write registers of two banks,
+Band (four)      784.48 x 467         0.367       capture and write registers of two banks,
                                                   word registers, compares and engines of
                                                   four tracks, their slot control and FIFO
                                                   read sides
-Centre column    671.04 x 1,700       1.141       formatter registers, write distribution
+Centre column    671.36 x 1,701       1.142       formatter registers, write distribution
                                                   and queue (south), locator and domain
                                                   controls (middle), ring node and test
                                                   logic (north)
-East strip       150 x 1,700          0.255       as the west strip, for clk_rdb
+East strip       150 x 1,701          0.255       as the west strip, for clk_rdb
 ===============  ===================  ==========  =========================================
 
 Band 0-1 of each column holds tracks 0 to 3 (east 8 to 11) and band 2-3 holds
@@ -601,7 +606,7 @@ in the integration notes.
 ----------------
 
 clk_core enters at the south centre. Its farthest sinks, the capture registers
-at the outer end of banks 3 and 7, lie about 1,120 + 1,510 = 2,630 um away. A
+at the outer end of banks 3 and 7, lie about 1,120 + 1,520 = 2,640 um away. A
 placed buffer trunk on Metal5 and Metal4, with segments of about 400 um and a
 non-default rule, runs north up the centre column and splits into an H to the
 four bands. The tree builder works below the trunk taps. clk_core has no root
@@ -619,11 +624,25 @@ ring ports are balanced to the mean arrival of their clock.
 ---------------
 
 The grid has Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
-straps over the whole core, the SRAMs included. The Metal5 straps cross the
-Metal4 supply pins of the SRAMs. TopMetal2 carries nothing of the block. The
-block's supply pins are its TopMetal1 straps, fed where the chip's TopMetal2
-straps cross them, and the integration notes give the strap pitch assumed for
-the IR-drop analysis. Signals use Metal1 to Metal5.
+straps over the whole core, the SRAMs included. TopMetal2 carries nothing of
+the block. The block's supply pins are its TopMetal1 straps, fed where the
+chip's TopMetal2 straps cross them, and the integration notes give the strap
+pitch assumed for the IR-drop analysis. Signals use Metal1 to Metal5. The
+planned straps are listed below.
+
+=========  ===========  =========  ==========  ================================
+Layer      Direction    Width um   Pitch um    Use
+=========  ===========  =========  ==========  ================================
+Metal1     horizontal   0.44       row         cell rails
+Metal5     horizontal   2.20       37.80       straps over the cells
+Metal5     horizontal   2.20       18.90       straps over the SRAMs
+TopMetal1  vertical     4.00       75.60       straps and supply pins
+=========  ===========  =========  ==========  ================================
+
+The SRAM supply pins (VDD!, VDDARRAY! and VSS!) are vertical Metal4 bars, and
+VDD! is only 38.8 um tall. The Metal5 straps over an SRAM are therefore placed
+at half the pitch, so that each bar is crossed at least twice. VDD! and
+VDDARRAY! both join VDD.
 
 ====================
 9  Sizes and Margins
@@ -653,19 +672,19 @@ as placed with 16 engines. The placed-cell estimate of 1.1 mm2 gives an
 average of 32.8 um2 per cell. The utilization counts cells and macros over
 the core, as follows.
 
-===========================================  ================================
+===========================================  ==========================================
 Quantity                                     Value
-===========================================  ================================
+===========================================  ==========================================
 One SRAM                                     784.48 x 191.34 um = 0.1501 mm2
 Eight SRAMs                                  1.2008 mm2
-Core                                         2,540 x 1,700 um = 4.318 mm2
-Placed area at 52%                           2.2454 mm2
-Area left for cells                          1.0445 mm2
-Cells that fit at 32.8 um2                   about 31,800
-Planned 33,500 cells (1.10 mm2)              53.3%
-===========================================  ================================
+Core                                         2,540.16 x 1,701.00 um = 4.3208 mm2
+Placed area at 52%                           2.2468 mm2
+Area left for cells                          1.0460 mm2
+Cells that fit at 32.8 um2                   about 31,900
+Planned 33,500 cells (1.10 mm2)              53.2%
+===========================================  ==========================================
 
-The plan with 16 engines is 1.3 points over the target, so SYNDROME_ENGINES
+The plan with 16 engines is 1.2 points over the target, so SYNDROME_ENGINES
 and the core size are set together from the first synthesis. SYNDROME_ENGINES
 stays at 16 until then. Sharing an engine removes its update logic but keeps
 the syndrome registers of both tracks, so an engine removed saves less than
@@ -710,7 +729,7 @@ Record latency, uncontended         13 cycles       12 cycles       1 cycle
 Free FIFO entries at the peak       4               15              11 entries
 clk_core insertion                  2.7 ns          2.5 ns          0.2 ns
 Read clock insertion                2.7 ns          1.8 ns          0.9 ns
-Utilization                         52%             53.3%           -1.3 points
+Utilization                         52%             53.2%           -1.2 points
 ==================================  ==============  ==============  =============
 
 9.4  Parameters
