@@ -116,8 +116,9 @@ Bit  Cause     Condition
 1    BURST     burst > BURST_LIMIT
 2    DISAGREE  the locator disagrees with the compare in either codeword
 3    CUT       the pair was being read when its domain stopped
-4    UNREAD    the pair was never read back, because its reference arrived
-               before or during a stop, or the pair was ended early
+4    UNREAD    the pair was never read back, because it was ready or being
+               received at a stop, was begun while its domain was stopped,
+               or was ended early
 ===  ========  ===============================================================
 
 The count, burst and agreement are defined in the specification, sections 3.5
@@ -135,7 +136,7 @@ A read-back byte is taken at a rising edge of the forwarded clock when its
 lane's valid bit is high. Data and valid are valid from 2.0 ns to 11.0 ns
 after the rising edge at the pin. The clock runs at 10 to 40 MHz and its
 period is never shorter than 24.5 ns. A clock that shows no edge for 32 core
-cycles (267 ns) is taken as stopped.
+cycles (267 ns) while the domain is STARTING or RUNNING is taken as stopped.
 
 Each track returns the 480 bytes of each pair in pair byte order, and its
 pairs in the order of their references. Beats with valid low may fall
@@ -245,10 +246,11 @@ Addr   Name         Access  Reset       Contents
 
 After a core reset STATUS reads both domains STOPPED with stop causes 0. Its
 SHADOW_VALID bit always reads 1, because a read is acknowledged only once the
-shadows are valid. The last stop cause is coded 1 for a command, 2 for loss of lock, 3 for a FIFO
-overflow and 4 for loss of clock. When several causes come in one cycle, the
-lowest code is recorded. Addresses not listed read 0, and writes to them have
-no effect. Both are acknowledged under the rules of section 5.2.
+shadows are valid. The last stop cause is coded 1 for a command, 2 for loss of
+lock, 3 for a FIFO overflow and 4 for loss of clock. When several causes come
+in one cycle, the lowest code is recorded. Addresses not listed read 0, and
+writes to them have no effect. Both are acknowledged under the rules of
+section 5.2.
 
 RECORDS, CUTS and DISAGREE count at the transfer of a record on the record
 port, and PAIRS counts when the grader grades a pair. PEAK_FILL holds the
@@ -368,7 +370,7 @@ following table.
 ==================  ===============================  =============================================
 Port                During its reset                 After release
 ==================  ===============================  =============================================
-fmt_ref_ready       low (core reset)                 rises from the next clk_core edge
+fmt_ref_ready       low (core reset)                 can rise from the next clk_core edge
 fmt_ref_valid and   ignored (core reset)             a word offered in the first cycle is taken
 word                                                 once ``fmt_ref_ready`` is high
 fmt_rec_valid       low (core reset)                 low until a pair is graded
