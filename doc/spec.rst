@@ -599,7 +599,7 @@ multiplexers and core-side synchronizers are placed in the band.
 Read channel A is on the west edge, B on the east, the formatter, clk_core and
 ``rst_core_n`` on the south, and the ring and test ports on the north. The
 pins of tracks 0 to 3 lie beside band 0-1 and those of tracks 4 to 7 beside
-band 2-3, with the read clock and lock between them. The pin order is given
+band 2-3, with the read clock and lock between them. The pin regions are given
 in the integration notes.
 
 8.4  Clock Trees
