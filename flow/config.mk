@@ -1,0 +1,67 @@
+# =============================================================================
+# config.mk  -  layout settings of dibang_rwv
+# =============================================================================
+
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR  := $(abspath $(FLOW_SCRIPTS)/..)
+
+export DESIGN_NAME     = dibang_rwv
+export DESIGN_NICKNAME = dibang_rwv
+export PLATFORM        = ihp-sg13g2
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+
+export SDC_FILE              = $(PROJECT_DIR)/constraints/dibang_rwv.sdc
+export RWV_SDC_FILE          = $(SDC_FILE)
+export ADDITIONAL_LEFS       = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS        = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS  = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS  = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS   = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export CORNERS               = slow fast
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# Core of 5,292 sites by 450 rows (2,540.16 by 1,701.00 um, 1.49:1), sized for
+# 52% with cells and SRAMs over the core. The margins are whole sites and rows
+# (10.08 and 11.34 um), so that the rows start exactly on the core edge.
+export DIE_AREA  = 0 0 2560.32 1723.68
+export CORE_AREA = 10.08 11.34 2550.24 1712.34
+
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO    = 20 20
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+export RWV_SRAM_COLUMN_INSET = 150
+export RWV_SRAM_KEEPOUT      = 20
+export RWV_SRAM_SIDE_HALO    = 5
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_checks.tcl
+
+export RWV_SCAN_CHAINS = 16
+
+export PLACE_DENSITY      = 0.60
+export GPL_TIMING_DRIVEN  = 1
+export SKIP_REPORT_METRICS = 0
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.1

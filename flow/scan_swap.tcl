@@ -1,0 +1,63 @@
+# =============================================================================
+# scan_swap.tcl  -  scan twins for every flop
+# =============================================================================
+
+# The swap runs before the power grid, since the kit's scan cells cannot be
+# swapped in once the grid is built. Each flop keeps its name, so that
+# equivalence pairs it with the RTL.
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set scan_en [[$block findBTerm scan_en] getNet]
+if {$scan_en eq "NULL"} {
+    utl::error FLW 910 "Port scan_en drives no net."
+}
+
+# -----------------------------------------------------------------------------
+# Flops to scan flops
+# -----------------------------------------------------------------------------
+set swapped 0
+set kept    {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(dfrbp\w*)$} $name -> kind]} continue
+
+    set twin [$db findMaster sg13g2_s$kind]
+    if {$twin eq "NULL"} {
+        lappend kept $name
+        continue
+    }
+
+    set old_name [$inst getName]
+    $inst rename ${old_name}__unscanned
+    set scan [odb::dbInst_create $block $twin $old_name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            [$scan findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+    }
+    [$scan findITerm SCE] connect $scan_en
+    odb::dbInst_destroy $inst
+    incr swapped
+}
+if {[llength $kept]} {
+    utl::error FLW 911 "No scan twin for [lsort -unique $kept]."
+}
+utl::info FLW 912 "$swapped flops swapped for scan flops."
+
+# -----------------------------------------------------------------------------
+# Clock gate test enables
+# -----------------------------------------------------------------------------
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    set enable [$inst findITerm SCE]
+    if {$enable eq "NULL"} {
+        utl::error FLW 913 "Clock gate [$inst getName] has no test enable."
+    }
+    if {[$enable getNet] ne $scan_en} {
+        utl::warn FLW 914 "Clock gate [$inst getName]: test enable tied to scan_en."
+        $enable disconnect
+        $enable connect $scan_en
+    }
+}
