@@ -1,0 +1,66 @@
+# =============================================================================
+# placed_timing.tcl  -  slack by clock of a placed layout
+# =============================================================================
+
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram     RM_IHPSG13_1P_512x64_c2_bm_bist
+set out      $::env(TIMING_DIR)
+file mkdir $out
+
+define_corners slow fast
+read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $platform/lib/${sram}_slow_1p08V_125C.lib
+read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $platform/lib/${sram}_fast_1p32V_m55C.lib
+read_db $::env(TIMING_DB)
+read_sdc constraints/$::env(TIMING_MODE).sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# -----------------------------------------------------------------------------
+# Endpoints by group
+# -----------------------------------------------------------------------------
+# Slack of every failing endpoint, summed by path group (the capture clock,
+# or the group of an exception), at each corner.
+proc group_figures {file} {
+    set figures {}
+    set group ""
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^(?:max|min)_delay/(?:setup|hold) group (.+)$} $line -> group]} {
+            dict set figures $group worst ""
+            dict set figures $group total 0.0
+            dict set figures $group failing 0
+            continue
+        }
+        if {$group ne "" && [regexp {\s(-?\d+\.\d+)\s+\((?:MET|VIOLATED)\)\s*$} $line -> slack]} {
+            if {[dict get $figures $group worst] eq ""} {
+                dict set figures $group worst $slack
+            }
+            if {$slack < 0} {
+                dict set figures $group total [expr {[dict get $figures $group total] + $slack}]
+                dict set figures $group failing [expr {[dict get $figures $group failing] + 1}]
+            }
+        }
+    }
+    close $channel
+    return $figures
+}
+
+set summary [open $out/summary.txt w]
+puts $summary [format "%-6s %-5s %-26s %9s %11s %8s" check corner group worst total failing]
+foreach {check delay} {setup max hold min} {
+    foreach corner {slow fast} {
+        set file $out/${check}_$corner.txt
+        report_checks -path_delay $delay -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
+            -format end > $file
+        dict for {group facts} [group_figures $file] {
+            puts $summary [format "%-6s %-5s %-26s %9s %11.3f %8d" $check $corner $group \
+                [dict get $facts worst] [dict get $facts total] [dict get $facts failing]]
+        }
+        report_checks -path_delay $delay -corner $corner -group_path_count 10 -fields {fanout cap slew} \
+            -digits 3 > $out/${check}_${corner}_paths.txt
+    }
+}
+close $summary
+puts [read [open $out/summary.txt]]
