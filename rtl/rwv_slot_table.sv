@@ -1,0 +1,297 @@
+// =============================================================================
+// rwv_slot_table.sv  -  reference slot states and record scanner
+// =============================================================================
+
+module rwv_slot_table
+  import rwv_pkg::TRACKS;
+  import rwv_pkg::SLOTS;
+  import rwv_pkg::LANES;
+  import rwv_pkg::CAUSE_CUT;
+  import rwv_pkg::CAUSE_UNREAD;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // Intake port
+  input  logic [3:0]             intake_track,
+  output logic [1:0]             intake_slot,
+  output logic                   intake_open,
+  output logic                   intake_receiving,
+  output logic [15:0]            intake_pair,
+  input  logic                   intake_alloc,
+  input  logic                   intake_unread,
+  input  logic [15:0]            intake_new_pair,
+  input  logic                   intake_finish,
+  input  logic                   intake_abort,
+
+  // Read domains, die A in bit 0
+  input  logic [1:0]             stop_pulse,
+
+  // Tracks
+  input  logic [TRACKS-1:0]      pair_begin,
+  input  logic [TRACKS-1:0]      pair_last,
+  output logic [TRACKS-1:0][1:0] rd_slot,
+  output logic [TRACKS-1:0]      rd_slot_valid,
+
+  // Grader
+  input  logic                   grade_valid,
+  input  logic [3:0]             grade_track,
+  input  logic [1:0]             grade_slot,
+  input  logic [2:0]             grade_cause,
+
+  // Record queue
+  input  logic                   record_room,
+  output logic                   record_push,
+  output logic [3:0]             record_track,
+  output logic [15:0]            record_pair,
+  output logic [4:0]             record_cause
+);
+
+  localparam int ENTRIES = TRACKS * SLOTS;
+
+  typedef enum logic [2:0] {
+    FREE      = 3'd0,
+    RECEIVING = 3'd1,
+    READY     = 3'd2,
+    READING   = 3'd3,
+    GRADING   = 3'd4,
+    GRADED    = 3'd5
+  } slot_state_t;
+
+  localparam logic [4:0] MASK_CUT    = 5'(1 << CAUSE_CUT);
+  localparam logic [4:0] MASK_UNREAD = 5'(1 << CAUSE_UNREAD);
+
+  // ---------------------------------------------------------------------------
+  // Slot storage
+  // ---------------------------------------------------------------------------
+
+  // A slot is queued from allocation until the read pointer passes it. A
+  // freed unread slot keeps the bit until then, so the write pointer can never
+  // overtake the read pointer.
+  slot_state_t [ENTRIES-1:0]       state;
+  logic        [ENTRIES-1:0]       unread;
+  logic        [ENTRIES-1:0]       queued;
+  logic        [ENTRIES-1:0][15:0] pair;
+  logic        [ENTRIES-1:0][4:0]  cause;
+
+  // ---------------------------------------------------------------------------
+  // Track pointers
+  // ---------------------------------------------------------------------------
+
+  logic [TRACKS-1:0][1:0] write_pointer;
+  logic [TRACKS-1:0][1:0] read_pointer;
+  logic [TRACKS-1:0][1:0] reading_slot;
+  logic [TRACKS-1:0]      skip;
+
+  for (genvar track = 0; track < TRACKS; track++) begin : g_track
+    logic [5:0] read_index;
+
+    assign read_index           = {4'(track), read_pointer[track]};
+    assign rd_slot[track]       = read_pointer[track];
+    assign rd_slot_valid[track] = queued[read_index] && !unread[read_index] && state[read_index] == READY;
+    assign skip[track]          = queued[read_index] && unread[read_index];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_pointer[track] <= '0;
+        read_pointer[track]  <= '0;
+        reading_slot[track]  <= '0;
+      end else begin
+        if (intake_alloc && intake_track == 4'(track)) begin
+          write_pointer[track] <= write_pointer[track] + 1'b1;
+        end
+        if (pair_begin[track]) begin
+          reading_slot[track] <= read_pointer[track];
+        end
+        if (pair_begin[track] || skip[track]) begin
+          read_pointer[track] <= read_pointer[track] + 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Intake lookup
+  // ---------------------------------------------------------------------------
+
+  logic [5:0] open_index;
+  logic [5:0] receive_index;
+
+  assign intake_slot   = write_pointer[intake_track];
+  assign open_index    = {intake_track, intake_slot};
+  assign receive_index = {intake_track, intake_slot - 2'd1};
+
+  assign intake_open      = state[open_index] == FREE && !queued[open_index];
+  assign intake_receiving = state[receive_index] == RECEIVING;
+  assign intake_pair      = pair[receive_index];
+
+  // ---------------------------------------------------------------------------
+  // Record scanner
+  // ---------------------------------------------------------------------------
+
+  logic [ENTRIES-1:0] graded;
+  logic [5:0]         scan_base;
+  logic [5:0]         scan_pick;
+  logic               scan_found;
+
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_graded
+    assign graded[index] = state[index] == GRADED;
+  end
+
+  // Lowest set bit, searched in eight groups of eight to keep the depth low
+  function automatic logic [6:0] first_set(input logic [ENTRIES-1:0] vector);
+    logic [7:0]      group_any;
+    logic [7:0][2:0] group_first;
+    logic [6:0]      result;
+    group_any   = '0;
+    group_first = '0;
+    for (int group = 0; group < 8; group++) begin
+      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+        if (vector[8*group + bit_index]) begin
+          group_first[group] = 3'(bit_index);
+        end
+      end
+      group_any[group] = |vector[8*group +: 8];
+    end
+    result = '0;
+    for (int group = 7; group >= 0; group--) begin
+      if (group_any[group]) begin
+        result = {1'b1, 3'(group), group_first[group]};
+      end
+    end
+    return result;
+  endfunction
+
+  logic [ENTRIES-1:0] upper_mask;
+  logic [6:0]         upper_first;
+  logic [6:0]         any_first;
+
+  assign upper_mask  = {ENTRIES{1'b1}} << scan_base;
+  assign upper_first = first_set(graded & upper_mask);
+  assign any_first   = first_set(graded);
+  assign scan_found  = any_first[6];
+  assign scan_pick   = upper_first[6] ? upper_first[5:0] : any_first[5:0];
+
+  assign record_push  = scan_found && record_room;
+  assign record_track = scan_pick[5:2];
+  assign record_pair  = pair[scan_pick];
+  assign record_cause = cause[scan_pick];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_base <= '0;
+    end else if (record_push) begin
+      scan_base <= scan_pick + 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slot state machines
+  // ---------------------------------------------------------------------------
+
+  for (genvar index = 0; index < ENTRIES; index++) begin : g_slot
+    localparam int          TRACK = index / SLOTS;
+    localparam logic [1:0]  SLOT  = 2'(index % SLOTS);
+    localparam int          DIE   = TRACK / LANES;
+
+    logic at_intake;
+    logic alloc_here;
+    logic finish_here;
+    logic abort_here;
+    logic begin_here;
+    logic last_here;
+    logic grade_here;
+    logic scan_here;
+    logic skip_here;
+    logic stop_here;
+
+    assign at_intake   = intake_track == 4'(TRACK);
+    assign alloc_here  = intake_alloc  && at_intake && write_pointer[TRACK] == SLOT;
+    assign finish_here = intake_finish && at_intake && write_pointer[TRACK] - 2'd1 == SLOT;
+    assign abort_here  = intake_abort  && at_intake && write_pointer[TRACK] - 2'd1 == SLOT;
+    assign begin_here  = pair_begin[TRACK] && read_pointer[TRACK] == SLOT;
+    assign last_here   = pair_last[TRACK]  && reading_slot[TRACK] == SLOT;
+    assign grade_here  = grade_valid && grade_track == 4'(TRACK) && grade_slot == SLOT;
+    assign scan_here   = record_push && scan_pick == 6'(index);
+    assign skip_here   = skip[TRACK] && read_pointer[TRACK] == SLOT;
+    assign stop_here   = stop_pulse[DIE];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        state[index]  <= FREE;
+        unread[index] <= 1'b0;
+        queued[index] <= 1'b0;
+        cause[index]  <= '0;
+      end else begin
+        if (skip_here) begin
+          queued[index] <= 1'b0;
+        end
+
+        case (state[index])
+          FREE: begin
+            if (alloc_here) begin
+              state[index]  <= RECEIVING;
+              unread[index] <= intake_unread;
+              queued[index] <= 1'b1;
+              cause[index]  <= '0;
+            end
+          end
+
+          RECEIVING: begin
+            if (abort_here || (finish_here && (unread[index] || stop_here))) begin
+              state[index]  <= GRADED;
+              unread[index] <= 1'b1;
+              cause[index]  <= MASK_UNREAD;
+            end else if (finish_here) begin
+              state[index]  <= READY;
+            end else if (stop_here) begin
+              unread[index] <= 1'b1;
+            end
+          end
+
+          READY: begin
+            if (stop_here) begin
+              state[index]  <= GRADED;
+              unread[index] <= 1'b1;
+              cause[index]  <= MASK_UNREAD;
+            end else if (begin_here) begin
+              state[index]  <= READING;
+              queued[index] <= 1'b0;
+            end
+          end
+
+          READING: begin
+            if (stop_here) begin
+              state[index]  <= GRADED;
+              cause[index]  <= MASK_CUT;
+            end else if (last_here) begin
+              state[index]  <= GRADING;
+            end
+          end
+
+          GRADING: begin
+            if (grade_here) begin
+              state[index]  <= grade_cause == '0 ? FREE : GRADED;
+              cause[index]  <= {2'b00, grade_cause};
+            end
+          end
+
+          GRADED: begin
+            if (scan_here) begin
+              state[index]  <= FREE;
+            end
+          end
+
+          default: ;
+        endcase
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (alloc_here) begin
+        pair[index] <= intake_new_pair;
+      end
+    end
+  end
+
+endmodule
