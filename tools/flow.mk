@@ -1,0 +1,118 @@
+# =============================================================================
+# flow.mk  -  synthesis and layout with gatesyn and laypnr
+# =============================================================================
+
+FLOW_BUILD   ?= build/flow
+FLOW_RUN     ?= place_01
+FLOW_THREADS ?= 8
+
+SYNTH_DIR     = $(FLOW_BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/dibang_rwv.v
+RTL_SOURCES  ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \
+                    rtl/rwv_pkg.sv $(filter-out rtl/rwv_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+
+RUN_DIR     = $(FLOW_BUILD)/$(FLOW_RUN)
+RUN_RESULTS = $(RUN_DIR)/results
+RUN_LOGS    = $(RUN_DIR)/logs
+RUN_REPORTS = $(RUN_DIR)/reports
+
+LAYPNR   = /usr/local/bin/laypnr
+OPENROAD = openroad
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+.PHONY: synth synth-modules
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): tools/synthesis.tcl constraints/dibang_rwv.sdc $(RTL_SOURCES)
+	mkdir -p $(SYNTH_DIR)
+	gatesyn tools/synthesis.tcl $@.tmp flat $(RTL_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || (tail -40 $(SYNTH_DIR)/synth.log; exit 1)
+	mv $@.tmp $@
+
+# The same synthesis with every module kept, only to count cells by module.
+synth-modules:
+	mkdir -p $(SYNTH_DIR)/modules
+	gatesyn tools/synthesis.tcl $(SYNTH_DIR)/modules/dibang_rwv.v modules $(RTL_SOURCES) \
+	    > $(SYNTH_DIR)/modules/synth.log 2>&1 || (tail -40 $(SYNTH_DIR)/modules/synth.log; exit 1)
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+# Each run lives in its own folder, and build/flow/current points at the last.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/config.mk) \
+    WORK_HOME=$(abspath $(RUN_DIR)) \
+    RESULTS_DIR=$(abspath $(RUN_RESULTS)) \
+    LOG_DIR=$(abspath $(RUN_LOGS)) \
+    REPORTS_DIR=$(abspath $(RUN_REPORTS)) \
+    OBJECTS_DIR=$(abspath $(RUN_DIR)/objects) \
+    OPENROAD_EXE=$(LAYPNR) \
+    SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+    NUM_CORES=$(FLOW_THREADS)
+
+PLACE_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+               3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+.PHONY: place place-ci layout-defs layout-picture floorplan-check
+
+# Through detailed placement, with a DEF of every stage and a picture.
+place: $(SYNTH_NETLIST)
+	mkdir -p $(RUN_DIR)
+	ln -sfn $(FLOW_RUN) $(FLOW_BUILD)/current
+	$(ORFS) do-yosys do-1_synth do-floorplan do-place > $(RUN_DIR)/flow.log 2>&1 \
+	    || (tail -60 $(RUN_DIR)/flow.log; exit 1)
+	$(MAKE) -f tools/flow.mk layout-defs layout-picture FLOW_RUN=$(FLOW_RUN)
+	cp $(RUN_RESULTS)/1_2_yosys.v $(RUN_RESULTS)/1_synth.v
+
+# CI: through global placement. The placement hook stops the run on an
+# unconstrained endpoint, an illegal macro or an unconnected supply, and a
+# name in the constraints that matches nothing stops it here.
+place-ci: FLOW_RUN = ci
+place-ci: $(SYNTH_NETLIST)
+	rm -rf $(RUN_DIR)
+	mkdir -p $(RUN_DIR)
+	$(ORFS) do-yosys do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
+	    > $(RUN_DIR)/flow.log 2>&1 || (tail -60 $(RUN_DIR)/flow.log; exit 1)
+	! grep -H -E "STA-0[0-9]+\].*(not found|does nothing)" \
+	    $(RUN_LOGS)/*.log
+	$(MAKE) -f tools/flow.mk layout-defs FLOW_RUN=ci PLACE_STAGES=3_3_place_gp
+
+# laypnr's databases are its own, so every stage is also written as DEF.
+layout-defs:
+	for stage in $(PLACE_STAGES); do \
+	    test -f $(RUN_RESULTS)/$$stage.odb || continue; \
+	    echo "read_db $(RUN_RESULTS)/$$stage.odb; write_def $(RUN_RESULTS)/$$stage.def" > $(RUN_DIR)/objects/def_$$stage.tcl; \
+	    $(LAYPNR) -exit $(RUN_DIR)/objects/def_$$stage.tcl > $(RUN_LOGS)/def_$$stage.log 2>&1 || exit 1; \
+	done
+
+layout-picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RUN_RESULTS)/3_5_place_dp.def PICTURE_PNG=$(RUN_DIR)/placed.png \
+	    $(OPENROAD) -exit scripts/layout_picture.tcl > $(RUN_LOGS)/picture.log 2>&1
+
+floorplan-check:
+	CHECK_DEF=$(RUN_RESULTS)/3_5_place_dp.def CHECK_CONFIG=flow/config.mk CHECK_SCAN=1 \
+	    $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
+
+# Slack by clock of the placed layout, in each sign-off mode.
+.PHONY: place-timing
+place-timing:
+	for mode in func shift; do \
+	    TIMING_DB=$(RUN_RESULTS)/3_5_place_dp.odb TIMING_MODE=$$mode TIMING_DIR=$(RUN_REPORTS)/timing_$$mode \
+	        $(LAYPNR) -exit scripts/placed_timing.tcl > $(RUN_LOGS)/timing_$$mode.log 2>&1 \
+	        || { tail -30 $(RUN_LOGS)/timing_$$mode.log; exit 1; }; \
+	    cat $(RUN_REPORTS)/timing_$$mode/summary.txt; \
+	done
+
+# The check must fail on the faults of the bad input, each by name.
+CASE_DIR = tests/cases/floorplan_bad
+CASE_FAILS = west_orientation keepout_setting keepout_cells pin_sides layer_settings chain_count chain_cover
+
+.PHONY: floorplan-check-case
+floorplan-check-case:
+	! CHECK_DEF=$(RUN_RESULTS)/3_5_place_dp.def CHECK_CONFIG=$(CASE_DIR)/config.mk CHECK_EDIT=$(CASE_DIR)/edit.tcl CHECK_SCAN=1 \
+	    $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(RUN_REPORTS)/floorplan_check_case.log 2>&1
+	grep "^FAIL" $(RUN_REPORTS)/floorplan_check_case.log
+	for check in $(CASE_FAILS); do grep -q "^FAIL  $$check " $(RUN_REPORTS)/floorplan_check_case.log || exit 1; done
