@@ -103,7 +103,14 @@ module rwv_front_end #(
     .rst_n_out (domain_rst_n)
   );
 
-  assign live_raw = domain_rst_n;
+  // The core samples a flop of its own, not the reset net
+  always_ff @(posedge clk_rd_gated or negedge domain_rst_n) begin
+    if (!domain_rst_n) begin
+      live_raw <= 1'b0;
+    end else begin
+      live_raw <= 1'b1;
+    end
+  end
 
   // ===========================================================================
   // Pin registers
