@@ -91,22 +91,22 @@ module rwv_ref_buffer
       skid_valid    <= skid_next;
 
       if (head_free) begin
-        if (skid_valid) begin
-          head_valid  <= 1'b1;
-          head_track  <= skid_track;
-          head_pair   <= skid_pair;
-          head_unread <= skid_unread || stopped[skid_track[3]];
-        end else begin
-          head_valid  <= port_fire;
-          head_track  <= fmt_ref_track;
-          head_pair   <= fmt_ref_pair;
-          head_unread <= port_unread;
-        end
+        head_valid <= skid_valid || port_fire;
+      end
+
+      if (head_free && skid_valid) begin
+        head_track  <= skid_track;
+        head_pair   <= skid_pair;
+        head_unread <= skid_unread || stopped[skid_track[3]];
+      end else if (head_free && port_fire) begin
+        head_track  <= fmt_ref_track;
+        head_pair   <= fmt_ref_pair;
+        head_unread <= port_unread;
       end else begin
         head_unread <= head_unread || stopped[head_track[3]];
       end
 
-      if (!head_free && !skid_valid) begin
+      if (!head_free && port_fire) begin
         skid_track  <= fmt_ref_track;
         skid_pair   <= fmt_ref_pair;
         skid_unread <= port_unread;
@@ -117,10 +117,12 @@ module rwv_ref_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (head_free) begin
-      head_data <= skid_valid ? skid_data : fmt_ref_data;
+    if (head_free && skid_valid) begin
+      head_data <= skid_data;
+    end else if (head_free && port_fire) begin
+      head_data <= fmt_ref_data;
     end
-    if (!head_free && !skid_valid) begin
+    if (!head_free && port_fire) begin
       skid_data <= fmt_ref_data;
     end
   end
