@@ -120,27 +120,44 @@ utl::info FLW 921 "[dict size $second_of] synchronizer first stages held ahead o
 # -----------------------------------------------------------------------------
 # Chains per domain
 # -----------------------------------------------------------------------------
-# Every domain gets a chain, and each further chain goes to the domain whose
-# chains are longest, which gives chains in proportion to the flops.
+# Every domain gets at least one chain. Of all ways to share the chains, the
+# one with the shortest longest chain is taken, and of those the one with the
+# least sum of squared lengths, which keeps the other chains even too.
 set counts {}
 dict for {inst facts} $flops {
     dict incr counts [dict get $facts domain]
 }
-set chains_of {}
-dict for {domain count} $counts {
-    dict set chains_of $domain 1
-}
-while {[tcl::mathop::+ {*}[dict values $chains_of]] < $chain_count} {
-    set longest ""
-    set length  0
-    dict for {domain count} $counts {
-        set per_chain [expr {double($count) / [dict get $chains_of $domain]}]
-        if {$per_chain > $length} {
-            set longest $domain
-            set length  $per_chain
+
+proc shares {domains total} {
+    if {[llength $domains] == 1} {
+        return [list [list $total]]
+    }
+    set found {}
+    for {set first 1} {$first <= $total - [llength $domains] + 1} {incr first} {
+        foreach rest [shares [lrange $domains 1 end] [expr {$total - $first}]] {
+            lappend found [concat $first $rest]
         }
     }
-    dict incr chains_of $longest
+    return $found
+}
+
+set domains [lsort [dict keys $counts]]
+set best    {}
+foreach share [shares $domains $chain_count] {
+    set longest 0
+    set squares 0.0
+    foreach domain $domains chains $share {
+        set length  [expr {double([dict get $counts $domain]) / $chains}]
+        set longest [expr {max($longest, ceil($length))}]
+        set squares [expr {$squares + $chains * $length * $length}]
+    }
+    if {$best eq "" || $longest < [lindex $best 0] || ($longest == [lindex $best 0] && $squares < [lindex $best 1])} {
+        set best [list $longest $squares $share]
+    }
+}
+set chains_of {}
+foreach domain $domains chains [lindex $best 2] {
+    dict set chains_of $domain $chains
 }
 
 # -----------------------------------------------------------------------------
