@@ -322,37 +322,64 @@ proc scan_loads {net {inverted 0}} {
     return $loads
 }
 
-# The flop that a first stage feeds, or "" where it is no first stage.
+# The driver behind a net, through buffers: "port", "constant" or a cell.
+proc source_of {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            return port
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} continue
+        set driver [$iterm getInst]
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            return [source_of [[$driver findITerm A] getNet]]
+        }
+        if {[string match sg13g2_tie* $master]} {
+            return constant
+        }
+        return $driver
+    }
+    return none
+}
+
+# The second stage that a synchronizer's first stage feeds, or "". A first
+# stage takes a port, a constant or a flop of another domain, and its output
+# reaches nothing but the data pin of a flop of its own domain (and the scan
+# path).
 proc second_stage {inst} {
     set q_net [[$inst findITerm Q] getNet]
     if {$q_net eq "NULL"} {
         return ""
     }
     set loads {}
-    foreach iterm [$q_net getITerms] {
-        if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "D"} {
-            lappend loads [$iterm getInst]
+    foreach bterm [$q_net getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} {
+            lappend loads [$bterm getName]
         }
     }
-    if {[llength $loads] != 1 || ![is_flop [lindex $loads 0]]} {
+    foreach iterm [$q_net getITerms] {
+        if {[$iterm getIoType] ne "INPUT" || [[$iterm getMTerm] getName] eq "SCD"} continue
+        lappend loads $iterm
+    }
+    if {[llength $loads] != 1 || [string match scan_out* [lindex $loads 0]]} {
         return ""
     }
-    set d_net [[$inst findITerm D] getNet]
-    foreach bterm [$d_net getBTerms] {
-        if {[$bterm getIoType] eq "INPUT"} {
-            return [lindex $loads 0]
-        }
+    set load [lindex $loads 0]
+    if {[catch {$load getMTerm}] || [[$load getMTerm] getName] ne "D"} {
+        return ""
     }
-    foreach iterm [$d_net getITerms] {
-        if {[$iterm getIoType] ne "OUTPUT"} continue
-        set source [$iterm getInst]
-        set master [[$source getMaster] getName]
-        if {[string match sg13g2_tie* $master]} {
-            return [lindex $loads 0]
-        }
-        if {[is_flop $source] && [domain_of $source] ne [domain_of $inst]} {
-            return [lindex $loads 0]
-        }
+    set second [$load getInst]
+    if {![is_flop $second] || [domain_of $second] ne [domain_of $inst]} {
+        return ""
+    }
+    set source [source_of [[$inst findITerm D] getNet]]
+    if {$source in {port constant}} {
+        return $second
+    }
+    if {$source ne "none" && [is_flop $source] && [domain_of $source] ne [domain_of $inst]} {
+        return $second
     }
     return ""
 }
@@ -376,6 +403,7 @@ set broken {}
 set crossing {}
 set sync_ends {}
 set inversions 0
+set first_stages 0
 for {set index 0} {$index < $chain_count} {incr index} {
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
@@ -397,6 +425,9 @@ for {set index 0} {$index < $chain_count} {incr index} {
         }
         if {$previous ne ""} {
             set second [second_stage $previous]
+            if {$second ne ""} {
+                incr first_stages
+            }
             if {$second ne "" && ($kind ne "flop" || $target ne $second)} {
                 lappend sync_ends "[$previous getName] in chain $index"
             }
@@ -444,7 +475,7 @@ if {$require_scan || [llength $broken] < $chain_count} {
     verdict chain_domains [expr {[llength $crossing] == 0}] \
         "[expr {[llength $crossing] ? [lrange $crossing 0 3] : "every chain in one clock domain"}]"
     verdict chain_synchronizers [expr {[llength $sync_ends] == 0}] \
-        "[expr {[llength $sync_ends] ? "first stages not followed by their second stage: [lrange $sync_ends 0 3]" : "every first stage is followed by its second stage"}]"
+        "$first_stages first stages, [expr {[llength $sync_ends] ? "[llength $sync_ends] not followed by their second stage: [lrange $sync_ends 0 3]" : "each followed by its second stage"}]"
 } else {
     puts "      scan chains not stitched yet"
 }
