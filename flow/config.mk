@@ -14,13 +14,18 @@ export PLATFORM        = ihp-sg13g2
 # -----------------------------------------------------------------------------
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 
+# The flow reads run-time copies of the SRAM Liberty with a corrected output
+# capacitance limit.
+SRAM_LIBS := $(PROJECT_DIR)/build/flow/lib
+$(shell $(FLOW_SCRIPTS)/sram_libs.sh $(SRAM_LIBS))
+
 export SDC_FILE              = $(PROJECT_DIR)/constraints/dibang_rwv.sdc
 export RWV_SDC_FILE          = $(SDC_FILE)
 export ADDITIONAL_LEFS       = $(PLATFORM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS        = $(PLATFORM_DIR)/gds/$(SRAM).gds
-export ADDITIONAL_SLOW_LIBS  = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS  = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
-export ADDITIONAL_TYP_LIBS   = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS  = $(SRAM_LIBS)/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS  = $(SRAM_LIBS)/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS   = $(SRAM_LIBS)/$(SRAM)_typ_1p20V_25C.lib
 export CORNERS               = slow fast
 
 # -----------------------------------------------------------------------------
