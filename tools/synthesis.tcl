@@ -15,8 +15,9 @@ set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 set_thread_count 8
 
 # The standard cells come first, since the first Liberty file sets the units.
+# The SRAM is read from the flow's run-time copy with its output limit mended.
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty $platform/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty build/flow/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef -library $platform/lef/sg13g2_stdcell.lef
 flow_source $platform/setRC.tcl
