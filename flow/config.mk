@@ -60,8 +60,8 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_checks.tcl
 
 export RWV_SCAN_CHAINS = 16
 
-export PLACE_DENSITY      = 0.60
-export GPL_TIMING_DRIVEN  = 1
+export PLACE_DENSITY       = 0.60
+export GPL_TIMING_DRIVEN   = 1
 export SKIP_REPORT_METRICS = 0
 
 # -----------------------------------------------------------------------------
