@@ -1,0 +1,2245 @@
+// =============================================================================
+// dibang_rwv_tb.sv  -  Dibang-RWV top-level self-checking testbench
+// =============================================================================
+
+`timescale 1ns / 1ps
+
+module dibang_rwv_tb;
+
+  import rwv_tb_code_pkg::*;
+  import rwv_tb_pairs_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Constants
+  // ---------------------------------------------------------------------------
+
+  localparam real DRIVE_DELAY      = 1.0;
+  localparam real READ_DRIVE_DELAY = 6.0;
+  localparam real RING_DRIVE_DELAY = 5.0;
+  localparam real RING_PERIOD      = 40.0;
+  localparam real READ_PERIOD      = 24.5;
+  localparam real SLOW_READ_PERIOD = 100.0;
+
+  localparam int  FIFO_DEPTH        = 32;
+  localparam int  DRAIN_CYCLES      = 150;
+  localparam int  LOCK_STOP_CYCLES  = 8;
+  localparam int  CLOCK_LOSS_CYCLES = 32;
+  localparam int  WRITE_DONE_BEATS  = 16;
+  localparam int  ISOLATION_CYCLES  = 4;
+  localparam int  CONTENDED_BOUND   = 44;
+
+  localparam logic [3:0]  NODE     = 4'h3;
+  localparam logic [31:0] ID_VALUE = 32'h5257_0001;
+
+  localparam logic [7:0] REG_ID          = 8'h00;
+  localparam logic [7:0] REG_CONTROL     = 8'h01;
+  localparam logic [7:0] REG_STATUS      = 8'h02;
+  localparam logic [7:0] REG_SYM_LIMIT   = 8'h03;
+  localparam logic [7:0] REG_BURST_LIMIT = 8'h04;
+  localparam logic [7:0] REG_RECORDS     = 8'h05;
+  localparam logic [7:0] REG_PAIRS       = 8'h06;
+  localparam logic [7:0] REG_CUTS        = 8'h07;
+  localparam logic [7:0] REG_PEAK_FILL   = 8'h08;
+  localparam logic [7:0] REG_DISAGREE    = 8'h09;
+  localparam logic [7:0] REG_UNUSED      = 8'h41;
+
+  localparam int DOMAIN_RUNNING = 2;
+
+  // Bench view of a die
+  localparam int PHASE_STOPPED  = 0;
+  localparam int PHASE_STARTING = 1;
+  localparam int PHASE_RUNNING  = 2;
+  localparam int PHASE_STOPPING = 3;
+
+  localparam int STOP_COMMAND  = 1;
+  localparam int STOP_LOCK     = 2;
+  localparam int STOP_OVERFLOW = 3;
+  localparam int STOP_CLOCK    = 4;
+
+  // ---------------------------------------------------------------------------
+  // Ports and design
+  // ---------------------------------------------------------------------------
+
+  logic        clk_core;
+  logic        rst_core_n;
+  logic        fmt_ref_valid;
+  logic        fmt_ref_ready;
+  logic [63:0] fmt_ref_data;
+  logic [3:0]  fmt_ref_track;
+  logic [15:0] fmt_ref_pair;
+  logic        fmt_rec_valid;
+  logic        fmt_rec_ready;
+  logic [31:0] fmt_rec_data;
+  logic        clk_ring;
+  logic        rst_ring_n;
+  logic        ring_in_valid;
+  logic [15:0] ring_in_data;
+  logic        ring_out_valid;
+  logic [15:0] ring_out_data;
+  logic        clk_scan;
+  logic        test_mode;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  logic [1:0]       read_clock;
+  logic [1:0]       read_lock;
+  logic [1:0][63:0] read_data;
+  logic [1:0][7:0]  read_valid;
+
+  dibang_rwv dut (
+    .clk_rda        (read_clock[0]),
+    .rda_data       (read_data[0]),
+    .rda_valid      (read_valid[0]),
+    .rda_lock       (read_lock[0]),
+    .clk_rdb        (read_clock[1]),
+    .rdb_data       (read_data[1]),
+    .rdb_valid      (read_valid[1]),
+    .rdb_lock       (read_lock[1]),
+    .clk_core       (clk_core),
+    .rst_core_n     (rst_core_n),
+    .fmt_ref_valid  (fmt_ref_valid),
+    .fmt_ref_ready  (fmt_ref_ready),
+    .fmt_ref_data   (fmt_ref_data),
+    .fmt_ref_track  (fmt_ref_track),
+    .fmt_ref_pair   (fmt_ref_pair),
+    .fmt_rec_valid  (fmt_rec_valid),
+    .fmt_rec_ready  (fmt_rec_ready),
+    .fmt_rec_data   (fmt_rec_data),
+    .clk_ring       (clk_ring),
+    .rst_ring_n     (rst_ring_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .clk_scan       (clk_scan),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run control and reports
+  // ---------------------------------------------------------------------------
+
+  string  test_name;
+  int     seed;
+  real    core_period;
+  int     errors;
+  string  first_error;
+  bit     x_armed;
+  bit     core_in_reset;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 25) $display("%t ERROR %s", $realtime, message);
+    if (errors == 1)  first_error = message;
+  endfunction
+
+  function automatic void note(string message);
+    $display("%t %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) $display("BENCH PASS");
+    else             $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
+    $finish;
+  endtask
+
+  task automatic watchdog(real limit_ns);
+    #(limit_ns);
+    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit_ns));
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+
+  longint cycle;
+  real    core_next_rise;
+  real    read_period   [2];
+  real    read_phase    [2];
+  bit     read_run      [2];
+  bit     read_parked   [2];
+  longint read_edges    [2];
+  real    read_last_edge[2];
+  longint ring_edge;
+
+  // Edges on an absolute grid, so that rounding to the time precision never
+  // accumulates into the period
+  task automatic core_clock();
+    real start;
+    start = $realtime + 0.731;
+    for (longint j = 1; ; j++) begin
+      core_next_rise = start + j * core_period;
+      #(core_next_rise - $realtime);
+      clk_core = 1;
+      cycle++;
+      #(start + (j + 0.5) * core_period - $realtime);
+      clk_core = 0;
+    end
+  endtask
+
+  task automatic ring_clock();
+    real start;
+    start = $realtime + 3.17;
+    for (longint j = 1; ; j++) begin
+      #(start + j * RING_PERIOD - $realtime);
+      clk_ring = 1;
+      #(start + (j + 0.5) * RING_PERIOD - $realtime);
+      clk_ring = 0;
+    end
+  endtask
+
+  // Periods of whole picoseconds, so relative delays keep the period exact
+  task automatic read_clock_run(int die);
+    forever begin
+      read_clock[die]  = 0;
+      read_parked[die] = 1;
+      wait (read_run[die]);
+      read_parked[die] = 0;
+      #(read_phase[die]);
+      while (read_run[die]) begin
+        read_clock[die] = 1;
+        #(read_period[die] / 2.0);
+        read_clock[die] = 0;
+        #(read_period[die] / 2.0);
+      end
+    end
+  endtask
+
+  // Core edges so far, counting one that falls at this very instant
+  function automatic longint cycle_now();
+    if (core_next_rise <= $realtime + 0.0005 && clk_core == 0) return cycle + 1;
+    return cycle;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Thresholds and pair generation
+  // ---------------------------------------------------------------------------
+
+  typedef enum logic [3:0] {
+    PLAN_RANDOM  = 4'd0,
+    PLAN_CLEAN   = 4'd1,
+    PLAN_SCATTER = 4'd2,
+    PLAN_BURST   = 4'd3,
+    PLAN_CORRUPT = 4'd4,
+    PLAN_MIXED   = 4'd5,
+    PLAN_FAILING = 4'd6,
+    PLAN_PASSING = 4'd7
+  } plan_kind_t;
+
+  typedef struct packed {
+    plan_kind_t kind;
+    logic [9:0] first;
+    logic [9:0] second;
+  } plan_t;
+
+  int    sym_limit;
+  int    burst_limit;
+  int    failing_percent;
+  bit    stable_plans;
+  plan_t plans [TRACKS][$];
+
+  function automatic plan_t plan(plan_kind_t kind, int first = 0, int second = 0);
+    return '{kind: kind, first: 10'(first), second: 10'(second)};
+  endfunction
+
+  function automatic pair_data_t scatter(pair_data_t bytes, int codeword, int count);
+    bit taken [CW_BYTES];
+    int position;
+    for (int n = 0; n < CW_BYTES; n++) taken[n] = 0;
+    for (int i = 0; i < count && i < CW_BYTES; i++) begin
+      do position = random_range(0, CW_BYTES - 1); while (taken[position]);
+      taken[position] = 1;
+      bytes[2 * position + codeword] = bytes[2 * position + codeword] ^ random_nonzero();
+    end
+    return bytes;
+  endfunction
+
+  // Stable plans give outcomes that no threshold write of the run can change
+  function automatic plan_t random_plan();
+    if (stable_plans) begin
+      if (random_chance(failing_percent)) return plan(PLAN_CORRUPT, random_range(1, 2), 0);
+      return plan(PLAN_SCATTER, random_range(0, 1), random_range(0, 1));
+    end
+    if (random_chance(failing_percent)) begin
+      case (random_range(0, 7))
+        0:       return plan(PLAN_SCATTER, 3, random_range(0, 2));
+        1:       return plan(PLAN_SCATTER, random_range(0, 6), random_range(3, 6));
+        2:       return plan(PLAN_BURST, random_range(0, 470), random_range(5, 10));
+        3:       return plan(PLAN_CORRUPT, 1, 0);
+        4:       return plan(PLAN_CORRUPT, 0, random_range(1, 3));
+        5:       return plan(PLAN_MIXED, random_range(1, 2), 1);
+        6:       return plan(PLAN_SCATTER, random_range(7, 20), random_range(0, 2));
+        default: return plan(PLAN_FAILING);
+      endcase
+    end
+    return plan(PLAN_PASSING);
+  endfunction
+
+  // Reference and read-back bytes of a pair, and the cause it must get
+  function automatic void make_pair(int index, plan_t recipe);
+    codeword_t  word0, word1;
+    pair_data_t written, reference, readback;
+    int         first, second;
+
+    for (int n = 0; n < DATA_BYTES; n++) begin
+      word0[n] = 8'(random_word());
+      word1[n] = 8'(random_word());
+    end
+    written   = pair_merge(rs_encode(word0), rs_encode(word1));
+    reference = written;
+    readback  = written;
+
+    if (recipe.kind == PLAN_RANDOM) recipe = random_plan();
+    first  = int'(recipe.first);
+    second = int'(recipe.second);
+    case (recipe.kind)
+      PLAN_SCATTER: begin
+        readback = scatter(readback, 0, first);
+        readback = scatter(readback, 1, second);
+      end
+      PLAN_BURST: begin
+        for (int b = first; b < first + second && b < PAIR_BYTES; b++)
+          readback[b] = readback[b] ^ random_nonzero();
+      end
+      PLAN_CORRUPT: begin
+        reference = scatter(reference, 0, first);
+        reference = scatter(reference, 1, second);
+      end
+      PLAN_MIXED: begin
+        readback  = scatter(readback, 0, first);
+        reference = scatter(reference, 1, second);
+      end
+      PLAN_FAILING: begin
+        readback = scatter(readback, random_range(0, 1), 3);
+      end
+      PLAN_PASSING: begin
+        case (random_range(0, 3))
+          0: ;
+          1: readback = scatter(readback, random_range(0, 1), 1);
+          2: begin
+            readback = scatter(readback, 0, random_range(0, 2));
+            readback = scatter(readback, 1, random_range(0, 2));
+          end
+          default: readback = scatter(readback, 1, 2);
+        endcase
+      end
+      default: ;
+    endcase
+
+    reference_data[index]     = reference;
+    tape_data[index]          = readback;
+    pairs[index].normal_cause = pair_cause(reference, readback, sym_limit, burst_limit);
+    pairs[index].label        = int'(recipe.kind);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Formatter reference stream
+  // ---------------------------------------------------------------------------
+
+  bit     format_enable;
+  int     format_left    [TRACKS];
+  int     format_index   [TRACKS];
+  int     format_word    [TRACKS];
+  int     format_number  [TRACKS];
+  real    format_next    [TRACKS];
+  bit     format_hold    [2];
+  int     format_ahead;
+  real    format_pace;
+  int     format_burst_low;
+  int     format_burst_high;
+  int     format_track;
+  int     format_burst;
+  bit     presented;
+  int     present_track;
+  int     present_index;
+  int     present_word;
+  int     stall_run;
+  int     stall_longest;
+  real    tape_delay;
+  int     die_phase [2];
+  int     probe_track;
+  int     reset_track;
+  int     reset_word;
+
+  // Pairs of a track that are to be read back and are not yet fully read
+  function automatic int pending_reads(int track, bit only_complete);
+    int count;
+    count = 0;
+    for (int i = track_pairs[track].size() - 1; i >= 0 && i >= track_pairs[track].size() - 8; i--) begin
+      int index;
+      index = track_pairs[track][i];
+      if (pairs[index].dropped || !pairs[index].readable) continue;
+      if (pairs[index].captured >= PAIR_BYTES) continue;
+      if (only_complete && pairs[index].words < PAIR_WORDS) continue;
+      count++;
+    end
+    return count;
+  endfunction
+
+  function automatic bit may_begin(int track);
+    return format_enable && format_left[track] != 0 && (!format_hold[track / 8] || track == probe_track) &&
+           pending_reads(track, 0) < format_ahead && $realtime >= format_next[track];
+  endfunction
+
+  function automatic bit has_work(int track);
+    return format_index[track] >= 0 || may_begin(track);
+  endfunction
+
+  function automatic bit urgent(int track);
+    return die_phase[track / 8] == PHASE_RUNNING && pending_reads(track, 1) == 0;
+  endfunction
+
+  function automatic void begin_pair(int track);
+    int    index;
+    plan_t recipe;
+    index = pair_new(track, format_number[track]);
+    format_number[track] = (format_number[track] + 1) & 'hFFFF;
+    recipe = plans[track].size() > 0 ? plans[track].pop_front() : plan(PLAN_RANDOM);
+    make_pair(index, recipe);
+    format_index[track] = index;
+    format_word[track]  = 0;
+    format_next[track]  = $realtime + format_pace;
+    if (format_left[track] > 0) format_left[track]--;
+  endfunction
+
+  function automatic int pick_track();
+    if (probe_track >= 0 && has_work(probe_track)) begin
+      format_track = probe_track;
+      format_burst = 0;
+      return probe_track;
+    end
+    if (format_track >= 0 && format_burst > 0 && has_work(format_track)) begin
+      format_burst--;
+      return format_track;
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int k = 1; k <= TRACKS; k++) begin
+        int track;
+        track = (format_track + k + TRACKS) % TRACKS;
+        if (has_work(track) && (pass == 1 || urgent(track))) begin
+          format_track = track;
+          format_burst = random_range(format_burst_low, format_burst_high) - 1;
+          return track;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic void format_accept();
+    int track, index;
+    track = present_track;
+    index = present_index;
+    if (pairs[index].words == 0) begin
+      pairs[index].first_word  = present_word;
+      pairs[index].begin_cycle = cycle - 1;
+
+      // A pair resumed in mid-pair is ended early by the next pair number
+      case (present_word != 0 ? PHASE_STOPPED : die_phase[track / 8])
+        PHASE_RUNNING: pairs[index].readable = 1;
+        PHASE_STARTING: begin
+          // Probe pairs of the start window: decided later by their record
+          pairs[index].readable = 0;
+          pairs[index].allowed  = 3'b101;
+          pairs[index].label    = -1;
+        end
+        default: begin
+          pairs[index].readable = 0;
+          pairs[index].allowed  = 3'b100;
+        end
+      endcase
+    end
+    pairs[index].words++;
+    format_word[track] = present_word + 1;
+    if (present_word == PAIR_WORDS - 1) begin
+      pairs[index].done_time = $realtime;
+      format_index[track]    = -1;
+    end
+    presented = 0;
+  endfunction
+
+  function automatic void format_choose();
+    int track;
+    track = pick_track();
+    if (track < 0) return;
+    if (format_index[track] < 0) begin_pair(track);
+    presented     = 1;
+    present_track = track;
+    present_index = format_index[track];
+    present_word  = format_word[track];
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (fmt_ref_valid && fmt_ref_ready === 1'b1) begin
+      format_accept();
+      stall_run = 0;
+    end else if (fmt_ref_valid) begin
+      stall_run++;
+      if (stall_run > stall_longest) stall_longest = stall_run;
+    end
+    if (!rst_core_n && core_in_reset && fmt_ref_ready !== 1'b0)
+      fail("fmt_ref_ready high while rst_core_n is low");
+    core_in_reset = !rst_core_n;
+
+    #(DRIVE_DELAY);
+    if (!presented) format_choose();
+
+    // Core reset with this word offered but not yet taken
+    if (reset_track >= 0 && presented && present_track == reset_track && present_word == reset_word) begin
+      rst_core_n  = 0;
+      reset_track = -1;
+    end
+
+    fmt_ref_valid <= presented;
+    if (presented) begin
+      for (int k = 0; k < 8; k++)
+        fmt_ref_data[8 * k +: 8] <= reference_data[present_index][8 * present_word + k];
+      fmt_ref_track <= 4'(present_track);
+      fmt_ref_pair  <= 16'(pairs[present_index].number);
+    end else begin
+      fmt_ref_data  <= {random_word(), random_word()};
+      fmt_ref_track <= 4'(random_word());
+      fmt_ref_pair  <= 16'(random_word());
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Record port and scoreboard
+  // ---------------------------------------------------------------------------
+
+  int          ready_percent;
+  logic [31:0] deferred_data  [$];
+  longint      deferred_cycle [$];
+  int     record_total;
+  int     record_graded;
+  int     record_cut;
+  int     record_unread;
+  int     record_disagree;
+  longint last_record_cycle;
+
+  function automatic void record_take(logic [31:0] data, longint at);
+    int          track, number, index;
+    logic [11:0] cause;
+    string       problem;
+
+    track  = int'(data[31:28]);
+    number = int'(data[27:12]);
+    cause  = data[11:0];
+    last_record_cycle = at;
+
+    // Outcomes of a die being stopped are known only once its window closes
+    if (die_phase[track / 8] == PHASE_STOPPING) begin
+      deferred_data.push_back(data);
+      deferred_cycle.push_back(at);
+      return;
+    end
+
+    record_total++;
+    if (cause == 12'(1 << CAUSE_CUT))         record_cut++;
+    else if (cause == 12'(1 << CAUSE_UNREAD)) record_unread++;
+    else                                      record_graded++;
+    if (cause[CAUSE_DISAGREE]) record_disagree++;
+
+    if (cause[11:5] != 0 || cause == 0 ||
+        (cause[4:3] != 0 && cause[2:0] != 0) || cause[4:3] == 2'b11) begin
+      fail($sformatf("malformed record %08h", data));
+      return;
+    end
+    index = pair_find(track, number);
+    if (index < 0) begin
+      fail($sformatf("record for track %0d pair %04h, which is not outstanding (cause %03h)",
+                     track, number, cause));
+      return;
+    end
+    problem = record_check(index, cause);
+    if (problem != "")
+      fail($sformatf("record for track %0d pair %04h at cycle %0d: %s", track, number, at, problem));
+    pairs[index].resolved     = 1;
+    pairs[index].seen_cause   = cause;
+    pairs[index].record_cycle = at;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (fmt_rec_valid === 1'b1 && fmt_rec_ready) record_take(fmt_rec_data, cycle - 1);
+    if (x_armed) begin
+      if ($isunknown(fmt_ref_ready)) fail("fmt_ref_ready is unknown");
+      if ($isunknown(fmt_rec_valid)) fail("fmt_rec_valid is unknown");
+      if ($isunknown(scan_out))      fail("scan_out is unknown");
+      if (fmt_rec_valid === 1'b1 && $isunknown(fmt_rec_data)) fail("fmt_rec_data is unknown while valid");
+    end
+    if (!rst_core_n && fmt_rec_valid === 1'b1) fail("fmt_rec_valid high while rst_core_n is low");
+    #(DRIVE_DELAY);
+    fmt_rec_ready <= random_chance(ready_percent);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read channels
+  // ---------------------------------------------------------------------------
+
+  bit     read_live     [2];
+  int     gap_percent   [2];
+  int     pause_at      [TRACKS];
+  bit     hold_next     [TRACKS];
+  real    start_after   [TRACKS];
+  int     read_index    [TRACKS];
+  int     read_position [TRACKS];
+  int     read_count    [TRACKS];
+  real    last_capture  [TRACKS];
+  bit     drive_valid   [TRACKS];
+  int     drive_index   [TRACKS];
+  int     drive_position[TRACKS];
+  int     write_index   [TRACKS];
+  int     read_scan     [TRACKS];
+  bit     garbage       [TRACKS];
+
+  // Oldest pair of the track still to be read, once it is on tape
+  function automatic int next_readable(int track);
+    for (int i = read_scan[track]; i < track_pairs[track].size(); i++) begin
+      int  index;
+      bit  undecided;
+      index     = track_pairs[track][i];
+      undecided = pairs[index].label == -1 && !pairs[index].resolved && !pairs[index].dropped;
+      if (undecided) return -1;
+      if (i == read_scan[track] && (pairs[index].dropped || pairs[index].start_count >= 0 ||
+          (pairs[index].words > 0 && !pairs[index].readable)))
+        read_scan[track]++;
+      if (pairs[index].dropped || !pairs[index].readable || pairs[index].start_count >= 0) continue;
+      if (pairs[index].words < PAIR_WORDS || $realtime < pairs[index].done_time + tape_delay) return -1;
+      return index;
+    end
+    return -1;
+  endfunction
+
+  function automatic void read_capture(int track);
+    int index, position;
+    index    = drive_index[track];
+    position = drive_position[track];
+    if (index < 0) return;
+    if (position == 0) pairs[index].start_count = read_count[track];
+    pairs[index].captured = position + 1;
+    read_count[track]++;
+    last_capture[track] = $realtime;
+    if (position == PAIR_BYTES - 1) begin
+      pairs[index].end_time = $realtime;
+      write_index[track]    = index;
+    end
+  endfunction
+
+  function automatic logic [8:0] read_next(int track);
+    int die;
+    die = track / 8;
+    drive_valid[track] = 0;
+    drive_index[track] = -1;
+    if (garbage[track]) return {1'b1, 8'(random_word())};
+    if (!read_live[die]) return {1'b0, 8'(random_word())};
+    if (read_index[track] >= 0 && read_position[track] >= PAIR_BYTES) read_index[track] = -1;
+    if (read_index[track] < 0 && !hold_next[track] && $realtime >= start_after[track]) begin
+      read_index[track]    = next_readable(track);
+      read_position[track] = 0;
+    end
+    if (read_index[track] < 0 || read_position[track] == pause_at[track] ||
+        random_chance(gap_percent[die]))
+      return {1'b0, 8'(random_word())};
+    drive_valid[track]    = 1;
+    drive_index[track]    = read_index[track];
+    drive_position[track] = read_position[track];
+    read_position[track]++;
+    return {1'b1, tape_data[drive_index[track]][drive_position[track]]};
+  endfunction
+
+  for (genvar die = 0; die < 2; die++) begin : g_read
+    always @(posedge read_clock[die]) begin
+      logic [8:0] beat;
+      read_edges[die]++;
+      read_last_edge[die] = $realtime;
+
+      // The byte registered at the pins on the previous edge enters its FIFO now
+      for (int lane = 0; lane < 8; lane++) begin
+        int track;
+        track = 8 * die + lane;
+        if (write_index[track] >= 0) begin
+          pairs[write_index[track]].end_cycle = cycle_now();
+          write_index[track] = -1;
+        end
+        if (drive_valid[track]) read_capture(track);
+      end
+
+      #(READ_DRIVE_DELAY);
+      for (int lane = 0; lane < 8; lane++) begin
+        beat = read_next(8 * die + lane);
+        read_valid[die][lane]          = beat[8];
+        read_data[die][8 * lane +: 8]  = beat[7:0];
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register ring
+  // ---------------------------------------------------------------------------
+
+  localparam int FRAMES  = 8192;
+  localparam int HISTORY = 512;
+
+  logic [15:0] frame_header   [FRAMES];
+  logic [31:0] frame_value    [FRAMES];
+  int          frame_length   [FRAMES];
+  longint      frame_first    [FRAMES];
+  real         frame_end_time [FRAMES];
+  bit          frame_done     [FRAMES];
+  bit          frame_acked    [FRAMES];
+  int          frame_passed   [FRAMES];
+  logic [31:0] frame_read     [FRAMES];
+  int          frame_reset_at [FRAMES];
+  int          frame_reset_for[FRAMES];
+  int          frame_next;
+  int          ring_queue [$];
+  int          ring_flight [$];
+  bit          ring_background;
+
+  bit          beat_valid [HISTORY];
+  logic [15:0] beat_data  [HISTORY];
+  int          beat_frame [HISTORY];
+  int          beat_slot  [HISTORY];
+  bit          beat_core_reset [HISTORY];
+
+  int          ring_sending;
+  int          ring_position;
+  int          ring_gap;
+  longint      ring_reset_from;
+  longint      ring_reset_until;
+  bit          ring_reset_level;
+  longint      reset_assert  [$];
+  longint      reset_release [$];
+  longint      reset_idle_early [$];
+  longint      reset_idle_late  [$];
+  int          ring_frames_dropped;
+  int          ring_frames_cut;
+
+  function automatic int frame_new(logic [15:0] header, logic [31:0] value, int length = 3);
+    int id;
+    id = frame_next;
+    frame_next = (frame_next + 1) % FRAMES;
+    frame_header[id]    = header;
+    frame_value[id]     = value;
+    frame_length[id]    = length;
+    frame_first[id]     = -1;
+    frame_done[id]      = 0;
+    frame_acked[id]     = 0;
+    frame_passed[id]    = 0;
+    frame_read[id]      = '0;
+    frame_end_time[id]  = -1.0;
+    frame_reset_at[id]  = -1;
+    frame_reset_for[id] = 0;
+    return id;
+  endfunction
+
+  function automatic logic [15:0] header_of(bit write, logic [7:0] address, logic [3:0] node = NODE,
+                                            bit acknowledge = 0);
+    return {node, write, acknowledge, 2'b00, address};
+  endfunction
+
+  function automatic int background_frame();
+    logic [3:0] node;
+    case (random_range(0, 9))
+      0, 1, 2, 3: begin
+        do node = 4'(random_word()); while (node == NODE);
+        return frame_new(header_of(random_chance(50), 8'(random_word()), node), random_word());
+      end
+      4:       return frame_new(header_of(random_chance(50), 8'(random_range(0, 9)), NODE, 1), random_word());
+      5, 6:    return frame_new(header_of(0, REG_ID), random_word());
+      7:       return frame_new(header_of(0, REG_UNUSED), random_word());
+      default: return frame_new(header_of(1, REG_UNUSED), random_word());
+    endcase
+  endfunction
+
+  // Reset state of a source beat: 0 forwarded, 1 never forwarded, 2 either
+  function automatic int blocked(longint n);
+    int state;
+    state = 0;
+    for (int e = reset_assert.size() - 1; e >= 0 && e >= reset_assert.size() - 6; e--) begin
+      if (reset_assert[e] - 1 > n) continue;
+      if (reset_release[e] < 0 || reset_idle_early[e] < 0 || n <= reset_idle_early[e]) return 1;
+      if (reset_idle_late[e] < 0 || n <= reset_idle_late[e]) state = 2;
+    end
+    return state;
+  endfunction
+
+  // A frame may lose all its beats to a ring reset, or the beats from the
+  // one the reset caught in the output register
+  function automatic bit cut_by_reset(longint first, longint last, int passed);
+    for (int e = 0; e < reset_assert.size(); e++) begin
+      if (reset_assert[e] - 1 > last) continue;
+      if (reset_idle_late[e] >= 0 && reset_idle_late[e] < first) continue;
+      if (passed == 0) return 1;
+      if (reset_assert[e] - 1 > first && longint'(passed) == reset_assert[e] - 1 - first) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void ring_drive();
+    longint n;
+    int     h, slot, frame;
+    bit     valid;
+    logic [15:0] data;
+
+    n = ring_edge;
+    h = int'(n % longint'(HISTORY));
+
+    if (ring_sending < 0 && ring_gap == 0) begin
+      if (ring_queue.size() > 0) begin
+        ring_sending = ring_queue.pop_front();
+      end else if (ring_background) begin
+        ring_sending = background_frame();
+      end
+      if (ring_sending >= 0) begin
+        ring_position = 0;
+        frame_first[ring_sending] = n;
+        ring_flight.push_back(ring_sending);
+        if (frame_reset_at[ring_sending] >= 0) begin
+          ring_reset_from  = n + longint'(frame_reset_at[ring_sending]);
+          ring_reset_until = ring_reset_from + longint'(frame_reset_for[ring_sending]);
+        end
+      end
+    end
+
+    // Reset pin, with its events for the forwarding check
+    rst_ring_n = !(n >= ring_reset_from && n < ring_reset_until);
+    if (ring_reset_level && !rst_ring_n) begin
+      reset_assert.push_back(n);
+      reset_release.push_back(-1);
+      reset_idle_early.push_back(-1);
+      reset_idle_late.push_back(-1);
+    end
+    if (!ring_reset_level && rst_ring_n) reset_release[reset_release.size() - 1] = n;
+    ring_reset_level = rst_ring_n;
+
+    valid = 0;
+    data  = 16'(random_word());
+    frame = -1;
+    slot  = 0;
+    if (ring_sending >= 0) begin
+      valid = 1;
+      frame = ring_sending;
+      slot  = ring_position;
+      case (slot)
+        0:       data = frame_header[frame];
+        1:       data = frame_value[frame][31:16];
+        default: data = frame_value[frame][15:0];
+      endcase
+      ring_position++;
+      if (ring_position >= frame_length[frame]) begin
+        frame_end_time[frame] = $realtime;
+        ring_sending = -1;
+        ring_gap     = 1;
+      end
+    end else if (ring_gap > 0) begin
+      ring_gap--;
+    end
+
+    // The release takes two edges, give it one more either way
+    if (!valid) begin
+      for (int e = 0; e < reset_release.size(); e++) begin
+        if (reset_release[e] < 0) continue;
+        if (reset_idle_early[e] < 0 && n >= reset_release[e] + 1) reset_idle_early[e] = n;
+        if (reset_idle_late[e]  < 0 && n >= reset_release[e] + 3) reset_idle_late[e]  = n;
+      end
+    end
+
+    ring_in_valid        = valid;
+    ring_in_data         = data;
+    beat_valid[h]        = valid;
+    beat_data[h]         = data;
+    beat_frame[h]        = frame;
+    beat_slot[h]         = slot;
+    beat_core_reset[h]   = !rst_core_n;
+  endfunction
+
+  function automatic void ring_check_beat(longint n, logic out_valid, logic [15:0] out_data);
+    int h, frame, slot, state;
+    logic [15:0] header, source;
+    bit served;
+
+    h      = int'(n % longint'(HISTORY));
+    state  = blocked(n);
+    frame  = beat_frame[h];
+    slot   = beat_slot[h];
+    source = beat_data[h];
+    if (out_valid !== 1'b1) return;
+    if (state == 1) begin
+      fail($sformatf("ring_out_valid for beat %0d, which lies in a ring reset before the first idle beat", n));
+      return;
+    end
+    if (!beat_valid[h]) begin
+      fail($sformatf("ring_out_valid for beat %0d, which was idle", n));
+      return;
+    end
+    frame_passed[frame]++;
+    header = frame_header[frame];
+    served = header[15:12] == NODE && !header[10];
+    if (slot == 0) begin
+      if (served && out_data == (source | 16'h0400)) begin
+        frame_acked[frame] = 1;
+        if (beat_core_reset[h] && beat_core_reset[(h + HISTORY - 1) % HISTORY] &&
+            beat_core_reset[(h + HISTORY - 2) % HISTORY] && beat_core_reset[(h + HISTORY - 3) % HISTORY])
+          fail($sformatf("ring access to %02h acknowledged while the core is in reset", header[7:0]));
+      end else if (out_data != source) begin
+        fail($sformatf("ring header %04h came out as %04h", source, out_data));
+      end
+    end else if (served && !header[11] && frame_acked[frame]) begin
+      if (slot == 1) frame_read[frame][31:16] = out_data;
+      else           frame_read[frame][15:0]  = out_data;
+    end else if (out_data != source) begin
+      fail($sformatf("ring data beat %04h of frame %04h came out as %04h", source, header, out_data));
+    end
+  endfunction
+
+  function automatic void ring_finish_frames(longint n);
+    while (ring_flight.size() > 0) begin
+      int     frame;
+      longint first, last;
+      bit     open_reset;
+      frame = ring_flight[0];
+      first = frame_first[frame];
+      last  = first + longint'(frame_length[frame]) - 1;
+      if (last > n - 6) return;
+      open_reset = 0;
+      for (int e = 0; e < reset_assert.size(); e++)
+        if (reset_assert[e] - 1 <= last && reset_idle_late[e] < 0) open_reset = 1;
+      if (open_reset) return;
+      void'(ring_flight.pop_front());
+
+      if (frame_passed[frame] != frame_length[frame]) begin
+        if (!cut_by_reset(first, last, frame_passed[frame]))
+          fail($sformatf("ring frame %04h at beat %0d: %0d of %0d beats forwarded",
+                         frame_header[frame], first, frame_passed[frame], frame_length[frame]));
+        else if (frame_passed[frame] == 0) ring_frames_dropped++;
+        else                               ring_frames_cut++;
+        frame_acked[frame] = 0;
+      end
+      if (frame_acked[frame] && !frame_header[frame][11] && frame_length[frame] == 3) begin
+        if (frame_header[frame][7:0] == REG_ID && frame_read[frame] != ID_VALUE)
+          fail($sformatf("ID read as %08h", frame_read[frame]));
+        if (frame_header[frame][7:0] == REG_UNUSED && frame_read[frame] != 0)
+          fail($sformatf("unlisted address read as %08h", frame_read[frame]));
+      end
+      frame_done[frame] = 1;
+    end
+  endfunction
+
+  always @(posedge clk_ring) begin
+    logic        out_valid;
+    logic [15:0] out_data;
+    out_valid = ring_out_valid;
+    out_data  = ring_out_data;
+    ring_edge++;
+    if (x_armed && rst_ring_n && $isunknown(out_valid)) fail("ring_out_valid is unknown");
+    if (x_armed && out_valid === 1'b1 && $isunknown(out_data)) fail("ring_out_data is unknown while valid");
+    if (ring_edge >= 2) begin
+      ring_check_beat(ring_edge - 2, out_valid, out_data);
+      ring_finish_frames(ring_edge - 2);
+    end
+    #(RING_DRIVE_DELAY);
+    ring_drive();
+  end
+
+  // One access to a register of this node, as sent once
+  task automatic ring_access(input bit write, input logic [7:0] address, input logic [31:0] value,
+                             output bit acked, output logic [31:0] data, output real end_time);
+    int frame;
+    frame = frame_new(header_of(write, address), write ? value : random_word());
+    ring_queue.push_back(frame);
+    while (!frame_done[frame]) @(posedge clk_ring);
+    acked    = frame_acked[frame];
+    data     = frame_read[frame];
+    end_time = frame_end_time[frame];
+  endtask
+
+  task automatic ring_read(input logic [7:0] address, output logic [31:0] data);
+    bit  acked;
+    real end_time;
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      ring_access(0, address, 0, acked, data, end_time);
+      if (acked) return;
+      repeat (4) @(posedge clk_ring);
+    end
+    fail($sformatf("read of register %02h never acknowledged", address));
+    data = '0;
+  endtask
+
+  task automatic ring_write(input logic [7:0] address, input logic [31:0] value, output real end_time);
+    bit          acked;
+    logic [31:0] data;
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      ring_access(1, address, value, acked, data, end_time);
+      if (acked) return;
+      repeat (4) @(posedge clk_ring);
+    end
+    fail($sformatf("write of register %02h never acknowledged", address));
+  endtask
+
+  task automatic ring_write_simple(input logic [7:0] address, input logic [31:0] value);
+    real end_time;
+    ring_write(address, value, end_time);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Domain control
+  // ---------------------------------------------------------------------------
+
+  int  starts_done [2];
+  int  stops_done  [2];
+  int  overflow_lane;
+  int  probes_read;
+  int  probes_unread;
+
+  function automatic int status_state(logic [31:0] status, int die);
+    return die == 0 ? int'(status[1:0]) : int'(status[3:2]);
+  endfunction
+
+  function automatic int status_cause(logic [31:0] status, int die);
+    return die == 0 ? int'(status[6:4]) : int'(status[10:8]);
+  endfunction
+
+  function automatic string die_name(int die);
+    return die == 0 ? "A" : "B";
+  endfunction
+
+  // Polls STATUS until the die is in one of the wanted states (a bit per state)
+  task automatic wait_state(input int die, input bit [2:0] wanted, output logic [31:0] status);
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      ring_read(REG_STATUS, status);
+      if (wanted[status_state(status, die)]) return;
+    end
+    fail($sformatf("die %s never reached state mask %b (STATUS %08h)", die_name(die), wanted, status));
+  endtask
+
+  task automatic restore_read_clock(int die, real period);
+    longint edges;
+    read_period[die] = period;
+    read_lock[die]   = 1;
+    if (!read_run[die]) begin
+      read_phase[die] = random_range(1000, 20000) / 1000.0;
+      read_run[die]   = 1;
+    end
+    edges = read_edges[die];
+    while (read_edges[die] < edges + 4) @(posedge clk_core);
+  endtask
+
+  task automatic hold_die(int die);
+    format_hold[die] = 1;
+    die_phase[die]   = PHASE_STOPPED;
+    while (presented && present_word == 0 && present_track / 8 == die) @(posedge clk_core);
+  endtask
+
+  task automatic release_die(int die);
+    logic [31:0] status;
+    wait_state(die, 3'b110, status);
+    die_phase[die]   = PHASE_RUNNING;
+    format_hold[die] = 0;
+    for (int lane = 0; lane < 8; lane++) format_next[8 * die + lane] = $realtime;
+    wait_state(die, 3'b100, status);
+    read_live[die] = 1;
+    starts_done[die]++;
+  endtask
+
+  // The controller's start: hold new pairs, start, see the start taken, release
+  task automatic die_start(int die);
+    real end_time;
+    hold_die(die);
+    ring_write(REG_CONTROL, die == 0 ? 32'h2 : 32'h8, end_time);
+    release_die(die);
+  endtask
+
+  // A start whose window sees word 0 of one pair on each lane, spread from
+  // the last beat of the command over the time in which the write must be
+  // performed. A pair begun before the start is taken is reported UNREAD at
+  // its last word, and every pair begun after it must be read back.
+  task automatic die_start_probed(int die);
+    real    spacing, moment;
+    int     frame;
+    int     probe [8];
+    longint latest;
+
+    hold_die(die);
+    frame = frame_new(header_of(1, REG_CONTROL), die == 0 ? 32'h2 : 32'h8);
+    ring_queue.push_back(frame);
+    while (frame_end_time[frame] < 0.0) @(posedge clk_core);
+    die_phase[die] = PHASE_STARTING;
+    spacing = (WRITE_DONE_BEATS + 2) * RING_PERIOD / 8.0;
+    for (int lane = 0; lane < 8; lane++) probe[lane] = -1;
+    for (int step = 0; step < 8; step++) begin
+      int track;
+      moment = frame_end_time[frame] + step * spacing;
+      if (moment > $realtime) #(moment - $realtime);
+      track = -1;
+      for (int lane = 0; lane < 8; lane++)
+        if (track < 0 && probe[lane] < 0 && format_index[8 * die + lane] < 0 && format_left[8 * die + lane] != 0)
+          track = 8 * die + lane;
+      if (!format_enable || track < 0) continue;
+      format_next[track] = $realtime;
+      probe_track = track;
+      while (format_index[track] < 0) @(posedge clk_core);
+      probe[track % 8] = format_index[track];
+      while (pairs[probe[track % 8]].words == 0) @(posedge clk_core);
+      probe_track = -1;
+    end
+
+    // Each probe is decided by its record
+    for (int lane = 0; lane < 8; lane++)
+      if (probe[lane] >= 0) while (pairs[probe[lane]].words < PAIR_WORDS) @(posedge clk_core);
+    while (!frame_done[frame]) @(posedge clk_core);
+    wait_cycles(64);
+    latest = -1;
+    for (int lane = 0; lane < 8; lane++) begin
+      int index;
+      index = probe[lane];
+      if (index < 0) continue;
+      if (pairs[index].resolved) begin
+        probes_unread++;
+        if (latest >= 0 && pairs[index].begin_cycle > latest)
+          fail($sformatf("track %0d pair %04h begun at cycle %0d is UNREAD, but a pair begun at cycle %0d was not",
+                         pairs[index].track, pairs[index].number, pairs[index].begin_cycle, latest));
+      end else begin
+        probes_read++;
+        pairs[index].readable = 1;
+        pairs[index].allowed  = 3'b001;
+        if (latest < 0 || pairs[index].begin_cycle < latest) latest = pairs[index].begin_cycle;
+      end
+      pairs[index].label = int'(PLAN_RANDOM);
+    end
+
+    // A start that was not acknowledged was not performed: start again
+    if (!frame_acked[frame]) begin
+      if (latest >= 0) fail("a pair was compared although the start was not acknowledged");
+      die_start(die);
+      return;
+    end
+    release_die(die);
+  endtask
+
+  // Bytes of each lane taken at the pins, and whether its FIFO has surely
+  // emptied by the given time
+  function automatic void snapshot(int die, real moment, output int count [8], output bit drained [8]);
+    for (int lane = 0; lane < 8; lane++) begin
+      count[lane]   = read_count[8 * die + lane];
+      drained[lane] = moment - last_capture[8 * die + lane] >= DRAIN_CYCLES * core_period;
+    end
+  endfunction
+
+  // A stop of one die, with the window in which it can take effect
+  task automatic die_stop(input int die, input int cause);
+    int          count_start [8];
+    bit          drained     [8];
+    real         window_start, window_end, end_time;
+    logic [31:0] status;
+
+    die_phase[die] = PHASE_STOPPING;
+    window_start   = $realtime;
+    snapshot(die, window_start, count_start, drained);
+    case (cause)
+      STOP_COMMAND: begin
+        ring_write(REG_CONTROL, die == 0 ? 32'h1 : 32'h4, end_time);
+        window_end = end_time + (WRITE_DONE_BEATS + 1) * RING_PERIOD + 4 * core_period;
+      end
+      STOP_LOCK: begin
+        read_lock[die] = 0;
+        window_end = $realtime + LOCK_STOP_CYCLES * core_period;
+      end
+      STOP_OVERFLOW: begin
+        garbage[8 * die + overflow_lane] = 1;
+        window_end = $realtime + (FIFO_DEPTH + 8) * read_period[die] + 8 * core_period;
+      end
+      default: begin
+        read_run[die] = 0;
+        while (!read_parked[die]) @(posedge clk_core);
+        window_start = read_last_edge[die] + (CLOCK_LOSS_CYCLES - 2) * core_period;
+        window_end   = read_last_edge[die] + (CLOCK_LOSS_CYCLES + 8) * core_period;
+        snapshot(die, window_start, count_start, drained);
+      end
+    endcase
+
+    if (window_end > $realtime) #(window_end - $realtime);
+    read_live[die] = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      int track, low;
+      track = 8 * die + lane;
+      drive_valid[track]    = 0;
+      garbage[track]        = 0;
+      read_valid[die][lane] = 0;
+      low = drained[lane] ? count_start[lane] : count_start[lane] - EXIT_LAG_BYTES;
+      settle_stop(track, low < 0 ? 0 : low, read_count[track]);
+      read_index[track]  = -1;
+      pause_at[track]    = -1;
+      hold_next[track]   = 0;
+    end
+    die_phase[die] = PHASE_STOPPED;
+    stops_done[die]++;
+    for (int k = 0; k < deferred_data.size(); k++) begin
+      if (deferred_data[k][31:28] / 8 != 4'(die)) continue;
+      record_take(deferred_data[k], deferred_cycle[k]);
+      deferred_data.delete(k);
+      deferred_cycle.delete(k);
+      k--;
+    end
+
+    wait_state(die, 3'b001, status);
+    if (status_cause(status, die) != cause)
+      fail($sformatf("die %s stopped with cause %0d, expected %0d", die_name(die),
+                     status_cause(status, die), cause));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Core reset
+  // ---------------------------------------------------------------------------
+
+  // Called with rst_core_n just pulled low. The formatter resumes every pair
+  // where it stood, so each one under way starts again as a new entry.
+  task automatic core_reset_hold(int length);
+    drop_all();
+    for (int track = 0; track < TRACKS; track++) begin
+      int old, index;
+      old = format_index[track];
+      if (old < 0) continue;
+      index = pair_new(track, pairs[old].number);
+      reference_data[index]     = reference_data[old];
+      tape_data[index]          = tape_data[old];
+      pairs[index].normal_cause = pairs[old].normal_cause;
+      format_index[track] = index;
+      if (presented && present_track == track) present_index = index;
+    end
+    for (int die = 0; die < 2; die++) begin
+      die_phase[die] = PHASE_STOPPED;
+      read_live[die] = 0;
+      for (int lane = 0; lane < 8; lane++) begin
+        read_index[8 * die + lane]  = -1;
+        drive_valid[8 * die + lane] = 0;
+        read_valid[die][lane]       = 0;
+      end
+    end
+    record_total    = 0;
+    record_graded   = 0;
+    record_cut      = 0;
+    record_unread   = 0;
+    record_disagree = 0;
+    sym_limit       = 2;
+    burst_limit     = 4;
+    wait_cycles(length);
+    #(DRIVE_DELAY);
+    rst_core_n = 1;
+  endtask
+
+  // Core reset while word 23 of a pair of the track is offered
+  task automatic core_reset_at_word(int track, int word, int length);
+    reset_word  = word;
+    reset_track = track;
+    while (rst_core_n) @(posedge clk_core or negedge rst_core_n);
+    core_reset_hold(length);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Ending a phase and accounting
+  // ---------------------------------------------------------------------------
+
+  // Lets the counted pairs begin, stops new pairs, lets every pair on tape
+  // come back and the records drain
+  task automatic quiesce();
+    bit busy;
+    do begin
+      @(posedge clk_core);
+      busy = 0;
+      for (int track = 0; track < TRACKS; track++) if (format_left[track] > 0) busy = 1;
+    end while (busy && format_enable);
+    format_enable = 0;
+    do begin
+      @(posedge clk_core);
+      busy = presented;
+      for (int track = 0; track < TRACKS; track++) if (format_index[track] >= 0) busy = 1;
+    end while (busy);
+    do begin
+      @(posedge clk_core);
+      busy = 0;
+      for (int index = 0; index < pair_count; index++)
+        if (!pairs[index].dropped && pairs[index].readable && pairs[index].captured < PAIR_BYTES) busy = 1;
+    end while (busy);
+    wait_cycles(120);
+    while (cycle - last_record_cycle < 120) @(posedge clk_core);
+  endtask
+
+  function automatic int count_passes();
+    int passes;
+    passes = 0;
+    for (int index = 0; index < pair_count; index++) begin
+      if (pairs[index].dropped || pairs[index].resolved) continue;
+      if (pairs[index].allowed[OUTCOME_NORMAL] && pairs[index].normal_cause == 0) passes++;
+    end
+    return passes;
+  endfunction
+
+  // A pair resumed in mid-pair stays receiving until its track's next pair
+  function automatic bit later_pair(int index);
+    for (int other = index + 1; other < pair_count; other++)
+      if (pairs[other].track == pairs[index].track && !pairs[other].dropped && pairs[other].words > 0)
+        return 1;
+    return 0;
+  endfunction
+
+  // Every pair has its outcome, and the counters agree with the records seen
+  task automatic account();
+    logic [31:0] value;
+    int          passes;
+
+    passes = 0;
+    for (int index = 0; index < pair_count; index++) begin
+      if (pairs[index].dropped || pairs[index].resolved) continue;
+      if (pairs[index].first_word > 0 && !later_pair(index)) continue;
+      if (pairs[index].allowed[OUTCOME_NORMAL] && pairs[index].normal_cause == 0) begin
+        passes++;
+      end else begin
+        fail($sformatf("track %0d pair %04h got no record, expected %s (words %0d, bytes read %0d)",
+                       pairs[index].track, pairs[index].number, outcome_text(index),
+                       pairs[index].words, pairs[index].captured));
+      end
+    end
+
+    wait_cycles(40 * 5);
+    ring_read(REG_RECORDS, value);
+    if (value != record_total) fail($sformatf("RECORDS reads %0d, %0d records seen", value, record_total));
+    ring_read(REG_PAIRS, value);
+    if (value != record_graded + passes)
+      fail($sformatf("PAIRS reads %0d, expected %0d graded records and %0d passes", value, record_graded, passes));
+    ring_read(REG_CUTS, value);
+    if (value[15:0] != 16'(record_cut) || value[31:16] != 16'(record_unread))
+      fail($sformatf("CUTS reads %0d cut and %0d unread, seen %0d and %0d",
+                     value[15:0], value[31:16], record_cut, record_unread));
+    ring_read(REG_DISAGREE, value);
+    if (value[15:0] != 16'(record_disagree))
+      fail($sformatf("DISAGREE reads %0d, %0d seen", value[15:0], record_disagree));
+    note($sformatf("pairs %0d, records %0d (cut %0d, unread %0d, disagree %0d), passes %0d",
+                   pair_count, record_total, record_cut, record_unread, record_disagree, passes));
+  endtask
+
+  task automatic expect_running();
+    logic [31:0] status;
+    ring_read(REG_STATUS, status);
+    for (int die = 0; die < 2; die++)
+      if (status_state(status, die) != DOMAIN_RUNNING || status_cause(status, die) != 0)
+        fail($sformatf("die %s has stopped: STATUS %08h", die_name(die), status));
+  endtask
+
+  // Largest latency from the synchronized arrival of byte 479 to the record
+  function automatic int latency_of(int index);
+    return int'(pairs[index].record_cycle - (pairs[index].end_cycle + 3));
+  endfunction
+
+  function automatic bit isolated(int index);
+    for (int other = 0; other < pair_count; other++) begin
+      if (other == index || pairs[other].end_cycle < 0) continue;
+      if (pairs[other].end_cycle >= pairs[index].end_cycle - longint'(ISOLATION_CYCLES) &&
+          pairs[other].end_cycle <= pairs[index].end_cycle + longint'(ISOLATION_CYCLES))
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Code checks against the reference model's vectors
+  // ---------------------------------------------------------------------------
+
+  logic [7:0]  vector_codewords [0:1919];
+  logic [99:0] vector_locator   [0:262];
+  logic [63:0] vector_grading   [0:61 * 122 - 1];
+
+  task automatic check_code();
+    codeword_t   word;
+    locate_t     found;
+    pair_data_t  reference, readback;
+    compare_t    figures;
+    logic [63:0] results;
+    logic [11:0] cause;
+
+    $readmemh("tests/cases/rs_codewords.hex", vector_codewords);
+    $readmemh("tests/cases/locator_cases.hex", vector_locator);
+    $readmemh("tests/cases/grading_cases.hex", vector_grading);
+
+    for (int k = 0; k < 8; k++) begin
+      for (int n = 0; n < CW_BYTES; n++) word[n] = vector_codewords[CW_BYTES * k + n];
+      if (rs_encode(word) != word || rs_syndromes(word) != '0)
+        fail($sformatf("encoder differs from codeword %0d of the vectors", k));
+    end
+
+    for (int k = 0; k < 263; k++) begin
+      found = rs_locate(syndromes_t'(vector_locator[k][79:0]));
+      if (int'(found.kind) != int'(vector_locator[k][99:96]) ||
+          (found.kind inside {LOC_ONE, LOC_TWO} && found.pos0 != vector_locator[k][95:88]) ||
+          (found.kind == LOC_TWO && found.pos1 != vector_locator[k][87:80]))
+        fail($sformatf("locator case %0d: outcome %0d at %0d, %0d", k, found.kind, found.pos0, found.pos1));
+    end
+
+    for (int k = 0; k < 61; k++) begin
+      for (int w = 0; w < PAIR_WORDS; w++)
+        for (int b = 0; b < 8; b++) begin
+          reference[8 * w + b] = vector_grading[122 * k + w][8 * b +: 8];
+          readback[8 * w + b]  = vector_grading[122 * k + 60 + w][8 * b +: 8];
+        end
+      results = vector_grading[122 * k + 120];
+      figures = pair_compare(reference, readback);
+      cause   = pair_cause(reference, readback, 2, 4);
+      if (57'(figures) != results[56:0] ||
+          int'(rs_locate(rs_syndromes(pair_codeword(readback, 0))).kind) != int'(results[61:60]) ||
+          int'(rs_locate(rs_syndromes(pair_codeword(readback, 1))).kind) != int'(results[63:62]) ||
+          cause != vector_grading[122 * k + 121][11:0])
+        fail($sformatf("grading case %0d: cause %03h", k, cause));
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Bring-up
+  // ---------------------------------------------------------------------------
+
+  task automatic initialize();
+    cycle           = 0;
+    ring_edge       = 0;
+    errors          = 0;
+    x_armed         = 0;
+    core_in_reset   = 0;
+    clk_core        = 0;
+    clk_ring        = 0;
+    clk_scan        = 0;
+    test_mode       = 0;
+    scan_en         = 0;
+    scan_in         = '0;
+    rst_core_n      = 0;
+    rst_ring_n      = 0;
+    fmt_ref_valid   = 0;
+    fmt_ref_data    = '0;
+    fmt_ref_track   = '0;
+    fmt_ref_pair    = '0;
+    fmt_rec_ready   = 0;
+    ring_in_valid   = 0;
+    ring_in_data    = '0;
+    read_clock      = '0;
+    read_lock       = '0;
+    read_data       = '0;
+    read_valid      = '0;
+    core_next_rise  = 0.0;
+
+    sym_limit       = 2;
+    burst_limit     = 4;
+    failing_percent = 40;
+    format_enable   = 0;
+    format_ahead    = 2;
+    format_pace     = 0.0;
+    format_burst_low  = 1;
+    format_burst_high = 60;
+    format_track    = -1;
+    format_burst    = 0;
+    presented       = 0;
+    present_track   = 0;
+    present_index   = 0;
+    present_word    = 0;
+    stall_run       = 0;
+    stall_longest   = 0;
+    tape_delay      = 400.0;
+    ready_percent   = 100;
+    record_total    = 0;
+    record_graded   = 0;
+    record_cut      = 0;
+    record_unread   = 0;
+    record_disagree = 0;
+    last_record_cycle = 0;
+    probes_read     = 0;
+    probes_unread   = 0;
+    probe_track     = -1;
+    overflow_lane   = 0;
+    reset_track     = -1;
+    reset_word      = 0;
+    stable_plans    = 0;
+    pairs_clear();
+
+    for (int track = 0; track < TRACKS; track++) begin
+      format_left[track]    = -1;
+      format_index[track]   = -1;
+      format_word[track]    = 0;
+      format_number[track]  = (int'(random_word()) & 'hFFC0) + track;
+      format_next[track]    = 0.0;
+      pause_at[track]       = -1;
+      hold_next[track]      = 0;
+      start_after[track]    = 0.0;
+      read_index[track]     = -1;
+      read_position[track]  = 0;
+      read_count[track]     = 0;
+      last_capture[track]   = 0.0;
+      drive_valid[track]    = 0;
+      drive_index[track]    = -1;
+      drive_position[track] = 0;
+      write_index[track]    = -1;
+      read_scan[track]      = 0;
+      garbage[track]        = 0;
+      plans[track].delete();
+    end
+    for (int die = 0; die < 2; die++) begin
+      read_period[die]    = READ_PERIOD;
+      read_phase[die]     = random_range(1000, 24000) / 1000.0;
+      read_run[die]       = 1;
+      read_parked[die]    = 1;
+      read_edges[die]     = 0;
+      read_last_edge[die] = 0.0;
+      read_live[die]      = 0;
+      gap_percent[die]    = 0;
+      format_hold[die]    = 0;
+      die_phase[die]      = PHASE_STOPPED;
+      starts_done[die]    = 0;
+      stops_done[die]     = 0;
+    end
+
+    frame_next             = 0;
+    ring_background        = 0;
+    ring_sending           = -1;
+    ring_position          = 0;
+    ring_gap               = 0;
+    ring_reset_from        = 0;
+    ring_reset_until       = 8;
+    ring_reset_level       = 0;
+    ring_frames_dropped    = 0;
+    ring_frames_cut        = 0;
+    reset_assert.push_back(0);
+    reset_release.push_back(-1);
+    reset_idle_early.push_back(-1);
+    reset_idle_late.push_back(-1);
+    for (int h = 0; h < HISTORY; h++) begin
+      beat_valid[h] = 0;
+      beat_frame[h] = -1;
+      beat_core_reset[h] = 1;
+    end
+  endtask
+
+  // Resets, register reset values and both domains running
+  task automatic bring_up(input bit start_domains = 1);
+    logic [31:0] value;
+
+    wait_cycles(12);
+    #(DRIVE_DELAY + 0.3);
+    rst_core_n = 1;
+    while (ring_edge < ring_reset_until + 2) @(posedge clk_core);
+    wait_cycles(4);
+    x_armed = 1;
+
+    ring_read(REG_ID, value);
+    if (value != ID_VALUE) fail($sformatf("ID reads %08h", value));
+    ring_read(REG_STATUS, value);
+    if (value != 32'h0001_0000) fail($sformatf("STATUS reads %08h after reset", value));
+    ring_read(REG_SYM_LIMIT, value);
+    if (value != 2) fail($sformatf("SYM_LIMIT reads %0d after reset", value));
+    ring_read(REG_BURST_LIMIT, value);
+    if (value != 4) fail($sformatf("BURST_LIMIT reads %0d after reset", value));
+
+    read_lock = 2'b11;
+    if (start_domains) begin
+      fork
+        die_start(0);
+        die_start(1);
+      join
+    end
+  endtask
+
+  task automatic set_limits(int symbols, int burst);
+    logic [31:0] value;
+    ring_write_simple(REG_SYM_LIMIT, symbols);
+    ring_write_simple(REG_BURST_LIMIT, burst);
+    ring_read(REG_SYM_LIMIT, value);
+    if (value != symbols) fail($sformatf("SYM_LIMIT reads %0d after a write of %0d", value, symbols));
+    ring_read(REG_BURST_LIMIT, value);
+    if (value != burst) fail($sformatf("BURST_LIMIT reads %0d after a write of %0d", value, burst));
+    sym_limit   = symbols;
+    burst_limit = burst;
+  endtask
+
+  // Waits for the first pair of every active track, then releases read-back
+  // with the given spacing in beats per track
+  task automatic start_reading(int spacing [TRACKS]);
+    bit  waiting;
+    real origin;
+    for (int track = 0; track < TRACKS; track++) start_after[track] = 1.0e12;
+    do begin
+      @(posedge clk_core);
+      waiting = 0;
+      for (int track = 0; track < TRACKS; track++)
+        if (format_left[track] != 0 && (track_pairs[track].size() == 0 ||
+            pairs[track_pairs[track][0]].words < PAIR_WORDS))
+          waiting = 1;
+    end while (waiting);
+    origin = $realtime + tape_delay + 50.0;
+    for (int track = 0; track < TRACKS; track++)
+      start_after[track] = origin + spacing[track] * read_period[track / 8];
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=workload
+  // ---------------------------------------------------------------------------
+
+  task automatic test_workload();
+    localparam int PAIRS_PER_TRACK = 8;
+    int          spacing [TRACKS];
+    real         worst_rate, rate;
+    int          worst_track, latency, worst_latency, samples;
+    logic [31:0] value;
+
+    bring_up();
+    failing_percent = 40;
+    format_burst_low  = 4;
+    format_burst_high = 24;
+    for (int track = 0; track < TRACKS; track++) begin
+      format_left[track] = PAIRS_PER_TRACK;
+      // Die B starts one beat later again, so that no two tracks end within two beats
+      spacing[track] = track < 8 ? 2 * track : 2 * track + 1;
+      for (int k = 0; k < PAIRS_PER_TRACK; k++)
+        plans[track].push_back(k == 1 || k == PAIRS_PER_TRACK - 2 ? plan(PLAN_FAILING) : plan(PLAN_RANDOM));
+    end
+    ring_write_simple(REG_PEAK_FILL, 0);
+    format_enable = 1;
+    start_reading(spacing);
+    quiesce();
+    account();
+    expect_running();
+
+    // Sustained rate, from the records of the second and the last but one pair
+    worst_rate  = 0.0;
+    worst_track = -1;
+    for (int track = 0; track < TRACKS; track++) begin
+      int first, last;
+      first = track_pairs[track][1];
+      last  = track_pairs[track][PAIRS_PER_TRACK - 2];
+      if (!pairs[first].resolved || !pairs[last].resolved) begin
+        fail($sformatf("track %0d: no record for a pair that bounds the sustained window", track));
+        continue;
+      end
+      rate = real'(pairs[last].record_cycle - pairs[first].record_cycle) /
+             real'((PAIRS_PER_TRACK - 3) * PAIR_BYTES);
+      if (rate > worst_rate) begin
+        worst_rate  = rate;
+        worst_track = track;
+      end
+    end
+    note($sformatf("slowest track %0d", worst_track));
+    $display("FIGURE cycles_per_track_byte %0.4f", worst_rate);
+    if (worst_rate > 3.0) fail($sformatf("%0.4f core cycles per track byte, over 3.0", worst_rate));
+
+    // The pop cannot come before the write pointer has passed the two-flop
+    // synchronizer, three core edges after the FIFO write. Measured from
+    // there, the figure is the latency itself when the track pops on arrival
+    // and an upper bound of it otherwise.
+    worst_latency = -1;
+    samples = 0;
+    for (int index = 0; index < pair_count; index++) begin
+      if (!pairs[index].resolved || pairs[index].end_cycle < 0) continue;
+      if (pairs[index].seen_cause[4:3] != 0 || !isolated(index)) continue;
+      latency = latency_of(index);
+      samples++;
+      if (latency > worst_latency) worst_latency = latency;
+    end
+    note($sformatf("record latency from %0d isolated pair ends", samples));
+    if (samples == 0) fail("no isolated pair end with a record");
+    $display("FIGURE record_latency_cycles %0d", worst_latency);
+    if (worst_latency > 13) fail($sformatf("record latency of %0d cycles, over 13", worst_latency));
+
+    ring_read(REG_PEAK_FILL, value);
+    note($sformatf("PEAK_FILL die A %0d, die B %0d", value[5:0], value[13:8]));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=instep
+  // ---------------------------------------------------------------------------
+
+  task automatic test_instep();
+    localparam int PAIRS_PER_TRACK = 4;
+    int          spacing [TRACKS];
+    int          latency, worst;
+    logic [31:0] value;
+
+    bring_up();
+    failing_percent = 100;
+    for (int track = 0; track < TRACKS; track++) begin
+      format_left[track] = PAIRS_PER_TRACK;
+      spacing[track]     = 0;
+    end
+    ring_write_simple(REG_PEAK_FILL, 0);
+    format_enable = 1;
+    start_reading(spacing);
+    quiesce();
+    account();
+    expect_running();
+
+    worst = -1;
+    for (int index = 0; index < pair_count; index++) begin
+      if (!pairs[index].resolved || pairs[index].end_cycle < 0) continue;
+      latency = latency_of(index);
+      if (latency > worst) worst = latency;
+      if (latency > CONTENDED_BOUND)
+        fail($sformatf("track %0d pair %04h: record %0d cycles after its pair end, bound %0d",
+                       pairs[index].track, pairs[index].number, latency, CONTENDED_BOUND));
+    end
+    note($sformatf("largest in-step record latency %0d cycles (bound %0d)", worst, CONTENDED_BOUND));
+
+    ring_read(REG_PEAK_FILL, value);
+    $display("PEAK_FILL die A %0d, die B %0d of %0d entries", value[5:0], value[13:8], FIFO_DEPTH);
+    if (int'(value[5:0]) >= FIFO_DEPTH || int'(value[13:8]) >= FIFO_DEPTH)
+      fail($sformatf("a FIFO ran full: PEAK_FILL %08h", value));
+    if (value[5:0] == 0 || value[13:8] == 0)
+      fail($sformatf("PEAK_FILL shows no occupancy: %08h", value));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=errors
+  // ---------------------------------------------------------------------------
+
+  task automatic error_phase(int symbols, int burst, plan_t recipes [$]);
+    int track;
+    set_limits(symbols, burst);
+    for (int t = 0; t < TRACKS; t++) format_left[t] = 0;
+    track = 0;
+    foreach (recipes[i]) begin
+      plans[track].push_back(recipes[i]);
+      format_left[track]++;
+      track = (track + 1) % TRACKS;
+    end
+    for (int t = 0; t < TRACKS; t++) format_next[t] = $realtime;
+    format_enable = 1;
+    quiesce();
+  endtask
+
+  task automatic test_errors();
+    plan_t recipes [$];
+
+    bring_up();
+    tape_delay     = 200.0;
+    gap_percent[0] = 5;
+    gap_percent[1] = 5;
+
+    // Counts, bursts and corrupted references at the reset limits
+    for (int c0 = 0; c0 <= 6; c0++)
+      for (int c1 = 0; c1 <= 6; c1 += 3)
+        recipes.push_back(plan(PLAN_SCATTER, c0, c1));
+    recipes.push_back(plan(PLAN_SCATTER, 2, 2));
+    recipes.push_back(plan(PLAN_SCATTER, 1, 2));
+    recipes.push_back(plan(PLAN_SCATTER, 5, 4));
+    for (int length = 2; length <= 12; length++) begin
+      recipes.push_back(plan(PLAN_BURST, 2 * random_range(0, 200), length));
+      recipes.push_back(plan(PLAN_BURST, 2 * random_range(0, 200) + 1, length));
+    end
+    recipes.push_back(plan(PLAN_BURST, 0, 5));
+    recipes.push_back(plan(PLAN_BURST, 475, 5));
+    recipes.push_back(plan(PLAN_CORRUPT, 1, 0));
+    recipes.push_back(plan(PLAN_CORRUPT, 0, 1));
+    recipes.push_back(plan(PLAN_CORRUPT, 2, 0));
+    recipes.push_back(plan(PLAN_CORRUPT, 1, 1));
+    recipes.push_back(plan(PLAN_CORRUPT, 3, 0));
+    recipes.push_back(plan(PLAN_MIXED, 1, 1));
+    recipes.push_back(plan(PLAN_MIXED, 2, 1));
+    recipes.push_back(plan(PLAN_SCATTER, 9, 0));
+    recipes.push_back(plan(PLAN_SCATTER, 12, 11));
+    error_phase(2, 4, recipes);
+
+    // Threshold edges: at the limit and one above
+    recipes.delete();
+    for (int k = 0; k < 2; k++) begin
+      recipes.push_back(plan(PLAN_SCATTER, 4, 0));
+      recipes.push_back(plan(PLAN_SCATTER, 0, 4));
+      recipes.push_back(plan(PLAN_SCATTER, 5, 0));
+      recipes.push_back(plan(PLAN_SCATTER, 0, 5));
+      recipes.push_back(plan(PLAN_SCATTER, 4, 4));
+      recipes.push_back(plan(PLAN_SCATTER, 3, 3));
+      recipes.push_back(plan(PLAN_BURST, 2 * random_range(0, 200), 6));
+      recipes.push_back(plan(PLAN_BURST, 2 * random_range(0, 200) + 1, 6));
+      recipes.push_back(plan(PLAN_BURST, 2 * random_range(0, 200), 7));
+      recipes.push_back(plan(PLAN_BURST, 2 * random_range(0, 200) + 1, 7));
+      recipes.push_back(plan(PLAN_BURST, 473, 7));
+      recipes.push_back(plan(PLAN_BURST, 0, 6));
+      recipes.push_back(plan(PLAN_CLEAN));
+      recipes.push_back(plan(PLAN_SCATTER, 1, 1));
+      recipes.push_back(plan(PLAN_CORRUPT, 1, 0));
+      recipes.push_back(plan(PLAN_SCATTER, 2, 2));
+    end
+    error_phase(4, 6, recipes);
+
+    recipes.delete();
+    for (int k = 0; k < 4; k++) begin
+      recipes.push_back(plan(PLAN_CLEAN));
+      recipes.push_back(plan(PLAN_SCATTER, 1, 0));
+      recipes.push_back(plan(PLAN_SCATTER, 0, 1));
+      recipes.push_back(plan(PLAN_BURST, random_range(0, 470), 1));
+    end
+    error_phase(0, 0, recipes);
+
+    recipes.delete();
+    for (int k = 0; k < 4; k++) begin
+      recipes.push_back(plan(PLAN_SCATTER, random_range(20, 60), random_range(3, 40)));
+      recipes.push_back(plan(PLAN_BURST, random_range(0, 200), random_range(100, 250)));
+      recipes.push_back(plan(PLAN_CORRUPT, 1, 0));
+      recipes.push_back(plan(PLAN_SCATTER, 2, 1));
+    end
+    error_phase(255, 511, recipes);
+
+    set_limits(2, 4);
+    account();
+    expect_running();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=restart
+  // ---------------------------------------------------------------------------
+
+  localparam int AIM_RANDOM  = 0;
+  localparam int AIM_BYTES   = 1;
+  localparam int AIM_LOCATOR = 2;
+
+  int aim_count     [3];
+  int cause_count   [5];
+  int mid_reference;
+  int locator_window_stops;
+
+  // Track of the die whose current pair is the furthest from its end, if
+  // asked for one whose pair will send a record
+  function automatic int reading_track(int die, bit with_record);
+    int best, room;
+    best = -1;
+    room = -1;
+    for (int lane = 0; lane < 8; lane++) begin
+      int track;
+      track = 8 * die + lane;
+      if (read_index[track] >= 0 && PAIR_BYTES - read_position[track] > room &&
+          (!with_record || pairs[read_index[track]].normal_cause != 0)) begin
+        best = track;
+        room = PAIR_BYTES - read_position[track];
+      end
+    end
+    return best;
+  endfunction
+
+  task automatic restart_die(int die, longint deadline);
+    int     aim, cause, target, index;
+    longint stop_cycle;
+
+    while (starts_done[die] <= 20 && cycle < deadline) begin
+      // Run, then aim the stop
+      aim   = read_period[die] == SLOW_READ_PERIOD ? AIM_RANDOM : random_range(0, 2);
+      cause = random_chance(40) ? STOP_COMMAND : random_chance(65) ? STOP_LOCK : STOP_CLOCK;
+      target = -1;
+      index  = -1;
+      if (aim == AIM_RANDOM) begin
+        wait_cycles(random_range(100, 1300));
+      end else begin
+        for (int count = 0; target < 0 && count < 3000; count++) begin
+          @(posedge clk_core);
+          target = reading_track(die, aim == AIM_LOCATOR);
+          if (target >= 0 && read_position[target] > 440) target = -1;
+        end
+        if (target < 0) begin
+          aim = AIM_RANDOM;
+        end else if (aim == AIM_BYTES) begin
+          // Part of bytes 470 to 479 out of the FIFO, the rest not sent
+          pause_at[target] = random_range(470, 479);
+          while (read_index[target] >= 0 && read_position[target] < pause_at[target]) @(posedge clk_core);
+          if (random_chance(50)) wait_cycles(DRAIN_CYCLES + 10);
+        end else begin
+          // After byte 479 has left the FIFO, before the record is out
+          index = read_index[target];
+          hold_next[target] = 1;
+          while (pairs[index].end_cycle < 0 && read_index[target] == index) @(posedge clk_core);
+          if (pairs[index].end_cycle >= 0) begin
+            while (cycle < pairs[index].end_cycle + 3 + longint'(random_range(0, 5))) @(posedge clk_core);
+            cause = STOP_LOCK;
+          end
+        end
+      end
+      aim_count[aim]++;
+      cause_count[cause]++;
+      for (int lane = 0; lane < 8; lane++)
+        if (format_index[8 * die + lane] >= 0 && format_word[8 * die + lane] > 0) begin
+          mid_reference++;
+          break;
+        end
+
+      stop_cycle = cycle;
+      die_stop(die, cause);
+      if (aim == AIM_LOCATOR && index >= 0 && pairs[index].resolved &&
+          pairs[index].seen_cause[4:3] == 0 && pairs[index].record_cycle > stop_cycle)
+        locator_window_stops++;
+
+      // Stopped, maybe with the clock gone and lock low as at a wrap turn
+      if (random_chance(50)) read_lock[die] = 0;
+      if (random_chance(50)) begin
+        read_run[die] = 0;
+        wait_cycles(random_range(20, 200));
+      end
+      wait_cycles(random_range(20, 120));
+      restore_read_clock(die, random_chance(15) ? SLOW_READ_PERIOD : READ_PERIOD);
+      if (read_period[die] == SLOW_READ_PERIOD && random_chance(70)) die_start_probed(die);
+      else                                                           die_start(die);
+    end
+  endtask
+
+  task automatic test_restart();
+    longint deadline;
+
+    bring_up();
+    failing_percent   = 55;
+    tape_delay        = 150.0;
+    format_burst_low  = 20;
+    format_burst_high = 60;
+    format_pace       = 700.0 * core_period;
+    gap_percent[0]    = 3;
+    gap_percent[1]    = 3;
+    mid_reference     = 0;
+    locator_window_stops = 0;
+    for (int k = 0; k < 3; k++) aim_count[k] = 0;
+    for (int k = 0; k < 5; k++) cause_count[k] = 0;
+    format_enable = 1;
+
+    deadline = cycle + 50000;
+    fork
+      restart_die(0, deadline);
+      restart_die(1, deadline);
+    join
+    for (int die = 0; die < 2; die++) begin
+      note($sformatf("die %s: %0d stops and %0d restarts by cycle %0d", die_name(die),
+                     stops_done[die], starts_done[die] - 1, cycle));
+      if (starts_done[die] - 1 < 20)
+        fail($sformatf("die %s restarted only %0d times within 50,000 core cycles", die_name(die),
+                       starts_done[die] - 1));
+    end
+    note($sformatf("stops: %0d random, %0d at bytes 470 to 479, %0d at a pair end (%0d seen inside the locator window)",
+                   aim_count[AIM_RANDOM], aim_count[AIM_BYTES], aim_count[AIM_LOCATOR], locator_window_stops));
+    note($sformatf("causes: %0d command, %0d lock, %0d clock; %0d stops with a reference pair in mid-transfer; probes %0d read, %0d unread",
+                   cause_count[STOP_COMMAND], cause_count[STOP_LOCK], cause_count[STOP_CLOCK],
+                   mid_reference, probes_read, probes_unread));
+    quiesce();
+    account();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=backpressure
+  // ---------------------------------------------------------------------------
+
+  task automatic test_backpressure();
+    longint hold_start;
+
+    bring_up();
+    failing_percent = 100;
+    tape_delay      = 200.0;
+    format_enable   = 1;
+    wait_cycles(3000);
+
+    // Records held for five pair times: the queue and then the slots fill,
+    // and the stream stalls for the last of them
+    ready_percent = 0;
+    stall_longest = 0;
+    hold_start    = cycle;
+    wait_cycles(5 * 1411);
+    ready_percent = 100;
+    note($sformatf("fmt_rec_ready low for %0d cycles, longest fmt_ref_ready stall %0d cycles",
+                   cycle - hold_start, stall_longest));
+    if (stall_longest < 1411) fail($sformatf("reference stream stalled only %0d cycles", stall_longest));
+    quiesce();
+
+    // Slowest read clocks, with records taken at random
+    for (int die = 0; die < 2; die++) read_period[die] = SLOW_READ_PERIOD;
+    for (int track = 0; track < TRACKS; track++) format_left[track] = 2;
+    failing_percent = 60;
+    ready_percent   = 30;
+    format_enable   = 1;
+    quiesce();
+    ready_percent = 100;
+    account();
+    expect_running();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=ringreset
+  // ---------------------------------------------------------------------------
+
+  // Ring reset at one beat of a frame of a kind, then a read and a write in
+  // the first frames after it
+  task automatic ring_reset_case(int kind, int offset, int length);
+    int          frame, first, second;
+    logic [31:0] value;
+
+    case (kind)
+      0:       frame = frame_new(header_of(1, REG_UNUSED), random_word());
+      1:       frame = frame_new(header_of(0, REG_ID), 0);
+      default: frame = frame_new(header_of(1, REG_SYM_LIMIT, 4'h9), random_word());
+    endcase
+    frame_reset_at[frame]  = offset;
+    frame_reset_for[frame] = length;
+    ring_queue.push_back(frame);
+    while (frame_first[frame] < 0) @(posedge clk_ring);
+    while (ring_edge < ring_reset_until - 3) @(posedge clk_ring);
+
+    first  = frame_new(header_of(0, REG_STATUS), 0);
+    second = frame_new(header_of(1, REG_SYM_LIMIT), 2);
+    ring_queue.push_front(second);
+    ring_queue.push_front(first);
+    while (!frame_done[second]) @(posedge clk_ring);
+    if (frame_acked[first] && frame_read[first][16] != 1)
+      fail($sformatf("STATUS acknowledged with SHADOW_VALID low: %08h", frame_read[first]));
+    ring_read(REG_SYM_LIMIT, value);
+    if (value != 2) fail($sformatf("SYM_LIMIT reads %0d after a ring reset", value));
+  endtask
+
+  task automatic test_ringreset();
+    logic [31:0] value, written;
+    int          frame;
+
+    bring_up();
+    failing_percent = 30;
+    stable_plans    = 1;
+    format_enable   = 1;
+    ring_background = 1;
+
+    // Reset at each beat of each kind of frame, and in the idle beat after it
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset <= 3; offset++)
+        ring_reset_case(kind, offset, 1 + (offset + kind) % 3);
+
+    // Reset in each cycle of a write handshake
+    for (int delay = 0; delay <= 20; delay++) begin
+      written = delay % 2 != 0 ? 32'h5A : 32'h2;
+      ring_read(REG_SYM_LIMIT, value);
+      frame = frame_new(header_of(1, REG_SYM_LIMIT), written);
+      frame_reset_at[frame]  = 2 + delay;
+      frame_reset_for[frame] = 2;
+      ring_queue.push_back(frame);
+      while (!frame_done[frame]) @(posedge clk_ring);
+      repeat (40) @(posedge clk_ring);
+      begin
+        logic [31:0] after;
+        ring_read(REG_SYM_LIMIT, after);
+        if (after != value && after != written)
+          fail($sformatf("SYM_LIMIT reads %02h after a ring reset during a write of %02h over %02h",
+                         after, written, value));
+        else if (frame_acked[frame] && delay >= 3 && after != written)
+          fail($sformatf("acknowledged write of %02h lost to a ring reset %0d beats after its last data beat",
+                         written, delay));
+        else if (!frame_acked[frame] && frame_passed[frame] == 3 && after != value)
+          fail($sformatf("write of %02h performed without acknowledge", written));
+      end
+    end
+    ring_write_simple(REG_SYM_LIMIT, 2);
+
+    // A write cut short by an idle beat is not performed
+    frame = frame_new(header_of(1, REG_SYM_LIMIT), 32'h77, 2);
+    ring_queue.push_back(frame);
+    while (!frame_done[frame]) @(posedge clk_ring);
+    repeat (30) @(posedge clk_ring);
+    ring_read(REG_SYM_LIMIT, value);
+    if (value != 2) fail($sformatf("a write of two beats changed SYM_LIMIT to %0d", value));
+
+    ring_background = 0;
+    note($sformatf("ring resets dropped %0d frames and cut %0d", ring_frames_dropped, ring_frames_cut));
+    quiesce();
+    account();
+    expect_running();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=resets
+  // ---------------------------------------------------------------------------
+
+  task automatic test_resets();
+    logic [31:0] value;
+    int          frame;
+    longint      release_edge;
+
+    bring_up();
+    failing_percent = 30;
+    stable_plans    = 1;
+    tape_delay      = 200.0;
+    format_enable   = 1;
+    wait_cycles(2500);
+
+    // Ring reset alone in mid-traffic, frames at once after it
+    ring_background = 1;
+    ring_reset_case(2, 1, 3);
+    ring_background = 0;
+    wait_cycles(300);
+
+    // Ring reset with a header lost: its data beats must not come out
+    frame = frame_new(header_of(1, REG_SYM_LIMIT), 32'h3C);
+    frame_reset_at[frame]  = 0;
+    frame_reset_for[frame] = 1;
+    ring_queue.push_back(frame);
+    while (!frame_done[frame]) @(posedge clk_ring);
+    if (frame_passed[frame] != 0) fail("a beat of a frame whose header was lost came out");
+    repeat (30) @(posedge clk_ring);
+    ring_read(REG_SYM_LIMIT, value);
+    if (value != 2) fail($sformatf("SYM_LIMIT reads %0d after a write whose header was lost", value));
+
+    // Ring reset during a register write
+    for (int delay = 0; delay < 8; delay++) begin
+      frame = frame_new(header_of(1, REG_BURST_LIMIT), delay % 2 != 0 ? 32'h1A5 : 32'h4);
+      frame_reset_at[frame]  = 2 + delay;
+      frame_reset_for[frame] = 1 + delay % 2;
+      ring_queue.push_back(frame);
+      while (!frame_done[frame]) @(posedge clk_ring);
+      repeat (40) @(posedge clk_ring);
+      ring_read(REG_BURST_LIMIT, value);
+      if (value != 4 && value != 32'h1A5)
+        fail($sformatf("BURST_LIMIT reads %03h after a ring reset during a write", value));
+      ring_write_simple(REG_BURST_LIMIT, 4);
+    end
+    expect_running();
+    stable_plans = 0;
+
+    // Each read domain stopped as its reset. The probed start has references
+    // ready, so byte 0 is offered at the first read edge after RUNNING shows.
+    for (int die = 0; die < 2; die++) begin
+      die_stop(die, STOP_COMMAND);
+      wait_cycles(200);
+      tape_delay = 0.0;
+      die_start_probed(die);
+      wait_cycles(1500);
+      tape_delay = 200.0;
+    end
+
+    // Read clock stopped with lock high: the domain stops by clock loss
+    wait_cycles(700);
+    die_stop(1, STOP_CLOCK);
+    wait_cycles(100);
+    restore_read_clock(1, READ_PERIOD);
+    die_start(1);
+
+    // Bytes on a lane with no reference fill its FIFO and stop the domain
+    wait_cycles(700);
+    overflow_lane = random_range(0, 7);
+    format_left[8 + overflow_lane] = 0;
+    while (format_index[8 + overflow_lane] >= 0 || pending_reads(8 + overflow_lane, 0) > 0)
+      @(posedge clk_core);
+    die_stop(1, STOP_OVERFLOW);
+    format_left[8 + overflow_lane] = -1;
+    wait_cycles(100);
+    die_start(1);
+
+    // References begun while the domain is starting, at a 10 MHz read clock
+    wait_cycles(600);
+    die_stop(0, STOP_LOCK);
+    restore_read_clock(0, SLOW_READ_PERIOD);
+    die_start_probed(0);
+    note($sformatf("pairs begun in start windows: %0d compared, %0d unread", probes_read, probes_unread));
+    if (probes_read == 0) fail("no pair begun in a start window was compared");
+    wait_cycles(3000);
+
+    // Core reset with word 23 of a pair offered, a ring write at once after it
+    core_reset_at_word(random_range(0, 15), 23, 6);
+    release_edge = ring_edge;
+    frame = frame_new(header_of(1, REG_SYM_LIMIT), 32'h9);
+    ring_queue.push_front(frame);
+    while (!frame_done[frame]) @(posedge clk_ring);
+    note($sformatf("ring write %0d beats after the core reset: %s", frame_first[frame] - release_edge,
+                   frame_acked[frame] ? "acknowledged" : "not acknowledged"));
+    ring_read(REG_SYM_LIMIT, value);
+    if (value != (frame_acked[frame] ? 9 : 2))
+      fail($sformatf("SYM_LIMIT reads %0d after a write at the end of a core reset (%s)",
+                     value, frame_acked[frame] ? "acknowledged" : "not acknowledged"));
+    ring_write_simple(REG_SYM_LIMIT, 2);
+    ring_read(REG_STATUS, value);
+    if (value != 32'h0001_0000) fail($sformatf("STATUS reads %08h after a core reset", value));
+    wait_cycles(400);
+    fork
+      die_start(0);
+      die_start(1);
+    join
+    wait_cycles(4000);
+
+    quiesce();
+    account();
+    expect_running();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // test=xcheck
+  // ---------------------------------------------------------------------------
+
+  task automatic test_xcheck();
+    bring_up();
+    failing_percent = 50;
+    tape_delay      = 200.0;
+    for (int track = 0; track < TRACKS; track++) format_left[track] = 2;
+    format_enable = 1;
+    wait_cycles(600);
+
+    // Core reset in mid-pair, then a pair on every track after the restart
+    core_reset_at_word(random_range(0, 15), 23, 4);
+    for (int track = 0; track < TRACKS; track++) format_left[track] = 2;
+    ring_write_simple(REG_SYM_LIMIT, 2);
+    fork
+      die_start(0);
+      die_start(1);
+    join
+    quiesce();
+    account();
+    expect_running();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    real limit;
+
+    $timeformat(-9, 1, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name))   test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))        seed = 1;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.333;
+    random_seed(seed);
+    code_setup();
+    initialize();
+    if (test_name == "instep") read_phase[1] = read_phase[0];
+    check_code();
+    note($sformatf("test %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period));
+
+    case (test_name)
+      "workload":     limit = 300_000.0;
+      "restart":      limit = 800_000.0;
+      "instep":       limit = 200_000.0;
+      "errors":       limit = 600_000.0;
+      "resets":       limit = 600_000.0;
+      "ringreset":    limit = 400_000.0;
+      "backpressure": limit = 900_000.0;
+      "xcheck":       limit = 200_000.0;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+
+    fork
+      core_clock();
+      ring_clock();
+      read_clock_run(0);
+      read_clock_run(1);
+      watchdog(limit);
+    join_none
+
+    case (test_name)
+      "workload":     test_workload();
+      "restart":      test_restart();
+      "instep":       test_instep();
+      "errors":       test_errors();
+      "resets":       test_resets();
+      "ringreset":    test_ringreset();
+      "backpressure": test_backpressure();
+      default:        test_xcheck();
+    endcase
+    finish_run();
+  end
+
+endmodule
