@@ -85,6 +85,11 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
+# The SRAM Liberty gives the A_DOUT limit as 6.4e-14 in a library whose unit is
+# the picofarad. The limit in the library's unit is the end of the pin's own
+# load table.
+set_max_capacitance 0.064 [get_pins */A_DOUT*]
+
 source /opt/signoff/sdc.tcl
 
 # -----------------------------------------------------------------------------
