@@ -69,18 +69,19 @@ place: $(SYNTH_NETLIST)
 	$(MAKE) -f tools/flow.mk layout-defs layout-picture FLOW_RUN=$(FLOW_RUN)
 	cp $(RUN_RESULTS)/1_2_yosys.v $(RUN_RESULTS)/1_synth.v
 
-# CI: through global placement. The placement hook stops the run on an
-# unconstrained endpoint, an illegal macro or an unconnected supply, and a
+# CI: through global placement, and on to detailed placement so that the
+# floorplan check sees legal cells. The global placement hook stops the run on
+# an unconstrained endpoint, an illegal macro or an unconnected supply, and a
 # name in the constraints that matches nothing stops it here.
 place-ci: FLOW_RUN = ci
 place-ci: $(SYNTH_NETLIST)
 	rm -rf $(RUN_DIR)
 	mkdir -p $(RUN_DIR)
-	$(ORFS) do-yosys do-1_synth do-floorplan do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp \
-	    > $(RUN_DIR)/flow.log 2>&1 || (tail -60 $(RUN_DIR)/flow.log; exit 1)
+	$(ORFS) do-yosys do-1_synth do-floorplan do-place > $(RUN_DIR)/flow.log 2>&1 \
+	    || (tail -60 $(RUN_DIR)/flow.log; exit 1)
 	! grep -H -E "STA-0[0-9]+\].*(not found|does nothing)" \
 	    $(RUN_LOGS)/*.log
-	$(MAKE) -f tools/flow.mk layout-defs FLOW_RUN=ci PLACE_STAGES=3_3_place_gp
+	$(MAKE) -f tools/flow.mk layout-defs FLOW_RUN=ci PLACE_STAGES="3_3_place_gp 3_5_place_dp"
 
 # laypnr's databases are its own, so every stage is also written as DEF.
 layout-defs:
@@ -94,8 +95,10 @@ layout-picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RUN_RESULTS)/3_5_place_dp.def PICTURE_PNG=$(RUN_DIR)/placed.png \
 	    $(OPENROAD) -exit scripts/layout_picture.tcl > $(RUN_LOGS)/picture.log 2>&1
 
+CHECK_STAGE ?= 3_5_place_dp
+
 floorplan-check:
-	CHECK_DEF=$(RUN_RESULTS)/3_5_place_dp.def CHECK_CONFIG=flow/config.mk CHECK_SCAN=1 \
+	CHECK_DEF=$(RUN_RESULTS)/$(CHECK_STAGE).def CHECK_CONFIG=flow/config.mk CHECK_SCAN=1 \
 	    $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
 # Slack by clock of the placed layout, in each sign-off mode.
