@@ -184,33 +184,33 @@ module rwv_core_regs
   // Peak FIFO occupancy
   // ===========================================================================
 
-  // Registered fill, then the largest lane per die, then the peak
-  logic [LANES-1:0][5:0] fill_a_q;
-  logic [LANES-1:0][5:0] fill_b_q;
-  logic [5:0]            largest_a;
-  logic [5:0]            largest_b;
-  logic [5:0]            largest_a_q;
-  logic [5:0]            largest_b_q;
-  logic [5:0]            peak_a;
-  logic [5:0]            peak_b;
+  // Registered fill, pair maxima, largest lane per die, then the peak
+  // The maximum is taken as a registered tree because a serial scan over
+  // eight lanes was the longest core path after placement.
+  logic [LANES-1:0][5:0]   fill_a_q;
+  logic [LANES-1:0][5:0]   fill_b_q;
+  logic [LANES/2-1:0][5:0] pair_a_q;
+  logic [LANES/2-1:0][5:0] pair_b_q;
+  logic [5:0]              largest_a;
+  logic [5:0]              largest_b;
+  logic [5:0]              largest_a_q;
+  logic [5:0]              largest_b_q;
+  logic [5:0]              peak_a;
+  logic [5:0]              peak_b;
 
-  always_comb begin
-    largest_a = '0;
-    largest_b = '0;
-    for (int t = 0; t < LANES; t++) begin
-      if (fill_a_q[t] > largest_a) begin
-        largest_a = fill_a_q[t];
-      end
-      if (fill_b_q[t] > largest_b) begin
-        largest_b = fill_b_q[t];
-      end
-    end
-  end
+  function automatic logic [5:0] larger(input logic [5:0] first, input logic [5:0] second);
+    return (first > second) ? first : second;
+  endfunction
+
+  assign largest_a = larger(larger(pair_a_q[0], pair_a_q[1]), larger(pair_a_q[2], pair_a_q[3]));
+  assign largest_b = larger(larger(pair_b_q[0], pair_b_q[1]), larger(pair_b_q[2], pair_b_q[3]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_a_q    <= '0;
       fill_b_q    <= '0;
+      pair_a_q    <= '0;
+      pair_b_q    <= '0;
       largest_a_q <= '0;
       largest_b_q <= '0;
       peak_a      <= '0;
@@ -218,6 +218,10 @@ module rwv_core_regs
     end else begin
       fill_a_q    <= fill_a;
       fill_b_q    <= fill_b;
+      for (int p = 0; p < LANES / 2; p++) begin
+        pair_a_q[p] <= larger(fill_a_q[2*p], fill_a_q[2*p+1]);
+        pair_b_q[p] <= larger(fill_b_q[2*p], fill_b_q[2*p+1]);
+      end
       largest_a_q <= largest_a;
       largest_b_q <= largest_b;
       if (write_peak_fill) begin
