@@ -1,0 +1,52 @@
+# =============================================================================
+# Makefile  -  build, check and sign off dibang_rwv
+# =============================================================================
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+SIGNOFF_CONFIG = signoff/dibang_rwv.toml
+SIGNOFF_OUT    = build/signoff
+
+include tools/flow.mk
+include tools/sim.mk
+
+.PHONY: help
+help:
+	@echo "make test        what CI runs: model tests, bench and mutants, placement, checks"
+	@echo "make model       protocol models (outside CI)"
+	@echo "make synth       synthesis"
+	@echo "make place       floorplan to detailed placement, with DEF files and a picture"
+	@echo "make signoff     every level from a clean checkout, then the whole sign-off"
+
+# -----------------------------------------------------------------------------
+# Models
+# -----------------------------------------------------------------------------
+.PHONY: model model-test
+
+model:
+	model/protocol/run.sh
+
+model-test:
+	python3 -m pytest -q model/tests
+
+# -----------------------------------------------------------------------------
+# Sign-off groups
+# -----------------------------------------------------------------------------
+.PHONY: lock bench-signoff early
+
+lock:
+	signoff lock
+
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+
+early: place-ci
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/ci/results/3_3_place_gp.def --out $(SIGNOFF_OUT)/early
+
+# -----------------------------------------------------------------------------
+# CI
+# -----------------------------------------------------------------------------
+.PHONY: test
+test:
+	scripts/run_ci_checks.sh
