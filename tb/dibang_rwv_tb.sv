@@ -367,7 +367,7 @@ module dibang_rwv_tb;
   real    tape_delay;
   int     die_phase [2];
   int     probe_track;
-  int     reset_track;
+  bit     reset_armed;
   int     reset_word;
 
   // Pairs of a track that are to be read back and are not yet fully read
@@ -494,9 +494,9 @@ module dibang_rwv_tb;
     if (!presented) format_choose();
 
     // Core reset with this word offered but not yet taken
-    if (reset_track >= 0 && presented && present_track == reset_track && present_word == reset_word) begin
+    if (reset_armed && presented && present_word == reset_word) begin
       rst_core_n  = 0;
-      reset_track = -1;
+      reset_armed = 0;
     end
 
     fmt_ref_valid <= presented;
@@ -1237,10 +1237,10 @@ module dibang_rwv_tb;
     rst_core_n = 1;
   endtask
 
-  // Core reset while word 23 of a pair of the track is offered
-  task automatic core_reset_at_word(int track, int word, int length);
+  // Core reset while a word of this number is offered
+  task automatic core_reset_at_word(int word, int length);
     reset_word  = word;
-    reset_track = track;
+    reset_armed = 1;
     while (rst_core_n) @(posedge clk_core or negedge rst_core_n);
     core_reset_hold(length);
   endtask
@@ -1460,7 +1460,7 @@ module dibang_rwv_tb;
     probes_unread   = 0;
     probe_track     = -1;
     overflow_lane   = 0;
-    reset_track     = -1;
+    reset_armed     = 0;
     reset_word      = 0;
     stable_plans    = 0;
     pairs_clear();
@@ -2137,7 +2137,7 @@ module dibang_rwv_tb;
     wait_cycles(3000);
 
     // Core reset with word 23 of a pair offered, a ring write at once after it
-    core_reset_at_word(random_range(0, 15), 23, 6);
+    core_reset_at_word(23, 6);
     release_edge = ring_edge;
     frame = frame_new(header_of(1, REG_SYM_LIMIT), 32'h9);
     ring_queue.push_front(frame);
@@ -2176,7 +2176,7 @@ module dibang_rwv_tb;
     wait_cycles(600);
 
     // Core reset in mid-pair, then a pair on every track after the restart
-    core_reset_at_word(random_range(0, 15), 23, 4);
+    core_reset_at_word(23, 4);
     for (int track = 0; track < TRACKS; track++) format_left[track] = 2;
     ring_write_simple(REG_SYM_LIMIT, 2);
     fork
