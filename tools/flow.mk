@@ -29,7 +29,7 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): tools/synthesis.tcl constraints/dibang_rwv.sdc $(RTL_SOURCES)
 	mkdir -p $(SYNTH_DIR)
 	flow/sram_libs.sh $(FLOW_BUILD)/lib
-	gatesyn tools/synthesis.tcl $@.tmp flat $(RTL_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	SYNTH_THREADS=$(FLOW_THREADS) gatesyn tools/synthesis.tcl $@.tmp flat $(RTL_SOURCES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || (tail -40 $(SYNTH_DIR)/synth.log; exit 1)
 	mv $@.tmp $@
 
@@ -37,7 +37,7 @@ $(SYNTH_NETLIST): tools/synthesis.tcl constraints/dibang_rwv.sdc $(RTL_SOURCES)
 synth-modules:
 	mkdir -p $(SYNTH_DIR)/modules
 	flow/sram_libs.sh $(FLOW_BUILD)/lib
-	gatesyn tools/synthesis.tcl $(SYNTH_DIR)/modules/dibang_rwv.v modules $(RTL_SOURCES) \
+	SYNTH_THREADS=$(FLOW_THREADS) gatesyn tools/synthesis.tcl $(SYNTH_DIR)/modules/dibang_rwv.v modules $(RTL_SOURCES) \
 	    > $(SYNTH_DIR)/modules/synth.log 2>&1 || (tail -40 $(SYNTH_DIR)/modules/synth.log; exit 1)
 
 # -----------------------------------------------------------------------------

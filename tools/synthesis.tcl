@@ -12,7 +12,7 @@ set platform $env(FLOW_HOME)/platforms/ihp-sg13g2
 # -----------------------------------------------------------------------------
 # Libraries
 # -----------------------------------------------------------------------------
-set_thread_count 8
+set_thread_count [expr {[info exists env(SYNTH_THREADS)] ? $env(SYNTH_THREADS) : 8}]
 
 # The standard cells come first, since the first Liberty file sets the units.
 # The SRAM is read from the flow's run-time copy with its output limit mended.
@@ -22,12 +22,12 @@ read_lef -tech $platform/lef/sg13g2_tech.lef
 read_lef -library $platform/lef/sg13g2_stdcell.lef
 flow_source $platform/setRC.tcl
 
-# Scan flops are swapped in by the layout flow, clock gates and delay cells
-# are placed by hand or by repair, and three-state cells have no use here.
+# Scan flops are swapped in by the layout flow, delay cells are placed by
+# repair, and three-state cells have no use here. The only clock gate is the
+# one with a test enable.
 set_dont_use {
     sg13g2_sdf*
     sg13g2_lgcp_1
-    sg13g2_slgcp_1
     sg13g2_sighold
     sg13g2_dfrbp_2
     sg13g2_dlygate*
@@ -57,12 +57,33 @@ if {$modules eq "modules"} {
     set_keep_hierarchy -all
 }
 
-read_sdc -read_dir /opt/signoff constraints/dibang_rwv.sdc
+# -----------------------------------------------------------------------------
+# Clock gating
+# -----------------------------------------------------------------------------
+# Enables of eight bits or more become clock gates. Synchronizer stages stay on
+# their domain root. The test enable of each gate is tied low here and joined
+# to scan_en by the layout flow.
+set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 -except {
+    *_sync
+    *u_core_alive
+    *u_toggle_reset
+    *u_domain_reset
+}
 
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
-synthesize
+# gatesyn gates no register whose clock runs from an SDC clock through a clock
+# mux (SEQ-011 "no enable can be taken"), and every register here sits behind
+# a root mux. The logic is therefore built for one period of 7.7 ns, the core
+# period less its setup uncertainty and late derate, and the constraints are
+# read after synthesis for the reports alone.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+synthesize -period 7.7
+
+read_sdc -read_dir /opt/signoff constraints/dibang_rwv.sdc
 
 report_results
 report_design_area
@@ -71,6 +92,7 @@ report_checks -path_count 20 -group_path_count 5
 
 if {$modules eq "flat"} {
     write_netlist $netlist
+    write_hints [file dirname $netlist]/hints
 } else {
     write_netlist -flat -paths $netlist
 }
