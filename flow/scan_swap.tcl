@@ -49,15 +49,21 @@ utl::info FLW 912 "$swapped flops swapped for scan flops."
 # -----------------------------------------------------------------------------
 # Clock gate test enables
 # -----------------------------------------------------------------------------
+# Synthesis ties the test enable of the gates that it infers low. Each one is
+# joined to scan_en, so that every gate is open while the chains shift.
+set gates    0
+set rejoined 0
 foreach inst [$block getInsts] {
     if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
     set enable [$inst findITerm SCE]
     if {$enable eq "NULL"} {
         utl::error FLW 913 "Clock gate [$inst getName] has no test enable."
     }
+    incr gates
     if {[$enable getNet] ne $scan_en} {
-        utl::warn FLW 914 "Clock gate [$inst getName]: test enable tied to scan_en."
         $enable disconnect
         $enable connect $scan_en
+        incr rejoined
     }
 }
+utl::info FLW 914 "$gates clock gates, $rejoined test enables joined to scan_en."
