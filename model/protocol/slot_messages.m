@@ -65,7 +65,6 @@ var
   stops     : 0..STOP_LIMIT;
   slots     : array [track_t] of array [slot_t] of slot_r;
   write_ptr : array [track_t] of slot_t;
-  read_ptr  : array [track_t] of slot_t;
   offer     : 0..TRACK_COUNT;
   formatter : array [track_t] of formatter_r;
   tape      : array [track_t] of tape_r;
@@ -97,11 +96,12 @@ begin
   return SLOT_COUNT;
 end;
 
--- Oldest ready slot, searched from the read pointer
+-- Slots are taken in ring order at the write pointer, so the search from
+-- there meets them oldest first.
 function oldest_ready(t : track_t) : slot_or_none_t;
 var s : slot_t;
 begin
-  s := read_ptr[t];
+  s := write_ptr[t];
   for i : slot_t do
     if slots[t][s].state = READY then
       return s;
@@ -168,7 +168,6 @@ ruleset resumed : boolean do
         free_slot(t, s);
       endfor;
       write_ptr[t] := 0;
-      read_ptr[t] := 0;
       formatter[t].phase := BETWEEN;
       formatter[t].next := 0;
       undefine formatter[t].pair;
@@ -347,7 +346,6 @@ ruleset t : track_t do
     endif;
     assert slots[t][s].pair = q "read-back pair matched with another pair's reference";
     slots[t][s].state := READING;
-    read_ptr[t] := (s + 1) % SLOT_COUNT;
     tape[t].reading := true;
   end;
 
