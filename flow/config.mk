@@ -67,8 +67,27 @@ export SKIP_REPORT_METRICS = 0
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
-export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.1
+export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/cts.tcl
+export RWV_CLOCK_TRUNK_CELL    = sg13g2_buf_16
+export RWV_CLOCK_TRUNK_SEGMENT = 400
+export CTS_CLUSTER_SIZE        = 8
+export CTS_BUF_DISTANCE        = 100
+export SKIP_CTS_REPAIR_TIMING  = 1
+export POST_CTS_TCL            = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN       = 0.1
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+export MAKE_TRACKS                  = $(FLOW_SCRIPTS)/tracks.tcl
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# -----------------------------------------------------------------------------
+# Finishing
+# -----------------------------------------------------------------------------
+# Decap cells break the kit's rule M1.b, so rows are filled with plain filler.
+export FILL_CELLS           = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export USE_FILL             = 1
+export PRE_DENSITY_FILL_TCL = $(FLOW_SCRIPTS)/fill.tcl

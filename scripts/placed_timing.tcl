@@ -1,5 +1,5 @@
 # =============================================================================
-# placed_timing.tcl  -  slack by clock of a placed layout
+# placed_timing.tcl  -  slack by clock of a placed or routed layout
 # =============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -15,7 +15,19 @@ read_liberty -corner fast $platform/lib/${sram}_fast_1p32V_m55C.lib
 read_db $::env(TIMING_DB)
 read_sdc constraints/$::env(TIMING_MODE).sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# A routed layout is timed on its extracted parasitics with the tree
+# propagated, and the constraints are read again so that port budgets count
+# from the mean clock arrival.
+if {[info exists ::env(TIMING_SPEF)]} {
+    read_spef -corner slow $::env(TIMING_SPEF)
+    read_spef -corner fast $::env(TIMING_SPEF)
+    set_propagated_clock [all_clocks]
+    set ::clock_tree_built 1
+    read_sdc constraints/$::env(TIMING_MODE).sdc
+} else {
+    estimate_parasitics -placement
+}
 
 # -----------------------------------------------------------------------------
 # Endpoints by group

@@ -1,0 +1,206 @@
+# =============================================================================
+# cts.tcl  -  clock roots and the core clock trunk
+# =============================================================================
+
+set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+proc to_dbu {value} {
+    expr {round($value * $::dbu)}
+}
+
+proc pin_centre {block port} {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc loads {net} {
+    set result {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            lappend result $iterm
+        }
+    }
+    return $result
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [$iterm getNet]
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Root muxes and read clock gates
+# -----------------------------------------------------------------------------
+# The placer leaves each root mux near the middle of its fanout, which put the
+# read clock roots 1,150 um from their pins and their gates on the far side of
+# the centre column. Each root mux, the read clock gate behind it and the
+# ungated flops of its domain go next to the clock pin, inside the core, and
+# the tree is built out from there. Legalization follows below.
+set inset 8.0
+foreach port {clk_core clk_rda clk_rdb clk_ring} {
+    set net [[$block findBTerm $port] getNet]
+    set mux [[lindex [loads $net] 0] getInst]
+    if {![string match sg13g2_mux2* [[$mux getMaster] getName]]} {
+        utl::error FLW 950 "$port does not enter a root mux, but [$mux getName]."
+    }
+
+    lassign [pin_centre $block $port] x y
+    set x [expr {min(max($x, [$core xMin] + [to_dbu $inset]), [$core xMax] - [to_dbu $inset] - [[$mux getMaster] getWidth])}]
+    set y [expr {min(max($y, [$core yMin] + [to_dbu $inset]), [$core yMax] - [to_dbu $inset])}]
+
+    set root_cells [list $mux]
+    set root_loads [loads [output_net $mux]]
+    foreach load $root_loads {
+        if {[string match sg13g2_*lgcp* [[[$load getInst] getMaster] getName]]} {
+            foreach other $root_loads {
+                lappend root_cells [$other getInst]
+            }
+            break
+        }
+    }
+    set offset 0
+    foreach inst $root_cells {
+        if {[[$inst getMaster] isBlock]} continue
+        $inst setLocation [expr {$x + $offset}] $y
+        $inst setPlacementStatus PLACED
+        incr offset [[$inst getMaster] getWidth]
+    }
+    utl::info FLW 951 [format "%s root %s and %d cells at (%.1f, %.1f)" $port [$mux getName] \
+        [expr {[llength $root_cells] - 1}] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+# -----------------------------------------------------------------------------
+# Core clock trunk
+# -----------------------------------------------------------------------------
+# clk_core enters at the south centre and reaches sinks in all four corners,
+# so its upper tree is built here as a placed H of large buffers: a stem up
+# the centre column, arms west and east, and legs down and up to one tap in
+# each quadrant. Wires between trunk buffers are at most
+# RWV_CLOCK_TRUNK_SEGMENT long, and every way from the root to a tap holds the
+# same number of buffers. The trunk is kept from the tree builder, which then
+# works below the taps.
+set trunk_cell      $::env(RWV_CLOCK_TRUNK_CELL)
+set ::trunk_master  [[ord::get_db] findMaster $trunk_cell]
+set ::trunk_segment [to_dbu $::env(RWV_CLOCK_TRUNK_SEGMENT)]
+set ::trunk_cells   {}
+set ::trunk_nets    {}
+
+proc trunk_buffer {name x y input_net} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block $::trunk_master $name]
+    set net  [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm X] connect $net
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    lappend ::trunk_cells $inst
+    lappend ::trunk_nets  $net
+    return $net
+}
+
+# A run of buffers from one point to another, the last at the end point.
+proc trunk_run {name from to count input_net} {
+    lassign $from x1 y1
+    lassign $to   x2 y2
+    set net $input_net
+    for {set step 1} {$step <= $count} {incr step} {
+        set x [expr {$x1 + ($x2 - $x1) * $step / double($count)}]
+        set y [expr {$y1 + ($y2 - $y1) * $step / double($count)}]
+        set net [trunk_buffer ${name}_$step $x $y $net]
+    }
+    return $net
+}
+
+proc segments {length} {
+    expr {max(1, int(ceil(abs($length) / double($::trunk_segment))))}
+}
+
+set core_mux  [[lindex [loads [[$block findBTerm clk_core] getNet]] 0] getInst]
+set root_net  [output_net $core_mux]
+set root_x    [lindex [$core_mux getLocation] 0]
+set root_y    [lindex [$core_mux getLocation] 1]
+set middle_x  [expr {([$core xMin] + [$core xMax]) / 2}]
+set middle_y  [expr {([$core yMin] + [$core yMax]) / 2}]
+
+# Sinks by quadrant, and a tap at the centre of each quadrant's sinks
+set quadrants {south_west north_west south_east north_east}
+foreach quadrant $quadrants {
+    dict set sinks $quadrant {}
+}
+foreach iterm [loads $root_net] {
+    lassign [[$iterm getInst] getLocation] x y
+    set quadrant [expr {$y < $middle_y ? "south" : "north"}]_[expr {$x < $middle_x ? "west" : "east"}]
+    dict lappend sinks $quadrant $iterm
+}
+foreach quadrant $quadrants {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [dict get $sinks $quadrant] {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength [dict get $sinks $quadrant]]
+    dict set taps $quadrant [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# The H is drawn through the mean tap positions, so that both arms and all
+# four legs have their own length on each side.
+set west_x   [expr {([lindex [dict get $taps south_west] 0] + [lindex [dict get $taps north_west] 0]) / 2}]
+set east_x   [expr {([lindex [dict get $taps south_east] 0] + [lindex [dict get $taps north_east] 0]) / 2}]
+set centre_x [expr {($west_x + $east_x) / 2}]
+set centre_y 0
+foreach quadrant $quadrants {
+    set centre_y [expr {$centre_y + [lindex [dict get $taps $quadrant] 1] / 4}]
+}
+
+set stem_count [segments [expr {$centre_y - $root_y}]]
+set arm_count  [segments [expr {max($centre_x - $west_x, $east_x - $centre_x)}]]
+set leg_count 1
+foreach quadrant $quadrants {
+    set leg_count [expr {max($leg_count, [segments [expr {[lindex [dict get $taps $quadrant] 1] - $centre_y}]])}]
+}
+
+$root_net setSigType CLOCK
+foreach iterm [loads $root_net] {
+    $iterm disconnect
+}
+set stem_net [trunk_run clock_trunk_stem [list $root_x $root_y] [list $centre_x $centre_y] $stem_count $root_net]
+set tap_nets {}
+foreach side {west east} arm_x [list $west_x $east_x] {
+    set arm_net [trunk_run clock_trunk_$side [list $centre_x $centre_y] [list $arm_x $centre_y] $arm_count $stem_net]
+    foreach level {south north} {
+        set quadrant ${level}_$side
+        set tap_net [trunk_run clock_tap_$quadrant [list $arm_x $centre_y] [dict get $taps $quadrant] $leg_count $arm_net]
+        foreach iterm [dict get $sinks $quadrant] {
+            $iterm connect $tap_net
+        }
+        lappend tap_nets [$tap_net getName]
+        lassign [dict get $taps $quadrant] x y
+        utl::info FLW 952 [format "clk_core tap %-10s %5d sinks at (%.1f, %.1f)" $quadrant \
+            [llength [dict get $sinks $quadrant]] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+    }
+}
+utl::info FLW 953 "clk_core trunk of [llength $::trunk_cells] $trunk_cell: $stem_count on the stem, $arm_count on each arm, $leg_count on each leg."
+
+detailed_placement
+foreach inst $::trunk_cells {
+    $inst setPlacementStatus FIRM
+}
+
+# The tap nets are left free for the tree builder. Trunk wires are twice as
+# wide and twice as far apart as the rule.
+create_ndr -name clock_trunk -width {Metal4:Metal5 *2} -spacing {Metal4:Metal5 *2}
+set fixed_nets {}
+foreach net $::trunk_nets {
+    if {[$net getName] in $tap_nets} continue
+    lappend fixed_nets $net
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_dont_touch [concat $::trunk_cells $fixed_nets]
