@@ -121,3 +121,95 @@ floorplan-check-case:
 	    $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(RUN_REPORTS)/floorplan_check_case.log 2>&1
 	grep "^FAIL" $(RUN_REPORTS)/floorplan_check_case.log
 	for check in $(CASE_FAILS); do grep -q "^FAIL  $$check " $(RUN_REPORTS)/floorplan_check_case.log || exit 1; done
+
+# -----------------------------------------------------------------------------
+# Clock tree, routing and finishing
+# -----------------------------------------------------------------------------
+# make layout LAYOUT_RUN=route_NN takes the synthesized netlist through
+# placement, clock tree, routing, fill and GDS in build/flow/route_NN. Each
+# stage is made again when its result is older than the stage before or than
+# its own hooks. layout-from-STAGE makes a stage again and all after it, so
+# that a changed setting in flow/config.mk, or a new netlist with
+# layout-from-place, is taken up from there on. A netlist that is already
+# there is used as it is, even if synthesis has changed since.
+LAYOUT_RUN ?= route_01
+LAYOUT_STAGES = place cts grt route fill final gds
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it, and
+# it chooses its own buffer distance: the 100 um of the settings, which
+# OpenROAD's builder needs at the root, made its trees 30 levels deep.
+LAYOUT_CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3
+
+.PHONY: layout layout-stages layout-reports $(addprefix layout-from-,$(LAYOUT_STAGES))
+
+layout:
+	$(MAKE) -f tools/flow.mk layout-stages layout-reports FLOW_RUN=$(LAYOUT_RUN)
+
+layout-stages: $(RUN_RESULTS)/6_final.gds
+
+$(addprefix layout-from-,$(LAYOUT_STAGES)): layout-from-%:
+	rm -f $(FLOW_BUILD)/$(LAYOUT_RUN)/stage_$*
+	$(MAKE) -f tools/flow.mk layout LAYOUT_RUN=$(LAYOUT_RUN)
+
+# One ORFS stage: the stamp file stage_NAME marks that it ended well.
+define layout_stage
+	mkdir -p $(RUN_LOGS) $(RUN_REPORTS) $(RUN_DIR)/objects
+	$(ORFS) $(2) > $(RUN_LOGS)/make_$(1).log 2>&1 || (tail -40 $(RUN_LOGS)/make_$(1).log; exit 1)
+	touch $(RUN_DIR)/stage_$(1)
+endef
+
+PLACE_HOOKS = flow/macros.tcl flow/pdn.tcl flow/pins.tcl flow/tracks.tcl flow/scan_swap.tcl \
+              flow/scan_stitch.tcl flow/place_checks.tcl constraints/dibang_rwv.sdc
+
+$(RUN_DIR)/stage_place: $(PLACE_HOOKS)
+	test -f $(SYNTH_NETLIST) || $(MAKE) -f tools/flow.mk synth
+	$(call layout_stage,place,do-yosys do-1_synth do-floorplan do-place)
+
+$(RUN_DIR)/stage_cts: $(RUN_DIR)/stage_place flow/cts.tcl flow/post_cts.tcl
+	$(call layout_stage,cts,CTS_ARGS="$(LAYOUT_CTS_ARGS)" do-cts)
+
+$(RUN_DIR)/stage_grt: $(RUN_DIR)/stage_cts flow/global_route.tcl
+	$(call layout_stage,grt,do-5_1_grt)
+
+$(RUN_DIR)/stage_route: $(RUN_DIR)/stage_grt
+	$(call layout_stage,route,do-5_2_route)
+
+$(RUN_DIR)/stage_fill: $(RUN_DIR)/stage_route
+	$(call layout_stage,fill,do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(RUN_DIR)/stage_final: $(RUN_DIR)/stage_fill flow/fill.tcl
+	$(call layout_stage,final,do-finish)
+
+$(RUN_RESULTS)/6_final.gds: $(RUN_DIR)/stage_final
+	$(call layout_stage,gds,do-gds)
+
+# Clock insertion and skew after the tree and on the routed design, slack by
+# clock at both corners, and a picture of the routed layout.
+layout-reports:
+	status=0; \
+	for mode in func shift; do \
+	    CLOCK_MODE=$$mode CLOCK_DB=$(RUN_RESULTS)/4_cts.odb \
+	        $(LAYPNR) -exit scripts/clock_report.tcl > $(RUN_REPORTS)/clock_cts_$$mode.txt 2>&1 || status=1; \
+	    CLOCK_MODE=$$mode CLOCK_DB=$(RUN_RESULTS)/6_final.odb CLOCK_SPEF=$(RUN_RESULTS)/6_final.spef \
+	        $(LAYPNR) -exit scripts/clock_report.tcl > $(RUN_REPORTS)/clock_final_$$mode.txt 2>&1 || status=1; \
+	    TIMING_DB=$(RUN_RESULTS)/6_final.odb TIMING_SPEF=$(RUN_RESULTS)/6_final.spef TIMING_MODE=$$mode \
+	        TIMING_DIR=$(RUN_REPORTS)/timing_$$mode \
+	        $(LAYPNR) -exit scripts/placed_timing.tcl > $(RUN_LOGS)/timing_$$mode.log 2>&1 || status=1; \
+	done; \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RUN_RESULTS)/6_final.def PICTURE_PNG=$(RUN_DIR)/routed.png \
+	    $(OPENROAD) -exit scripts/layout_picture.tcl > $(RUN_LOGS)/picture.log 2>&1 || status=1; \
+	grep -h -A20 "^Clock latency" $(RUN_REPORTS)/clock_final_*.txt; \
+	cat $(RUN_REPORTS)/timing_*/summary.txt; \
+	exit $$status
+
+# The clock report must fail on the faults of its bad input, each by name.
+CLOCK_CASE_DIR   = tests/cases/clock_bad
+CLOCK_CASE_FAILS = insertion_clk_core skew_clk_core clocked_pins
+CLOCK_CASE_LOG   = $(FLOW_BUILD)/$(LAYOUT_RUN)/reports/clock_report_case.log
+
+.PHONY: clock-report-case
+clock-report-case:
+	! CLOCK_DB=$(FLOW_BUILD)/$(LAYOUT_RUN)/results/4_cts.odb CLOCK_EDIT=$(CLOCK_CASE_DIR)/edit.tcl \
+	    $(LAYPNR) -exit scripts/clock_report.tcl > $(CLOCK_CASE_LOG) 2>&1
+	grep "^FAIL" $(CLOCK_CASE_LOG)
+	for check in $(CLOCK_CASE_FAILS); do grep -q "^FAIL  $$check " $(CLOCK_CASE_LOG) || exit 1; done
