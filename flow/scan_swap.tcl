@@ -50,20 +50,54 @@ utl::info FLW 912 "$swapped flops swapped for scan flops."
 # Clock gate test enables
 # -----------------------------------------------------------------------------
 # Synthesis ties the test enable of the gates that it infers low. Each one is
-# joined to scan_en, so that every gate is open while the chains shift.
-set gates    0
-set rejoined 0
+# joined to scan_en, so that every gate is open while the chains shift. The
+# flow has given each tied pin a tie cell of its own by now, and a tie cell
+# left without a load is removed.
+proc remove_idle_tie {net} {
+    if {[llength [$net getBTerms]]} {
+        return 0
+    }
+    set ties {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT"} {
+            return 0
+        }
+        lappend ties [$iterm getInst]
+    }
+    foreach tie $ties {
+        if {![string match sg13g2_tie* [[$tie getMaster] getName]]} {
+            return 0
+        }
+    }
+    foreach tie $ties {
+        odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $net
+    return 1
+}
+
+set gates {}
 foreach inst [$block getInsts] {
-    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+
+set rejoined 0
+set removed  0
+foreach inst $gates {
     set enable [$inst findITerm SCE]
     if {$enable eq "NULL"} {
         utl::error FLW 913 "Clock gate [$inst getName] has no test enable."
     }
-    incr gates
-    if {[$enable getNet] ne $scan_en} {
-        $enable disconnect
-        $enable connect $scan_en
-        incr rejoined
+    set tied [$enable getNet]
+    if {$tied eq $scan_en} continue
+
+    $enable disconnect
+    $enable connect $scan_en
+    incr rejoined
+    if {$tied ne "NULL"} {
+        incr removed [remove_idle_tie $tied]
     }
 }
-utl::info FLW 914 "$gates clock gates, $rejoined test enables joined to scan_en."
+utl::info FLW 914 "[llength $gates] clock gates, $rejoined test enables joined to scan_en, $removed idle tie cells removed."
