@@ -31,13 +31,13 @@ export CORNERS               = slow fast
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
-# Core of 5,989 sites by 507 rows (2,874.72 by 1,916.46 um, 1.50:1), sized at
-# the first synthesis for 52% with cells and SRAMs over the core: 1.383 mm2 of
-# cells, 20% more once placed with scan, trees and repair, and 1.201 mm2 of
-# SRAM. The margins are whole sites and rows (10.08 and 11.34 um), so that the
-# rows start exactly on the core edge.
-export DIE_AREA  = 0 0 2894.88 1939.14
-export CORE_AREA = 10.08 11.34 2884.80 1927.80
+# Core of 5,906 sites by 500 rows (2,834.88 by 1,890.00 um, 1.50:1), sized
+# from the clock-gated placement for 52% with cells and SRAMs over the core:
+# 1.582 mm2 of cells as placed with scan and repair, and 1.201 mm2 of SRAM.
+# The margins are whole sites and rows (10.08 and 11.34 um), so that the rows
+# start exactly on the core edge.
+export DIE_AREA  = 0 0 2855.04 1912.68
+export CORE_AREA = 10.08 11.34 2844.96 1901.34
 
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
 export MACRO_PLACE_HALO    = 20 20
