@@ -1,5 +1,5 @@
 # =============================================================================
-# cts.tcl  -  clock roots and the core clock trunk
+# cts.tcl  -  clock roots and trunks
 # =============================================================================
 
 set block [ord::get_db_block]
@@ -121,6 +121,23 @@ proc segments {length} {
     expr {max(1, int(ceil(abs($length) / double($::trunk_segment))))}
 }
 
+proc centre_of {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
+proc report_tap {clock name iterms point} {
+    lassign $point x y
+    utl::info FLW 952 [format "%s tap %-10s %5d sinks at (%.1f, %.1f)" $clock $name [llength $iterms] \
+        [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
 set core_mux  [[lindex [loads [[$block findBTerm clk_core] getNet]] 0] getInst]
 set root_net  [output_net $core_mux]
 set root_x    [lindex [$core_mux getLocation] 0]
@@ -139,15 +156,7 @@ foreach iterm [loads $root_net] {
     dict lappend sinks $quadrant $iterm
 }
 foreach quadrant $quadrants {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm [dict get $sinks $quadrant] {
-        lassign [[$iterm getInst] getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set count [llength [dict get $sinks $quadrant]]
-    dict set taps $quadrant [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    dict set taps $quadrant [centre_of [dict get $sinks $quadrant]]
 }
 
 # The H is drawn through the mean tap positions, so that both arms and all
@@ -182,12 +191,57 @@ foreach side {west east} arm_x [list $west_x $east_x] {
             $iterm connect $tap_net
         }
         lappend tap_nets [$tap_net getName]
-        lassign [dict get $taps $quadrant] x y
-        utl::info FLW 952 [format "clk_core tap %-10s %5d sinks at (%.1f, %.1f)" $quadrant \
-            [llength [dict get $sinks $quadrant]] [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+        report_tap clk_core $quadrant [dict get $sinks $quadrant] [dict get $taps $quadrant]
     }
 }
 utl::info FLW 953 "clk_core trunk of [llength $::trunk_cells] $trunk_cell: $stem_count on the stem, $arm_count on each arm, $leg_count on each leg."
+
+# -----------------------------------------------------------------------------
+# Read clock trunks
+# -----------------------------------------------------------------------------
+# Each read clock's gated registers lie in two groups, beside the south and
+# the north band at the west end of its die's bands, with the pin between
+# them. A leg runs from the gate along the edge strip to a tap at the centre
+# of each group, both legs with the same number of buffers.
+foreach port {clk_rda clk_rdb} prefix {clock_rda clock_rdb} {
+    set mux [[lindex [loads [[$block findBTerm $port] getNet]] 0] getInst]
+    set gate ""
+    foreach load [loads [output_net $mux]] {
+        if {[string match sg13g2_*lgcp* [[[$load getInst] getMaster] getName]]} {
+            set gate [$load getInst]
+        }
+    }
+    if {$gate eq ""} {
+        utl::error FLW 955 "$port has no clock gate behind its root mux."
+    }
+    set gated_net [output_net $gate]
+    lassign [$gate getLocation] gate_x gate_y
+
+    set groups [dict create south {} north {}]
+    foreach iterm [loads $gated_net] {
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend groups [expr {$y < $gate_y ? "south" : "north"}] $iterm
+    }
+    set leg_count 1
+    dict for {level iterms} $groups {
+        lassign [centre_of $iterms] x y
+        set leg_count [expr {max($leg_count, [segments [expr {abs($x - $gate_x) + abs($y - $gate_y)}]])}]
+    }
+
+    $gated_net setSigType CLOCK
+    foreach iterm [loads $gated_net] {
+        $iterm disconnect
+    }
+    dict for {level iterms} $groups {
+        set point [centre_of $iterms]
+        set tap_net [trunk_run ${prefix}_$level [list $gate_x $gate_y] $point $leg_count $gated_net]
+        foreach iterm $iterms {
+            $iterm connect $tap_net
+        }
+        lappend tap_nets [$tap_net getName]
+        report_tap $port $level $iterms $point
+    }
+}
 
 detailed_placement
 foreach inst $::trunk_cells {
