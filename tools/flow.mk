@@ -154,7 +154,7 @@ $(addprefix layout-from-,$(LAYOUT_STAGES)): layout-from-%:
 # One ORFS stage: the stamp file stage_NAME marks that it ended well.
 define layout_stage
 	mkdir -p $(RUN_LOGS) $(RUN_REPORTS) $(RUN_DIR)/objects
-	$(ORFS) $(2) > $(RUN_LOGS)/make_$(1).log 2>&1 || (tail -40 $(RUN_LOGS)/make_$(1).log; exit 1)
+	$(ORFS) $(2) > $(RUN_DIR)/make_$(1).log 2>&1 || (tail -40 $(RUN_DIR)/make_$(1).log; exit 1)
 	touch $(RUN_DIR)/stage_$(1)
 endef
 
