@@ -54,13 +54,13 @@ foreach port {clk_core clk_rda clk_rdb clk_ring} {
     set y [expr {min(max($y, [$core yMin] + [to_dbu $inset]), [$core yMax] - [to_dbu $inset])}]
 
     set root_cells [list $mux]
-    set root_loads [loads [output_net $mux]]
-    foreach load $root_loads {
-        if {[string match sg13g2_*lgcp* [[[$load getInst] getMaster] getName]]} {
-            foreach other $root_loads {
-                lappend root_cells [$other getInst]
-            }
-            break
+    if {$port in {clk_rda clk_rdb}} {
+        set root_loads [loads [output_net $mux]]
+        if {[llength $root_loads] > 16} {
+            utl::error FLW 956 "$port root mux drives [llength $root_loads] pins, not a gate and a few ungated flops."
+        }
+        foreach load $root_loads {
+            lappend root_cells [$load getInst]
         }
     }
     set offset 0
@@ -205,15 +205,16 @@ utl::info FLW 953 "clk_core trunk of [llength $::trunk_cells] $trunk_cell: $stem
 # of each group, both legs with the same number of buffers.
 foreach port {clk_rda clk_rdb} prefix {clock_rda clock_rdb} {
     set mux [[lindex [loads [[$block findBTerm $port] getNet]] 0] getInst]
-    set gate ""
+    set gates {}
     foreach load [loads [output_net $mux]] {
         if {[string match sg13g2_*lgcp* [[[$load getInst] getMaster] getName]]} {
-            set gate [$load getInst]
+            lappend gates [$load getInst]
         }
     }
-    if {$gate eq ""} {
-        utl::error FLW 955 "$port has no clock gate behind its root mux."
+    if {[llength $gates] != 1} {
+        utl::error FLW 955 "$port has [llength $gates] clock gates behind its root mux, not one."
     }
+    set gate [lindex $gates 0]
     set gated_net [output_net $gate]
     lassign [$gate getLocation] gate_x gate_y
 
