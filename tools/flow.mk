@@ -196,10 +196,17 @@ layout-reports:
 	        TIMING_DIR=$(RUN_REPORTS)/timing_$$mode \
 	        $(LAYPNR) -exit scripts/placed_timing.tcl > $(RUN_LOGS)/timing_$$mode.log 2>&1 || status=1; \
 	done; \
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RUN_RESULTS)/6_final.def PICTURE_PNG=$(RUN_DIR)/routed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RUN_RESULTS)/6_final.def PICTURE_PNG=$(RUN_DIR)/routed.png PICTURE_RESOLUTION=6 \
 	    $(OPENROAD) -exit scripts/layout_picture.tcl > $(RUN_LOGS)/picture.log 2>&1 || status=1; \
-	grep -h -A20 "^Clock latency" $(RUN_REPORTS)/clock_final_*.txt; \
-	cat $(RUN_REPORTS)/timing_*/summary.txt; \
+	{ grep -h -A20 "^Clock latency" $(RUN_REPORTS)/clock_final_*.txt; \
+	  cat $(RUN_REPORTS)/timing_*/summary.txt; \
+	  grep -h -A9 "Final congestion report" $(RUN_LOGS)/5_1_grt.log | tail -9; \
+	  grep -h "GRT-9010" $(RUN_LOGS)/5_1_grt.log | tail -1; \
+	  grep -h "Number of violations" $(RUN_LOGS)/5_2_route.log | tail -1; \
+	  grep -h "ANT-000[12]" $(RUN_LOGS)/5_2_route.log | tail -2; \
+	  grep -h "^Design area" $(RUN_LOGS)/6_report.log; \
+	  grep -H "^Elapsed time" $(RUN_LOGS)/[1-6]_*.log | sed 's|.*/||; s|:Elapsed time: | |; s|\[h:\]min:sec.*||'; \
+	} | tee $(RUN_REPORTS)/layout_summary.txt; \
 	exit $$status
 
 # The clock report must fail on the faults of its bad input, each by name.
