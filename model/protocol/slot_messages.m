@@ -7,7 +7,7 @@ const
   TRACK_COUNT : 2;
   SLOT_COUNT  : 2;
   PAIR_IDS    : 3;
-  QUEUE_SIZE  : 2;
+  QUEUE_SIZE  : 1;
   -- Stops are limited so that the drain check cannot rely on a stop to
   -- empty a slot.
   STOP_LIMIT  : 2;
@@ -26,8 +26,10 @@ type
 
   -- partial: the slot's word 0 was not the pair's word 0, so its word count
   -- never reaches 59 and only the framing rule can end it
+  -- queued: allocated and not yet passed by the read pointer
   slot_r : record
     state   : state_t;
+    queued  : boolean;
     pair    : pair_t;
     unread  : boolean;
     partial : boolean;
@@ -65,6 +67,7 @@ var
   stops     : 0..STOP_LIMIT;
   slots     : array [track_t] of array [slot_t] of slot_r;
   write_ptr : array [track_t] of slot_t;
+  read_ptr  : array [track_t] of slot_t;
   offer     : 0..TRACK_COUNT;
   formatter : array [track_t] of formatter_r;
   tape      : array [track_t] of tape_r;
@@ -96,19 +99,30 @@ begin
   return SLOT_COUNT;
 end;
 
--- Slots are taken in ring order at the write pointer, so the search from
--- there meets them oldest first.
-function oldest_ready(t : track_t) : slot_or_none_t;
+-- A freed slot stays queued until the read pointer passes it, so a slot
+-- marked UNREAD is never reused ahead of the pointer.
+function open_slot(t : track_t) : boolean;
+begin
+  return slots[t][write_ptr[t]].state = FREE & !slots[t][write_ptr[t]].queued;
+end;
+
+function skip_due(t : track_t) : boolean;
 var s : slot_t;
 begin
-  s := write_ptr[t];
-  for i : slot_t do
-    if slots[t][s].state = READY then
-      return s;
-    endif;
-    s := (s + 1) % SLOT_COUNT;
-  endfor;
-  return SLOT_COUNT;
+  s := read_ptr[t];
+  if !slots[t][s].queued then
+    return false;
+  endif;
+  switch slots[t][s].state
+  case RECEIVING:
+    return slots[t][s].unread;
+  case GRADED:
+    return slots[t][s].cause = UNREAD;
+  case FREE:
+    return true;
+  else
+    return false;
+  endswitch;
 end;
 
 function offered_pair(t : track_t) : pair_t;
@@ -125,6 +139,11 @@ var r : slot_or_none_t;
 begin
   r := receiving_slot(t);
   return r != SLOT_COUNT & slots[t][r].pair = offered_pair(t);
+end;
+
+function word_fits(t : track_t) : boolean;
+begin
+  return continues_slot(t) | open_slot(t);
 end;
 
 procedure outcome(t : track_t; p : pair_t);
@@ -166,8 +185,10 @@ ruleset resumed : boolean do
     for t : track_t do
       for s : slot_t do
         free_slot(t, s);
+        slots[t][s].queued := false;
       endfor;
       write_ptr[t] := 0;
+      read_ptr[t] := 0;
       formatter[t].phase := BETWEEN;
       formatter[t].next := 0;
       undefine formatter[t].pair;
@@ -196,80 +217,79 @@ endruleset;
 -- Reference stream
 -- =============================================================================
 
--- The formatter holds an offered word until it is accepted.
+-- A word that cannot be taken is held, and the words of the other track
+-- wait behind it.
 ruleset t : track_t do
-  rule "formatter offers word"
-    offer = TRACK_COUNT
+  rule "reference word held"
+    offer = TRACK_COUNT & !word_fits(t)
   ==>
   begin
     offer := t;
   end;
-endruleset;
 
-rule "reference word accepted"
-  offer != TRACK_COUNT &
-  (continues_slot(offer) | slots[offer][write_ptr[offer]].state = FREE)
-==>
-var
-  t     : track_t;
-  r     : slot_or_none_t;
-  w     : slot_t;
-  p     : pair_t;
-  first : boolean;
-begin
-  t := offer;
-  first := formatter[t].phase = BETWEEN;
-  p := offered_pair(t);
-  r := receiving_slot(t);
+  rule "reference word accepted"
+    (offer = TRACK_COUNT | offer = t) & word_fits(t)
+  ==>
+  var
+    r     : slot_or_none_t;
+    w     : slot_t;
+    p     : pair_t;
+    first : boolean;
+  begin
+    first := formatter[t].phase = BETWEEN;
+    p := offered_pair(t);
+    r := receiving_slot(t);
 
-  -- slot table
-  if continues_slot(t) then
-    if first then
-      error "word 0 of a pair continues a receiving slot";
-    endif;
-    if !slots[t][r].partial then
-      if slots[t][r].unread then
-        grade_slot(t, r, UNREAD);
-      else
-        slots[t][r].state := READY;
-        undefine slots[t][r].unread;
-        undefine slots[t][r].partial;
+    -- slot table
+    if continues_slot(t) then
+      if first then
+        error "word 0 of a pair continues a receiving slot";
       endif;
+      if !slots[t][r].partial then
+        if slots[t][r].unread then
+          grade_slot(t, r, UNREAD);
+        else
+          slots[t][r].state := READY;
+          undefine slots[t][r].unread;
+          undefine slots[t][r].partial;
+        endif;
+      endif;
+    else
+      if r != SLOT_COUNT then
+        grade_slot(t, r, UNREAD);
+      endif;
+      w := write_ptr[t];
+      assert slots[t][w].state = FREE "slot taken before its outcome";
+      slots[t][w].state := RECEIVING;
+      slots[t][w].queued := true;
+      slots[t][w].pair := p;
+      slots[t][w].unread := domain = STOPPED;
+      slots[t][w].partial := !first;
+      write_ptr[t] := (w + 1) % SLOT_COUNT;
     endif;
-  else
-    if r != SLOT_COUNT then
-      grade_slot(t, r, UNREAD);
-    endif;
-    w := write_ptr[t];
-    assert slots[t][w].state = FREE "slot taken before its outcome";
-    slots[t][w].state := RECEIVING;
-    slots[t][w].pair := p;
-    slots[t][w].unread := domain = STOPPED;
-    slots[t][w].partial := !first;
-    write_ptr[t] := (w + 1) % SLOT_COUNT;
-  endif;
 
-  -- formatter and tape
-  if first then
-    assert !live[t][p] "pair number reused while its pair is live";
-    live[t][p] := true;
-    formatter[t].phase := SENDING;
-    formatter[t].pair := p;
-    formatter[t].next := (p + 1) % PAIR_IDS;
-    formatter[t].returnable := domain != STOPPED;
-  else
-    if formatter[t].returnable then
-      assert tape[t].count < SLOT_COUNT "more pairs on tape than slots";
-      tape[t].pairs[tape[t].count] := p;
-      tape[t].count := tape[t].count + 1;
+    -- formatter and tape
+    if first then
+      assert !live[t][p] "pair number reused while its pair is live";
+      live[t][p] := true;
+      formatter[t].phase := SENDING;
+      formatter[t].pair := p;
+      formatter[t].next := (p + 1) % PAIR_IDS;
+      formatter[t].returnable := domain != STOPPED;
+    else
+      if formatter[t].returnable then
+        assert tape[t].count < SLOT_COUNT "more pairs on tape than slots";
+        tape[t].pairs[tape[t].count] := p;
+        tape[t].count := tape[t].count + 1;
+      endif;
+      formatter[t].phase := BETWEEN;
+      undefine formatter[t].pair;
+      undefine formatter[t].returnable;
     endif;
-    formatter[t].phase := BETWEEN;
-    undefine formatter[t].pair;
-    undefine formatter[t].returnable;
-  endif;
 
-  offer := TRACK_COUNT;
-end;
+    offer := TRACK_COUNT;
+  end;
+endruleset;
 
 -- =============================================================================
 -- Domain control
@@ -323,12 +343,22 @@ end;
 -- Read-back
 -- =============================================================================
 
+-- The skip is a rule of its own, so that it may come late.
 ruleset t : track_t do
+  rule "read pointer skips unread slot"
+    skip_due(t)
+  ==>
+  begin
+    slots[t][read_ptr[t]].queued := false;
+    read_ptr[t] := (read_ptr[t] + 1) % SLOT_COUNT;
+  end;
+
+  -- Byte 0 waits while a skip is due, as its pop needs a ready slot.
   rule "pair begin"
-    domain = RUNNING & !tape[t].reading & tape[t].count > 0
+    domain = RUNNING & !tape[t].reading & tape[t].count > 0 & !skip_due(t)
   ==>
   var
-    s : slot_or_none_t;
+    s : slot_t;
     q : pair_t;
   begin
     q := tape[t].pairs[0];
@@ -340,12 +370,14 @@ ruleset t : track_t do
     tape[t].count := tape[t].count - 1;
     undefine tape[t].pairs[tape[t].count];
 
-    s := oldest_ready(t);
-    if s = SLOT_COUNT then
-      error "read-back pair with no ready reference";
+    s := read_ptr[t];
+    if !(slots[t][s].queued & slots[t][s].state = READY) then
+      error "read-back pair with no ready reference at the read pointer";
     endif;
     assert slots[t][s].pair = q "read-back pair matched with another pair's reference";
     slots[t][s].state := READING;
+    slots[t][s].queued := false;
+    read_ptr[t] := (s + 1) % SLOT_COUNT;
     tape[t].reading := true;
   end;
 
@@ -496,5 +528,8 @@ cover "pair graded after its domain stopped"
   domain = STOPPED & exists t : track_t do locator[t].count > 0 end;
 
 cover "reference stream stalled by a full record queue"
-  queue = QUEUE_SIZE & offer != TRACK_COUNT &
-  !continues_slot(offer) & slots[offer][write_ptr[offer]].state != FREE;
+  queue = QUEUE_SIZE & offer != TRACK_COUNT & !word_fits(offer);
+
+cover "freed unread slot held for the read pointer"
+  exists t : track_t do
+    slots[t][write_ptr[t]].state = FREE & slots[t][write_ptr[t]].queued end;
