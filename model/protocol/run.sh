@@ -21,12 +21,25 @@ for tool in rumur cc timeout stdbuf; do
     fi
 done
 
-for model in slot_messages grading_pipeline; do
+# The slot model runs again with one track of four slots, the full size.
+sed -e 's/^  TRACK_COUNT : 2;$/  TRACK_COUNT : 1;/' \
+    -e 's/^  SLOT_COUNT  : 2;$/  SLOT_COUNT  : 4;/' \
+    -e 's/^  PAIR_IDS    : 3;$/  PAIR_IDS    : 5;/' \
+    "$here/slot_messages.m" >"$build/slot_messages_four.m"
+if [ "$(grep -c -e '^  TRACK_COUNT : 1;$' -e '^  SLOT_COUNT  : 4;$' -e '^  PAIR_IDS    : 5;$' \
+        "$build/slot_messages_four.m")" -ne 3 ]; then
+    echo "run.sh: sizes of slot_messages.m not found, four-slot copy not made"
+    exit 1
+fi
+
+for model in slot_messages slot_messages_four grading_pipeline; do
     log=$build/$model.log
+    source=$here/$model.m
+    [ "$model" = slot_messages_four ] && source=$build/$model.m
 
     # Generate and compile
     if ! rumur --threads "$threads" --deadlock-detection stuttering \
-            --output "$build/$model.c" "$here/$model.m" \
+            --output "$build/$model.c" "$source" \
             >"$build/$model.rumur.log" 2>&1; then
         cat "$build/$model.rumur.log"
         echo "$model: FAIL (rumur)"
@@ -65,7 +78,7 @@ for model in slot_messages grading_pipeline; do
         echo "$model: full log in $log"
         status=1
     fi
-    printf '%-18s %12s states %5s s  %s\n' "$model" "${states:-?}" "$seconds" "$verdict"
+    printf '%-20s %10s states %5s s  %s\n' "$model" "${states:-?}" "$seconds" "$verdict"
 done
 
 exit $status
