@@ -10,6 +10,7 @@ SIGNOFF_OUT    = build/signoff
 
 include tools/flow.mk
 include tools/sim.mk
+include tools/eqcheck.mk
 
 .PHONY: help
 help:
