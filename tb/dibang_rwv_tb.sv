@@ -232,7 +232,8 @@ module dibang_rwv_tb;
     PLAN_CORRUPT = 4'd4,
     PLAN_MIXED   = 4'd5,
     PLAN_FAILING = 4'd6,
-    PLAN_PASSING = 4'd7
+    PLAN_PASSING = 4'd7,
+    PLAN_TWO     = 4'd8
   } plan_kind_t;
 
   typedef struct packed {
@@ -321,6 +322,13 @@ module dibang_rwv_tb;
       PLAN_FAILING: begin
         readback = scatter(readback, random_range(0, 1), 3);
       end
+      PLAN_TWO: begin
+        // Two errors at given positions of codeword 0, mirrored in codeword 1
+        readback[2 * first]                  = readback[2 * first] ^ random_nonzero();
+        readback[2 * second]                 = readback[2 * second] ^ random_nonzero();
+        readback[2 * (LAST_POS - first) + 1]  = readback[2 * (LAST_POS - first) + 1] ^ random_nonzero();
+        readback[2 * (LAST_POS - second) + 1] = readback[2 * (LAST_POS - second) + 1] ^ random_nonzero();
+      end
       PLAN_PASSING: begin
         case (random_range(0, 3))
           0: ;
@@ -366,7 +374,7 @@ module dibang_rwv_tb;
   int     stall_longest;
   real    tape_delay;
   int     die_phase [2];
-  int     probe_track;
+  int     probe_track [2];
   bit     reset_armed;
   int     reset_word;
 
@@ -386,7 +394,7 @@ module dibang_rwv_tb;
   endfunction
 
   function automatic bit may_begin(int track);
-    return format_enable && format_left[track] != 0 && (!format_hold[track / 8] || track == probe_track) &&
+    return format_enable && format_left[track] != 0 && (!format_hold[track / 8] || track == probe_track[track / 8]) &&
            pending_reads(track, 0) < format_ahead && $realtime >= format_next[track];
   endfunction
 
@@ -412,11 +420,12 @@ module dibang_rwv_tb;
   endfunction
 
   function automatic int pick_track();
-    if (probe_track >= 0 && has_work(probe_track)) begin
-      format_track = probe_track;
-      format_burst = 0;
-      return probe_track;
-    end
+    for (int die = 0; die < 2; die++)
+      if (probe_track[die] >= 0 && has_work(probe_track[die])) begin
+        format_track = probe_track[die];
+        format_burst = 0;
+        return probe_track[die];
+      end
     if (format_track >= 0 && format_burst > 0 && has_work(format_track)) begin
       format_burst--;
       return format_track;
@@ -1070,6 +1079,8 @@ module dibang_rwv_tb;
     longint latest;
 
     hold_die(die);
+    for (int lane = 0; lane < 8; lane++)
+      while (format_index[8 * die + lane] >= 0) @(posedge clk_core);
     frame = frame_new(header_of(1, REG_CONTROL), die == 0 ? 32'h2 : 32'h8);
     ring_queue.push_back(frame);
     while (frame_end_time[frame] < 0.0) @(posedge clk_core);
@@ -1086,11 +1097,11 @@ module dibang_rwv_tb;
           track = 8 * die + lane;
       if (!format_enable || track < 0) continue;
       format_next[track] = $realtime;
-      probe_track = track;
+      probe_track[die] = track;
       while (format_index[track] < 0) @(posedge clk_core);
       probe[track % 8] = format_index[track];
       while (pairs[probe[track % 8]].words == 0) @(posedge clk_core);
-      probe_track = -1;
+      probe_track[die] = -1;
     end
 
     // Each probe is decided by its record
@@ -1458,7 +1469,7 @@ module dibang_rwv_tb;
     last_record_cycle = 0;
     probes_read     = 0;
     probes_unread   = 0;
-    probe_track     = -1;
+    probe_track     = '{-1, -1};
     overflow_lane   = 0;
     reset_armed     = 0;
     reset_word      = 0;
@@ -1701,10 +1712,14 @@ module dibang_rwv_tb;
   // test=errors
   // ---------------------------------------------------------------------------
 
-  task automatic error_phase(int symbols, int burst, plan_t recipes [$]);
+  // Every track gets the common recipes in order, then a share of the rest
+  task automatic error_phase(int symbols, int burst, plan_t common [$], plan_t recipes [$]);
     int track;
     set_limits(symbols, burst);
-    for (int t = 0; t < TRACKS; t++) format_left[t] = 0;
+    for (int t = 0; t < TRACKS; t++) begin
+      format_left[t] = common.size();
+      foreach (common[i]) plans[t].push_back(common[i]);
+    end
     track = 0;
     foreach (recipes[i]) begin
       plans[track].push_back(recipes[i]);
@@ -1718,6 +1733,7 @@ module dibang_rwv_tb;
 
   task automatic test_errors();
     plan_t recipes [$];
+    plan_t common  [$];
 
     bring_up();
     tape_delay     = 200.0;
@@ -1746,7 +1762,14 @@ module dibang_rwv_tb;
     recipes.push_back(plan(PLAN_MIXED, 2, 1));
     recipes.push_back(plan(PLAN_SCATTER, 9, 0));
     recipes.push_back(plan(PLAN_SCATTER, 12, 11));
-    error_phase(2, 4, recipes);
+    // Error positions of both parities, and a burst at the end of one pair
+    // followed by errors at the start of the next, which must not join it
+    common.push_back(plan(PLAN_TWO, 2, 170));
+    common.push_back(plan(PLAN_BURST, 476, 4));
+    common.push_back(plan(PLAN_BURST, 0, 2));
+    common.push_back(plan(PLAN_TWO, 1, 238));
+    error_phase(2, 4, common, recipes);
+    common.delete();
 
     // Threshold edges: at the limit and one above
     recipes.delete();
@@ -1768,7 +1791,7 @@ module dibang_rwv_tb;
       recipes.push_back(plan(PLAN_CORRUPT, 1, 0));
       recipes.push_back(plan(PLAN_SCATTER, 2, 2));
     end
-    error_phase(4, 6, recipes);
+    error_phase(4, 6, common, recipes);
 
     recipes.delete();
     for (int k = 0; k < 4; k++) begin
@@ -1777,7 +1800,7 @@ module dibang_rwv_tb;
       recipes.push_back(plan(PLAN_SCATTER, 0, 1));
       recipes.push_back(plan(PLAN_BURST, random_range(0, 470), 1));
     end
-    error_phase(0, 0, recipes);
+    error_phase(0, 0, common, recipes);
 
     recipes.delete();
     for (int k = 0; k < 4; k++) begin
@@ -1786,7 +1809,7 @@ module dibang_rwv_tb;
       recipes.push_back(plan(PLAN_CORRUPT, 1, 0));
       recipes.push_back(plan(PLAN_SCATTER, 2, 1));
     end
-    error_phase(255, 511, recipes);
+    error_phase(255, 511, common, recipes);
 
     set_limits(2, 4);
     account();
@@ -2053,6 +2076,89 @@ module dibang_rwv_tb;
   // test=resets
   // ---------------------------------------------------------------------------
 
+  // STATUS once the shadows have surely seen the last command
+  task automatic expect_state(int die, int state, int cause, string event_name);
+    logic [31:0] status;
+    repeat (45) @(posedge clk_ring);
+    ring_read(REG_STATUS, status);
+    if (status_state(status, die) != state || (cause >= 0 && status_cause(status, die) != cause))
+      fail($sformatf("%s: die %s in state %0d with cause %0d, expected state %0d and cause %0d",
+                     event_name, die_name(die), status_state(status, die), status_cause(status, die),
+                     state, cause));
+  endtask
+
+  // Each lane's FIFO run full by bytes with no reference, on both dies
+  task automatic overflow_sweep();
+    quiesce();
+    for (int track = 0; track < TRACKS; track++) begin
+      overflow_lane = track % 8;
+      die_stop(track / 8, STOP_OVERFLOW);
+      die_start(track / 8);
+    end
+    format_enable = 1;
+  endtask
+
+  // Domain commands in each state, on die A with no pair under way
+  task automatic command_cases();
+    real         end_time;
+    int          while_starting;
+    logic [31:0] status;
+
+    quiesce();
+    hold_die(0);
+    die_stop(0, STOP_LOCK);
+    ring_write(REG_CONTROL, 32'h1, end_time);
+    expect_state(0, 0, STOP_LOCK, "stop while stopped");
+    ring_write(REG_CONTROL, 32'h2, end_time);
+    expect_state(0, 0, STOP_LOCK, "start with lock low");
+    read_lock[0] = 1;
+    read_run[0]  = 0;
+    while (!read_parked[0]) @(posedge clk_core);
+    wait_cycles(2 * CLOCK_LOSS_CYCLES);
+    ring_write(REG_CONTROL, 32'h2, end_time);
+    expect_state(0, 0, STOP_LOCK, "start with the clock stopped");
+    restore_read_clock(0, READ_PERIOD);
+    ring_write(REG_CONTROL, 32'h3, end_time);
+    wait_state(0, 3'b100, status);
+    ring_write(REG_CONTROL, 32'h2, end_time);
+    expect_state(0, DOMAIN_RUNNING, STOP_LOCK, "start while running");
+    ring_write(REG_CONTROL, 32'h3, end_time);
+    expect_state(0, 0, STOP_COMMAND, "start and stop together while running");
+
+    // Lock lost at several moments after a start at the slowest read clock.
+    // A start taken before lock falls ends with cause 2, one taken after it
+    // was never taken and leaves cause 1.
+    while_starting = 0;
+    for (int step = 0; step < 4; step++) begin
+      int frame;
+      restore_read_clock(0, SLOW_READ_PERIOD);
+      if (step > 0) begin
+        ring_write(REG_CONTROL, 32'h2, end_time);
+        wait_state(0, 3'b100, status);
+        ring_write(REG_CONTROL, 32'h1, end_time);
+        expect_state(0, 0, STOP_COMMAND, "stop by command");
+      end
+      frame = frame_new(header_of(1, REG_CONTROL), 32'h2);
+      ring_queue.push_back(frame);
+      while (frame_end_time[frame] < 0.0) @(posedge clk_core);
+      #(150.0 + 100.0 * step);
+      read_lock[0] = 0;
+      while (!frame_done[frame]) @(posedge clk_ring);
+      repeat (45) @(posedge clk_ring);
+      ring_read(REG_STATUS, status);
+      if (status_state(status, 0) != 0 ||
+          !(status_cause(status, 0) inside {STOP_COMMAND, STOP_LOCK}))
+        fail($sformatf("lock lost %0.0f ns after a start: STATUS %08h", 150.0 + 100.0 * step, status));
+      if (status_cause(status, 0) == STOP_LOCK) while_starting++;
+      read_lock[0] = 1;
+    end
+    note($sformatf("lock lost after a start: %0d of 4 starts taken first", while_starting));
+
+    restore_read_clock(0, READ_PERIOD);
+    die_start(0);
+    format_enable = 1;
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     int          frame;
@@ -2118,14 +2224,8 @@ module dibang_rwv_tb;
 
     // Bytes on a lane with no reference fill its FIFO and stop the domain
     wait_cycles(700);
-    overflow_lane = random_range(0, 7);
-    format_left[8 + overflow_lane] = 0;
-    while (format_index[8 + overflow_lane] >= 0 || pending_reads(8 + overflow_lane, 0) > 0)
-      @(posedge clk_core);
-    die_stop(1, STOP_OVERFLOW);
-    format_left[8 + overflow_lane] = -1;
-    wait_cycles(100);
-    die_start(1);
+    overflow_sweep();
+    command_cases();
 
     // References begun while the domain is starting, at a 10 MHz read clock
     wait_cycles(600);
