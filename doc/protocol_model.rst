@@ -156,11 +156,15 @@ to 6 are not yet stated in the specification and must be.
 4. The UNREAD record of a partial pair is sent only when the track's next
    word 0 arrives. If the formatter sends no further pair on that track, the
    slot is held until a core reset.
-5. All stop causes give the same message. For a FIFO overflow this holds only
-   if the FIFO takes no byte after the one that found it full until its
-   domain reset. Otherwise, in the cycles before the stop is seen in the core,
-   a byte that follows the lost one can be popped as the next byte of the
-   pair and complete it with shifted data.
+5. All stop causes give the same message. For a FIFO overflow this needs
+   every byte popped before the stop takes effect to come from ahead of the
+   lost byte, or a later byte is taken as the next byte of the pair and can
+   complete it with shifted data. The FIFO goes on taking bytes after the
+   lost one, but it was full when the byte was lost, so nearly FIFO_DEPTH
+   bytes lie ahead of the gap, against the few core cycles that the overflow
+   flag needs to reach domain control. The specification must state this
+   margin, or the FIFO must take no byte after an overflow until its domain
+   reset.
 6. The read channel keeps returning pairs already written while
    ``fmt_ref_ready`` is low. The drive must keep the tape moving until the
    written pairs have passed the read head, even while the reference stream
