@@ -74,7 +74,11 @@ export CTS_CLUSTER_SIZE        = 8
 export CTS_BUF_DISTANCE        = 100
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(FLOW_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN       = 0.1
+
+# Hold into the SRAM data and address pins closes narrowly at the fast corner,
+# and sign-off's extraction read it 52 ps below the flow's final report after
+# a repair to 0.1 ns. The margin leaves about 50 ps at sign-off.
+export HOLD_SLACK_MARGIN       = 0.15
 
 # -----------------------------------------------------------------------------
 # Routing
