@@ -46,6 +46,21 @@ early: place-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/ci/results/3_3_place_gp.def --out $(SIGNOFF_OUT)/early
 
 # -----------------------------------------------------------------------------
+# Release build and sign-off
+# -----------------------------------------------------------------------------
+# Synthesis and the layout are made afresh from the committed files, then the
+# whole sign-off runs on the result.
+.PHONY: signoff signoff-layout
+
+signoff-layout:
+	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/signoff
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory layout LAYOUT_RUN=signoff
+
+signoff: signoff-layout
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/dibang_rwv
+
+# -----------------------------------------------------------------------------
 # CI
 # -----------------------------------------------------------------------------
 .PHONY: test

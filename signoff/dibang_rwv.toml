@@ -9,9 +9,9 @@ design  = "design.json"
 # Built files
 # -----------------------------------------------------------------------------
 [files]
-synth = "build/flow/current/results/1_synth.v"
-def   = "build/flow/current/results/6_final.def"
-gds   = "build/flow/current/results/6_final.gds"
+synth = "build/flow/signoff/results/1_2_yosys.v"
+def   = "build/flow/signoff/results/6_final.def"
+gds   = "build/flow/signoff/results/6_final.gds"
 
 # -----------------------------------------------------------------------------
 # Modes
