@@ -145,7 +145,7 @@ LAYOUT_CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3
 layout:
 	$(MAKE) -f tools/flow.mk layout-stages layout-reports FLOW_RUN=$(LAYOUT_RUN)
 
-layout-stages: $(RUN_RESULTS)/6_final.gds
+layout-stages: $(RUN_DIR)/stage_gds
 
 $(addprefix layout-from-,$(LAYOUT_STAGES)): layout-from-%:
 	rm -f $(FLOW_BUILD)/$(LAYOUT_RUN)/stage_$*
@@ -180,7 +180,7 @@ $(RUN_DIR)/stage_fill: $(RUN_DIR)/stage_route
 $(RUN_DIR)/stage_final: $(RUN_DIR)/stage_fill flow/fill.tcl
 	$(call layout_stage,final,do-finish)
 
-$(RUN_RESULTS)/6_final.gds: $(RUN_DIR)/stage_final
+$(RUN_DIR)/stage_gds: $(RUN_DIR)/stage_final
 	$(call layout_stage,gds,do-gds)
 
 # Clock insertion and skew after the tree and on the routed design, slack by
