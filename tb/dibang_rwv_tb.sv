@@ -1762,12 +1762,14 @@ module dibang_rwv_tb;
     recipes.push_back(plan(PLAN_MIXED, 2, 1));
     recipes.push_back(plan(PLAN_SCATTER, 9, 0));
     recipes.push_back(plan(PLAN_SCATTER, 12, 11));
-    // Error positions of both parities, and a burst at the end of one pair
-    // followed by errors at the start of the next, which must not join it
-    common.push_back(plan(PLAN_TWO, 2, 170));
+    // Two errors per codeword at positions whose every bit is seen at 0 and
+    // at 1, and a burst at the end of one pair followed by errors at the
+    // start of the next, which must not join it
+    common.push_back(plan(PLAN_TWO, 13, 60));
     common.push_back(plan(PLAN_BURST, 476, 4));
     common.push_back(plan(PLAN_BURST, 0, 2));
-    common.push_back(plan(PLAN_TWO, 1, 238));
+    common.push_back(plan(PLAN_TWO, 87, 171));
+    common.push_back(plan(PLAN_TWO, 184, 212));
     error_phase(2, 4, common, recipes);
     common.delete();
 
@@ -1878,7 +1880,7 @@ module dibang_rwv_tb;
           hold_next[target] = 1;
           while (pairs[index].end_cycle < 0 && read_index[target] == index) @(posedge clk_core);
           if (pairs[index].end_cycle >= 0) begin
-            while (cycle < pairs[index].end_cycle + 3 + longint'(random_range(0, 5))) @(posedge clk_core);
+            while (cycle < pairs[index].end_cycle + 3 + longint'(random_range(0, 7))) @(posedge clk_core);
             cause = STOP_LOCK;
           end
         end
