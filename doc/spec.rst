@@ -115,7 +115,8 @@ The core side sees the write pointer through a two-flop synchronizer and
 pops the head byte of each lane. It also reports the occupancy of each lane
 as the synchronized write pointer minus the read pointer. A valid byte that
 finds its FIFO full is dropped and sets a sticky overflow flag, which stops
-the domain because pair framing is lost.
+the domain because pair framing is lost. The margin on which that stop relies
+is given in section 6.2.
 
 The root of each read clock holds a clock mux for scan followed by a
 test-enabled clock gate. A toggle detector runs on the ungated clock, so the
@@ -140,7 +141,9 @@ follows:
    RUNNING and releases the read side of the eight FIFOs.
 
 A domain is stopped by a ring stop command, by loss of lock, by a FIFO
-overflow, or by loss of its clock. Loss of clock is the absence of any
+overflow, or by loss of its clock. A FIFO overflow counts only in RUNNING,
+where its synchronizer has been cleared by the domain reset since the last
+stop. Loss of clock is the absence of any
 toggle of the ungated read clock for 32 core cycles (267 ns) while STARTING
 or RUNNING. At the slowest read clock of 10 MHz a toggle comes every 12 core
 cycles. In the first cycle of STOPPED the gate enable is cleared and the
@@ -170,30 +173,47 @@ all ones and the BIST pins tied off.
 ----------
 
 Each track has four slots, allocated in order by a write pointer and read
-back in order by a read pointer. A slot holds its state, an UNREAD bit and
-the pair number from its word 0. Its states and transitions are given in
-section 5.
+back in order by a read pointer. A slot holds its state, an UNREAD bit, a
+queued bit and the pair number from its word 0. Its states and transitions
+are given in section 5.
+
+A slot is queued from its allocation until the read pointer has passed it,
+by the pop of its byte 0 or by a skip. The read pointer skips a slot that is
+marked UNREAD, and byte 0 of the track waits while a skip is due. A slot is
+allocated again only when it is FREE and no longer queued. An UNREAD slot
+that has already sent its record therefore stays out of use until the read
+pointer passes it. Without this rule the write pointer can overtake the read
+pointer after a restart, and every later pair of the track is compared with
+another pair's reference.
 
 Pair framing uses the pair number. A word whose pair number differs from that
 of the track's receiving slot ends that slot early, with cause UNREAD, and the
 word is taken as word 0 of the next slot. The early end takes effect only when
-that word is taken, which waits while the next slot is not free. After a core
-reset the first word
-of each track is taken as word 0. A formatter that resumes in mid-pair is
-therefore re-framed at its next pair, and the partial pair is reported
-unread.
+that word is taken, which waits while the next slot is not free.
 
-A track reads the oldest slot that is ready and not marked UNREAD. Slots
-marked UNREAD are skipped by the read pointer and leave through their record.
+After a core reset the first word of each track is taken as word 0. A
+formatter that resumes in mid-pair is therefore re-framed at its next pair.
+The partial pair sends its UNREAD record when the track's next word 0
+arrives, and if no further pair comes on that track, its slot is held until
+the next core reset.
+
+Read-back of a track is matched with the slot at the read pointer, which must
+be READY and not marked UNREAD. Slots marked UNREAD leave through their
+record.
 
 3.5  Tracks and Compare
 -----------------------
 
 A track pops its FIFO head when all of the following hold: the domain is
 RUNNING, the head is valid, the track has its engine turn, the reference word
-of the byte is in the word register, a slot is ready for byte 0 of a pair,
-and no locator request of the track is outstanding. The pipeline of a track
-is shown below.
+of the byte is in the word register, for byte 0 the slot at the read pointer
+is READY and not marked UNREAD, and the track is not waiting for the locator
+grant of its previous pair.
+
+Byte 0 of a pair waits from the pop of byte 479 of the previous pair until the
+cycle after that pair's grant. The request is raised only in cycle 2, so a
+pop in cycle 1 would overwrite the compare results of the previous pair while
+its byte 479 is still in the compare. The pipeline of a track is shown below.
 
 =====  ====================================================================
 Cycle  Stage
@@ -335,7 +355,8 @@ Cycle  Stage
 12     record valid at ``fmt_rec_data``
 =====  =====================================================================
 
-The budget of 12 cycles leaves one cycle of margin to the limit of 13.
+The budget of 12 cycles leaves one cycle of margin to the limit of 13. The
+figure measured by the testbench is given in section 9.3.
 
 The locator takes one pair every two cycles. The eight tracks of a die share
 one beat, so pair ends that coincide are normal. With all 16 pairs ending in
@@ -355,7 +376,8 @@ of the stopped domain in the first cycle of STOPPED.
 ==========  ===========================================  ==========  =========
 From        Event                                        To          Record
 ==========  ===========================================  ==========  =========
-FREE        word 0 accepted at the write pointer         RECEIVING   none
+FREE        word 0 accepted at the write pointer, read   RECEIVING   none
+            pointer past the slot
 RECEIVING   word 59 accepted, UNREAD clear               READY       none
 RECEIVING   word 59 accepted, UNREAD set                 GRADED      UNREAD
 RECEIVING   word with another pair number                GRADED      UNREAD
@@ -371,6 +393,10 @@ GRADED      record moved into the queue                  FREE        sent
 any         core reset                                   FREE        none
 ==========  ===========================================  ==========  =========
 
+The queued bit of section 3.4 is set when the slot is allocated and cleared
+when the read pointer passes the slot, whatever its state. A FREE slot that is
+still queued is not allocated.
+
 A slot whose word 0 is accepted while its domain is STOPPED gets the UNREAD
 bit. A slot begun while the domain is STARTING or RUNNING is eligible for
 compare. A word accepted in the cycle in which a start is taken still sees
@@ -382,6 +408,9 @@ locator request of a READING pair in the cycle of the stop.
 =============
 6  FIFO Depth
 =============
+
+6.1  Depth
+----------
 
 FIFO_DEPTH is derived from the worst normal case, all 16 pairs ending in one
 cycle, with the read clocks at 24.5 ns. A read clock then delivers one byte
@@ -416,6 +445,35 @@ at least 1/2 - 1/2.94 = 0.16 bytes per cycle and is empty again within about
 The PEAK_FILL register reports the core-side view of the occupancy, which is
 up to two bytes lower than the write side's.
 
+6.2  Overflow Margin
+--------------------
+
+A byte is lost only when the write side sees its FIFO full, and the FIFO goes
+on taking the bytes that follow it. The overflow stop is therefore safe only
+if every byte popped before the stop takes effect is older than the lost byte.
+Otherwise a later byte is taken as the next byte of the pair and can complete
+it with shifted data.
+
+The write side sees the read pointer two read clock edges late, so the bytes
+ahead of the gap are FIFO_DEPTH less the pops of that time. The overflow flag
+reaches domain control through a two-flop synchronizer, and the pops of the
+die stop at the latest at the fourth core edge after the loss, when the domain
+is STOPPED and the pair being read is cut. The margin at both ends of the
+read clock range is given below for a track with an engine of its own, which
+pops at most once per core cycle, counting one more edge for a synchronizer
+that resolves late.
+
+==========  =============================  ======================  ===================
+Read clock  Pops not seen by the write     Bytes ahead of the gap  Pops before the
+            side                                                   stop
+==========  =============================  ======================  ===================
+24.5 ns     at most 7                      at least 25             at most 4
+100 ns      at most 26                     at least 6              at most 4
+==========  =============================  ======================  ===================
+
+A track on a shared engine pops at most every second cycle, which halves both
+pop counts.
+
 ===========================
 7  Clocks, Resets and Modes
 ===========================
@@ -428,13 +486,13 @@ The clocks are listed in the following table. The setup uncertainty given is
 and each port is named after its clock.
 
 =========  ==============  ===========  ===========  =============================  =================
-Clock      Frequency       Constrained  Uncertainty  Source and edge                Flops (estimate)
+Clock      Frequency       Constrained  Uncertainty  Source and edge                Flops
 =========  ==============  ===========  ===========  =============================  =================
-clk_core   120 MHz         8.333 ns     0.25 ns      chip tree, south               8,000 and 8 SRAMs
-clk_rda    10 to 40 MHz    24.5 ns      0.75 ns      read channel A, west           2,300
-clk_rdb    10 to 40 MHz    24.5 ns      0.75 ns      read channel B, east           2,300
-clk_ring   25 MHz          40 ns        1.2 ns       register ring, north           400
-clk_scan   25 MHz          40 ns        1.2 ns       test pin, north, shift only    all
+clk_core   120 MHz         8.333 ns     0.25 ns      chip tree, south               11,304 and 8 SRAMs
+clk_rda    10 to 40 MHz    24.5 ns      0.75 ns      read channel A, west           2,321
+clk_rdb    10 to 40 MHz    24.5 ns      0.75 ns      read channel B, east           2,321
+clk_ring   25 MHz          40 ns        1.2 ns       register ring, north           236
+clk_scan   25 MHz          40 ns        1.2 ns       test pin, north, shift only    all 16,182
 =========  ==============  ===========  ===========  =============================  =================
 
 The read clocks are constrained and simulated at 24.5 ns, 2% above 40 MHz,
@@ -444,9 +502,17 @@ specification's limits.
 
 Every clock passes a clock mux (``rwv_clock_mux``) at its root, which selects
 clk_scan when ``test_mode`` is high. The read clocks then pass a test-enabled
-clock gate (``rwv_clock_gate``, an sg13g2_slgcp_1 with the gate enable on
-GATE and ``scan_en`` on SCE). No other clock is gated, and clk_core and
-clk_ring never stop.
+root gate (``rwv_clock_gate``, an sg13g2_slgcp_1 with the gate enable on
+GATE and ``scan_en`` on SCE). clk_core and clk_ring have no root gate and
+never stop.
+
+Below the roots, synthesis infers a test-enabled clock gate of the same cell
+for every group of eight or more register bits with a common enable, 1,185
+in all: 1,159 on clk_core and 26 on clk_ring. No synchronizer is gated. The
+read domains keep their root gate alone, because their FIFO storage is
+cleared by the domain reset and is left ungated. Synthesis ties the test
+enable of an inferred gate low, and the layout flow joins each one to
+``scan_en``, so every gate is open while the chains shift.
 
 All functional clocks are asynchronous to each other. Every crossing is one of
 the following: a two-flop synchronizer (``rwv_sync``), a Gray-coded FIFO
@@ -460,9 +526,15 @@ Two resets enter the block. ``rst_core_n`` resets the core domain and, through
 the domain controls, both read domains. ``rst_ring_n`` resets the ring domain
 alone. Both are asserted asynchronously and released through a two-flop
 synchronizer. The core reset net is as large as the clock net, so it is
-distributed as a buffered tree from replicated release stages, one per band
-and one for the centre, and its recovery is timed at 120 MHz. The stop of a
-read domain is that domain's reset.
+distributed as a buffered tree and its recovery is timed at 120 MHz. The stop
+of a read domain is that domain's reset.
+
+The core reset is released by one stage for the whole core, not by one stage
+per band and one for the centre as planned, because the buffered tree of a
+single stage meets recovery. The worst recovery slack is +1.41 ns as placed
+(placement run place_cg_04) and +2.63 ns on the routed layout (layout run
+route_11, measured), and the sign-off slack check of layout run route_11
+passed.
 
 The effect of each reset on its own is given in the following table. While the
 logic behind a port is in reset, that port accepts no transfer.
@@ -506,26 +578,28 @@ In shift mode every clock gate is open, the reset synchronizers are bypassed
 so that every asynchronous reset pin follows its reset port, and the domain
 resets of the read clocks follow ``rst_core_n``. clk_scan reaches the four
 root muxes with matched arrival, so that the registers at the scan ports sit
-near the mean arrival.
+near the mean arrival. The measured arrivals are given in section 8.4.
 
 7.4  Scan
 ---------
 
-Full scan uses 16 chains. No chain crosses a clock domain, and no chain ends on
-the first stage of a synchronizer. Chains are given to each domain in
-proportion to its flops, as planned below, so that the 15 chains outside the
-ring domain stay within 10% of their mean length of 840 flops.
+Full scan uses 16 chains over all 16,182 flops. No chain crosses a clock
+domain, and no chain ends on the first stage of a synchronizer. The ring
+domain has one chain, and the other 15 are shared among the other domains so
+that the longest chain is as short as possible. The 15 chains must stay within
+10% of their mean length. The chains as built are listed below.
 
-=========  ==============  ======  ===================
-Domain     Flops (est.)    Chains  Flops per chain
-=========  ==============  ======  ===================
-clk_core   8,000           9       889
-clk_rda    2,300           3       767
-clk_rdb    2,300           3       767
-clk_ring   400             1       400
-=========  ==============  ======  ===================
+=========  ======  ======  ===============
+Domain     Flops   Chains  Flops per chain
+=========  ======  ======  ===============
+clk_core   11,304  11      1,027 to 1,028
+clk_rda    2,321   2       1,160 to 1,161
+clk_rdb    2,321   2       1,160 to 1,161
+clk_ring   236     1       236
+=========  ======  ======  ===============
 
-A load of the longest chain takes 889 x 40 ns = 35.6 us. The chains are
+The mean of the 15 chains is 1,063 flops, and the longest is 9.2% above it. A
+load of the longest chain takes 1,161 x 40 ns = 46.4 us. The chains are
 stitched by location after the first global placement. In the RTL
 ``scan_out`` is tied low.
 
@@ -533,36 +607,39 @@ stitched by location after the first global placement. In the RTL
 8  Floorplan and Clocking
 =========================
 
-The figures in this section are planned. The flow measures them, and the
-measured values replace these in the README's table of results.
+The sizes in this section are those of the layout settings. Figures taken
+from a routed layout are marked measured, with the run that gave them.
 
 8.1  Core and Macros
 --------------------
 
-The core is 2,540.16 by 1,701.00 um (5,292 sites by 450 rows, 4.32 mm2,
-1.49:1) inside a die of 2,560.32 by 1,721.16 um, and is fixed from the first
-synthesis. The SRAMs (784.48 by 191.34 um, signal pins along one long edge)
-stand in two columns, banks 0 to 3 on the west and 4 to 7 on the east, each
-column 150 um in from its core edge. The planned lower-left corners in die
-coordinates, snapped to the site and row grid, are given below.
+The core is 2,834.88 by 1,890.00 um (5,906 sites by 500 rows, 5.36 mm2,
+1.50:1) inside a die of 2,855.04 by 1,912.68 um. It was sized from the
+clock-gated placement for the utilization target of section 9.1. The margins
+between die and core are whole sites and rows (10.08 and 11.34 um), so the
+rows start on the core edge. The SRAMs (784.48 by 191.34 um, signal pins
+along one long edge) stand in two columns, banks 0 to 3 on the west and 4 to
+7 on the east, each column 150 um in from its core edge. The lower-left
+corners in die coordinates, snapped to the site and row grid, are given
+below.
 
 ======  ======  ===========  ========  ===================
 Bank    Column  Orientation  Pins      Lower left (um)
 ======  ======  ===========  ========  ===================
-0       west    MX           north     (159.84, 10.08)
-1       west    R0           south     (159.84, 667.80)
-2       west    MX           north     (159.84, 859.14)
-3       west    R0           south     (159.84, 1519.74)
-4       east    MX           north     (1615.68, 10.08)
-5       east    R0           south     (1615.68, 667.80)
-6       east    MX           north     (1615.68, 859.14)
-7       east    R0           south     (1615.68, 1519.74)
+0       west    MX           north     (159.84, 11.34)
+1       west    R0           south     (159.84, 763.56)
+2       west    MX           north     (159.84, 954.90)
+3       west    R0           south     (159.84, 1710.00)
+4       east    MX           north     (1910.40, 11.34)
+5       east    R0           south     (1910.40, 763.56)
+6       east    MX           north     (1910.40, 954.90)
+7       east    R0           south     (1910.40, 1710.00)
 ======  ======  ===========  ========  ===================
 
 Banks 1 and 2 stand back to back. The column height leaves
-(1,701.00 - 4 x 191.34) / 2 = 467.82 um for each of the two logic bands.
-Because banks 1 and 2 snap down to a row, band 0-1 is 466.38 um tall and band
-2-3 is 469.26 um. A keep-out of 20 um lies along each SRAM pin edge and one of
+(1,890.00 - 4 x 191.34) / 2 = 562.32 um for each of the two logic bands.
+Because banks 1 and 2 snap down to a row, band 0-1 is 560.88 um tall and band
+2-3 is 563.76 um. A keep-out of 20 um lies along each SRAM pin edge and one of
 5 um along the other sides.
 
 8.2  Regions
@@ -573,25 +650,27 @@ Besides the SRAMs, the core is divided into the regions below.
 ===============  ===================  ==========  =========================================
 Region           Size (um)            Area mm2    Contents
 ===============  ===================  ==========  =========================================
-West strip       150 x 1,701          0.255       clk_rda pin registers, FIFO storage and
+West strip       149.76 x 1,890       0.283       clk_rda pin registers, FIFO storage and
                                                   write side, clock root
-Band (four)      784.48 x 467         0.367       capture and write registers of two banks,
+Band (four)      784.48 x 561 to 564  0.44        capture and write registers of two banks,
                                                   word registers, compares and engines of
                                                   four tracks, their slot control and FIFO
                                                   read sides
-Centre column    671.36 x 1,701       1.142       formatter registers, write distribution
+Centre column    966.08 x 1,890       1.826       formatter registers, write distribution
                                                   and queue (south), locator and domain
                                                   controls (middle), ring node and test
                                                   logic (north)
-East strip       150 x 1,701          0.255       as the west strip, for clk_rdb
+East strip       150.08 x 1,890       0.284       as the west strip, for clk_rdb
 ===============  ===================  ==========  =========================================
 
 Band 0-1 of each column holds tracks 0 to 3 (east 8 to 11) and band 2-3 holds
 tracks 4 to 7 (east 12 to 15). Data flows inward from the edge pins through
 the band to the centre, and the design is symmetric about its north-south
-centre line. The strip is the densest region. Its 2,300 scan flops of about
-64 um2 take 0.15 mm2, 57% of the strip, before any logic, so the FIFO read
-multiplexers and core-side synchronizers are placed in the band.
+centre line. The strip is the densest region. The 2,321 scan flops of a read
+domain, about 64 um2 each, take 0.15 mm2, 52% of the strip, before any logic,
+so the FIFO read multiplexers and core-side synchronizers are placed in the
+band. As placed, many of the read-domain registers also spread into the outer
+end of the bands, where the read clock trunks of section 8.4 reach them.
 
 8.3  Pins
 ---------
@@ -605,20 +684,43 @@ in the integration notes.
 8.4  Clock Trees
 ----------------
 
-clk_core enters at the south centre. Its farthest sinks, the capture registers
-at the outer end of banks 3 and 7, lie about 1,120 + 1,520 = 2,640 um away. A
-placed buffer trunk on Metal5 and Metal4, with segments of about 400 um and a
-non-default rule, runs north up the centre column and splits into an H to the
-four bands. The tree builder works below the trunk taps. clk_core has no root
-gate. The insertion budget is 2.5 ns at the slow corner with derates, 0.2 ns
-under the limit of 2.7 ns, and skew within the domain is at most 0.6 ns.
+The root mux of every functional clock is placed at its clock pin, and the
+root gate of each read clock beside it. clk_core enters at the south centre.
+Its farthest sinks, the capture registers at the outer end of banks 3 and 7,
+lie about 1,270 + 1,690 = 2,960 um away. A placed trunk of sg13g2_buf_16
+buffers, with segments of at most 400 um and a non-default rule of twice the
+width and spacing on Metal4 and Metal5, runs north up the centre column from
+the root mux and splits into an H with one tap in each quadrant, at the centre
+of that quadrant's sinks. It holds 11 buffers, three on the stem, two on each
+arm and one on each leg, so every way from the root to a tap passes the same
+number. The tree builder works below the taps, through the inferred clock
+gates. The insertion budget is 2.5 ns at the slow corner with derates,
+0.2 ns under the limit of 2.7 ns, and skew within a domain is at most 0.6 ns.
 
-Each read clock enters at the middle of its edge and runs as a trunk along its
-strip, so that no branch is longer than about 850 um. Its insertion is kept to
-about 1.8 ns at the slow corner. Read-back data is valid from 2.0 ns after the
-edge at the pin, so hold at the pin registers closes without delay cells.
-clk_ring is a small tree in the north centre. Registers on the formatter and
-ring ports are balanced to the mean arrival of their clock.
+Each read clock enters at the middle of its edge. From the root gate, a trunk
+leg runs along the strip to a tap at the centre of each of the domain's two
+register groups, south and north, with the same number of buffers on both
+legs. Its insertion is kept to about 1.8 ns at the slow corner. Read-back data
+is valid from 2.0 ns after the edge at the pin, so an insertion below that lets
+hold at the pin registers close without delay cells. clk_ring is a small tree
+from its pin in the north centre. Registers on the formatter and ring ports
+are balanced to the mean arrival of their clock.
+
+The trees of layout run route_11, measured at the slow corner on extracted
+parasitics, are given below.
+
+=========  ======  =================  ==========  ===================
+Clock      Sinks   Insertion (ns)     Skew (ns)   Limit (ns)
+=========  ======  =================  ==========  ===================
+clk_core   11,312  1.81 to 2.13       0.32        2.7 and 0.6
+clk_rda    2,321   1.55 to 1.64       0.08        2.7 and 0.6
+clk_rdb    2,321   1.33 to 1.39       0.06        2.7 and 0.6
+clk_ring   236     1.07 to 1.09       0.03        2.7 and 0.6
+=========  ======  =================  ==========  ===================
+
+The clk_core sinks include the eight SRAMs. In shift mode clk_scan reaches the
+registers behind the four root muxes with mean arrivals of 2.48 to 2.62 ns at
+the slow corner (layout run route_11, measured).
 
 8.5  Power Grid
 ---------------
@@ -651,44 +753,57 @@ VDDARRAY! both join VDD.
 9.1  Area
 ---------
 
-The estimate below, at synthesis and before scan, sets the planned size. It
-is corrected from the first synthesis.
+The planned size is corrected from the first synthesis. The requirements
+estimated about 31,000 cells as placed and the plan 28,000 at synthesis, both
+far below what the RTL synthesizes to. Synthesis gives about 81,500 cells
+without clock gating and 65,700 with the inferred gates of section 7.1,
+among them 16,182 registers. The size by unit, from a synthesis that keeps
+every module, is given below.
 
 ======================================  ======
 Unit                                    Cells
 ======================================  ======
-Front ends with 16 FIFOs of 32 bytes    6,500
-Reference buffer                        4,000
-Compare, 16                             2,500
-Syndrome engines, 16                    6,500
-Locator                                 5,000
-Grader and queue                        1,500
-Ring node, registers, domain control    2,000
-Total                                   28,000
+Front ends with 16 FIFOs of 32 bytes    22,000
+Slot table                              10,700
+Syndrome engines, eight, shared         6,500
+Locator                                 5,500
+Locator arbiters                        3,900
+Compares, 16                            3,300
+Word feeders                            3,200
+Tracks, 16                              2,500
+Core registers                          1,200
+Record queue                            1,100
+Banks                                   1,000
+Ring node                               500
+Rest                                    2,400
+Total                                   63,800
 ======================================  ======
 
-Scan, the clock trees and repair add about 20%, which gives about 33,500 cells
-as placed with 16 engines. The placed-cell estimate of 1.1 mm2 gives an
-average of 32.8 um2 per cell. The utilization counts cells and macros over
-the core, as follows.
+The FIFO storage is built from registers and is left ungated, which makes the
+front ends the largest unit. SYNDROME_ENGINES is 8, the setting nearest the
+target, although it saves little. Before clock gating, synthesis gives 82,219,
+82,711 and 83,058 cells at 8, 12 and 16 engines, because each track keeps its
+own syndrome state and a shared engine saves only the update logic.
+
+Placement adds scan, buffering and repair, and gives about 76,400 cells as
+placed (placement run place_cg_04). The utilization counts cells and SRAMs
+over the core, as follows.
 
 ===========================================  ==========================================
 Quantity                                     Value
 ===========================================  ==========================================
 One SRAM                                     784.48 x 191.34 um = 0.1501 mm2
 Eight SRAMs                                  1.2008 mm2
-Core                                         2,540.16 x 1,701.00 um = 4.3208 mm2
-Placed area at 52%                           2.2468 mm2
-Area left for cells                          1.0460 mm2
-Cells that fit at 32.8 um2                   about 31,900
-Planned 33,500 cells (1.10 mm2)              53.2%
+Core                                         2,834.88 x 1,890.00 um = 5.3579 mm2
+Placed area at 52%                           2.7861 mm2
+Area left for cells                          1.5853 mm2
+Cells as placed, 20.7 um2 on average         1.5811 mm2
+Utilization as placed                        51.9%
 ===========================================  ==========================================
 
-The plan with 16 engines is 1.2 points over the target, so SYNDROME_ENGINES
-and the core size are set together from the first synthesis. SYNDROME_ENGINES
-stays at 16 until then. Sharing an engine removes its update logic but keeps
-the syndrome registers of both tracks, so an engine removed saves less than
-the 406 cells of the estimate.
+The clock trees, hold repair and antenna diodes add 0.074 mm2 after
+placement, and the routed layout holds 1.655 mm2 of cells, 53.3% of the core
+(layout run route_11, measured).
 
 9.2  Throughput
 ---------------
@@ -714,23 +829,32 @@ Because the drain is faster than the fill, the FIFOs fill only while a track
 waits and then empty again. A read that delays a bank write by one cycle costs
 the formatter stream nothing on average, because the stream has 32% spare.
 The workload run measures the cycles per track byte over the sustained window
-and expects 2.94.
+and expects 2.94. With SYNDROME_ENGINES at 8 every track shares its engine,
+so every track drains at the lowest rate of the table.
 
 9.3  Margins
 ------------
 
-The main targets, their planned values and the margins are listed below.
+The main targets, their planned and measured values and the margins are
+listed below. The margin is taken from the measured value where there is one.
 
-==================================  ==============  ==============  =============
-Target                              Limit           Planned         Margin
-==================================  ==============  ==============  =============
-Cycles per track byte               3.0             2.94            2%
-Record latency, uncontended         13 cycles       12 cycles       1 cycle
-Free FIFO entries at the peak       4               15              11 entries
-clk_core insertion                  2.7 ns          2.5 ns          0.2 ns
-Read clock insertion                2.7 ns          1.8 ns          0.9 ns
-Utilization                         52%             53.2%           -1.2 points
-==================================  ==============  ==============  =============
+==================================  ==========  ========  ========================  ==========
+Target                              Limit       Planned   Measured                  Margin
+==================================  ==========  ========  ========================  ==========
+Cycles per track byte               3.0         2.94      2.9404 (workload run)     2%
+Record latency, uncontended         13 cycles   12        11 (workload run)         2 cycles
+Record latency, contended           44 cycles   44        41 (instep run)           3 cycles
+Free FIFO entries at the peak       4           15        at least 19 (instep run)  15 entries
+clk_core insertion                  2.7 ns      2.5 ns    2.13 ns (route_11)        0.57 ns
+Read clock insertion                2.7 ns      1.8 ns    1.64 ns (route_11)        1.06 ns
+Utilization as placed               52%         52%       51.9% (place_cg_04)       0.1 points
+==================================  ==========  ========  ========================  ==========
+
+The testbench figures come from the workload and instep runs of the sign-off
+bench check. The instep run reads a core-side peak of 11 bytes in PEAK_FILL,
+so the write side saw at most 13 of 32 entries in use. The route_11 figures
+are measured on layout run route_11, and the utilization comes from placement
+run place_cg_04.
 
 9.4  Parameters
 ---------------
@@ -740,7 +864,7 @@ The parameters of the top level are listed below.
 ==================  ===========  ==========================================
 Parameter           Value        Range and use
 ==================  ===========  ==========================================
-SYNDROME_ENGINES    16, planned  8 to 16, set by the first synthesis
+SYNDROME_ENGINES    8            8 to 16, set by the first synthesis
 FIFO_DEPTH          32           bytes per track FIFO, a power of two
 RING_NODE           4'h3         node number on the register ring
 ==================  ===========  ==========================================
