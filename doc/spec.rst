@@ -160,11 +160,12 @@ Words 0 to 59 of a slot hold the pair and words 60 to 63 are unused, so the
 buffer holds 4 x 16 x 60 = 3,840 of its 4,096 words.
 
 Each bank has one arbiter for its single port. A read has priority over a
-write, and the write waits in the bank's write register. The SRAM read path
-is 6.4 to 6.7 ns at the slow corner, so the data of a read issued in cycle t
-is captured at the next edge in registers placed along the SRAM pin edge, and
-loaded into the track's 64-bit word register one cycle later. The SRAM input hold at the slow corner is about 1 ns and
-must be covered by the hold budget of the write and address registers.
+write, and the write waits in the bank's write register. The SRAM read path is
+6.4 to 6.7 ns at the slow corner, so the data of a read issued in cycle t is
+captured at the next edge in registers placed along the SRAM pin edge, and
+loaded into the track's 64-bit word register one cycle later. The SRAM input
+hold at the slow corner is about 1 ns and must be covered by the hold budget
+of the write and address registers.
 
 Every SRAM is instantiated through ``rwv_sram``, with A_DLY tied high, A_BM
 all ones and the BIST pins tied off.
@@ -301,9 +302,10 @@ holds, and otherwise reports a disagreement:
 A nonzero syndrome with no compare error, for example from a corrupted
 reference, is a disagreement.
 
-Each die has a round-robin arbiter over its eight tracks (``rwv_locator_arbiter``),
-which passes codeword 0 and then codeword 1 of the granted track. The two
-half arbiters alternate at the locator's centre register.
+Each die has a round-robin arbiter over its eight tracks
+(``rwv_locator_arbiter``), which passes codeword 0 and then codeword 1 of the
+granted track. The two half arbiters alternate at the locator's centre
+register.
 
 3.8  Grader and Grading Queue
 -----------------------------
