@@ -73,12 +73,18 @@ interleave freely at word granularity. Every word of a pair carries the same
 pair number, and two consecutive pairs of one track must carry different pair
 numbers, because the block frames pairs by the pair number. A pair whose
 words stop before word 59 and are followed by a word with a new pair number
-is ended early and reported UNREAD.
+is ended early and reported UNREAD when that word is taken. After a core
+reset the first word of each track starts a pair, so a formatter that resumes
+in mid-pair leaves a partial pair, whose UNREAD record is sent when the
+track's next word 0 arrives. A track that gets no further pair holds that
+slot until the next core reset.
 
-``fmt_ref_ready`` is driven by a register and does not depend on the inputs
-of the same cycle. It is low while the core is in reset, and the block may
-hold it low while a word waits for a free slot at its track's write pointer or
-for its bank. A word that has been taken is never lost. With a free slot on
+``fmt_ref_ready`` is driven by a register and does not depend on the inputs of
+the same cycle. It is low while the core is in reset, and the block may hold
+it low while a word waits for its bank or for a free slot at its track's write
+pointer. A slot is free for a new pair only once the read pointer has passed
+it, by read-back of its byte 0 or by a skip of an UNREAD slot (specification,
+section 3.4). A word that has been taken is never lost. With a free slot on
 every track the intake sustains 0.68 words per cycle, the stream load at full
 tape speed.
 
@@ -140,10 +146,12 @@ cycles (267 ns) while the domain is STARTING or RUNNING is taken as stopped.
 
 Each track returns the 480 bytes of each pair in pair byte order, and its
 pairs in the order of their references. Beats with valid low may fall
-anywhere. The block frames pairs by counting bytes from the first byte after a
-start, so the read channel must never insert or drop a byte. Only pairs whose
-reference has been taken are on tape, so read-back never outruns the
-reference stream.
+anywhere. The block takes byte 0 of a track's next pair from its FIFO only
+after the previous pair has been granted the locator, from the cycle after the
+grant, and the FIFO absorbs the wait. The block frames pairs by counting bytes
+from the first byte after a start, so the read channel must never insert or
+drop a byte. Only pairs whose reference has been taken are on tape, so
+read-back never outruns the reference stream.
 
 After a start, the read channel returns on each track only pairs whose first
 reference word was taken after the start was taken. It holds valid low on
@@ -155,7 +163,9 @@ taken, because the domain is still in reset.
 lock high, and lock falling while the domain is STARTING or RUNNING stops the
 domain. The read clock may stop at any time, for example at a wrap turn, with
 lock high or low. A byte that finds its FIFO full is dropped and stops the
-domain.
+domain, and the pair being read is graded CUT. The FIFO takes the bytes after
+the lost one, and the stop relies on the older bytes ahead of the gap to
+cover the pops until it takes effect (specification, section 6.2).
 
 ================
 5  Register Ring
@@ -169,8 +179,10 @@ forwards them to ``ring_out_data`` and ``ring_out_valid`` with one clk_ring
 cycle of latency. A frame is three consecutive valid beats: a header, the data
 bits 31:16 and the data bits 15:0. Frames are separated by at least one idle
 beat (valid low). An idle beat inside a frame ends it, and a write whose two
-data beats did not both arrive is not performed. The header is laid out as
-follows.
+data beats did not both arrive is not performed. After a ring reset the
+upstream node must send an idle beat before its first frame, because the
+node forwards nothing and frames nothing until it has seen one. The header is
+laid out as follows.
 
 =======  ===========  =========================================================
 Bits     Field        Contents
@@ -187,7 +199,8 @@ Bits     Field        Contents
 
 Frames for other nodes, and frames for this node that already carry
 acknowledge 1, pass unchanged. A frame for this node with acknowledge 0 is
-served as below.
+served as below. The acknowledge is set in the header as it passes, before
+the data beats arrive.
 
 Read
    When the shadows are valid, the frame is forwarded with acknowledge 1 and
@@ -195,15 +208,26 @@ Read
    unchanged.
 
 Write
-   When the core is out of reset and the write channel is idle, the frame is
-   forwarded with acknowledge 1 and its data beats unchanged, and the write is
-   performed. Otherwise it is forwarded unchanged and not performed.
+   When the core is out of reset and the write channel is idle, the header is
+   forwarded with acknowledge 1 and the data beats unchanged. The write is
+   performed once both data beats have arrived, if the core is still out of
+   reset. A write whose frame is cut short, or that meets a core reset before
+   its last data beat, is not performed although its header carries
+   acknowledge 1. When the channel is busy or the core is in reset, the frame
+   is forwarded unchanged and not performed.
 
 A frame that comes back with acknowledge 0 was not served, and the controller
-repeats it. Every write of the register map can be repeated without harm. The
-write channel is idle again at most 16 clk_ring cycles after the last data
-beat of a write. The two data beats of a read come from one shadow register,
-so a 32-bit value is never torn.
+repeats it, as it does a write whose frame came back cut short. Every write of
+the register map can be repeated without harm. The two data beats of a read
+come from one shadow register, so a 32-bit value is never torn.
+
+After a write the write channel is busy while the write passes to the core
+and the core's acknowledge returns. This takes at least the five beats that
+follow the last data beat, so a write header for this node that arrives
+within them comes back with acknowledge 0. With clk_core at 120 MHz and the
+core out of reset, the channel is idle again from the sixth beat. A core
+reset during the handshake keeps the channel busy until the core has left
+reset and answered the request.
 
 5.3  Shadows
 ------------
@@ -248,14 +272,15 @@ After a core reset STATUS reads both domains STOPPED with stop causes 0. Its
 SHADOW_VALID bit always reads 1, because a read is acknowledged only once the
 shadows are valid. The last stop cause is coded 1 for a command, 2 for loss of
 lock, 3 for a FIFO overflow and 4 for loss of clock. When several causes come
-in one cycle, the lowest code is recorded. Addresses not listed read 0, and
-writes to them have no effect. Both are acknowledged under the rules of
-section 5.2.
+in one cycle, the lowest code is recorded, so a command goes ahead of lock
+loss, lock loss ahead of an overflow, and an overflow ahead of clock loss.
+Addresses not listed read 0, and writes to them have no effect. Both are
+acknowledged under the rules of section 5.2.
 
-RECORDS, CUTS and DISAGREE count at the transfer of a record on the record
-port, and PAIRS counts when the grader grades a pair. PEAK_FILL holds the
-largest occupancy seen by the core side of any FIFO of the die since it was
-last cleared.
+RECORDS, CUTS and DISAGREE count one cycle after the transfer of a record on
+the record port, and PAIRS counts when the grader grades a pair. PEAK_FILL
+holds the largest occupancy seen by the core side of any FIFO of the die since
+it was last cleared.
 
 =================
 7  Record Latency
@@ -275,7 +300,7 @@ Any pattern of pair ends, up to all 16 in one cycle  44 cycles
 
 The workload run reports the first bound as ``record_latency_cycles`` with
 track starts staggered by at least two beats, and the in-step run checks the
-second.
+second. The measured figures are given in the specification, section 9.3.
 
 ======================
 8  Concurrent Requests
@@ -284,9 +309,10 @@ second.
 8.1  Domain Commands
 --------------------
 
-A stop is a stop command, loss of lock, a FIFO overflow or loss of clock.
-Each command is judged against the state of its cycle, and the outcome in
-each domain state is given in the following table.
+A stop is a stop command, loss of lock, a FIFO overflow or loss of clock. A
+FIFO overflow stops a domain only in RUNNING, and the other causes stop it in
+STARTING or RUNNING. Each command is judged against the state of its cycle,
+and the outcome in each domain state is given in the following table.
 
 ==========  =====================================  =============  ==================
 State       Start                                  Stop           Start and stop in
@@ -299,7 +325,9 @@ STARTING    ignored                                to STOPPED     to STOPPED
 RUNNING     ignored                                to STOPPED     to STOPPED
 ==========  =====================================  =============  ==================
 
-The controller learns whether a start was taken from STATUS.
+A CONTROL write that sets both the stop and the start bit of one domain is
+a start and a stop in one cycle. The controller learns whether a start was
+taken from STATUS.
 
 8.2  Other Meetings
 -------------------
@@ -314,8 +342,10 @@ below.
 | in one cycle                  | register, at most two cycles. Two reads of one bank go in    |
 |                               | either order.                                                |
 +-------------------------------+--------------------------------------------------------------+
-| Ring write and core update    | PEAK_FILL is the only register both write. The clear wins,   |
-| of one register               | and the occupancy of that cycle is seen again in the next.   |
+| Ring write and core update    | PEAK_FILL is the only register both write. The clear wins.   |
+| of one register               | The occupancy reaches PEAK_FILL three cycles late, so the    |
+|                               | value after a clear covers the occupancy from two cycles     |
+|                               | before the clear onward.                                     |
 +-------------------------------+--------------------------------------------------------------+
 | Threshold write and a grade   | A grade uses the threshold held in its cycle. A write        |
 | in one cycle                  | applies to grades from the next cycle.                       |
@@ -351,7 +381,9 @@ below.
 +-------------------------------+--------------------------------------------------------------+
 | Core reset and a ring access  | No read or write is acknowledged while the core is in reset. |
 |                               | A write in flight when ``rst_core_n`` falls is performed     |
-|                               | after the reset ends or not at all.                          |
+|                               | before the reset or not at all, even if its header came back |
+|                               | with acknowledge 1. A request still pending when the core    |
+|                               | leaves reset is answered but not performed.                  |
 +-------------------------------+--------------------------------------------------------------+
 | Core reset and records        | Slots and queued records are discarded.                      |
 +-------------------------------+--------------------------------------------------------------+
@@ -382,6 +414,7 @@ ring_out_valid      low (ring reset)                 low until the first idle in
 ring_out_data       don't care (ring reset)          valid with ``ring_out_valid``
 ring_in_*           ignored (ring reset)             ignored up to the first idle beat
 ring accesses to    not acknowledged (core reset)    reads acknowledged after SHADOW_VALID,
-core registers                                       writes at once
+core registers                                       writes once two clk_ring edges have
+                                                     passed after ``rst_core_n`` rises
 scan_out            no reset                         shift mode only
 ==================  ===============================  =============================================
