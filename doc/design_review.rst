@@ -14,10 +14,15 @@ The plan was checked against the requirements before design work began, by
 working concrete cases through it: area and pins against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. Cases DR-1 to DR-12 come from the first pass over
-the plan and R2-1 to R2-6 from a second pass. Every case held for the plan as
-it then stood, and each was fixed or settled in the specification. No fix
-eases a requirement. The cases, their fixes and the runs that cover them are
-listed in the following table.
+the plan and R2-1 to R2-6 from a second pass. Cases PM-1 and PM-2 were found
+later by the protocol models, in the slot and grading rules of the
+specification (Dibang-RWV Protocol Models, section 4). Every case held for the
+plan or the specification as it then stood, and each was fixed or settled in
+the specification. No fix eases a requirement.
+
+The cases, their fixes and the runs that cover them are listed in the
+following table. Where the built block gives a figure for a case, the figure
+is added with the run that measured it.
 
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 | Case  | Failing case                                 | Severity | Fix                                          | Covered by                   |
@@ -41,10 +46,11 @@ listed in the following table.
 |       | the first frame after the reset returned a   |          | until one full refresh.                      |                              |
 |       | reset shadow with acknowledge.               |          |                                              |                              |
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
-| DR-4  | 1.0 mm2 of cells and 1.2 mm2 of SRAM in a    | high     | The core is about 2,540 by 1,700 um, sized   | utilization and floorplan    |
-|       | 2,450 by 1,635 um core came to 54.9% against |          | from the first synthesis with cells and      | check script at every        |
-|       | 52%, with about 7 um of keep-out at each     |          | macros counted over the core. Keep-outs      | placement                    |
-|       | SRAM pin edge.                               |          | along pin edges are at least 20 um.          |                              |
+| DR-4  | 1.0 mm2 of cells and 1.2 mm2 of SRAM in a    | high     | The core is sized from the placement with    | utilization and floorplan    |
+|       | 2,450 by 1,635 um core came to 54.9% against |          | cells and macros counted over the core,      | check script at every        |
+|       | 52%, with about 7 um of keep-out at each     |          | 2,834.88 by 1,890.00 um as built. Keep-outs  | placement, 51.9% measured as |
+|       | SRAM pin edge.                               |          | along pin edges are at least 20 um.          | placed in placement run      |
+|       |                                              |          |                                              | place_cg_04                  |
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 | DR-5  | With read clocks at exactly 40 MHz the       | medium   | The core drains at least one byte per two    | test=workload,               |
 |       | throughput figure is the clock ratio         |          | cycles per track. The read clocks are        | cycles_per_track_byte near   |
@@ -76,19 +82,24 @@ listed in the following table.
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 | DR-10 | A port buffer, the scan mux, a root gate and | medium   | clk_core has no root gate and runs on a      | insertion and skew script    |
 |       | a trunk of buf_16 at 200 um spacing put      |          | placed Metal5 and Metal4 trunk with 400 um   | after clock tree synthesis,  |
-|       | clk_core at about 2.80 ns at bank 3, over    |          | segments and a non-default rule, budget 2.5  | every functional clock       |
-|       | the 2.7 ns limit.                            |          | ns. Read clocks are kept to about 1.8 ns so  |                              |
-|       |                                              |          | that pin hold closes.                        |                              |
+|       | clk_core at about 2.80 ns at bank 3, over    |          | segments and a non-default rule, budget 2.5  | every functional clock.      |
+|       | the 2.7 ns limit.                            |          | ns. Read clocks are kept to about 1.8 ns so  | Layout run route_11          |
+|       |                                              |          | that pin hold closes.                        | (measured): clk_core 1.81 to |
+|       |                                              |          |                                              | 2.13 ns with 0.32 ns of      |
+|       |                                              |          |                                              | skew, read clocks at most    |
+|       |                                              |          |                                              | 1.64 ns                      |
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 | DR-11 | In shift mode clk_scan reached the ring      | medium   | clk_scan reaches the four root muxes with    | sign-off clocks check in     |
-|       | registers at about 1.4 ns and the core       |          | matched arrival.                             | shift mode                   |
-|       | registers at about 3.4 ns, so the ring       |          |                                              |                              |
-|       | chain's port registers sat 1.9 ns from the   |          |                                              |                              |
-|       | mean, over the 1.2 ns allowed.               |          |                                              |                              |
+|       | registers at about 1.4 ns and the core       |          | matched arrival.                             | shift mode. Layout run       |
+|       | registers at about 3.4 ns, so the ring       |          |                                              | route_11 (measured): mean    |
+|       | chain's port registers sat 1.9 ns from the   |          |                                              | arrivals of 2.48 to 2.62 ns  |
+|       | mean, over the 1.2 ns allowed.               |          |                                              | behind the four roots        |
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
-| DR-12 | One chain per read domain held 1,200 flops   | medium   | Sixteen chains are shared in proportion to   | floorplan and scan check     |
-|       | against 615 in each core chain, which is 78% |          | the flops (9, 3, 3 and 1), within 10% of the | script, shift simulation     |
-|       | more shift time.                             |          | mean length and none across a domain.        | through every chain          |
+| DR-12 | One chain per read domain held 1,200 flops   | medium   | Sixteen chains are shared so that the        | floorplan and scan check     |
+|       | against 615 in each core chain, which is 78% |          | longest is as short as possible (11, 2, 2    | script, shift simulation     |
+|       | more shift time.                             |          | and 1 as stitched), within 10% of the mean   | through every chain          |
+|       |                                              |          | length and none across a domain. The longest |                              |
+|       |                                              |          | is 9.2% above the mean.                      |                              |
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 | R2-1  | A slot begun while the domain was starting   | high     | Only slots begun while the domain is STOPPED | test=restart with word 0     |
 |       | was both marked unread and chosen as the     |          | get the UNREAD bit. A slot begun while       | arriving while STARTING at a |
@@ -124,4 +135,17 @@ listed in the following table.
 |       | core captured them, so the core could store  |          | level request is cleared by the ring reset,  | write handshake, sign-off    |
 |       | mixed bits or decode a false stop.           |          | and no new request starts until the          | crossing check               |
 |       |                                              |          | acknowledge is seen low.                     |                              |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| PM-1  | With the read pointer skipping UNREAD slots  | high     | A slot is allocated again only after the     | test=restart with pairs      |
+|       | only when read-back arrived, an UNREAD slot  |          | read pointer has passed it, by the pop of    | begun in the start window,   |
+|       | freed after a restart was allocated again    |          | its byte 0 or by a skip. The read pointer    | slot protocol model          |
+|       | before the read pointer passed it, and the   |          | skips UNREAD slots, and byte 0 waits while a |                              |
+|       | next pair of the track was read back against |          | skip is due.                                 |                              |
+|       | a newer pair's reference.                    |          |                                              |                              |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| PM-2  | Byte 0 of the next pair could be popped in   | high     | Byte 0 of a pair waits from the pop of byte  | test=errors with a burst at  |
+|       | the cycle after byte 479, before the locator |          | 479 of the previous pair until the cycle     | the end of one pair and      |
+|       | request was raised, and its compare          |          | after that pair's locator grant.             | errors at the start of the   |
+|       | overwrote the results of the pair being      |          |                                              | next on every track, grading |
+|       | graded.                                      |          |                                              | pipeline model               |
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
