@@ -11,15 +11,14 @@ Dibang-RWV Integration Notes
 ========
 
 Dibang-RWV is delivered as one hard macro, ``dibang_rwv``, with eight SRAMs
-inside and no hierarchy below it. The figures in these notes are planned
-values from the specification and the layout settings. The flow measures them,
-and the measured values replace the planned ones in the README. The block is
-summarized in the following table.
+inside and no hierarchy below it. Sizes and pin regions in these notes are
+those of the layout settings, and the clock figures are measured on layout
+run route_11. The block is summarized in the following table.
 
 =========================  ===================================================
 Item                       Value
 =========================  ===================================================
-Die                        2,560.32 x 1,721.16 um, core 2,540.16 x 1,701.00 um
+Die                        2,855.04 x 1,912.68 um, core 2,834.88 x 1,890.00 um
 Signal pins                341, layers and positions in the LEF
 Supplies                   VDD and VSS, TopMetal1 straps
 Functional clocks          clk_core, clk_rda, clk_rdb, clk_ring
@@ -34,23 +33,23 @@ Free for the chip          TopMetal2 over the whole block
 =======
 
 Pins are grouped by interface and edge so that each group lies next to the
-logic it feeds. The planned regions are listed below in die coordinates. The
-order of pins inside a region is chosen by the pin placer, and the LEF gives
-the final positions.
+logic it feeds. The regions are listed below in die coordinates. The order of
+pins inside a region is chosen by the pin placer, and the LEF gives the final
+positions.
 
 =====  ============================  ==============================================
 Edge   Region (um)                   Pins
 =====  ============================  ==============================================
-west   y 201.42 to 667.80            rda_data and rda_valid of tracks 0 to 3
-west   y 829.14 to 889.14            clk_rda, rda_lock
-west   y 1,050.48 to 1,519.74        rda_data and rda_valid of tracks 4 to 7
+west   y 202.68 to 763.56            rda_data and rda_valid of tracks 0 to 3
+west   y 924.90 to 984.90            clk_rda, rda_lock
+west   y 1,146.24 to 1,710.00        rda_data and rda_valid of tracks 4 to 7
 east   as west                       rdb ports, tracks 8 to 11, clock and lock,
                                      tracks 12 to 15
-south  x 1,260 to 1,300              clk_core, rst_core_n
-south  x 944.32 to 1,615.68          all fmt_* ports
-north  x 1,250 to 1,310              clk_ring, rst_ring_n, clk_scan, test_mode,
+south  x 1,407.36 to 1,447.36        clk_core, rst_core_n
+south  x 944.32 to 1,910.40          all fmt_* ports
+north  x 1,397.36 to 1,457.36        clk_ring, rst_ring_n, clk_scan, test_mode,
                                      scan_en
-north  x 944.32 to 1,615.68          ring_in_*, ring_out_*, scan_in, scan_out
+north  x 944.32 to 1,910.40          ring_in_*, ring_out_*, scan_in, scan_out
 =====  ============================  ==============================================
 
 The read channels face their dies on the west and east, the formatter and the
@@ -62,19 +61,20 @@ controller reach the block from the north.
 =========
 
 Every functional clock passes a scan mux at its root, and the read clocks
-then pass a clock gate. The insertion delay that the block presents at the
-slow corner with derates is given below. The values are budgets until the
-first clock tree run, and the measured values then replace them.
+then pass a root gate. The clk_core and clk_ring trees also hold the
+test-enabled clock gates that synthesis infers for register groups. The
+insertion delay that the block presents, measured at the slow corner on
+extracted parasitics in layout run route_11, is given below.
 
-=========  ========================  ======================  ==================
-Clock      Root                      Insertion (planned)     Source
-=========  ========================  ======================  ==================
-clk_core   scan mux, trunk and H     2.5 ns                  chip tree
-clk_rda    scan mux, gate, trunk     1.8 ns                  read channel A
-clk_rdb    scan mux, gate, trunk     1.8 ns                  read channel B
-clk_ring   scan mux, small tree      from the first run      register ring
-clk_scan   four root muxes           matched at the muxes    test pin
-=========  ========================  ======================  ==================
+=========  ==============================  ====================  ==============
+Clock      Root and tree                   Insertion (ns)        Source
+=========  ==============================  ====================  ==============
+clk_core   scan mux, H trunk, 1,159 gates  1.81 to 2.13          chip tree
+clk_rda    scan mux, root gate, trunk      1.55 to 1.64          read channel A
+clk_rdb    scan mux, root gate, trunk      1.33 to 1.39          read channel B
+clk_ring   scan mux, small tree, 26 gates  1.07 to 1.09          register ring
+clk_scan   four root muxes                 2.48 to 2.62 (mean)   test pin
+=========  ==============================  ====================  ==============
 
 The specification limits insertion to 2.7 ns on every functional clock so that
 the block matches its neighbours, and skew within a domain to 0.6 ns. The
@@ -92,8 +92,8 @@ delay, and the window applies at the block pins after that routing.
 4  Power
 ========
 
-The block's supply pins are its vertical TopMetal1 straps, planned 4.0 um wide
-with a VDD and VSS pair every 75.6 um over the full core height. The chip
+The block's supply pins are its vertical TopMetal1 straps, 4.0 um wide with a
+VDD and VSS pair every 75.6 um over the full core height. The chip
 feeds them from its horizontal TopMetal2 straps where these cross. The IR-drop
 analysis of the block assumes a VDD and a VSS strap of TopMetal2 every 100 um,
 so each TopMetal1 strap is fed about every 100 um along its length. The
@@ -140,20 +140,20 @@ block's clock insertion from the clock pins to its registers.
 =======
 
 In shift mode ``test_mode`` and ``scan_en`` are high and clk_scan runs at
-25 MHz. Every reset synchronizer is bypassed in test mode, so every
-asynchronous reset follows its port, and ``rst_core_n`` and ``rst_ring_n``
-must be held high while shifting. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``. The planned chains are listed below, and the chain report of
-the layout flow gives their final lengths.
+25 MHz. ``scan_en`` also holds every clock gate open. Every reset synchronizer
+is bypassed in test mode, so every asynchronous reset follows its port, and
+``rst_core_n`` and ``rst_ring_n`` must be held high while shifting. Chain i
+runs from ``scan_in[i]`` to ``scan_out[i]``. The chains as stitched are listed
+below.
 
-=========  ==========  ============  ====================
-Chains     Domain      Flops (est.)  Flops per chain
-=========  ==========  ============  ====================
-0 to 8     clk_core    8,000         889
-9 to 11    clk_rda     2,300         767
-12 to 14   clk_rdb     2,300         767
-15         clk_ring    400           400
-=========  ==========  ============  ====================
+=========  ==========  ======  ====================
+Chains     Domain      Flops   Flops per chain
+=========  ==========  ======  ====================
+0 to 10    clk_core    11,304  1,027 to 1,028
+11 to 12   clk_rda     2,321   1,160 to 1,161
+13 to 14   clk_rdb     2,321   1,160 to 1,161
+15         clk_ring    236     236
+=========  ==========  ======  ====================
 
 The block is constrained and signed off in func and shift only.
 
@@ -177,8 +177,10 @@ controller must then do the following:
    from a pass.
 4. Start each read domain as in section 7.2.
 
-The formatter may resume in mid-pair after the reset. The block reports that
-partial pair UNREAD when the next pair number arrives.
+A ring write that was in flight when the reset began has no effect, even if
+its frame came back with acknowledge 1. The formatter may resume in mid-pair
+after the reset. The block reports that partial pair UNREAD when the track's
+next pair begins.
 
 7.2  At Each Start
 ------------------
@@ -208,3 +210,13 @@ starts the domain again as in section 7.2. After a ring reset, frames that
 were on the ring come back unacknowledged or not at all, and the controller
 repeats them once a read of STATUS is acknowledged. Every write of the
 register map can be repeated without harm.
+
+7.4  Tape Motion
+----------------
+
+A pair that is compared keeps its slot until it has been read back and
+graded. The drive must therefore keep the tape moving until the written pairs
+have passed the read head, even while ``fmt_ref_ready`` is low. If the tape
+stops while the reference stream waits for a free slot, neither the stream nor
+the read-back can go on. A stop of the read domain also frees the slots, with
+an UNREAD record for every pair not yet read.
