@@ -56,6 +56,7 @@ signoff-layout:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/signoff
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory layout LAYOUT_RUN=signoff
+	python3 scripts/power_sources.py $(FLOW_BUILD)/signoff/results/6_final.def > signoff/power_sources.toml
 
 signoff: signoff-layout
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/dibang_rwv

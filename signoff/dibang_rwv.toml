@@ -2,7 +2,7 @@
 # dibang_rwv.toml  -  sign-off configuration of the flat level
 # =============================================================================
 
-include = "signoff/dibang_rwv.limits.toml"
+include = ["signoff/dibang_rwv.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 
 # -----------------------------------------------------------------------------
@@ -38,3 +38,62 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched by location in the layout flow"
+
+# -----------------------------------------------------------------------------
+# Clock-domain crossings
+# -----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rda_lock", "rdb_lock"]
+to     = ["g_die[*].u_domain_ctrl.u_lock_sync.stage1"]
+reason = "the lock pins of the read-channel dies are asynchronous to every clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_die[*].u_front_end.g_lane[*].u_fifo.rd_gray", "g_die[*].u_front_end.g_lane[*].u_fifo.wr_gray"]
+reason = "FIFO pointers cross in Gray code, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_die[*].u_front_end.overflow_raw", "g_die[*].u_front_end.toggle_raw"]
+reason = "overflow flag and clock-activity toggle are levels that the core samples through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_regs.snap_req", "u_core_regs.wr_ack", "u_ring_node.snap_ack", "u_ring_node.wr_req"]
+reason = "level request and acknowledge of the four-phase ring and core handshakes"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ring_n"]
+to     = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+reason = "ring reset port, asserted asynchronously and released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "g_die[*].u_domain_ctrl.domain_run", "g_die[*].u_domain_ctrl.gate_en", "g_die[*].u_front_end.live_raw"]
+reason = "core reset port, and the domain controls' stop, which asserts a read domain's reset and clears its gate enable asynchronously; each is released through two flops on the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_regs.snap_*"]
+to     = ["u_ring_node.*"]
+reason = "core snapshot held stable under the four-phase handshake; the ring loads its shadows only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.wr_data", "u_ring_node.wr_addr"]
+reason = "ring write address and data held stable under the four-phase handshake; the core captures them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_die[*].u_front_end.g_lane[*].u_fifo.storage"]
+to     = ["g_track[*].u_track.held_data_q"]
+reason = "FIFO words, read only at addresses that the synchronized Gray write pointer shows written"
+
+[[crossing]]
+scheme = "other"
+from   = ["g_die[*].u_front_end.*", "u_ring_node.*", "u_core_regs.*"]
+to     = ["scan_out"]
+modes  = ["func"]
+reason = "chain ends reach scan_out, which is read only in shift mode, where every chain is clocked by clk_scan"
