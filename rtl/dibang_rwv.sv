@@ -5,7 +5,7 @@
 module dibang_rwv
   import rwv_pkg::*;
 #(
-  parameter int         SYNDROME_ENGINES = 16,
+  parameter int         SYNDROME_ENGINES = 8,
   parameter int         FIFO_DEPTH       = 32,
   parameter logic [3:0] RING_NODE        = 4'h3
 ) (
