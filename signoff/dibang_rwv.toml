@@ -93,7 +93,7 @@ reason = "FIFO words, read only at addresses that the synchronized Gray write po
 
 [[crossing]]
 scheme = "other"
-from   = ["g_die[*].u_front_end.*", "u_ring_node.*", "u_core_regs.*"]
+from   = ["g_die[*].u_front_end.*", "u_ring_node.*"]
 to     = ["scan_out"]
 modes  = ["func"]
 reason = "chain ends reach scan_out, which is read only in shift mode, where every chain is clocked by clk_scan"
