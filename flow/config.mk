@@ -47,6 +47,7 @@ export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
 export RWV_SRAM_COLUMN_INSET = 150
 export RWV_SRAM_KEEPOUT      = 20
 export RWV_SRAM_SIDE_HALO    = 5
+export RWV_SRAM_PAIR_GAP     = 7.56
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

@@ -39,6 +39,8 @@ set height  [expr {[$master getHeight] / double($dbu)}]
 # to north a column holds a bank with pins up on the core edge, a logic band,
 # two banks back to back with pins facing out, a second band and a bank with
 # pins down on the north edge. Positions are snapped to sites and rows.
+# The middle banks stand RWV_SRAM_PAIR_GAP apart, because abutted they break
+# the Metal2 and NWell spacing rules between their edge shapes.
 proc snap {value origin pitch} {
     expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}
 }
@@ -46,15 +48,16 @@ proc snap {value origin pitch} {
 set inset    $::env(RWV_SRAM_COLUMN_INSET)
 set west_x   [snap [expr {$core_lx + $inset}] $core_lx $site_width]
 set east_x   [snap [expr {$core_ux - $inset - $width}] $core_lx $site_width]
-set band     [expr {($core_uy - $core_ly - 4 * $height) / 2.0}]
+set pair_gap [expr {ceil($::env(RWV_SRAM_PAIR_GAP) / $row_height - 1e-6) * $row_height}]
+set band     [expr {($core_uy - $core_ly - 4 * $height - $pair_gap) / 2.0}]
 set middle_y [snap [expr {$core_ly + $height + $band}] $core_ly $row_height]
 set north_y  [expr {$core_uy - $height}]
 
 set levels [list \
-    0 $core_ly                        MX \
-    1 $middle_y                       R0 \
-    2 [expr {$middle_y + $height}]    MX \
-    3 $north_y                        R0]
+    0 $core_ly                                MX \
+    1 $middle_y                               R0 \
+    2 [expr {$middle_y + $height + $pair_gap}] MX \
+    3 $north_y                                R0]
 
 foreach {level y orientation} $levels {
     foreach {column x} [list 0 $west_x 4 $east_x] {
@@ -91,5 +94,8 @@ dict for {bank inst} $banks {
     }
     blockage $block $dbu [expr {$x1 - $side_halo}] $y1 $x1 $y2
     blockage $block $dbu $x2 $y1 [expr {$x2 + $side_halo}] $y2
+    if {$bank % 4 == 1} {
+        blockage $block $dbu $x1 $y2 $x2 [expr {$y2 + $pair_gap}]
+    }
     utl::info FLW 903 [format "Bank %d %-28s %s at (%.2f, %.2f)" $bank [$inst getName] [$inst getOrient] $x1 $y1]
 }
