@@ -629,19 +629,21 @@ below.
 Bank    Column  Orientation  Pins      Lower left (um)
 ======  ======  ===========  ========  ===================
 0       west    MX           north     (159.84, 11.34)
-1       west    R0           south     (159.84, 763.56)
-2       west    MX           north     (159.84, 954.90)
+1       west    R0           south     (159.84, 759.78)
+2       west    MX           north     (159.84, 958.68)
 3       west    R0           south     (159.84, 1710.00)
 4       east    MX           north     (1910.40, 11.34)
-5       east    R0           south     (1910.40, 763.56)
-6       east    MX           north     (1910.40, 954.90)
+5       east    R0           south     (1910.40, 759.78)
+6       east    MX           north     (1910.40, 958.68)
 7       east    R0           south     (1910.40, 1710.00)
 ======  ======  ===========  ========  ===================
 
-Banks 1 and 2 stand back to back. The column height leaves
-(1,890.00 - 4 x 191.34) / 2 = 562.32 um for each of the two logic bands.
-Because banks 1 and 2 snap down to a row, band 0-1 is 560.88 um tall and band
-2-3 is 563.76 um. A keep-out of 20 um lies along each SRAM pin edge and one of
+Banks 1 and 2 stand back to back, two rows (7.56 um) apart under a placement
+blockage, because abutted SRAMs break the Metal2 and NWell spacing rules
+between their edge shapes (sign-off run signoff_01). The column height leaves
+(1,890.00 - 4 x 191.34 - 7.56) / 2 = 558.54 um for each of the two logic
+bands. Because banks 1 and 2 snap down to a row, band 0-1 is 557.10 um tall
+and band 2-3 is 559.98 um. A keep-out of 20 um lies along each SRAM pin edge and one of
 5 um along the other sides.
 
 8.2  Regions
