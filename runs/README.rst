@@ -1,0 +1,28 @@
+.. ============================================================================
+.. README.rst  -  table of layout and sign-off runs
+.. ============================================================================
+
+########
+Runs
+########
+
+Every run that decided something is listed in the following table, with its
+record. Slack figures are clk_core at the slow corner (setup) and the worst of
+both corners (hold); placement runs have ideal clocks, routed runs extracted
+parasitics. Overflow counts gcell edges over their adjusted capacity that
+had no free track.
+
+=============  ==============  =========  ========  =========  ========  =====  ==================  ====================
+Run            Stage reached   WNS (ns)   TNS (ns)  Hold (ns)  Overflow  DRC    Area                Record
+=============  ==============  =========  ========  =========  ========  =====  ==================  ====================
+synth_01       synthesis       n/a        n/a       n/a        n/a       n/a    82,219 cells        synth_01.rst
+place_04       placement       -0.40      -0.94     -0.61      n/a       n/a    5.51 mm2, 52.6%     place_04.rst
+place_cg_04    placement       +0.64      0         -0.69      n/a       n/a    5.36 mm2, 51.9%     place_cg_04.rst
+route_11       GDS             +0.90      0         +0.10      0         0      5.36 mm2, 53%       route_11.rst
+signoff_01     sign-off        +0.88      0         +0.056     0         0      5.36 mm2, 53%       signoff_01.rst
+=============  ==============  =========  ========  =========  ========  =====  ==================  ====================
+
+The hold misses of the placement runs are the SRAM data and address inputs
+before the clock tree, which the repair after the tree takes. The sign-off
+figures are the sign-off command's own (extracted, each mode and corner in a
+session of its own).

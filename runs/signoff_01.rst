@@ -1,0 +1,104 @@
+.. ============================================================================
+.. signoff_01.rst  -  first whole sign-off run
+.. ============================================================================
+
+###########################################
+Run signoff_01: First Whole Sign-Off
+###########################################
+
+``make signoff-layout`` was run in a clean checkout of commit 4c7e0ad, which
+synthesized and laid out the block afresh (layout run ``signoff``, the same
+figures as route_11), and then the whole sign-off command ran on the result
+with eight threads. The verdict is not a pass. The checks and their results
+are given below, in the order the command finished them.
+
+============  ======  ===========================================================
+Check         Result  Items and notes
+============  ======  ===========================================================
+lock          PASS    2 of 2
+design        PASS    14 of 14
+size          PASS    2 of 2
+structure     PASS    6 of 6
+placement     PASS    3 of 3
+antenna       PASS    1 of 1
+crossings     FAIL    4,767 crossings with no entry (none were listed yet)
+grid          PASS    7 of 7
+bench         PASS    15 of 15, eight runs
+equiv         PASS    6 of 6, with scan_en and test_mode at 0
+parasitics    PASS    3 of 3
+electrical    PASS    19 of 19
+slack         PASS    36 of 36, setup +0.88 ns, hold +0.056 ns
+macros        PASS    7 of 7
+corners       PASS    12 of 12
+coverage      PASS    3 of 3
+exceptions    PASS    3 of 3
+constrained   PASS    19 of 19
+clocks        PASS    19 of 19
+sdc           OPEN    22 of 24, no scan port budget in the limits (listed)
+power         PASS    6 of 6
+routing       PASS    6 of 6, no router marker
+gatesim       PASS    16 of 16
+ir            PASS    2 of 2, 0.03% on VDD and 0.04% on VSS
+lvs           PASS    10 of 10
+mutants       FAIL    25 of 30 in the general draw (26 needed), control passed
+rtl           FAIL    1,997 of 13,506 registers differ, 2,695 without partner
+drc           FAIL    M2.b 2,578 markers and NW.b1 516 markers (main decks)
+============  ======  ===========================================================
+
+The drop was computed with the grid fed over all its TopMetal1 pin shapes,
+because the feed points of the chip's TopMetal2 straps were added to the
+configuration only after this run, so 0.03% is an optimistic figure.
+
+Crossings
+---------
+The run drafted the entries, and the configuration now lists every crossing
+with its scheme and reason (synchronizers for the lock pins, Gray pointers,
+flags and handshake levels, resets, qualified data for the snapshot, the ring
+write and the FIFO words, and the scan outputs in func mode). A run of the
+crossing check alone on the same layout with that list passed 12 of 12:
+
+.. code-block:: text
+
+   PASS  crossings    12 of 12 items passed, 101 s
+           note: listed with a reason, and not verified: other/g_die[*].u_front_end.*
+
+RTL comparison
+--------------
+The RTL of commit 4c7e0ad still had sixteen syndrome engines as the top's
+default, while synthesis set eight, so the engine and arbiter registers had
+no partner and every register fed from them differed:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 5854 s
+           fail registers: 1997 of 13506 registers' next states differ from the RTL
+           note: 2695 registers of the RTL have no partner
+
+Eight engines are now the top's default. The placed netlist is proved equal
+to the RTL of eight engines by the equivalence step of CI. The comparison was
+started again on the same layout with the corrected RTL, and its outcome is
+stated in the README.
+
+DRC
+---
+Every M2.b marker lies on one line, y = 954.875 um, and every NW.b1 marker
+between y = 809.0 and 1,100.8 um, across both columns:
+
+.. code-block:: text
+
+   back.lyrdb   2578  'M2.b'
+   wells.lyrdb   516  'NW.b1'
+
+That is the seam where banks 1 and 2 (and 5 and 6) stood back to back with
+no gap, so the two SRAMs' own edge shapes broke the Metal2 and NWell spacing
+rules between them. The floorplan now leaves 7.56 um (two rows) between the
+middle banks, under a placement blockage. The extra decks that had finished
+(extra1, extra2, extra4, extra5) found nothing.
+
+Mutants
+-------
+The five general survivors are a FIFO storage register and a syndrome-engine
+register without reset, a test-mode bypass in a reset synchronizer, the
+clk_scan input of a root clock mux, and the record scanner's rotation, whose
+only effect is record order, which the interface leaves free. The test-mode
+ones need a run in test mode, which the bench is given next.
