@@ -20,6 +20,8 @@ place_04       placement       -0.40      -0.94     -0.61      n/a       n/a    
 place_cg_04    placement       +0.64      0         -0.69      n/a       n/a    5.36 mm2, 51.9%     place_cg_04.rst
 route_11       GDS             +0.90      0         +0.10      0         0      5.36 mm2, 53%       route_11.rst
 signoff_01     sign-off        +0.88      0         +0.056     0         0      5.36 mm2, 53%       signoff_01.rst
+rtl_check      RTL comparison  n/a        n/a       n/a        n/a       n/a    n/a                 signoff_01.rst
+signoff_gap    GDS             +0.96      0         +0.11      0         0      5.36 mm2, 53%       signoff_01.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 The hold misses of the placement runs are the SRAM data and address inputs
