@@ -21,6 +21,7 @@ place_cg_04    placement       +0.64      0         -0.69      n/a       n/a    
 route_11       GDS             +0.90      0         +0.10      0         0      5.36 mm2, 53%       route_11.rst
 signoff_01     sign-off        +0.88      0         +0.056     0         0      5.36 mm2, 53%       signoff_01.rst
 rtl_check      RTL comparison  n/a        n/a       n/a        n/a       n/a    n/a                 signoff_01.rst
+ir_gap         power and IR    n/a        n/a       n/a        n/a       n/a    63.9 mW, 0.04%      signoff_01.rst
 signoff_gap    GDS             +0.96      0         +0.11      0         0      5.36 mm2, 53%       signoff_01.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 

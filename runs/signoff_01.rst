@@ -115,5 +115,17 @@ with 0 router violations and 0 antenna violations. clk_core insertion rose to
 2.34 ns (skew 0.36 ns), within the 2.7 ns limit but over the 2.5 ns budget of
 the specification, and the flow's timing gave setup +0.96 ns and hold
 +0.11 ns at the fast corner. The floorplan and scan check passed all 19
-items. Its DRC and its IR drop with the TopMetal2 feed points were started on
-the sign-off command and are stated in the README.
+items. Its power and IR drop were judged by the sign-off command alone (run ir_gap),
+with the grid fed at the 703 VDD and 722 VSS points where TopMetal2 straps
+every 100 um would cross the TopMetal1 straps:
+
+.. code-block:: text
+
+   PASS  power        6 of 6 items passed, 660 s
+   PASS  ir           2 of 2 items passed, 1239 s
+   figures: power_mw=63.862
+   VDD.log: Percentage drop  : 0.04 %
+   VSS.log: Percentage drop  : 0.04 %
+
+Its DRC was started on the sign-off command with the main decks and is stated
+in the README.
