@@ -50,7 +50,7 @@
   },
   {
    "port": "clk_scan",
-   "period_ns": null,
+   "period_ns": 40.0,
    "target_ns": 40.0
   }
  ],
@@ -89,7 +89,8 @@
    "+test=resets",
    "+test=ringreset",
    "+test=backpressure",
-   "+test=xcheck"
+   "+test=xcheck",
+   "+test=testclock"
   ]
  },
  "spec": "doc/spec.rst",

@@ -19,6 +19,7 @@ module dibang_rwv_tb;
   localparam real RING_PERIOD      = 40.0;
   localparam real READ_PERIOD      = 24.5;
   localparam real SLOW_READ_PERIOD = 100.0;
+  localparam real SCAN_PERIOD      = 40.0;
 
   localparam int  FIFO_DEPTH        = 32;
   localparam int  DRAIN_CYCLES      = 150;
@@ -159,6 +160,7 @@ module dibang_rwv_tb;
 
   longint cycle;
   real    core_next_rise;
+  bit     core_held;
   real    read_period   [2];
   real    read_phase    [2];
   bit     read_run      [2];
@@ -167,18 +169,28 @@ module dibang_rwv_tb;
   real    read_last_edge[2];
   longint ring_edge;
 
+  // Edges that the bench acts on: the functional clocks, or clk_scan for all
+  // of them in test mode
+  logic       core_tick;
+  logic       ring_tick;
+  logic [1:0] read_tick;
+
   // Edges on an absolute grid, so that rounding to the time precision never
-  // accumulates into the period
+  // accumulates into the period. A held clock skips its rising edges.
   task automatic core_clock();
     real start;
     start = $realtime + 0.731;
     for (longint j = 1; ; j++) begin
       core_next_rise = start + j * core_period;
       #(core_next_rise - $realtime);
-      clk_core = 1;
-      cycle++;
+      if (!core_held) begin
+        clk_core  = 1;
+        core_tick = 1;
+        cycle++;
+      end
       #(start + (j + 0.5) * core_period - $realtime);
-      clk_core = 0;
+      clk_core  = 0;
+      core_tick = 0;
     end
   endtask
 
@@ -187,9 +199,11 @@ module dibang_rwv_tb;
     start = $realtime + 3.17;
     for (longint j = 1; ; j++) begin
       #(start + j * RING_PERIOD - $realtime);
-      clk_ring = 1;
+      clk_ring  = 1;
+      ring_tick = 1;
       #(start + (j + 0.5) * RING_PERIOD - $realtime);
-      clk_ring = 0;
+      clk_ring  = 0;
+      ring_tick = 0;
     end
   endtask
 
@@ -197,27 +211,50 @@ module dibang_rwv_tb;
   task automatic read_clock_run(int die);
     forever begin
       read_clock[die]  = 0;
+      read_tick[die]   = 0;
       read_parked[die] = 1;
       wait (read_run[die]);
       read_parked[die] = 0;
       #(read_phase[die]);
       while (read_run[die]) begin
         read_clock[die] = 1;
+        read_tick[die]  = 1;
         #(read_period[die] / 2.0);
         read_clock[die] = 0;
+        read_tick[die]  = 0;
         #(read_period[die] / 2.0);
       end
     end
   endtask
 
+  // Test mode, with the functional clocks held low
+  task automatic scan_clock();
+    real start;
+    start = $realtime + 0.731;
+    for (longint j = 1; ; j++) begin
+      core_next_rise = start + j * SCAN_PERIOD;
+      #(core_next_rise - $realtime);
+      clk_scan  = 1;
+      core_tick = 1;
+      ring_tick = 1;
+      read_tick = '1;
+      cycle++;
+      #(start + (j + 0.5) * SCAN_PERIOD - $realtime);
+      clk_scan  = 0;
+      core_tick = 0;
+      ring_tick = 0;
+      read_tick = '0;
+    end
+  endtask
+
   // Core edges so far, counting one that falls at this very instant
   function automatic longint cycle_now();
-    if (core_next_rise <= $realtime + 0.0005 && clk_core == 0) return cycle + 1;
+    if (core_next_rise <= $realtime + 0.0005 && core_tick == 0 && !core_held) return cycle + 1;
     return cycle;
   endfunction
 
   task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk_core);
+    repeat (count) @(posedge core_tick);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -359,6 +396,7 @@ module dibang_rwv_tb;
   int     format_word    [TRACKS];
   int     format_number  [TRACKS];
   real    format_next    [TRACKS];
+  int     format_pause   [TRACKS];
   bit     format_hold    [2];
   int     format_ahead;
   real    format_pace;
@@ -398,8 +436,10 @@ module dibang_rwv_tb;
            pending_reads(track, 0) < format_ahead && $realtime >= format_next[track];
   endfunction
 
+  // A pair may be held before one of its words
   function automatic bit has_work(int track);
-    return format_index[track] >= 0 || may_begin(track);
+    if (format_index[track] >= 0) return format_word[track] != format_pause[track];
+    return may_begin(track);
   endfunction
 
   function automatic bit urgent(int track);
@@ -487,7 +527,7 @@ module dibang_rwv_tb;
     present_word  = format_word[track];
   endfunction
 
-  always @(posedge clk_core) begin
+  always @(posedge core_tick) begin
     if (fmt_ref_valid && fmt_ref_ready === 1'b1) begin
       format_accept();
       stall_run = 0;
@@ -577,7 +617,7 @@ module dibang_rwv_tb;
     pairs[index].record_cycle = at;
   endfunction
 
-  always @(posedge clk_core) begin
+  always @(posedge core_tick) begin
     if (fmt_rec_valid === 1'b1 && fmt_rec_ready) record_take(fmt_rec_data, cycle - 1);
     if (x_armed) begin
       if ($isunknown(fmt_ref_ready)) fail("fmt_ref_ready is unknown");
@@ -633,7 +673,10 @@ module dibang_rwv_tb;
     index    = drive_index[track];
     position = drive_position[track];
     if (index < 0) return;
-    if (position == 0) pairs[index].start_count = read_count[track];
+    if (position == 0) begin
+      pairs[index].start_count = read_count[track];
+      pairs[index].start_time  = $realtime;
+    end
     pairs[index].captured = position + 1;
     read_count[track]++;
     last_capture[track] = $realtime;
@@ -666,7 +709,7 @@ module dibang_rwv_tb;
   endfunction
 
   for (genvar die = 0; die < 2; die++) begin : g_read
-    always @(posedge read_clock[die]) begin
+    always @(posedge read_tick[die]) begin
       logic [8:0] beat;
       read_edges[die]++;
       read_last_edge[die] = $realtime;
@@ -944,7 +987,7 @@ module dibang_rwv_tb;
     end
   endfunction
 
-  always @(posedge clk_ring) begin
+  always @(posedge ring_tick) begin
     logic        out_valid;
     logic [15:0] out_data;
     out_valid = ring_out_valid;
@@ -966,7 +1009,7 @@ module dibang_rwv_tb;
     int frame;
     frame = frame_new(header_of(write, address), write ? value : random_word());
     ring_queue.push_back(frame);
-    while (!frame_done[frame]) @(posedge clk_ring);
+    while (!frame_done[frame]) @(posedge ring_tick);
     acked    = frame_acked[frame];
     data     = frame_read[frame];
     end_time = frame_end_time[frame];
@@ -978,7 +1021,7 @@ module dibang_rwv_tb;
     for (int attempt = 0; attempt < 400; attempt++) begin
       ring_access(0, address, 0, acked, data, end_time);
       if (acked) return;
-      repeat (4) @(posedge clk_ring);
+      repeat (4) @(posedge ring_tick);
     end
     fail($sformatf("read of register %02h never acknowledged", address));
     data = '0;
@@ -990,7 +1033,7 @@ module dibang_rwv_tb;
     for (int attempt = 0; attempt < 400; attempt++) begin
       ring_access(1, address, value, acked, data, end_time);
       if (acked) return;
-      repeat (4) @(posedge clk_ring);
+      repeat (4) @(posedge ring_tick);
     end
     fail($sformatf("write of register %02h never acknowledged", address));
   endtask
@@ -1040,13 +1083,13 @@ module dibang_rwv_tb;
       read_run[die]   = 1;
     end
     edges = read_edges[die];
-    while (read_edges[die] < edges + 4) @(posedge clk_core);
+    while (read_edges[die] < edges + 4) @(posedge core_tick);
   endtask
 
   task automatic hold_die(int die);
     format_hold[die] = 1;
     die_phase[die]   = PHASE_STOPPED;
-    while (presented && present_word == 0 && present_track / 8 == die) @(posedge clk_core);
+    while (presented && present_word == 0 && present_track / 8 == die) @(posedge core_tick);
   endtask
 
   task automatic release_die(int die);
@@ -1080,10 +1123,10 @@ module dibang_rwv_tb;
 
     hold_die(die);
     for (int lane = 0; lane < 8; lane++)
-      while (format_index[8 * die + lane] >= 0) @(posedge clk_core);
+      while (format_index[8 * die + lane] >= 0) @(posedge core_tick);
     frame = frame_new(header_of(1, REG_CONTROL), die == 0 ? 32'h2 : 32'h8);
     ring_queue.push_back(frame);
-    while (frame_end_time[frame] < 0.0) @(posedge clk_core);
+    while (frame_end_time[frame] < 0.0) @(posedge core_tick);
     die_phase[die] = PHASE_STARTING;
     spacing = (WRITE_DONE_BEATS + 2) * RING_PERIOD / 8.0;
     for (int lane = 0; lane < 8; lane++) probe[lane] = -1;
@@ -1098,16 +1141,16 @@ module dibang_rwv_tb;
       if (!format_enable || track < 0) continue;
       format_next[track] = $realtime;
       probe_track[die] = track;
-      while (format_index[track] < 0) @(posedge clk_core);
+      while (format_index[track] < 0) @(posedge core_tick);
       probe[track % 8] = format_index[track];
-      while (pairs[probe[track % 8]].words == 0) @(posedge clk_core);
+      while (pairs[probe[track % 8]].words == 0) @(posedge core_tick);
       probe_track[die] = -1;
     end
 
     // Each probe is decided by its record
     for (int lane = 0; lane < 8; lane++)
-      if (probe[lane] >= 0) while (pairs[probe[lane]].words < PAIR_WORDS) @(posedge clk_core);
-    while (!frame_done[frame]) @(posedge clk_core);
+      if (probe[lane] >= 0) while (pairs[probe[lane]].words < PAIR_WORDS) @(posedge core_tick);
+    while (!frame_done[frame]) @(posedge core_tick);
     wait_cycles(64);
     latest = -1;
     for (int lane = 0; lane < 8; lane++) begin
@@ -1146,6 +1189,16 @@ module dibang_rwv_tb;
     end
   endfunction
 
+  function automatic void take_deferred(int die);
+    for (int k = 0; k < deferred_data.size(); k++) begin
+      if (deferred_data[k][31:28] / 8 != 4'(die)) continue;
+      record_take(deferred_data[k], deferred_cycle[k]);
+      deferred_data.delete(k);
+      deferred_cycle.delete(k);
+      k--;
+    end
+  endfunction
+
   // A stop of one die, with the window in which it can take effect
   task automatic die_stop(input int die, input int cause);
     int          count_start [8];
@@ -1171,7 +1224,7 @@ module dibang_rwv_tb;
       end
       default: begin
         read_run[die] = 0;
-        while (!read_parked[die]) @(posedge clk_core);
+        while (!read_parked[die]) @(posedge core_tick);
         window_start = read_last_edge[die] + (CLOCK_LOSS_CYCLES - 2) * core_period;
         window_end   = read_last_edge[die] + (CLOCK_LOSS_CYCLES + 8) * core_period;
         snapshot(die, window_start, count_start, drained);
@@ -1194,13 +1247,7 @@ module dibang_rwv_tb;
     end
     die_phase[die] = PHASE_STOPPED;
     stops_done[die]++;
-    for (int k = 0; k < deferred_data.size(); k++) begin
-      if (deferred_data[k][31:28] / 8 != 4'(die)) continue;
-      record_take(deferred_data[k], deferred_cycle[k]);
-      deferred_data.delete(k);
-      deferred_cycle.delete(k);
-      k--;
-    end
+    take_deferred(die);
 
     wait_state(die, 3'b001, status);
     if (status_cause(status, die) != cause)
@@ -1211,6 +1258,20 @@ module dibang_rwv_tb;
   // ---------------------------------------------------------------------------
   // Core reset
   // ---------------------------------------------------------------------------
+
+  // fmt_ref_ready stays low until the core reset is released at the second
+  // core edge, then rises with every slot free. The release is checked in
+  // functional mode only.
+  task automatic expect_ready_rise(bit check_release);
+    for (int edge_count = 1; edge_count <= 16; edge_count++) begin
+      @(posedge core_tick);
+      if (fmt_ref_ready !== 1'b1) continue;
+      if (check_release && edge_count <= 3)
+        fail($sformatf("fmt_ref_ready high %0d core edges after rst_core_n rose", edge_count - 1));
+      return;
+    end
+    fail("fmt_ref_ready still low 16 core edges after the core reset");
+  endtask
 
   // Called with rst_core_n just pulled low. The formatter resumes every pair
   // where it stood, so each one under way starts again as a new entry.
@@ -1246,13 +1307,16 @@ module dibang_rwv_tb;
     wait_cycles(length);
     #(DRIVE_DELAY);
     rst_core_n = 1;
+    fork
+      expect_ready_rise(!test_mode);
+    join_none
   endtask
 
   // Core reset while a word of this number is offered
   task automatic core_reset_at_word(int word, int length);
     reset_word  = word;
     reset_armed = 1;
-    while (rst_core_n) @(posedge clk_core or negedge rst_core_n);
+    while (rst_core_n) @(posedge core_tick or negedge rst_core_n);
     core_reset_hold(length);
   endtask
 
@@ -1265,24 +1329,24 @@ module dibang_rwv_tb;
   task automatic quiesce();
     bit busy;
     do begin
-      @(posedge clk_core);
+      @(posedge core_tick);
       busy = 0;
       for (int track = 0; track < TRACKS; track++) if (format_left[track] > 0) busy = 1;
     end while (busy && format_enable);
     format_enable = 0;
     do begin
-      @(posedge clk_core);
+      @(posedge core_tick);
       busy = presented;
       for (int track = 0; track < TRACKS; track++) if (format_index[track] >= 0) busy = 1;
     end while (busy);
     do begin
-      @(posedge clk_core);
+      @(posedge core_tick);
       busy = 0;
       for (int index = 0; index < pair_count; index++)
         if (!pairs[index].dropped && pairs[index].readable && pairs[index].captured < PAIR_BYTES) busy = 1;
     end while (busy);
     wait_cycles(120);
-    while (cycle - last_record_cycle < 120) @(posedge clk_core);
+    while (cycle - last_record_cycle < 120) @(posedge core_tick);
   endtask
 
   function automatic int count_passes();
@@ -1296,11 +1360,11 @@ module dibang_rwv_tb;
   endfunction
 
   // A pair resumed in mid-pair stays receiving until its track's next pair
-  function automatic bit later_pair(int index);
+  function automatic int later_pair(int index);
     for (int other = index + 1; other < pair_count; other++)
       if (pairs[other].track == pairs[index].track && !pairs[other].dropped && pairs[other].words > 0)
-        return 1;
-    return 0;
+        return other;
+    return -1;
   endfunction
 
   // Every pair has its outcome, and the counters agree with the records seen
@@ -1308,10 +1372,20 @@ module dibang_rwv_tb;
     logic [31:0] value;
     int          passes;
 
+    // The record of a partial pair waits for the track's next word 0
+    for (int index = 0; index < pair_count; index++) begin
+      int next;
+      if (pairs[index].dropped || !pairs[index].resolved || pairs[index].first_word == 0) continue;
+      next = later_pair(index);
+      if (next < 0 || pairs[index].record_cycle <= pairs[next].begin_cycle)
+        fail($sformatf("track %0d partial pair %04h sent its record at cycle %0d, before the next word 0",
+                       pairs[index].track, pairs[index].number, pairs[index].record_cycle));
+    end
+
     passes = 0;
     for (int index = 0; index < pair_count; index++) begin
       if (pairs[index].dropped || pairs[index].resolved) continue;
-      if (pairs[index].first_word > 0 && !later_pair(index)) continue;
+      if (pairs[index].first_word > 0 && later_pair(index) < 0) continue;
       if (pairs[index].allowed[OUTCOME_NORMAL] && pairs[index].normal_cause == 0) begin
         passes++;
       end else begin
@@ -1425,7 +1499,11 @@ module dibang_rwv_tb;
     clk_core        = 0;
     clk_ring        = 0;
     clk_scan        = 0;
-    test_mode       = 0;
+    core_tick       = 0;
+    ring_tick       = 0;
+    read_tick       = '0;
+    core_held       = 0;
+    test_mode       = test_name == "testclock";
     scan_en         = 0;
     scan_in         = '0;
     rst_core_n      = 0;
@@ -1482,6 +1560,7 @@ module dibang_rwv_tb;
       format_word[track]    = 0;
       format_number[track]  = (int'(random_word()) & 'hFFC0) + track;
       format_next[track]    = 0.0;
+      format_pause[track]   = -1;
       pause_at[track]       = -1;
       hold_next[track]      = 0;
       start_after[track]    = 0.0;
@@ -1540,7 +1619,8 @@ module dibang_rwv_tb;
     wait_cycles(12);
     #(DRIVE_DELAY + 0.3);
     rst_core_n = 1;
-    while (ring_edge < ring_reset_until + 2) @(posedge clk_core);
+    expect_ready_rise(!test_mode);
+    while (ring_edge < ring_reset_until + 2) @(posedge core_tick);
     wait_cycles(4);
     x_armed = 1;
 
@@ -1581,7 +1661,7 @@ module dibang_rwv_tb;
     real origin;
     for (int track = 0; track < TRACKS; track++) start_after[track] = 1.0e12;
     do begin
-      @(posedge clk_core);
+      @(posedge core_tick);
       waiting = 0;
       for (int track = 0; track < TRACKS; track++)
         if (format_left[track] != 0 && (track_pairs[track].size() == 0 ||
@@ -1863,7 +1943,7 @@ module dibang_rwv_tb;
         wait_cycles(random_range(100, 1300));
       end else begin
         for (int count = 0; target < 0 && count < 3000; count++) begin
-          @(posedge clk_core);
+          @(posedge core_tick);
           target = reading_track(die, aim == AIM_LOCATOR);
           if (target >= 0 && read_position[target] > 440) target = -1;
         end
@@ -1872,15 +1952,15 @@ module dibang_rwv_tb;
         end else if (aim == AIM_BYTES) begin
           // Part of bytes 470 to 479 out of the FIFO, the rest not sent
           pause_at[target] = random_range(470, 479);
-          while (read_index[target] >= 0 && read_position[target] < pause_at[target]) @(posedge clk_core);
+          while (read_index[target] >= 0 && read_position[target] < pause_at[target]) @(posedge core_tick);
           if (random_chance(50)) wait_cycles(DRAIN_CYCLES + 10);
         end else begin
           // After byte 479 has left the FIFO, before the record is out
           index = read_index[target];
           hold_next[target] = 1;
-          while (pairs[index].end_cycle < 0 && read_index[target] == index) @(posedge clk_core);
+          while (pairs[index].end_cycle < 0 && read_index[target] == index) @(posedge core_tick);
           if (pairs[index].end_cycle >= 0) begin
-            while (cycle < pairs[index].end_cycle + 3 + longint'(random_range(0, 7))) @(posedge clk_core);
+            while (cycle < pairs[index].end_cycle + 3 + longint'(random_range(0, 7))) @(posedge core_tick);
             cause = STOP_LOCK;
           end
         end
@@ -1910,6 +1990,137 @@ module dibang_rwv_tb;
       if (read_period[die] == SLOW_READ_PERIOD && random_chance(70)) die_start_probed(die);
       else                                                           die_start(die);
     end
+  endtask
+
+  // Read clock of three core periods, rising midway between core edges, so
+  // that every lane of the die pops at the same phase
+  task automatic lock_read_phase(int die);
+    longint edges;
+    read_run[die] = 0;
+    while (!read_parked[die]) @(posedge core_tick);
+    @(posedge core_tick);
+    // Rounded down to whole pairs of picoseconds, so that both half periods
+    // are exact and the phase drifts by no more than 1 ps a beat
+    read_period[die] = $floor(1500.0 * core_period) / 500.0;
+    read_lock[die]   = 1;
+    read_phase[die]  = core_next_rise + core_period / 2.0 - $realtime;
+    read_run[die]    = 1;
+    edges = read_edges[die];
+    while (read_edges[die] < edges + 4) @(posedge core_tick);
+  endtask
+
+  // Stops around the pop of byte 479. The eight lanes of the die end three
+  // core cycles apart, so one stop finds the first lanes past byte 479 and
+  // the last ones still reading. Each stop comes one cycle later than the one
+  // before. Where a lane goes from cut to graded, the later stop has its
+  // first cycle of STOPPED one cycle after that lane's pop of byte 479.
+  task automatic stop_after_last_byte(int die);
+    int last_boundary, moves;
+
+    last_boundary = -1;
+    moves         = 0;
+    die_stop(die, STOP_COMMAND);
+    for (int delay = 2; delay <= 6; delay++) begin
+      int    base  [8];
+      int    index [8];
+      int    normal, boundary;
+      real   origin;
+      string outcome;
+
+      lock_read_phase(die);
+      die_start(die);
+      for (int lane = 0; lane < 8; lane++) begin
+        int track;
+        track = 8 * die + lane;
+        base[lane]         = track_pairs[track].size();
+        format_left[track] = 1;
+        format_next[track] = $realtime;
+        start_after[track] = 1.0e12;
+        plans[track].push_back(plan(PLAN_BURST, 470, 10));
+      end
+      format_enable = 1;
+      for (int lane = 0; lane < 8; lane++) begin
+        int track;
+        track = 8 * die + lane;
+        while (track_pairs[track].size() <= base[lane] ||
+               pairs[track_pairs[track][base[lane]]].words < PAIR_WORDS)
+          @(posedge core_tick);
+        index[lane] = track_pairs[track][base[lane]];
+      end
+      origin = $realtime + tape_delay + 0.37;
+      for (int lane = 0; lane < 8; lane++) start_after[8 * die + lane] = origin + lane * read_period[die];
+
+      while (pairs[index[2]].end_cycle < 0) @(posedge core_tick);
+      while (cycle < pairs[index[2]].end_cycle + delay) @(posedge core_tick);
+      #(DRIVE_DELAY);
+      die_stop(die, STOP_LOCK);
+      wait_cycles(100);
+
+      // Lanes that end earlier are graded, the rest are cut
+      normal   = 0;
+      boundary = -1;
+      outcome  = "";
+      for (int lane = 0; lane < 8; lane++) begin
+        outcome = {outcome, $sformatf(" %03h", pairs[index[lane]].seen_cause)};
+        if (!pairs[index[lane]].resolved) continue;
+        if (pairs[index[lane]].seen_cause == 12'(1 << CAUSE_CUT)) begin
+          if (boundary < 0) boundary = lane;
+        end else if (boundary >= 0) begin
+          fail($sformatf("stop %0d: lane %0d graded normally after lane %0d was cut", delay, lane, boundary));
+        end else begin
+          normal++;
+        end
+      end
+      note($sformatf("lock low %0d cycles after byte 479 of lane 2 reached its FIFO, records by lane:%s",
+                     delay, outcome));
+      if (normal == 0 || boundary < 0) fail($sformatf("stop %0d missed the pair ends of the lanes", delay));
+      if (last_boundary >= 0 && (boundary < last_boundary || boundary > last_boundary + 1))
+        fail($sformatf("stop %0d: cut from lane %0d, one cycle earlier from lane %0d", delay, boundary,
+                       last_boundary));
+      if (last_boundary >= 0 && boundary == last_boundary + 1) begin
+        moves++;
+        note($sformatf("lane %0d graded normally with the stop one cycle after its byte 479", last_boundary));
+      end
+      last_boundary = boundary;
+    end
+    if (moves == 0) fail("no stop fell one cycle after a pop of byte 479");
+
+    restore_read_clock(die, READ_PERIOD);
+    die_start(die);
+  endtask
+
+  // Word 0 of a pair taken while the die is stopped and its last word after
+  // the start, then four pairs taken with read-back held back, so that the
+  // last of them can want the first one's slot. Read-back must find each of
+  // the four against its own reference.
+  task automatic unread_slot_reuse(int track);
+    int die, base, last;
+
+    die = track / 8;
+    die_stop(die, STOP_COMMAND);
+    base = track_pairs[track].size();
+    plans[track].push_back(plan(PLAN_CLEAN));
+    plans[track].push_back(plan(PLAN_SCATTER, 1, 0));
+    plans[track].push_back(plan(PLAN_BURST, 100, 6));
+    plans[track].push_back(plan(PLAN_CLEAN));
+    plans[track].push_back(plan(PLAN_SCATTER, 0, 3));
+    format_left[track]  = 5;
+    format_ahead        = 5;
+    format_pause[track] = 30;
+    format_next[track]  = $realtime;
+    start_after[track]  = 1.0e12;
+    format_enable       = 1;
+    while (track_pairs[track].size() <= base || pairs[track_pairs[track][base]].words < 30)
+      @(posedge core_tick);
+
+    die_start(die);
+    format_pause[track] = -1;
+    while (track_pairs[track].size() < base + 5) @(posedge core_tick);
+    last = track_pairs[track][base + 4];
+    for (int k = 0; k < 3000 && pairs[last].words < PAIR_WORDS; k++) @(posedge core_tick);
+    note($sformatf("track %0d: %0d words of the fifth pair taken before read-back", track, pairs[last].words));
+    start_after[track] = $realtime;
+    format_ahead       = 2;
   endtask
 
   task automatic test_restart();
@@ -1946,6 +2157,15 @@ module dibang_rwv_tb;
     note($sformatf("causes: %0d command, %0d lock, %0d clock; %0d stops with a reference pair in mid-transfer; probes %0d read, %0d unread",
                    cause_count[STOP_COMMAND], cause_count[STOP_LOCK], cause_count[STOP_CLOCK],
                    mid_reference, probes_read, probes_unread));
+
+    // Directed stops and restarts on die A
+    quiesce();
+    for (int track = 0; track < TRACKS; track++) format_left[track] = 0;
+    format_pace    = 0.0;
+    gap_percent[0] = 0;
+    restore_read_clock(0, READ_PERIOD);
+    stop_after_last_byte(0);
+    unread_slot_reuse(3);
     quiesce();
     account();
   endtask
@@ -2005,14 +2225,14 @@ module dibang_rwv_tb;
     frame_reset_at[frame]  = offset;
     frame_reset_for[frame] = length;
     ring_queue.push_back(frame);
-    while (frame_first[frame] < 0) @(posedge clk_ring);
-    while (ring_edge < ring_reset_until - 3) @(posedge clk_ring);
+    while (frame_first[frame] < 0) @(posedge ring_tick);
+    while (ring_edge < ring_reset_until - 3) @(posedge ring_tick);
 
     first  = frame_new(header_of(0, REG_STATUS), 0);
     second = frame_new(header_of(1, REG_SYM_LIMIT), 2);
     ring_queue.push_front(second);
     ring_queue.push_front(first);
-    while (!frame_done[second]) @(posedge clk_ring);
+    while (!frame_done[second]) @(posedge ring_tick);
     if (frame_acked[first] && frame_read[first][16] != 1)
       fail($sformatf("STATUS acknowledged with SHADOW_VALID low: %08h", frame_read[first]));
     ring_read(REG_SYM_LIMIT, value);
@@ -2042,8 +2262,8 @@ module dibang_rwv_tb;
       frame_reset_at[frame]  = 2 + delay;
       frame_reset_for[frame] = 2;
       ring_queue.push_back(frame);
-      while (!frame_done[frame]) @(posedge clk_ring);
-      repeat (40) @(posedge clk_ring);
+      while (!frame_done[frame]) @(posedge ring_tick);
+      repeat (40) @(posedge ring_tick);
       begin
         logic [31:0] after;
         ring_read(REG_SYM_LIMIT, after);
@@ -2062,8 +2282,8 @@ module dibang_rwv_tb;
     // A write cut short by an idle beat is not performed
     frame = frame_new(header_of(1, REG_SYM_LIMIT), 32'h77, 2);
     ring_queue.push_back(frame);
-    while (!frame_done[frame]) @(posedge clk_ring);
-    repeat (30) @(posedge clk_ring);
+    while (!frame_done[frame]) @(posedge ring_tick);
+    repeat (30) @(posedge ring_tick);
     ring_read(REG_SYM_LIMIT, value);
     if (value != 2) fail($sformatf("a write of two beats changed SYM_LIMIT to %0d", value));
 
@@ -2081,7 +2301,7 @@ module dibang_rwv_tb;
   // STATUS once the shadows have surely seen the last command
   task automatic expect_state(int die, int state, int cause, string event_name);
     logic [31:0] status;
-    repeat (45) @(posedge clk_ring);
+    repeat (45) @(posedge ring_tick);
     ring_read(REG_STATUS, status);
     if (status_state(status, die) != state || (cause >= 0 && status_cause(status, die) != cause))
       fail($sformatf("%s: die %s in state %0d with cause %0d, expected state %0d and cause %0d",
@@ -2115,7 +2335,7 @@ module dibang_rwv_tb;
     expect_state(0, 0, STOP_LOCK, "start with lock low");
     read_lock[0] = 1;
     read_run[0]  = 0;
-    while (!read_parked[0]) @(posedge clk_core);
+    while (!read_parked[0]) @(posedge core_tick);
     wait_cycles(2 * CLOCK_LOSS_CYCLES);
     ring_write(REG_CONTROL, 32'h2, end_time);
     expect_state(0, 0, STOP_LOCK, "start with the clock stopped");
@@ -2142,11 +2362,11 @@ module dibang_rwv_tb;
       end
       frame = frame_new(header_of(1, REG_CONTROL), 32'h2);
       ring_queue.push_back(frame);
-      while (frame_end_time[frame] < 0.0) @(posedge clk_core);
+      while (frame_end_time[frame] < 0.0) @(posedge core_tick);
       #(150.0 + 100.0 * step);
       read_lock[0] = 0;
-      while (!frame_done[frame]) @(posedge clk_ring);
-      repeat (45) @(posedge clk_ring);
+      while (!frame_done[frame]) @(posedge ring_tick);
+      repeat (45) @(posedge ring_tick);
       ring_read(REG_STATUS, status);
       if (status_state(status, 0) != 0 ||
           !(status_cause(status, 0) inside {STOP_COMMAND, STOP_LOCK}))
@@ -2158,6 +2378,154 @@ module dibang_rwv_tb;
 
     restore_read_clock(0, READ_PERIOD);
     die_start(0);
+    format_enable = 1;
+  endtask
+
+  // Byte 0 of a pair at the FIFO head in the cycle after byte 479 of the
+  // pair before. The core clock is held while the read channel delivers the
+  // last ten bytes of the first pair and the first ten of the second, and the
+  // track then pops them back to back. Errors lie in the first pair only.
+  task automatic pops_at_pair_boundary(int track);
+    int die, base, first, second;
+
+    die = track / 8;
+    quiesce();
+    for (int t = 0; t < TRACKS; t++) format_left[t] = 0;
+    base = track_pairs[track].size();
+    plans[track].push_back(plan(PLAN_BURST, 472, 8));
+    plans[track].push_back(plan(PLAN_CLEAN));
+    format_left[track] = 2;
+    format_next[track] = $realtime;
+    hold_next[track]   = 1;
+    format_enable      = 1;
+    while (track_pairs[track].size() < base + 2 || pairs[track_pairs[track][base + 1]].words < PAIR_WORDS)
+      @(posedge core_tick);
+    first  = track_pairs[track][base];
+    second = track_pairs[track][base + 1];
+    hold_next[track] = 0;
+
+    while (read_index[track] != first || read_position[track] < PAIR_BYTES - 10) @(posedge core_tick);
+    core_held = 1;
+    while (read_index[track] != second || read_position[track] < 10) @(posedge read_tick[die]);
+    core_held = 0;
+    quiesce();
+    if (pairs[second].start_time - pairs[first].end_time > 1.5 * read_period[die])
+      fail("the read channel left a gap between the two pairs");
+    note($sformatf("pairs popped back to back on track %0d: records %03h and %03h", track,
+                   pairs[first].seen_cause, pairs[second].seen_cause));
+    for (int t = 0; t < TRACKS; t++) format_left[t] = -1;
+    format_enable = 1;
+  endtask
+
+  // Byte 478 of a pair lost to a full FIFO, with byte 479 and the next pair
+  // right behind it. The core clock is held while bytes 446 to 477 fill the
+  // FIFO and released once byte 477 is at the pins, so that the first pops
+  // free an entry in time for byte 479. The pair must be cut before a byte
+  // from behind the gap can complete it.
+  task automatic overflow_at_end(int track);
+    int          die, base, first, second;
+    logic [31:0] status, peak;
+
+    die = track / 8;
+    quiesce();
+    for (int t = 0; t < TRACKS; t++) format_left[t] = 0;
+    base = track_pairs[track].size();
+    plans[track].push_back(plan(PLAN_CLEAN));
+    plans[track].push_back(plan(PLAN_CLEAN));
+    format_left[track] = 2;
+    format_next[track] = $realtime;
+    pause_at[track]    = PAIR_BYTES - 34;
+    format_enable      = 1;
+    while (track_pairs[track].size() < base + 2 || pairs[track_pairs[track][base + 1]].words < PAIR_WORDS)
+      @(posedge core_tick);
+    first  = track_pairs[track][base];
+    second = track_pairs[track][base + 1];
+    while (read_index[track] != first || read_position[track] != pause_at[track]) @(posedge core_tick);
+    ring_write_simple(REG_PEAK_FILL, 0);
+    wait_cycles(120);
+
+    die_phase[die] = PHASE_STOPPING;
+    core_held      = 1;
+    #(2 * core_period);
+    pause_at[track] = -1;
+    do begin
+      @(posedge read_tick[die]);
+      #0.5;
+    end while (pairs[first].captured < PAIR_BYTES - 2);
+    core_held = 0;
+    wait_cycles(40);
+
+    read_live[die] = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      drive_valid[8 * die + lane] = 0;
+      read_valid[die][lane]       = 0;
+      read_index[8 * die + lane]  = -1;
+    end
+    pairs[first].readable  = 0;
+    pairs[first].allowed   = 3'b010;
+    pairs[second].readable = 0;
+    pairs[second].allowed  = 3'b100;
+    die_phase[die] = PHASE_STOPPED;
+    stops_done[die]++;
+    take_deferred(die);
+    wait_state(die, 3'b001, status);
+    if (status_cause(status, die) != STOP_OVERFLOW)
+      fail($sformatf("overflow at byte 478: die %s stopped with cause %0d", die_name(die),
+                     status_cause(status, die)));
+
+    ring_read(REG_PEAK_FILL, peak);
+    note($sformatf("overflow at byte 478 of track %0d: PEAK_FILL %08h, records %03h and %03h", track, peak,
+                   pairs[first].seen_cause, pairs[second].seen_cause));
+    if (int'(peak[die * 8 +: 6]) < FIFO_DEPTH - 2)
+      fail($sformatf("the FIFO of track %0d never ran full: PEAK_FILL %08h", track, peak));
+
+    die_start(die);
+    for (int t = 0; t < TRACKS; t++) format_left[t] = -1;
+    format_enable = 1;
+  endtask
+
+  // A start taken while the read clock is held low. Once the clock resumes,
+  // two edges open the gate and two gated edges release the domain reset, so
+  // bytes offered at the third and fourth edge must not be taken. The lane's
+  // next pair is clean and must pass.
+  task automatic start_with_clock_held(int die, int lane);
+    int     frame, track;
+    longint edges;
+
+    track = 8 * die + lane;
+    quiesce();
+    die_stop(die, STOP_COMMAND);
+    restore_read_clock(die, READ_PERIOD);
+    hold_die(die);
+    frame = frame_new(header_of(1, REG_CONTROL), die == 0 ? 32'h2 : 32'h8);
+    ring_queue.push_back(frame);
+    while (frame_end_time[frame] < 0.0) @(posedge core_tick);
+
+    // Held for 25 core cycles from the last edge, within the 32 of clock loss
+    read_run[die] = 0;
+    while (!read_parked[die]) @(posedge core_tick);
+    read_phase[die] = read_last_edge[die] + 25 * core_period - $realtime;
+    read_run[die]   = 1;
+    edges = read_edges[die];
+    do begin
+      @(posedge read_tick[die]);
+      #0.5;
+    end while (read_edges[die] < edges + 2);
+    garbage[track] = 1;
+    do begin
+      @(posedge read_tick[die]);
+      #0.5;
+    end while (read_edges[die] < edges + 4);
+    garbage[track] = 0;
+
+    while (!frame_done[frame]) @(posedge core_tick);
+    if (!frame_acked[frame]) begin
+      fail("the start sent while the read clock was held was not acknowledged");
+      die_start(die);
+    end else begin
+      release_die(die);
+    end
+    plans[track].push_front(plan(PLAN_CLEAN));
     format_enable = 1;
   endtask
 
@@ -2184,9 +2552,9 @@ module dibang_rwv_tb;
     frame_reset_at[frame]  = 0;
     frame_reset_for[frame] = 1;
     ring_queue.push_back(frame);
-    while (!frame_done[frame]) @(posedge clk_ring);
+    while (!frame_done[frame]) @(posedge ring_tick);
     if (frame_passed[frame] != 0) fail("a beat of a frame whose header was lost came out");
-    repeat (30) @(posedge clk_ring);
+    repeat (30) @(posedge ring_tick);
     ring_read(REG_SYM_LIMIT, value);
     if (value != 2) fail($sformatf("SYM_LIMIT reads %0d after a write whose header was lost", value));
 
@@ -2196,8 +2564,8 @@ module dibang_rwv_tb;
       frame_reset_at[frame]  = 2 + delay;
       frame_reset_for[frame] = 1 + delay % 2;
       ring_queue.push_back(frame);
-      while (!frame_done[frame]) @(posedge clk_ring);
-      repeat (40) @(posedge clk_ring);
+      while (!frame_done[frame]) @(posedge ring_tick);
+      repeat (40) @(posedge ring_tick);
       ring_read(REG_BURST_LIMIT, value);
       if (value != 4 && value != 32'h1A5)
         fail($sformatf("BURST_LIMIT reads %03h after a ring reset during a write", value));
@@ -2228,6 +2596,9 @@ module dibang_rwv_tb;
     wait_cycles(700);
     overflow_sweep();
     command_cases();
+    pops_at_pair_boundary(6);
+    overflow_at_end(5);
+    start_with_clock_held(0, 2);
 
     // References begun while the domain is starting, at a 10 MHz read clock
     wait_cycles(600);
@@ -2243,7 +2614,7 @@ module dibang_rwv_tb;
     release_edge = ring_edge;
     frame = frame_new(header_of(1, REG_SYM_LIMIT), 32'h9);
     ring_queue.push_front(frame);
-    while (!frame_done[frame]) @(posedge clk_ring);
+    while (!frame_done[frame]) @(posedge ring_tick);
     note($sformatf("ring write %0d beats after the core reset: %s", frame_first[frame] - release_edge,
                    frame_acked[frame] ? "acknowledged" : "not acknowledged"));
     ring_read(REG_SYM_LIMIT, value);
@@ -2291,6 +2662,73 @@ module dibang_rwv_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // test=testclock
+  // ---------------------------------------------------------------------------
+
+  // Every pair counted out to the formatter has all of its words taken
+  task automatic wait_references();
+    bit waiting;
+    do begin
+      @(posedge core_tick);
+      waiting = presented;
+      for (int track = 0; track < TRACKS; track++)
+        if (format_left[track] > 0 || format_index[track] >= 0) waiting = 1;
+    end while (waiting);
+  endtask
+
+  // A domain started in test mode stays in STARTING, so the pairs are taken
+  // with the domains stopped and checked through their UNREAD records
+  task automatic test_testclock();
+    logic [31:0] value;
+    real         end_time;
+    int          frame;
+
+    bring_up(0);
+    if (errors > 0) finish_run();
+    set_limits(3, 4);
+
+    // One pair per track taken while both domains are stopped
+    for (int track = 0; track < TRACKS; track++) format_left[track] = 1;
+    format_enable = 1;
+    wait_references();
+    wait_cycles(100);
+    account();
+
+    // A start needs toggles of each read root, a stop command ends it
+    for (int die = 0; die < 2; die++) begin
+      logic [31:0] status;
+      hold_die(die);
+      ring_write(REG_CONTROL, die == 0 ? 32'h2 : 32'h8, end_time);
+      wait_state(die, 3'b110, status);
+      ring_write(REG_CONTROL, die == 0 ? 32'h1 : 32'h4, end_time);
+      expect_state(die, 0, STOP_COMMAND, "stop after a start in test mode");
+      format_hold[die] = 0;
+    end
+
+    // Core reset in mid-traffic, a ring write at once after it
+    for (int track = 0; track < TRACKS; track++) format_left[track] = 2;
+    format_enable = 1;
+    wait_cycles(300);
+    core_reset_at_word(23, 4);
+    frame = frame_new(header_of(1, REG_SYM_LIMIT), 32'h9);
+    ring_queue.push_front(frame);
+    while (!frame_done[frame]) @(posedge ring_tick);
+    ring_read(REG_SYM_LIMIT, value);
+    if (value != (frame_acked[frame] ? 9 : 2))
+      fail($sformatf("SYM_LIMIT reads %0d after a write at the end of a core reset (%s)",
+                     value, frame_acked[frame] ? "acknowledged" : "not acknowledged"));
+    ring_write_simple(REG_SYM_LIMIT, 2);
+    ring_read(REG_STATUS, value);
+    if (value != 32'h0001_0000) fail($sformatf("STATUS reads %08h after a core reset", value));
+
+    // The next pair of every track ends its partial pair
+    for (int track = 0; track < TRACKS; track++) format_left[track] = 1;
+    wait_references();
+    wait_cycles(100);
+    account();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
 
@@ -2305,8 +2743,13 @@ module dibang_rwv_tb;
     code_setup();
     initialize();
     if (test_name == "instep") read_phase[1] = read_phase[0];
+    if (test_mode) begin
+      core_period = SCAN_PERIOD;
+      read_period = '{SCAN_PERIOD, SCAN_PERIOD};
+    end
     check_code();
-    note($sformatf("test %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period));
+    note($sformatf("test %s, seed %0d, %s %0.3f ns", test_name, seed, test_mode ? "clk_scan" : "clk_core",
+                   core_period));
 
     case (test_name)
       "workload":     limit = 300_000.0;
@@ -2317,19 +2760,27 @@ module dibang_rwv_tb;
       "ringreset":    limit = 400_000.0;
       "backpressure": limit = 900_000.0;
       "xcheck":       limit = 200_000.0;
+      "testclock":    limit = 900_000.0;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
       end
     endcase
 
-    fork
-      core_clock();
-      ring_clock();
-      read_clock_run(0);
-      read_clock_run(1);
-      watchdog(limit);
-    join_none
+    if (test_mode) begin
+      fork
+        scan_clock();
+        watchdog(limit);
+      join_none
+    end else begin
+      fork
+        core_clock();
+        ring_clock();
+        read_clock_run(0);
+        read_clock_run(1);
+        watchdog(limit);
+      join_none
+    end
 
     case (test_name)
       "workload":     test_workload();
@@ -2339,6 +2790,7 @@ module dibang_rwv_tb;
       "resets":       test_resets();
       "ringreset":    test_ringreset();
       "backpressure": test_backpressure();
+      "testclock":    test_testclock();
       default:        test_xcheck();
     endcase
     finish_run();

@@ -30,6 +30,7 @@ package rwv_tb_pairs_pkg;
     bit          readable;
     int          start_count;
     int          captured;
+    real         start_time;
     longint      end_cycle;
     real         end_time;
     bit [2:0]    allowed;
@@ -57,9 +58,9 @@ package rwv_tb_pairs_pkg;
     index = pair_count;
     pair_count++;
     pairs[index] = '{track: track, number: number, words: 0, first_word: 0, begin_cycle: -1,
-                     done_time: 0.0, readable: 0, start_count: -1, captured: 0, end_cycle: -1,
-                     end_time: 0.0, allowed: 3'b001, normal_cause: '0, dropped: 0, resolved: 0,
-                     seen_cause: '0, record_cycle: -1, label: 0};
+                     done_time: 0.0, readable: 0, start_count: -1, captured: 0, start_time: 0.0,
+                     end_cycle: -1, end_time: 0.0, allowed: 3'b001, normal_cause: '0, dropped: 0,
+                     resolved: 0, seen_cause: '0, record_cycle: -1, label: 0};
     track_pairs[track].push_back(index);
     return index;
   endfunction
