@@ -9,11 +9,17 @@ Run signoff_01: First Whole Sign-Off
 ``make signoff-layout`` was run in a clean checkout of commit 4c7e0ad, which
 synthesized and laid out the block afresh (layout run ``signoff``, the same
 figures as route_11), and then the whole sign-off command ran on the result
-with eight threads. The verdict is not a pass. The DRC check ran all decks,
-the extra ones too, and had not ended when this record was written; the same
-layout (route_11) passed the sign-off DRC in a run of its own (3 of 3 items,
-8,151 s, the SRAMs taken as black boxes). The checks and their results
-are given below, in the order the command finished them.
+with eight threads. The verdict is not a pass:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8944 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for dibang_rwv: run once with --record, and commit it
+   SIGNOFF FAIL dibang_rwv (not signed off): 25 passed; failed: mutants, rtl, crossings, record; open: sdc
+
+The checks and their results are given below, in the order the command finished them.
 
 ============  ======  ===========================================================
 Check         Result  Items and notes
@@ -45,7 +51,9 @@ ir            PASS    2 of 2, 0.03% on VDD and 0.04% on VSS
 lvs           PASS    10 of 10
 mutants       FAIL    25 of 30 in the general draw (26 needed), control passed
 rtl           FAIL    1,997 of 13,506 registers differ, 2,695 without partner
-drc           PASS    3 of 3 on the same layout (run route_11), SRAMs as black boxes
+drc           PASS    3 of 3, all decks, SRAMs as black boxes
+goals         PASS    2 of 2
+record        ERROR   no row in runs/signoff.csv yet
 ============  ======  ===========================================================
 
 The drop was computed with the grid fed over all its TopMetal1 pin shapes,
@@ -127,5 +135,13 @@ every 100 um would cross the TopMetal1 straps:
    VDD.log: Percentage drop  : 0.04 %
    VSS.log: Percentage drop  : 0.04 %
 
-Its DRC was started on the sign-off command with the main decks and is stated
-in the README.
+Its DRC on the sign-off command with the main decks (run drc_gap, the extra
+decks left out) passed 3 of 3 items, and the kit deck's raw marker files of
+that layout are empty: the M2.b and NW.b1 markers of the seam are gone.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1810 s
+   back.lyrdb 0
+   front.lyrdb 0
+   wells.lyrdb 0
