@@ -1,5 +1,5 @@
 # =============================================================================
-# eqcheck.mk  -  equivalence of the placed netlist with eqcheck
+# equivalence.mk  -  equivalence of the placed netlist with eqcheck
 # =============================================================================
 
 EQCHECK_RUN   ?= ci
@@ -18,7 +18,7 @@ EQCHECK_ENGINES   = $(shell sed -n 's/^set syndrome_engines \([0-9][0-9]*\).*/\1
 LAYPNR      ?= laypnr
 RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: eqcheck eqcheck-inputs eqcheck-fault
+.PHONY: equivalence equivalence-inputs equivalence-fault
 
 # -----------------------------------------------------------------------------
 # Inputs
@@ -26,7 +26,7 @@ RTL_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 # eqcheck refuses a path through a symbolic link and inputs in its working
 # folder, so each job runs in the real path of its folder with the inputs in
 # in/ below it.
-eqcheck-inputs:
+equivalence-inputs:
 	test -n "$(EQCHECK_ENGINES)"
 	test -f $(EQCHECK_DB)
 	test -f $(EQCHECK_HINTS)/hints.lec
@@ -57,13 +57,13 @@ define eqcheck_job
 	test $$status -eq $(2)
 endef
 
-eqcheck: eqcheck-inputs
+equivalence: equivalence-inputs
 	$(call eqcheck_job,$(EQCHECK_DIR),0)
 
-# The gate swap of tests/cases/eqcheck_fault.py must be found as a difference.
-eqcheck-fault: eqcheck-inputs
+# The gate swap of tests/cases/equivalence_fault.py must be found as a difference.
+equivalence-fault: equivalence-inputs
 	rm -rf $(EQCHECK_FAULT_DIR)
 	mkdir -p $(EQCHECK_FAULT_DIR)
 	cp -r $(EQCHECK_DIR)/in $(EQCHECK_DIR)/job.yaml $(EQCHECK_FAULT_DIR)/
-	python3 tests/cases/eqcheck_fault.py $(EQCHECK_DIR)/in/net.v $(EQCHECK_FAULT_DIR)/in/net.v
+	python3 tests/cases/equivalence_fault.py $(EQCHECK_DIR)/in/net.v $(EQCHECK_FAULT_DIR)/in/net.v
 	$(call eqcheck_job,$(EQCHECK_FAULT_DIR),1)
