@@ -10,7 +10,7 @@ SIGNOFF_OUT    = build/signoff
 
 include tools/flow.mk
 include tools/sim.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 .PHONY: help
 help:

@@ -41,7 +41,7 @@ step bench-mutants    signoff_step build/ci/bench.log run signoff/dibang_rwv.tom
 step placement        make --no-print-directory place-ci
 step floorplan-check  make --no-print-directory floorplan-check FLOW_RUN=ci
 step floorplan-bad    make --no-print-directory floorplan-check-case FLOW_RUN=ci
-step equivalence      make --no-print-directory eqcheck
+step equivalence      make --no-print-directory equivalence
 step early-signoff    signoff_step build/ci/early.log run signoff/dibang_rwv.toml --early build/flow/ci/results/3_5_place_dp.def --out build/signoff/early
 
 echo

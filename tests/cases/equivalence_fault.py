@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# eqcheck_fault.py  -  netlist copy with two register inputs swapped
+# equivalence_fault.py  -  netlist copy with two register inputs swapped
 # =============================================================================
 
 import re
