@@ -49,7 +49,8 @@ early: place-ci
 # Release build and sign-off
 # -----------------------------------------------------------------------------
 # Synthesis and the layout are made afresh from the committed files, then the
-# whole sign-off runs on the result.
+# whole sign-off runs on the result and writes its figures to runs/signoff.csv,
+# which is committed with the run's record.
 .PHONY: signoff signoff-layout
 
 signoff-layout:
@@ -59,7 +60,7 @@ signoff-layout:
 	python3 scripts/power_sources.py $(FLOW_BUILD)/signoff/results/6_final.def > signoff/power_sources.toml
 
 signoff: signoff-layout
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/dibang_rwv
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/dibang_rwv
 
 # -----------------------------------------------------------------------------
 # CI
