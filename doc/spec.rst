@@ -582,6 +582,14 @@ resets of the read clocks follow ``rst_core_n``. clk_scan reaches the four
 root muxes with matched arrival, so that the registers at the scan ports sit
 near the mean arrival. The measured arrivals are given in section 8.4.
 
+Test mode is meant for shifting and capture, not for grading. Because the
+domain resets follow ``rst_core_n`` in test mode, the domain's ``live_raw``
+flop is already set when a start command arrives, and the start, which waits
+for that flop to rise, does not complete. A domain started in test mode
+therefore stays in STARTING until a stop command, a lost lock or a missing
+clock stops it. Pairs taken meanwhile are ended by that stop, as section 5
+gives for any stop. The testbench's test-mode run checks this behaviour.
+
 7.4  Scan
 ---------
 
@@ -845,18 +853,19 @@ listed below. The margin is taken from the measured value where there is one.
 ==================================  ==========  ========  ========================  ==========
 Target                              Limit       Planned   Measured                  Margin
 ==================================  ==========  ========  ========================  ==========
-Cycles per track byte               3.0         2.94      2.9404 (workload run)     2%
-Record latency, uncontended         13 cycles   12        11 (workload run)         2 cycles
+Cycles per track byte               3.0         2.94      2.9408 (workload run)     2%
+Record latency, uncontended         13 cycles   12        12 (workload run)         1 cycle
 Record latency, contended           44 cycles   44        41 (instep run)           3 cycles
-Free FIFO entries at the peak       4           15        at least 19 (instep run)  15 entries
+Free FIFO entries at the peak       4           15        at least 18 (instep run)  14 entries
 clk_core insertion                  2.7 ns      2.5 ns    2.13 ns (route_11)        0.57 ns
 Read clock insertion                2.7 ns      1.8 ns    1.64 ns (route_11)        1.06 ns
 Utilization as placed               52%         52%       51.9% (place_cg_04)       0.1 points
 ==================================  ==========  ========  ========================  ==========
 
 The testbench figures come from the workload and instep runs of the sign-off
-bench check. The instep run reads a core-side peak of 11 bytes in PEAK_FILL,
-so the write side saw at most 13 of 32 entries in use. The route_11 figures
+bench check (run bench_final). The instep run reads core-side peaks of 11
+and 12 bytes in PEAK_FILL, so the write side saw at most 14 of 32 entries in
+use. The route_11 figures
 are measured on layout run route_11, and the utilization comes from placement
 run place_cg_04.
 
