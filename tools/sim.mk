@@ -30,3 +30,61 @@ $(SIM_BUILD)/%.log: $(RTL_SOURCES) $(TB_SOURCES) $(TB_DATA)
 	    +test=$* +period_ns=$(SIM_PERIOD) > $@.tmp 2>&1 || (tail -20 $@.tmp; exit 1)
 	tail -1 $@.tmp | grep -qx "BENCH PASS" || (tail -20 $@.tmp; exit 1)
 	mv $@.tmp $@
+
+# -----------------------------------------------------------------------------
+# Scan shift
+# -----------------------------------------------------------------------------
+# The netlist runs from X on the kit's cell models with -nospecify. Each run
+# traces the chains, flushes them in the simulator and writes scan_shift.rpt,
+# one row a chain and a closing SCAN SHIFT PASS or FAIL line.
+SCAN_BUILD      ?= build/scan
+SCAN_RUN        ?= final
+SCAN_NETLIST    ?= build/flow/signoff/results/6_final.v
+SCAN_REPORT     ?= build/flow/signoff/reports/scan_chains.rpt
+SCAN_THREADS    ?= 4
+SCAN_TIMEOUT    ?= 1200
+SCAN_DIR         = $(SCAN_BUILD)/$(SCAN_RUN)
+SCAN_PIN_MODELS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v
+
+.PHONY: scan-shift scan-shift-case scan-shift-ci scan-shift-case-ci
+
+# A failed trace or simulation still reaches the verdict, which then fails.
+scan-shift:
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)
+	set -o pipefail; status=0; \
+	python3 scripts/scan_shift.py trace --netlist $(SCAN_NETLIST) --report $(SCAN_REPORT) \
+	    --models $(SCAN_PIN_MODELS) --out $(SCAN_DIR) > $(SCAN_DIR)/trace.log 2>&1; \
+	timeout $(SCAN_TIMEOUT) poppy sim --top scan_shift_tb --threads $(SCAN_THREADS) --timescale 1ns/1ps -nospecify \
+	    $(addprefix -v ,$(KIT_MODELS)) $(SCAN_NETLIST) tb/scan_shift_tb.sv \
+	    -f $(SCAN_DIR)/shift.f +trace=$(SCAN_DIR)/shift_trace.txt > $(SCAN_DIR)/sim.log 2>&1 || status=$$?; \
+	python3 scripts/scan_shift.py check --dir $(SCAN_DIR) --sim-status $$status | tee $(SCAN_DIR)/scan_shift.rpt
+
+# The check must fail on a copy with two broken chains, and name both.
+SCAN_CASE = tests/cases/scan_bad
+
+scan-shift-case:
+	mkdir -p $(SCAN_BUILD)/bad_input
+	python3 $(SCAN_CASE)/break_chains.py make --netlist $(SCAN_NETLIST) --models $(SCAN_PIN_MODELS) \
+	    --out $(SCAN_BUILD)/bad_input/dibang_rwv_bad.v
+	! $(MAKE) --no-print-directory -s scan-shift SCAN_RUN=bad SCAN_NETLIST=$(SCAN_BUILD)/bad_input/dibang_rwv_bad.v
+	python3 $(SCAN_CASE)/break_chains.py verify $(SCAN_BUILD)/bad/scan_shift.rpt
+
+# CI placement, with a netlist written from its placed database
+SCAN_CI_RUN     = $(FLOW_BUILD)/ci
+SCAN_CI_NETLIST = $(SCAN_BUILD)/ci_input/3_5_place_dp.v
+
+$(SCAN_CI_NETLIST): $(SCAN_CI_RUN)/results/3_5_place_dp.odb
+	mkdir -p $(@D)
+	echo "read_db $<; write_verilog $@.tmp" > $(@D)/write_verilog.tcl
+	$(LAYPNR) -exit $(@D)/write_verilog.tcl > $(@D)/write_verilog.log 2>&1 || (tail -20 $(@D)/write_verilog.log; exit 1)
+	mv $@.tmp $@
+
+scan-shift-ci: $(SCAN_CI_NETLIST)
+	$(MAKE) --no-print-directory -s scan-shift SCAN_RUN=ci SCAN_NETLIST=$(SCAN_CI_NETLIST) \
+	    SCAN_REPORT=$(SCAN_CI_RUN)/reports/scan_chains.rpt
+
+scan-shift-case-ci: $(SCAN_CI_NETLIST)
+	$(MAKE) --no-print-directory scan-shift-case SCAN_NETLIST=$(SCAN_CI_NETLIST) \
+	    SCAN_REPORT=$(SCAN_CI_RUN)/reports/scan_chains.rpt
