@@ -39,6 +39,8 @@ mkdir -p build/ci
 step model-tests      python3 -m pytest -q model/tests
 step bench-mutants    signoff_step build/ci/bench.log run signoff/dibang_rwv.toml --only lock,design,bench,mutants --out build/signoff/bench
 step placement        make --no-print-directory place-ci
+step scan-shift       make --no-print-directory scan-shift-ci
+step scan-shift-bad   make --no-print-directory scan-shift-case-ci
 step floorplan-check  make --no-print-directory floorplan-check FLOW_RUN=ci
 step floorplan-bad    make --no-print-directory floorplan-check-case FLOW_RUN=ci
 step equivalence      make --no-print-directory equivalence
