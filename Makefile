@@ -11,6 +11,7 @@ SIGNOFF_OUT    = build/signoff
 include tools/flow.mk
 include tools/sim.mk
 include tools/equivalence.mk
+include tools/views.mk
 
 .PHONY: help
 help:
@@ -19,6 +20,7 @@ help:
 	@echo "make synth       synthesis"
 	@echo "make place       floorplan to detailed placement, with DEF files and a picture"
 	@echo "make signoff     every level from a clean checkout, then the whole sign-off"
+	@echo "make views       hand-off views of the routed layout in build/views, checked"
 
 # -----------------------------------------------------------------------------
 # Models
