@@ -19,7 +19,8 @@ help:
 	@echo "make model       protocol models (outside CI)"
 	@echo "make synth       synthesis"
 	@echo "make place       floorplan to detailed placement, with DEF files and a picture"
-	@echo "make signoff     every level from a clean checkout, then the whole sign-off"
+	@echo "make scan-shift  flush every scan chain of the routed netlist"
+	@echo "make signoff     layout, scan shift and views from a clean checkout, then the whole sign-off"
 	@echo "make views       hand-off views of the routed layout in build/views, checked"
 
 # -----------------------------------------------------------------------------
@@ -50,8 +51,9 @@ early: place-ci
 # -----------------------------------------------------------------------------
 # Release build and sign-off
 # -----------------------------------------------------------------------------
-# Synthesis and the layout are made afresh from the committed files, then the
-# whole sign-off runs on the result and writes its figures to runs/signoff.csv,
+# Synthesis and the layout are made afresh from the committed files, the scan
+# chains are flushed and the hand-off views written, then the whole sign-off
+# runs on the result and writes its figures to runs/signoff.csv,
 # which is committed with the run's record.
 .PHONY: signoff signoff-layout
 
@@ -62,6 +64,7 @@ signoff-layout:
 	python3 scripts/power_sources.py $(FLOW_BUILD)/signoff/results/6_final.def > signoff/power_sources.toml
 
 signoff: signoff-layout
+	$(MAKE) --no-print-directory scan-shift views
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/dibang_rwv
 
 # -----------------------------------------------------------------------------

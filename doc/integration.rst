@@ -64,16 +64,16 @@ Every functional clock passes a scan mux at its root, and the read clocks
 then pass a root gate. The clk_core and clk_ring trees also hold the
 test-enabled clock gates that synthesis infers for register groups. The
 insertion delay that the block presents, measured at the slow corner on
-extracted parasitics in layout run route_11, is given below.
+extracted parasitics in layout run signoff_02, is given below.
 
 =========  ==============================  ====================  ==============
 Clock      Root and tree                   Insertion (ns)        Source
 =========  ==============================  ====================  ==============
-clk_core   scan mux, H trunk, 1,159 gates  1.81 to 2.13          chip tree
-clk_rda    scan mux, root gate, trunk      1.55 to 1.64          read channel A
-clk_rdb    scan mux, root gate, trunk      1.33 to 1.39          read channel B
-clk_ring   scan mux, small tree, 26 gates  1.07 to 1.09          register ring
-clk_scan   four root muxes                 2.48 to 2.62 (mean)   test pin
+clk_core   scan mux, H trunk, 1,159 gates  1.98 to 2.34          chip tree
+clk_rda    scan mux, root gate, trunk      1.34 to 1.40          read channel A
+clk_rdb    scan mux, root gate, trunk      1.38 to 1.44          read channel B
+clk_ring   scan mux, small tree, 26 gates  0.82 to 0.87          register ring
+clk_scan   four root muxes                 2.59 to 2.80 (mean)   test pin
 =========  ==============================  ====================  ==============
 
 The specification limits insertion to 2.7 ns on every functional clock so that
@@ -114,26 +114,46 @@ block has one supply and one ground.
 5  Views Delivered
 ==================
 
-The Makefile builds the views below from a checkout. The corners are the
-PDK's slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C)
-corners.
+``make views`` builds the views below from the routed layout into
+``build/views``, and ``make signoff`` builds them with every other result from
+a checkout. The corners are the PDK's slow (1.08 V, 125 C), typical (1.20 V,
+25 C) and fast (1.32 V, -40 C) corners.
 
 ==========  ====================================================================
 View        Contents
 ==========  ====================================================================
-LEF         abstract with signal pins, TopMetal1 supply pins and obstructions
-            on Metal1 to Metal5 and TopMetal1
-Liberty     timing model at the slow, typical and fast corners
-Netlist     gate-level Verilog after scan stitching and routing
-SPEF        parasitics at slow with maximum RC, fast with minimum RC, and
-            typical
+LEF         abstract with 341 signal pins, the VDD and VSS straps on TopMetal1
+            as supply pins, and obstructions over the whole die on Metal1 to
+            Metal5 and TopMetal1
+Liberty     timing model of the func mode at the slow, typical and fast corners
+Netlist     gate-level Verilog after scan stitching and routing, without
+            filler, decap and antenna cells
+SPEF        parasitics at the slow, typical and fast corners
 SDC         constraints for func and for shift
 GDS         full layout with the SRAM and cell layouts merged
 ==========  ====================================================================
 
-The PDK has no SRAM model at -40 C, so the fast view uses the SRAM model at
-1.32 V and -55 C beside the cells at -40 C. Timing in the Liberty includes the
-block's clock insertion from the clock pins to its registers.
+Each timing model is written with only its own corner loaded, and from
+constraints without ``set_driving_cell``, so that the chip's drivers are
+counted once. The models contain the block's clock insertion from the clock
+pins to its registers. clk_scan, ``scan_in``, ``scan_en`` and ``test_mode``
+carry no arcs, so shift timing at the chip level uses the netlist, the SPEF
+and the shift constraints. The PDK has no SRAM model at -40 C, so the fast
+model uses the SRAM model at 1.32 V and -55 C beside the cells at -40 C.
+
+The PDK's extraction rules are nominal only. The slow and fast parasitics are
+the nominal extraction with every capacitance scaled by 1.12 and 0.88, as in
+sign-off, with nominal resistance.
+
+The SDC files hold the sign-off constraints of func and shift. Port delays
+count from the register nearest the mean clock arrival at each corner
+(``-reference_pin``), and each file begins with the mean arrival of every
+clock per corner.
+
+The target checks that every port agrees in direction and width between the
+netlist, the LEF and each timing model, that each model carries its corner's
+operating conditions, that each SPEF names the design, and that the fast
+clock-to-output is below the slow one.
 
 =======
 6  Scan
@@ -143,7 +163,10 @@ In shift mode ``test_mode`` and ``scan_en`` are high and clk_scan runs at
 25 MHz. ``scan_en`` also holds every clock gate open. Every reset synchronizer
 is bypassed in test mode, so every asynchronous reset follows its port, and
 ``rst_core_n`` and ``rst_ring_n`` must be held high while shifting. Chain i
-runs from ``scan_in[i]`` to ``scan_out[i]``. The chains as stitched are listed
+runs from ``scan_in[i]`` to ``scan_out[i]``, and a bit shifted into
+``scan_in[i]`` appears at ``scan_out[i]`` after as many rising edges of
+clk_scan as chain i has flops, not inverted. A shift simulation of the routed
+netlist checks both (``make scan-shift``). The chains as stitched are listed
 below.
 
 =========  ==========  ======  ====================
