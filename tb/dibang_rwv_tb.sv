@@ -1811,6 +1811,46 @@ module dibang_rwv_tb;
     quiesce();
   endtask
 
+  // Clean pairs on both tracks of one bank, with word 59 of the second track
+  // taken the given number of cycles after that of the first. Both word
+  // fetches start from idle, so their reads meet at the bank and one of them
+  // must wait.
+  task automatic bank_read_meeting(int bank, int first_lane, int delay);
+    int  track [2];
+    int  index [2];
+    real taken [2];
+
+    track[0] = 2 * bank + first_lane;
+    track[1] = 2 * bank + 1 - first_lane;
+    quiesce();
+    for (int k = 0; k < 2; k++) begin
+      plans[track[k]].push_back(plan(PLAN_CLEAN));
+      format_left[track[k]]  = 1;
+      format_pause[track[k]] = PAIR_WORDS - 1;
+      format_next[track[k]]  = $realtime;
+      start_after[track[k]]  = 1.0e12;
+    end
+    format_enable = 1;
+    for (int k = 0; k < 2; k++) begin
+      while (format_index[track[k]] < 0 || format_word[track[k]] != PAIR_WORDS - 1) @(posedge core_tick);
+      index[k] = format_index[track[k]];
+    end
+    while (presented) @(posedge core_tick);
+
+    @(posedge core_tick);
+    format_pause[track[0]] = -1;
+    repeat (delay) @(posedge core_tick);
+    format_pause[track[1]] = -1;
+    for (int k = 0; k < 2; k++) begin
+      while (pairs[index[k]].words < PAIR_WORDS) @(posedge core_tick);
+      taken[k] = pairs[index[k]].done_time;
+      start_after[track[k]] = $realtime;
+    end
+    note($sformatf("bank %0d: word 59 of track %0d taken %0.0f cycles after that of track %0d", bank,
+                   track[1], (taken[1] - taken[0]) / core_period, track[0]));
+    quiesce();
+  endtask
+
   task automatic test_errors();
     plan_t recipes [$];
     plan_t common  [$];
@@ -1894,6 +1934,9 @@ module dibang_rwv_tb;
     error_phase(255, 511, common, recipes);
 
     set_limits(2, 4);
+    // Reference reads of the two tracks of a bank in one cycle
+    for (int delay = 2; delay <= 4; delay++) bank_read_meeting(3, 0, delay);
+    bank_read_meeting(7, 1, 3);
     account();
     expect_running();
   endtask
