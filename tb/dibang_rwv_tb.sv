@@ -2532,7 +2532,7 @@ module dibang_rwv_tb;
   // bytes offered at the third and fourth edge must not be taken. The lane's
   // next pair is clean and must pass.
   task automatic start_with_clock_held(int die, int lane);
-    int     frame, track;
+    int     frame, track, first;
     longint edges;
 
     track = 8 * die + lane;
@@ -2569,7 +2569,16 @@ module dibang_rwv_tb;
       release_die(die);
     end
     plans[track].push_front(plan(PLAN_CLEAN));
+    first = track_pairs[track].size();
     format_enable = 1;
+
+    // Graded before any later stop can cut it
+    while (track_pairs[track].size() <= first || pairs[track_pairs[track][first]].captured < PAIR_BYTES)
+      @(posedge core_tick);
+    wait_cycles(100);
+    note($sformatf("start with the read clock held on die %s: track %0d pair %04h %s", die_name(die), track,
+                   pairs[track_pairs[track][first]].number,
+                   pairs[track_pairs[track][first]].resolved ? "sent a record" : "passed"));
   endtask
 
   task automatic test_resets();
@@ -2642,6 +2651,7 @@ module dibang_rwv_tb;
     pops_at_pair_boundary(6);
     overflow_at_end(5);
     start_with_clock_held(0, 2);
+    start_with_clock_held(1, 5);
 
     // References begun while the domain is starting, at a 10 MHz read clock
     wait_cycles(600);
