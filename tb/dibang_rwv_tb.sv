@@ -1048,6 +1048,7 @@ module dibang_rwv_tb;
   // ---------------------------------------------------------------------------
 
   int  starts_done [2];
+  int  last_cause  [2];
   int  stops_done  [2];
   int  overflow_lane;
   int  probes_read;
@@ -1253,6 +1254,7 @@ module dibang_rwv_tb;
     if (status_cause(status, die) != cause)
       fail($sformatf("die %s stopped with cause %0d, expected %0d", die_name(die),
                      status_cause(status, die), cause));
+    last_cause[die] = cause;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1289,8 +1291,9 @@ module dibang_rwv_tb;
       if (presented && present_track == track) present_index = index;
     end
     for (int die = 0; die < 2; die++) begin
-      die_phase[die] = PHASE_STOPPED;
-      read_live[die] = 0;
+      die_phase[die]  = PHASE_STOPPED;
+      read_live[die]  = 0;
+      last_cause[die] = 0;
       for (int lane = 0; lane < 8; lane++) begin
         read_index[8 * die + lane]  = -1;
         drive_valid[8 * die + lane] = 0;
@@ -1412,11 +1415,12 @@ module dibang_rwv_tb;
                    pair_count, record_total, record_cut, record_unread, record_disagree, passes));
   endtask
 
+  // Running, with no stop since the last one that the bench made
   task automatic expect_running();
     logic [31:0] status;
     ring_read(REG_STATUS, status);
     for (int die = 0; die < 2; die++)
-      if (status_state(status, die) != DOMAIN_RUNNING || status_cause(status, die) != 0)
+      if (status_state(status, die) != DOMAIN_RUNNING || status_cause(status, die) != last_cause[die])
         fail($sformatf("die %s has stopped: STATUS %08h", die_name(die), status));
   endtask
 
@@ -1588,6 +1592,7 @@ module dibang_rwv_tb;
       format_hold[die]    = 0;
       die_phase[die]      = PHASE_STOPPED;
       starts_done[die]    = 0;
+      last_cause[die]     = 0;
       stops_done[die]     = 0;
     end
 
@@ -2217,6 +2222,52 @@ module dibang_rwv_tb;
   // test=backpressure
   // ---------------------------------------------------------------------------
 
+  // Die A stopped, so that each pair begun on its tracks sends an UNREAD
+  // record, and records taken about one in a hundred cycles. A failing pair
+  // of track 15 is graded behind a full queue and a full set of these
+  // records. Graded slots are served in rotating order, so no more than the
+  // other 63 slots and the 16 queue entries can go ahead of its record.
+  task automatic record_rotation();
+    localparam int UNREAD_PAIRS = 11;
+    localparam int AHEAD_BOUND  = 63 + 16;
+    int track, base, index, ahead, taken;
+
+    track = 15;
+    die_stop(0, STOP_COMMAND);
+    for (int t = 0; t < TRACKS; t++) format_left[t] = 0;
+    plans[track].push_back(plan(PLAN_FAILING));
+    format_left[track] = 1;
+    format_next[track] = $realtime;
+    start_after[track] = 1.0e12;
+    base = track_pairs[track].size();
+    format_enable = 1;
+    while (track_pairs[track].size() <= base || pairs[track_pairs[track][base]].words < PAIR_WORDS)
+      @(posedge core_tick);
+    index = track_pairs[track][base];
+
+    ready_percent = 0;
+    start_after[track] = $realtime;
+    for (int lane = 0; lane < 8; lane++) begin
+      format_left[lane] = UNREAD_PAIRS;
+      format_next[lane] = $realtime;
+    end
+    while (pairs[index].end_cycle < 0 || stall_run < 100) @(posedge core_tick);
+    wait_cycles(40);
+
+    taken = record_total;
+    ready_percent = 1;
+    while (!pairs[index].resolved && record_total - taken <= AHEAD_BOUND) @(posedge core_tick);
+    ahead = record_total - taken - (pairs[index].resolved ? 1 : 0);
+    ready_percent = 100;
+    for (int lane = 0; lane < 8; lane++) format_left[lane] = 0;
+    if (pairs[index].resolved)
+      note($sformatf("track %0d pair %04h: %0d records sent ahead of its own", track, pairs[index].number, ahead));
+    else
+      fail($sformatf("track %0d pair %04h still waits after %0d other records", track, pairs[index].number, ahead));
+    quiesce();
+    die_start(0);
+  endtask
+
   task automatic test_backpressure();
     longint hold_start;
 
@@ -2237,6 +2288,7 @@ module dibang_rwv_tb;
                    cycle - hold_start, stall_longest));
     if (stall_longest < 1411) fail($sformatf("reference stream stalled only %0d cycles", stall_longest));
     quiesce();
+    record_rotation();
 
     // Slowest read clocks, with records taken at random
     for (int die = 0; die < 2; die++) read_period[die] = SLOW_READ_PERIOD;
