@@ -2225,8 +2225,9 @@ module dibang_rwv_tb;
   // Die A stopped, so that each pair begun on its tracks sends an UNREAD
   // record, and records taken about one in a hundred cycles. A failing pair
   // of track 15 is graded behind a full queue and a full set of these
-  // records. Graded slots are served in rotating order, so no more than the
-  // other 63 slots and the 16 queue entries can go ahead of its record.
+  // records. Graded slots are served in rotating order (specification,
+  // section 3.8), so no more than the other 63 slots and the 16 queue
+  // entries can go ahead of its record.
   task automatic record_rotation();
     localparam int UNREAD_PAIRS = 11;
     localparam int AHEAD_BOUND  = 63 + 16;
@@ -2581,8 +2582,8 @@ module dibang_rwv_tb;
 
   // A start taken while the read clock is held low. Once the clock resumes,
   // two edges open the gate and two gated edges release the domain reset, so
-  // bytes offered at the third and fourth edge must not be taken. The lane's
-  // next pair is clean and must pass.
+  // bytes offered at the third and fourth edge must not be taken (interface
+  // specification, section 9). The lane's next pair is clean and must pass.
   task automatic start_with_clock_held(int die, int lane);
     int     frame, track, first;
     longint edges;
