@@ -83,23 +83,24 @@ is added with the run that measured it.
 | DR-10 | A port buffer, the scan mux, a root gate and | medium   | clk_core has no root gate and runs on a      | insertion and skew script    |
 |       | a trunk of buf_16 at 200 um spacing put      |          | placed Metal5 and Metal4 trunk with 400 um   | after clock tree synthesis,  |
 |       | clk_core at about 2.80 ns at bank 3, over    |          | segments and a non-default rule, budget 2.5  | every functional clock.      |
-|       | the 2.7 ns limit.                            |          | ns. Read clocks are kept to about 1.8 ns so  | Layout run route_11          |
-|       |                                              |          | that pin hold closes.                        | (measured): clk_core 1.81 to |
-|       |                                              |          |                                              | 2.13 ns with 0.32 ns of      |
+|       | the 2.7 ns limit.                            |          | ns. Read clocks are kept to about 1.8 ns so  | Layout of run signoff_02     |
+|       |                                              |          | that pin hold closes.                        | (measured): clk_core 1.98 to |
+|       |                                              |          |                                              | 2.34 ns with 0.36 ns of      |
 |       |                                              |          |                                              | skew, read clocks at most    |
-|       |                                              |          |                                              | 1.64 ns                      |
+|       |                                              |          |                                              | 1.44 ns                      |
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 | DR-11 | In shift mode clk_scan reached the ring      | medium   | clk_scan reaches the four root muxes with    | sign-off clocks check in     |
-|       | registers at about 1.4 ns and the core       |          | matched arrival.                             | shift mode. Layout run       |
-|       | registers at about 3.4 ns, so the ring       |          |                                              | route_11 (measured): mean    |
-|       | chain's port registers sat 1.9 ns from the   |          |                                              | arrivals of 2.48 to 2.62 ns  |
+|       | registers at about 1.4 ns and the core       |          | matched arrival.                             | shift mode. Layout of run    |
+|       | registers at about 3.4 ns, so the ring       |          |                                              | signoff_02 (measured): mean  |
+|       | chain's port registers sat 1.9 ns from the   |          |                                              | arrivals of 2.59 to 2.80 ns  |
 |       | mean, over the 1.2 ns allowed.               |          |                                              | behind the four roots        |
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 | DR-12 | One chain per read domain held 1,200 flops   | medium   | Sixteen chains are shared so that the        | floorplan and scan check     |
-|       | against 615 in each core chain, which is 78% |          | longest is as short as possible (11, 2, 2    | script, shift simulation     |
-|       | more shift time.                             |          | and 1 as stitched), within 10% of the mean   | through every chain          |
-|       |                                              |          | length and none across a domain. The longest |                              |
-|       |                                              |          | is 9.2% above the mean.                      |                              |
+|       | against 615 in each core chain, which is 78% |          | longest is as short as possible (11, 2, 2    | script, and the shift        |
+|       | more shift time.                             |          | and 1 as stitched), within 10% of the mean   | simulation through every     |
+|       |                                              |          | length and none across a domain. The longest | chain (run scan_shift_01: 16 |
+|       |                                              |          | is 9.2% above the mean.                      | of 16 chains at their        |
+|       |                                              |          |                                              | stitched length)             |
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 | R2-1  | A slot begun while the domain was starting   | high     | Only slots begun while the domain is STOPPED | test=restart with word 0     |
 |       | was both marked unread and chosen as the     |          | get the UNREAD bit. A slot begun while       | arriving while STARTING at a |
