@@ -23,9 +23,18 @@ signoff_01     sign-off        +0.88      0         +0.056     0         0      
 rtl_check      RTL comparison  n/a        n/a       n/a        n/a       n/a    n/a                 signoff_01.rst
 ir_gap         power and IR    n/a        n/a       n/a        n/a       n/a    63.9 mW, 0.04%      signoff_01.rst
 signoff_gap    GDS             +0.96      0         +0.11      0         0      5.36 mm2, 53%       signoff_01.rst
+signoff_02     sign-off        +0.90      0         +0.077     0         0      5.36 mm2, 53.4%     signoff_02.rst
+scan_shift_01  scan shift      n/a        n/a       n/a        n/a       n/a    16 of 16 chains     scan_shift_01.rst
+views_01       hand-off views  n/a        n/a       n/a        n/a       n/a    18 of 18 items      views_01.rst
+sim_four_01    four-state sim  n/a        n/a       n/a        n/a       n/a    9 of 9 runs         sim_four_01.rst
+bench_02       bench, mutants  n/a        n/a       n/a        n/a       n/a    29 of 30 mutants    bench_02.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 The hold misses of the placement runs are the SRAM data and address inputs
 before the clock tree, which the repair after the tree takes. The sign-off
 figures are the sign-off command's own (extracted, each mode and corner in a
 session of its own).
+
+Sign-off run signoff_02 wrote its main figures to ``runs/signoff.csv``
+(``make signoff`` runs the sign-off command with ``--record``). The file is
+generated and is committed as written.

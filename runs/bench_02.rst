@@ -11,7 +11,8 @@ Run bench_02: Bench, Coverage and Mutants
 =============
 
 The mutant check of sign-off run signoff_02 (commit 0421ccc) passed, but six
-mutants survived it: four of the general draw and two of the control draw.
+mutants survived it: four of the general draw and two of the control draw
+(a third mutant of the control draw was proved equivalent).
 The bench then gained directed cases for each survivor that the
 specification lets the ports distinguish, without any change to the RTL or
 the draw. The bench, coverage and mutant checks of the sign-off command were
@@ -28,11 +29,11 @@ Figure                      signoff_02          bench_02
 ==========================  ==================  ==================
 Cycles per track byte       2.9408              2.9408
 Record latency, cycles      12                  12
-Lines covered               99.66%              99.89%
-Branches covered            98.94%              99.47%
+Lines covered               99.89%              99.89%
+Branches covered            99.47%              99.47%
 General mutants caught      26 of 30            29 of 30
-Control mutants caught      17 of 20            18 of 20 (1 equivalent)
-Bench run time              about 29 s          33.0 s
+Control mutants caught      18 of 20            18 of 20
+Bench run time              28.6 s              33.0 s
 ==========================  ==================  ==================
 
 The survivors and what became of them are given in the following table.

@@ -120,7 +120,7 @@ Layout signoff_gap
 ------------------
 The layout with the two-row gap (``make layout`` on the same netlist) routed
 with 0 router violations and 0 antenna violations. clk_core insertion rose to
-2.34 ns (skew 0.36 ns), within the 2.7 ns limit but over the 2.5 ns budget of
+2.34 ns (skew 0.36 ns), within the 2.7 ns limit and the 2.5 ns budget of
 the specification, and the flow's timing gave setup +0.96 ns and hold
 +0.11 ns at the fast corner. The floorplan and scan check passed all 19
 items. Its power and IR drop were judged by the sign-off command alone (run ir_gap),
