@@ -13,7 +13,7 @@ Dibang-RWV Integration Notes
 Dibang-RWV is delivered as one hard macro, ``dibang_rwv``, with eight SRAMs
 inside and no hierarchy below it. Sizes and pin regions in these notes are
 those of the layout settings, and the clock figures are measured on layout
-run route_11. The block is summarized in the following table.
+run signoff_02. The block is summarized in the following table.
 
 =========================  ===================================================
 Item                       Value
