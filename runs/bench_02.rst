@@ -61,6 +61,15 @@ Mutant   Change                                                Outcome
                                                                together with its valid bit
 =======  ====================================================  ===============================================
 
+The gate-level check of the sign-off command was then run with the bench of
+commit b14a0d8 on the synthesized and final netlists of signoff_02, and
+passed every run from every start state:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 102 s
+   PASS  gatesim      18 of 18 items passed, 379 s
+
 =====================
 3  Weaknesses
 =====================
