@@ -93,6 +93,30 @@ output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# Scan ports in shift mode: half the 25 MHz period outside the block, as for the ring
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Reset ports in shift mode: driven by the tester against clk_scan, so that
+# recovery and removal are timed in both modes
+[[timing.port]]
+name = "rst_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 # Every other port, clocks included, in both modes
 [[timing.port]]
 name = "*"
@@ -109,3 +133,9 @@ max = 3.0
 [[goal]]
 figure = "bench_record_latency_cycles"
 max = 13
+
+# Outline fixed at RTL freeze: 52% utilization at 1.5:1, die 2,855.04 x 1,912.68 um
+[[goal]]
+figure = "die_area_um2"
+min = 5460000
+max = 5461000
