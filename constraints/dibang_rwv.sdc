@@ -66,12 +66,12 @@ if {$::constraint_mode eq "shift"} {
     # bypassed, the read clock gates are open and every register takes scan data.
     set_case_analysis 1 [get_ports test_mode]
     set_case_analysis 1 [get_ports scan_en]
-    # The tester holds the functional clocks and inputs low and the resets
-    # high while it shifts.
+    # The tester holds the functional clocks and inputs low while it shifts.
+    # The resets stay free, because they reach the reset pins directly and are
+    # timed against clk_scan.
     set_case_analysis 0 [get_ports {clk_core clk_rda clk_rdb clk_ring}]
     set_case_analysis 0 [concat $rda_inputs $rdb_inputs $fmt_inputs $ring_inputs]
     set_case_analysis 0 [get_ports {rda_lock rdb_lock}]
-    set_case_analysis 1 [get_ports {rst_core_n rst_ring_n}]
 }
 
 # -----------------------------------------------------------------------------
@@ -135,9 +135,12 @@ if {$functional} {
     set_input_delay -clock clk_ring 0.0 [get_ports rst_ring_n]
 
     # Locks and resets enter through two-flop synchronizers and reset
-    # synchronizers, so their wires are bounded to one core cycle and need no hold.
-    set_max_delay 8.333 -ignore_clock_latency -from $async_inputs
-    set_false_path -hold -from $async_inputs
+    # synchronizers, so their wires are bounded to one core cycle and need no
+    # hold. The bounds end at the functional clocks so that the bypassed resets
+    # keep their recovery and removal checks on clk_scan in the flow.
+    set functional_clocks [get_clocks {clk_core clk_rda clk_rdb clk_ring}]
+    set_max_delay 8.333 -ignore_clock_latency -from $async_inputs -to $functional_clocks
+    set_false_path -hold -from $async_inputs -to $functional_clocks
 }
 
 # -----------------------------------------------------------------------------
@@ -166,14 +169,18 @@ if {$functional} {
 # -----------------------------------------------------------------------------
 # Test ports, clk_scan
 # -----------------------------------------------------------------------------
-# The tester drives scan_in and strobes scan_out with a quarter of the period
-# on each side.
+# The tester drives scan_in and the resets and strobes scan_out with half the
+# period outside the block. In test mode the reset synchronizers are bypassed,
+# so the reset ports are timed for recovery and removal on clk_scan.
 if {$shift} {
     set scan_outside [at_mean_arrival clk_scan]
+    set scan_resets  [get_ports {rst_core_n rst_ring_n}]
     set_input_delay  {*}$scan_outside -min  0.0 $scan_inputs
-    set_input_delay  {*}$scan_outside -max 10.0 $scan_inputs
+    set_input_delay  {*}$scan_outside -max 20.0 $scan_inputs
     set_output_delay {*}$scan_outside -min  0.0 $scan_outputs
-    set_output_delay {*}$scan_outside -max 10.0 $scan_outputs
+    set_output_delay {*}$scan_outside -max 20.0 $scan_outputs
+    set_input_delay  {*}$scan_outside -min  0.0 -add_delay $scan_resets
+    set_input_delay  {*}$scan_outside -max 20.0 -add_delay $scan_resets
 }
 if {$::constraint_mode eq "flow"} {
     set_input_delay  {*}$scan_outside -min  0.0 [get_ports scan_en]
