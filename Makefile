@@ -15,12 +15,14 @@ include tools/views.mk
 
 .PHONY: help
 help:
-	@echo "make test        what CI runs: model tests, bench and mutants, placement, checks"
+	@echo "make test        what CI runs: model tests, bench, coverage and mutants, placement, checks"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make synth       synthesis"
 	@echo "make place       floorplan to detailed placement, with DEF files and a picture"
 	@echo "make scan-shift  flush every scan chain of the routed netlist"
 	@echo "make signoff     layout, scan shift and views from a clean checkout, then the whole sign-off"
+	@echo "make signoff-record  renew runs/signoff.csv from the checks in RECORD_CHECKS"
+	@echo "make release     four-state runs, then make signoff with the release bars"
 	@echo "make views       hand-off views of the routed layout in build/views, checked"
 
 # -----------------------------------------------------------------------------
@@ -43,7 +45,7 @@ lock:
 	signoff lock
 
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench
 
 early: place-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/ci/results/3_3_place_gp.def --out $(SIGNOFF_OUT)/early
@@ -53,9 +55,11 @@ early: place-ci
 # -----------------------------------------------------------------------------
 # Synthesis and the layout are made afresh from the committed files, the scan
 # chains are flushed and the hand-off views written, then the whole sign-off
-# runs on the result and writes its figures to runs/signoff.csv,
-# which is committed with the run's record.
-.PHONY: signoff signoff-layout
+# runs on the result. Its record check compares the main figures with
+# runs/signoff.csv, which only signoff-record writes.
+.PHONY: signoff signoff-layout signoff-record release
+
+SIGNOFF_FLAGS ?=
 
 signoff-layout:
 	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/signoff
@@ -65,7 +69,23 @@ signoff-layout:
 
 signoff: signoff-layout
 	$(MAKE) --no-print-directory scan-shift views
-	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/dibang_rwv
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dibang_rwv
+
+# Renews the record from the checks whose figures a change has moved, on the
+# layout already built. Run it only after such a change, and commit
+# runs/signoff.csv with the reason.
+RECORD_CHECKS ?= bench,size,placement,routing,power,slack,constrained,exceptions
+
+signoff-record:
+	signoff run $(SIGNOFF_CONFIG) --only $(RECORD_CHECKS) --record --out $(SIGNOFF_OUT)/record
+
+# Release: every bench run in four states on the RTL, then the whole flow,
+# scan shift, views and sign-off with the release bars.
+RELEASE_TESTS = workload restart instep errors resets ringreset backpressure xcheck testclock
+
+release:
+	$(MAKE) --no-print-directory sim-four-state SIM_TESTS="$(RELEASE_TESTS)" SIM_BUILD=build/sim_release
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 # -----------------------------------------------------------------------------
 # CI
