@@ -511,8 +511,8 @@ never stop.
 Below the roots, synthesis infers a test-enabled clock gate of the same cell
 for every group of eight or more register bits with a common enable, 1,185
 in all: 1,159 on clk_core and 26 on clk_ring. No synchronizer is gated. The
-read domains keep their root gate alone, because their FIFO storage is
-cleared by the domain reset and is left ungated. Synthesis ties the test
+read domains keep their root gate alone, and their FIFO storage is left
+ungated (section 9.1). Synthesis ties the test
 enable of an inferred gate low, and the layout flow joins each one to
 ``scan_en``, so every gate is open while the chains shift.
 
@@ -765,12 +765,14 @@ VDDARRAY! both join VDD.
 9.1  Area
 ---------
 
-The planned size is corrected from the first synthesis. The requirements
-estimated about 31,000 cells as placed and the plan 28,000 at synthesis, both
-far below what the RTL synthesizes to. Synthesis gives about 81,500 cells
-without clock gating and 65,700 with the inferred gates of section 7.1,
-among them 16,182 registers. The size by unit, from a synthesis that keeps
-every module, is given below.
+The requirements estimated about 31,000 cells as placed, and the plan 28,000
+at synthesis, both far below what the RTL synthesizes to. The planned size is
+corrected from the first synthesis with SYNDROME_ENGINES at 8, its lowest
+setting, which gave about 81,500 cells without clock gating and 65,700 with
+the inferred gates of section 7.1, among them 16,182 registers. The corrected
+plan is therefore 65,700 cells at synthesis. The outline of section 8.1 was
+set from it at RTL freeze. The size by unit, from a synthesis that keeps every
+module, is given below.
 
 ======================================  ======
 Unit                                    Cells
@@ -791,11 +793,21 @@ Rest                                    2,400
 Total                                   63,800
 ======================================  ======
 
-The FIFO storage is built from registers and is left ungated, which makes the
-front ends the largest unit. SYNDROME_ENGINES is 8, the setting nearest the
-target, although it saves little. Before clock gating, synthesis gives 82,219,
-82,711 and 83,058 cells at 8, 12 and 16 engines, because each track keeps its
-own syndrome state and a shared engine saves only the update logic.
+The lowest setting of SYNDROME_ENGINES saves little. Before clock gating,
+synthesis gives 82,219, 82,711 and 83,058 cells at 8, 12 and 16 engines,
+because each track keeps its own syndrome state and a shared engine saves
+only the update logic.
+
+The FIFO storage of the read domains (4,096 registers in 16 lanes of 32
+bytes) is built from registers with a write enable and is left without clock
+gates, which makes the front ends the largest unit. Synthesis infers no gate
+below the root gates of the read clocks, and none is instantiated in the RTL.
+No figure was taken that decides against gating it. Its registers draw
+5.53 mW of the 63.86 mW of the workload at the typical corner (8.7%),
+almost all of it clock power, and a gate for each 8-bit entry would be expected to
+cut most of that and remove the enable muxes (power report of sign-off run
+signoff_02, by instance). The storage is therefore listed as an open area and
+power item.
 
 Placement adds scan, buffering and repair, and gives about 76,400 cells as
 placed (placement run place_cg_04). The utilization counts cells and SRAMs
