@@ -138,9 +138,9 @@ if {$functional} {
     # synchronizers, so their wires are bounded to one core cycle and need no
     # hold. The bounds end at the functional clocks so that the bypassed resets
     # keep their recovery and removal checks on clk_scan in the flow.
-    set functional_clocks [get_clocks {clk_core clk_rda clk_rdb clk_ring}]
-    set_max_delay 8.333 -ignore_clock_latency -from $async_inputs -to $functional_clocks
-    set_false_path -hold -from $async_inputs -to $functional_clocks
+    set synchronizer_clocks [get_clocks {clk_core clk_rda clk_rdb clk_ring}]
+    set_max_delay 8.333 -ignore_clock_latency -from $async_inputs -to $synchronizer_clocks
+    set_false_path -hold -from $async_inputs -to $synchronizer_clocks
 }
 
 # -----------------------------------------------------------------------------
@@ -179,8 +179,13 @@ if {$shift} {
     set_input_delay  {*}$scan_outside -max 20.0 $scan_inputs
     set_output_delay {*}$scan_outside -min  0.0 $scan_outputs
     set_output_delay {*}$scan_outside -max 20.0 $scan_outputs
-    set_input_delay  {*}$scan_outside -min  0.0 -add_delay $scan_resets
-    set_input_delay  {*}$scan_outside -max 20.0 -add_delay $scan_resets
+
+    # In the flow the resets also carry their functional delay, so the shift
+    # delay is added to it. Alone it replaces any delay of an earlier reading,
+    # which would otherwise stay without the reference pin.
+    set reset_add [expr {$functional ? "-add_delay" : ""}]
+    set_input_delay  {*}$scan_outside -min  0.0 {*}$reset_add $scan_resets
+    set_input_delay  {*}$scan_outside -max 20.0 {*}$reset_add $scan_resets
 }
 if {$::constraint_mode eq "flow"} {
     set_input_delay  {*}$scan_outside -min  0.0 [get_ports scan_en]
