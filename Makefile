@@ -67,6 +67,13 @@ signoff: signoff-layout
 	$(MAKE) --no-print-directory scan-shift views
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/dibang_rwv
 
+# README picture of the release layout
+README_PICTURE = build/readme/layout.png
+.PHONY: readme-picture
+
+readme-picture:
+	python3 scripts/readme_picture.py --def $(FLOW_BUILD)/signoff/results/6_final.def --out $(README_PICTURE)
+
 # -----------------------------------------------------------------------------
 # CI
 # -----------------------------------------------------------------------------
