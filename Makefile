@@ -87,6 +87,13 @@ release:
 	$(MAKE) --no-print-directory sim-four-state SIM_TESTS="$(RELEASE_TESTS)" SIM_BUILD=build/sim_release
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
+# README picture of the release layout
+README_PICTURE = build/readme/layout.png
+.PHONY: readme-picture
+
+readme-picture:
+	python3 scripts/readme_picture.py --def $(FLOW_BUILD)/signoff/results/6_final.def --out $(README_PICTURE)
+
 # -----------------------------------------------------------------------------
 # CI
 # -----------------------------------------------------------------------------
