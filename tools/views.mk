@@ -36,10 +36,10 @@ views:
 	    > $(VIEWS_DIR)/logs/extract.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/extract.log; exit 1; }
 	$(VIEWS_ENV) $(LAYPNR) -threads $(VIEWS_THREADS) -exit scripts/write_views.tcl \
 	    > $(VIEWS_DIR)/logs/layout.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/layout.log; exit 1; }
-	for corner in $(VIEWS_CORNERS); do \
-	    $(VIEWS_ENV) VIEWS_CORNER=$$corner $(LAYPNR) -threads $(VIEWS_THREADS) -exit scripts/write_liberty.tcl \
-	        > $(VIEWS_DIR)/logs/liberty_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/liberty_$$corner.log; exit 1; }; \
-	done
+	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	    $(VIEWS_ENV) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner $(LAYPNR) -threads $(VIEWS_THREADS) -exit scripts/write_liberty.tcl \
+	        > $(VIEWS_DIR)/logs/liberty_$${mode}_$$corner.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/liberty_$${mode}_$$corner.log; exit 1; }; \
+	done; done
 	for mode in $(VIEWS_MODES); do \
 	    $(VIEWS_ENV) VIEWS_MODE=$$mode $(LAYPNR) -threads $(VIEWS_THREADS) -exit scripts/write_mode_sdc.tcl \
 	        > $(VIEWS_DIR)/logs/sdc_$$mode.log 2>&1 || { tail -20 $(VIEWS_DIR)/logs/sdc_$$mode.log; exit 1; }; \
