@@ -15,3 +15,9 @@ set view_corners {
     typ   {typ_1p20V_25C     typ_1p20V_25C     1        1.20     25}
     fast  {fast_1p32V_m40C   fast_1p32V_m55C   1        1.32     -40}
 }
+
+# Library name of each mode's timing model, before the corner
+set view_models {
+    func   dibang_rwv
+    shift  dibang_rwv_shift
+}
