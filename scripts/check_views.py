@@ -4,8 +4,11 @@
 # =============================================================================
 
 import argparse
+import os
 import re
+import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 DESIGN = "dibang_rwv"
@@ -26,6 +29,24 @@ MODE_CLOCKS = {
     "shift": {"clk_scan"},
 }
 
+# Timing model of each mode, before the corner
+MODELS = {"func": DESIGN, "shift": f"{DESIGN}_shift"}
+
+# Arcs that the shift model must hold on every bit of a port, all to clk_scan.
+# scan_en is added unless the shift constraints hold it by case analysis.
+SHIFT_CLOCK = "clk_scan"
+SHIFT_ARCS = {
+    "scan_in":    ("setup_rising", "hold_rising"),
+    "scan_out":   ("rising_edge",),
+    "rst_core_n": ("recovery_rising", "removal_rising"),
+    "rst_ring_n": ("recovery_rising", "removal_rising"),
+}
+SCAN_ENABLE = ("scan_en", ("setup_rising", "hold_rising"))
+
+# The reader of the load check, and its time limit in seconds
+STA = os.environ.get("VIEWS_STA", "sta")
+STA_TIMEOUT = 300
+
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 SUPPLY_LAYER = "TopMetal1"
 
@@ -41,7 +62,7 @@ failures = []
 
 
 def item(name, passed, detail):
-    print(f"{'PASS' if passed else 'FAIL'}  {name:<26} {detail}")
+    print(f"{'PASS' if passed else 'FAIL'}  {name:<32} {detail}")
     if not passed:
         failures.append(name)
 
@@ -51,6 +72,15 @@ def run(name, check, *args):
         check(name, *args)
     except (OSError, Unparsed, ValueError, KeyError, IndexError) as error:
         item(name, False, f"cannot check: {error}")
+
+
+def model_file(views, mode, corner):
+    return views / f"{MODELS[mode]}_{corner}.lib"
+
+
+def model_item(mode, corner, what):
+    prefix = "" if mode == "func" else f"{mode}_"
+    return f"liberty_{prefix}{corner}_{what}"
 
 
 def read(path):
@@ -253,7 +283,8 @@ def clock_to_output(cell):
 def check_files(name, views):
     wanted = [f"{DESIGN}.{suffix}" for suffix in ("lef", "v", "gds")]
     wanted += [f"{DESIGN}_{mode}.sdc" for mode in MODE_CLOCKS]
-    wanted += [f"{DESIGN}_{corner}.{suffix}" for corner in CORNERS for suffix in ("lib", "spef")]
+    wanted += [f"{DESIGN}_{corner}.spef" for corner in CORNERS]
+    wanted += [f"{MODELS[mode]}_{corner}.lib" for mode in MODELS for corner in CORNERS]
     missing = [file for file in wanted if not (views / file).is_file() or (views / file).stat().st_size == 0]
     item(name, not missing, f"missing or empty: {', '.join(missing)}" if missing else f"{len(wanted)} files")
 
@@ -283,15 +314,15 @@ def check_supplies(name, views):
     item(name, not faults, "; ".join(faults) or f"VDD and VSS on {SUPPLY_LAYER}, obstructions present")
 
 
-def check_liberty_ports(name, views, corner, reference):
-    _, cell = liberty_library(read(views / f"{DESIGN}_{corner}.lib"))
+def check_liberty_ports(name, path, reference):
+    _, cell = liberty_library(read(path))
     bits = {key: direction for key, (direction, _) in liberty_pins(cell).items()}
     faults = compare_ports(reference, with_order(bus_ports(bits), reference))
     item(name, not faults, summary(faults, len(reference)))
 
 
-def check_conditions(name, views, corner):
-    library, _ = liberty_library(read(views / f"{DESIGN}_{corner}.lib"))
+def check_conditions(name, path, corner):
+    library, _ = liberty_library(read(path))
     process, voltage, temperature, label = CORNERS[corner]
     attributes = library["attributes"]
     faults = []
@@ -347,9 +378,9 @@ def check_spef_scale(name, totals):
     item(name, not faults, "; ".join(faults) or "capacitance against typical: " + ", ".join(ratios))
 
 
-def check_clock_to_output(name, views):
-    fast = clock_to_output(liberty_library(read(views / f"{DESIGN}_fast.lib"))[1])
-    slow = clock_to_output(liberty_library(read(views / f"{DESIGN}_slow.lib"))[1])
+def check_clock_to_output(name, views, mode):
+    fast = clock_to_output(liberty_library(read(model_file(views, mode, "fast")))[1])
+    slow = clock_to_output(liberty_library(read(model_file(views, mode, "slow")))[1])
     if not slow:
         raise Unparsed("no clock-to-output arc in the slow model")
     faults = []
@@ -366,6 +397,129 @@ def check_clock_to_output(name, views):
     ratio, (output, clock) = max((fast[key] / slow[key], key) for key in common)
     item(name, True, f"{len(common)} arcs; largest fast/slow {ratio:.2f} "
                      f"({output} from {clock}, {fast[(output, clock)]:.3f} against {slow[(output, clock)]:.3f} ns)")
+
+
+def timing_groups(cell):
+    """(port label, timing_type, related_pin) of every timing group of the cell."""
+    groups = []
+    for (port, index), (_, pin) in liberty_pins(cell).items():
+        label = port if index is None else f"{port}[{index}]"
+        for timing in children(pin, "timing"):
+            attributes = timing["attributes"]
+            if "timing_type" not in attributes:
+                raise Unparsed(f"{label} has a timing group without timing_type")
+            groups.append((label, attributes["timing_type"], attributes.get("related_pin", "")))
+    return groups
+
+
+def check_clocks(name, path, mode):
+    _, cell = liberty_library(read(path))
+    pins = liberty_pins(cell)
+    clocks = MODE_CLOCKS[mode]
+    faults = []
+    for clock in sorted(clocks):
+        if (clock, None) not in pins:
+            faults.append(f"no pin {clock}")
+        elif pins[(clock, None)][1]["attributes"].get("clock") != "true":
+            faults.append(f"{clock} is no clock pin")
+    groups = timing_groups(cell)
+    others = sorted({related for _, _, related in groups if related and related not in clocks})
+    if others:
+        faults.append(f"arcs related to {', '.join(others)}")
+    if not groups:
+        faults.append("no timing groups")
+    item(name, not faults, "; ".join(faults) or
+         f"clock pins {', '.join(sorted(clocks))}, {len(groups)} timing groups, none to another clock")
+
+
+def case_held_ports(views, mode):
+    text = read(views / f"{DESIGN}_{mode}.sdc")
+    held = set()
+    for group in re.findall(r"^set_case_analysis\s+\S+\s+\[get_ports\s+\{([^}]*)\}\]", text, re.M):
+        held.update(re.sub(r"\[\d+\]$", "", port) for port in group.split())
+    return held
+
+
+def check_shift_arcs(name, views, corner, reference):
+    held = case_held_ports(views, "shift")
+    _, cell = liberty_library(read(model_file(views, "shift", corner)))
+    groups = timing_groups(cell)
+    present = {(port, kind) for port, kind, related in groups if related == SHIFT_CLOCK}
+    tree = {kind for port, kind, _ in groups if port == SHIFT_CLOCK}
+    wanted = dict(SHIFT_ARCS)
+    enable, enable_arcs = SCAN_ENABLE
+    if enable not in held:
+        wanted[enable] = enable_arcs
+    faults = [f"{SHIFT_CLOCK} without {kind}" for kind in ("min_clock_tree_path", "max_clock_tree_path")
+              if kind not in tree]
+    count = 0
+    for port, kinds in wanted.items():
+        if port not in reference:
+            faults.append(f"{port} not in the netlist")
+            continue
+        _, _, high, low = reference[port]
+        bits = [port] if high is None else [f"{port}[{index}]" for index in range(min(high, low), max(high, low) + 1)]
+        for bit in bits:
+            for kind in kinds:
+                count += 1
+                if (bit, kind) not in present:
+                    faults.append(f"{bit} {kind}")
+    detail = f"{count} arcs to {SHIFT_CLOCK} on {', '.join(wanted)}; clock tree paths present"
+    if enable in held:
+        detail += f"; {enable} held by case analysis, no arc wanted"
+    if faults:
+        shown = ", ".join(faults[:4]) + (", ..." if len(faults) > 4 else "")
+        detail = f"{len(faults)} missing: {shown}"
+    item(name, not faults, detail)
+
+
+def check_load(name, path, reference):
+    """Reads the model back in a fresh timer session, which must find the cell whole.
+
+    The library is looked up by the file's name, which keeps the names of all
+    models apart so that any of them can be read beside another.
+    """
+    library, cell = liberty_library(read(path))
+    buses = sum(1 for entry in reference.values() if entry[2] is not None)
+    pins = sum(entry[1] for entry in reference.values()) + buses
+    groups = len(timing_groups(cell))
+    script = "\n".join([
+        f"if {{[catch {{read_liberty {{{path.resolve()}}}}} message]}} {{",
+        "    puts \"LOAD error [join [split $message \\n] { }]\"",
+        "    exit",
+        "}",
+        f"set cell [get_lib_cells -quiet {{{path.stem}/{DESIGN}}}]",
+        "if {[llength $cell] != 1} { puts \"LOAD error no cell\"; exit }",
+        "set arcs 0",
+        "foreach arc [$cell timing_arc_sets] { incr arcs }",
+        f"puts \"LOAD pins [llength [get_lib_pins -quiet {{{path.stem}/{DESIGN}/*}}]] arcs $arcs\"",
+    ]) + "\n"
+    with tempfile.TemporaryDirectory() as folder:
+        command = Path(folder) / "load.tcl"
+        command.write_text(script)
+        try:
+            result = subprocess.run([STA, "-no_splash", "-exit", str(command)], capture_output=True,
+                                    text=True, timeout=STA_TIMEOUT)
+        except subprocess.TimeoutExpired:
+            raise Unparsed(f"{STA} took over {STA_TIMEOUT} s")
+    output = result.stdout + result.stderr
+    messages = [line.strip().replace(str(path.resolve()), path.name)
+                for line in output.splitlines() if re.match(r"\s*(Warning|Error)\b", line)]
+    loaded = re.search(r"^LOAD pins (\d+) arcs (\d+)$", output, re.M)
+    faults = [] if library["name"] == path.stem else [f"library {library['name']} in {path.name}"]
+    if result.returncode != 0:
+        faults.append(f"{STA} exit {result.returncode}")
+    if not loaded:
+        error = re.search(r"^LOAD error (.*)$", output, re.M)
+        faults.append(error[1] if error else "no answer from the reader")
+    else:
+        if int(loaded[1]) != pins:
+            faults.append(f"{loaded[1]} pins read, {pins} wanted")
+        if int(loaded[2]) != groups:
+            faults.append(f"{loaded[2]} arcs read, {groups} in the file")
+    faults += messages[:2] + ([f"{len(messages) - 2} more messages"] if len(messages) > 2 else [])
+    item(name, not faults, "; ".join(faults) or
+         f"library {path.stem}, cell {DESIGN}, {loaded[1]} pins, {loaded[2]} arcs")
 
 
 def check_sdc(name, views, mode, reference):
@@ -420,25 +574,38 @@ def main():
                                     f"{sum(entry[1] for entry in reference.values())} bits")
     except (OSError, Unparsed, ValueError) as error:
         item("netlist_ports", False, f"cannot check: {error}")
-    compared = ["lef_ports", *(f"liberty_{corner}_ports" for corner in CORNERS), *(f"sdc_{mode}" for mode in MODE_CLOCKS)]
+    compared = ["lef_ports", *(f"sdc_{mode}" for mode in MODE_CLOCKS)]
     if not reference:
         for name in compared:
             item(name, False, "no netlist ports to compare with")
     else:
         run("lef_ports", check_lef, views, reference)
-        for corner in CORNERS:
-            run(f"liberty_{corner}_ports", check_liberty_ports, views, corner, reference)
         for mode in MODE_CLOCKS:
             run(f"sdc_{mode}", check_sdc, views, mode, reference)
     run("lef_supplies", check_supplies, views)
-    for corner in CORNERS:
-        run(f"liberty_{corner}_conditions", check_conditions, views, corner)
+
+    # Timing models, one per mode and corner
+    for mode in MODELS:
+        for corner in CORNERS:
+            path = model_file(views, mode, corner)
+            run(model_item(mode, corner, "conditions"), check_conditions, path, corner)
+            run(model_item(mode, corner, "clocks"), check_clocks, path, mode)
+            compared = ["ports", *(["arcs"] if mode == "shift" else []), "load"]
+            if not reference:
+                for what in compared:
+                    item(model_item(mode, corner, what), False, "no netlist ports to compare with")
+                continue
+            run(model_item(mode, corner, "ports"), check_liberty_ports, path, reference)
+            if mode == "shift":
+                run(model_item(mode, corner, "arcs"), check_shift_arcs, views, corner, reference)
+            run(model_item(mode, corner, "load"), check_load, path, reference)
 
     totals = {}
     for corner in CORNERS:
         run(f"spef_{corner}", check_spef, views, corner, totals)
     run("spef_scale", check_spef_scale, totals)
-    run("clock_to_output", check_clock_to_output, views)
+    run("clock_to_output", check_clock_to_output, views, "func")
+    run("clock_to_output_shift", check_clock_to_output, views, "shift")
     try:
         check_gds("gds", views)
     except Exception as error:
