@@ -52,9 +52,10 @@ views-check:
 # -----------------------------------------------------------------------------
 # Check on its bad input
 # -----------------------------------------------------------------------------
-# The check must fail on the damaged copy, naming each fault.
+# The check must fail on the damaged copy, on exactly the items of its faults.
 VIEWS_CASE_DIR   = build/views_case
-VIEWS_CASE_FAILS = lef_ports liberty_fast_conditions clock_to_output
+VIEWS_CASE_FAILS = lef_ports liberty_fast_conditions liberty_fast_load clock_to_output \
+                   liberty_shift_slow_arcs clock_to_output_shift liberty_shift_typ_load
 
 .PHONY: views-case
 views-case:
@@ -62,3 +63,6 @@ views-case:
 	! python3 scripts/check_views.py $(VIEWS_CASE_DIR) > $(VIEWS_CASE_DIR)/check.log 2>&1
 	grep "^FAIL" $(VIEWS_CASE_DIR)/check.log
 	for check in $(VIEWS_CASE_FAILS); do grep -q "^FAIL  $$check " $(VIEWS_CASE_DIR)/check.log || exit 1; done
+	failed="$$(awk '$$1 == "FAIL" && $$2 != "views" { print $$2 }' $(VIEWS_CASE_DIR)/check.log | sort)"; \
+	planted="$$(printf '%s\n' $(VIEWS_CASE_FAILS) | sort)"; \
+	test "$$failed" = "$$planted" || { echo "views-case: failed items differ from the planted faults"; exit 1; }
