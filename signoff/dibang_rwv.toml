@@ -2,8 +2,13 @@
 # dibang_rwv.toml  -  sign-off configuration of the flat level
 # =============================================================================
 
-include = ["signoff/dibang_rwv.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/dibang_rwv.limits.toml", "$power_sources"]
 design  = "design.json"
+
+# The feed points follow the chip's TopMetal2 pitch, and a run at another pitch
+# names its own file with -D power_sources=FILE.
+[vars]
+power_sources = "signoff/power_sources.toml"
 
 # -----------------------------------------------------------------------------
 # Built files
