@@ -67,6 +67,20 @@ signoff: signoff-layout
 	$(MAKE) --no-print-directory scan-shift views
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_OUT)/dibang_rwv
 
+# Power and IR drop of the release layout with the chip's TopMetal2 pairs at
+# twice the pitch that the committed feed points assume.
+IR_COARSE_PITCH  = 200
+IR_COARSE_CORES ?= 4
+
+.PHONY: ir-coarse
+
+ir-coarse:
+	python3 scripts/power_sources.py --pitch $(IR_COARSE_PITCH) $(FLOW_BUILD)/signoff/results/6_final.def \
+	    > signoff/power_sources_coarse.toml.tmp
+	mv signoff/power_sources_coarse.toml.tmp signoff/power_sources_coarse.toml
+	signoff run $(SIGNOFF_CONFIG) --only power,ir -j $(IR_COARSE_CORES) \
+	    -D power_sources=signoff/power_sources_coarse.toml --out $(SIGNOFF_OUT)/ir_coarse
+
 # -----------------------------------------------------------------------------
 # CI
 # -----------------------------------------------------------------------------
