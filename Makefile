@@ -72,7 +72,7 @@ signoff: signoff-layout
 IR_COARSE_PITCH  = 200
 IR_COARSE_CORES ?= 4
 
-.PHONY: ir-coarse
+.PHONY: ir-coarse pin-table
 
 ir-coarse:
 	python3 scripts/power_sources.py --pitch $(IR_COARSE_PITCH) $(FLOW_BUILD)/signoff/results/6_final.def \
@@ -80,6 +80,11 @@ ir-coarse:
 	mv signoff/power_sources_coarse.toml.tmp signoff/power_sources_coarse.toml
 	signoff run $(SIGNOFF_CONFIG) --only power,ir -j $(IR_COARSE_CORES) \
 	    -D power_sources=signoff/power_sources_coarse.toml --out $(SIGNOFF_OUT)/ir_coarse
+
+# Pin table of the integration notes, from the release layout
+pin-table:
+	python3 scripts/pin_table.py $(FLOW_BUILD)/signoff/results/6_final.def > doc/integration_pins.rst.tmp
+	mv doc/integration_pins.rst.tmp doc/integration_pins.rst
 
 # -----------------------------------------------------------------------------
 # CI
