@@ -12,15 +12,19 @@ Dibang-RWV Integration Notes
 
 Dibang-RWV is delivered as one hard macro, ``dibang_rwv``, with eight SRAMs
 inside and no hierarchy below it. Sizes and pin regions in these notes are
-those of the layout settings, and the clock figures are measured on layout
-run signoff_02. The block is summarized in the following table.
+those of the layout settings. Pin positions, clock figures and the power
+figures are measured on the layout of sign-off run signoff_02, and every
+figure names the run that gave it. The block is summarized in the following
+table.
 
 =========================  ===================================================
 Item                       Value
 =========================  ===================================================
-Die                        2,855.04 x 1,912.68 um, core 2,834.88 x 1,890.00 um
-Signal pins                341, layers and positions in the LEF
-Supplies                   VDD and VSS, TopMetal1 straps
+Die                        2,855.04 x 1,912.68 um, origin at the lower left
+Core                       2,834.88 x 1,890.00 um, at (10.08, 11.34) um
+Signal pins                341 on Metal2 (south, north) and Metal3 (west,
+                           east), positions in section 2.2
+Supply pins                VDD and VSS, 75 vertical TopMetal1 straps
 Functional clocks          clk_core, clk_rda, clk_rdb, clk_ring
 Test clock                 clk_scan, shift mode only
 Modes                      func and shift
@@ -32,10 +36,15 @@ Free for the chip          TopMetal2 over the whole block
 2  Pins
 =======
 
+2.1  Edges and Regions
+----------------------
+
 Pins are grouped by interface and edge so that each group lies next to the
-logic it feeds. The regions are listed below in die coordinates. The order of
-pins inside a region is chosen by the pin placer, and the LEF gives the final
-positions.
+logic it feeds. The read channels face their dies on the west and east, the
+formatter and the chip's core clock come from the south, and the register
+ring and the test controller reach the block from the north. The regions set
+by the layout are listed below in die coordinates. Every pin of the layout of
+signoff_02 lies inside its region.
 
 =====  ============================  ==============================================
 Edge   Region (um)                   Pins
@@ -52,139 +61,209 @@ north  x 1,397.36 to 1,457.36        clk_ring, rst_ring_n, clk_scan, test_mode,
 north  x 944.32 to 1,910.40          ring_in_*, ring_out_*, scan_in, scan_out
 =====  ============================  ==============================================
 
-The read channels face their dies on the west and east, the formatter and the
-chip's core clock come from the south, and the register ring and the test
-controller reach the block from the north.
+2.2  Pin Positions
+------------------
+
+The order of pins inside a region is chosen by the pin placer. The tables
+below are generated from the final DEF of sign-off run signoff_02 by
+``make pin-table``, and the same positions are in the LEF.
+
+.. include:: integration_pins.rst
 
 =========
 3  Clocks
 =========
 
+3.1  Clock Trees
+----------------
+
 Every functional clock passes a scan mux at its root, and the read clocks
 then pass a root gate. The clk_core and clk_ring trees also hold the
-test-enabled clock gates that synthesis infers for register groups. The
-insertion delay that the block presents, measured at the slow corner on
-extracted parasitics in layout run signoff_02, is given below.
+test-enabled clock gates that synthesis infers for register groups. The trees
+measured by the project's clock report at the slow corner on extracted
+parasitics (sign-off run signoff_02) are given below.
 
-=========  ==============================  ====================  ==============
-Clock      Root and tree                   Insertion (ns)        Source
-=========  ==============================  ====================  ==============
-clk_core   scan mux, H trunk, 1,159 gates  1.98 to 2.34          chip tree
-clk_rda    scan mux, root gate, trunk      1.34 to 1.40          read channel A
-clk_rdb    scan mux, root gate, trunk      1.38 to 1.44          read channel B
-clk_ring   scan mux, small tree, 26 gates  0.82 to 0.87          register ring
-clk_scan   four root muxes                 2.59 to 2.80 (mean)   test pin
-=========  ==============================  ====================  ==============
+=========  ==============================  ======  ==============  =========
+Clock      Root and tree                   Sinks   Insertion (ns)  Skew (ns)
+=========  ==============================  ======  ==============  =========
+clk_core   scan mux, H trunk, 1,159 gates  11,312  1.98 to 2.34    0.36
+clk_rda    scan mux, root gate, trunk      2,321   1.34 to 1.40    0.06
+clk_rdb    scan mux, root gate, trunk      2,321   1.38 to 1.44    0.06
+clk_ring   scan mux, small tree, 26 gates  236     0.82 to 0.87    0.04
+=========  ==============================  ======  ==============  =========
 
-The specification limits insertion to 2.7 ns on every functional clock so that
-the block matches its neighbours, and skew within a domain to 0.6 ns. The
-chip balances its clk_core tap for the block against the neighbours with the
-block's measured insertion. The formatter ports carry 3.3 ns of input and
-output delay, and the ring ports 20 ns, both counted from the mean clock
-arrival at the block's port registers.
+The specification limits insertion to 2.7 ns on every functional clock, so
+that the block matches its neighbours, and skew within a domain to 0.6 ns.
+The clk_core sinks include the eight SRAMs.
 
-The read-back data is timed against the forwarded clock at the block pin, with
-data valid from 2.0 to 11.0 ns after the rising edge. The chip must therefore
-route each read channel's clock, data and valid from the die with matched
-delay, and the window applies at the block pins after that routing.
+3.2  Arrival for Tree Balancing
+-------------------------------
 
-========
-4  Power
-========
+The chip balances its trees against the mean arrival of each clock at the
+block's registers. The arrivals measured by the sign-off clocks check (sign-off
+run signoff_02) are listed below, with the largest offset of a port register
+from the mean at the slow corner.
 
-The block's supply pins are its vertical TopMetal1 straps, 4.0 um wide with a
-VDD and VSS pair every 75.6 um over the full core height. The chip
-feeds them from its horizontal TopMetal2 straps where these cross. The IR-drop
-analysis of the block assumes a VDD and a VSS strap of TopMetal2 every 100 um,
-so each TopMetal1 strap is fed about every 100 um along its length. The
-crossings are given to sign-off as the power sources. If the chip's TopMetal2
-pitch is wider, the block's figure no longer holds and must be rerun with the
-chip's pitch.
+=========  =====  =========  ============  =========  ===================
+Clock      Mode   Slow (ns)  Typical (ns)  Fast (ns)  Port registers (ns)
+=========  =====  =========  ============  =========  ===================
+clk_core   func   2.231      1.414         0.959      0.042
+clk_rda    func   1.324      0.849         0.584      0.017
+clk_rdb    func   1.388      0.885         0.602      0.032
+clk_ring   func   0.829      0.536         0.371      0.017
+clk_scan   shift  2.752      1.765         1.215      0.149
+=========  =====  =========  ============  =========  ===================
 
-The specification limits static IR drop to 3% per rail, and this limit is
-shared with the chip level, because the drop of the chip grid down to the
-crossings and the drop of the block below them add. The block is analysed with
-ideal sources at the crossings, and its measured drop is stated in the README.
-The chip must keep its own drop to the crossings within the rest of the 3%.
+The formatter and ring budgets of section 4 count from these mean arrivals.
+The chip's clk_core tap at the block pin must therefore lead the formatter's
+registers by the block's mean arrival, 2.231 ns at the slow corner. Where the
+chip's tree and the block's insertion differ over the corners, the difference
+counts against the 3.3 ns budget. The timing models of section 8 contain the
+same insertion, and the constraints delivered with them begin with the mean
+arrival of every clock per corner (run views_01, within 0.01 ns of the figures
+above).
 
-VDD! and VDDARRAY! of the SRAMs are joined to VDD inside the block, so the
-block has one supply and one ground.
+clk_scan reaches the four root muxes with matched arrival, so the registers
+behind them have mean arrivals of 2.59 to 2.80 ns at the slow corner (sign-off
+run signoff_02). The tester's scan and reset budgets count from the mean of
+2.752 ns.
 
-==================
-5  Views Delivered
-==================
+The read-back data is timed against the forwarded clock at the block pin, so
+the read clocks need no balancing. The chip must route each read channel's
+clock, data and valid from the die with matched delay, because the window of
+section 4.1 applies at the block pins after that routing.
 
-``make views`` builds the views below from the routed layout into
-``build/views``, and ``make signoff`` builds them with every other result from
-a checkout. The corners are the PDK's slow (1.08 V, 125 C), typical (1.20 V,
-25 C) and fast (1.32 V, -40 C) corners.
+=================
+4  Port Budgets
+=================
 
-==========  ====================================================================
-View        Contents
-==========  ====================================================================
-LEF         abstract with 341 signal pins, the VDD and VSS straps on TopMetal1
-            as supply pins, and obstructions over the whole die on Metal1 to
-            Metal5 and TopMetal1
-Liberty     timing model of the func mode at the slow, typical and fast corners
-Netlist     gate-level Verilog after scan stitching and routing, without
-            filler, decap and antenna cells
-SPEF        parasitics at the slow, typical and fast corners
-SDC         constraints for func and for shift
-GDS         full layout with the SRAM and cell layouts merged
-==========  ====================================================================
+Every input is timed as driven by an sg13g2_buf_4, and every output with a
+10 fF load. An input delay is the time from the reference edge to the arrival
+at the pin, between its minimum and maximum. An output delay is the time that
+the outside needs after the output changes, as a setup (maximum) and a hold
+(minimum).
 
-Each timing model is written with only its own corner loaded, and from
-constraints without ``set_driving_cell``, so that the chip's drivers are
-counted once. The models contain the block's clock insertion from the clock
-pins to its registers. clk_scan, ``scan_in``, ``scan_en`` and ``test_mode``
-carry no arcs, so shift timing at the chip level uses the netlist, the SPEF
-and the shift constraints. The PDK has no SRAM model at -40 C, so the fast
-model uses the SRAM model at 1.32 V and -55 C beside the cells at -40 C.
+4.1  Functional Mode
+--------------------
 
-The PDK's extraction rules are nominal only. The slow and fast parasitics are
-the nominal extraction with every capacitance scaled by 1.12 and 0.88, as in
-sign-off, with nominal resistance.
-
-The SDC files hold the sign-off constraints of func and shift. Port delays
-count from the register nearest the mean clock arrival at each corner
-(``-reference_pin``), and each file begins with the mean arrival of every
-clock per corner.
-
-The target checks that every port agrees in direction and width between the
-netlist, the LEF and each timing model, that each model carries its corner's
-operating conditions, that each SPEF names the design, and that the fast
-clock-to-output is below the slow one.
-
-=======
-6  Scan
-=======
-
-In shift mode ``test_mode`` and ``scan_en`` are high and clk_scan runs at
-25 MHz. ``scan_en`` also holds every clock gate open. Every reset synchronizer
-is bypassed in test mode, so every asynchronous reset follows its port, and
-``rst_core_n`` and ``rst_ring_n`` must be held high while shifting. Chain i
-runs from ``scan_in[i]`` to ``scan_out[i]``, and a bit shifted into
-``scan_in[i]`` appears at ``scan_out[i]`` after as many rising edges of
-clk_scan as chain i has flops, not inverted. A shift simulation of the routed
-netlist checks both (``make scan-shift``). The chains as stitched are listed
+In func ``test_mode``, ``scan_en``, clk_scan and ``scan_in`` are held low. The
+budgets, from the specification's limits and the func constraints, are listed
 below.
 
-=========  ==========  ======  ====================
-Chains     Domain      Flops   Flops per chain
-=========  ==========  ======  ====================
-0 to 10    clk_core    11,304  1,027 to 1,028
-11 to 12   clk_rda     2,321   1,160 to 1,161
-13 to 14   clk_rdb     2,321   1,160 to 1,161
-15         clk_ring    236     236
-=========  ==========  ======  ====================
+==========================  ========  ==============================  ===============  ===============
+Ports                       Clock     Reference                       Input (ns)       Output (ns)
+==========================  ========  ==============================  ===============  ===============
+rda_data, rda_valid         clk_rda   rising edge at the pin          2.0 to 11.0
+rdb_data, rdb_valid         clk_rdb   rising edge at the pin          2.0 to 11.0
+fmt_* inputs                clk_core  mean arrival at the registers   0.0 to 3.3
+fmt_* outputs               clk_core  mean arrival at the registers                    0.0 to 3.3
+ring_in_*                   clk_ring  mean arrival at the registers   0.0 to 20.0
+ring_out_*                  clk_ring  mean arrival at the registers                    0.0 to 20.0
+rda_lock, rdb_lock          none      asynchronous, synchronized      any time
+rst_core_n, rst_ring_n      none      asynchronous, synchronized      any time
+scan_out                    none      not sampled in func
+==========================  ========  ==============================  ===============  ===============
 
-The block is constrained and signed off in func and shift only.
+The read clocks are timed at 24.5 ns, the core clock at 8.333 ns and the ring
+clock at 40 ns. The wires from the asynchronous inputs to their synchronizers
+are bounded to one core cycle inside the block. Recovery and removal at every
+reset pin are met in func with at least +2.594 ns and +0.289 ns (sign-off run
+signoff_02). ``scan_out`` carries the chain ends in func and must not be used.
 
-========================
-7  Controller Procedures
-========================
+4.2  Shift Mode
+---------------
 
-7.1  After a Core Reset
+In shift ``test_mode`` and ``scan_en`` are high, and clk_scan runs at up to
+25 MHz (40 ns). The tester holds clk_core, clk_rda, clk_rdb and clk_ring low,
+as well as ``rda_lock``, ``rdb_lock`` and every read-back, formatter and ring
+input. The reset synchronizers are bypassed in test mode, so each reset port
+reaches its reset pins directly and is timed for recovery and removal against
+clk_scan. The budgets are listed below.
+
+==========================  ========  ==============================  ===============  ===============
+Ports                       Clock     Reference                       Input (ns)       Output (ns)
+==========================  ========  ==============================  ===============  ===============
+scan_in[15:0]               clk_scan  mean arrival at the registers   0.0 to 20.0
+scan_out[15:0]              clk_scan  mean arrival at the registers                    0.0 to 20.0
+rst_core_n, rst_ring_n      clk_scan  mean arrival at the registers   0.0 to 20.0
+fmt_*, ring_out_* outputs   none      not sampled in shift
+==========================  ========  ==============================  ===============  ===============
+
+These budgets are those of the current constraints. Sign-off run signoff_02
+was made with 0 to 10 ns on the scan ports and with both resets held high in
+shift, so the shift figures at 20 ns and the recovery and removal of the
+resets in shift have not yet been through a sign-off run. Its shift setup and
+hold slack was at least +26.7 ns and +0.077 ns.
+
+========
+5  Power
+========
+
+5.1  Supply Pins and Feed
+-------------------------
+
+The block has one supply and one ground. Its supply pins are vertical
+TopMetal1 straps 4.0 um wide over the full core height, alternating VDD and
+VSS every 37.8 um, so each net has a strap every 75.6 um. There are 37 VDD and
+38 VSS straps, and their positions are the last table of section 2.2. VDD! and
+VDDARRAY! of the SRAMs are joined to VDD inside the block.
+
+The chip feeds the straps from horizontal TopMetal2 straps where these cross
+them. The block's IR analysis assumes one VDD and one VSS strap of TopMetal2
+every 100 um, crossing about 25 um (VDD) and 75 um (VSS) above the lower ends
+of the TopMetal1 straps, which lie at y = 10.71 to 11.12 um. The crossings are
+given to sign-off as ideal sources.
+
+5.2  IR Drop
+------------
+
+The specification limits static IR drop to 3% per rail, and this limit is
+shared with the chip, because the drop of the chip grid down to the crossings
+and the drop of the block below them add. The drop measured at the assumed
+pitch and at twice it, on the same layout and workload at the typical corner,
+is given below.
+
+==========  ======================  ================  ================  ===========================
+Pitch (um)  Feed points (VDD, VSS)  VDD drop          VSS drop          Run
+==========  ======================  ================  ================  ===========================
+100         703, 722                0.042%, 0.503 mV  0.036%, 0.436 mV  signoff_02
+200         370, 342                0.044%, 0.533 mV  0.039%, 0.472 mV  ir_coarse_01, on the layout
+                                                                        of signoff_02
+==========  ======================  ================  ================  ===========================
+
+The workload draws 63.86 mW (sign-off run signoff_02), about 53 mA from
+1.2 V. At either pitch the block takes less than 0.05% of the 3%, so the chip
+keeps more than 2.95% for its own grid down to the crossings. The drop hardly
+depends on the pitch, because most of it lies below the TopMetal1 straps. A
+wider pitch than 200 um must be run again, with ``make ir-coarse`` and
+``IR_COARSE_PITCH`` set to the chip's pitch. The release layout is run again by
+the same target.
+
+==================
+6  Reset and Start
+==================
+
+6.1  Power-Up
+-------------
+
+Both resets are asserted asynchronously and need no clock. The block is
+brought up as follows:
+
+1. Hold ``test_mode``, ``scan_en``, clk_scan and ``scan_in`` low, and assert
+   ``rst_core_n`` and ``rst_ring_n``.
+2. Run clk_core and clk_ring. The read clocks need not run.
+3. Release ``rst_core_n`` and ``rst_ring_n``, in either order. The core reset
+   is released inside the block at the second rising edge of clk_core after
+   ``rst_core_n`` rises, and the ring reset at the second rising edge of
+   clk_ring after ``rst_ring_n`` rises.
+4. Send an idle beat on the ring before the first frame, because the node
+   frames nothing until it has seen one.
+5. Continue as in section 6.2.
+
+While the core is in reset ``fmt_ref_ready`` and ``fmt_rec_valid`` are low,
+and both read domains are STOPPED with their gates closed.
+
+6.2  After a Core Reset
 -----------------------
 
 A core reset empties the slots and the grading queue, sets the thresholds and
@@ -198,14 +277,14 @@ controller must then do the following:
    and whose record could still have been outstanding, and have it rewritten.
    A pair that passes sends no record, so a discarded slot cannot be told
    from a pass.
-4. Start each read domain as in section 7.2.
+4. Start each read domain as in section 6.3.
 
 A ring write that was in flight when the reset began has no effect, even if
 its frame came back with acknowledge 1. The formatter may resume in mid-pair
 after the reset. The block reports that partial pair UNREAD when the track's
 next pair begins.
 
-7.2  At Each Start
+6.3  At Each Start
 ------------------
 
 The block does not report the cycle in which a start is taken, but the read
@@ -224,17 +303,17 @@ after it. The controller makes that boundary exact as follows:
    first pair begun after step 2, and let that byte reach the block only after
    STATUS shows RUNNING.
 
-7.3  At a Stop and a Ring Reset
+6.4  At a Stop and a Ring Reset
 -------------------------------
 
 A stop by command, lock loss, FIFO overflow or clock loss grades every pair of
 the die that is cut or left unread, and STATUS gives the cause. The controller
-starts the domain again as in section 7.2. After a ring reset, frames that
+starts the domain again as in section 6.3. After a ring reset, frames that
 were on the ring come back unacknowledged or not at all, and the controller
 repeats them once a read of STATUS is acknowledged. Every write of the
 register map can be repeated without harm.
 
-7.4  Tape Motion
+6.5  Tape Motion
 ----------------
 
 A pair that is compared keeps its slot until it has been read back and
@@ -243,3 +322,137 @@ have passed the read head, even while ``fmt_ref_ready`` is low. If the tape
 stops while the reference stream waits for a free slot, neither the stream nor
 the read-back can go on. A stop of the read domain also frees the slots, with
 an UNREAD record for every pair not yet read.
+
+============
+7  Test Mode
+============
+
+7.1  Clock Muxes and Gates
+--------------------------
+
+``test_mode`` selects the clock at the four domain roots, and ``scan_en``
+opens the clock gates. Their effect is given in the following table.
+
+============================  ======================  =======================================
+Element                       ``test_mode`` low       ``test_mode`` high
+============================  ======================  =======================================
+Root mux of each clock        functional clock        clk_scan
+Read clock root gate          opened two read clock   open while ``rst_core_n`` is high, and
+                              edges after a start,    also while ``scan_en`` is high
+                              closed at a stop
+Inferred clock gates          their own enables       their own enables, or open while
+                                                      ``scan_en`` is high
+Reset synchronizers           in use                  bypassed, each reset pin follows its
+                                                      port
+Read domain resets            follow the domain       follow ``rst_core_n``
+                              controls
+============================  ======================  =======================================
+
+The root mux is an ordinary two-input mux (sg13g2_mux2_2), not a glitch-free
+one. ``test_mode`` must therefore change only while ``rst_core_n`` and
+``rst_ring_n`` are low, so that a clipped pulse at the switch cannot corrupt
+state. Because the domain resets follow ``rst_core_n`` in test mode, a domain
+started there stays in STARTING (specification, section 7.3). The block is
+constrained and signed off in func and shift only. Capture with ``scan_en`` low
+in test mode is not timed.
+
+7.2  Shifting
+-------------
+
+A load is made as follows:
+
+1. With both resets asserted and clk_scan low, stop the functional clocks low
+   and set ``test_mode`` and ``scan_en`` high.
+2. Release ``rst_core_n`` and ``rst_ring_n`` within the budget of section 4.2.
+   They must stay high while shifting.
+3. Shift with clk_scan at up to 25 MHz. Chain i runs from ``scan_in[i]`` to
+   ``scan_out[i]``, and a bit shifted in appears at ``scan_out[i]`` after as
+   many rising edges of clk_scan as chain i has flops, not inverted.
+4. To return to func, assert both resets, lower ``scan_en`` and
+   ``test_mode``, restart the functional clocks and continue as in section 6.1.
+
+A shift simulation of the routed netlist checks every chain at its length
+(``make scan-shift``). The chains as stitched are listed below.
+
+=========  ==========  ======  ====================
+Chains     Domain      Flops   Flops per chain
+=========  ==========  ======  ====================
+0 to 10    clk_core    11,304  1,027 to 1,028
+11 to 12   clk_rda     2,321   1,160 to 1,161
+13 to 14   clk_rdb     2,321   1,160 to 1,161
+15         clk_ring    236     236
+=========  ==========  ======  ====================
+
+A load of the longest chain takes 1,161 x 40 ns = 46.4 us.
+
+==================
+8  Views Delivered
+==================
+
+``make views`` builds the views below from the routed layout into
+``build/views``, and ``make signoff`` builds them with every other result from
+a checkout. The corners are the PDK's slow (1.08 V, 125 C), typical (1.20 V,
+25 C) and fast (1.32 V, -40 C) corners, named slow, typ and fast in the file
+names.
+
+===========  ================================  ===================================================
+View         File                              Contents
+===========  ================================  ===================================================
+GDS          dibang_rwv.gds                    full layout with the SRAM and cell layouts merged
+LEF          dibang_rwv.lef                    abstract with 341 signal pins, the VDD and VSS
+                                               straps on TopMetal1 as supply pins, and
+                                               obstructions over the whole die on Metal1 to
+                                               Metal5 and TopMetal1
+Liberty      dibang_rwv_<corner>.lib           timing model of the func mode per corner
+Liberty      dibang_rwv_shift_<corner>.lib     timing model of the shift mode per corner
+Netlist      dibang_rwv.v                      gate-level Verilog after scan stitching and
+                                               routing, without filler, decap and antenna
+                                               cells
+SPEF         dibang_rwv_<corner>.spef          parasitics per corner
+SDC          dibang_rwv_func.sdc,              constraints of func and of shift
+             dibang_rwv_shift.sdc
+===========  ================================  ===================================================
+
+Each timing model is written with only its own corner and mode loaded, and
+from constraints without ``set_driving_cell``, so that the chip's drivers are
+counted once. The models contain the block's clock insertion from the clock
+pins to its registers. In the func models clk_scan, ``scan_in``, ``scan_en``
+and ``test_mode`` carry no arcs. The PDK has no SRAM model at -40 C, so the
+fast models use the SRAM model at 1.32 V and -55 C beside the cells at -40 C.
+
+The PDK's extraction rules are nominal only. The slow and fast parasitics are
+the nominal extraction with every capacitance scaled by 1.12 and 0.88, as in
+sign-off, with nominal resistance.
+
+The SDC files hold the sign-off constraints of func and shift. Port delays
+count from the register nearest the mean clock arrival at each corner
+(``-reference_pin``), and each file begins with the mean arrival of every
+clock per corner.
+
+The target checks that every port agrees in direction and width between the
+netlist, the LEF and each timing model, that each model carries its corner's
+operating conditions, that each SPEF names the design, and that the fast
+clock-to-output is below the slow one.
+
+=====================
+9  Left to the Chip
+=====================
+
+The block leaves the items below to the chip.
+
+====================  =====================================  =====================================
+Item                  In the block                           Left to the chip
+====================  =====================================  =====================================
+TopMetal2             nothing, no fill                       the supply straps of section 5.1 and
+                                                             all TopMetal2 fill over the block
+Decoupling            no decap cells, because they break     supply decoupling for the block's
+                      the kit's rule M1.b, so the rows hold  53 mA (typical workload)
+                      plain filler
+Density fill          fill on Metal1 to TopMetal1 by the     the density check over the block,
+                      kit's fill rules                       which the block's DRC did not make
+IR drop               below 0.05% of the 3% (section 5.2)    the drop of its grid to the crossings
+SRAM layout           merged into the GDS, black boxes in    DRC and LVS with the SRAM layouts
+                      the block's DRC and LVS                in place
+Clock balancing       the block's own trees (section 3)      taps balanced to the mean arrivals
+                                                             of section 3.2
+====================  =====================================  =====================================
