@@ -23,6 +23,8 @@ help:
 	@echo "make signoff     layout, scan shift and views from a clean checkout, then the whole sign-off"
 	@echo "make signoff-record  renew runs/signoff.csv from the checks in RECORD_CHECKS"
 	@echo "make release     four-state runs, then make signoff with the release bars"
+	@echo "make ir-coarse   power and IR drop of the release layout with the feed at twice its pitch"
+	@echo "make readme-picture, make pin-table  README picture and pin table of the release layout"
 	@echo "make views       hand-off views of the routed layout in build/views, checked"
 
 # -----------------------------------------------------------------------------
@@ -68,7 +70,7 @@ signoff-layout:
 	python3 scripts/power_sources.py $(FLOW_BUILD)/signoff/results/6_final.def > signoff/power_sources.toml
 
 signoff: signoff-layout
-	$(MAKE) --no-print-directory scan-shift views
+	$(MAKE) --no-print-directory scan-shift views readme-picture pin-table
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dibang_rwv
 
 # Renews the record from the checks whose figures a change has moved, on the
