@@ -136,11 +136,16 @@ if {$functional} {
 
     # Locks and resets enter through two-flop synchronizers and reset
     # synchronizers, so their wires are bounded to one core cycle and need no
-    # hold. The bounds end at the functional clocks so that the bypassed resets
-    # keep their recovery and removal checks on clk_scan in the flow.
-    set synchronizer_clocks [get_clocks {clk_core clk_rda clk_rdb clk_ring}]
-    set_max_delay 8.333 -ignore_clock_latency -from $async_inputs -to $synchronizer_clocks
-    set_false_path -hold -from $async_inputs -to $synchronizer_clocks
+    # hold. In the flow the bounds end at the functional clocks, so that the
+    # bypassed resets keep their recovery and removal checks on clk_scan. The
+    # functional mode gives them without -to, because the timing model writer
+    # leaves out an exception with -to.
+    set synchronizer_capture {}
+    if {$shift} {
+        set synchronizer_capture [list -to [get_clocks {clk_core clk_rda clk_rdb clk_ring}]]
+    }
+    set_max_delay 8.333 -ignore_clock_latency -from $async_inputs {*}$synchronizer_capture
+    set_false_path -hold -from $async_inputs {*}$synchronizer_capture
 }
 
 # -----------------------------------------------------------------------------
