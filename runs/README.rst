@@ -28,6 +28,9 @@ scan_shift_01  scan shift      n/a        n/a       n/a        n/a       n/a    
 views_01       hand-off views  n/a        n/a       n/a        n/a       n/a    18 of 18 items      views_01.rst
 sim_four_01    four-state sim  n/a        n/a       n/a        n/a       n/a    9 of 9 runs         sim_four_01.rst
 bench_02       bench, mutants  n/a        n/a       n/a        n/a       n/a    29 of 30 mutants    bench_02.rst
+shift_resets   GDS, timing     +0.97      0         +0.065     0         0      5.36 mm2, 53%       shift_resets_01.rst
+views_02       hand-off views  n/a        n/a       n/a        n/a       n/a    41 of 41 items      views_02.rst
+ir_coarse_01   power and IR    n/a        n/a       n/a        n/a       n/a    0.044%, 200 um      ir_coarse_01.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 The hold misses of the placement runs are the SRAM data and address inputs
@@ -35,6 +38,10 @@ before the clock tree, which the repair after the tree takes. The sign-off
 figures are the sign-off command's own (extracted, each mode and corner in a
 session of its own).
 
-Sign-off run signoff_02 wrote its main figures to ``runs/signoff.csv``
-(``make signoff`` runs the sign-off command with ``--record``). The file is
-generated and is committed as written.
+The main figures of sign-off are recorded in ``runs/signoff.csv``, which the
+record check of every whole run compares with (within 2%, a slack within 2% of
+the period). Only ``make signoff-record`` writes it, after a change that moves
+the figures, and it is committed with the reason. It was written by signoff_02,
+renewed by run shift_resets_01 on the layout of commit 09ad163, and renewed
+for the exception figures after commit 472fc34. The file is generated and is
+committed as written.
