@@ -28,6 +28,7 @@ module dibang_rwv_tb;
   localparam int  WRITE_DONE_BEATS  = 16;
   localparam int  ISOLATION_CYCLES  = 4;
   localparam int  CONTENDED_BOUND   = 44;
+  localparam int  HOLD_STRETCH      = 60;
 
   localparam logic [3:0]  NODE     = 4'h3;
   localparam logic [31:0] ID_VALUE = 32'h5257_0001;
@@ -160,7 +161,9 @@ module dibang_rwv_tb;
 
   longint cycle;
   real    core_next_rise;
+  bit     core_next_live;
   bit     core_held;
+  int     core_stretch;
   real    read_period   [2];
   real    read_phase    [2];
   bit     read_run      [2];
@@ -176,14 +179,16 @@ module dibang_rwv_tb;
   logic [1:0] read_tick;
 
   // Edges on an absolute grid, so that rounding to the time precision never
-  // accumulates into the period. A held clock skips its rising edges.
+  // accumulates into the period. A held clock skips its rising edges, and a
+  // stretched one keeps every core_stretch-th.
   task automatic core_clock();
     real start;
     start = $realtime + 0.731;
     for (longint j = 1; ; j++) begin
       core_next_rise = start + j * core_period;
+      core_next_live = j % core_stretch == 0;
       #(core_next_rise - $realtime);
-      if (!core_held) begin
+      if (!core_held && core_next_live) begin
         clk_core  = 1;
         core_tick = 1;
         cycle++;
@@ -249,7 +254,7 @@ module dibang_rwv_tb;
 
   // Core edges so far, counting one that falls at this very instant
   function automatic longint cycle_now();
-    if (core_next_rise <= $realtime + 0.0005 && core_tick == 0 && !core_held) return cycle + 1;
+    if (core_next_rise <= $realtime + 0.0005 && core_tick == 0 && !core_held && core_next_live) return cycle + 1;
     return cycle;
   endfunction
 
@@ -1507,6 +1512,8 @@ module dibang_rwv_tb;
     ring_tick       = 0;
     read_tick       = '0;
     core_held       = 0;
+    core_stretch    = 1;
+    core_next_live  = 1;
     test_mode       = test_name == "testclock";
     scan_en         = 0;
     scan_in         = '0;
@@ -2580,29 +2587,52 @@ module dibang_rwv_tb;
     format_enable = 1;
   endtask
 
-  // A start taken while the read clock is held low. Once the clock resumes,
-  // two edges open the gate and two gated edges release the domain reset, so
+  // A start taken while the read clock is held. STATUS can't show STARTING
+  // within the 32 core cycles after which a held clock counts as lost, so the
+  // core clock keeps one edge in HOLD_STRETCH (one every 500 ns) during the
+  // hold, and the read clock runs again only once STATUS shows STARTING. Two
+  // edges then open the gate and two gated edges release the domain reset, so
   // bytes offered at the third and fourth edge must not be taken (interface
-  // specification, section 9). The lane's next pair is clean and must pass.
+  // specification, section 9). The lane's next pair has three errors in
+  // codeword 0 and must send its SYMBOLS record.
   task automatic start_with_clock_held(int die, int lane);
-    int     frame, track, first;
-    longint edges;
+    logic [31:0] status;
+    int          track, index, reads;
+    longint      held_from, held_for, resumed, edges;
 
     track = 8 * die + lane;
     quiesce();
     die_stop(die, STOP_COMMAND);
     restore_read_clock(die, READ_PERIOD);
     hold_die(die);
-    frame = frame_new(header_of(1, REG_CONTROL), die == 0 ? 32'h2 : 32'h8);
-    ring_queue.push_back(frame);
-    while (frame_end_time[frame] < 0.0) @(posedge core_tick);
 
-    // Held for 25 core cycles from the last edge, within the 32 of clock loss
+    // Hold, start, STARTING seen
+    core_stretch  = HOLD_STRETCH;
     read_run[die] = 0;
-    while (!read_parked[die]) @(posedge core_tick);
-    read_phase[die] = read_last_edge[die] + 25 * core_period - $realtime;
+    wait (read_parked[die]);
+    held_from = cycle;
+    ring_write_simple(REG_CONTROL, die == 0 ? 32'h2 : 32'h8);
+    reads = 0;
+    do begin
+      ring_read(REG_STATUS, status);
+      reads++;
+    end while (status_state(status, die) == 0 && status_cause(status, die) == STOP_COMMAND && reads < 40);
+    held_for     = cycle - held_from;
+    core_stretch = 1;
+    if (status_state(status, die) != 1) begin
+      fail($sformatf("start with the read clock held on die %s: STATUS %08h after %0d reads in %0d core cycles",
+                     die_name(die), status, reads, held_for));
+      restore_read_clock(die, READ_PERIOD);
+      die_start(die);
+      format_enable = 1;
+      return;
+    end
+
+    // Resume, with bytes at the third and fourth edge
+    read_phase[die] = random_range(1000, 20000) / 1000.0;
     read_run[die]   = 1;
-    edges = read_edges[die];
+    resumed = cycle;
+    edges   = read_edges[die];
     do begin
       @(posedge read_tick[die]);
       #0.5;
@@ -2613,25 +2643,25 @@ module dibang_rwv_tb;
       #0.5;
     end while (read_edges[die] < edges + 4);
     garbage[track] = 0;
+    release_die(die);
 
-    while (!frame_done[frame]) @(posedge core_tick);
-    if (!frame_acked[frame]) begin
-      fail("the start sent while the read clock was held was not acknowledged");
-      die_start(die);
-    end else begin
-      release_die(die);
-    end
-    plans[track].push_front(plan(PLAN_CLEAN));
-    first = track_pairs[track].size();
+    // First pair after the start, read and graded before any later stop
+    plans[track].push_front(plan(PLAN_SCATTER, 3, 0));
+    index = -1;
     format_enable = 1;
-
-    // Graded before any later stop can cut it
-    while (track_pairs[track].size() <= first || pairs[track_pairs[track][first]].captured < PAIR_BYTES)
+    while (index < 0) begin
       @(posedge core_tick);
-    wait_cycles(100);
-    note($sformatf("start with the read clock held on die %s: track %0d pair %04h %s", die_name(die), track,
-                   pairs[track_pairs[track][first]].number,
-                   pairs[track_pairs[track][first]].resolved ? "sent a record" : "passed"));
+      for (int i = track_pairs[track].size() - 1; i >= 0; i--)
+        if (pairs[track_pairs[track][i]].begin_cycle > resumed) index = track_pairs[track][i];
+    end
+    while (pairs[index].captured < PAIR_BYTES) @(posedge core_tick);
+    for (int k = 0; k < 300 && !pairs[index].resolved; k++) @(posedge core_tick);
+    if (!pairs[index].resolved)
+      fail($sformatf("track %0d pair %04h, the first after a start with the read clock held, sent no record",
+                     track, pairs[index].number));
+    note($sformatf("start with the read clock held on die %s: STARTING seen after %0d STATUS reads, %0d core cycles into the hold; clock resumed at cycle %0d with bytes at its third and fourth edge; track %0d pair %04h record %03h, expected %03h",
+                   die_name(die), reads, held_for, resumed, track, pairs[index].number, pairs[index].seen_cause,
+                   pairs[index].normal_cause));
   endtask
 
   task automatic test_resets();
