@@ -143,7 +143,18 @@ module dibang_rwv_tb;
     $display("%t %s", $realtime, message);
   endfunction
 
+  function automatic string beats(longint count);
+    if (count == 1 || count == -1) return "1 beat";
+    return $sformatf("%0d beats", count < 0 ? -count : count);
+  endfunction
+
+  function automatic string acknowledged(bit acked);
+    if (acked) return "acknowledged";
+    return "not acknowledged";
+  endfunction
+
   task automatic finish_run();
+    summary();
     if (errors == 0) $display("BENCH PASS");
     else             $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
     $finish;
@@ -420,6 +431,11 @@ module dibang_rwv_tb;
   int     probe_track [2];
   bit     reset_armed;
   int     reset_word;
+  longint core_reset_from;
+  longint core_reset_to;
+  int     core_reset_reading;
+  int     core_reset_track;
+  int     core_reset_index;
 
   // Pairs of a track that are to be read back and are not yet fully read
   function automatic int pending_reads(int track, bit only_complete);
@@ -578,6 +594,7 @@ module dibang_rwv_tb;
   int     record_cut;
   int     record_unread;
   int     record_disagree;
+  int     record_misgraded;
   longint last_record_cycle;
 
   function automatic void record_take(logic [31:0] data, longint at);
@@ -605,18 +622,22 @@ module dibang_rwv_tb;
 
     if (cause[11:5] != 0 || cause == 0 ||
         (cause[4:3] != 0 && cause[2:0] != 0) || cause[4:3] == 2'b11) begin
+      record_misgraded++;
       fail($sformatf("malformed record %08h", data));
       return;
     end
     index = pair_find(track, number);
     if (index < 0) begin
+      record_misgraded++;
       fail($sformatf("record for track %0d pair %04h, which is not outstanding (cause %03h)",
                      track, number, cause));
       return;
     end
     problem = record_check(index, cause);
-    if (problem != "")
+    if (problem != "") begin
+      record_misgraded++;
       fail($sformatf("record for track %0d pair %04h at cycle %0d: %s", track, number, at, problem));
+    end
     pairs[index].resolved     = 1;
     pairs[index].seen_cause   = cause;
     pairs[index].record_cycle = at;
@@ -654,6 +675,15 @@ module dibang_rwv_tb;
   int     write_index   [TRACKS];
   int     read_scan     [TRACKS];
   bit     garbage       [TRACKS];
+
+  // Tracks with a pair being read back
+  function automatic int reading_tracks(int die = -1);
+    int count;
+    count = 0;
+    for (int track = 0; track < TRACKS; track++)
+      if ((die < 0 || track / 8 == die) && read_index[track] >= 0 && read_position[track] > 0) count++;
+    return count;
+  endfunction
 
   // Oldest pair of the track still to be read, once it is on tape
   function automatic int next_readable(int track);
@@ -780,6 +810,8 @@ module dibang_rwv_tb;
   longint      reset_idle_late  [$];
   int          ring_frames_dropped;
   int          ring_frames_cut;
+  longint      ring_reset_cycles [2];
+  int          ring_reset_reading;
 
   function automatic int frame_new(logic [15:0] header, logic [31:0] value, int length = 3);
     int id;
@@ -875,8 +907,13 @@ module dibang_rwv_tb;
       reset_release.push_back(-1);
       reset_idle_early.push_back(-1);
       reset_idle_late.push_back(-1);
+      ring_reset_cycles[0] = cycle;
+      ring_reset_reading   = reading_tracks();
     end
-    if (!ring_reset_level && rst_ring_n) reset_release[reset_release.size() - 1] = n;
+    if (!ring_reset_level && rst_ring_n) begin
+      reset_release[reset_release.size() - 1] = n;
+      ring_reset_cycles[1] = cycle;
+    end
     ring_reset_level = rst_ring_n;
 
     valid = 0;
@@ -1325,8 +1362,20 @@ module dibang_rwv_tb;
     reset_word  = word;
     reset_armed = 1;
     while (rst_core_n) @(posedge core_tick or negedge rst_core_n);
+    core_reset_from    = cycle;
+    core_reset_reading = reading_tracks();
     core_reset_hold(length);
+    core_reset_to    = cycle;
+    core_reset_track = present_track;
+    core_reset_index = present_index;
   endtask
+
+  // The reset as seen at the ports, and the word offered across it
+  function automatic string core_reset_text();
+    return $sformatf("core reset in cycles %0d to %0d with %0d tracks reading and word %0d of track %0d offered, taken in cycle %0d",
+                     core_reset_from, core_reset_to, core_reset_reading, reset_word, core_reset_track,
+                     pairs[core_reset_index].begin_cycle);
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Ending a phase and accounting
@@ -1419,6 +1468,38 @@ module dibang_rwv_tb;
     note($sformatf("pairs %0d, records %0d (cut %0d, unread %0d, disagree %0d), passes %0d",
                    pair_count, record_total, record_cut, record_unread, record_disagree, passes));
   endtask
+
+  // Totals of the run. A pair is misgraded when its record differs from the
+  // outcome that the bench expects, or when it expects a record and none came.
+  function automatic void summary();
+    int passed, failed, cut, unread, waiting, missing;
+    passed  = 0;
+    failed  = 0;
+    cut     = 0;
+    unread  = 0;
+    waiting = 0;
+    missing = 0;
+    for (int index = 0; index < pair_count; index++) begin
+      if (pairs[index].dropped) continue;
+      if (pairs[index].resolved) begin
+        if (pairs[index].seen_cause == 12'(1 << CAUSE_CUT))         cut++;
+        else if (pairs[index].seen_cause == 12'(1 << CAUSE_UNREAD)) unread++;
+        else                                                        failed++;
+      end else if (pairs[index].first_word > 0 && later_pair(index) < 0) begin
+        waiting++;
+      end else if (pairs[index].allowed[OUTCOME_NORMAL] && pairs[index].normal_cause == 0) begin
+        passed++;
+      end else begin
+        missing++;
+      end
+    end
+    note($sformatf("summary: die A %0d stops and %0d starts, die B %0d stops and %0d starts", stops_done[0],
+                   starts_done[0], stops_done[1], starts_done[1]));
+    note($sformatf("summary: %0d pairs graded (%0d passed, %0d failed, %0d CUT, %0d UNREAD), %0d partial pairs waiting",
+                   passed + failed + cut + unread, passed, failed, cut, unread, waiting));
+    note($sformatf("summary: %0d pairs misgraded (%0d records against the expected outcome, %0d pairs without their record)",
+                   record_misgraded + missing, record_misgraded, missing));
+  endfunction
 
   // Running, with no stop since the last one that the bench made
   task automatic expect_running();
@@ -1556,6 +1637,7 @@ module dibang_rwv_tb;
     record_unread   = 0;
     record_disagree = 0;
     last_record_cycle = 0;
+    record_misgraded  = 0;
     probes_read     = 0;
     probes_unread   = 0;
     probe_track     = '{-1, -1};
@@ -2207,6 +2289,8 @@ module dibang_rwv_tb;
         fail($sformatf("die %s restarted only %0d times within 50,000 core cycles", die_name(die),
                        starts_done[die] - 1));
     end
+    note($sformatf("records by cycle %0d: %0d CUT, %0d UNREAD, %0d others, %0d against the expected outcome",
+                   cycle, record_cut, record_unread, record_graded, record_misgraded));
     note($sformatf("stops: %0d random, %0d at bytes 470 to 479, %0d at a pair end (%0d seen inside the locator window)",
                    aim_count[AIM_RANDOM], aim_count[AIM_BYTES], aim_count[AIM_LOCATOR], locator_window_stops));
     note($sformatf("causes: %0d command, %0d lock, %0d clock; %0d stops with a reference pair in mid-transfer; probes %0d read, %0d unread",
@@ -2319,6 +2403,9 @@ module dibang_rwv_tb;
   task automatic ring_reset_case(int kind, int offset, int length);
     int          frame, first, second;
     logic [31:0] value;
+    longint      distance;
+    string       sent;
+    string       kind_name [3] = '{"a write to an unlisted address", "a read of ID", "a write for node 9"};
 
     case (kind)
       0:       frame = frame_new(header_of(1, REG_UNUSED), random_word());
@@ -2339,6 +2426,12 @@ module dibang_rwv_tb;
     if (frame_acked[first] && frame_read[first][16] != 1)
       fail($sformatf("STATUS acknowledged with SHADOW_VALID low: %08h", frame_read[first]));
     ring_read(REG_SYM_LIMIT, value);
+    distance = frame_first[first] - reset_release[reset_release.size() - 1];
+    if (distance < 0) sent = {beats(distance), " before"};
+    else              sent = {beats(distance), " after"};
+    note($sformatf("ring reset in cycles %0d to %0d at beat %0d of %s, %0d tracks reading; STATUS read sent %s the release %s, SYM_LIMIT write after it %s, SYM_LIMIT then reads %0d",
+                   ring_reset_cycles[0], ring_reset_cycles[1], offset, kind_name[kind], ring_reset_reading, sent,
+                   acknowledged(frame_acked[first]), acknowledged(frame_acked[second]), value));
     if (value != 2) fail($sformatf("SYM_LIMIT reads %0d after a ring reset", value));
   endtask
 
@@ -2712,11 +2805,39 @@ module dibang_rwv_tb;
     // Each read domain stopped as its reset. The probed start has references
     // ready, so byte 0 is offered at the first read edge after RUNNING shows.
     for (int die = 0; die < 2; die++) begin
+      longint stop_sent, stopped, running;
+      int     reading, first;
+      real    running_time;
+      string  outcome;
+
+      stop_sent = cycle;
+      reading   = reading_tracks(die);
       die_stop(die, STOP_COMMAND);
+      stopped = cycle;
       wait_cycles(200);
       tape_delay = 0.0;
       die_start_probed(die);
-      wait_cycles(1500);
+      running      = cycle;
+      running_time = $realtime;
+
+      // First byte taken after the domain reset
+      first = -1;
+      while (first < 0) begin
+        @(posedge core_tick);
+        for (int index = 0; index < pair_count; index++)
+          if (pairs[index].track / 8 == die && pairs[index].start_count >= 0 &&
+              pairs[index].start_time > running_time &&
+              (first < 0 || pairs[index].start_time < pairs[first].start_time))
+            first = index;
+      end
+      while (pairs[first].captured < PAIR_BYTES) @(posedge core_tick);
+      for (int k = 0; k < 300 && !pairs[first].resolved; k++) @(posedge core_tick);
+      if (pairs[first].resolved)               outcome = $sformatf("record %03h", pairs[first].seen_cause);
+      else if (pairs[first].normal_cause == 0) outcome = "passed";
+      else                                     outcome = "no record yet";
+      note($sformatf("domain reset of die %s: stop sent in cycle %0d with %0d tracks reading, STOPPED seen in cycle %0d, RUNNING seen in cycle %0d; byte 0 of track %0d pair %04h at the pins %0.0f ns later, %s",
+                     die_name(die), stop_sent, reading, stopped, running, pairs[first].track,
+                     pairs[first].number, pairs[first].start_time - running_time, outcome));
       tape_delay = 200.0;
     end
 
@@ -2751,9 +2872,10 @@ module dibang_rwv_tb;
     frame = frame_new(header_of(1, REG_SYM_LIMIT), 32'h9);
     ring_queue.push_front(frame);
     while (!frame_done[frame]) @(posedge ring_tick);
-    note($sformatf("ring write %0d beats after the core reset: %s", frame_first[frame] - release_edge,
-                   frame_acked[frame] ? "acknowledged" : "not acknowledged"));
     ring_read(REG_SYM_LIMIT, value);
+    note($sformatf("%s; SYM_LIMIT write %s after the release %s, SYM_LIMIT then reads %0d",
+                   core_reset_text(), beats(frame_first[frame] - release_edge), acknowledged(frame_acked[frame]),
+                   value));
     if (value != (frame_acked[frame] ? 9 : 2))
       fail($sformatf("SYM_LIMIT reads %0d after a write at the end of a core reset (%s)",
                      value, frame_acked[frame] ? "acknowledged" : "not acknowledged"));
@@ -2792,6 +2914,7 @@ module dibang_rwv_tb;
       die_start(0);
       die_start(1);
     join
+    note(core_reset_text());
     quiesce();
     account();
     expect_running();
@@ -2850,6 +2973,8 @@ module dibang_rwv_tb;
     ring_queue.push_front(frame);
     while (!frame_done[frame]) @(posedge ring_tick);
     ring_read(REG_SYM_LIMIT, value);
+    note($sformatf("%s; SYM_LIMIT write %s, SYM_LIMIT then reads %0d", core_reset_text(),
+                   acknowledged(frame_acked[frame]), value));
     if (value != (frame_acked[frame] ? 9 : 2))
       fail($sformatf("SYM_LIMIT reads %0d after a write at the end of a core reset (%s)",
                      value, frame_acked[frame] ? "acknowledged" : "not acknowledged"));
