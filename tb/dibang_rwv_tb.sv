@@ -28,6 +28,7 @@ module dibang_rwv_tb;
   localparam int  WRITE_DONE_BEATS  = 16;
   localparam int  ISOLATION_CYCLES  = 4;
   localparam int  CONTENDED_BOUND   = 44;
+  localparam int  HOLD_STRETCH      = 60;
 
   localparam logic [3:0]  NODE     = 4'h3;
   localparam logic [31:0] ID_VALUE = 32'h5257_0001;
@@ -142,7 +143,18 @@ module dibang_rwv_tb;
     $display("%t %s", $realtime, message);
   endfunction
 
+  function automatic string beats(longint count);
+    if (count == 1 || count == -1) return "1 beat";
+    return $sformatf("%0d beats", count < 0 ? -count : count);
+  endfunction
+
+  function automatic string acknowledged(bit acked);
+    if (acked) return "acknowledged";
+    return "not acknowledged";
+  endfunction
+
   task automatic finish_run();
+    summary();
     if (errors == 0) $display("BENCH PASS");
     else             $display("BENCH FAIL %0d errors, first: %s", errors, first_error);
     $finish;
@@ -160,7 +172,9 @@ module dibang_rwv_tb;
 
   longint cycle;
   real    core_next_rise;
+  bit     core_next_live;
   bit     core_held;
+  int     core_stretch;
   real    read_period   [2];
   real    read_phase    [2];
   bit     read_run      [2];
@@ -176,14 +190,16 @@ module dibang_rwv_tb;
   logic [1:0] read_tick;
 
   // Edges on an absolute grid, so that rounding to the time precision never
-  // accumulates into the period. A held clock skips its rising edges.
+  // accumulates into the period. A held clock skips its rising edges, and a
+  // stretched one keeps every core_stretch-th.
   task automatic core_clock();
     real start;
     start = $realtime + 0.731;
     for (longint j = 1; ; j++) begin
       core_next_rise = start + j * core_period;
+      core_next_live = j % core_stretch == 0;
       #(core_next_rise - $realtime);
-      if (!core_held) begin
+      if (!core_held && core_next_live) begin
         clk_core  = 1;
         core_tick = 1;
         cycle++;
@@ -249,7 +265,7 @@ module dibang_rwv_tb;
 
   // Core edges so far, counting one that falls at this very instant
   function automatic longint cycle_now();
-    if (core_next_rise <= $realtime + 0.0005 && core_tick == 0 && !core_held) return cycle + 1;
+    if (core_next_rise <= $realtime + 0.0005 && core_tick == 0 && !core_held && core_next_live) return cycle + 1;
     return cycle;
   endfunction
 
@@ -415,6 +431,11 @@ module dibang_rwv_tb;
   int     probe_track [2];
   bit     reset_armed;
   int     reset_word;
+  longint core_reset_from;
+  longint core_reset_to;
+  int     core_reset_reading;
+  int     core_reset_track;
+  int     core_reset_index;
 
   // Pairs of a track that are to be read back and are not yet fully read
   function automatic int pending_reads(int track, bit only_complete);
@@ -573,6 +594,7 @@ module dibang_rwv_tb;
   int     record_cut;
   int     record_unread;
   int     record_disagree;
+  int     record_misgraded;
   longint last_record_cycle;
 
   function automatic void record_take(logic [31:0] data, longint at);
@@ -600,18 +622,22 @@ module dibang_rwv_tb;
 
     if (cause[11:5] != 0 || cause == 0 ||
         (cause[4:3] != 0 && cause[2:0] != 0) || cause[4:3] == 2'b11) begin
+      record_misgraded++;
       fail($sformatf("malformed record %08h", data));
       return;
     end
     index = pair_find(track, number);
     if (index < 0) begin
+      record_misgraded++;
       fail($sformatf("record for track %0d pair %04h, which is not outstanding (cause %03h)",
                      track, number, cause));
       return;
     end
     problem = record_check(index, cause);
-    if (problem != "")
+    if (problem != "") begin
+      record_misgraded++;
       fail($sformatf("record for track %0d pair %04h at cycle %0d: %s", track, number, at, problem));
+    end
     pairs[index].resolved     = 1;
     pairs[index].seen_cause   = cause;
     pairs[index].record_cycle = at;
@@ -649,6 +675,15 @@ module dibang_rwv_tb;
   int     write_index   [TRACKS];
   int     read_scan     [TRACKS];
   bit     garbage       [TRACKS];
+
+  // Tracks with a pair being read back
+  function automatic int reading_tracks(int die = -1);
+    int count;
+    count = 0;
+    for (int track = 0; track < TRACKS; track++)
+      if ((die < 0 || track / 8 == die) && read_index[track] >= 0 && read_position[track] > 0) count++;
+    return count;
+  endfunction
 
   // Oldest pair of the track still to be read, once it is on tape
   function automatic int next_readable(int track);
@@ -775,6 +810,8 @@ module dibang_rwv_tb;
   longint      reset_idle_late  [$];
   int          ring_frames_dropped;
   int          ring_frames_cut;
+  longint      ring_reset_cycles [2];
+  int          ring_reset_reading;
 
   function automatic int frame_new(logic [15:0] header, logic [31:0] value, int length = 3);
     int id;
@@ -870,8 +907,13 @@ module dibang_rwv_tb;
       reset_release.push_back(-1);
       reset_idle_early.push_back(-1);
       reset_idle_late.push_back(-1);
+      ring_reset_cycles[0] = cycle;
+      ring_reset_reading   = reading_tracks();
     end
-    if (!ring_reset_level && rst_ring_n) reset_release[reset_release.size() - 1] = n;
+    if (!ring_reset_level && rst_ring_n) begin
+      reset_release[reset_release.size() - 1] = n;
+      ring_reset_cycles[1] = cycle;
+    end
     ring_reset_level = rst_ring_n;
 
     valid = 0;
@@ -1320,8 +1362,20 @@ module dibang_rwv_tb;
     reset_word  = word;
     reset_armed = 1;
     while (rst_core_n) @(posedge core_tick or negedge rst_core_n);
+    core_reset_from    = cycle;
+    core_reset_reading = reading_tracks();
     core_reset_hold(length);
+    core_reset_to    = cycle;
+    core_reset_track = present_track;
+    core_reset_index = present_index;
   endtask
+
+  // The reset as seen at the ports, and the word offered across it
+  function automatic string core_reset_text();
+    return $sformatf("core reset in cycles %0d to %0d with %0d tracks reading and word %0d of track %0d offered, taken in cycle %0d",
+                     core_reset_from, core_reset_to, core_reset_reading, reset_word, core_reset_track,
+                     pairs[core_reset_index].begin_cycle);
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Ending a phase and accounting
@@ -1415,6 +1469,38 @@ module dibang_rwv_tb;
                    pair_count, record_total, record_cut, record_unread, record_disagree, passes));
   endtask
 
+  // Totals of the run. A pair is misgraded when its record differs from the
+  // outcome that the bench expects, or when it expects a record and none came.
+  function automatic void summary();
+    int passed, failed, cut, unread, waiting, missing;
+    passed  = 0;
+    failed  = 0;
+    cut     = 0;
+    unread  = 0;
+    waiting = 0;
+    missing = 0;
+    for (int index = 0; index < pair_count; index++) begin
+      if (pairs[index].dropped) continue;
+      if (pairs[index].resolved) begin
+        if (pairs[index].seen_cause == 12'(1 << CAUSE_CUT))         cut++;
+        else if (pairs[index].seen_cause == 12'(1 << CAUSE_UNREAD)) unread++;
+        else                                                        failed++;
+      end else if (pairs[index].first_word > 0 && later_pair(index) < 0) begin
+        waiting++;
+      end else if (pairs[index].allowed[OUTCOME_NORMAL] && pairs[index].normal_cause == 0) begin
+        passed++;
+      end else begin
+        missing++;
+      end
+    end
+    note($sformatf("summary: die A %0d stops and %0d starts, die B %0d stops and %0d starts", stops_done[0],
+                   starts_done[0], stops_done[1], starts_done[1]));
+    note($sformatf("summary: %0d pairs graded (%0d passed, %0d failed, %0d CUT, %0d UNREAD), %0d partial pairs waiting",
+                   passed + failed + cut + unread, passed, failed, cut, unread, waiting));
+    note($sformatf("summary: %0d pairs misgraded (%0d records against the expected outcome, %0d pairs without their record)",
+                   record_misgraded + missing, record_misgraded, missing));
+  endfunction
+
   // Running, with no stop since the last one that the bench made
   task automatic expect_running();
     logic [31:0] status;
@@ -1507,6 +1593,8 @@ module dibang_rwv_tb;
     ring_tick       = 0;
     read_tick       = '0;
     core_held       = 0;
+    core_stretch    = 1;
+    core_next_live  = 1;
     test_mode       = test_name == "testclock";
     scan_en         = 0;
     scan_in         = '0;
@@ -1549,6 +1637,7 @@ module dibang_rwv_tb;
     record_unread   = 0;
     record_disagree = 0;
     last_record_cycle = 0;
+    record_misgraded  = 0;
     probes_read     = 0;
     probes_unread   = 0;
     probe_track     = '{-1, -1};
@@ -2200,6 +2289,8 @@ module dibang_rwv_tb;
         fail($sformatf("die %s restarted only %0d times within 50,000 core cycles", die_name(die),
                        starts_done[die] - 1));
     end
+    note($sformatf("records by cycle %0d: %0d CUT, %0d UNREAD, %0d others, %0d against the expected outcome",
+                   cycle, record_cut, record_unread, record_graded, record_misgraded));
     note($sformatf("stops: %0d random, %0d at bytes 470 to 479, %0d at a pair end (%0d seen inside the locator window)",
                    aim_count[AIM_RANDOM], aim_count[AIM_BYTES], aim_count[AIM_LOCATOR], locator_window_stops));
     note($sformatf("causes: %0d command, %0d lock, %0d clock; %0d stops with a reference pair in mid-transfer; probes %0d read, %0d unread",
@@ -2312,6 +2403,9 @@ module dibang_rwv_tb;
   task automatic ring_reset_case(int kind, int offset, int length);
     int          frame, first, second;
     logic [31:0] value;
+    longint      distance;
+    string       sent;
+    string       kind_name [3] = '{"a write to an unlisted address", "a read of ID", "a write for node 9"};
 
     case (kind)
       0:       frame = frame_new(header_of(1, REG_UNUSED), random_word());
@@ -2332,6 +2426,12 @@ module dibang_rwv_tb;
     if (frame_acked[first] && frame_read[first][16] != 1)
       fail($sformatf("STATUS acknowledged with SHADOW_VALID low: %08h", frame_read[first]));
     ring_read(REG_SYM_LIMIT, value);
+    distance = frame_first[first] - reset_release[reset_release.size() - 1];
+    if (distance < 0) sent = {beats(distance), " before"};
+    else              sent = {beats(distance), " after"};
+    note($sformatf("ring reset in cycles %0d to %0d at beat %0d of %s, %0d tracks reading; STATUS read sent %s the release %s, SYM_LIMIT write after it %s, SYM_LIMIT then reads %0d",
+                   ring_reset_cycles[0], ring_reset_cycles[1], offset, kind_name[kind], ring_reset_reading, sent,
+                   acknowledged(frame_acked[first]), acknowledged(frame_acked[second]), value));
     if (value != 2) fail($sformatf("SYM_LIMIT reads %0d after a ring reset", value));
   endtask
 
@@ -2580,29 +2680,52 @@ module dibang_rwv_tb;
     format_enable = 1;
   endtask
 
-  // A start taken while the read clock is held low. Once the clock resumes,
-  // two edges open the gate and two gated edges release the domain reset, so
+  // A start taken while the read clock is held. STATUS can't show STARTING
+  // within the 32 core cycles after which a held clock counts as lost, so the
+  // core clock keeps one edge in HOLD_STRETCH (one every 500 ns) during the
+  // hold, and the read clock runs again only once STATUS shows STARTING. Two
+  // edges then open the gate and two gated edges release the domain reset, so
   // bytes offered at the third and fourth edge must not be taken (interface
-  // specification, section 9). The lane's next pair is clean and must pass.
+  // specification, section 9). The lane's next pair has three errors in
+  // codeword 0 and must send its SYMBOLS record.
   task automatic start_with_clock_held(int die, int lane);
-    int     frame, track, first;
-    longint edges;
+    logic [31:0] status;
+    int          track, index, reads;
+    longint      held_from, held_for, resumed, edges;
 
     track = 8 * die + lane;
     quiesce();
     die_stop(die, STOP_COMMAND);
     restore_read_clock(die, READ_PERIOD);
     hold_die(die);
-    frame = frame_new(header_of(1, REG_CONTROL), die == 0 ? 32'h2 : 32'h8);
-    ring_queue.push_back(frame);
-    while (frame_end_time[frame] < 0.0) @(posedge core_tick);
 
-    // Held for 25 core cycles from the last edge, within the 32 of clock loss
+    // Hold, start, STARTING seen
+    core_stretch  = HOLD_STRETCH;
     read_run[die] = 0;
-    while (!read_parked[die]) @(posedge core_tick);
-    read_phase[die] = read_last_edge[die] + 25 * core_period - $realtime;
+    wait (read_parked[die]);
+    held_from = cycle;
+    ring_write_simple(REG_CONTROL, die == 0 ? 32'h2 : 32'h8);
+    reads = 0;
+    do begin
+      ring_read(REG_STATUS, status);
+      reads++;
+    end while (status_state(status, die) == 0 && status_cause(status, die) == STOP_COMMAND && reads < 40);
+    held_for     = cycle - held_from;
+    core_stretch = 1;
+    if (status_state(status, die) != 1) begin
+      fail($sformatf("start with the read clock held on die %s: STATUS %08h after %0d reads in %0d core cycles",
+                     die_name(die), status, reads, held_for));
+      restore_read_clock(die, READ_PERIOD);
+      die_start(die);
+      format_enable = 1;
+      return;
+    end
+
+    // Resume, with bytes at the third and fourth edge
+    read_phase[die] = random_range(1000, 20000) / 1000.0;
     read_run[die]   = 1;
-    edges = read_edges[die];
+    resumed = cycle;
+    edges   = read_edges[die];
     do begin
       @(posedge read_tick[die]);
       #0.5;
@@ -2613,25 +2736,25 @@ module dibang_rwv_tb;
       #0.5;
     end while (read_edges[die] < edges + 4);
     garbage[track] = 0;
+    release_die(die);
 
-    while (!frame_done[frame]) @(posedge core_tick);
-    if (!frame_acked[frame]) begin
-      fail("the start sent while the read clock was held was not acknowledged");
-      die_start(die);
-    end else begin
-      release_die(die);
-    end
-    plans[track].push_front(plan(PLAN_CLEAN));
-    first = track_pairs[track].size();
+    // First pair after the start, read and graded before any later stop
+    plans[track].push_front(plan(PLAN_SCATTER, 3, 0));
+    index = -1;
     format_enable = 1;
-
-    // Graded before any later stop can cut it
-    while (track_pairs[track].size() <= first || pairs[track_pairs[track][first]].captured < PAIR_BYTES)
+    while (index < 0) begin
       @(posedge core_tick);
-    wait_cycles(100);
-    note($sformatf("start with the read clock held on die %s: track %0d pair %04h %s", die_name(die), track,
-                   pairs[track_pairs[track][first]].number,
-                   pairs[track_pairs[track][first]].resolved ? "sent a record" : "passed"));
+      for (int i = track_pairs[track].size() - 1; i >= 0; i--)
+        if (pairs[track_pairs[track][i]].begin_cycle > resumed) index = track_pairs[track][i];
+    end
+    while (pairs[index].captured < PAIR_BYTES) @(posedge core_tick);
+    for (int k = 0; k < 300 && !pairs[index].resolved; k++) @(posedge core_tick);
+    if (!pairs[index].resolved)
+      fail($sformatf("track %0d pair %04h, the first after a start with the read clock held, sent no record",
+                     track, pairs[index].number));
+    note($sformatf("start with the read clock held on die %s: STARTING seen after %0d STATUS reads, %0d core cycles into the hold; clock resumed at cycle %0d with bytes at its third and fourth edge; track %0d pair %04h record %03h, expected %03h",
+                   die_name(die), reads, held_for, resumed, track, pairs[index].number, pairs[index].seen_cause,
+                   pairs[index].normal_cause));
   endtask
 
   task automatic test_resets();
@@ -2682,11 +2805,39 @@ module dibang_rwv_tb;
     // Each read domain stopped as its reset. The probed start has references
     // ready, so byte 0 is offered at the first read edge after RUNNING shows.
     for (int die = 0; die < 2; die++) begin
+      longint stop_sent, stopped, running;
+      int     reading, first;
+      real    running_time;
+      string  outcome;
+
+      stop_sent = cycle;
+      reading   = reading_tracks(die);
       die_stop(die, STOP_COMMAND);
+      stopped = cycle;
       wait_cycles(200);
       tape_delay = 0.0;
       die_start_probed(die);
-      wait_cycles(1500);
+      running      = cycle;
+      running_time = $realtime;
+
+      // First byte taken after the domain reset
+      first = -1;
+      while (first < 0) begin
+        @(posedge core_tick);
+        for (int index = 0; index < pair_count; index++)
+          if (pairs[index].track / 8 == die && pairs[index].start_count >= 0 &&
+              pairs[index].start_time > running_time &&
+              (first < 0 || pairs[index].start_time < pairs[first].start_time))
+            first = index;
+      end
+      while (pairs[first].captured < PAIR_BYTES) @(posedge core_tick);
+      for (int k = 0; k < 300 && !pairs[first].resolved; k++) @(posedge core_tick);
+      if (pairs[first].resolved)               outcome = $sformatf("record %03h", pairs[first].seen_cause);
+      else if (pairs[first].normal_cause == 0) outcome = "passed";
+      else                                     outcome = "no record yet";
+      note($sformatf("domain reset of die %s: stop sent in cycle %0d with %0d tracks reading, STOPPED seen in cycle %0d, RUNNING seen in cycle %0d; byte 0 of track %0d pair %04h at the pins %0.0f ns later, %s",
+                     die_name(die), stop_sent, reading, stopped, running, pairs[first].track,
+                     pairs[first].number, pairs[first].start_time - running_time, outcome));
       tape_delay = 200.0;
     end
 
@@ -2721,9 +2872,10 @@ module dibang_rwv_tb;
     frame = frame_new(header_of(1, REG_SYM_LIMIT), 32'h9);
     ring_queue.push_front(frame);
     while (!frame_done[frame]) @(posedge ring_tick);
-    note($sformatf("ring write %0d beats after the core reset: %s", frame_first[frame] - release_edge,
-                   frame_acked[frame] ? "acknowledged" : "not acknowledged"));
     ring_read(REG_SYM_LIMIT, value);
+    note($sformatf("%s; SYM_LIMIT write %s after the release %s, SYM_LIMIT then reads %0d",
+                   core_reset_text(), beats(frame_first[frame] - release_edge), acknowledged(frame_acked[frame]),
+                   value));
     if (value != (frame_acked[frame] ? 9 : 2))
       fail($sformatf("SYM_LIMIT reads %0d after a write at the end of a core reset (%s)",
                      value, frame_acked[frame] ? "acknowledged" : "not acknowledged"));
@@ -2762,6 +2914,7 @@ module dibang_rwv_tb;
       die_start(0);
       die_start(1);
     join
+    note(core_reset_text());
     quiesce();
     account();
     expect_running();
@@ -2820,6 +2973,8 @@ module dibang_rwv_tb;
     ring_queue.push_front(frame);
     while (!frame_done[frame]) @(posedge ring_tick);
     ring_read(REG_SYM_LIMIT, value);
+    note($sformatf("%s; SYM_LIMIT write %s, SYM_LIMIT then reads %0d", core_reset_text(),
+                   acknowledged(frame_acked[frame]), value));
     if (value != (frame_acked[frame] ? 9 : 2))
       fail($sformatf("SYM_LIMIT reads %0d after a write at the end of a core reset (%s)",
                      value, frame_acked[frame] ? "acknowledged" : "not acknowledged"));
