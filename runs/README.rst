@@ -31,6 +31,8 @@ bench_02       bench, mutants  n/a        n/a       n/a        n/a       n/a    
 shift_resets   GDS, timing     +0.97      0         +0.065     0         0      5.36 mm2, 53%       shift_resets_01.rst
 views_02       hand-off views  n/a        n/a       n/a        n/a       n/a    41 of 41 items      views_02.rst
 ir_coarse_01   power and IR    n/a        n/a       n/a        n/a       n/a    0.044%, 200 um      ir_coarse_01.rst
+bench_03       bench, mutants  n/a        n/a       n/a        n/a       n/a    29 of 30 mutants    bench_03.rst
+resets_01      bench, RTL      n/a        n/a       n/a        n/a       n/a    0 misgraded         resets_01.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 The hold misses of the placement runs are the SRAM data and address inputs
