@@ -417,7 +417,13 @@ Each timing model is written with only its own corner and mode loaded, and
 from constraints without ``set_driving_cell``, so that the chip's drivers are
 counted once. The models contain the block's clock insertion from the clock
 pins to its registers. In the func models clk_scan, ``scan_in``, ``scan_en``
-and ``test_mode`` carry no arcs. The PDK has no SRAM model at -40 C, so the
+and ``test_mode`` carry no arcs, and the resets carry recovery arcs only. The
+shift models carry clk_scan alone: setup and hold of ``scan_in``,
+clock-to-output of ``scan_out``, and recovery and removal of ``rst_core_n``
+and ``rst_ring_n``. ``scan_en`` and ``test_mode`` are held by case analysis
+in shift and carry no arcs. Every library has its own name, so a func and a
+shift model can be read in one session, but a chip run should read the models
+of one mode at a time. The PDK has no SRAM model at -40 C, so the
 fast models use the SRAM model at 1.32 V and -55 C beside the cells at -40 C.
 
 The PDK's extraction rules are nominal only. The slow and fast parasitics are
@@ -431,8 +437,10 @@ clock per corner.
 
 The target checks that every port agrees in direction and width between the
 netlist, the LEF and each timing model, that each model carries its corner's
-operating conditions, that each SPEF names the design, and that the fast
-clock-to-output is below the slow one.
+operating conditions and only its own mode's clocks, that each model reads
+back without a warning, that the shift models carry the arcs listed above,
+that each SPEF names the design, and that the fast clock-to-output is below
+the slow one in both modes.
 
 =====================
 9  Left to the Chip
