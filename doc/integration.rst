@@ -13,7 +13,7 @@ Dibang-RWV Integration Notes
 Dibang-RWV is delivered as one hard macro, ``dibang_rwv``, with eight SRAMs
 inside and no hierarchy below it. Sizes and pin regions in these notes are
 those of the layout settings. Pin positions, clock figures and the power
-figures are measured on the layout of sign-off run signoff_02, and every
+figures are measured on the layout of sign-off run signoff_03, and every
 figure names the run that gave it. The block is summarized in the following
 table.
 
@@ -44,7 +44,7 @@ logic it feeds. The read channels face their dies on the west and east, the
 formatter and the chip's core clock come from the south, and the register
 ring and the test controller reach the block from the north. The regions set
 by the layout are listed below in die coordinates. Every pin of the layout of
-signoff_02 lies inside its region.
+signoff_03 lies inside its region.
 
 =====  ============================  ==============================================
 Edge   Region (um)                   Pins
@@ -65,7 +65,7 @@ north  x 944.32 to 1,910.40          ring_in_*, ring_out_*, scan_in, scan_out
 ------------------
 
 The order of pins inside a region is chosen by the pin placer. The tables
-below are generated from the final DEF of sign-off run signoff_02 by
+below are generated from the final DEF of sign-off run signoff_03 by
 ``make pin-table``, and the same positions are in the LEF.
 
 .. include:: integration_pins.rst
@@ -81,15 +81,15 @@ Every functional clock passes a scan mux at its root, and the read clocks
 then pass a root gate. The clk_core and clk_ring trees also hold the
 test-enabled clock gates that synthesis infers for register groups. The trees
 measured by the project's clock report at the slow corner on extracted
-parasitics (sign-off run signoff_02) are given below.
+parasitics (sign-off run signoff_03) are given below.
 
 =========  ==============================  ======  ==============  =========
 Clock      Root and tree                   Sinks   Insertion (ns)  Skew (ns)
 =========  ==============================  ======  ==============  =========
-clk_core   scan mux, H trunk, 1,159 gates  11,312  1.98 to 2.34    0.36
-clk_rda    scan mux, root gate, trunk      2,321   1.34 to 1.40    0.06
-clk_rdb    scan mux, root gate, trunk      2,321   1.38 to 1.44    0.06
-clk_ring   scan mux, small tree, 26 gates  236     0.82 to 0.87    0.04
+clk_core   scan mux, H trunk, 1,159 gates  11,312  1.90 to 2.33    0.43
+clk_rda    scan mux, root gate, trunk      2,321   1.44 to 1.50    0.06
+clk_rdb    scan mux, root gate, trunk      2,321   1.40 to 1.47    0.08
+clk_ring   scan mux, small tree, 26 gates  236     0.90 to 0.93    0.03
 =========  ==============================  ======  ==============  =========
 
 The specification limits insertion to 2.7 ns on every functional clock, so
@@ -101,32 +101,33 @@ The clk_core sinks include the eight SRAMs.
 
 The chip balances its trees against the mean arrival of each clock at the
 block's registers. The arrivals measured by the sign-off clocks check (sign-off
-run signoff_02) are listed below, with the largest offset of a port register
+run signoff_03) are listed below, with the largest offset of a port register
 from the mean at the slow corner.
 
 =========  =====  =========  ============  =========  ===================
 Clock      Mode   Slow (ns)  Typical (ns)  Fast (ns)  Port registers (ns)
 =========  =====  =========  ============  =========  ===================
-clk_core   func   2.231      1.414         0.959      0.042
-clk_rda    func   1.324      0.849         0.584      0.017
-clk_rdb    func   1.388      0.885         0.602      0.032
-clk_ring   func   0.829      0.536         0.371      0.017
-clk_scan   shift  2.752      1.765         1.215      0.149
+clk_core   func   2.225      1.409         0.952      0.055
+clk_rda    func   1.414      0.898         0.610      0.016
+clk_rdb    func   1.396      0.887         0.600      0.019
+clk_ring   func   0.887      0.563         0.381      0.017
+clk_scan   shift  2.861      1.838         1.267      0.240
 =========  =====  =========  ============  =========  ===================
 
 The formatter and ring budgets of section 4 count from these mean arrivals.
 The chip's clk_core tap at the block pin must therefore lead the formatter's
-registers by the block's mean arrival, 2.231 ns at the slow corner. Where the
+registers by the block's mean arrival, 2.225 ns at the slow corner. Where the
 chip's tree and the block's insertion differ over the corners, the difference
 counts against the 3.3 ns budget. The timing models of section 8 contain the
 same insertion, and the constraints delivered with them begin with the mean
-arrival of every clock per corner (run views_01, within 0.01 ns of the figures
-above).
+arrival of every clock per corner.
 
 clk_scan reaches the four root muxes with matched arrival, so the registers
-behind them have mean arrivals of 2.59 to 2.80 ns at the slow corner (sign-off
-run signoff_02). The tester's scan and reset budgets count from the mean of
-2.752 ns.
+behind them have mean arrivals of 2.63 to 2.92 ns at the slow corner (clock
+report of the layout of signoff_03). The tester's scan and reset budgets count
+from the mean of 2.861 ns. Because the resets reach 11,942 registers in shift
+mode, every one of them is a port register there, and the farthest lies
+0.240 ns from the mean.
 
 The read-back data is timed against the forwarded clock at the block pin, so
 the read clocks need no balancing. The chip must route each read channel's
@@ -167,8 +168,8 @@ scan_out                    none      not sampled in func
 The read clocks are timed at 24.5 ns, the core clock at 8.333 ns and the ring
 clock at 40 ns. The wires from the asynchronous inputs to their synchronizers
 are bounded to one core cycle inside the block. Recovery and removal at every
-reset pin are met in func with at least +2.594 ns and +0.289 ns (sign-off run
-signoff_02). ``scan_out`` carries the chain ends in func and must not be used.
+reset pin are met in func with at least +2.365 ns and +0.350 ns over the three
+corners (sign-off run signoff_03). ``scan_out`` carries the chain ends in func and must not be used.
 
 4.2  Shift Mode
 ---------------
@@ -189,11 +190,22 @@ rst_core_n, rst_ring_n      clk_scan  mean arrival at the registers   0.0 to 20.
 fmt_*, ring_out_* outputs   none      not sampled in shift
 ==========================  ========  ==============================  ===============  ===============
 
-These budgets are those of the current constraints. Sign-off run signoff_02
-was made with 0 to 10 ns on the scan ports and with both resets held high in
-shift, so the shift figures at 20 ns and the recovery and removal of the
-resets in shift have not yet been through a sign-off run. Its shift setup and
-hold slack was at least +26.7 ns and +0.077 ns.
+Sign-off run signoff_03 meets these budgets at every corner. Its worst shift
+slacks are listed below (ns).
+
+=========================  ==========  ==========  ==========
+Check, shift mode          Slow        Typical     Fast
+=========================  ==========  ==========  ==========
+Setup                      +13.149     +15.414     +16.686
+Hold                       +0.278      +0.141      +0.065
+Recovery                   +12.066     +14.637     +16.119
+Removal                    +0.681      +0.399      +0.244
+=========================  ==========  ==========  ==========
+
+The worst setup path runs from ``rst_core_n`` to the enable of a read clock's
+root gate, the worst hold path from ``scan_in[0]`` to its first flop, and the
+worst removal from ``rst_ring_n`` to the first stage of the ring reset
+synchronizer.
 
 ========
 5  Power
