@@ -235,21 +235,19 @@ and the drop of the block below them add. The drop measured at the assumed
 pitch and at twice it, on the same layout and workload at the typical corner,
 is given below.
 
-==========  ======================  ================  ================  ===========================
+==========  ======================  ================  ================  ============
 Pitch (um)  Feed points (VDD, VSS)  VDD drop          VSS drop          Run
-==========  ======================  ================  ================  ===========================
-100         703, 722                0.042%, 0.503 mV  0.036%, 0.436 mV  signoff_02
-200         370, 342                0.044%, 0.533 mV  0.039%, 0.472 mV  ir_coarse_01, on the layout
-                                                                        of signoff_02
-==========  ======================  ================  ================  ===========================
+==========  ======================  ================  ================  ============
+100         703, 722                0.040%, 0.480 mV  0.049%, 0.593 mV  signoff_03
+200         370, 342                0.044%, 0.522 mV  0.051%, 0.615 mV  ir_coarse_02
+==========  ======================  ================  ================  ============
 
-The workload draws 63.86 mW (sign-off run signoff_02), about 53 mA from
-1.2 V. At either pitch the block takes less than 0.05% of the 3%, so the chip
-keeps more than 2.95% for its own grid down to the crossings. The drop hardly
+The workload draws 64.48 mW (sign-off run signoff_03), about 54 mA from
+1.2 V. At either pitch the block takes less than 0.06% of the 3%, so the chip
+keeps more than 2.94% for its own grid down to the crossings. The drop hardly
 depends on the pitch, because most of it lies below the TopMetal1 straps. A
 wider pitch than 200 um must be run again, with ``make ir-coarse`` and
-``IR_COARSE_PITCH`` set to the chip's pitch. The release layout is run again by
-the same target.
+``IR_COARSE_PITCH`` set to the chip's pitch.
 
 ==================
 6  Reset and Start
@@ -466,11 +464,11 @@ Item                  In the block                           Left to the chip
 TopMetal2             nothing, no fill                       the supply straps of section 5.1 and
                                                              all TopMetal2 fill over the block
 Decoupling            no decap cells, because they break     supply decoupling for the block's
-                      the kit's rule M1.b, so the rows hold  53 mA (typical workload)
+                      the kit's rule M1.b, so the rows hold  54 mA (typical workload)
                       plain filler
 Density fill          fill on Metal1 to TopMetal1 by the     the density check over the block,
                       kit's fill rules                       which the block's DRC did not make
-IR drop               below 0.05% of the 3% (section 5.2)    the drop of its grid to the crossings
+IR drop               below 0.06% of the 3% (section 5.2)    the drop of its grid to the crossings
 SRAM layout           merged into the GDS, black boxes in    DRC and LVS with the SRAM layouts
                       the block's DRC and LVS                in place
 Clock balancing       the block's own trees (section 3)      taps balanced to the mean arrivals

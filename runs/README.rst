@@ -33,6 +33,8 @@ views_02       hand-off views  n/a        n/a       n/a        n/a       n/a    
 ir_coarse_01   power and IR    n/a        n/a       n/a        n/a       n/a    0.044%, 200 um      ir_coarse_01.rst
 bench_03       bench, mutants  n/a        n/a       n/a        n/a       n/a    29 of 30 mutants    bench_03.rst
 resets_01      bench, RTL      n/a        n/a       n/a        n/a       n/a    0 misgraded         resets_01.rst
+signoff_03     sign-off        +0.97      0         +0.065     0         0      5.36 mm2, 53.3%     signoff_03.rst
+ir_coarse_02   power and IR    n/a        n/a       n/a        n/a       n/a    0.051%, 200 um      ir_coarse_02.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 The hold misses of the placement runs are the SRAM data and address inputs

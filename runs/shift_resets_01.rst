@@ -93,7 +93,7 @@ Figure                      signoff_02          shift_resets_01
 ==========================  ==================  ==================
 Setup, worst (ns)           +0.900              +0.975
 Hold, worst (ns)            +0.077              +0.065
-Recovery and removal, shift none timed          +12.07 and +0.244
+Recovery, removal, shift    none timed          +12.07 and +0.244
 Timed endpoints             79,912              91,833
 Excepted endpoints          1,260               1,240
 Exceptions                  16                  15
