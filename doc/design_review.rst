@@ -83,16 +83,16 @@ is added with the run that measured it.
 | DR-10 | A port buffer, the scan mux, a root gate and | medium   | clk_core has no root gate and runs on a      | insertion and skew script    |
 |       | a trunk of buf_16 at 200 um spacing put      |          | placed Metal5 and Metal4 trunk with 400 um   | after clock tree synthesis,  |
 |       | clk_core at about 2.80 ns at bank 3, over    |          | segments and a non-default rule, budget 2.5  | every functional clock.      |
-|       | the 2.7 ns limit.                            |          | ns. Read clocks are kept to about 1.8 ns so  | Layout of run signoff_02     |
-|       |                                              |          | that pin hold closes.                        | (measured): clk_core 1.98 to |
-|       |                                              |          |                                              | 2.34 ns with 0.36 ns of      |
+|       | the 2.7 ns limit.                            |          | ns. Read clocks are kept to about 1.8 ns so  | Layout of run signoff_03     |
+|       |                                              |          | that pin hold closes.                        | (measured): clk_core 1.90 to |
+|       |                                              |          |                                              | 2.33 ns with 0.43 ns of      |
 |       |                                              |          |                                              | skew, read clocks at most    |
-|       |                                              |          |                                              | 1.44 ns                      |
+|       |                                              |          |                                              | 1.50 ns                      |
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 | DR-11 | In shift mode clk_scan reached the ring      | medium   | clk_scan reaches the four root muxes with    | sign-off clocks check in     |
 |       | registers at about 1.4 ns and the core       |          | matched arrival.                             | shift mode. Layout of run    |
-|       | registers at about 3.4 ns, so the ring       |          |                                              | signoff_02 (measured): mean  |
-|       | chain's port registers sat 1.9 ns from the   |          |                                              | arrivals of 2.59 to 2.80 ns  |
+|       | registers at about 3.4 ns, so the ring       |          |                                              | signoff_03 (measured): mean  |
+|       | chain's port registers sat 1.9 ns from the   |          |                                              | arrivals of 2.63 to 2.92 ns  |
 |       | mean, over the 1.2 ns allowed.               |          |                                              | behind the four roots        |
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 | DR-12 | One chain per read domain held 1,200 flops   | medium   | Sixteen chains are shared so that the        | floorplan and scan check     |

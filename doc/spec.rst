@@ -534,8 +534,8 @@ of a read domain is that domain's reset.
 The core reset is released by one stage for the whole core, not by one stage
 per band and one for the centre as planned, because the buffered tree of a
 single stage meets recovery. The worst recovery slack is +1.41 ns as placed
-(placement run place_cg_04) and +2.59 ns at the slow corner on the final
-layout (sign-off run signoff_02, measured), where the sign-off slack check
+(placement run place_cg_04) and +2.37 ns at the slow corner on the final
+layout (sign-off run signoff_03, measured), where the sign-off slack check
 passed.
 
 The effect of each reset on its own is given in the following table. While the
@@ -718,21 +718,21 @@ hold at the pin registers close without delay cells. clk_ring is a small tree
 from its pin in the north centre. Registers on the formatter and ring ports
 are balanced to the mean arrival of their clock.
 
-The trees of the final layout (sign-off run signoff_02), measured at the slow
+The trees of the final layout (sign-off run signoff_03), measured at the slow
 corner on extracted parasitics, are given below.
 
 =========  ======  =================  ==========  ===================
 Clock      Sinks   Insertion (ns)     Skew (ns)   Limit (ns)
 =========  ======  =================  ==========  ===================
-clk_core   11,312  1.98 to 2.34       0.36        2.7 and 0.6
-clk_rda    2,321   1.34 to 1.40       0.06        2.7 and 0.6
-clk_rdb    2,321   1.38 to 1.44       0.06        2.7 and 0.6
-clk_ring   236     0.82 to 0.87       0.04        2.7 and 0.6
+clk_core   11,312  1.90 to 2.33       0.43        2.7 and 0.6
+clk_rda    2,321   1.44 to 1.50       0.06        2.7 and 0.6
+clk_rdb    2,321   1.40 to 1.47       0.08        2.7 and 0.6
+clk_ring   236     0.90 to 0.93       0.03        2.7 and 0.6
 =========  ======  =================  ==========  ===================
 
 The clk_core sinks include the eight SRAMs. In shift mode clk_scan reaches the
-registers behind the four root muxes with mean arrivals of 2.59 to 2.80 ns at
-the slow corner (sign-off run signoff_02, measured).
+registers behind the four root muxes with mean arrivals of 2.63 to 2.92 ns at
+the slow corner (sign-off run signoff_03, measured).
 
 8.5  Power Grid
 ---------------
@@ -826,8 +826,8 @@ Utilization as placed                        51.9%
 ===========================================  ==========================================
 
 The clock trees, hold repair and antenna diodes add about 0.075 mm2 after
-placement, and the final layout holds 81,971 cells of 1.658 mm2, 53.4% of
-the core (sign-off run signoff_02, measured).
+placement, and the final layout holds 80,482 cells of 1.657 mm2, 53.3% of
+the core (sign-off run signoff_03, measured).
 
 9.2  Throughput
 ---------------
@@ -869,16 +869,16 @@ Cycles per track byte               3.0         2.94      2.9408 (workload run) 
 Record latency, uncontended         13 cycles   12        12 (workload run)         1 cycle
 Record latency, contended           44 cycles   44        41 (instep run)           3 cycles
 Free FIFO entries at the peak       4           15        at least 18 (instep run)  14 entries
-clk_core insertion                  2.7 ns      2.5 ns    2.34 ns (signoff_02)      0.36 ns
-Read clock insertion                2.7 ns      1.8 ns    1.44 ns (signoff_02)      1.26 ns
-Utilization as placed               52%         52%       52.0% (signoff_02)        0 points
+clk_core insertion                  2.7 ns      2.5 ns    2.33 ns (signoff_03)      0.37 ns
+Read clock insertion                2.7 ns      1.8 ns    1.50 ns (signoff_03)      1.20 ns
+Utilization as placed               52%         52%       51.9% (signoff_03)        0.1 points
 ==================================  ==========  ========  ========================  ==========
 
 The testbench figures come from the workload and instep runs of the sign-off
 bench check (run bench_final). The instep run reads core-side peaks of 11
 and 12 bytes in PEAK_FILL, so the write side saw at most 14 of 32 entries in
-use. The signoff_02 figures are measured on the final layout of sign-off run
-signoff_02, the utilization on its placed layout by the floorplan check.
+use. The signoff_03 figures are measured on the final layout of sign-off run
+signoff_03, the utilization on its placed layout by the floorplan check.
 
 9.4  Parameters
 ---------------

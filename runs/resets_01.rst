@@ -111,12 +111,38 @@ The lines of the resets run are these:
    340403.8 ns start with the read clock held on die A: STARTING seen after 12 STATUS reads, 11 core cycles into the hold; clock resumed at cycle 37245 with bytes at its third and fourth edge; track 2 pair 5b8d record 001, expected 001
    435323.2 ns core reset in cycles 50873 to 50879 with 16 tracks reading and word 23 of track 8 offered, taken in cycle 50882; SYM_LIMIT write 1 beat after the release not acknowledged, SYM_LIMIT then reads 2
 
+==================================
+4  Synthesized and Final Netlists
+==================================
+
+The gate-level check of release run release_1_0 (commit 4a1bdab) ran the same
+bench on the synthesized netlist and on the final netlist of the release
+layout, each run from three random start states (seeds 1 to 3) and from all
+ones. The runs that ended with ``BENCH PASS`` are counted below.
+
+============  =========  =========  =========
+Netlist       restart    resets     ringreset
+============  =========  =========  =========
+Synthesized   4 of 4     4 of 4     4 of 4
+Final         4 of 4     4 of 4     4 of 4
+============  =========  =========  =========
+
+The seed 1 runs on the final netlist printed the same figures as the RTL
+above, among them these lines:
+
+.. code-block:: text
+
+    374603.2 ns records by cycle 44954: 277 CUT, 354 UNREAD, 30 others, 0 against the expected outcome
+    554403.2 ns summary: 0 pairs misgraded (0 records against the expected outcome, 0 pairs without their record)
+    435323.2 ns core reset in cycles 50873 to 50879 with 16 tracks reading and word 23 of track 8 offered, taken in cycle 50882; SYM_LIMIT write 1 beat after the release not acknowledged, SYM_LIMIT then reads 2
+
+The netlists were run by the gate-level check of the sign-off command, in
+Verilator.
+
 =================
-4  Not Covered
+5  Not Covered
 =================
 
-The runs on the synthesized and final netlists are not part of this record.
-Their results will come from the gate-level check of the release sign-off
-run. Every figure here is from seed 1 on the RTL. The core and ring resets
+Every figure of sections 2 and 3 is from seed 1. The core and ring resets
 are each applied once in mid-traffic in the resets run, and the domain resets
 twice per die.
