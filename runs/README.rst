@@ -35,6 +35,7 @@ bench_03       bench, mutants  n/a        n/a       n/a        n/a       n/a    
 resets_01      bench, RTL      n/a        n/a       n/a        n/a       n/a    0 misgraded         resets_01.rst
 signoff_03     sign-off        +0.97      0         +0.065     0         0      5.36 mm2, 53.3%     signoff_03.rst
 ir_coarse_02   power and IR    n/a        n/a       n/a        n/a       n/a    0.051%, 200 um      ir_coarse_02.rst
+release_1_0    release         +0.97      0         +0.065     0         0      5.36 mm2, 53.3%     release_1_0.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 The hold misses of the placement runs are the SRAM data and address inputs
