@@ -10,6 +10,7 @@ module rwv_async_fifo #(
   input  logic                      wr_rst_n,
   input  logic                      wr_valid,
   input  logic [7:0]                wr_data,
+  input  logic                      wr_test_enable,
   output logic                      wr_overflow,
 
   // Read side
@@ -78,11 +79,30 @@ module rwv_async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) begin
-      storage <= '0;
-    end else if (wr_take) begin
-      storage[wr_binary[ADDR_BITS-1:0]] <= wr_data;
+  // Storage entries
+  // Each entry is clocked through its own gate, opened only for the write
+  // that targets it, so the storage bits carry no enable logic. The reset
+  // stays, because the head byte is loaded in every core cycle and an entry
+  // that was never written would otherwise read as X in four-state runs.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_select;
+    logic entry_clk;
+
+    assign entry_select = wr_take && (wr_binary[ADDR_BITS-1:0] == ADDR_BITS'(e));
+
+    rwv_clock_gate u_gate (
+      .clk_in      (wr_clk),
+      .enable      (entry_select),
+      .test_enable (wr_test_enable),
+      .clk_out     (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge wr_rst_n) begin
+      if (!wr_rst_n) begin
+        storage[e] <= '0;
+      end else begin
+        storage[e] <= wr_data;
+      end
     end
   end
 

@@ -138,20 +138,21 @@ module rwv_front_end #(
 
   for (genvar t = 0; t < LANES; t++) begin : g_lane
     rwv_async_fifo #(
-      .DEPTH (FIFO_DEPTH)
+      .DEPTH          (FIFO_DEPTH)
     ) u_fifo (
-      .wr_clk      (clk_rd_gated),
-      .wr_rst_n    (domain_rst_n),
-      .wr_valid    (pin_valid[t]),
-      .wr_data     (pin_data[8*t +: 8]),
-      .wr_overflow (lane_overflow[t]),
-      .rd_clk      (clk),
-      .rd_rst_n    (rst_n),
-      .rd_clear    (fifo_clear),
-      .rd_pop      (pop[t]),
-      .rd_data     (head_data[t]),
-      .rd_valid    (head_valid[t]),
-      .rd_fill     (lane_fill[t])
+      .wr_clk         (clk_rd_gated),
+      .wr_rst_n       (domain_rst_n),
+      .wr_valid       (pin_valid[t]),
+      .wr_data        (pin_data[8*t +: 8]),
+      .wr_test_enable (scan_en),
+      .wr_overflow    (lane_overflow[t]),
+      .rd_clk         (clk),
+      .rd_rst_n       (rst_n),
+      .rd_clear       (fifo_clear),
+      .rd_pop         (pop[t]),
+      .rd_data        (head_data[t]),
+      .rd_valid       (head_valid[t]),
+      .rd_fill        (lane_fill[t])
     );
 
     assign fill[t] = 6'(lane_fill[t]);
