@@ -93,3 +93,11 @@ set_io_pin_constraint -pin_names {clk_ring rst_ring_n clk_scan test_mode scan_en
     -region top:[span [expr {$centre - 30}] [expr {$centre + 30}]]
 set_io_pin_constraint -pin_names [concat [ports $block ring_*] [ports $block scan_in*] [ports $block scan_out*]] \
     -region top:[span $west_edge $east_edge]
+
+# -----------------------------------------------------------------------------
+# Released outline
+# -----------------------------------------------------------------------------
+# A new release must drop into the chip in place of the last, so every signal
+# pin is fixed where the released layout has it. The regions above place only
+# a pin that the file leaves out.
+source [file join [file dirname [info script]] pins_release.tcl]
