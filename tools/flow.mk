@@ -158,7 +158,7 @@ define layout_stage
 	touch $(RUN_DIR)/stage_$(1)
 endef
 
-PLACE_HOOKS = flow/macros.tcl flow/pdn.tcl flow/pins.tcl flow/tracks.tcl flow/scan_swap.tcl \
+PLACE_HOOKS = flow/macros.tcl flow/pdn.tcl flow/pins.tcl flow/pins_release.tcl flow/tracks.tcl flow/scan_swap.tcl \
               flow/scan_stitch.tcl flow/place_checks.tcl constraints/dibang_rwv.sdc
 
 $(RUN_DIR)/stage_place: $(PLACE_HOOKS)
