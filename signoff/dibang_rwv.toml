@@ -6,16 +6,19 @@ include = ["signoff/dibang_rwv.limits.toml", "$power_sources"]
 design  = "design.json"
 
 # The feed points follow the chip's TopMetal2 pitch, and a run at another pitch
-# names its own file with -D power_sources=FILE.
+# names its own file with -D power_sources=FILE. A run on an earlier stage of
+# the layout, such as the goals on a first placement, names its DEF with
+# -D layout_def=FILE.
 [vars]
 power_sources = "signoff/power_sources.toml"
+layout_def    = "build/flow/signoff/results/6_final.def"
 
 # -----------------------------------------------------------------------------
 # Built files
 # -----------------------------------------------------------------------------
 [files]
 synth = "build/flow/signoff/results/1_2_yosys.v"
-def   = "build/flow/signoff/results/6_final.def"
+def   = "$layout_def"
 gds   = "build/flow/signoff/results/6_final.gds"
 
 # -----------------------------------------------------------------------------
@@ -102,3 +105,11 @@ from   = ["g_die[*].u_front_end.*", "u_ring_node.*"]
 to     = ["scan_out"]
 modes  = ["func"]
 reason = "chain ends reach scan_out, which is read only in shift mode, where every chain is clocked by clk_scan"
+
+# -----------------------------------------------------------------------------
+# Goals of the design
+# -----------------------------------------------------------------------------
+# Workload power at typical with the FIFO storage behind entry gates
+[[goal]]
+figure = "power_mw"
+max    = 61.0
