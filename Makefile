@@ -26,6 +26,7 @@ help:
 	@echo "make ir-coarse   power and IR drop of the release layout with the feed at twice its pitch"
 	@echo "make readme-picture, make pin-table  README picture and pin table of the release layout"
 	@echo "make views       hand-off views of the routed layout in build/views, checked"
+	@echo "make released-views, make dropin-check  views of the last release, and its abstract against the new one"
 
 # -----------------------------------------------------------------------------
 # Models
@@ -82,12 +83,43 @@ signoff-record:
 	signoff run $(SIGNOFF_CONFIG) --only $(RECORD_CHECKS) --record --out $(SIGNOFF_OUT)/record
 
 # Release: every bench run in four states on the RTL, then the whole flow,
-# scan shift, views and sign-off with the release bars.
+# scan shift, views and sign-off with the release bars, and the abstract
+# against that of the last release.
 RELEASE_TESTS = workload restart instep errors resets ringreset backpressure xcheck testclock
 
 release:
 	$(MAKE) --no-print-directory sim-four-state SIM_TESTS="$(RELEASE_TESTS)" SIM_BUILD=build/sim_release
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory released-views dropin-check
+
+# -----------------------------------------------------------------------------
+# Drop-in against the last release
+# -----------------------------------------------------------------------------
+# A release keeps the outline, pins, supply straps and obstructions of the one
+# before, so its abstract is compared with the released one. released-views
+# builds that from its tag in a worktree of its own.
+RELEASED_TAG ?= release-1.0
+RELEASED_DIR  = build/$(RELEASED_TAG)
+RELEASED_LEF ?= $(RELEASED_DIR)/build/views/dibang_rwv.lef
+DROPIN_CASE_FAILS = pin_names pin_shapes obstructions
+.PHONY: released-views dropin-check dropin-case
+
+released-views:
+	test -d $(RELEASED_DIR) || git worktree add --detach $(RELEASED_DIR) $(RELEASED_TAG)
+	$(MAKE) -C $(RELEASED_DIR) --no-print-directory signoff-layout views
+
+dropin-check:
+	python3 scripts/compare_lef.py $(RELEASED_LEF) build/views/dibang_rwv.lef
+
+# The comparison must fail on a damaged copy, on exactly the planted items.
+dropin-case:
+	mkdir -p build/dropin_case
+	tests/cases/lef_bad/damage.sh $(RELEASED_LEF) build/dropin_case/dibang_rwv.lef
+	! python3 scripts/compare_lef.py $(RELEASED_LEF) build/dropin_case/dibang_rwv.lef > build/dropin_case/compare.log
+	cat build/dropin_case/compare.log
+	failed="$$(awk '$$1 == "FAIL" && $$2 != "lef" { print $$2 }' build/dropin_case/compare.log | sort)"; \
+	planted="$$(printf '%s\n' $(DROPIN_CASE_FAILS) | sort)"; \
+	test "$$failed" = "$$planted" || { echo "dropin-case: failed items differ from the planted faults"; exit 1; }
 
 # README picture of the release layout
 README_PICTURE = build/readme/layout.png
