@@ -79,6 +79,23 @@ module rwv_async_fifo #(
     end
   end
 
+  // Write data by group of eight entries
+  // Only the group that the write pointer is in sees the write data, and the
+  // others see zero. A gated entry holds its clock low, which leaves the
+  // master latch of its scan flops open, so a D pin that followed every beat
+  // would draw most of the storage's power.
+  localparam int GROUPS     = DEPTH / 8;
+  localparam int GROUP_BITS = ADDR_BITS - 3;
+
+  logic [GROUPS-1:0][7:0] group_data;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic group_select;
+
+    assign group_select  = wr_binary[ADDR_BITS-1:3] == GROUP_BITS'(g);
+    assign group_data[g] = wr_data & {8{group_select}};
+  end
+
   // Storage entries
   // Each entry is clocked through its own gate, opened only for the write
   // that targets it, so the storage bits carry no enable logic. The reset
@@ -101,7 +118,7 @@ module rwv_async_fifo #(
       if (!wr_rst_n) begin
         storage[e] <= '0;
       end else begin
-        storage[e] <= wr_data;
+        storage[e] <= group_data[e / 8];
       end
     end
   end
