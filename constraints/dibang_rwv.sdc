@@ -195,6 +195,12 @@ if {$shift} {
 if {$::constraint_mode eq "flow"} {
     set_input_delay  {*}$scan_outside -min  0.0 [get_ports scan_en]
     set_input_delay  {*}$scan_outside -max 10.0 [get_ports scan_en]
+
+    # The first register of a chain can sit behind an entry gate of the FIFO
+    # storage, whose clock arrives late, and routing and sign-off's own
+    # extraction took up to 0.19 ns of the repaired hold there. The flow
+    # therefore repairs the scan inputs against an earlier arrival.
+    set_input_delay  {*}$scan_outside -min -0.2 $scan_inputs
 }
 
 # Outputs that nothing samples in a mode are given a clock only so that every
