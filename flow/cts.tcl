@@ -90,6 +90,20 @@ set ::trunk_segment [to_dbu $::env(RWV_CLOCK_TRUNK_SEGMENT)]
 set ::trunk_cells   {}
 set ::trunk_nets    {}
 
+# A new release keeps the trunks of the released layout. Each buffer of the
+# file is placed where that layout has it and stays there, and each run keeps
+# its number of buffers. Without the file the trunks follow the sinks.
+set ::released_trunks {}
+set released_file [file join [file dirname [info script]] trunks_release.tcl]
+if {[file exists $released_file]} {
+    source $released_file
+}
+
+proc released_count {prefix computed} {
+    set count [llength [lsearch -all -regexp [dict keys $::released_trunks] "^${prefix}_\\d+\$"]]
+    expr {$count > 0 ? $count : $computed}
+}
+
 proc trunk_buffer {name x y input_net} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $::trunk_master $name]
@@ -99,6 +113,12 @@ proc trunk_buffer {name x y input_net} {
     [$inst findITerm X] connect $net
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
+    if {[dict exists $::released_trunks $name]} {
+        lassign [dict get $::released_trunks $name] released_x released_y orientation
+        $inst setOrient $orientation
+        $inst setLocation [to_dbu $released_x] [to_dbu $released_y]
+        $inst setPlacementStatus FIRM
+    }
     lappend ::trunk_cells $inst
     lappend ::trunk_nets  $net
     return $net
@@ -175,6 +195,9 @@ set leg_count 1
 foreach quadrant $quadrants {
     set leg_count [expr {max($leg_count, [segments [expr {[lindex [dict get $taps $quadrant] 1] - $centre_y}]])}]
 }
+set stem_count [released_count clock_trunk_stem $stem_count]
+set arm_count  [released_count clock_trunk_west $arm_count]
+set leg_count  [released_count clock_tap_south_west $leg_count]
 
 $root_net setSigType CLOCK
 foreach iterm [loads $root_net] {
@@ -228,6 +251,7 @@ foreach port {clk_rda clk_rdb} prefix {clock_rda clock_rdb} {
         lassign [centre_of $iterms] x y
         set leg_count [expr {max($leg_count, [segments [expr {abs($x - $gate_x) + abs($y - $gate_y)}]])}]
     }
+    set leg_count [released_count ${prefix}_south $leg_count]
 
     $gated_net setSigType CLOCK
     foreach iterm [loads $gated_net] {
