@@ -165,7 +165,7 @@ $(RUN_DIR)/stage_place: $(PLACE_HOOKS)
 	test -f $(SYNTH_NETLIST) || $(MAKE) -f tools/flow.mk synth
 	$(call layout_stage,place,do-yosys do-1_synth do-floorplan do-place)
 
-$(RUN_DIR)/stage_cts: $(RUN_DIR)/stage_place flow/cts.tcl flow/post_cts.tcl
+$(RUN_DIR)/stage_cts: $(RUN_DIR)/stage_place flow/cts.tcl flow/trunks_release.tcl flow/post_cts.tcl
 	$(call layout_stage,cts,CTS_ARGS="$(LAYOUT_CTS_ARGS)" do-cts)
 
 $(RUN_DIR)/stage_grt: $(RUN_DIR)/stage_cts flow/global_route.tcl
