@@ -16,9 +16,10 @@ timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. Cases DR-1 to DR-12 come from the first pass over
 the plan and R2-1 to R2-6 from a second pass. Cases PM-1 and PM-2 were found
 later by the protocol models, in the slot and grading rules of the
-specification (Dibang-RWV Protocol Models, section 4). Every case held for the
-plan or the specification as it then stood, and each was fixed or settled in
-the specification. No fix eases a requirement.
+specification (Dibang-RWV Protocol Models, section 4). Cases R11-1 to R11-3
+come from the review of the release 1.1 change, which gates the FIFO storage.
+Every case held for the plan or the specification as it then stood, and each
+was fixed or settled in the specification. No fix eases a requirement.
 
 The cases, their fixes and the runs that cover them are listed in the
 following table. Where the built block gives a figure for a case, the figure
@@ -150,3 +151,25 @@ is added with the run that measured it.
 |       | overwrote the results of the pair being      |          |                                              | next on every track, grading |
 |       | graded.                                      |          |                                              | pipeline model               |
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| R11-1 | The first draft of release 1.1 shrank the    | high     | Release 1.1 keeps the release 1.0 outline,   | goals on the first placement |
+|       | outline to 52% after the change, which the   |          | pins, straps and trunks. Utilization falls   | (run gate_01), floorplan     |
+|       | locked die area does not allow, and which    |          | to about 51% as placed, inside 52% +- 2.     | check in CI, make            |
+|       | would move the feed points and the chip's    |          | Every signal pin is fixed at its release 1.0 | dropin-check in the release  |
+|       | abstract.                                    |          | position.                                    | run                          |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| R11-2 | The power target had no margin over the      | medium   | Targets of at most 2.5 mW for the storage    | power check before (run      |
+|       | D-pin power that gating leaves, and its      |          | with its gates and at most 61.0 mW for the   | power_01) and after (runs    |
+|       | baseline mixed two runs.                     |          | workload, each before and after from one     | gate_01, gate_02 and the     |
+|       |                                              |          | run's by-instance report.                    | release run)                 |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| R11-3 | Without its reset, an unwritten storage      | low      | The storage keeps its reset.                 | nine four-state runs and the |
+|       | entry would be unknown at the track's byte   |          |                                              | gate-level runs of both      |
+|       | register, which loads the FIFO head in every |          |                                              | netlists in the release run  |
+|       | core cycle.                                  |          |                                              |                              |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+
+The review of the change also asked for two figures that the release 1.0
+records did not give: the clock slew below an entry gate at the slow corner,
+and hold from the pin registers into the storage in both modes at the fast
+corner. Both are given in run gate_01, and for the release layout in run
+release_1_1.

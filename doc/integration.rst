@@ -11,9 +11,9 @@ Dibang-RWV Integration Notes
 ========
 
 Dibang-RWV is delivered as one hard macro, ``dibang_rwv``, with eight SRAMs
-inside and no hierarchy below it. Sizes and pin regions in these notes are
-those of the layout settings. Pin positions, clock figures and the power
-figures are measured on the layout of sign-off run signoff_03, and every
+inside and no hierarchy below it. These notes describe release 1.1. Sizes and
+pin regions are those of the layout settings. Pin positions, clock figures
+and the power figures are measured on the release 1.1 layout, and every
 figure names the run that gave it. The block is summarized in the following
 table.
 
@@ -31,6 +31,18 @@ Modes                      func and shift
 Routing inside the block   Metal1 to Metal5, TopMetal1 for supplies only
 Free for the chip          TopMetal2 over the whole block
 =========================  ===================================================
+
+Release 1.1 is a drop-in replacement for release 1.0. It clocks the FIFO
+storage of the read domains through entry gates and draws less power, and
+its die, core, SRAM positions, keep-outs, signal pins, supply straps,
+obstructions and clock trunks are those of release 1.0. The release run
+compares the LEF abstract of release 1.1 with that of release 1.0
+(``make dropin-check``), and the outline, every pin with its shapes, layer,
+direction and use, the supply straps and the obstructions are equal. Only the
+antenna figures of the pins differ, because they follow the wiring inside.
+The pin table and the TopMetal2 feed points written from the release 1.1
+layout equal those of release 1.0. A chip that holds release 1.0 takes release
+1.1 with its new timing models and netlist, and keeps its floorplan.
 
 =======
 2  Pins
@@ -64,8 +76,10 @@ north  x 944.32 to 1,910.40          ring_in_*, ring_out_*, scan_in, scan_out
 2.2  Pin Positions
 ------------------
 
-The order of pins inside a region is chosen by the pin placer. The tables
-below are generated from the final DEF of sign-off run signoff_03 by
+In release 1.0 the order of pins inside a region was chosen by the pin
+placer. Release 1.1 fixes every signal pin at its release 1.0 position, from
+place_pin commands generated from the release 1.0 layout, so the positions
+hold for both releases. The tables below are generated from the final DEF by
 ``make pin-table``, and the same positions are in the LEF.
 
 .. include:: integration_pins.rst
@@ -79,18 +93,20 @@ below are generated from the final DEF of sign-off run signoff_03 by
 
 Every functional clock passes a scan mux at its root, and the read clocks
 then pass a root gate. The clk_core and clk_ring trees also hold the
-test-enabled clock gates that synthesis infers for register groups. The trees
+test-enabled clock gates that synthesis infers for register groups, and each
+read clock tree holds the 256 entry gates of its FIFO storage. The trees
 measured by the project's clock report at the slow corner on extracted
-parasitics (sign-off run signoff_03) are given below.
+parasitics (release 1.1 layout, layout r11_04 of run gate_02) are given
+below.
 
-=========  ==============================  ======  ==============  =========
-Clock      Root and tree                   Sinks   Insertion (ns)  Skew (ns)
-=========  ==============================  ======  ==============  =========
-clk_core   scan mux, H trunk, 1,159 gates  11,312  1.90 to 2.33    0.43
-clk_rda    scan mux, root gate, trunk      2,321   1.44 to 1.50    0.06
-clk_rdb    scan mux, root gate, trunk      2,321   1.40 to 1.47    0.08
-clk_ring   scan mux, small tree, 26 gates  236     0.90 to 0.93    0.03
-=========  ==============================  ======  ==============  =========
+=========  ======================================  ======  ==============  =========
+Clock      Root and tree                           Sinks   Insertion (ns)  Skew (ns)
+=========  ======================================  ======  ==============  =========
+clk_core   scan mux, H trunk, 1,159 gates          11,312  1.88 to 2.22    0.34
+clk_rda    scan mux, root gate, trunk, 256 gates   2,321   1.55 to 1.63    0.09
+clk_rdb    scan mux, root gate, trunk, 256 gates   2,321   1.65 to 1.71    0.06
+clk_ring   scan mux, small tree, 26 gates          236     0.98 to 1.03    0.05
+=========  ======================================  ======  ==============  =========
 
 The specification limits insertion to 2.7 ns on every functional clock, so
 that the block matches its neighbours, and skew within a domain to 0.6 ns.
@@ -100,34 +116,36 @@ The clk_core sinks include the eight SRAMs.
 -------------------------------
 
 The chip balances its trees against the mean arrival of each clock at the
-block's registers. The arrivals measured by the sign-off clocks check (sign-off
-run signoff_03) are listed below, with the largest offset of a port register
-from the mean at the slow corner.
+block's registers. The arrivals measured by the sign-off clocks check on the
+release 1.1 layout (layout r11_04, run gate_02) are listed below, with the
+largest offset of a port register from the mean at the slow corner. A chip
+that balanced its trees to release 1.0 must balance them again, because the
+arrivals moved by up to 0.35 ns.
 
 =========  =====  =========  ============  =========  ===================
 Clock      Mode   Slow (ns)  Typical (ns)  Fast (ns)  Port registers (ns)
 =========  =====  =========  ============  =========  ===================
-clk_core   func   2.225      1.409         0.952      0.055
-clk_rda    func   1.414      0.898         0.610      0.016
-clk_rdb    func   1.396      0.887         0.600      0.019
-clk_ring   func   0.887      0.563         0.381      0.017
-clk_scan   shift  2.861      1.838         1.267      0.240
+clk_core   func   2.112      1.335         0.902      0.033
+clk_rda    func   1.544      0.985         0.669      0.034
+clk_rdb    func   1.630      1.034         0.699      0.025
+clk_ring   func   1.002      0.653         0.453      0.022
+clk_scan   shift  2.507      1.616         1.120      0.250
 =========  =====  =========  ============  =========  ===================
 
 The formatter and ring budgets of section 4 count from these mean arrivals.
 The chip's clk_core tap at the block pin must therefore lead the formatter's
-registers by the block's mean arrival, 2.225 ns at the slow corner. Where the
+registers by the block's mean arrival, 2.112 ns at the slow corner. Where the
 chip's tree and the block's insertion differ over the corners, the difference
 counts against the 3.3 ns budget. The timing models of section 8 contain the
 same insertion, and the constraints delivered with them begin with the mean
 arrival of every clock per corner.
 
 clk_scan reaches the four root muxes with matched arrival, so the registers
-behind them have mean arrivals of 2.63 to 2.92 ns at the slow corner (clock
-report of the layout of signoff_03). The tester's scan and reset budgets count
-from the mean of 2.861 ns. Because the resets reach 11,942 registers in shift
-mode, every one of them is a port register there, and the farthest lies
-0.240 ns from the mean.
+behind them have mean arrivals of 2.27 to 2.53 ns at the slow corner (clock
+report of layout r11_04). The tester's scan and reset budgets count from the
+mean of 2.507 ns. Because the resets reach 11,944 registers in shift mode,
+every one of them is a port register there, and the farthest lies 0.250 ns
+from the mean.
 
 The read-back data is timed against the forwarded clock at the block pin, so
 the read clocks need no balancing. The chip must route each read channel's
@@ -168,8 +186,8 @@ scan_out                    none      not sampled in func
 The read clocks are timed at 24.5 ns, the core clock at 8.333 ns and the ring
 clock at 40 ns. The wires from the asynchronous inputs to their synchronizers
 are bounded to one core cycle inside the block. Recovery and removal at every
-reset pin are met in func with at least +2.365 ns and +0.350 ns over the three
-corners (sign-off run signoff_03). ``scan_out`` carries the chain ends in func and must not be used.
+reset pin are met in func with at least +2.390 ns and +0.364 ns over the three
+corners (layout r11_04, run gate_02). ``scan_out`` carries the chain ends in func and must not be used.
 
 4.2  Shift Mode
 ---------------
@@ -190,22 +208,24 @@ rst_core_n, rst_ring_n      clk_scan  mean arrival at the registers   0.0 to 20.
 fmt_*, ring_out_* outputs   none      not sampled in shift
 ==========================  ========  ==============================  ===============  ===============
 
-Sign-off run signoff_03 meets these budgets at every corner. Its worst shift
-slacks are listed below (ns).
+The release 1.1 layout meets these budgets at every corner (layout r11_04,
+run gate_02). Its worst shift slacks are listed below (ns).
 
 =========================  ==========  ==========  ==========
 Check, shift mode          Slow        Typical     Fast
 =========================  ==========  ==========  ==========
-Setup                      +13.149     +15.414     +16.686
-Hold                       +0.278      +0.141      +0.065
-Recovery                   +12.066     +14.637     +16.119
-Removal                    +0.681      +0.399      +0.244
+Setup                      +13.969     +15.894     +16.964
+Hold                       +0.268      +0.164      +0.040
+Recovery                   +12.264     +14.791     +16.232
+Removal                    +1.027      +0.550      +0.304
 =========================  ==========  ==========  ==========
 
 The worst setup path runs from ``rst_core_n`` to the enable of a read clock's
-root gate, the worst hold path from ``scan_in[0]`` to its first flop, and the
-worst removal from ``rst_ring_n`` to the first stage of the ring reset
-synchronizer.
+root gate, and the worst hold path from a FIFO read pointer bit to its first
+synchronizer stage, which shifts on clk_scan like every register. The first
+register of a chain can be a FIFO storage register behind its entry gate, so
+the scan inputs are repaired in the flow against an arrival 0.2 ns earlier
+than the budget's.
 
 ========
 5  Power

@@ -109,7 +109,13 @@ A arrives in bits [8t+7:8t] of ``rda_data`` with its own valid bit, and die B
 carries tracks 8 to 15 in the same way. Data and valid are registered at the
 pins on the gated read clock. At the next read edge every byte whose valid
 was high is written into its track's asynchronous FIFO (``rwv_async_fifo``,
-FIFO_DEPTH bytes, Gray-coded pointers).
+FIFO_DEPTH bytes, Gray-coded pointers). Each entry of the FIFO storage has
+its own test-enabled clock gate, enabled when a write is taken and the write
+pointer addresses that entry, so an entry's registers see a clock edge only
+when they are written and need no enable logic. The storage registers keep
+their reset, because the track's byte register loads the FIFO head in every
+core cycle, and an entry that was never written would otherwise be unknown
+there in four-state and gate-level runs.
 
 The core side sees the write pointer through a two-flop synchronizer and
 pops the head byte of each lane. It also reports the occupancy of each lane
@@ -510,11 +516,15 @@ never stop.
 
 Below the roots, synthesis infers a test-enabled clock gate of the same cell
 for every group of eight or more register bits with a common enable, 1,185
-in all: 1,159 on clk_core and 26 on clk_ring. No synchronizer is gated. The
-read domains keep their root gate alone, and their FIFO storage is left
-ungated (section 9.1). Synthesis ties the test
-enable of an inferred gate low, and the layout flow joins each one to
-``scan_en``, so every gate is open while the chains shift.
+in all: 1,159 on clk_core and 26 on clk_ring. No synchronizer is gated.
+Synthesis ties the test enable of an inferred gate low, and the layout flow
+joins each one to ``scan_en``, so every gate is open while the chains shift.
+
+In each read domain, every 8-bit entry of the FIFO storage is clocked through
+a gate of its own below the root gate, 256 per domain, instantiated in the
+RTL with ``scan_en`` on SCE (section 3.1). A restarted domain opens its root
+gate while the domain reset holds every write pointer and valid bit low, so
+the first edges of the fresh tree write no entry.
 
 All functional clocks are asynchronous to each other. Every crossing is one of
 the following: a two-flop synchronizer (``rwv_sync``), a Gray-coded FIFO
@@ -534,9 +544,9 @@ of a read domain is that domain's reset.
 The core reset is released by one stage for the whole core, not by one stage
 per band and one for the centre as planned, because the buffered tree of a
 single stage meets recovery. The worst recovery slack is +1.41 ns as placed
-(placement run place_cg_04) and +2.37 ns at the slow corner on the final
-layout (sign-off run signoff_03, measured), where the sign-off slack check
-passed.
+(placement run place_cg_04), and at the slow corner on the final layout it is
++2.37 ns in release 1.0 (sign-off run signoff_03) and +2.39 ns in release 1.1
+(layout r11_04, run gate_02), where the sign-off slack check passed.
 
 The effect of each reset on its own is given in the following table. While the
 logic behind a port is in reset, that port accepts no transfer.
@@ -657,32 +667,44 @@ and band 2-3 is 559.98 um. A keep-out of 20 um lies along each SRAM pin edge and
 8.2  Regions
 ------------
 
-Besides the SRAMs, the core is divided into the regions below.
+Besides the SRAMs and their keep-outs, the placer is given no region or
+fence. It is given the pins, the SRAM columns and the clock trunks of section
+8.4, and places the units by their connections. The placement as built (layout
+picture of the README, release 1.1) is described below.
 
-===============  ===================  ==========  =========================================
-Region           Size (um)            Area mm2    Contents
-===============  ===================  ==========  =========================================
-West strip       149.76 x 1,890       0.283       clk_rda pin registers, FIFO storage and
-                                                  write side, clock root
-Band (four)      784.48 x 561 to 564  0.44        capture and write registers of two banks,
-                                                  word registers, compares and engines of
-                                                  four tracks, their slot control and FIFO
-                                                  read sides
-Centre column    966.08 x 1,890       1.826       formatter registers, write distribution
-                                                  and queue (south), locator and domain
-                                                  controls (middle), ring node and test
-                                                  logic (north)
-East strip       150.08 x 1,890       0.284       as the west strip, for clk_rdb
-===============  ===================  ==========  =========================================
+===========================  ==============================================
+Region                       Units as placed
+===========================  ==============================================
+West and east strips, and    front end of that side's die: pin registers,
+the outer half of each band  FIFO storage with its entry gates, write side,
+                             read-clock root and trunk
+Along each SRAM pin edge     the bank's capture, write and word registers
+Centre column, south         word feeders, slot table, grader and record
+                             queue, beside the formatter pins and the
+                             clk_core pin
+Inner half of each band and  compares and track units of the band's tracks,
+centre column, middle        ring node and core registers
+Centre column, north         syndrome engines and locator
+===========================  ==============================================
 
-Band 0-1 of each column holds tracks 0 to 3 (east 8 to 11) and band 2-3 holds
-tracks 4 to 7 (east 12 to 15). Data flows inward from the edge pins through
-the band to the centre, and the design is symmetric about its north-south
-centre line. The strip is the densest region. The 2,321 scan flops of a read
-domain, about 64 um2 each, take 0.15 mm2, 52% of the strip, before any logic,
-so the FIFO read multiplexers and core-side synchronizers are placed in the
-band. As placed, many of the read-domain registers also spread into the outer
-end of the bands, where the read clock trunks of section 8.4 reach them.
+The 2,321 scan flops of a read domain do not fit the edge strip with their
+logic, so each front end also fills the outer half of both bands of its
+column, beside the pins of its tracks. Its read side (FIFO read multiplexers
+and core-side synchronizers) lies at the inner end of that area, towards the
+compares that pop the FIFOs. The core units gather in the centre column around
+the clk_core trunk, with the slot table and queue at the south end beside the
+formatter pins, and the engines and locator, which take the most wire between
+them, at the north end.
+
+This placement meets the targets for the following reasons. Each read domain
+stays on its own side of the die, in the strip and the outer half of its
+bands, so its tree has an insertion of at most 1.71 ns and hold at the pin
+registers closes without delay cells. The
+clk_core sinks lie within the reach of the four trunk taps, which keeps the
+insertion at 2.22 ns and the skew at 0.34 ns. The longest core paths run
+between neighbouring units of the centre column, and setup is met with
++1.07 ns at the slow corner. The figures are those of the release 1.1 layout
+(section 8.4).
 
 8.3  Pins
 ---------
@@ -703,11 +725,16 @@ lie about 1,270 + 1,690 = 2,960 um away. A placed trunk of sg13g2_buf_16
 buffers, with segments of at most 400 um and a non-default rule of twice the
 width and spacing on Metal4 and Metal5, runs north up the centre column from
 the root mux and splits into an H with one tap in each quadrant, at the centre
-of that quadrant's sinks. It holds 11 buffers, three on the stem, two on each
-arm and one on each leg, so every way from the root to a tap passes the same
+of that quadrant's sinks. It holds 15 buffers, three on the stem, two on each
+arm and two on each leg, so every way from the root to a tap passes the same
 number. The tree builder works below the taps, through the inferred clock
 gates. The insertion budget is 2.5 ns at the slow corner with derates,
 0.2 ns under the limit of 2.7 ns, and skew within a domain is at most 0.6 ns.
+
+The trunks are placed once, in the release 1.0 layout. A later release places
+every trunk buffer of the core and read clocks where release 1.0 has it, from
+a file generated from that layout, so that its trunks are those of release
+1.0.
 
 Each read clock enters at the middle of its edge. From the root gate, a trunk
 leg runs along the strip to a tap at the centre of each of the domain's two
@@ -718,21 +745,29 @@ hold at the pin registers close without delay cells. clk_ring is a small tree
 from its pin in the north centre. Registers on the formatter and ring ports
 are balanced to the mean arrival of their clock.
 
-The trees of the final layout (sign-off run signoff_03), measured at the slow
-corner on extracted parasitics, are given below.
+Each read domain also holds the 256 entry gates of its FIFO storage below
+the root gate, with eight storage registers each. The tree builder balances
+them against the ungated sinks and puts an inverter pair below each gate, so
+the worst clock slew at a storage register is 83 ps at the slow corner (run
+gate_01 gives the method).
 
-=========  ======  =================  ==========  ===================
-Clock      Sinks   Insertion (ns)     Skew (ns)   Limit (ns)
-=========  ======  =================  ==========  ===================
-clk_core   11,312  1.90 to 2.33       0.43        2.7 and 0.6
-clk_rda    2,321   1.44 to 1.50       0.06        2.7 and 0.6
-clk_rdb    2,321   1.40 to 1.47       0.08        2.7 and 0.6
-clk_ring   236     0.90 to 0.93       0.03        2.7 and 0.6
-=========  ======  =================  ==========  ===================
+The trees of the release 1.1 layout (layout r11_04, whose DEF the release
+layout repeats), measured at the slow corner on extracted parasitics, are
+given below with those of release 1.0 (sign-off run signoff_03).
+
+=========  ======  =================  =====  =================  =====  ===========
+Clock      Sinks   Release 1.0 (ns)   Skew   Release 1.1 (ns)   Skew   Limit (ns)
+=========  ======  =================  =====  =================  =====  ===========
+clk_core   11,312  1.90 to 2.33       0.43   1.88 to 2.22       0.34   2.7 and 0.6
+clk_rda    2,321   1.44 to 1.50       0.06   1.55 to 1.63       0.09   2.7 and 0.6
+clk_rdb    2,321   1.40 to 1.47       0.08   1.65 to 1.71       0.06   2.7 and 0.6
+clk_ring   236     0.90 to 0.93       0.03   0.98 to 1.03       0.05   2.7 and 0.6
+=========  ======  =================  =====  =================  =====  ===========
 
 The clk_core sinks include the eight SRAMs. In shift mode clk_scan reaches the
-registers behind the four root muxes with mean arrivals of 2.63 to 2.92 ns at
-the slow corner (sign-off run signoff_03, measured).
+registers behind the four root muxes with mean arrivals of 2.27 to 2.53 ns at
+the slow corner in release 1.1 (2.63 to 2.92 ns in release 1.0), and its mean
+arrival at the port registers is 2.507 ns (2.861 ns).
 
 8.5  Power Grid
 ---------------
@@ -766,31 +801,42 @@ VDDARRAY! both join VDD.
 ---------
 
 The requirements estimated about 31,000 cells as placed, and the plan 28,000
-at synthesis, both far below what the RTL synthesizes to. The planned size is
+at synthesis, both far below what the RTL synthesizes to. The planned size was
 corrected from the first synthesis with SYNDROME_ENGINES at 8, its lowest
 setting, which gave about 81,500 cells without clock gating and 65,700 with
-the inferred gates of section 7.1, among them 16,182 registers. The corrected
-plan is therefore 65,700 cells at synthesis. The outline of section 8.1 was
-set from it at RTL freeze. The size by unit, from a synthesis that keeps every
-module, is given below.
+the inferred gates of section 7.1, among them 16,182 registers. The outline of
+section 8.1 was set from that plan at the RTL freeze of release 1.0, and it is
+kept by every later release.
+
+Release 1.0 built the FIFO storage of the read domains (4,096 registers in 16
+lanes of 32 bytes) from registers with a write enable and no clock gate. Its
+registers drew 5.53 mW of the 64.48 mW of the workload at the typical corner,
+and 7.97 mW with the leaf clock buffers that served only them (run power_01,
+from the power report of sign-off run signoff_03). Release 1.1 gives each
+entry its own clock gate and holds the write data from the groups of entries
+that are not being written (section 3.1). Synthesis then gives 55,960 cells
+instead of 65,664 (sign-off size check). The size by unit, from a synthesis
+that keeps every module, is given below (``scripts/module_cells.py`` on the
+log of ``make synth-modules``).
 
 ======================================  ======
 Unit                                    Cells
 ======================================  ======
-Front ends with 16 FIFOs of 32 bytes    22,000
-Slot table                              10,700
-Syndrome engines, eight, shared         6,500
-Locator                                 5,500
-Locator arbiters                        3,900
-Compares, 16                            3,300
-Word feeders                            3,200
-Tracks, 16                              2,500
-Core registers                          1,200
-Record queue                            1,100
-Banks                                   1,000
-Ring node                               500
-Rest                                    2,400
-Total                                   63,800
+Front ends with 16 FIFOs of 32 bytes    13,384
+Slot table                              10,886
+Syndrome engines, eight, shared         6,543
+Locator                                 5,525
+Locator arbiters                        3,861
+Word feeders                            3,252
+Compares, 16                            3,230
+Tracks, 16                              2,456
+Banks                                   1,301
+Core registers                          1,215
+Record queue                            1,057
+Reference buffer                        965
+Ring node                               519
+Rest                                    588
+Total                                   54,782
 ======================================  ======
 
 The lowest setting of SYNDROME_ENGINES saves little. Before clock gating,
@@ -798,36 +844,40 @@ synthesis gives 82,219, 82,711 and 83,058 cells at 8, 12 and 16 engines,
 because each track keeps its own syndrome state and a shared engine saves
 only the update logic.
 
-The FIFO storage of the read domains (4,096 registers in 16 lanes of 32
-bytes) is built from registers with a write enable and is left without clock
-gates, which makes the front ends the largest unit. Synthesis infers no gate
-below the root gates of the read clocks, and none is instantiated in the RTL.
-No figure was taken that decides against gating it. Its registers draw
-5.53 mW of the 63.86 mW of the workload at the typical corner (8.7%),
-almost all of it clock power, and a gate for each 8-bit entry would be expected to
-cut most of that and remove the enable muxes (power report of sign-off run
-signoff_02, by instance). The storage is therefore listed as an open area and
-power item.
+The targets of release 1.1 for the storage, taken from the by-instance power
+report of one run before and one after, are met as follows.
 
-Placement adds scan, buffering and repair, and gives about 76,400 cells as
-placed (placement run place_cg_04). The utilization counts cells and SRAMs
-over the core, as follows.
+==================================  ==========  ===========  ===========
+Figure (workload, typical)          Target      Release 1.0  Release 1.1
+==================================  ==========  ===========  ===========
+FIFO storage with its entry gates   <= 2.5 mW   5.53 mW      1.49 mW
+Whole workload                      <= 61.0 mW  64.48 mW     57.04 mW
+==================================  ==========  ===========  ===========
 
-===========================================  ==========================================
-Quantity                                     Value
-===========================================  ==========================================
-One SRAM                                     784.48 x 191.34 um = 0.1501 mm2
-Eight SRAMs                                  1.2008 mm2
-Core                                         2,834.88 x 1,890.00 um = 5.3579 mm2
-Placed area at 52%                           2.7861 mm2
-Area left for cells                          1.5853 mm2
-Cells as placed, 20.7 um2 on average         1.5811 mm2
-Utilization as placed                        51.9%
-===========================================  ==========================================
+The release 1.0 figures are those of sign-off run signoff_03 (run power_01),
+and the release 1.1 figures those of layout r11_03 (run gate_02), whose
+netlist the release layout repeats. The storage figure sums the storage
+registers and their 512 entry gates. With the clock buffers and logic that
+serve only the storage, it is 2.03 mW in release 1.1 against 8.60 mW. The
+storage is no longer an open item.
 
-The clock trees, hold repair and antenna diodes add about 0.075 mm2 after
-placement, and the final layout holds 80,482 cells of 1.657 mm2, 53.3% of
-the core (sign-off run signoff_03, measured).
+Placement adds scan, buffering and repair. The utilization counts cells and
+SRAMs over the core, as follows.
+
+===========================================  ==================  ==================
+Quantity                                     Release 1.0         Release 1.1
+===========================================  ==================  ==================
+Eight SRAMs                                  1.2008 mm2          1.2008 mm2
+Core, 2,834.88 x 1,890.00 um                 5.3579 mm2          5.3579 mm2
+Cells as placed                              1.5811 mm2          1.5259 mm2
+Utilization as placed                        51.9%               50.9%
+===========================================  ==================  ==================
+
+Release 1.1 frees 0.055 mm2 of cell area as placed, which is left as
+placement and routing margin, and the utilization stays inside the 52% +- 2
+of the floorplan check. The clock trees, hold repair and antenna diodes add
+about 0.07 mm2 after placement, and the final layout holds 73,277 cells of
+1.596 mm2, 52.2% of the core.
 
 9.2  Throughput
 ---------------
@@ -869,16 +919,19 @@ Cycles per track byte               3.0         2.94      2.9408 (workload run) 
 Record latency, uncontended         13 cycles   12        12 (workload run)         1 cycle
 Record latency, contended           44 cycles   44        41 (instep run)           3 cycles
 Free FIFO entries at the peak       4           15        at least 18 (instep run)  14 entries
-clk_core insertion                  2.7 ns      2.5 ns    2.33 ns (signoff_03)      0.37 ns
-Read clock insertion                2.7 ns      1.8 ns    1.50 ns (signoff_03)      1.20 ns
-Utilization as placed               52%         52%       51.9% (signoff_03)        0.1 points
+clk_core insertion                  2.7 ns      2.5 ns    2.22 ns (r11_04)          0.48 ns
+Read clock insertion                2.7 ns      1.8 ns    1.71 ns (r11_04)          0.99 ns
+Utilization as placed               52% +- 2    52%       50.9% (r11_04)            1.1 points
+FIFO storage with its gates         2.5 mW      2.1 mW    1.49 mW (r11_03)          1.01 mW
+Workload power                      61.0 mW     60 mW     57.04 mW (r11_03)         3.96 mW
 ==================================  ==========  ========  ========================  ==========
 
 The testbench figures come from the workload and instep runs of the sign-off
-bench check (run bench_final). The instep run reads core-side peaks of 11
-and 12 bytes in PEAK_FILL, so the write side saw at most 14 of 32 entries in
-use. The signoff_03 figures are measured on the final layout of sign-off run
-signoff_03, the utilization on its placed layout by the floorplan check.
+bench check (run bench_final), which the locked testbench gives unchanged in
+release 1.1. The instep run reads core-side peaks of 11 and 12 bytes in
+PEAK_FILL, so the write side saw at most 14 of 32 entries in use. The layout
+figures are measured on layout r11_04, the utilization on its placement by the
+floorplan check, and the power on layout r11_03 (run gate_02).
 
 9.4  Parameters
 ---------------

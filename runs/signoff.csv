@@ -1,16 +1,16 @@
 name,figure,value
 dibang_rwv,bench_cycles_per_track_byte,2.9408
 dibang_rwv,bench_record_latency_cycles,12
-dibang_rwv,cell_area_um2,1.65685e+06
+dibang_rwv,cell_area_um2,1.59908e+06
 dibang_rwv,core_area_um2,5.35792e+06
 dibang_rwv,die_area_um2,5.46078e+06
 dibang_rwv,excepted_endpoints,1260
 dibang_rwv,exceptions,15
-dibang_rwv,hold_slack_ns,0.06484
+dibang_rwv,hold_slack_ns,0.082726
 dibang_rwv,max_delays_ns,8.333
 dibang_rwv,period_ns,8.333
-dibang_rwv,power_mw,64.4841
-dibang_rwv,setup_slack_ns,0.974814
-dibang_rwv,synth_cells,65664
-dibang_rwv,timed_endpoints,91843
-dibang_rwv,wire_length_um,5.15818e+06
+dibang_rwv,power_mw,56.9828
+dibang_rwv,setup_slack_ns,1.06263
+dibang_rwv,synth_cells,55960
+dibang_rwv,timed_endpoints,92870
+dibang_rwv,wire_length_um,5.06251e+06
