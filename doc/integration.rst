@@ -56,7 +56,7 @@ logic it feeds. The read channels face their dies on the west and east, the
 formatter and the chip's core clock come from the south, and the register
 ring and the test controller reach the block from the north. The regions set
 by the layout are listed below in die coordinates. Every pin of the layout of
-signoff_03 lies inside its region.
+release 1.1 lies inside its region, at the position it has in release 1.0.
 
 =====  ============================  ==============================================
 Edge   Region (um)                   Pins
@@ -96,16 +96,15 @@ then pass a root gate. The clk_core and clk_ring trees also hold the
 test-enabled clock gates that synthesis infers for register groups, and each
 read clock tree holds the 256 entry gates of its FIFO storage. The trees
 measured by the project's clock report at the slow corner on extracted
-parasitics (release 1.1 layout, layout r11_04 of run gate_02) are given
-below.
+parasitics (release 1.1 layout, run record_11) are given below.
 
 =========  ======================================  ======  ==============  =========
 Clock      Root and tree                           Sinks   Insertion (ns)  Skew (ns)
 =========  ======================================  ======  ==============  =========
-clk_core   scan mux, H trunk, 1,159 gates          11,312  1.88 to 2.22    0.34
-clk_rda    scan mux, root gate, trunk, 256 gates   2,321   1.55 to 1.63    0.09
-clk_rdb    scan mux, root gate, trunk, 256 gates   2,321   1.65 to 1.71    0.06
-clk_ring   scan mux, small tree, 26 gates          236     0.98 to 1.03    0.05
+clk_core   scan mux, H trunk, 1,159 gates          11,312  1.95 to 2.26    0.30
+clk_rda    scan mux, root gate, trunk, 256 gates   2,321   1.55 to 1.66    0.11
+clk_rdb    scan mux, root gate, trunk, 256 gates   2,321   1.51 to 1.59    0.08
+clk_ring   scan mux, small tree, 26 gates          236     0.96 to 0.98    0.02
 =========  ======================================  ======  ==============  =========
 
 The specification limits insertion to 2.7 ns on every functional clock, so
@@ -117,35 +116,35 @@ The clk_core sinks include the eight SRAMs.
 
 The chip balances its trees against the mean arrival of each clock at the
 block's registers. The arrivals measured by the sign-off clocks check on the
-release 1.1 layout (layout r11_04, run gate_02) are listed below, with the
-largest offset of a port register from the mean at the slow corner. A chip
-that balanced its trees to release 1.0 must balance them again, because the
-arrivals moved by up to 0.35 ns.
+release 1.1 layout (run record_11) are listed below, with the largest offset
+of a port register from the mean at the slow corner. A chip that balanced its
+trees to release 1.0 must balance them again, because the arrivals moved by
+up to 0.17 ns.
 
 =========  =====  =========  ============  =========  ===================
 Clock      Mode   Slow (ns)  Typical (ns)  Fast (ns)  Port registers (ns)
 =========  =====  =========  ============  =========  ===================
-clk_core   func   2.112      1.335         0.902      0.033
-clk_rda    func   1.544      0.985         0.669      0.034
-clk_rdb    func   1.630      1.034         0.699      0.025
-clk_ring   func   1.002      0.653         0.453      0.022
-clk_scan   shift  2.507      1.616         1.120      0.250
+clk_core   func   2.160      1.370         0.933      0.055
+clk_rda    func   1.552      0.992         0.675      0.039
+clk_rdb    func   1.508      0.957         0.647      0.042
+clk_ring   func   0.965      0.638         0.449      0.010
+clk_scan   shift  2.693      1.727         1.191      0.221
 =========  =====  =========  ============  =========  ===================
 
 The formatter and ring budgets of section 4 count from these mean arrivals.
 The chip's clk_core tap at the block pin must therefore lead the formatter's
-registers by the block's mean arrival, 2.112 ns at the slow corner. Where the
+registers by the block's mean arrival, 2.160 ns at the slow corner. Where the
 chip's tree and the block's insertion differ over the corners, the difference
 counts against the 3.3 ns budget. The timing models of section 8 contain the
 same insertion, and the constraints delivered with them begin with the mean
 arrival of every clock per corner.
 
 clk_scan reaches the four root muxes with matched arrival, so the registers
-behind them have mean arrivals of 2.27 to 2.53 ns at the slow corner (clock
-report of layout r11_04). The tester's scan and reset budgets count from the
-mean of 2.507 ns. Because the resets reach 11,944 registers in shift mode,
-every one of them is a port register there, and the farthest lies 0.250 ns
-from the mean.
+behind them have mean arrivals of 2.50 to 2.75 ns at the slow corner (clock
+report of the release 1.1 layout). The tester's scan and reset budgets count
+from the mean of 2.693 ns. Because the resets reach 11,944 registers in shift
+mode, every one of them is a port register there, and the farthest lies
+0.221 ns from the mean.
 
 The read-back data is timed against the forwarded clock at the block pin, so
 the read clocks need no balancing. The chip must route each read channel's
@@ -186,8 +185,8 @@ scan_out                    none      not sampled in func
 The read clocks are timed at 24.5 ns, the core clock at 8.333 ns and the ring
 clock at 40 ns. The wires from the asynchronous inputs to their synchronizers
 are bounded to one core cycle inside the block. Recovery and removal at every
-reset pin are met in func with at least +2.390 ns and +0.364 ns over the three
-corners (layout r11_04, run gate_02). ``scan_out`` carries the chain ends in func and must not be used.
+reset pin are met in func with at least +3.059 ns and +0.375 ns over the three
+corners (run record_11). ``scan_out`` carries the chain ends in func and must not be used.
 
 4.2  Shift Mode
 ---------------
@@ -208,24 +207,24 @@ rst_core_n, rst_ring_n      clk_scan  mean arrival at the registers   0.0 to 20.
 fmt_*, ring_out_* outputs   none      not sampled in shift
 ==========================  ========  ==============================  ===============  ===============
 
-The release 1.1 layout meets these budgets at every corner (layout r11_04,
-run gate_02). Its worst shift slacks are listed below (ns).
+The release 1.1 layout meets these budgets at every corner (run record_11).
+Its worst shift slacks are listed below (ns).
 
 =========================  ==========  ==========  ==========
 Check, shift mode          Slow        Typical     Fast
 =========================  ==========  ==========  ==========
-Setup                      +13.969     +15.894     +16.964
-Hold                       +0.268      +0.164      +0.040
-Recovery                   +12.264     +14.791     +16.232
-Removal                    +1.027      +0.550      +0.304
+Setup                      +14.189     +15.960     +16.954
+Hold                       +0.255      +0.163      +0.083
+Recovery                   +13.132     +15.298     +16.528
+Removal                    +0.998      +0.586      +0.380
 =========================  ==========  ==========  ==========
 
 The worst setup path runs from ``rst_core_n`` to the enable of a read clock's
-root gate, and the worst hold path from a FIFO read pointer bit to its first
-synchronizer stage, which shifts on clk_scan like every register. The first
-register of a chain can be a FIFO storage register behind its entry gate, so
-the scan inputs are repaired in the flow against an arrival 0.2 ns earlier
-than the budget's.
+root gate, the worst hold path from a bank's write address register to its
+SRAM, and the worst removal from ``rst_ring_n`` to the last stage of the ring
+reset synchronizer. The first register of a chain can be a FIFO storage
+register behind its entry gate, so the scan inputs are repaired in the flow
+against an arrival 0.2 ns earlier than the budget's.
 
 ========
 5  Power
@@ -484,7 +483,7 @@ Item                  In the block                           Left to the chip
 TopMetal2             nothing, no fill                       the supply straps of section 5.1 and
                                                              all TopMetal2 fill over the block
 Decoupling            no decap cells, because they break     supply decoupling for the block's
-                      the kit's rule M1.b, so the rows hold  54 mA (typical workload)
+                      the kit's rule M1.b, so the rows hold  47 mA (typical workload)
                       plain filler
 Density fill          fill on Metal1 to TopMetal1 by the     the density check over the block,
                       kit's fill rules                       which the block's DRC did not make

@@ -545,8 +545,8 @@ The core reset is released by one stage for the whole core, not by one stage
 per band and one for the centre as planned, because the buffered tree of a
 single stage meets recovery. The worst recovery slack is +1.41 ns as placed
 (placement run place_cg_04), and at the slow corner on the final layout it is
-+2.37 ns in release 1.0 (sign-off run signoff_03) and +2.39 ns in release 1.1
-(layout r11_04, run gate_02), where the sign-off slack check passed.
++2.37 ns in release 1.0 (sign-off run signoff_03) and +3.06 ns in release 1.1
+(run record_11), where the sign-off slack check passed.
 
 The effect of each reset on its own is given in the following table. While the
 logic behind a port is in reset, that port accepts no transfer.
@@ -698,12 +698,12 @@ them, at the north end.
 
 This placement meets the targets for the following reasons. Each read domain
 stays on its own side of the die, in the strip and the outer half of its
-bands, so its tree has an insertion of at most 1.71 ns and hold at the pin
+bands, so its tree has an insertion of at most 1.66 ns and hold at the pin
 registers closes without delay cells. The
 clk_core sinks lie within the reach of the four trunk taps, which keeps the
-insertion at 2.22 ns and the skew at 0.34 ns. The longest core paths run
+insertion at 2.26 ns and the skew at 0.30 ns. The longest core paths run
 between neighbouring units of the centre column, and setup is met with
-+1.07 ns at the slow corner. The figures are those of the release 1.1 layout
++1.06 ns at the slow corner. The figures are those of the release 1.1 layout
 (section 8.4).
 
 8.3  Pins
@@ -748,26 +748,26 @@ are balanced to the mean arrival of their clock.
 Each read domain also holds the 256 entry gates of its FIFO storage below
 the root gate, with eight storage registers each. The tree builder balances
 them against the ungated sinks and puts an inverter pair below each gate, so
-the worst clock slew at a storage register is 83 ps at the slow corner (run
-gate_01 gives the method).
+the worst clock slew at a storage register is 85 ps at the slow corner (run
+record_11).
 
-The trees of the release 1.1 layout (layout r11_04, whose DEF the release
-layout repeats), measured at the slow corner on extracted parasitics, are
-given below with those of release 1.0 (sign-off run signoff_03).
+The trees of the release 1.1 layout (run record_11), measured at the slow
+corner on extracted parasitics, are given below with those of release 1.0
+(sign-off run signoff_03).
 
 =========  ======  =================  =====  =================  =====  ===========
 Clock      Sinks   Release 1.0 (ns)   Skew   Release 1.1 (ns)   Skew   Limit (ns)
 =========  ======  =================  =====  =================  =====  ===========
-clk_core   11,312  1.90 to 2.33       0.43   1.88 to 2.22       0.34   2.7 and 0.6
-clk_rda    2,321   1.44 to 1.50       0.06   1.55 to 1.63       0.09   2.7 and 0.6
-clk_rdb    2,321   1.40 to 1.47       0.08   1.65 to 1.71       0.06   2.7 and 0.6
-clk_ring   236     0.90 to 0.93       0.03   0.98 to 1.03       0.05   2.7 and 0.6
+clk_core   11,312  1.90 to 2.33       0.43   1.95 to 2.26       0.30   2.7 and 0.6
+clk_rda    2,321   1.44 to 1.50       0.06   1.55 to 1.66       0.11   2.7 and 0.6
+clk_rdb    2,321   1.40 to 1.47       0.08   1.51 to 1.59       0.08   2.7 and 0.6
+clk_ring   236     0.90 to 0.93       0.03   0.96 to 0.98       0.02   2.7 and 0.6
 =========  ======  =================  =====  =================  =====  ===========
 
 The clk_core sinks include the eight SRAMs. In shift mode clk_scan reaches the
-registers behind the four root muxes with mean arrivals of 2.27 to 2.53 ns at
+registers behind the four root muxes with mean arrivals of 2.50 to 2.75 ns at
 the slow corner in release 1.1 (2.63 to 2.92 ns in release 1.0), and its mean
-arrival at the port registers is 2.507 ns (2.861 ns).
+arrival at the port registers is 2.693 ns (2.861 ns).
 
 8.5  Power Grid
 ---------------
@@ -851,15 +851,14 @@ report of one run before and one after, are met as follows.
 Figure (workload, typical)          Target      Release 1.0  Release 1.1
 ==================================  ==========  ===========  ===========
 FIFO storage with its entry gates   <= 2.5 mW   5.53 mW      1.49 mW
-Whole workload                      <= 61.0 mW  64.48 mW     57.04 mW
+Whole workload                      <= 61.0 mW  64.48 mW     56.98 mW
 ==================================  ==========  ===========  ===========
 
 The release 1.0 figures are those of sign-off run signoff_03 (run power_01),
-and the release 1.1 figures those of layout r11_03 (run gate_02), whose
-netlist the release layout repeats. The storage figure sums the storage
-registers and their 512 entry gates. With the clock buffers and logic that
-serve only the storage, it is 2.03 mW in release 1.1 against 8.60 mW. The
-storage is no longer an open item.
+and the release 1.1 figures those of its release layout (run record_11). The
+storage figure sums the storage registers and their 512 entry gates. With the
+clock buffers and logic that serve only the storage, it is 2.07 mW in release
+1.1 against 8.60 mW. The storage is no longer an open item.
 
 Placement adds scan, buffering and repair. The utilization counts cells and
 SRAMs over the core, as follows.
@@ -876,8 +875,8 @@ Utilization as placed                        51.9%               50.9%
 Release 1.1 frees 0.055 mm2 of cell area as placed, which is left as
 placement and routing margin, and the utilization stays inside the 52% +- 2
 of the floorplan check. The clock trees, hold repair and antenna diodes add
-about 0.07 mm2 after placement, and the final layout holds 73,277 cells of
-1.596 mm2, 52.2% of the core.
+about 0.07 mm2 after placement, and the final layout holds 73,417 cells of
+1.599 mm2, 52.3% of the core (run record_11).
 
 9.2  Throughput
 ---------------
@@ -919,19 +918,20 @@ Cycles per track byte               3.0         2.94      2.9408 (workload run) 
 Record latency, uncontended         13 cycles   12        12 (workload run)         1 cycle
 Record latency, contended           44 cycles   44        41 (instep run)           3 cycles
 Free FIFO entries at the peak       4           15        at least 18 (instep run)  14 entries
-clk_core insertion                  2.7 ns      2.5 ns    2.22 ns (r11_04)          0.48 ns
-Read clock insertion                2.7 ns      1.8 ns    1.71 ns (r11_04)          0.99 ns
-Utilization as placed               52% +- 2    52%       50.9% (r11_04)            1.1 points
-FIFO storage with its gates         2.5 mW      2.1 mW    1.49 mW (r11_03)          1.01 mW
-Workload power                      61.0 mW     60 mW     57.04 mW (r11_03)         3.96 mW
+clk_core insertion                  2.7 ns      2.5 ns    2.26 ns (record_11)       0.44 ns
+Read clock insertion                2.7 ns      1.8 ns    1.66 ns (record_11)       1.04 ns
+Utilization as placed               52% +- 2    52%       50.9% (record_11)         1.1 points
+FIFO storage with its gates         2.5 mW      2.1 mW    1.49 mW (record_11)       1.01 mW
+Workload power                      61.0 mW     60 mW     56.98 mW (record_11)      4.02 mW
 ==================================  ==========  ========  ========================  ==========
 
 The testbench figures come from the workload and instep runs of the sign-off
 bench check (run bench_final), which the locked testbench gives unchanged in
 release 1.1. The instep run reads core-side peaks of 11 and 12 bytes in
 PEAK_FILL, so the write side saw at most 14 of 32 entries in use. The layout
-figures are measured on layout r11_04, the utilization on its placement by the
-floorplan check, and the power on layout r11_03 (run gate_02).
+figures are measured on the release layout (layout r11_05, run record_11),
+the utilization on its placement by the floorplan check, and the power by the
+power check of run record_11.
 
 9.4  Parameters
 ---------------

@@ -36,6 +36,14 @@ resets_01      bench, RTL      n/a        n/a       n/a        n/a       n/a    
 signoff_03     sign-off        +0.97      0         +0.065     0         0      5.36 mm2, 53.3%     signoff_03.rst
 ir_coarse_02   power and IR    n/a        n/a       n/a        n/a       n/a    0.051%, 200 um      ir_coarse_02.rst
 release_1_0    release         +0.97      0         +0.065     0         0      5.36 mm2, 53.3%     release_1_0.rst
+power_01       power by unit   n/a        n/a       n/a        n/a       n/a    64.48 mW            power_01.rst
+r11_01         placement       n/a        n/a       n/a        n/a       0      51% placed          gate_01.rst
+r11_02         GDS, timing     +1.05      0         +0.059     0         0      5.36 mm2, 52.2%     gate_01.rst
+r11_03         GDS, timing     +1.07      0         -0.034     0         0      57.04 mW            gate_02.rst
+r11_04         GDS, timing     +1.07      0         +0.040     0         0      5.36 mm2, 52.2%     gate_02.rst
+r11_05         GDS, timing     +1.06      0         +0.083     0         0      5.36 mm2, 52.3%     record_11.rst
+record_11      record          +1.06      0         +0.083     0         n/a    56.98 mW            record_11.rst
+dropin_01      abstract        n/a        n/a       n/a        n/a       n/a    LEF 8 of 8          dropin_01.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 The hold misses of the placement runs are the SRAM data and address inputs
@@ -47,6 +55,7 @@ The main figures of sign-off are recorded in ``runs/signoff.csv``, which the
 record check of every whole run compares with (within 2%, a slack within 2% of
 the period). Only ``make signoff-record`` writes it, after a change that moves
 the figures, and it is committed with the reason. It was written by signoff_02,
-renewed by run shift_resets_01 on the layout of commit 09ad163, and renewed
-for the exception figures after commit 472fc34. The file is generated and is
+renewed by run shift_resets_01 on the layout of commit 09ad163, renewed
+for the exception figures after commit 472fc34, and renewed for release 1.1
+by run record_11. The file is generated and is
 committed as written.
