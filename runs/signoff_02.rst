@@ -2,9 +2,9 @@
 .. signoff_02.rst  -  whole sign-off run on the final layout
 .. ============================================================================
 
-###########################################
+############################################
 Run signoff_02: Whole Sign-Off, Final Layout
-###########################################
+############################################
 
 =============
 1  The Run
