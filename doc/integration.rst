@@ -252,18 +252,22 @@ The specification limits static IR drop to 3% per rail, and this limit is
 shared with the chip, because the drop of the chip grid down to the crossings
 and the drop of the block below them add. The drop measured at the assumed
 pitch and at twice it, on the same layout and workload at the typical corner,
-is given below.
+is given below for both releases.
 
-==========  ======================  ================  ================  ============
-Pitch (um)  Feed points (VDD, VSS)  VDD drop          VSS drop          Run
-==========  ======================  ================  ================  ============
-100         703, 722                0.040%, 0.480 mV  0.049%, 0.593 mV  signoff_03
-200         370, 342                0.044%, 0.522 mV  0.051%, 0.615 mV  ir_coarse_02
-==========  ======================  ================  ================  ============
+=======  ==========  ======================  ================  ================  ============
+Release  Pitch (um)  Feed points (VDD, VSS)  VDD drop          VSS drop          Run
+=======  ==========  ======================  ================  ================  ============
+1.1      100         703, 722                0.037%, 0.443 mV  0.070%, 0.838 mV  release_1_1
+1.1      200         370, 342                0.040%, 0.480 mV  0.072%, 0.862 mV  ir_coarse_03
+1.0      100         703, 722                0.040%, 0.480 mV  0.049%, 0.593 mV  signoff_03
+1.0      200         370, 342                0.044%, 0.522 mV  0.051%, 0.615 mV  ir_coarse_02
+=======  ==========  ======================  ================  ================  ============
 
-The workload draws 64.48 mW (sign-off run signoff_03), about 54 mA from
-1.2 V. At either pitch the block takes less than 0.06% of the 3%, so the chip
-keeps more than 2.94% for its own grid down to the crossings. The drop hardly
+Release 1.1's workload draws 56.98 mW (release run release_1_1), about
+47 mA from 1.2 V, against 64.48 mW in release 1.0. Its worst VSS drop lies at
+a leaf buffer below the south-east tap of the clk_core trunk at both pitches.
+At either pitch the block takes less than 0.08% of the 3%, so the chip keeps
+more than 2.92% for its own grid down to the crossings. The drop hardly
 depends on the pitch, because most of it lies below the TopMetal1 straps. A
 wider pitch than 200 um must be run again, with ``make ir-coarse`` and
 ``IR_COARSE_PITCH`` set to the chip's pitch.
@@ -487,7 +491,7 @@ Decoupling            no decap cells, because they break     supply decoupling f
                       plain filler
 Density fill          fill on Metal1 to TopMetal1 by the     the density check over the block,
                       kit's fill rules                       which the block's DRC did not make
-IR drop               below 0.06% of the 3% (section 5.2)    the drop of its grid to the crossings
+IR drop               below 0.08% of the 3% (section 5.2)    the drop of its grid to the crossings
 SRAM layout           merged into the GDS, black boxes in    DRC and LVS with the SRAM layouts
                       the block's DRC and LVS                in place
 Clock balancing       the block's own trees (section 3)      taps balanced to the mean arrivals

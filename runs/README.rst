@@ -44,6 +44,8 @@ r11_04         GDS, timing     +1.07      0         +0.040     0         0      
 r11_05         GDS, timing     +1.06      0         +0.083     0         0      5.36 mm2, 52.3%     record_11.rst
 record_11      record          +1.06      0         +0.083     0         n/a    56.98 mW            record_11.rst
 dropin_01      abstract        n/a        n/a       n/a        n/a       n/a    LEF 8 of 8          dropin_01.rst
+ir_coarse_03   power and IR    n/a        n/a       n/a        n/a       n/a    0.072%, 200 um      ir_coarse_03.rst
+release_1_1    release         +1.06      0         +0.083     0         0      5.36 mm2, 52.3%     release_1_1.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 The hold misses of the placement runs are the SRAM data and address inputs
