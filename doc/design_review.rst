@@ -172,4 +172,4 @@ The review of the change also asked for two figures that the release 1.0
 records did not give: the clock slew below an entry gate at the slow corner,
 and hold from the pin registers into the storage in both modes at the fast
 corner. Both are given in run gate_01, and for the release layout in run
-release_1_1.
+record_11, whose final DEF is that of release run release_1_1.
