@@ -125,8 +125,15 @@ DRC                                  590 main rules, 0 markers
 ===================================  ============================================
 
 The worst VSS drop lies at a leaf buffer below the south-east tap of the
-clk_core trunk, as at the 200 um feed (run ir_coarse_03). The bench took 46 s
-in Verilator.
+clk_core trunk, as at the 200 um feed (run ir_coarse_03). The final DEF shows
+why. The Metal1 rails of that row (y = 812.70 um) end at x = 1,908.0 um, at
+the keep-out of the east SRAM column, and their last VSS via stack to
+TopMetal1 is at x = 1,843.38 um, because the next VSS strap lies over the
+SRAM. The rail therefore runs 65 um past its last feed, and the clock buffer
+clkbuf_4_6__f_clock_tap_south_east_2_clock (buf_16) stands near its end at
+x = 1,899.1 um. The VDD rails of the row have a stack at x = 1,881.18 um, so
+VDD has no such stub. Of the 277,278 VSS pins, 43 see more than 0.5 mV. The
+bench took 46 s in Verilator.
 
 =============
 3  Notes
