@@ -181,6 +181,7 @@ with its allocation case stuck at 0.
 
 Density, the SRAMs' insides (black boxes in DRC and LVS), scan capture, glitch
 power, current density and the kit's extra DRC rules were not checked by this
-run. The extra rules are run on the same layout by run drc_extra_11. The
+run. The extra rules passed on the same GDS in run drc_extra_11 (862 rules,
+0 markers). The
 antenna figures of the abstract's pins are reported but not compared, because
 they follow the wiring inside the block.
