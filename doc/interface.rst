@@ -266,6 +266,10 @@ Addr   Name         Access  Reset       Contents
 0x08   PEAK_FILL    R/W     0           [5:0] peak FIFO occupancy of die A, [13:8] of
                                         die B, a write of any value clears both
 0x09   DISAGREE     R       0           [15:0] records sent with DISAGREE, wraps
+0x0A   WARN_LIMIT   R/W     1           [7:0] symbol-error margin threshold per
+                                        codeword (release 1.2)
+0x0B   WARN_PAIRS   R       0           [15:0] pairs graded inside the margin, wraps
+                                        (release 1.2)
 =====  ===========  ======  ==========  =================================================
 
 After a core reset STATUS reads both domains STOPPED with stop causes 0. Its
@@ -281,6 +285,20 @@ RECORDS, CUTS and DISAGREE count one cycle after the transfer of a record on
 the record port, and PAIRS counts when the grader grades a pair. PEAK_FILL
 holds the largest occupancy seen by the core side of any FIFO of the die since
 it was last cleared.
+
+WARN_PAIRS counts at the same point as PAIRS. It counts every pair graded by
+the locator path whose larger codeword symbol-error count exceeds WARN_LIMIT
+and does not exceed SYM_LIMIT, whatever its other causes. Such a pair passes
+on symbol errors, but with little margin. A pair with a BURST or DISAGREE
+record is counted too when its counts lie in the margin, and a CUT or UNREAD
+pair, which the locator path does not grade, is never counted. When WARN_LIMIT
+is equal to or above SYM_LIMIT no pair is counted. Only the core reset clears
+WARN_PAIRS, so firmware reads it by difference, as it does the other counters.
+A write of WARN_LIMIT applies from the grade in the next cycle, and can be
+repeated without harm. A read soon after such a write can still return the old
+value, within the bound of section 5.3.
+
+Release 1.1 has neither register, and reads 0 at addresses 0x0A and 0x0B.
 
 =================
 7  Record Latency

@@ -946,8 +946,159 @@ FIFO_DEPTH          32           bytes per track FIFO, a power of two
 RING_NODE           4'h3         node number on the register ring
 ==================  ===========  ==========================================
 
+=============================
+10  Release 1.2 Margin Counter
+=============================
+
+Release 1.2 adds the symbol-error margin threshold WARN_LIMIT and the counter
+WARN_PAIRS (interface specification, section 6) to release 1.1 as a
+functional ECO on its routed database. The chip keeps the placed and routed
+block it already holds, with the same outline, pins, supply grid, start cells
+and clock tree. No port, clock, mode, memory, crossing scheme or other
+register changes.
+
+10.1  Function
+--------------
+
+The grader compares the larger of the two codeword counts with WARN_LIMIT in
+the grade cycle, from the same codeword 0 count and codeword 1 count that the
+SYMBOLS cause uses. A pair lies in the margin when either count exceeds
+WARN_LIMIT and SYMBOLS is not set. The flag is counted into WARN_PAIRS at the
+same clock edge as PAIRS, from the same grade event, so that the flag and the
+event always belong to one pair. WARN_LIMIT is a plain value written by the
+ring and WARN_PAIRS a 16-bit counter that wraps, so a repeated ring write
+does no harm.
+
+The core register block takes both registers into its snapshot beside the
+other registers, and the ring node holds them in two more shadows, answered
+at addresses 0x0A and 0x0B. The new logic is listed below.
+
+======================  ======  =========  =============================================
+Register                Flops   Clock      Reset
+======================  ======  =========  =============================================
+WARN_LIMIT              8       clk_core   core reset, to 1
+WARN_PAIRS              16      clk_core   core reset, to 0
+Snapshot of both        24      clk_core   core reset, to 0
+Shadows of both         24      clk_ring   ring reset, to 0
+======================  ======  =========  =============================================
+
+10.2  Build
+-----------
+
+The RTL and testbench of release 1.1 stay as they are, and make still builds
+the release 1.1 database from them. The change is held as two patches, one
+for the RTL and one for the testbench, which make applies to a copy. The
+patched RTL is synthesized with the release script, and its netlist is the
+reference of the equivalence check.
+
+The ECO runs as stages on the routed release 1.1 database, each writing a
+database of its own so that a run restarts from the stage that changed. The
+stages are given in the following table.
+
+=======  ================================================================
+Stage    Work
+=======  ================================================================
+netlist  cells of the new registers' cones copied from the patched
+         netlist, new registers as scan flops, read-mux entries joined
+place    new cells placed near the logic they serve, start cells locked
+clock    new flops tapped from the clock trees (section 10.4)
+scan     new flops stitched into the shortest chains (section 10.5)
+repair   slew, fanout, setup and hold repaired on the touched nets only
+route    incremental global and detailed routing of the touched nets,
+         antenna repair and fill cells
+finish   metal fill, final reports and GDS as for release 1.1
+=======  ================================================================
+
+The cones are copied for the 72 registers that only the patched netlist has.
+Their boundaries are registers of the release, whose outputs are taken from
+the nearest net of their buffer trees. The release's read mux already reads
+0 at the two new addresses, so its bits 15:0 are not copied: each new entry is
+ORed into the read value ahead of its register, which costs 39 cells where a
+copy of the mux would replace over 100. The synthesized patched RTL gates the
+enables of its new registers with clock gates. The ECO builds each enable as
+a multiplexer in front of the flop instead, because a new gate would add a
+branch to the frozen tree. The equivalence check pairs the two forms.
+
+10.3  Placement
+---------------
+
+Each new cell starts at the mean position of the release cells that drive
+its signals and of the new cells that share its nets, and is then legalized
+into a free site with every cell of the release locked. Fill cells are
+removed first and drawn again after routing. The metal fill is removed and
+drawn again in the finish stage.
+
+10.4  Clocking
+--------------
+
+A new flop taps the nearest leaf buffer of its domain's tree that has a free
+slot under the fanout limit of 8, within 80 um. The others are grouped by
+position, at most eight to a group, and each group gets a new leaf buffer of
+the same cell as its neighbours. The new leaf hangs on the nearest branch
+buffer that drives only leaves and has a free slot, so that its flops see as
+many tree levels as the flops around them. The leaf buffers, their branches
+and their sinks are listed by the clock stage in its tap table.
+
+10.5  Scan
+----------
+
+The 48 new core flops are split by position into two groups of 24, each
+stitched into the shortest core chain left, at the link between two
+neighbouring flops that adds the least wire. Only links without buffers are
+cut, so no cell is removed. The 24 ring flops join the ring chain. The
+lengths of the chains are given below.
+
+=====================  ===========  ===========
+Chains                 Release 1.1  Release 1.2
+=====================  ===========  ===========
+Core, 11 chains        1027-1028    1027-1051
+Read domains, 4        1160-1161    1160-1161
+Ring, 1                236          260
+=====================  ===========  ===========
+
+The 15 core and read-domain chains average 1066.3 flops, and each stays
+within 10% of that mean (959.6 to 1172.9). The scan stage stops with an
+error if a chain leaves that range.
+
+10.6  Targets of the ECO
+------------------------
+
+The sign-off configuration of the ECO holds the ECO to the targets below, in
+addition to every limit of the block. The bounds on resized cells and
+rerouted nets are derived here from the plan.
+
+=================  =====  ==================================================
+Figure             Bound  Derivation
+=================  =====  ==================================================
+cells_moved        0      every start cell is locked while new cells are
+                          legalized
+cells_added        600    twice the planned 250 to 300 cells
+cells_resized      0      every start cell is held during repair, and the
+                          router sizes no cell
+nets_rerouted      770    new nets plus twice the start nets that the plan
+                          touches (below)
+=================  =====  ==================================================
+
+The plan adds at most 411 cells with an output each: 127 cone cells, 72 flops,
+64 enable multiplexers, 39 read-mux cells, nine leaf buffers (72 flops at
+eight a leaf) and 100 repair buffers. It joins at most 180 nets of the start:
+98 register outputs at the cone boundaries, 16 old read values and their 16
+register inputs, 8 address bits, 9 reset nets, 9 scan-enable nets, 18 leaf and
+branch nets of the clock trees and 6 scan links. The router can also move
+wires of nets next to the new ones, and the same number again is allowed for
+these. The bound is 411 + 2 x 180 = 771, taken as 770.
+
+10.7  Frozen Items
+------------------
+
+The ports, pin shapes, pin order, outline, placement and clock tree of
+release 1.1 are held, and the sign-off configuration compares each with the
+release 1.1 database. The clock-tree comparison leaves out only the new leaf
+buffers and the 72 new flops, which are new sinks of the tree. No start cell
+is removed.
+
 ==============
-10  References
+11  References
 ==============
 
 [1] H. Xia, H. Zhang, A. Nayak, B. Wilson and J. Yao, "A Study of Forward
