@@ -33,9 +33,12 @@ proc output_pin {inst} {
     $inst findITerm X
 }
 
-proc is_sink {iterm} {
-    set master [[[$iterm getInst] getMaster] getName]
-    expr {[string match sg13g2_*df* $master] || [string match sg13g2_*lgcp* $master]}
+proc is_flop {iterm} {
+    string match sg13g2_*df* [[[$iterm getInst] getMaster] getName]
+}
+
+proc is_gate {iterm} {
+    string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]
 }
 
 # Root of a clock net: up through buffers to the first cell that is not one
@@ -49,15 +52,19 @@ proc clock_root {net} {
     }
 }
 
-# Buffers of a tree, each with its output net, split into leaves (which
-# drive registers or gates) and branches (which drive buffers only)
+# Buffers of a tree, each with its output net, split into leaves and
+# branches (which drive buffers only). Only leaves that drive flops alone are
+# kept: a leaf that drives clock gates sits a gate's delay earlier than the
+# flops behind the gates, and the tree builder balanced its free flops with
+# those.
 proc tree_buffers {root} {
     set leaves {}
     set branches {}
     set queue [list $root]
     while {[llength $queue]} {
         set queue [lassign $queue net]
-        set sinks 0
+        set flops 0
+        set gates 0
         set buffers 0
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
@@ -65,15 +72,17 @@ proc tree_buffers {root} {
             if {[is_buffer $inst]} {
                 incr buffers
                 lappend queue [[output_pin $inst] getNet]
-            } elseif {[is_sink $iterm]} {
-                incr sinks
+            } elseif {[is_flop $iterm]} {
+                incr flops
+            } elseif {[is_gate $iterm]} {
+                incr gates
             }
         }
         set driver [driver_iterm $net]
         if {$driver eq "" || ![is_buffer [$driver getInst]]} continue
-        if {$sinks} {
+        if {$flops && !$gates && !$buffers} {
             lappend leaves [$driver getInst]
-        } elseif {$buffers} {
+        } elseif {$buffers && !$flops && !$gates} {
             lappend branches [$driver getInst]
         }
     }

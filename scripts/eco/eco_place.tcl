@@ -52,6 +52,31 @@ foreach inst $added {
     dict set partners $inst $free
 }
 
+# A new register is also drawn to the registers of its own unit, four times
+# as strongly as to a single driver, so that the shadows stay with the ring
+# node and the counters with the register block.
+index_registers
+set unit_middle {}
+set unit_points {}
+dict for {name inst} $::eco_registers_by_name {
+    if {[is_new_inst $inst]} continue
+    set unit [lindex [split $name .] 0]
+    dict lappend unit_points $unit [center_of $inst]
+}
+dict for {unit points} $unit_points {
+    set xs [lmap p $points { lindex $p 0 }]
+    set ys [lmap p $points { lindex $p 1 }]
+    dict set unit_middle $unit [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+                                    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+dict for {name inst} $::eco_registers_by_name {
+    if {![is_new_inst $inst]} continue
+    set unit [lindex [split $name .] 0]
+    set points [dict get $anchors $inst]
+    lappend points {*}[lrepeat 4 [dict get $unit_middle $unit]]
+    dict set anchors $inst $points
+}
+
 set all_x {}
 set all_y {}
 dict for {inst points} $anchors {
