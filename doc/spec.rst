@@ -946,9 +946,9 @@ FIFO_DEPTH          32           bytes per track FIFO, a power of two
 RING_NODE           4'h3         node number on the register ring
 ==================  ===========  ==========================================
 
-=============================
+==============================
 10  Release 1.2 Margin Counter
-=============================
+==============================
 
 Release 1.2 adds the symbol-error margin threshold WARN_LIMIT and the counter
 WARN_PAIRS (interface specification, section 6) to release 1.1 as a
