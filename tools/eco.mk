@@ -122,9 +122,14 @@ eco-reports:
 	        TIMING_DIR=$(ECO_FLOW)/reports/timing_$$mode \
 	        $(LAYPNR) -exit scripts/placed_timing.tcl > $(ECO_FLOW)/logs/timing_$$mode.log 2>&1 || status=1; \
 	done; \
+	LEAF_DB=$(ECO_RESULTS)/6_final.odb LEAF_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    $(LAYPNR) -exit scripts/eco_leaf_report.tcl > $(ECO_FLOW)/reports/clock_leaves.txt 2>&1 || status=1; \
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(ECO_FLOW)/routed.png PICTURE_RESOLUTION=6 \
 	    openroad -exit scripts/layout_picture.tcl > $(ECO_FLOW)/logs/picture.log 2>&1 || status=1; \
+	python3 scripts/eco_picture.py --start build/flow/signoff/results/6_final.def --eco $(ECO_RESULTS)/6_final.def \
+	    --out $(ECO_FLOW)/added_cells.png || status=1; \
 	{ grep -h -A20 "^Clock latency" $(ECO_FLOW)/reports/clock_final_*.txt; \
+	  grep -A40 "^Clock arrival" $(ECO_FLOW)/reports/clock_leaves.txt; \
 	  cat $(ECO_FLOW)/reports/timing_*/summary.txt; \
 	  grep -h "FLW-09" $(ECO_STAGES)/*.log; \
 	  grep -h "Number of violations" $(ECO_STAGES)/6_route.log | tail -1; \
