@@ -6,12 +6,14 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 SIGNOFF_CONFIG = signoff/dibang_rwv.toml
+ECO_CONFIG     = signoff/dibang_rwv_eco.toml
 SIGNOFF_OUT    = build/signoff
 
 include tools/flow.mk
 include tools/sim.mk
 include tools/equivalence.mk
 include tools/views.mk
+include tools/eco.mk
 
 .PHONY: help
 help:
@@ -26,7 +28,9 @@ help:
 	@echo "make ir-coarse   power and IR drop of the release layout with the feed at twice its pitch"
 	@echo "make readme-picture, make pin-table  README picture and pin table of the release layout"
 	@echo "make views       hand-off views of the routed layout in build/views, checked"
-	@echo "make released-views, make dropin-check  views of the last release, and its abstract against the new one"
+	@echo "make released-views, make dropin-check  views of an earlier release, and release 1.1's abstract against the ECO's"
+	@echo "make eco-layout  release 1.2: patched RTL and bench, synthesis, and the ECO stages on the release 1.1 layout"
+	@echo "make eco-signoff-record  renew the ECO's rows of runs/signoff.csv"
 
 # -----------------------------------------------------------------------------
 # Models
@@ -70,9 +74,22 @@ signoff-layout:
 	$(MAKE) --no-print-directory layout LAYOUT_RUN=signoff
 	python3 scripts/power_sources.py $(FLOW_BUILD)/signoff/results/6_final.def > signoff/power_sources.toml
 
+# Release 1.1 is the base that the ECO of release 1.2 starts from. Both are
+# built, and both configurations are run.
 signoff: signoff-layout
-	$(MAKE) --no-print-directory scan-shift views readme-picture pin-table
+	$(MAKE) --no-print-directory scan-shift views pin-table
+	$(MAKE) --no-print-directory eco-layout eco-reports eco-scan-shift eco-views readme-picture
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dibang_rwv
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dibang_rwv_eco
+
+.PHONY: eco-scan-shift eco-views eco-signoff-record
+
+eco-scan-shift:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
+	    SCAN_REPORT=$(ECO_STAGES)/scan_chains.rpt SCAN_RUN=eco
+
+eco-views:
+	$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO_RESULTS) VIEWS_DIR=build/eco/views
 
 # Renews the record from the checks whose figures a change has moved, on the
 # layout already built. Run it only after such a change, and commit
@@ -82,25 +99,34 @@ RECORD_CHECKS ?= bench,size,placement,routing,power,slack,constrained,exceptions
 signoff-record:
 	signoff run $(SIGNOFF_CONFIG) --only $(RECORD_CHECKS) --record --out $(SIGNOFF_OUT)/record
 
+eco-signoff-record:
+	signoff run $(ECO_CONFIG) --only $(RECORD_CHECKS),frozen --record --out $(SIGNOFF_OUT)/eco_record
+
 # Release: every bench run in four states on the RTL, then the whole flow,
 # scan shift, views and sign-off with the release bars, and the abstract
 # against that of the last release.
 RELEASE_TESTS = workload restart instep errors resets ringreset backpressure xcheck testclock
+ECO_TESTS     = margin margin_resets
 
 release:
 	$(MAKE) --no-print-directory sim-four-state SIM_TESTS="$(RELEASE_TESTS)" SIM_BUILD=build/sim_release
+	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory sim-four-state SIM_TESTS="$(RELEASE_TESTS) $(ECO_TESTS)" SIM_BUILD=build/sim_eco \
+	    RTL_SOURCES="$(ECO_RTL_SOURCES)" TB_SOURCES="$(addprefix $(ECO_SRC)/,$(TB_SOURCES))"
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
-	$(MAKE) --no-print-directory released-views dropin-check
+	$(MAKE) --no-print-directory dropin-check
 
 # -----------------------------------------------------------------------------
 # Drop-in against the last release
 # -----------------------------------------------------------------------------
 # A release keeps the outline, pins, supply straps and obstructions of the one
-# before, so its abstract is compared with the released one. released-views
-# builds that from its tag in a worktree of its own.
+# before, so its abstract is compared with the released one. Release 1.1 is
+# the base that make builds, and release 1.2 its ECO. released-views builds
+# an earlier release from its tag in a worktree of its own.
 RELEASED_TAG ?= release-1.0
 RELEASED_DIR  = build/$(RELEASED_TAG)
-RELEASED_LEF ?= $(RELEASED_DIR)/build/views/dibang_rwv.lef
+DROPIN_OLD   ?= build/views/dibang_rwv.lef
+DROPIN_NEW   ?= build/eco/views/dibang_rwv.lef
 DROPIN_CASE_FAILS = pin_names pin_shapes obstructions
 .PHONY: released-views dropin-check dropin-case
 
@@ -109,13 +135,13 @@ released-views:
 	$(MAKE) -C $(RELEASED_DIR) --no-print-directory signoff-layout views
 
 dropin-check:
-	python3 scripts/compare_lef.py $(RELEASED_LEF) build/views/dibang_rwv.lef
+	python3 scripts/compare_lef.py $(DROPIN_OLD) $(DROPIN_NEW)
 
 # The comparison must fail on a damaged copy, on exactly the planted items.
 dropin-case:
 	mkdir -p build/dropin_case
-	tests/cases/lef_bad/damage.sh $(RELEASED_LEF) build/dropin_case/dibang_rwv.lef
-	! python3 scripts/compare_lef.py $(RELEASED_LEF) build/dropin_case/dibang_rwv.lef > build/dropin_case/compare.log
+	tests/cases/lef_bad/damage.sh $(DROPIN_OLD) build/dropin_case/dibang_rwv.lef
+	! python3 scripts/compare_lef.py $(DROPIN_OLD) build/dropin_case/dibang_rwv.lef > build/dropin_case/compare.log
 	cat build/dropin_case/compare.log
 	failed="$$(awk '$$1 == "FAIL" && $$2 != "lef" { print $$2 }' build/dropin_case/compare.log | sort)"; \
 	planted="$$(printf '%s\n' $(DROPIN_CASE_FAILS) | sort)"; \
@@ -126,7 +152,7 @@ README_PICTURE = build/readme/layout.png
 .PHONY: readme-picture
 
 readme-picture:
-	python3 scripts/readme_picture.py --def $(FLOW_BUILD)/signoff/results/6_final.def --out $(README_PICTURE)
+	python3 scripts/readme_picture.py --def $(ECO_RESULTS)/6_final.def --out $(README_PICTURE)
 
 # Power and IR drop of the release layout with the chip's TopMetal2 pairs at
 # twice the pitch that the committed feed points assume.
