@@ -31,6 +31,7 @@ help:
 	@echo "make released-views, make dropin-check  views of an earlier release, and release 1.1's abstract against the ECO's"
 	@echo "make eco-layout  release 1.2: patched RTL and bench, synthesis, and the ECO stages on the release 1.1 layout"
 	@echo "make eco-signoff-record  renew the ECO's rows of runs/signoff.csv"
+	@echo "make eco-wrap    four-state run of the WARN_PAIRS wrap on the patched RTL (about 10 minutes)"
 
 # -----------------------------------------------------------------------------
 # Models
@@ -82,7 +83,13 @@ signoff: signoff-layout
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dibang_rwv
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dibang_rwv_eco
 
-.PHONY: eco-scan-shift eco-views eco-signoff-record
+.PHONY: eco-scan-shift eco-views eco-signoff-record eco-wrap
+
+# The wrap of WARN_PAIRS takes 65,536 counted pairs, too long for the sign-off
+# bench, so it is a four-state run of its own.
+eco-wrap: eco-sources
+	$(MAKE) --no-print-directory sim-four-state SIM_TESTS=margin_wrap SIM_BUILD=build/sim_eco_wrap \
+	    RTL_SOURCES="$(ECO_RTL_SOURCES)" TB_SOURCES="$(addprefix $(ECO_SRC)/,$(TB_SOURCES))"
 
 eco-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
@@ -113,6 +120,7 @@ release:
 	$(MAKE) --no-print-directory eco-sources
 	$(MAKE) --no-print-directory sim-four-state SIM_TESTS="$(RELEASE_TESTS) $(ECO_TESTS)" SIM_BUILD=build/sim_eco \
 	    RTL_SOURCES="$(ECO_RTL_SOURCES)" TB_SOURCES="$(addprefix $(ECO_SRC)/,$(TB_SOURCES))"
+	$(MAKE) --no-print-directory eco-wrap
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 	$(MAKE) --no-print-directory dropin-check
 

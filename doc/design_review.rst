@@ -17,7 +17,10 @@ the design's own hazards. Cases DR-1 to DR-12 come from the first pass over
 the plan and R2-1 to R2-6 from a second pass. Cases PM-1 and PM-2 were found
 later by the protocol models, in the slot and grading rules of the
 specification (Dibang-RWV Protocol Models, section 4). Cases R11-1 to R11-3
-come from the review of the release 1.1 change, which gates the FIFO storage.
+come from the review of the release 1.1 change, which gates the FIFO storage,
+and R12-1 to R12-5 from the review of the release 1.2 ECO, whose first draft
+held a per-track rewrite mask cleared by writing ones. Two of its cases led
+to the margin counter that release 1.2 holds.
 Every case held for the plan or the specification as it then stood, and each
 was fixed or settled in the specification. No fix eases a requirement.
 
@@ -166,6 +169,37 @@ is added with the run that measured it.
 |       | entry would be unknown at the track's byte   |          |                                              | gate-level runs of both      |
 |       | register, which loads the FIFO head in every |          |                                              | netlists in the release run  |
 |       | core cycle.                                  |          |                                              |                              |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| R12-1 | A register that a ring write clears loses a  | high     | No register is cleared by a write.           | test=margin, which writes    |
+|       | count when the controller repeats a write    |          | WARN_LIMIT is a plain value and WARN_PAIRS a | WARN_LIMIT again between     |
+|       | whose frame a ring reset cut after the write |          | counter that wraps and is read by            | rounds of grades;            |
+|       | was performed.                               |          | difference.                                  | test=margin_resets, which    |
+|       |                                              |          |                                              | repeats a write cut by a     |
+|       |                                              |          |                                              | ring reset                   |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| R12-2 | A count taken from the record port one cycle | high     | The margin flag is formed in the grader's    | test=margin with 16 pairs    |
+|       | late reads the fields of the next record     |          | grade cycle from the counts that SYMBOLS     | graded back to back,         |
+|       | when two records go back to back.            |          | uses and counted at the edge where PAIRS     | alternating inside and       |
+|       |                                              |          | counts.                                      | outside the margin;          |
+|       |                                              |          |                                              | equivalence and mutant       |
+|       |                                              |          |                                              | checks on the patched RTL    |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| R12-3 | A read soon after a clear is answered from a | medium   | Removed with the clear (R12-1). The          | test=margin, which reads     |
+|       | shadow taken before it, so firmware counts   |          | interface states that a read soon after a    | after each write until the   |
+|       | twice.                                       |          | write of WARN_LIMIT can show the old value.  | new value shows and fails    |
+|       |                                              |          |                                              | past the bound of interface  |
+|       |                                              |          |                                              | 5.3                          |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| R12-4 | With only moved and added cells bounded,     | medium   | clock_tree joins the kept items, with only   | frozen check and goals of    |
+|       | repair could upsize clock buffers and        |          | the new leaves and sinks excepted, and the   | the ECO configuration (run   |
+|       | reroute nets far from the change while every |          | specification bounds resized cells and       | eco_01 and the release run)  |
+|       | check passed.                                |          | rerouted nets before the first run.          |                              |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| R12-5 | About 50 new clk_core flops and 24 new       | low      | New flops tap leaves with a free slot or new | electrical check, clock      |
+|       | clk_ring flops on one new leaf break the     |          | leaves of at most eight sinks on branch      | report and leaf arrival      |
+|       | fanout limit of 8.                           |          | buffers above the leaves.                    | report of the ECO layout     |
+|       |                                              |          |                                              | (run eco_01 and the release  |
+|       |                                              |          |                                              | run)                         |
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 
 The review of the change also asked for two figures that the release 1.0
