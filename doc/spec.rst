@@ -1010,8 +1010,11 @@ finish   metal fill, final reports and GDS as for release 1.1
 =======  ================================================================
 
 The cones are copied for the 72 registers that only the patched netlist has.
-Their boundaries are registers of the release, whose outputs are taken from
-the nearest net of their buffer trees. The release's read mux already reads
+Their boundaries are registers of the release. A new load of a release signal
+(a register output, a reset, scan_en or an address bit) is joined to the
+nearest leaf net of that signal's buffer tree with room under the fanout
+limit, never to a net that drives buffers, because a load there would slow
+every branch below it. The release's read mux already reads
 0 at the two new addresses, so its bits 15:0 are not copied: each new entry is
 ORed into the read value ahead of its register, which costs 39 cells where a
 copy of the mux would replace over 100. The synthesized patched RTL gates the

@@ -98,6 +98,28 @@ proc signal_nets {net} {
     return $found
 }
 
+# Nets of a signal that drive no buffer, so that a new load slows no other
+# branch of the tree; all of them where none is such a leaf
+proc leaf_nets {nets} {
+    set leaves {}
+    foreach net $nets {
+        set drives_buffer 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT" && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set drives_buffer 1
+                break
+            }
+        }
+        if {!$drives_buffer} {
+            lappend leaves $net
+        }
+    }
+    if {![llength $leaves]} {
+        return $nets
+    }
+    return $leaves
+}
+
 # The net of a signal whose driver lies nearest a point, among those with
 # fewer than limit loads; the nearest of all when none has room.
 proc nearest_net {nets point limit} {

@@ -164,8 +164,10 @@ utl::info FLW 966 "[llength $added] cells placed, [format %.1f [expr {$travel / 
 # -----------------------------------------------------------------------------
 # Nearest tap of each signal
 # -----------------------------------------------------------------------------
-# A load on a signal of the release joins the net of that signal's buffer
-# tree whose driver is nearest, while it has room under the fanout limit of 8.
+# A load on a signal of the release joins the leaf net of that signal's
+# buffer tree whose driver is nearest, while it has room under the fanout
+# limit of 8. A net that drives buffers is left alone, because a load on it
+# slows every branch below.
 set moved_loads 0
 foreach inst $added {
     foreach iterm [$inst getITerms] {
@@ -175,7 +177,7 @@ foreach inst $added {
         if {$net eq "NULL"} continue
         set driver [driver_iterm $net]
         if {$driver ne "" && [is_new_inst [$driver getInst]]} continue
-        set nets [signal_nets $net]
+        set nets [leaf_nets [signal_nets $net]]
         if {![llength $nets]} continue
         $iterm disconnect
         set best [nearest_net $nets [center_of $inst] 8]
