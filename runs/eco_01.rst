@@ -12,10 +12,10 @@ Run eco_01: First Layouts of the Margin Counter ECO
 
 The ECO stages (specification, section 10.2) were run on the routed release
 1.1 database that run rebuild_11 shows to be the released one. The first
-layout was judged with ``signoff run`` on single checks, and one fault of the
-stages and one of the clock taps were mended before the layout that the
-release builds. All stages of one layout take about a minute, and the
-finishing stage with metal fill and GDS about 45 s.
+layouts were judged with ``signoff run`` on single checks. One fault of the
+stages, one of the clock taps and one of the reset loads were mended before
+the layout that the release builds. All stages of one layout take about a
+minute, and the finishing stage with metal fill and GDS about 45 s.
 
 ==================
 2  Netlist Names
@@ -79,18 +79,47 @@ inside its domain's range (``build/eco/flow/reports/clock_leaves.txt``):
    eco_clock_leaf_5                    clk_ring      8     8    1.050    1.051
    eco_clock_leaf_6                    clk_ring      8     8    1.015    1.016
 
-Removal of the core reset is met but has less margin than in release 1.1:
-+0.266 ns at the fast corner (+0.375 ns in release 1.1), at
-u_core_regs.warn_limit[3], whose reset comes from the nearest net of the
-core reset tree while its clock comes late in the tree.
+=================
+4  Reset Loads
+=================
+
+The layout after the clock fix met every slack, but the reset figures had
+less margin than in release 1.1 (sign-off slack check, run with
+``--only``):
+
+.. code-block:: text
+
+   pass recovery/func/slow_1p08V_125C: 2.5501 ns (at least 0), u_core_reset_sync.stage2$_DFF_PN0_/Q
+        to g_track[15].u_track.held_data_q[7]$_DFF_PP0_/RESET_B
+   pass removal/func/fast_1p32V_m40C: 0.26579 ns (at least 0), u_core_reset_sync.stage2$_DFF_PN0_/Q
+        to u_core_regs.warn_limit[3]$_DFFE_PP0P_/RESET_B
+
+The place stage had joined each new load to the net of its signal's buffer
+tree whose driver was nearest. For the core reset that was a branch net,
+which drives further buffers, so the new flops' wire slowed every register
+below it, a track register among them. A new load now joins only a leaf net
+of the tree, one that drives no buffer. The figures then return to those of
+release 1.1, as the table below shows, for 20 more repair buffers (374 cells
+added in all).
+
+================================  ===========  ==============  ==============
+Slack (ns)                        Release 1.1  Branch nets     Leaf nets only
+================================  ===========  ==============  ==============
+Recovery, func, slow              +3.059       +2.550          +3.020
+Removal, func, slow               +1.002       +0.734          +1.071
+Removal, func, fast               +0.375       +0.266          +0.398
+Setup, func, slow                 +1.063       +1.063          +1.063
+Hold, func, fast                  +0.083       +0.083          +0.083
+================================  ===========  ==============  ==============
 
 ==================
-4  Checks Passed
+5  Checks Passed
 ==================
 
-The checks below ran on the layout after the fix (``make eco-layout``, final
-DEF SHA-256 beginning 763c93c5735b), each with ``--only``. The ECO made 354
-cells, six of them new leaf buffers and 72 scan flops.
+The checks below ran on the layout after the clock fix and before the reset
+fix (``make eco-layout``, final DEF SHA-256 beginning 763c93c5735b), each
+with ``--only``. That ECO made 354 cells, six of them new leaf buffers and 72
+scan flops. The release run judges the layout after both fixes.
 
 ==================================  ============================================
 Check                               Result
@@ -116,7 +145,7 @@ both new runs fail in the four-state simulator. They were made outside the
 project and are not kept.
 
 ======================
-5  Not Run Here
+6  Not Run Here
 ======================
 
 No whole sign-off ran on these layouts. Power, IR drop, DRC and LVS of the
