@@ -11,11 +11,12 @@ Dibang-RWV Integration Notes
 ========
 
 Dibang-RWV is delivered as one hard macro, ``dibang_rwv``, with eight SRAMs
-inside and no hierarchy below it. These notes describe release 1.1. Sizes and
-pin regions are those of the layout settings. Pin positions, clock figures
-and the power figures are measured on the release 1.1 layout, and every
-figure names the run that gave it. The block is summarized in the following
-table.
+inside and no hierarchy below it. These notes describe release 1.2, which is
+the release 1.1 layout with the functional ECO of section 10. Sizes and pin
+regions are those of the layout settings. Pin positions are those of release
+1.1, which release 1.2 keeps. Clock and power figures are given for release
+1.1 and, where the ECO moved them, for release 1.2, and every figure names
+the run that gave it. The block is summarized in the following table.
 
 =========================  ===================================================
 Item                       Value
@@ -252,20 +253,24 @@ The specification limits static IR drop to 3% per rail, and this limit is
 shared with the chip, because the drop of the chip grid down to the crossings
 and the drop of the block below them add. The drop measured at the assumed
 pitch and at twice it, on the same layout and workload at the typical corner,
-is given below for both releases.
+is given below for each release.
 
 =======  ==========  ======================  ================  ================  ============
 Release  Pitch (um)  Feed points (VDD, VSS)  VDD drop          VSS drop          Run
 =======  ==========  ======================  ================  ================  ============
+1.2      100         703, 722                0.037%, 0.443 mV  0.070%, 0.838 mV  release_1_2
+1.2      200         370, 342                0.040%, 0.481 mV  0.072%, 0.862 mV  ir_coarse_12
 1.1      100         703, 722                0.037%, 0.443 mV  0.070%, 0.838 mV  release_1_1
 1.1      200         370, 342                0.040%, 0.480 mV  0.072%, 0.862 mV  ir_coarse_03
 1.0      100         703, 722                0.040%, 0.480 mV  0.049%, 0.593 mV  signoff_03
 1.0      200         370, 342                0.044%, 0.522 mV  0.051%, 0.615 mV  ir_coarse_02
 =======  ==========  ======================  ================  ================  ============
 
-Release 1.1's workload draws 56.98 mW (release run release_1_1), about
-47 mA from 1.2 V, against 64.48 mW in release 1.0. Its worst VSS drop lies at
-a leaf buffer below the south-east tap of the clk_core trunk at both pitches.
+Release 1.2's workload draws 57.34 mW (release run release_1_2), about
+48 mA from 1.2 V, against 56.98 mW in release 1.1 and 64.48 mW in release
+1.0. Release 1.2 keeps release 1.1's grid, and its worst points are those of
+release 1.1. The worst VSS drop lies at a leaf buffer below the south-east
+tap of the clk_core trunk at both pitches.
 At either pitch the block takes less than 0.08% of the 3%, so the chip keeps
 more than 2.92% for its own grid down to the crossings. The drop hardly
 depends on the pitch, because most of it lies below the TopMetal1 straps. A
@@ -487,7 +492,7 @@ Item                  In the block                           Left to the chip
 TopMetal2             nothing, no fill                       the supply straps of section 5.1 and
                                                              all TopMetal2 fill over the block
 Decoupling            no decap cells, because they break     supply decoupling for the block's
-                      the kit's rule M1.b, so the rows hold  47 mA (typical workload)
+                      the kit's rule M1.b, so the rows hold  48 mA (typical workload)
                       plain filler
 Density fill          fill on Metal1 to TopMetal1 by the     the density check over the block,
                       kit's fill rules                       which the block's DRC did not make
@@ -497,3 +502,88 @@ SRAM layout           merged into the GDS, black boxes in    DRC and LVS with th
 Clock balancing       the block's own trees (section 3)      taps balanced to the mean arrivals
                                                              of section 3.2
 ====================  =====================================  =====================================
+
+=================
+10  Release 1.2
+=================
+
+10.1  Registers for Firmware
+----------------------------
+
+Release 1.2 adds two registers on the register ring (interface
+specification, section 6). Every other register, port, clock and mode is
+that of release 1.1. Their use is given below.
+
+===========  ======  ==================================================================
+Register     Reset   Use
+===========  ======  ==================================================================
+WARN_LIMIT   1       symbol errors per codeword above which a passing pair lies in the
+                     margin; set it below SYM_LIMIT, or nothing is counted
+WARN_PAIRS   0       pairs graded in the margin, 16 bits, read by difference
+===========  ======  ==================================================================
+
+With the reset limits (SYM_LIMIT 2, WARN_LIMIT 1), a pair is counted when its
+worse codeword has exactly two symbol errors. WARN_PAIRS counts at the same
+point as PAIRS, so the two can be read together and their differences
+compared. At full tape speed the block grades up to 16 pairs in 12 us, so
+WARN_PAIRS can wrap in 49 ms if every pair lies in the margin. Firmware must
+read it more often than that to keep its difference exact. A write of
+WARN_LIMIT can be repeated without harm, and a read soon after it can still
+return the old value, as for every register (interface specification,
+section 5.3).
+
+10.2  What the ECO Changed
+--------------------------
+
+Release 1.2 was made on the routed database of release 1.1 by the stages of
+the specification, section 10.2. The sign-off frozen check compares it with
+the release 1.1 database, and its figures are given below (release run
+release_1_2).
+
+=======================================  ==================================================
+Item                                     Release 1.2 against release 1.1
+=======================================  ==================================================
+Outline, pins, pin order, ports          unchanged
+Placement of the 73,425 start cells      unchanged, none moved or removed
+Cells resized                            none
+Cells added                              354: 72 scan flops, 64 enable multiplexers, 127
+                                         cells of the new logic, 39 read-mux cells, 6 clock
+                                         leaf buffers, 46 repair buffers
+Nets rerouted                            585 (bound 770), new nets and the start nets
+                                         that new cells join or the router moved
+Clock trees                              6 new leaf buffers on branch buffers with a free
+                                         slot, 72 new sinks; no other change
+Scan chains                              chains 1 and 4 grow from 1,027 to 1,051 flops and
+                                         the ring chain from 236 to 260
+Supply grid, straps and feed points      unchanged
+=======================================  ==================================================
+
+The abstract of release 1.2 equals that of release 1.1 in all 8 items that
+``make dropin-check`` compares, the antenna figures of the pins included. A
+chip that holds release 1.1 keeps its floorplan and takes release 1.2's
+timing models, netlist, SPEF and GDS.
+
+10.3  Timing Models
+-------------------
+
+The views of section 8 are written again from the release 1.2 layout, in the
+same form and with the same ports and corners. Their table values are
+not those of release 1.1, because the extraction and the clock arrivals of
+the layout moved, so the chip must read the release 1.2 models and SPEF. No
+arc-by-arc comparison of the two sets of models was made. The clock tables
+of section 3 hold for release 1.2 with the figures below (project clock
+report, slow corner, extracted).
+
+=========  ======  ==============  =========
+Clock      Sinks   Insertion (ns)  Skew (ns)
+=========  ======  ==============  =========
+clk_core   11,360  1.95 to 2.26    0.30
+clk_ring   260     0.96 to 1.05    0.09
+=========  ======  ==============  =========
+
+clk_rda and clk_rdb are unchanged. The mean arrival of clk_ring at the
+block's registers, against which the ring budgets count, moves from 0.965,
+0.638 and 0.449 ns to 0.984, 0.649 and 0.455 ns at the slow, typical and
+fast corners, because the 24 new shadows arrive late in the ring tree. The
+mean arrivals of clk_core (2.160 ns slow) and clk_scan (2.693 ns slow) are
+those of release 1.1 (release run release_1_2).

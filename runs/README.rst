@@ -49,6 +49,8 @@ release_1_1    release         +1.06      0         +0.083     0         0      
 drc_extra_11   DRC, all        n/a        n/a       n/a        n/a       0      862 rules           drc_extra_11.rst
 rebuild_11     GDS             n/a        n/a       n/a        n/a       n/a    DEF 64d0cff7        rebuild_11.rst
 eco_01         ECO GDS         +1.06      0         +0.083     0         0      354 cells added     eco_01.rst
+ir_coarse_12   power and IR    n/a        n/a       n/a        n/a       n/a    0.072%, 200 um      ir_coarse_12.rst
+release_1_2    release         +1.06      0         +0.083     0         0      374 cells added     release_1_2.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 The hold misses of the placement runs are the SRAM data and address inputs
