@@ -49,6 +49,8 @@ reason = "scan flops are swapped and stitched by location in the layout flow"
 # -----------------------------------------------------------------------------
 # Clock-domain crossings
 # -----------------------------------------------------------------------------
+# The entries are those of release 1.1. The new snapshot registers match
+# u_core_regs.snap_* and the new shadows u_ring_node.*, so no entry is added.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["rda_lock", "rdb_lock"]
