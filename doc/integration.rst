@@ -546,9 +546,9 @@ Item                                     Release 1.2 against release 1.1
 Outline, pins, pin order, ports          unchanged
 Placement of the 73,425 start cells      unchanged, none moved or removed
 Cells resized                            none
-Cells added                              354: 72 scan flops, 64 enable multiplexers, 127
+Cells added                              374: 72 scan flops, 64 enable multiplexers, 127
                                          cells of the new logic, 39 read-mux cells, 6 clock
-                                         leaf buffers, 46 repair buffers
+                                         leaf buffers, 66 repair buffers
 Nets rerouted                            585 (bound 770), new nets and the start nets
                                          that new cells join or the router moved
 Clock trees                              6 new leaf buffers on branch buffers with a free
