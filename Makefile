@@ -29,6 +29,8 @@ help:
 	@echo "make readme-picture, make pin-table  README picture and pin table of the release layout"
 	@echo "make views       hand-off views of the routed layout in build/views, checked"
 	@echo "make released-views, make dropin-check  views of an earlier release, and release 1.1's abstract against the ECO's"
+	@echo "make models-compare  release 1.1's timing models against the ECO's, arc by arc"
+	@echo "make models-case     the same comparison on a damaged model, which must fail on exactly the planted items"
 	@echo "make eco-layout  release 1.2: patched RTL and bench, synthesis, and the ECO stages on the release 1.1 layout"
 	@echo "make eco-signoff-record  renew the ECO's rows of runs/signoff.csv"
 	@echo "make eco-wrap    four-state run of the WARN_PAIRS wrap on the patched RTL (about 10 minutes)"
@@ -154,6 +156,50 @@ dropin-case:
 	failed="$$(awk '$$1 == "FAIL" && $$2 != "lef" { print $$2 }' build/dropin_case/compare.log | sort)"; \
 	planted="$$(printf '%s\n' $(DROPIN_CASE_FAILS) | sort)"; \
 	test "$$failed" = "$$planted" || { echo "dropin-case: failed items differ from the planted faults"; exit 1; }
+
+# -----------------------------------------------------------------------------
+# Timing models against the last release
+# -----------------------------------------------------------------------------
+# Every pin, arc and table value of each mode and corner is compared. A value
+# beyond the tolerance passes only as a move listed, with its reason, in the
+# file of expected moves.
+MODELS_OLD           ?= build/views
+MODELS_NEW           ?= build/eco/views
+MODELS_TOLERANCE     ?= 0.005
+MODELS_CAP_TOLERANCE ?= 0.0005
+MODELS_EXPECTED       = tests/cases/models_expected.txt
+MODELS_COMPARE        = python3 scripts/compare_models.py --tolerance $(MODELS_TOLERANCE) \
+                        --cap-tolerance $(MODELS_CAP_TOLERANCE)
+MODELS_CASE_DIR       = build/models_case
+MODELS_CASE_FAILS     = func/slow:parse:dibang_rwv_slow.lib \
+                        func/slow:pin_only_old:ring_out_data[3] \
+                        func/slow:arc_only_old:fmt_rec_ready/clk_core:hold_rising \
+                        func/slow:value:fmt_rec_valid/clk_core:rising_edge/cell_rise
+MODELS_CASE_ROW_FAILS = -:expected:models_expected.txt
+.PHONY: models-compare models-case
+
+models-compare:
+	mkdir -p build/models
+	$(MODELS_COMPARE) --expected $(MODELS_EXPECTED) $(MODELS_OLD) $(MODELS_NEW) > build/models/compare.log; \
+	status=$$?; cat build/models/compare.log; exit $$status
+
+# The comparison must fail on a damaged copy of the older models, on exactly
+# the planted items, and on exactly the unreadable row of a damaged copy of
+# the expected moves.
+models-case:
+	tests/cases/models_bad/damage.sh $(MODELS_OLD) $(MODELS_CASE_DIR) $(MODELS_EXPECTED)
+	! $(MODELS_COMPARE) --expected $(MODELS_EXPECTED) $(MODELS_OLD) $(MODELS_CASE_DIR) \
+	    > $(MODELS_CASE_DIR)/compare.log 2>&1
+	! $(MODELS_COMPARE) --expected $(MODELS_CASE_DIR)/models_expected.txt $(MODELS_OLD) $(MODELS_OLD) \
+	    > $(MODELS_CASE_DIR)/rows.log 2>&1
+	grep "^FAIL" $(MODELS_CASE_DIR)/compare.log $(MODELS_CASE_DIR)/rows.log
+	set -f; for log in compare rows; do \
+	    case $$log in compare) planted="$(MODELS_CASE_FAILS)";; rows) planted="$(MODELS_CASE_ROW_FAILS)";; esac; \
+	    failed="$$(awk '$$1 == "FAIL" && $$2 != "models" && $$3 != "summary" { print $$2 ":" $$3 ":" $$4 }' \
+	        $(MODELS_CASE_DIR)/$$log.log | sort)"; \
+	    test "$$failed" = "$$(printf '%s\n' $$planted | sort)" || \
+	        { echo "models-case: failed items of $$log.log differ from the planted faults"; exit 1; }; \
+	done
 
 # README picture of the release layout
 README_PICTURE = build/readme/layout.png
