@@ -53,6 +53,7 @@ ir_coarse_12   power and IR    n/a        n/a       n/a        n/a       n/a    
 release_1_2    release         +1.06      0         +0.083     0         0      374 cells added     release_1_2.rst
 mutants_12     mutant draw 2   n/a        n/a       n/a        n/a       n/a    22 of 30 mutants    mutants_12.rst
 models_12      timing models   n/a        n/a       n/a        n/a       n/a    6 of 6 model pairs  models_12.rst
+draws_01       mutant draws    n/a        n/a       n/a        n/a       n/a    22 to 30 of 30      draws_01.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 The hold misses of the placement runs are the SRAM data and address inputs
