@@ -569,8 +569,29 @@ timing models, netlist, SPEF and GDS.
 The views of section 8 are written again from the release 1.2 layout, in the
 same form and with the same ports and corners. Their table values are
 not those of release 1.1, because the extraction and the clock arrivals of
-the layout moved, so the chip must read the release 1.2 models and SPEF. No
-arc-by-arc comparison of the two sets of models was made. The clock tables
+the layout moved, so the chip must read the release 1.2 models and SPEF.
+
+The twelve models were compared arc by arc with those of release 1.1 (``make
+models-compare``, run models_12). Every pin and arc is present in both, and
+every value that moved by more than 5 ps was traced to the ECO. The largest
+moves at the slow corner are given below.
+
+================================  ====================  ===========  ======================================
+Pin                               Arc                   Move (ns)    Cause
+================================  ====================  ===========  ======================================
+ring_in_data[0] to [7]            setup to clk_ring     up to +1.06  the new read entries decode the
+                                                                     address from the ring inputs
+ring_out_data                     output from clk_ring  +0.15        later ring leaves, coupling of the
+                                                                     output register nets
+rst_ring_n, shift mode            recovery to clk_scan  +0.15        a repair buffer on the ring reset
+                                                                     tree for the new shadows
+ring_in_data, ring_in_valid       hold to clk_ring      up to +0.14  later ring leaves, coupling
+rst_core_n                        recovery              up to +0.07  coupling of the reset buffers
+================================  ====================  ===========  ======================================
+
+The ring setup of the address bits leaves ample margin against the 40 ns ring
+period (15.9 ns of slack on the worst path in that run), and the port
+budgets of section 4 were met in release run release_1_2. The clock tables
 of section 3 hold for release 1.2 with the figures below (project clock
 report, slow corner, extracted).
 

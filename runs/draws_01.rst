@@ -2,9 +2,9 @@
 .. draws_01.rst  -  two more mutant draws before the bench change
 .. ============================================================================
 
-############################################################
+##############################################################
 Run draws_01: Mutant Draws of Seeds 2 and 3, Before the Change
-############################################################
+##############################################################
 
 =============
 1  The Run
