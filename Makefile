@@ -182,6 +182,30 @@ pin-table:
 	mv doc/integration_pins.rst.tmp doc/integration_pins.rst
 
 # -----------------------------------------------------------------------------
+# Speed trial
+# -----------------------------------------------------------------------------
+# The constraints copy must stop on a release SDC whose clock line it cannot
+# find, and on a port delay written as a share of a period.
+TRIAL_CONSTRAINTS_CASE = build/trial_constraints_case
+.PHONY: trial-constraints-case
+
+trial-constraints-case:
+	rm -rf $(TRIAL_CONSTRAINTS_CASE)
+	mkdir -p $(TRIAL_CONSTRAINTS_CASE)/clock $(TRIAL_CONSTRAINTS_CASE)/delay
+	cp -r constraints flow $(TRIAL_CONSTRAINTS_CASE)/clock/
+	cp -r constraints flow $(TRIAL_CONSTRAINTS_CASE)/delay/
+	sed -i 's/-period  8.333/-period  8.000/' $(TRIAL_CONSTRAINTS_CASE)/clock/constraints/dibang_rwv.sdc
+	sed -i 's/-max 3.3 $$fmt_inputs/-max [expr {0.396 * 8.333}] $$fmt_inputs/' \
+	    $(TRIAL_CONSTRAINTS_CASE)/delay/constraints/dibang_rwv.sdc
+	for case in clock delay; do \
+	    ! python3 scripts/trial_constraints.py --source $(TRIAL_CONSTRAINTS_CASE)/$$case \
+	        --out $(TRIAL_CONSTRAINTS_CASE)/$$case/out 2> $(TRIAL_CONSTRAINTS_CASE)/$$case.log || exit 1; \
+	    cat $(TRIAL_CONSTRAINTS_CASE)/$$case.log; \
+	done
+	grep -q "0 lines match .*clk_core" $(TRIAL_CONSTRAINTS_CASE)/clock.log
+	grep -q "derives a delay from a period" $(TRIAL_CONSTRAINTS_CASE)/delay.log
+
+# -----------------------------------------------------------------------------
 # CI
 # -----------------------------------------------------------------------------
 .PHONY: test
