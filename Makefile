@@ -14,6 +14,7 @@ include tools/sim.mk
 include tools/equivalence.mk
 include tools/views.mk
 include tools/eco.mk
+include tools/trial.mk
 
 .PHONY: help
 help:
@@ -32,6 +33,7 @@ help:
 	@echo "make eco-layout  release 1.2: patched RTL and bench, synthesis, and the ECO stages on the release 1.1 layout"
 	@echo "make eco-signoff-record  renew the ECO's rows of runs/signoff.csv"
 	@echo "make eco-wrap    four-state run of the WARN_PAIRS wrap on the patched RTL (about 10 minutes)"
+	@echo "make trial-135   speed trial at 135 MHz through global route, on a constraints copy in build/trial135"
 
 # -----------------------------------------------------------------------------
 # Models
