@@ -53,10 +53,16 @@ read_sdc $sdc
 source $platform/setRC.tcl
 
 # Sign-off takes the slow corner at max RC, the capacitance of its rules times
-# 1.12. TRIAL_CAP_SCALE scales the routing layers' capacitance at the slow
-# corner alike, to see how much of the margin that takes.
-set cap_scale [expr {[info exists ::env(TRIAL_CAP_SCALE)] ? $::env(TRIAL_CAP_SCALE) : 1.0}]
-if {$cap_scale != 1.0} {
+# 1.12. TRIAL_CAP_SCALE gives the routing layers their values again at the
+# slow corner with the capacitance scaled. Values that differ from the
+# platform's are read as plain values, not as its fitted ones, and that alone
+# moved the worst slack by 0.1 ns, so a scaled run is compared with a run
+# scaled by 1.001, not with one on the platform's values.
+set cap_scale ""
+set estimate  "platform values"
+if {[info exists ::env(TRIAL_CAP_SCALE)]} {
+    set cap_scale $::env(TRIAL_CAP_SCALE)
+    set estimate  "slow-corner layer values given again, capacitance times $cap_scale"
     set scaled 0
     set channel [open $platform/setRC.tcl]
     foreach line [split [read $channel] \n] {
@@ -314,7 +320,7 @@ proc say {text} {
 }
 
 say "Trial timing, $mode mode, after global route on its parasitics estimate, [file tail $::env(TRIAL_DB)],\
- slow-corner capacitance times $cap_scale"
+ $estimate"
 say ""
 say [format "%-6s %-5s %-22s %9s %11s %8s %8s" check corner group worst total failing endpoints]
 set rows_by_check {}
