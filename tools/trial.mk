@@ -96,13 +96,15 @@ trial-defs: $(TRIAL_RUN)/stage_grt
 # Reports
 # -----------------------------------------------------------------------------
 # Timing after global route on its parasitics estimate, both modes, with the
-# endpoints below TRIAL_MARK_SLACK tabled by unit. The func mode is timed once
-# more with the slow-corner capacitance scaled as sign-off's max RC corner
-# scales it, and the picture marks that run's failing endpoints and worst
-# paths. The clock report after the tree runs inside the copy, so that it
+# endpoints below TRIAL_MARK_SLACK tabled by unit. The func mode is timed
+# twice more with the slow-corner layer values given again, nearly unscaled
+# as the reference and with the capacitance scaled as sign-off's max RC corner
+# scales it, and the picture marks the failing endpoints and worst paths of
+# the scaled run. The clock report after the tree runs inside the copy, so that it
 # reads the copy's constraints and SRAM views.
 TRIAL_MARK_SLACK ?= 0.3
 TRIAL_CAP_SCALE  ?= 1.12
+TRIAL_CAP_BASE    = 1.001
 TRIAL_REPORT_ENV  = TRIAL_LIBS=$(abspath $(TRIAL_LIBS)) TRIAL_SDC_DIR=$(abspath $(TRIAL_DIR)/constraints)
 
 trial-reports: trial-defs
@@ -114,10 +116,12 @@ trial-reports: trial-defs
 	    (cd $(TRIAL_DIR) && CLOCK_MODE=$$mode CLOCK_DB=$(abspath $(TRIAL_RESULTS))/4_cts.odb \
 	        $(LAYPNR) -exit $(CURDIR)/scripts/clock_report.tcl) > $(TRIAL_REPORTS)/clock_cts_$$mode.txt 2>&1 || status=1; \
 	done; \
-	$(TRIAL_REPORT_ENV) TRIAL_DB=$(abspath $(TRIAL_RESULTS))/5_1_grt.odb TRIAL_MODE=func TRIAL_CAP_SCALE=$(TRIAL_CAP_SCALE) \
-	    TRIAL_OUT=$(abspath $(TRIAL_REPORTS))/trial_func_max_rc \
-	    $(LAYPNR) -exit scripts/trial_report.tcl > $(TRIAL_LOGS)/trial_report_func_max_rc.log 2>&1 || status=1; \
-	for report in func shift func_max_rc; do \
+	for scale in $(TRIAL_CAP_BASE) $(TRIAL_CAP_SCALE); do \
+	    $(TRIAL_REPORT_ENV) TRIAL_DB=$(abspath $(TRIAL_RESULTS))/5_1_grt.odb TRIAL_MODE=func TRIAL_CAP_SCALE=$$scale \
+	        TRIAL_OUT=$(abspath $(TRIAL_REPORTS))/trial_func_cap_$$scale \
+	        $(LAYPNR) -exit scripts/trial_report.tcl > $(TRIAL_LOGS)/trial_report_func_cap_$$scale.log 2>&1 || status=1; \
+	done; \
+	for report in func shift func_cap_$(TRIAL_CAP_BASE) func_cap_$(TRIAL_CAP_SCALE); do \
 	    test -s $(TRIAL_REPORTS)/trial_$$report/summary.txt || { echo "no summary of $$report"; status=1; }; \
 	    grep -h "^FAIL" $(TRIAL_LOGS)/trial_report_$$report.log; \
 	done; \
@@ -127,7 +131,7 @@ trial-reports: trial-defs
 
 trial-picture: trial-reports
 	python3 scripts/trial_picture.py --def $(TRIAL_RESULTS)/5_1_grt.def \
-	    --paths $(TRIAL_REPORTS)/trial_func_max_rc/marks.txt --out $(TRIAL_RUN)/trial.png
+	    --paths $(TRIAL_REPORTS)/trial_func_cap_$(TRIAL_CAP_SCALE)/marks.txt --out $(TRIAL_RUN)/trial.png
 
 # The report must fail on a database without a global route, one without a
 # clock tree, and with a corner left out, each by name.
