@@ -52,7 +52,11 @@ eco_01         ECO GDS         +1.06      0         +0.083     0         0      
 ir_coarse_12   power and IR    n/a        n/a       n/a        n/a       n/a    0.072%, 200 um      ir_coarse_12.rst
 release_1_2    release         +1.06      0         +0.083     0         0      374 cells added     release_1_2.rst
 mutants_12     mutant draw 2   n/a        n/a       n/a        n/a       n/a    22 of 30 mutants    mutants_12.rst
+trial_135      global route    +0.134     0         +0.149     0         n/a    5.36 mm2, 52%       trial_135.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
+
+Run trial_135 is release 1.1 timed at 135 MHz after global routing, on the
+parasitics estimated from its global routes.
 
 The hold misses of the placement runs are the SRAM data and address inputs
 before the clock tree, which the repair after the tree takes. The sign-off
