@@ -39,13 +39,24 @@ $(TRIAL_DIR)/constraints/dibang_rwv.sdc: scripts/trial_constraints.py constraint
 # Synthesis
 # -----------------------------------------------------------------------------
 # The release script reads constraints/ and build/flow/lib from the folder it
-# runs in, so it runs inside the copy.
+# runs in, so it runs inside the copy. It maps for its own fixed period, which
+# TRIAL_SYNTH_PERIOD replaces in a copy of the script for a variant.
+TRIAL_SYNTH_PERIOD ?=
+TRIAL_SYNTH_SCRIPT  = $(if $(TRIAL_SYNTH_PERIOD),$(abspath $(TRIAL_DIR)/synthesis.tcl),$(CURDIR)/tools/synthesis.tcl)
+
 trial-synth: $(TRIAL_SYNTH)
 
-$(TRIAL_SYNTH): $(TRIAL_DIR)/constraints/dibang_rwv.sdc tools/synthesis.tcl $(RTL_SOURCES)
+$(TRIAL_DIR)/synthesis.tcl: tools/synthesis.tcl
+	mkdir -p $(dir $@)
+	sed 's/^synthesize -period 7\.7$$/synthesize -period $(TRIAL_SYNTH_PERIOD)/' $< > $@.tmp
+	test "$$(grep -c '^synthesize -period $(TRIAL_SYNTH_PERIOD)$$' $@.tmp)" = 1
+	mv $@.tmp $@
+
+$(TRIAL_SYNTH): $(TRIAL_DIR)/constraints/dibang_rwv.sdc tools/synthesis.tcl $(RTL_SOURCES) \
+                $(if $(TRIAL_SYNTH_PERIOD),$(TRIAL_DIR)/synthesis.tcl)
 	mkdir -p $(dir $@)
 	$(TRIAL_DIR)/flow/sram_libs.sh $(TRIAL_LIBS)
-	cd $(TRIAL_DIR) && SYNTH_THREADS=$(TRIAL_THREADS) gatesyn $(CURDIR)/tools/synthesis.tcl \
+	cd $(TRIAL_DIR) && SYNTH_THREADS=$(TRIAL_THREADS) gatesyn $(TRIAL_SYNTH_SCRIPT) \
 	    $(abspath $@).tmp flat $(abspath $(RTL_SOURCES)) > $(abspath $(dir $@))/synth.log 2>&1 \
 	    || (tail -40 $(abspath $(dir $@))/synth.log; exit 1)
 	mv $@.tmp $@
