@@ -53,10 +53,12 @@ ir_coarse_12   power and IR    n/a        n/a       n/a        n/a       n/a    
 release_1_2    release         +1.06      0         +0.083     0         0      374 cells added     release_1_2.rst
 mutants_12     mutant draw 2   n/a        n/a       n/a        n/a       n/a    22 of 30 mutants    mutants_12.rst
 trial_135      global route    +0.134     0         +0.149     0         n/a    5.36 mm2, 52%       trial_135.rst
+trial135_s684  global route    +0.175     0         +0.142     0         n/a    5.36 mm2, 52%       trial_135.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
-Run trial_135 is release 1.1 timed at 135 MHz after global routing, on the
-parasitics estimated from its global routes.
+Run trial_135 and its variant trial135_s684, synthesized for 6.84 ns, are
+release 1.1 timed at 135 MHz after global routing, on the parasitics
+estimated from their global routes.
 
 The hold misses of the placement runs are the SRAM data and address inputs
 before the clock tree, which the repair after the tree takes. The sign-off

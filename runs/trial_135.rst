@@ -425,7 +425,8 @@ multiplexers of 21 bits) and writes them into a queue entry or straight into
 ``fmt_rec_data``. The paths take 30 to 33 levels, 11 to 15 of them buffers,
 and span 700 to 760 um from the slot table's registers to the grading queue,
 the last two buffers alone taking 0.6 ns. The slot state endpoint of the
-fourth group (-0.100 ns) is the release of the picked slot on the same path.
+fourth group (-0.100 ns) is the release of the picked slot on the same path. It is
+also the one group that a synthesis for 135 MHz leaves failing (section 4.5).
 
 Registering the pick and reading the slot in the next cycle splits the
 path at about 3.7 ns of its 6.5 ns, which gains about 2 ns for about 10
@@ -453,15 +454,48 @@ ns.
 
 The release synthesis script maps for 7.7 ns, the 120 MHz period less its
 setup uncertainty and late derate. The same rule gives (7.407 - 0.222) / 1.05
-= 6.84 ns at 135 MHz. A synthesis for that period was not run, because the
-script and its period stay as released, so its gain is not known. It is the
-first step of a speed grade, ahead of the changes above.
+= 6.84 ns at 135 MHz. To measure what that buys, the trial was run once more
+with a copy of the script that maps for 6.84 ns, the release script itself
+unchanged (layout variant ``trial135_s684``, commit 231c85f, 4 min 58 s)::
+
+   make trial-135 TRIAL_NAME=trial135_s684 TRIAL_SYNTH_PERIOD=6.84 FLOW_THREADS=8
+
+The two layouts are compared below. Each is one placement, and the SRAM
+reads, whose logic is the same in both, differ by 0.04 ns between them, which
+gives an idea of the spread from placement alone.
+
+======================================  ================  ================
+Figure                                  Netlist for 7.7   Netlist for 6.84
+                                        ns (trial_135)    ns (variant)
+======================================  ================  ================
+Synthesized cells                       55,968            56,115
+Synthesis's estimate against its        -0.41 ns          -0.68 ns
+period
+Instances after global routing          73,826            73,798
+clk_core setup, platform values         +0.134            +0.175
+clk_core setup, plain x1.001            +0.023            -0.042, 6 fail
+clk_core setup, plain x1.12             -0.318, 35 fail   -0.362, 70 fail
+Slot gates, x1.12                       -0.318            +0.336
+Slot write pointers, x1.12              -0.245            +0.589
+Grading queue entries, x1.12            -0.195            -0.362
+Locator arbiter, x1.12                  -0.136            +0.054
+Core reset recovery, platform values    +1.606            +1.215
+======================================  ================  ================
+
+Synthesis for the shorter period takes the intake (section 4.2) and the
+arbiter (section 4.4) out of the failing set, by about 0.6 and 0.2 ns, and
+leaves the record scanner (section 4.3) as the only failing group, 0.17 ns
+worse than before, with 68 endpoints from the slot table to the grading queue
+and two inside the reference buffer. The worst slack does not improve. The
+scanner's search over 64 slots therefore binds whatever synthesis does, and
+its pipelining is the change that a speed grade needs first.
 
 4.6  Summary
 ------------
 
 The changes, their estimated gains and their costs are given below. The
-gains are estimates from the path reports of this run and were not measured.
+gains are estimates from the path reports of this run and were not measured,
+except that of synthesis, measured by the variant of section 4.5.
 
 ===================================  =====  ===========  =========================================
 Change                               Group  Gain (ns)    Cost
@@ -477,7 +511,8 @@ Half arbiters moved, floorplan       4.4    about 0.2    placement regions, no c
 SRAM clocks earlier, tree            4.1    about 0.2    a few buffers, clk_core skew near 0.6 ns
 Two-cycle SRAM read, RTL             4.1    one period   a multicycle exception, one cycle of
                                                          word feeder lead
-Synthesis at 6.84 ns                 all    not known    the synthesis script's period
+Synthesis at 6.84 ns                 4.2,   0.6 and 0.2  147 cells; the scanner 0.17 ns worse,
+                                     4.4                 worst slack unchanged
 ===================================  =====  ===========  =========================================
 
 =====================================
