@@ -15,7 +15,8 @@ routing at a core clock of 135 MHz, to measure what a faster speed grade
 would need. Nothing of the design, its constraints or its flow was changed.
 ``scripts/trial_constraints.py`` wrote a copy of ``constraints/`` and
 ``flow/`` under ``build/trial135``, in which five lines of the SDC differ
-from release 1.1. They are listed below.
+from release 1.1, besides a first line that names its source. They are
+listed below.
 
 ============================================  ============  ==============
 Setting                                       Release 1.1   Trial
