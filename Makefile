@@ -14,6 +14,7 @@ include tools/sim.mk
 include tools/equivalence.mk
 include tools/views.mk
 include tools/eco.mk
+include tools/trial.mk
 
 .PHONY: help
 help:
@@ -34,6 +35,7 @@ help:
 	@echo "make eco-layout  release 1.2: patched RTL and bench, synthesis, and the ECO stages on the release 1.1 layout"
 	@echo "make eco-signoff-record  renew the ECO's rows of runs/signoff.csv"
 	@echo "make eco-wrap    four-state run of the WARN_PAIRS wrap on the patched RTL (about 10 minutes)"
+	@echo "make trial-135   speed trial at 135 MHz through global route, on a constraints copy in build/trial135"
 
 # -----------------------------------------------------------------------------
 # Models
@@ -226,6 +228,30 @@ ir-coarse:
 pin-table:
 	python3 scripts/pin_table.py $(FLOW_BUILD)/signoff/results/6_final.def > doc/integration_pins.rst.tmp
 	mv doc/integration_pins.rst.tmp doc/integration_pins.rst
+
+# -----------------------------------------------------------------------------
+# Speed trial
+# -----------------------------------------------------------------------------
+# The constraints copy must stop on a release SDC whose clock line it cannot
+# find, and on a port delay written as a share of a period.
+TRIAL_CONSTRAINTS_CASE = build/trial_constraints_case
+.PHONY: trial-constraints-case
+
+trial-constraints-case:
+	rm -rf $(TRIAL_CONSTRAINTS_CASE)
+	mkdir -p $(TRIAL_CONSTRAINTS_CASE)/clock $(TRIAL_CONSTRAINTS_CASE)/delay
+	cp -r constraints flow $(TRIAL_CONSTRAINTS_CASE)/clock/
+	cp -r constraints flow $(TRIAL_CONSTRAINTS_CASE)/delay/
+	sed -i 's/-period  8.333/-period  8.000/' $(TRIAL_CONSTRAINTS_CASE)/clock/constraints/dibang_rwv.sdc
+	sed -i 's/-max 3.3 $$fmt_inputs/-max [expr {0.396 * 8.333}] $$fmt_inputs/' \
+	    $(TRIAL_CONSTRAINTS_CASE)/delay/constraints/dibang_rwv.sdc
+	for case in clock delay; do \
+	    ! python3 scripts/trial_constraints.py --source $(TRIAL_CONSTRAINTS_CASE)/$$case \
+	        --out $(TRIAL_CONSTRAINTS_CASE)/$$case/out 2> $(TRIAL_CONSTRAINTS_CASE)/$$case.log || exit 1; \
+	    cat $(TRIAL_CONSTRAINTS_CASE)/$$case.log; \
+	done
+	grep -q "0 lines match .*clk_core" $(TRIAL_CONSTRAINTS_CASE)/clock.log
+	grep -q "derives a delay from a period" $(TRIAL_CONSTRAINTS_CASE)/delay.log
 
 # -----------------------------------------------------------------------------
 # CI
