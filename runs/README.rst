@@ -54,6 +54,7 @@ release_1_2    release         +1.06      0         +0.083     0         0      
 mutants_12     mutant draw 2   n/a        n/a       n/a        n/a       n/a    22 of 30 mutants    mutants_12.rst
 models_12      timing models   n/a        n/a       n/a        n/a       n/a    6 of 6 model pairs  models_12.rst
 draws_01       mutant draws    n/a        n/a       n/a        n/a       n/a    22 to 30 of 30      draws_01.rst
+drc_extra_12   DRC, all        n/a        n/a       n/a        n/a       0      862 rules           drc_extra_12.rst
 trial_135      global route    +0.134     0         +0.149     0         n/a    5.36 mm2, 52%       trial_135.rst
 trial135_s684  global route    +0.175     0         +0.142     0         n/a    5.36 mm2, 52%       trial_135.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
