@@ -608,3 +608,74 @@ block's registers, against which the ring budgets count, moves from 0.965,
 fast corners, because the 24 new shadows arrive late in the ring tree. The
 mean arrivals of clk_core (2.160 ns slow) and clk_scan (2.693 ns slow) are
 those of release 1.1 (release run release_1_2).
+
+==============
+11  Releases
+==============
+
+The releases of the block are listed below, newest first. Each was made by
+``make release`` from a clean checkout of its commit, and its release run
+record gives every figure and note of the sign-off.
+
+=======  =======  ===============  ============  =================================================
+Release  Commit   Tag              Release run   Content
+=======  =======  ===============  ============  =================================================
+1.2      1aee3bf  release-1.2      release_1_2   release 1.1's routed layout with the margin
+                                                 counter added by a functional ECO (WARN_LIMIT,
+                                                 WARN_PAIRS), 374 cells added, none moved
+1.1      99d9ffd  release-1.1      release_1_1   FIFO storage clocked through entry gates, same
+                                                 outline, pins, straps and trunks as release 1.0
+1.0      4a1bdab  release-1.0      release_1_0   first release, signed off by run signoff_03
+=======  =======  ===============  ============  =================================================
+
+Release 1.2 is a drop-in replacement for release 1.1 (section 10). Its RTL
+and testbench changes are patches that make applies to a copy of release
+1.1's sources, so release 1.1 stays the base that every checkout builds, and
+its final DEF comes out identical (SHA-256 beginning 64d0cff7, runs
+rebuild_11 and release_1_2). The final DEF of release 1.2 begins 49e9c0e2.
+Release 1.0 is rebuilt from its tag in a worktree of its own
+(``make released-views``), and its final DEF came out identical to that of
+its own release run (release run release_1_1).
+
+=========================
+12  Notes of the Sign-off
+=========================
+
+The sign-off command prints a note wherever a check left something out or
+estimated it. The notes that bear on a figure of the block are listed below,
+with what would close each one. The full lists are copied in the release run
+records.
+
+======================  ==============================  ==================================================
+Note (check)            Figure it bears on              What would close it
+======================  ==============================  ==================================================
+Glitch power left out   workload and storage power      power from a gate-level workload run with cell
+(power)                                                 and wire delays
+Static drop, ideal      IR drop                         a dynamic run with the chip's grid down to its
+sources (ir)                                            bumps as the sources
+34 of 51,085 points     RTL comparison                  a full proof of the locator's centre registers
+on random cycles (rtl)                                  (u_locator.centre_d_q), by unit
+Compared only with      equivalence of both netlists    a comparison in the test modes, with the scan
+scan_en and test_mode                                   outputs, or a capture simulation of the netlist
+at 0 (rtl, equiv)
+Shift mode not          crossings                       a search of the shift mode, where every register
+searched, one crossing                                  runs on clk_scan, and a check of the front ends'
+not verified,                                           crossing to scan_out; Gray coding and stability
+structure only                                          rest on the bench
+(crossings)
+Timed by max delay      port timing of rda_lock,        port budgets from the chip for the lock inputs
+alone (constrained)     rdb_lock, scan_out[2], [3]      and the shift-mode scan outputs
+RC corners nominal      slack at the slow and fast      corner extraction rules of the kit, which it
++-12% (corners)         corners                         does not ship
+LEF58_ENCLOSURE rules   routing, DRC                    the kit's DRC decks, whose main and extra rules
+skipped, NDR spacing                                    pass the release 1.1 and 1.2 GDS (runs
+(routing)                                               drc_extra_11 and drc_extra_12)
+Black boxes, density    DRC and LVS                     the SRAM maker's own sign-off, and density after
+(drc, lvs)                                              the chip's fill
+Extra rules left out    DRC                             closed by runs drc_extra_11 and drc_extra_12 on
+at a release (drc)                                      the same GDS files
+78 changes allowed      frozen clock tree               none: they are the 6 new leaves and the 72 new
+(frozen)                                                flops, which the clock stage lists
+Survivors 101 and 108   control mutant score            none for 101, which the specification allows; for
+(mutants)                                               108 see the verification notes, section 4
+======================  ==============================  ==================================================
