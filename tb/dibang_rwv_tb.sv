@@ -439,9 +439,10 @@ module dibang_rwv_tb;
 
   // Pairs of a track that are to be read back and are not yet fully read
   function automatic int pending_reads(int track, bit only_complete);
-    int count;
+    int count, last;
     count = 0;
-    for (int i = track_pairs[track].size() - 1; i >= 0 && i >= track_pairs[track].size() - 8; i--) begin
+    last  = track_pairs[track].size() - 1;
+    for (int i = last; i >= 0 && i >= last - 7; i--) begin
       int index;
       index = track_pairs[track][i];
       if (pairs[index].dropped || !pairs[index].readable) continue;
@@ -452,9 +453,12 @@ module dibang_rwv_tb;
     return count;
   endfunction
 
+  // The count of pending reads is taken last, because it is the costly term
+  // and the formatter asks for it on every track in every free cycle
   function automatic bit may_begin(int track);
-    return format_enable && format_left[track] != 0 && (!format_hold[track / 8] || track == probe_track[track / 8]) &&
-           pending_reads(track, 0) < format_ahead && $realtime >= format_next[track];
+    if (!format_enable || format_left[track] == 0 || $realtime < format_next[track]) return 0;
+    if (format_hold[track / 8] && track != probe_track[track / 8]) return 0;
+    return pending_reads(track, 0) < format_ahead;
   endfunction
 
   // A pair may be held before one of its words
@@ -464,7 +468,8 @@ module dibang_rwv_tb;
   endfunction
 
   function automatic bit urgent(int track);
-    return die_phase[track / 8] == PHASE_RUNNING && pending_reads(track, 1) == 0;
+    if (die_phase[track / 8] != PHASE_RUNNING) return 0;
+    return pending_reads(track, 1) == 0;
   endfunction
 
   function automatic void begin_pair(int track);
@@ -481,6 +486,7 @@ module dibang_rwv_tb;
   endfunction
 
   function automatic int pick_track();
+    bit work [TRACKS];
     for (int die = 0; die < 2; die++)
       if (probe_track[die] >= 0 && has_work(probe_track[die])) begin
         format_track = probe_track[die];
@@ -495,11 +501,14 @@ module dibang_rwv_tb;
       for (int k = 1; k <= TRACKS; k++) begin
         int track;
         track = (format_track + k + TRACKS) % TRACKS;
-        if (has_work(track) && (pass == 1 || urgent(track))) begin
-          format_track = track;
-          format_burst = random_range(format_burst_low, format_burst_high) - 1;
-          return track;
+        if (pass == 0) work[track] = has_work(track);
+        if (!work[track]) continue;
+        if (pass == 0) begin
+          if (!urgent(track)) continue;
         end
+        format_track = track;
+        format_burst = random_range(format_burst_low, format_burst_high) - 1;
+        return track;
       end
     end
     return -1;
