@@ -6,7 +6,7 @@ and applied with patch -p1 by make eco-sources.
 diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
 --- a/tb/dibang_rwv_tb.sv	2026-12-21 15:39:31.209861403 +0000
 +++ b/tb/dibang_rwv_tb.sv	2026-12-21 16:18:07.703815657 +0000
-@@ -43,6 +43,8 @@
+@@ -41,6 +41,8 @@
    localparam logic [7:0] REG_CUTS        = 8'h07;
    localparam logic [7:0] REG_PEAK_FILL   = 8'h08;
    localparam logic [7:0] REG_DISAGREE    = 8'h09;

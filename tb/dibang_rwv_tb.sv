@@ -14,8 +14,6 @@ module dibang_rwv_tb;
   // ---------------------------------------------------------------------------
 
   localparam real DRIVE_DELAY      = 1.0;
-  localparam real READ_DRIVE_DELAY = 6.0;
-  localparam real RING_DRIVE_DELAY = 5.0;
   localparam real RING_PERIOD      = 40.0;
   localparam real READ_PERIOD      = 24.5;
   localparam real SLOW_READ_PERIOD = 100.0;
@@ -569,7 +567,9 @@ module dibang_rwv_tb;
       fail("fmt_ref_ready high while rst_core_n is low");
     core_in_reset = !rst_core_n;
 
-    #(DRIVE_DELAY);
+    // Inputs are driven at the falling edge of their clock, which shares
+    // its time step with the edge and so costs the simulator no step of its own
+    @(negedge core_tick);
     if (!presented) format_choose();
 
     // Core reset with this word offered but not yet taken
@@ -661,7 +661,7 @@ module dibang_rwv_tb;
       if (fmt_rec_valid === 1'b1 && $isunknown(fmt_rec_data)) fail("fmt_rec_data is unknown while valid");
     end
     if (!rst_core_n && fmt_rec_valid === 1'b1) fail("fmt_rec_valid high while rst_core_n is low");
-    #(DRIVE_DELAY);
+    @(negedge core_tick);
     fmt_rec_ready <= random_chance(ready_percent);
   end
 
@@ -769,7 +769,7 @@ module dibang_rwv_tb;
         if (drive_valid[track]) read_capture(track);
       end
 
-      #(READ_DRIVE_DELAY);
+      @(negedge read_tick[die]);
       for (int lane = 0; lane < 8; lane++) begin
         beat = read_next(8 * die + lane);
         read_valid[die][lane]          = beat[8];
@@ -1050,7 +1050,7 @@ module dibang_rwv_tb;
       ring_check_beat(ring_edge - 2, out_valid, out_data);
       ring_finish_frames(ring_edge - 2);
     end
-    #(RING_DRIVE_DELAY);
+    @(negedge ring_tick);
     ring_drive();
   end
 
