@@ -437,12 +437,12 @@ module dibang_rwv_tb;
 
   // Pairs of a track that are to be read back and are not yet fully read
   function automatic int pending_reads(int track, bit only_complete);
-    int count, last;
+    int count, total;
     count = 0;
-    last  = track_pairs[track].size() - 1;
-    for (int i = last; i >= 0 && i >= last - 7; i--) begin
+    total = track_pairs[track].size();
+    for (int i = total - 1; i >= 0 && i >= total - RECENT; i--) begin
       int index;
-      index = track_pairs[track][i];
+      index = track_recent[track][i % RECENT];
       if (pairs[index].dropped || !pairs[index].readable) continue;
       if (pairs[index].captured >= PAIR_BYTES) continue;
       if (only_complete && pairs[index].words < PAIR_WORDS) continue;
@@ -1393,7 +1393,8 @@ module dibang_rwv_tb;
   // Lets the counted pairs begin, stops new pairs, lets every pair on tape
   // come back and the records drain
   task automatic quiesce();
-    bit busy;
+    bit busy, scanned;
+    int unread [$];
     do begin
       @(posedge core_tick);
       busy = 0;
@@ -1405,12 +1406,20 @@ module dibang_rwv_tb;
       busy = presented;
       for (int track = 0; track < TRACKS; track++) if (format_index[track] >= 0) busy = 1;
     end while (busy);
+    // No pair becomes readable while the formatter is idle, so only the pairs
+    // found unread by the first scan are watched
     do begin
       @(posedge core_tick);
-      busy = 0;
-      for (int index = 0; index < pair_count; index++)
-        if (!pairs[index].dropped && pairs[index].readable && pairs[index].captured < PAIR_BYTES) busy = 1;
-    end while (busy);
+      if (!scanned) begin
+        for (int index = 0; index < pair_count; index++)
+          if (!pairs[index].dropped && pairs[index].readable && pairs[index].captured < PAIR_BYTES)
+            unread.push_back(index);
+        scanned = 1;
+      end
+      for (int k = unread.size() - 1; k >= 0; k--)
+        if (pairs[unread[k]].dropped || !pairs[unread[k]].readable || pairs[unread[k]].captured >= PAIR_BYTES)
+          unread.delete(k);
+    end while (unread.size() > 0);
     wait_cycles(120);
     while (cycle - last_record_cycle < 120) @(posedge core_tick);
   endtask

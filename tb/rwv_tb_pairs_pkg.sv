@@ -42,11 +42,16 @@ package rwv_tb_pairs_pkg;
     int          label;
   } pair_t;
 
+  // The last RECENT pairs of each track are also kept in a plain array, which
+  // the formatter scans on every edge at less cost than the queue
+  localparam int RECENT = 8;
+
   pair_t      pairs          [MAX_PAIRS];
   pair_data_t reference_data [MAX_PAIRS];
   pair_data_t tape_data      [MAX_PAIRS];
   int         pair_count;
   int         track_pairs    [TRACKS][$];
+  int         track_recent   [TRACKS][RECENT];
 
   function automatic void pairs_clear();
     pair_count = 0;
@@ -61,6 +66,7 @@ package rwv_tb_pairs_pkg;
                      done_time: 0.0, readable: 0, start_count: -1, captured: 0, start_time: 0.0,
                      end_cycle: -1, end_time: 0.0, allowed: 3'b001, normal_cause: '0, dropped: 0,
                      resolved: 0, seen_cause: '0, record_cycle: -1, label: 0};
+    track_recent[track][track_pairs[track].size() % RECENT] = index;
     track_pairs[track].push_back(index);
     return index;
   endfunction
