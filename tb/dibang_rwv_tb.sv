@@ -182,10 +182,11 @@ module dibang_rwv_tb;
   longint ring_edge;
 
   // Edges that the bench acts on: the functional clocks, or clk_scan for all
-  // of them in test mode
-  logic       core_tick;
-  logic       ring_tick;
-  logic [1:0] read_tick;
+  // of them in test mode. Two-state, so that no falling edge is seen at time
+  // zero.
+  bit       core_tick;
+  bit       ring_tick;
+  bit [1:0] read_tick;
 
   // Edges on an absolute grid, so that rounding to the time precision never
   // accumulates into the period. A held clock skips its rising edges, and a
@@ -566,10 +567,13 @@ module dibang_rwv_tb;
     if (!rst_core_n && core_in_reset && fmt_ref_ready !== 1'b0)
       fail("fmt_ref_ready high while rst_core_n is low");
     core_in_reset = !rst_core_n;
+  end
 
-    // Inputs are driven at the falling edge of their clock, which shares
-    // its time step with the edge and so costs the simulator no step of its own
-    @(negedge core_tick);
+  // Inputs are driven at the falling edge of their clock, which shares its
+  // time step with the edge and so costs the simulator no step of its own.
+  // Every process of the ports waits on one edge only, so the simulator
+  // schedules it statically and none of them runs as a coroutine.
+  always @(negedge core_tick) begin
     if (!presented) format_choose();
 
     // Core reset with this word offered but not yet taken
@@ -661,9 +665,9 @@ module dibang_rwv_tb;
       if (fmt_rec_valid === 1'b1 && $isunknown(fmt_rec_data)) fail("fmt_rec_data is unknown while valid");
     end
     if (!rst_core_n && fmt_rec_valid === 1'b1) fail("fmt_rec_valid high while rst_core_n is low");
-    @(negedge core_tick);
-    fmt_rec_ready <= random_chance(ready_percent);
   end
+
+  always @(negedge core_tick) fmt_rec_ready <= random_chance(ready_percent);
 
   // ---------------------------------------------------------------------------
   // Read channels
@@ -754,7 +758,6 @@ module dibang_rwv_tb;
 
   for (genvar die = 0; die < 2; die++) begin : g_read
     always @(posedge read_tick[die]) begin
-      logic [8:0] beat;
       read_edges[die]++;
       read_last_edge[die] = $realtime;
 
@@ -768,8 +771,10 @@ module dibang_rwv_tb;
         end
         if (drive_valid[track]) read_capture(track);
       end
+    end
 
-      @(negedge read_tick[die]);
+    always @(negedge read_tick[die]) begin
+      logic [8:0] beat;
       for (int lane = 0; lane < 8; lane++) begin
         beat = read_next(8 * die + lane);
         read_valid[die][lane]          = beat[8];
@@ -1050,9 +1055,9 @@ module dibang_rwv_tb;
       ring_check_beat(ring_edge - 2, out_valid, out_data);
       ring_finish_frames(ring_edge - 2);
     end
-    @(negedge ring_tick);
-    ring_drive();
   end
+
+  always @(negedge ring_tick) ring_drive();
 
   // One access to a register of this node, as sent once
   task automatic ring_access(input bit write, input logic [7:0] address, input logic [31:0] value,
