@@ -1018,7 +1018,10 @@ module dibang_rwv_tb;
       frame = ring_flight[0];
       first = frame_first[frame];
       last  = first + longint'(frame_length[frame]) - 1;
-      if (last > n - 6) return;
+
+      // Judged two beats after its last beat came out, by when any ring reset
+      // that can cut it has been asserted
+      if (last > n - 2) return;
       open_reset = 0;
       for (int e = 0; e < reset_assert.size(); e++)
         if (reset_assert[e] - 1 <= last && reset_idle_late[e] < 0) open_reset = 1;
