@@ -1934,7 +1934,7 @@ module dibang_rwv_tb;
   // Clean pairs on both tracks of one bank, with word 59 of the second track
   // taken the given number of cycles after that of the first. Both word
   // fetches start from idle, so their reads meet at the bank and one of them
-  // must wait.
+  // must wait. The bank must be idle, and the pairs are left to be read back.
   task automatic bank_read_meeting(int bank, int first_lane, int delay);
     int  track [2];
     int  index [2];
@@ -1942,7 +1942,6 @@ module dibang_rwv_tb;
 
     track[0] = 2 * bank + first_lane;
     track[1] = 2 * bank + 1 - first_lane;
-    quiesce();
     for (int k = 0; k < 2; k++) begin
       plans[track[k]].push_back(plan(PLAN_CLEAN));
       format_left[track[k]]  = 1;
@@ -1968,7 +1967,6 @@ module dibang_rwv_tb;
     end
     note($sformatf("bank %0d: word 59 of track %0d taken %0.0f cycles after that of track %0d", bank,
                    track[1], (taken[1] - taken[0]) / core_period, track[0]));
-    quiesce();
   endtask
 
   task automatic test_errors();
@@ -2054,9 +2052,14 @@ module dibang_rwv_tb;
     error_phase(255, 511, common, recipes);
 
     set_limits(2, 4);
-    // Reference reads of the two tracks of a bank in one cycle
-    for (int delay = 2; delay <= 4; delay++) bank_read_meeting(3, 0, delay);
+    // Reference reads of the two tracks of a bank in one cycle, on four banks
+    // in turn, read back together
+    quiesce();
+    bank_read_meeting(3, 0, 2);
+    bank_read_meeting(2, 0, 3);
+    bank_read_meeting(1, 0, 4);
     bank_read_meeting(7, 1, 3);
+    quiesce();
     account();
     expect_running();
   endtask
