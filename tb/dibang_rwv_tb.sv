@@ -1109,7 +1109,7 @@ module dibang_rwv_tb;
   int  starts_done [2];
   int  last_cause  [2];
   int  stops_done  [2];
-  int  overflow_lane;
+  int  overflow_lane [2];
   int  probes_read;
   int  probes_unread;
 
@@ -1279,7 +1279,7 @@ module dibang_rwv_tb;
         window_end = $realtime + LOCK_STOP_CYCLES * core_period;
       end
       STOP_OVERFLOW: begin
-        garbage[8 * die + overflow_lane] = 1;
+        garbage[8 * die + overflow_lane[die]] = 1;
         window_end = $realtime + (FIFO_DEPTH + 8) * read_period[die] + 8 * core_period;
       end
       default: begin
@@ -1667,7 +1667,7 @@ module dibang_rwv_tb;
     probes_read     = 0;
     probes_unread   = 0;
     probe_track     = '{-1, -1};
-    overflow_lane   = 0;
+    overflow_lane   = '{0, 0};
     reset_armed     = 0;
     reset_word      = 0;
     stable_plans    = 0;
@@ -2535,13 +2535,20 @@ module dibang_rwv_tb;
   endtask
 
   // Each lane's FIFO run full by bytes with no reference, on both dies
+  task automatic overflow_lanes(int die);
+    for (int lane = 0; lane < 8; lane++) begin
+      overflow_lane[die] = lane;
+      die_stop(die, STOP_OVERFLOW);
+      die_start(die);
+    end
+  endtask
+
   task automatic overflow_sweep();
     quiesce();
-    for (int track = 0; track < TRACKS; track++) begin
-      overflow_lane = track % 8;
-      die_stop(track / 8, STOP_OVERFLOW);
-      die_start(track / 8);
-    end
+    fork
+      overflow_lanes(0);
+      overflow_lanes(1);
+    join
     format_enable = 1;
   endtask
 
@@ -2639,7 +2646,6 @@ module dibang_rwv_tb;
     note($sformatf("pairs popped back to back on track %0d: records %03h and %03h", track,
                    pairs[first].seen_cause, pairs[second].seen_cause));
     for (int t = 0; t < TRACKS; t++) format_left[t] = -1;
-    format_enable = 1;
   endtask
 
   // Byte 478 of a pair lost to a full FIFO, with byte 479 and the next pair
@@ -2706,7 +2712,6 @@ module dibang_rwv_tb;
 
     die_start(die);
     for (int t = 0; t < TRACKS; t++) format_left[t] = -1;
-    format_enable = 1;
   endtask
 
   // A start taken while the read clock is held. STATUS can't show STARTING
@@ -2796,7 +2801,7 @@ module dibang_rwv_tb;
     stable_plans    = 1;
     tape_delay      = 200.0;
     format_enable   = 1;
-    wait_cycles(2500);
+    while (reading_tracks() < TRACKS) @(posedge core_tick);
 
     // Ring reset alone in mid-traffic, frames at once after it
     ring_background = 1;
@@ -2911,6 +2916,9 @@ module dibang_rwv_tb;
     ring_write_simple(REG_SYM_LIMIT, 2);
     ring_read(REG_STATUS, value);
     if (value != 32'h0001_0000) fail($sformatf("STATUS reads %08h after a core reset", value));
+
+    // Die A, stopped by the reset, runs at full speed again
+    restore_read_clock(0, READ_PERIOD);
     wait_cycles(400);
     fork
       die_start(0);
