@@ -2264,6 +2264,7 @@ module dibang_rwv_tb;
 
     die = track / 8;
     die_stop(die, STOP_COMMAND);
+    restore_read_clock(die, READ_PERIOD);
     base = track_pairs[track].size();
     plans[track].push_back(plan(PLAN_CLEAN));
     plans[track].push_back(plan(PLAN_SCATTER, 1, 0));
@@ -2326,14 +2327,18 @@ module dibang_rwv_tb;
                    cause_count[STOP_COMMAND], cause_count[STOP_LOCK], cause_count[STOP_CLOCK],
                    mid_reference, probes_read, probes_unread));
 
-    // Directed stops and restarts on die A
+    // Directed stops and restarts on die A, and the slot reuse case on die B
+    // at the same time
     quiesce();
     for (int track = 0; track < TRACKS; track++) format_left[track] = 0;
     format_pace    = 0.0;
     gap_percent[0] = 0;
+    gap_percent[1] = 0;
     restore_read_clock(0, READ_PERIOD);
-    stop_after_last_byte(0);
-    unread_slot_reuse(3);
+    fork
+      stop_after_last_byte(0);
+      unread_slot_reuse(11);
+    join
     quiesce();
     account();
   endtask
