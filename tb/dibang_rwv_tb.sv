@@ -2903,7 +2903,7 @@ module dibang_rwv_tb;
     die_start_probed(0);
     note($sformatf("pairs begun in start windows: %0d compared, %0d unread", probes_read, probes_unread));
     if (probes_read == 0) fail("no pair begun in a start window was compared");
-    wait_cycles(3000);
+    while (reading_tracks() < TRACKS) @(posedge core_tick);
 
     // Core reset with word 23 of a pair offered, a ring write at once after it
     core_reset_at_word(23, 6);
