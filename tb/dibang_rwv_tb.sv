@@ -2052,14 +2052,17 @@ module dibang_rwv_tb;
     error_phase(255, 511, common, recipes);
 
     set_limits(2, 4);
-    // Reference reads of the two tracks of a bank in one cycle, on four banks
-    // in turn, read back together
+    // Reference reads of the two tracks of a bank in one cycle. The meetings
+    // on bank 3 follow one another, each from an idle bank, and the one on
+    // bank 7 is read back beside the first.
     quiesce();
     bank_read_meeting(3, 0, 2);
-    bank_read_meeting(2, 0, 3);
-    bank_read_meeting(1, 0, 4);
     bank_read_meeting(7, 1, 3);
     quiesce();
+    for (int delay = 3; delay <= 4; delay++) begin
+      bank_read_meeting(3, 0, delay);
+      quiesce();
+    end
     account();
     expect_running();
   endtask
