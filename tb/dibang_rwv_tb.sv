@@ -1798,6 +1798,9 @@ module dibang_rwv_tb;
   // ---------------------------------------------------------------------------
 
   task automatic test_workload();
+    // Eight pairs per track. The throughput figure is steady from four on,
+    // but power averages the whole run, bring-up included, and still rises
+    // with its length, so the length stays that of the recorded figure.
     localparam int PAIRS_PER_TRACK = 8;
     int          spacing [TRACKS];
     real         worst_rate, rate;
