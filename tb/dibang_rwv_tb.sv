@@ -2333,6 +2333,15 @@ module dibang_rwv_tb;
                    cause_count[STOP_COMMAND], cause_count[STOP_LOCK], cause_count[STOP_CLOCK],
                    mid_reference, probes_read, probes_unread));
 
+    // A die that its last restart left at 10 MHz is stopped and started again
+    // at 24.5 ns, so that the pairs on its tape are not drained at 10 MHz
+    for (int die = 0; die < 2; die++)
+      if (read_period[die] == SLOW_READ_PERIOD) begin
+        die_stop(die, STOP_COMMAND);
+        restore_read_clock(die, READ_PERIOD);
+        die_start(die);
+      end
+
     // Directed stops and restarts on die A, and the slot reuse case on die B
     // at the same time
     quiesce();
