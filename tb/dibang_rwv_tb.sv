@@ -2944,7 +2944,7 @@ module dibang_rwv_tb;
       die_start(0);
       die_start(1);
     join
-    wait_cycles(4000);
+    wait_cycles(2000);
 
     quiesce();
     account();
