@@ -1726,6 +1726,8 @@ module dibang_rwv_tb;
     if (value != 2) fail($sformatf("SYM_LIMIT reads %0d after reset", value));
     ring_read(REG_BURST_LIMIT, value);
     if (value != 4) fail($sformatf("BURST_LIMIT reads %0d after reset", value));
+    ring_read(REG_PEAK_FILL, value);
+    if (value != 0) fail($sformatf("PEAK_FILL reads %08h after reset, with both read sides held clear", value));
 
     read_lock = 2'b11;
     if (start_domains) begin
@@ -2505,12 +2507,28 @@ module dibang_rwv_tb;
                      state, cause));
   endtask
 
+  // The byte that finds a FIFO full comes one read edge after the FIFO took
+  // its last entry, so the core has seen the lane full, or at most two bytes
+  // short of it, before the stop. The other die has no traffic.
+  task automatic expect_full_peak(int track);
+    logic [31:0] peak;
+    int          full, other;
+    ring_read(REG_PEAK_FILL, peak);
+    full  = int'(peak[8 * (track / 8) +: 6]);
+    other = int'(peak[8 * (1 - track / 8) +: 6]);
+    if (full < FIFO_DEPTH - 2 || full > FIFO_DEPTH || other != 0)
+      fail($sformatf("track %0d overflow: PEAK_FILL %08h, expected %0d to %0d for die %s and 0 for the other",
+                     track, peak, FIFO_DEPTH - 2, FIFO_DEPTH, die_name(track / 8)));
+  endtask
+
   // Each lane's FIFO run full by bytes with no reference, on both dies
   task automatic overflow_sweep();
     quiesce();
     for (int track = 0; track < TRACKS; track++) begin
       overflow_lane = track % 8;
+      ring_write_simple(REG_PEAK_FILL, 0);
       die_stop(track / 8, STOP_OVERFLOW);
+      expect_full_peak(track);
       die_start(track / 8);
     end
     format_enable = 1;
