@@ -2029,6 +2029,15 @@ module dibang_rwv_tb;
     end
     error_phase(255, 511, common, recipes);
 
+    // Long bursts on every track against a limit of 64, one at the limit
+    recipes.delete();
+    for (int track = 0; track < TRACKS; track++) begin
+      int length;
+      length = track == TRACKS - 1 ? 64 : 65 + 25 * track;
+      recipes.push_back(plan(PLAN_BURST, random_range(0, PAIR_BYTES - length), length));
+    end
+    error_phase(255, 64, common, recipes);
+
     set_limits(2, 4);
     // Reference reads of the two tracks of a bank in one cycle
     for (int delay = 2; delay <= 4; delay++) bank_read_meeting(3, 0, delay);
