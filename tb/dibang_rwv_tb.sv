@@ -2986,6 +2986,7 @@ module dibang_rwv_tb;
       hold_die(die);
       ring_write(REG_CONTROL, die == 0 ? 32'h2 : 32'h8, end_time);
       wait_state(die, 3'b110, status);
+      expect_state(die, 1, -1, "start in test mode");
       ring_write(REG_CONTROL, die == 0 ? 32'h1 : 32'h4, end_time);
       expect_state(die, 0, STOP_COMMAND, "stop after a start in test mode");
       format_hold[die] = 0;
