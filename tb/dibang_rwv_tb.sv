@@ -2925,6 +2925,49 @@ module dibang_rwv_tb;
   // test=xcheck
   // ---------------------------------------------------------------------------
 
+  // A start performed at once after a core reset, with both read clocks
+  // stopped since well before it, must be ignored, because no toggle has been
+  // seen. The toggle monitor must not carry the level at which its clock
+  // stopped across the reset, so the case is run once after an even and once
+  // after an odd number of edges of each clock.
+  task automatic start_after_reset_without_clock();
+    logic [31:0] status;
+    int          frame;
+    longint      release_edge;
+
+    for (int round = 0; round < 2; round++) begin
+      for (int die = 0; die < 2; die++) begin
+        read_run[die] = 0;
+        while (!read_parked[die]) @(posedge core_tick);
+        if (read_edges[die] % 2 != round) begin
+          read_run[die] = 1;
+          @(posedge read_tick[die]);
+          read_run[die] = 0;
+          while (!read_parked[die]) @(posedge core_tick);
+        end
+      end
+      wait_cycles(2 * CLOCK_LOSS_CYCLES);
+
+      @(posedge core_tick);
+      #(DRIVE_DELAY);
+      rst_core_n = 0;
+      core_reset_hold(6);
+      release_edge = ring_edge;
+      repeat (2) @(posedge ring_tick);
+      frame = frame_new(header_of(1, REG_CONTROL), 32'hA);
+      ring_queue.push_front(frame);
+      while (!frame_done[frame]) @(posedge ring_tick);
+      repeat (45) @(posedge ring_tick);
+      ring_read(REG_STATUS, status);
+      note($sformatf("start %0d beats after a core reset with the read clocks stopped after %0d and %0d edges %s, STATUS %08h",
+                     frame_first[frame] - release_edge, read_edges[0], read_edges[1],
+                     acknowledged(frame_acked[frame]), status));
+      if (!frame_acked[frame]) fail("start after a core reset not acknowledged, so the case did not run");
+      if (status != 32'h0001_0000)
+        fail($sformatf("start after a core reset taken with the read clocks stopped: STATUS %08h", status));
+    end
+  endtask
+
   task automatic test_xcheck();
     bring_up();
     failing_percent = 50;
@@ -2945,6 +2988,7 @@ module dibang_rwv_tb;
     quiesce();
     account();
     expect_running();
+    start_after_reset_without_clock();
   endtask
 
   // ---------------------------------------------------------------------------
