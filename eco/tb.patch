@@ -4,8 +4,8 @@ counter's wrap, which runs outside the sign-off bench. Made with diff -ruN
 and applied with patch -p1 by make eco-sources.
 
 diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
---- a/tb/dibang_rwv_tb.sv	2026-12-21 15:39:31.209861403 +0000
-+++ b/tb/dibang_rwv_tb.sv	2026-12-21 16:18:07.703815657 +0000
+--- a/tb/dibang_rwv_tb.sv	2026-12-21 21:55:52.398994486 +0000
++++ b/tb/dibang_rwv_tb.sv	2026-12-21 21:55:52.407676914 +0000
 @@ -43,6 +43,8 @@
    localparam logic [7:0] REG_CUTS        = 8'h07;
    localparam logic [7:0] REG_PEAK_FILL   = 8'h08;
@@ -15,7 +15,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
    localparam logic [7:0] REG_UNUSED      = 8'h41;
  
    localparam int DOMAIN_RUNNING = 2;
-@@ -2990,6 +2992,481 @@
+@@ -3062,6 +3064,481 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -497,7 +497,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
    // Main
    // ---------------------------------------------------------------------------
  
-@@ -3003,7 +3480,7 @@
+@@ -3075,7 +3552,7 @@
      random_seed(seed);
      code_setup();
      initialize();
@@ -506,7 +506,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
      if (test_mode) begin
        core_period = SCAN_PERIOD;
        read_period = '{SCAN_PERIOD, SCAN_PERIOD};
-@@ -3022,6 +3499,9 @@
+@@ -3094,6 +3571,9 @@
        "backpressure": limit = 900_000.0;
        "xcheck":       limit = 200_000.0;
        "testclock":    limit = 900_000.0;
@@ -516,7 +516,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run();
-@@ -3052,6 +3532,9 @@
+@@ -3124,6 +3604,9 @@
        "ringreset":    test_ringreset();
        "backpressure": test_backpressure();
        "testclock":    test_testclock();
