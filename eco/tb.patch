@@ -4,9 +4,9 @@ counter's wrap, which runs outside the sign-off bench. Made with diff -ruN
 and applied with patch -p1 by make eco-sources.
 
 diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
---- a/tb/dibang_rwv_tb.sv	2026-12-21 21:55:52.398994486 +0000
-+++ b/tb/dibang_rwv_tb.sv	2026-12-21 21:55:52.407676914 +0000
-@@ -43,6 +43,8 @@
+--- a/tb/dibang_rwv_tb.sv	2026-12-21 21:56:02.150024046 +0000
++++ b/tb/dibang_rwv_tb.sv	2026-12-21 21:56:02.160327829 +0000
+@@ -41,6 +41,8 @@
    localparam logic [7:0] REG_CUTS        = 8'h07;
    localparam logic [7:0] REG_PEAK_FILL   = 8'h08;
    localparam logic [7:0] REG_DISAGREE    = 8'h09;
@@ -15,7 +15,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
    localparam logic [7:0] REG_UNUSED      = 8'h41;
  
    localparam int DOMAIN_RUNNING = 2;
-@@ -3062,6 +3064,481 @@
+@@ -3085,6 +3087,481 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -497,7 +497,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
    // Main
    // ---------------------------------------------------------------------------
  
-@@ -3075,7 +3552,7 @@
+@@ -3098,7 +3575,7 @@
      random_seed(seed);
      code_setup();
      initialize();
@@ -506,7 +506,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
      if (test_mode) begin
        core_period = SCAN_PERIOD;
        read_period = '{SCAN_PERIOD, SCAN_PERIOD};
-@@ -3094,6 +3571,9 @@
+@@ -3117,6 +3594,9 @@
        "backpressure": limit = 900_000.0;
        "xcheck":       limit = 200_000.0;
        "testclock":    limit = 900_000.0;
@@ -516,7 +516,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run();
-@@ -3124,6 +3604,9 @@
+@@ -3147,6 +3627,9 @@
        "ringreset":    test_ringreset();
        "backpressure": test_backpressure();
        "testclock":    test_testclock();

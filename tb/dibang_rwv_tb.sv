@@ -14,8 +14,6 @@ module dibang_rwv_tb;
   // ---------------------------------------------------------------------------
 
   localparam real DRIVE_DELAY      = 1.0;
-  localparam real READ_DRIVE_DELAY = 6.0;
-  localparam real RING_DRIVE_DELAY = 5.0;
   localparam real RING_PERIOD      = 40.0;
   localparam real READ_PERIOD      = 24.5;
   localparam real SLOW_READ_PERIOD = 100.0;
@@ -184,10 +182,11 @@ module dibang_rwv_tb;
   longint ring_edge;
 
   // Edges that the bench acts on: the functional clocks, or clk_scan for all
-  // of them in test mode
-  logic       core_tick;
-  logic       ring_tick;
-  logic [1:0] read_tick;
+  // of them in test mode. Two-state, so that no falling edge is seen at time
+  // zero.
+  bit       core_tick;
+  bit       ring_tick;
+  bit [1:0] read_tick;
 
   // Edges on an absolute grid, so that rounding to the time precision never
   // accumulates into the period. A held clock skips its rising edges, and a
@@ -439,11 +438,12 @@ module dibang_rwv_tb;
 
   // Pairs of a track that are to be read back and are not yet fully read
   function automatic int pending_reads(int track, bit only_complete);
-    int count;
+    int count, total;
     count = 0;
-    for (int i = track_pairs[track].size() - 1; i >= 0 && i >= track_pairs[track].size() - 8; i--) begin
+    total = track_pairs[track].size();
+    for (int i = total - 1; i >= 0 && i >= total - RECENT; i--) begin
       int index;
-      index = track_pairs[track][i];
+      index = track_recent[track][i % RECENT];
       if (pairs[index].dropped || !pairs[index].readable) continue;
       if (pairs[index].captured >= PAIR_BYTES) continue;
       if (only_complete && pairs[index].words < PAIR_WORDS) continue;
@@ -452,9 +452,12 @@ module dibang_rwv_tb;
     return count;
   endfunction
 
+  // The count of pending reads is taken last, because it is the costly term
+  // and the formatter asks for it on every track in every free cycle
   function automatic bit may_begin(int track);
-    return format_enable && format_left[track] != 0 && (!format_hold[track / 8] || track == probe_track[track / 8]) &&
-           pending_reads(track, 0) < format_ahead && $realtime >= format_next[track];
+    if (!format_enable || format_left[track] == 0 || $realtime < format_next[track]) return 0;
+    if (format_hold[track / 8] && track != probe_track[track / 8]) return 0;
+    return pending_reads(track, 0) < format_ahead;
   endfunction
 
   // A pair may be held before one of its words
@@ -464,7 +467,8 @@ module dibang_rwv_tb;
   endfunction
 
   function automatic bit urgent(int track);
-    return die_phase[track / 8] == PHASE_RUNNING && pending_reads(track, 1) == 0;
+    if (die_phase[track / 8] != PHASE_RUNNING) return 0;
+    return pending_reads(track, 1) == 0;
   endfunction
 
   function automatic void begin_pair(int track);
@@ -481,6 +485,7 @@ module dibang_rwv_tb;
   endfunction
 
   function automatic int pick_track();
+    bit work [TRACKS];
     for (int die = 0; die < 2; die++)
       if (probe_track[die] >= 0 && has_work(probe_track[die])) begin
         format_track = probe_track[die];
@@ -495,11 +500,14 @@ module dibang_rwv_tb;
       for (int k = 1; k <= TRACKS; k++) begin
         int track;
         track = (format_track + k + TRACKS) % TRACKS;
-        if (has_work(track) && (pass == 1 || urgent(track))) begin
-          format_track = track;
-          format_burst = random_range(format_burst_low, format_burst_high) - 1;
-          return track;
+        if (pass == 0) work[track] = has_work(track);
+        if (!work[track]) continue;
+        if (pass == 0) begin
+          if (!urgent(track)) continue;
         end
+        format_track = track;
+        format_burst = random_range(format_burst_low, format_burst_high) - 1;
+        return track;
       end
     end
     return -1;
@@ -559,8 +567,13 @@ module dibang_rwv_tb;
     if (!rst_core_n && core_in_reset && fmt_ref_ready !== 1'b0)
       fail("fmt_ref_ready high while rst_core_n is low");
     core_in_reset = !rst_core_n;
+  end
 
-    #(DRIVE_DELAY);
+  // Inputs are driven at the falling edge of their clock, which shares its
+  // time step with the edge and so costs the simulator no step of its own.
+  // Every process of the ports waits on one edge only, so the simulator
+  // schedules it statically and none of them runs as a coroutine.
+  always @(negedge core_tick) begin
     if (!presented) format_choose();
 
     // Core reset with this word offered but not yet taken
@@ -652,9 +665,9 @@ module dibang_rwv_tb;
       if (fmt_rec_valid === 1'b1 && $isunknown(fmt_rec_data)) fail("fmt_rec_data is unknown while valid");
     end
     if (!rst_core_n && fmt_rec_valid === 1'b1) fail("fmt_rec_valid high while rst_core_n is low");
-    #(DRIVE_DELAY);
-    fmt_rec_ready <= random_chance(ready_percent);
   end
+
+  always @(negedge core_tick) fmt_rec_ready <= random_chance(ready_percent);
 
   // ---------------------------------------------------------------------------
   // Read channels
@@ -745,7 +758,6 @@ module dibang_rwv_tb;
 
   for (genvar die = 0; die < 2; die++) begin : g_read
     always @(posedge read_tick[die]) begin
-      logic [8:0] beat;
       read_edges[die]++;
       read_last_edge[die] = $realtime;
 
@@ -759,8 +771,10 @@ module dibang_rwv_tb;
         end
         if (drive_valid[track]) read_capture(track);
       end
+    end
 
-      #(READ_DRIVE_DELAY);
+    always @(negedge read_tick[die]) begin
+      logic [8:0] beat;
       for (int lane = 0; lane < 8; lane++) begin
         beat = read_next(8 * die + lane);
         read_valid[die][lane]          = beat[8];
@@ -1041,9 +1055,9 @@ module dibang_rwv_tb;
       ring_check_beat(ring_edge - 2, out_valid, out_data);
       ring_finish_frames(ring_edge - 2);
     end
-    #(RING_DRIVE_DELAY);
-    ring_drive();
   end
+
+  always @(negedge ring_tick) ring_drive();
 
   // One access to a register of this node, as sent once
   task automatic ring_access(input bit write, input logic [7:0] address, input logic [31:0] value,
@@ -1384,7 +1398,8 @@ module dibang_rwv_tb;
   // Lets the counted pairs begin, stops new pairs, lets every pair on tape
   // come back and the records drain
   task automatic quiesce();
-    bit busy;
+    bit busy, scanned;
+    int unread [$];
     do begin
       @(posedge core_tick);
       busy = 0;
@@ -1396,12 +1411,20 @@ module dibang_rwv_tb;
       busy = presented;
       for (int track = 0; track < TRACKS; track++) if (format_index[track] >= 0) busy = 1;
     end while (busy);
+    // No pair becomes readable while the formatter is idle, so only the pairs
+    // found unread by the first scan are watched
     do begin
       @(posedge core_tick);
-      busy = 0;
-      for (int index = 0; index < pair_count; index++)
-        if (!pairs[index].dropped && pairs[index].readable && pairs[index].captured < PAIR_BYTES) busy = 1;
-    end while (busy);
+      if (!scanned) begin
+        for (int index = 0; index < pair_count; index++)
+          if (!pairs[index].dropped && pairs[index].readable && pairs[index].captured < PAIR_BYTES)
+            unread.push_back(index);
+        scanned = 1;
+      end
+      for (int k = unread.size() - 1; k >= 0; k--)
+        if (pairs[unread[k]].dropped || !pairs[unread[k]].readable || pairs[unread[k]].captured >= PAIR_BYTES)
+          unread.delete(k);
+    end while (unread.size() > 0);
     wait_cycles(120);
     while (cycle - last_record_cycle < 120) @(posedge core_tick);
   endtask
