@@ -4,8 +4,8 @@ counter's wrap, which runs outside the sign-off bench. Made with diff -ruN
 and applied with patch -p1 by make eco-sources.
 
 diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
---- a/tb/dibang_rwv_tb.sv	2026-12-21 21:56:02.150024046 +0000
-+++ b/tb/dibang_rwv_tb.sv	2026-12-21 21:56:02.160327829 +0000
+--- a/tb/dibang_rwv_tb.sv	2026-12-21 22:24:12.856399843 +0000
++++ b/tb/dibang_rwv_tb.sv	2026-12-21 22:24:12.876038571 +0000
 @@ -41,6 +41,8 @@
    localparam logic [7:0] REG_CUTS        = 8'h07;
    localparam logic [7:0] REG_PEAK_FILL   = 8'h08;
@@ -15,7 +15,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
    localparam logic [7:0] REG_UNUSED      = 8'h41;
  
    localparam int DOMAIN_RUNNING = 2;
-@@ -3085,6 +3087,481 @@
+@@ -3104,6 +3106,481 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -497,7 +497,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
    // Main
    // ---------------------------------------------------------------------------
  
-@@ -3098,7 +3575,7 @@
+@@ -3117,7 +3594,7 @@
      random_seed(seed);
      code_setup();
      initialize();
@@ -506,7 +506,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
      if (test_mode) begin
        core_period = SCAN_PERIOD;
        read_period = '{SCAN_PERIOD, SCAN_PERIOD};
-@@ -3117,6 +3594,9 @@
+@@ -3136,6 +3613,9 @@
        "backpressure": limit = 900_000.0;
        "xcheck":       limit = 200_000.0;
        "testclock":    limit = 900_000.0;
@@ -516,7 +516,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run();
-@@ -3147,6 +3627,9 @@
+@@ -3166,6 +3646,9 @@
        "ringreset":    test_ringreset();
        "backpressure": test_backpressure();
        "testclock":    test_testclock();

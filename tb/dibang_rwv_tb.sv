@@ -1018,7 +1018,10 @@ module dibang_rwv_tb;
       frame = ring_flight[0];
       first = frame_first[frame];
       last  = first + longint'(frame_length[frame]) - 1;
-      if (last > n - 6) return;
+
+      // Judged two beats after its last beat came out, by when any ring reset
+      // that can cut it has been asserted
+      if (last > n - 2) return;
       open_reset = 0;
       for (int e = 0; e < reset_assert.size(); e++)
         if (reset_assert[e] - 1 <= last && reset_idle_late[e] < 0) open_reset = 1;
@@ -1106,7 +1109,7 @@ module dibang_rwv_tb;
   int  starts_done [2];
   int  last_cause  [2];
   int  stops_done  [2];
-  int  overflow_lane;
+  int  overflow_lane [2];
   int  probes_read;
   int  probes_unread;
 
@@ -1276,7 +1279,7 @@ module dibang_rwv_tb;
         window_end = $realtime + LOCK_STOP_CYCLES * core_period;
       end
       STOP_OVERFLOW: begin
-        garbage[8 * die + overflow_lane] = 1;
+        garbage[8 * die + overflow_lane[die]] = 1;
         window_end = $realtime + (FIFO_DEPTH + 8) * read_period[die] + 8 * core_period;
       end
       default: begin
@@ -1664,7 +1667,7 @@ module dibang_rwv_tb;
     probes_read     = 0;
     probes_unread   = 0;
     probe_track     = '{-1, -1};
-    overflow_lane   = 0;
+    overflow_lane   = '{0, 0};
     reset_armed     = 0;
     reset_word      = 0;
     stable_plans    = 0;
@@ -1933,7 +1936,7 @@ module dibang_rwv_tb;
   // Clean pairs on both tracks of one bank, with word 59 of the second track
   // taken the given number of cycles after that of the first. Both word
   // fetches start from idle, so their reads meet at the bank and one of them
-  // must wait.
+  // must wait. The bank must be idle, and the pairs are left to be read back.
   task automatic bank_read_meeting(int bank, int first_lane, int delay);
     int  track [2];
     int  index [2];
@@ -1941,7 +1944,6 @@ module dibang_rwv_tb;
 
     track[0] = 2 * bank + first_lane;
     track[1] = 2 * bank + 1 - first_lane;
-    quiesce();
     for (int k = 0; k < 2; k++) begin
       plans[track[k]].push_back(plan(PLAN_CLEAN));
       format_left[track[k]]  = 1;
@@ -1967,7 +1969,6 @@ module dibang_rwv_tb;
     end
     note($sformatf("bank %0d: word 59 of track %0d taken %0.0f cycles after that of track %0d", bank,
                    track[1], (taken[1] - taken[0]) / core_period, track[0]));
-    quiesce();
   endtask
 
   task automatic test_errors();
@@ -2062,9 +2063,14 @@ module dibang_rwv_tb;
     error_phase(255, 64, common, recipes);
 
     set_limits(2, 4);
-    // Reference reads of the two tracks of a bank in one cycle
-    for (int delay = 2; delay <= 4; delay++) bank_read_meeting(3, 0, delay);
+    // Reference reads of the two tracks of a bank in one cycle, on four banks
+    // in turn, read back together
+    quiesce();
+    bank_read_meeting(3, 0, 2);
+    bank_read_meeting(2, 0, 3);
+    bank_read_meeting(1, 0, 4);
     bank_read_meeting(7, 1, 3);
+    quiesce();
     account();
     expect_running();
   endtask
@@ -2269,6 +2275,7 @@ module dibang_rwv_tb;
 
     die = track / 8;
     die_stop(die, STOP_COMMAND);
+    restore_read_clock(die, READ_PERIOD);
     base = track_pairs[track].size();
     plans[track].push_back(plan(PLAN_CLEAN));
     plans[track].push_back(plan(PLAN_SCATTER, 1, 0));
@@ -2331,14 +2338,18 @@ module dibang_rwv_tb;
                    cause_count[STOP_COMMAND], cause_count[STOP_LOCK], cause_count[STOP_CLOCK],
                    mid_reference, probes_read, probes_unread));
 
-    // Directed stops and restarts on die A
+    // Directed stops and restarts on die A, and the slot reuse case on die B
+    // at the same time
     quiesce();
     for (int track = 0; track < TRACKS; track++) format_left[track] = 0;
     format_pace    = 0.0;
     gap_percent[0] = 0;
+    gap_percent[1] = 0;
     restore_read_clock(0, READ_PERIOD);
-    stop_after_last_byte(0);
-    unread_slot_reuse(3);
+    fork
+      stop_after_last_byte(0);
+      unread_slot_reuse(11);
+    join
     quiesce();
     account();
   endtask
@@ -2541,27 +2552,34 @@ module dibang_rwv_tb;
 
   // The byte that finds a FIFO full comes one read edge after the FIFO took
   // its last entry, so the core has seen the lane full, or at most two bytes
-  // short of it, before the stop. The other die has no traffic.
-  task automatic expect_full_peak(int track);
+  // short of it, before the stop
+  task automatic expect_full_peak(int lane);
     logic [31:0] peak;
-    int          full, other;
     ring_read(REG_PEAK_FILL, peak);
-    full  = int'(peak[8 * (track / 8) +: 6]);
-    other = int'(peak[8 * (1 - track / 8) +: 6]);
-    if (full < FIFO_DEPTH - 2 || full > FIFO_DEPTH || other != 0)
-      fail($sformatf("track %0d overflow: PEAK_FILL %08h, expected %0d to %0d for die %s and 0 for the other",
-                     track, peak, FIFO_DEPTH - 2, FIFO_DEPTH, die_name(track / 8)));
+    for (int die = 0; die < 2; die++) begin
+      int full;
+      full = int'(peak[8 * die +: 6]);
+      if (full < FIFO_DEPTH - 2 || full > FIFO_DEPTH)
+        fail($sformatf("overflow of lane %0d: PEAK_FILL %08h, expected %0d to %0d for die %s", lane, peak,
+                       FIFO_DEPTH - 2, FIFO_DEPTH, die_name(die)));
+    end
   endtask
 
-  // Each lane's FIFO run full by bytes with no reference, on both dies
+  // Each lane's FIFO run full by bytes with no reference, on both dies at once
   task automatic overflow_sweep();
     quiesce();
-    for (int track = 0; track < TRACKS; track++) begin
-      overflow_lane = track % 8;
+    for (int lane = 0; lane < 8; lane++) begin
+      overflow_lane = '{lane, lane};
       ring_write_simple(REG_PEAK_FILL, 0);
-      die_stop(track / 8, STOP_OVERFLOW);
-      expect_full_peak(track);
-      die_start(track / 8);
+      fork
+        die_stop(0, STOP_OVERFLOW);
+        die_stop(1, STOP_OVERFLOW);
+      join
+      expect_full_peak(lane);
+      fork
+        die_start(0);
+        die_start(1);
+      join
     end
     format_enable = 1;
   endtask
@@ -2660,7 +2678,6 @@ module dibang_rwv_tb;
     note($sformatf("pairs popped back to back on track %0d: records %03h and %03h", track,
                    pairs[first].seen_cause, pairs[second].seen_cause));
     for (int t = 0; t < TRACKS; t++) format_left[t] = -1;
-    format_enable = 1;
   endtask
 
   // Byte 478 of a pair lost to a full FIFO, with byte 479 and the next pair
@@ -2727,7 +2744,6 @@ module dibang_rwv_tb;
 
     die_start(die);
     for (int t = 0; t < TRACKS; t++) format_left[t] = -1;
-    format_enable = 1;
   endtask
 
   // A start taken while the read clock is held. STATUS can't show STARTING
@@ -2817,7 +2833,7 @@ module dibang_rwv_tb;
     stable_plans    = 1;
     tape_delay      = 200.0;
     format_enable   = 1;
-    wait_cycles(2500);
+    while (reading_tracks() < TRACKS) @(posedge core_tick);
 
     // Ring reset alone in mid-traffic, frames at once after it
     ring_background = 1;
@@ -2914,7 +2930,7 @@ module dibang_rwv_tb;
     die_start_probed(0);
     note($sformatf("pairs begun in start windows: %0d compared, %0d unread", probes_read, probes_unread));
     if (probes_read == 0) fail("no pair begun in a start window was compared");
-    wait_cycles(3000);
+    while (reading_tracks() < TRACKS) @(posedge core_tick);
 
     // Core reset with word 23 of a pair offered, a ring write at once after it
     core_reset_at_word(23, 6);
@@ -2932,6 +2948,9 @@ module dibang_rwv_tb;
     ring_write_simple(REG_SYM_LIMIT, 2);
     ring_read(REG_STATUS, value);
     if (value != 32'h0001_0000) fail($sformatf("STATUS reads %08h after a core reset", value));
+
+    // Die A, stopped by the reset, runs at full speed again
+    restore_read_clock(0, READ_PERIOD);
     wait_cycles(400);
     fork
       die_start(0);
