@@ -4,8 +4,8 @@ counter's wrap, which runs outside the sign-off bench. Made with diff -ruN
 and applied with patch -p1 by make eco-sources.
 
 diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
---- a/tb/dibang_rwv_tb.sv	2026-12-21 22:24:12.856399843 +0000
-+++ b/tb/dibang_rwv_tb.sv	2026-12-21 22:24:12.876038571 +0000
+--- a/tb/dibang_rwv_tb.sv	2026-12-21 23:27:02.390895353 +0000
++++ b/tb/dibang_rwv_tb.sv	2026-12-21 23:27:02.399727548 +0000
 @@ -41,6 +41,8 @@
    localparam logic [7:0] REG_CUTS        = 8'h07;
    localparam logic [7:0] REG_PEAK_FILL   = 8'h08;
@@ -15,7 +15,71 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
    localparam logic [7:0] REG_UNUSED      = 8'h41;
  
    localparam int DOMAIN_RUNNING = 2;
-@@ -3104,6 +3106,481 @@
+@@ -1495,30 +1497,47 @@
+                    pair_count, record_total, record_cut, record_unread, record_disagree, passes));
+   endtask
+ 
+-  // Totals of the run. A pair is misgraded when its record differs from the
+-  // outcome that the bench expects, or when it expects a record and none came.
+-  function automatic void summary();
+-    int passed, failed, cut, unread, waiting, missing;
+-    passed  = 0;
+-    failed  = 0;
+-    cut     = 0;
+-    unread  = 0;
+-    waiting = 0;
+-    missing = 0;
++  localparam int TALLY_PASSED  = 0;
++  localparam int TALLY_FAILED  = 1;
++  localparam int TALLY_CUT     = 2;
++  localparam int TALLY_UNREAD  = 3;
++  localparam int TALLY_WAITING = 4;
++  localparam int TALLY_MISSING = 5;
++
++  // Outcomes of the pairs dropped from the table by a run that recycles it
++  int carried [6];
++
++  // Outcomes of the pairs in the table, added to counts
++  function automatic void tally_outcomes(inout int counts [6]);
+     for (int index = 0; index < pair_count; index++) begin
+       if (pairs[index].dropped) continue;
+       if (pairs[index].resolved) begin
+-        if (pairs[index].seen_cause == 12'(1 << CAUSE_CUT))         cut++;
+-        else if (pairs[index].seen_cause == 12'(1 << CAUSE_UNREAD)) unread++;
+-        else                                                        failed++;
++        if (pairs[index].seen_cause == 12'(1 << CAUSE_CUT))         counts[TALLY_CUT]++;
++        else if (pairs[index].seen_cause == 12'(1 << CAUSE_UNREAD)) counts[TALLY_UNREAD]++;
++        else                                                        counts[TALLY_FAILED]++;
+       end else if (pairs[index].first_word > 0 && later_pair(index) < 0) begin
+-        waiting++;
++        counts[TALLY_WAITING]++;
+       end else if (pairs[index].allowed[OUTCOME_NORMAL] && pairs[index].normal_cause == 0) begin
+-        passed++;
++        counts[TALLY_PASSED]++;
+       end else begin
+-        missing++;
++        counts[TALLY_MISSING]++;
+       end
+     end
++  endfunction
++
++  // Totals of the run. A pair is misgraded when its record differs from the
++  // outcome that the bench expects, or when it expects a record and none came.
++  function automatic void summary();
++    int counts [6];
++    int passed, failed, cut, unread, waiting, missing;
++    counts = carried;
++    tally_outcomes(counts);
++    passed  = counts[TALLY_PASSED];
++    failed  = counts[TALLY_FAILED];
++    cut     = counts[TALLY_CUT];
++    unread  = counts[TALLY_UNREAD];
++    waiting = counts[TALLY_WAITING];
++    missing = counts[TALLY_MISSING];
+     note($sformatf("summary: die A %0d stops and %0d starts, die B %0d stops and %0d starts", stops_done[0],
+                    starts_done[0], stops_done[1], starts_done[1]));
+     note($sformatf("summary: %0d pairs graded (%0d passed, %0d failed, %0d CUT, %0d UNREAD), %0d partial pairs waiting",
+@@ -3107,6 +3126,488 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -445,8 +509,15 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
 +  endtask
 +
 +  // Bench state of every pair dropped between chunks, so that a run can grade
-+  // more pairs than the pair table holds
++  // more pairs than the pair table holds. The outcomes are carried into the
++  // closing summary, and every pair must have its outcome by then.
 +  function automatic void pairs_recycle();
++    int missing;
++    missing = carried[TALLY_MISSING];
++    tally_outcomes(carried);
++    if (carried[TALLY_MISSING] != missing)
++      fail($sformatf("%0d pairs without their record when the pair table was emptied",
++                     carried[TALLY_MISSING] - missing));
 +    pairs_clear();
 +    for (int track = 0; track < TRACKS; track++) begin
 +      read_scan[track]   = 0;
@@ -497,7 +568,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
    // Main
    // ---------------------------------------------------------------------------
  
-@@ -3117,7 +3594,7 @@
+@@ -3120,7 +3621,7 @@
      random_seed(seed);
      code_setup();
      initialize();
@@ -506,7 +577,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
      if (test_mode) begin
        core_period = SCAN_PERIOD;
        read_period = '{SCAN_PERIOD, SCAN_PERIOD};
-@@ -3136,6 +3613,9 @@
+@@ -3139,6 +3640,9 @@
        "backpressure": limit = 900_000.0;
        "xcheck":       limit = 200_000.0;
        "testclock":    limit = 900_000.0;
@@ -516,7 +587,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run();
-@@ -3166,6 +3646,9 @@
+@@ -3169,6 +3673,9 @@
        "ringreset":    test_ringreset();
        "backpressure": test_backpressure();
        "testclock":    test_testclock();

@@ -1752,8 +1752,6 @@ module dibang_rwv_tb;
     if (value != 2) fail($sformatf("SYM_LIMIT reads %0d after reset", value));
     ring_read(REG_BURST_LIMIT, value);
     if (value != 4) fail($sformatf("BURST_LIMIT reads %0d after reset", value));
-    ring_read(REG_PEAK_FILL, value);
-    if (value != 0) fail($sformatf("PEAK_FILL reads %08h after reset, with both read sides held clear", value));
 
     read_lock = 2'b11;
     if (start_domains) begin
@@ -3011,7 +3009,12 @@ module dibang_rwv_tb;
   endtask
 
   task automatic test_xcheck();
+    logic [31:0] value;
+
     bring_up();
+    ring_read(REG_PEAK_FILL, value);
+    if (value != 0) fail($sformatf("PEAK_FILL reads %08h after the core reset, before any byte was sent", value));
+
     failing_percent = 50;
     tape_delay      = 200.0;
     for (int track = 0; track < TRACKS; track++) format_left[track] = 2;
