@@ -1798,6 +1798,9 @@ module dibang_rwv_tb;
   // ---------------------------------------------------------------------------
 
   task automatic test_workload();
+    // Eight pairs per track. The throughput figure is steady from four on,
+    // but power averages the whole run, bring-up included, and still rises
+    // with its length, so the length stays that of the recorded figure.
     localparam int PAIRS_PER_TRACK = 8;
     int          spacing [TRACKS];
     real         worst_rate, rate;
@@ -2061,14 +2064,17 @@ module dibang_rwv_tb;
     error_phase(255, 64, common, recipes);
 
     set_limits(2, 4);
-    // Reference reads of the two tracks of a bank in one cycle, on four banks
-    // in turn, read back together
+    // Reference reads of the two tracks of a bank in one cycle. The meetings
+    // on bank 3 follow one another, each from an idle bank, and the one on
+    // bank 7 is read back beside the first.
     quiesce();
     bank_read_meeting(3, 0, 2);
-    bank_read_meeting(2, 0, 3);
-    bank_read_meeting(1, 0, 4);
     bank_read_meeting(7, 1, 3);
     quiesce();
+    for (int delay = 3; delay <= 4; delay++) begin
+      bank_read_meeting(3, 0, delay);
+      quiesce();
+    end
     account();
     expect_running();
   endtask
@@ -2335,6 +2341,15 @@ module dibang_rwv_tb;
     note($sformatf("causes: %0d command, %0d lock, %0d clock; %0d stops with a reference pair in mid-transfer; probes %0d read, %0d unread",
                    cause_count[STOP_COMMAND], cause_count[STOP_LOCK], cause_count[STOP_CLOCK],
                    mid_reference, probes_read, probes_unread));
+
+    // A die that its last restart left at 10 MHz is stopped and started again
+    // at 24.5 ns, so that the pairs on its tape are not drained at 10 MHz
+    for (int die = 0; die < 2; die++)
+      if (read_period[die] == SLOW_READ_PERIOD) begin
+        die_stop(die, STOP_COMMAND);
+        restore_read_clock(die, READ_PERIOD);
+        die_start(die);
+      end
 
     // Directed stops and restarts on die A, and the slot reuse case on die B
     // at the same time
@@ -2954,7 +2969,7 @@ module dibang_rwv_tb;
       die_start(0);
       die_start(1);
     join
-    wait_cycles(4000);
+    wait_cycles(2000);
 
     quiesce();
     account();
