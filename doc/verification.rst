@@ -33,12 +33,12 @@ and the draws were run again with the checks in place (run mutants_read).
 |      |       |                         | and 6.2).                    | bytes less for each die. It  |
 |      |       |                         |                              | read 33.                     |
 +------+-------+-------------------------+------------------------------+------------------------------+
-| 23   | 2     | die A lane 0 FIFO,      | PEAK_FILL reports an         | Every run at bring-up:       |
-|      |       | occupancy bit 1         | occupancy that the FIFO      | PEAK_FILL reads 0 after the  |
-|      |       | inverted                | never held (interface,       | core reset, with both read   |
-|      |       |                         | section 6). A stopped        | sides held clear. It read 2. |
-|      |       |                         | domain's FIFOs are held      | The overflow sweep also      |
-|      |       |                         | clear (specification,        | fails on it.                 |
+| 23   | 2     | die A lane 0 FIFO,      | PEAK_FILL reports an         | test=xcheck: PEAK_FILL reads |
+|      |       | occupancy bit 1         | occupancy that the FIFO      | 0 after the core reset and   |
+|      |       | inverted                | never held (interface,       | the bring-up, before any     |
+|      |       |                         | section 6). A stopped        | byte has been sent. It read  |
+|      |       |                         | domain's FIFOs are held      | 2.                           |
+|      |       |                         | clear (specification,        |                              |
 |      |       |                         | section 3.2).                |                              |
 +------+-------+-------------------------+------------------------------+------------------------------+
 | 6    | 3     | die B domain control    | A start in test mode reaches | test=testclock: 45 ring      |
