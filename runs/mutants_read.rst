@@ -80,8 +80,9 @@ draw survives (a bank's read grant to its first feeder, in the reference
 buffer). It was caught in release run release_1_2 by test=errors and on
 commit 8db8711 by test=resets. On the bench of commit 4b476a5 it passes
 test=errors and test=resets as well, so whether it is caught depends on the
-timing of those runs. It lies in the reference buffer and was not traced
-further. Both sign-off draws still pass both bars.
+timing of those runs. The run-time work merged last (commit 83687c5) makes
+the bank 3 meetings of test=errors one after another again for this mutant,
+but no draw was run on the merge. Both sign-off draws pass both bars.
 
 The survivors of the read side and grading that stay, and the reason for
 each, are given in the verification document. The others belong to the slot
