@@ -54,6 +54,7 @@ sign-off     base           8db8711   30 to 29 of 30  18 to 18 of 20  27; 101, 1
 sign-off     ECO            8db8711   30 to 29 of 30  18 to 18 of 20  27; 101, 108
 sign-off     base           0177d92   30 to 29 of 30  18 to 18 of 20  4; 101, 108
 sign-off     ECO            0177d92   30 to 29 of 30  18 to 18 of 20  4; 101, 108
+sign-off     base           8b2197e   30 to 30 of 30  18 to 18 of 20  101, 108
 ===========  =============  ========  ==============  ==============  ====================================
 
 Mutants 9 and 23 of seed 2 and 6, 18 and 106 of seed 3 are caught on both
@@ -82,7 +83,8 @@ commit 8db8711 by test=resets. On the bench of commit 4b476a5 it passes
 test=errors and test=resets as well, so whether it is caught depends on the
 timing of those runs. The run-time work merged last (commit 83687c5) makes
 the bank 3 meetings of test=errors one after another again for this mutant,
-but no draw was run on the merge. Both sign-off draws pass both bars.
+and the sign-off draw of the base configuration on the merge catches it.
+Every sign-off draw passes both bars.
 
 The survivors of the read side and grading that stay, and the reason for
 each, are given in the verification document. The others belong to the slot
@@ -153,6 +155,6 @@ The checks leave the following open:
 - Survivor 19 rests on the cycle count in the verification document, and
   survivor 108 on the argument there. Neither was proved formally.
 - Each mutant was run on one seed of the bench, as the sign-off check does.
-- No mutant draw was run on commit 8b2197e, the last merge of the run-time
-  work, whose bench changes the traffic of the workload, restart and resets
-  runs again.
+- On commit 8b2197e, the last merge of the run-time work, only the sign-off
+  draw of the base configuration was run. The seeded draws and the ECO's
+  sign-off draw were not run there.
