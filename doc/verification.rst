@@ -90,10 +90,10 @@ workload       16 tracks at 24.5 ns with staggered starts,  115 / 113      3.01 
 restart        20 stops and restarts of each read clock     554 / 473      11.77 / 5.82   11.75 / 4.59
                within 50,000 core cycles by command, lock
                and clock loss, at random points, at bytes
-               470 to 479 and in the locator window, starts
-               at 10 MHz with references begun while
-               starting; stops one cycle apart after byte
-               479; slot reuse after an UNREAD pair
+               470 to 479 and in the locator window,
+               starts at 10 MHz with references begun
+               while starting; stops one cycle apart after
+               byte 479; slot reuse after an UNREAD pair
 instep         16 pairs ending in one cycle, four rounds;   70 / 67        1.36 / 0.95    1.36 / 0.72
                contended latency within 44 cycles,
                PEAK_FILL below 32
@@ -107,8 +107,8 @@ resets         ring reset alone in mid-traffic, each read   554 / 410      14.53
                every lane and at byte 478, domain commands
                in every state, pops at a pair boundary,
                start with the read clock held, core reset
-               in mid-traffic, an access in the first frame
-               after each reset
+               in mid-traffic, an access in the first
+               frame after each reset
 ringreset      ring reset at every beat of three kinds of   115 / 99       2.55 / 1.18    2.25 / 1.08
                frame and in every cycle of a write
                handshake, a write cut short
@@ -280,3 +280,245 @@ pairs per track, and the window is left as the recorded figure was taken.
 Its power moved from 56.98 mW (run record_11) to 57.49 mW, because the
 faster register accesses shorten the idle start and the run from 115.0 us
 to 112.7 us.
+
+===================
+4  Mutant Survivors
+===================
+
+4.1  Read Side and Grading
+--------------------------
+
+The survivors in this subsection lie in the read-back front ends and their
+FIFOs, the domain controls, the tracks and compares, the syndrome engines,
+the locator and its arbiters, and the grader. They come from the draws with
+seeds 2 and 3 and from the sign-off draw. The draws of the base and ECO
+configurations hold the same mutants of release 1.1 logic under the same
+numbers. The checks that now catch them are listed in the following table.
+Each check was seen to fail on its mutant and to pass on the unchanged RTL,
+and the draws were run again with the checks in place (run mutants_read).
+
++------+-------+-------------------------+------------------------------+------------------------------+
+| No.  | Seed  | Mutant                  | Behaviour broken             | Check added or sharpened     |
++======+=======+=========================+==============================+==============================+
+| 9    | 2     | die B lane 4 FIFO, read | The FIFO takes a 33rd byte   | test=resets, overflow sweep: |
+|      |       | pointer synchronizer    | over its oldest entry before | PEAK_FILL is cleared before  |
+|      |       | output bit 0 stuck at 1 | it reads full, so a byte is  | each lane overflows on both  |
+|      |       |                         | lost without a stop          | dies, and must then show     |
+|      |       |                         | (specification, sections 3.1 | FIFO_DEPTH or up to two      |
+|      |       |                         | and 6.2).                    | bytes less for each die. It  |
+|      |       |                         |                              | read 33.                     |
++------+-------+-------------------------+------------------------------+------------------------------+
+| 23   | 2     | die A lane 0 FIFO,      | PEAK_FILL reports an         | test=xcheck: PEAK_FILL reads |
+|      |       | occupancy bit 1         | occupancy that the FIFO      | 0 after the core reset and   |
+|      |       | inverted                | never held (interface,       | the bring-up, before any     |
+|      |       |                         | section 6). A stopped        | byte has been sent. It read  |
+|      |       |                         | domain's FIFOs are held      | 2.                           |
+|      |       |                         | clear (specification,        |                              |
+|      |       |                         | section 3.2).                |                              |
++------+-------+-------------------------+------------------------------+------------------------------+
+| 6    | 3     | die B domain control    | A start in test mode reaches | test=testclock: 45 ring      |
+|      |       | takes the live level,   | RUNNING, where it must stay  | beats after a start in test  |
+|      |       | not its rise, as the    | in STARTING (specification,  | mode, STATUS shows the       |
+|      |       | restarted domain        | section 7.3). A start close  | domain STARTING. The run     |
+|      |       |                         | behind a stop would release  | accepted RUNNING before. It  |
+|      |       |                         | the FIFOs before the domain  | read RUNNING.                |
+|      |       |                         | reset ends (section 3.2).    |                              |
++------+-------+-------------------------+------------------------------+------------------------------+
+| 18   | 3     | die A toggle flop       | After a core reset with the  | test=xcheck: a start         |
+|      |       | without reset           | read clock stopped, a start  | performed at once after a    |
+|      |       |                         | is taken with no toggle seen | core reset, with both read   |
+|      |       |                         | (specification, section 3.2, | clocks stopped before it,    |
+|      |       |                         | interface, section 8.1).     | after an even and after an   |
+|      |       |                         |                              | odd number of edges. STATUS  |
+|      |       |                         |                              | must read 0001_0000. It read |
+|      |       |                         |                              | 0001_0040.                   |
++------+-------+-------------------------+------------------------------+------------------------------+
+| 106  | 3     | track 0 compare, burst  | Bursts of 64 bytes or more   | test=errors: one pair per    |
+|      |       | run counter bit 6 stuck | are counted short and miss   | track with a burst of 65 to  |
+|      |       | at 0                    | BURST (specification,        | 415 bytes against a          |
+|      |       |                         | section 3.5, interface,      | BURST_LIMIT of 64, and one   |
+|      |       |                         | section 3).                  | burst at the limit. Track 0  |
+|      |       |                         |                              | sent no record.              |
++------+-------+-------------------------+------------------------------+------------------------------+
+
+The survivors below stay. Each changes nothing at the ports that the
+specification constrains, or shows only in a case that no input sequence
+reaches.
+
++------+-------+-------------------------+---------------------------------------------------------+
+| No.  | Seed  | Mutant                  | Reason                                                  |
++======+=======+=========================+=========================================================+
+| 10   | 2     | track 7, the block on   | With SYNDROME_ENGINES at 8 (specification, section      |
+|      |       | a pop in the cycle      | 9.4) every track shares its engine and pops only in its |
+|      |       | after byte 479 removed  | turn, every second cycle (section 3.6). The next pop    |
+|      |       |                         | after byte 479 can come in cycle 2 at the earliest,     |
+|      |       |                         | where the raised request blocks it (section 3.5). The   |
+|      |       |                         | block matters only at a setting above 8.                |
++------+-------+-------------------------+---------------------------------------------------------+
+| 19   | 2     | die B toggle monitor    | In test mode the toggle flop leaves reset two clk_scan  |
+|      |       | keeps its reset         | edges later after ``rst_core_n`` rises, and in func     |
+|      |       | synchronizer in test    | mode nothing changes. The toggle reaches the core only  |
+|      |       | mode                    | as the clock condition of a start (specification,       |
+|      |       |                         | section 3.2). A start needs a CONTROL write, which is   |
+|      |       |                         | taken only two clk_ring edges after ``rst_core_n``      |
+|      |       |                         | rises and then needs its three beats and the write      |
+|      |       |                         | handshake (interface, sections 5.2 and 9), so the core  |
+|      |       |                         | has seen the toggle before any start arrives.           |
++------+-------+-------------------------+---------------------------------------------------------+
+| 97   | 2     | die A locator arbiter   | Requests that meet are served from the other end of the |
+|      |       | picks the last waiting  | rotation. The order of coinciding locator requests is   |
+|      |       | lane instead of the     | free within the bound of 44 cycles (interface, sections |
+|      |       | first                   | 7 and 8.2). A track has one request at most and needs a |
+|      |       |                         | pair time before its next, so no track waits for more   |
+|      |       |                         | than 15 others and the bound holds. test=instep passes  |
+|      |       |                         | with the mutant.                                        |
++------+-------+-------------------------+---------------------------------------------------------+
+| 5    | 3     | syndrome engine 5       | Bytes 0 and 1 of every pair load both codeword states   |
+|      |       | (tracks 10 and 11),     | afresh (specification, section 3.6), so the power-up    |
+|      |       | codeword state without  | value is never part of a request and reaches no port.   |
+|      |       | reset                   |                                                         |
++------+-------+-------------------------+---------------------------------------------------------+
+| 92   | 3     | track 10 compare keeps  | The second position is compared only when the codeword  |
+|      |       | the last error position | counts exactly two errors (specification, section 3.7), |
+|      |       | as the second           | and the second error is then the last. A count of one   |
+|      |       |                         | compares the first position alone, and three or more    |
+|      |       |                         | compare none.                                           |
++------+-------+-------------------------+---------------------------------------------------------+
+| 108  | sign- | grader takes the        | No input sequence brings the grader a codeword flag     |
+|      | off   | codeword flag without   | without its valid flag. A half arbiter sets its         |
+|      |       | the valid flag as a     | codeword flag only when it loads codeword 1 behind a    |
+|      |       | grade                   | codeword 0 that it holds, in the same load that keeps   |
+|      |       |                         | it valid, and clears both when it empties. The centre   |
+|      |       |                         | register takes the flag of the half that it takes from, |
+|      |       |                         | which is low when no half is taken, and every later     |
+|      |       |                         | stage copies valid and flag together. Both are cleared  |
+|      |       |                         | by the core reset, and no port drives them. The flag    |
+|      |       |                         | therefore implies valid in every reachable state.       |
++------+-------+-------------------------+---------------------------------------------------------+
+
+4.2  Core Side
+--------------
+
+The mutant draws with seeds 2 and 3 on both configurations, and the sign-off
+draw, left the survivors below in the slot table, the reference buffer and
+banks, and the core registers. Each mutant was located in the RTL, and the
+check that answers it was written from the behaviour that the specification
+and the interface specification give. A mutant run is the bench built on the
+draw's mutated netlist and run with ``+signoff_mutant=N``.
+
+Each survivor is listed in the following table with the check that answers
+it and the run of the bench that fails first on it. The table ends with the
+survivors that stay, each with its reason.
+
+=====  =========  ==========  ================================  ========================================  ====================  =========
+No.    Draws      Unit        Behaviour broken                  Check added or sharpened, or reason it    Fails on the mutant   Unchanged
+                                                                stays
+=====  =========  ==========  ================================  ========================================  ====================  =========
+2      s2 base,   slot table  Byte 0 of track 5's slot 3 also   test=errors, first phase: a pair is read  yes, errors: die A    yes
+       s2 ECO                 takes slot 2 to READING when      only once the three slots after it hold   stops on a FIFO
+                              slot 2 is READY, so its pair is   complete references (``full_reads``,      overflow
+                              never read (specification,        ``slots_full``)
+                              sections 3.4 and 5)
+5      s2 base,   core        Every ring write clears           test=instep: PEAK_FILL is read again      yes, instep           yes
+       s2 ECO     registers   PEAK_FILL (interface, sections 6  after a repeated SYM_LIMIT write and
+                              and 8.2)                          must read the same (``peak_kept``)
+22     s3 base    slot table  A pair ended early on any track   test=errors, first phase: four pairs      yes, xcheck first,    yes
+                              also ends track 3's slot 1 while  ended early by the next pair number on    errors also
+                              it receives (interface, section   every track, one in each slot
+                              2)                                (``PLAN_SHORT``), with their records
+                                                                after the next word 0
+24     s2 base,   slot table  A pair ended early in track 5's   as for 22                                 yes, errors: the      yes
+       s2 ECO                 slot 1 stays RECEIVING and sends                                            stream stalls until
+                              no UNREAD record (interface,                                                the watchdog
+                              section 2)
+31     s3 base,   core        PEAK_FILL of die B takes the      test=resets, overflow sweep: PEAK_FILL    yes, resets           yes
+       s3 ECO     registers   smaller of two lane groups        cleared before each lane and read after
+                              (interface, section 6,            that lane of both dies ran full, each
+                              specification, section 6.1)       field at least FIFO_DEPTH - 2
+99     s3 base,   slot table  A pair of track 9 begun while     every run: the UNREAD record of a pair    yes, restart          yes
+       s3 ECO                 its die is stopped stays READY    begun while its die is stopped must come
+                              at word 59 and sends its record   within 100 cycles of its word 59 while
+                              only at the next stop             every record is taken at once
+                              (specification, sections 3.8 and
+                              5)
+13     s2 base,   reference   A word 0 taken in the cycle in    Stays. No port shows the cycle in which   no                    yes
+       s2 ECO     buffer      which a start is taken is         a start is taken, because a write
+                              compared instead of graded        reaches the core within five beats
+                              UNREAD, so the boundary moves by  (interface, section 5.2) and STATUS is
+                              one core cycle (interface,        read from a shadow up to 24 beats old
+                              section 8.2)                      (section 5.3). The probed starts of
+                                                                test=restart and test=resets check that
+                                                                the boundary lies in the start window
+                                                                and that no pair begun after a compared
+                                                                one is graded UNREAD.
+97     s3 base,   core        The write acknowledge is held     Stays. Where the reset meets the end of   no                    yes
+       s3 ECO     registers   into the first core cycle of a    a write handshake, the ring node can see
+                  (control)   core reset                        the handshake finished and take the next
+                                                                write a few beats earlier after the
+                                                                reset. Writes are allowed from two
+                                                                clk_ring edges after rst_core_n rises
+                                                                (interface, section 9), and the write in
+                                                                flight was performed or dropped before
+                                                                the reset either way (section 8.2).
+101    sign-off   reference   Two reads of bank 7 in one cycle  Stays. Two reads of one bank may go in    no                    yes
+                  bank        always serve track 15 first, the  either order (interface, section 8.2).
+                  (control)   other one cycle later             The bank meetings of test=errors check
+                                                                that both pairs are graded as the model
+                                                                gives.
+107    s2 base,   core        CUTS[15:0] loses bit 10, which    Stays. Each CUT record is a pair being    no                    yes
+       s2 ECO     registers   shows only after 1,024 CUT        read at a stop (specification, section
+                  (control)   records (interface, section 6)    5), so all 60 of its reference words are
+                                                                taken first (interface, section 2).
+                                                                1,024 of them need at least 61,440 core
+                                                                cycles of reference stream, 512 us
+                                                                simulated, about 10 s of the 40 s that
+                                                                both benches may take.
+=====  =========  ==========  ================================  ========================================  ====================  =========
+
+The mutants were run again by the mutant check of the sign-off command on the
+same draws, in runs mutants_base_s2, mutants_eco_s2, mutants_base_s3 and
+mutants_eco_s3, and the failing run of mutant N is logged in
+``build/signoff/RUN/mutants/runs/N.log``. In each of these runs the bench
+passed on the unchanged RTL, as the last column gives. Mutant 22 fails
+test=xcheck first in the order of the sign-off command, and test=errors fails
+on it too when run alone with ``+signoff_mutant=22``. The PEAK_FILL check of
+the overflow sweep also catches mutants 9 and 23 of the seed 2 draw (a read
+pointer synchronizer and a fill bit of the front ends), which read a fill of
+33 and 34 bytes.
+
+The caught counts of the draws before and after these checks are given in the
+following table (run mutants_core). The counts before are those of the same
+draws on the bench of release 1.2. The sign-off draw was run on the final
+bench (runs mutants_base_final and mutants_eco_final), the seeded draws before
+the last changes of the faster bench came in.
+
+==============  =================  ================  =================  ================
+Draw            General, before    General, after    Control, before    Control, after
+==============  =================  ================  =================  ================
+base, seed 2    22 of 30           27 of 30          18 of 20           18 of 20
+ECO, seed 2     22 of 30           27 of 30          18 of 20           18 of 20
+base, seed 3    25 of 30           27 of 30          16 of 20           17 of 20
+ECO, seed 3     26 of 30           27 of 30          16 of 20           17 of 20
+base, sign-off  30 of 30           30 of 30          18 of 20           18 of 20
+ECO, sign-off   30 of 30           30 of 30          18 of 20           18 of 20
+==============  =================  ================  =================  ================
+
+Mutant 4 of the sign-off draw grants both tracks of bank 3 in one cycle. It
+was caught by the bank read meetings of test=errors, and survived in runs
+mutants_base_s1 and mutants_eco_s1, where the faster bench met bank 3 at one
+delay only and the new first phase had moved that meeting off the cycle in
+which both tracks request. The bench now meets bank 3 at delays 2, 3 and 4
+again, and test=errors catches mutant 4 in the sign-off draw.
+
+The checks cost the simulated time below, against the faster bench without
+them (run mutants_core, the same on both configurations).
+
+==============================  ============  =========================================
+Check                           Run           Simulated time added
+==============================  ============  =========================================
+Slots full, pairs ended early   errors        29 us of 240 us
+PEAK_FILL after a write         instep        2 us of 67 us
+PEAK_FILL after each lane       resets        -11 us of 427 us, as both dies now take
+                                              each lane in step
+UNREAD record deadline          all           none
+==============================  ============  =========================================

@@ -58,6 +58,7 @@ drc_extra_12   DRC, all        n/a        n/a       n/a        n/a       0      
 trial_135      global route    +0.134     0         +0.149     0         n/a    5.36 mm2, 52%       trial_135.rst
 trial135_s684  global route    +0.175     0         +0.142     0         n/a    5.36 mm2, 52%       trial_135.rst
 bench_04       bench run time  n/a        n/a       n/a        n/a       n/a    20.6 s and 21.1 s   bench_04.rst
+mutants_read   mutant draws    n/a        n/a       n/a        n/a       n/a    29 of 30 mutants    mutants_read.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 Run trial_135 and its variant trial135_s684, synthesized for 6.84 ns, are

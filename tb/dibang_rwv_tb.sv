@@ -2054,6 +2054,15 @@ module dibang_rwv_tb;
     end
     error_phase(255, 511, common, recipes);
 
+    // Long bursts on every track against a limit of 64, one at the limit
+    recipes.delete();
+    for (int track = 0; track < TRACKS; track++) begin
+      int length;
+      length = track == TRACKS - 1 ? 64 : 65 + 25 * track;
+      recipes.push_back(plan(PLAN_BURST, random_range(0, PAIR_BYTES - length), length));
+    end
+    error_phase(255, 64, common, recipes);
+
     set_limits(2, 4);
     // Reference reads of the two tracks of a bank in one cycle. The meetings
     // on bank 3 follow one another, each from an idle bank, and the one on
@@ -2554,21 +2563,37 @@ module dibang_rwv_tb;
                      state, cause));
   endtask
 
-  // Each lane's FIFO run full by bytes with no reference, on both dies
-  task automatic overflow_lanes(int die);
-    for (int lane = 0; lane < 8; lane++) begin
-      overflow_lane[die] = lane;
-      die_stop(die, STOP_OVERFLOW);
-      die_start(die);
+  // The byte that finds a FIFO full comes one read edge after the FIFO took
+  // its last entry, so the core has seen the lane full, or at most two bytes
+  // short of it, before the stop
+  task automatic expect_full_peak(int lane);
+    logic [31:0] peak;
+    ring_read(REG_PEAK_FILL, peak);
+    for (int die = 0; die < 2; die++) begin
+      int full;
+      full = int'(peak[8 * die +: 6]);
+      if (full < FIFO_DEPTH - 2 || full > FIFO_DEPTH)
+        fail($sformatf("overflow of lane %0d: PEAK_FILL %08h, expected %0d to %0d for die %s", lane, peak,
+                       FIFO_DEPTH - 2, FIFO_DEPTH, die_name(die)));
     end
   endtask
 
+  // Each lane's FIFO run full by bytes with no reference, on both dies at once
   task automatic overflow_sweep();
     quiesce();
-    fork
-      overflow_lanes(0);
-      overflow_lanes(1);
-    join
+    for (int lane = 0; lane < 8; lane++) begin
+      overflow_lane = '{lane, lane};
+      ring_write_simple(REG_PEAK_FILL, 0);
+      fork
+        die_stop(0, STOP_OVERFLOW);
+        die_stop(1, STOP_OVERFLOW);
+      join
+      expect_full_peak(lane);
+      fork
+        die_start(0);
+        die_start(1);
+      join
+    end
     format_enable = 1;
   endtask
 
@@ -2955,8 +2980,56 @@ module dibang_rwv_tb;
   // test=xcheck
   // ---------------------------------------------------------------------------
 
+  // A start performed at once after a core reset, with both read clocks
+  // stopped since well before it, must be ignored, because no toggle has been
+  // seen. The toggle monitor must not carry the level at which its clock
+  // stopped across the reset, so the case is run once after an even and once
+  // after an odd number of edges of each clock.
+  task automatic start_after_reset_without_clock();
+    logic [31:0] status;
+    int          frame;
+    longint      release_edge;
+
+    for (int round = 0; round < 2; round++) begin
+      for (int die = 0; die < 2; die++) begin
+        read_run[die] = 0;
+        while (!read_parked[die]) @(posedge core_tick);
+        if (read_edges[die] % 2 != round) begin
+          read_run[die] = 1;
+          @(posedge read_tick[die]);
+          read_run[die] = 0;
+          while (!read_parked[die]) @(posedge core_tick);
+        end
+      end
+      wait_cycles(2 * CLOCK_LOSS_CYCLES);
+
+      @(posedge core_tick);
+      #(DRIVE_DELAY);
+      rst_core_n = 0;
+      core_reset_hold(6);
+      release_edge = ring_edge;
+      repeat (2) @(posedge ring_tick);
+      frame = frame_new(header_of(1, REG_CONTROL), 32'hA);
+      ring_queue.push_front(frame);
+      while (!frame_done[frame]) @(posedge ring_tick);
+      repeat (45) @(posedge ring_tick);
+      ring_read(REG_STATUS, status);
+      note($sformatf("start %0d beats after a core reset with the read clocks stopped after %0d and %0d edges %s, STATUS %08h",
+                     frame_first[frame] - release_edge, read_edges[0], read_edges[1],
+                     acknowledged(frame_acked[frame]), status));
+      if (!frame_acked[frame]) fail("start after a core reset not acknowledged, so the case did not run");
+      if (status != 32'h0001_0000)
+        fail($sformatf("start after a core reset taken with the read clocks stopped: STATUS %08h", status));
+    end
+  endtask
+
   task automatic test_xcheck();
+    logic [31:0] value;
+
     bring_up();
+    ring_read(REG_PEAK_FILL, value);
+    if (value != 0) fail($sformatf("PEAK_FILL reads %08h after the core reset, before any byte was sent", value));
+
     failing_percent = 50;
     tape_delay      = 200.0;
     for (int track = 0; track < TRACKS; track++) format_left[track] = 2;
@@ -2975,6 +3048,7 @@ module dibang_rwv_tb;
     quiesce();
     account();
     expect_running();
+    start_after_reset_without_clock();
   endtask
 
   // ---------------------------------------------------------------------------
@@ -3016,6 +3090,7 @@ module dibang_rwv_tb;
       hold_die(die);
       ring_write(REG_CONTROL, die == 0 ? 32'h2 : 32'h8, end_time);
       wait_state(die, 3'b110, status);
+      expect_state(die, 1, -1, "start in test mode");
       ring_write(REG_CONTROL, die == 0 ? 32'h1 : 32'h4, end_time);
       expect_state(die, 0, STOP_COMMAND, "stop after a start in test mode");
       format_hold[die] = 0;
