@@ -22,13 +22,18 @@ module dibang_rwv_tb;
   localparam real SCAN_PERIOD      = 40.0;
 
   localparam int  FIFO_DEPTH        = 32;
+  localparam int  TRACK_SLOTS       = 4;
   localparam int  DRAIN_CYCLES      = 150;
   localparam int  LOCK_STOP_CYCLES  = 8;
   localparam int  CLOCK_LOSS_CYCLES = 32;
   localparam int  WRITE_DONE_BEATS  = 16;
+  // A write reaches the core within five beats of its last data beat, and a
+  // read shows a value at most 24 beats old
+  localparam int  WRITE_SEEN_BEATS  = 5 + 24 + 1;
   localparam int  ISOLATION_CYCLES  = 4;
   localparam int  CONTENDED_BOUND   = 44;
   localparam int  HOLD_STRETCH      = 60;
+  localparam int  UNREAD_RECORD_CYCLES = 100;
 
   localparam logic [3:0]  NODE     = 4'h3;
   localparam logic [31:0] ID_VALUE = 32'h5257_0001;
@@ -286,7 +291,8 @@ module dibang_rwv_tb;
     PLAN_MIXED   = 4'd5,
     PLAN_FAILING = 4'd6,
     PLAN_PASSING = 4'd7,
-    PLAN_TWO     = 4'd8
+    PLAN_TWO     = 4'd8,
+    PLAN_SHORT   = 4'd9
   } plan_kind_t;
 
   typedef struct packed {
@@ -300,6 +306,7 @@ module dibang_rwv_tb;
   int    failing_percent;
   bit    stable_plans;
   plan_t plans [TRACKS][$];
+  int    short_words [MAX_PAIRS];
 
   function automatic plan_t plan(plan_kind_t kind, int first = 0, int second = 0);
     return '{kind: kind, first: 10'(first), second: 10'(second)};
@@ -400,6 +407,7 @@ module dibang_rwv_tb;
     tape_data[index]          = readback;
     pairs[index].normal_cause = pair_cause(reference, readback, sym_limit, burst_limit);
     pairs[index].label        = int'(recipe.kind);
+    short_words[index]        = first;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -415,12 +423,17 @@ module dibang_rwv_tb;
   int     format_pause   [TRACKS];
   bit     format_hold    [2];
   int     format_ahead;
+  bit     full_reads;
   real    format_pace;
   int     format_burst_low;
   int     format_burst_high;
   int     format_track;
   int     format_burst;
   bit     presented;
+  bit     begun_stopped [MAX_PAIRS];
+  int     unread_pair [$];
+  longint unread_due  [$];
+  int     unread_worst;
   int     present_track;
   int     present_index;
   int     present_word;
@@ -469,7 +482,7 @@ module dibang_rwv_tb;
 
   function automatic bit urgent(int track);
     if (die_phase[track / 8] != PHASE_RUNNING) return 0;
-    return pending_reads(track, 1) == 0;
+    return pending_reads(track, 1) < (full_reads ? TRACK_SLOTS : 1);
   endfunction
 
   function automatic void begin_pair(int track);
@@ -536,12 +549,22 @@ module dibang_rwv_tb;
           pairs[index].allowed  = 3'b100;
         end
       endcase
+      begun_stopped[index] = present_word == 0 && die_phase[track / 8] == PHASE_STOPPED;
+      if (pairs[index].label == int'(PLAN_SHORT)) begin
+        pairs[index].readable = 0;
+        pairs[index].allowed  = 3'b100;
+      end
     end
     pairs[index].words++;
     format_word[track] = present_word + 1;
-    if (present_word == PAIR_WORDS - 1) begin
+    if (present_word == PAIR_WORDS - 1 ||
+        (pairs[index].label == int'(PLAN_SHORT) && pairs[index].words == short_words[index])) begin
       pairs[index].done_time = $realtime;
       format_index[track]    = -1;
+    end
+    if (present_word == PAIR_WORDS - 1 && begun_stopped[index]) begin
+      unread_pair.push_back(index);
+      unread_due.push_back(cycle + UNREAD_RECORD_CYCLES);
     end
     presented = 0;
   endfunction
@@ -665,6 +688,37 @@ module dibang_rwv_tb;
     fmt_rec_ready <= random_chance(ready_percent);
   end
 
+  // UNREAD records of pairs begun while stopped
+  function automatic bit deferred_record(int index);
+    foreach (deferred_data[k])
+      if (deferred_data[k][31:12] == {4'(pairs[index].track), 16'(pairs[index].number)}) return 1;
+    return 0;
+  endfunction
+
+  // A pair begun while its die is stopped is graded when its word 59 is
+  // taken, so its record waits only for the scanner and the queue, at most
+  // 63 other slots and 16 entries at one a cycle. The bound holds only while
+  // every record is taken at once.
+  always @(posedge core_tick) begin
+    if (ready_percent != 100 || !rst_core_n) begin
+      unread_pair.delete();
+      unread_due.delete();
+    end
+    while (unread_due.size() > 0 && unread_due[0] <= cycle) begin
+      int index;
+      index = unread_pair.pop_front();
+      void'(unread_due.pop_front());
+      if (pairs[index].dropped) continue;
+      if (pairs[index].resolved) begin
+        if (pairs[index].record_cycle - (cycle - UNREAD_RECORD_CYCLES) > unread_worst)
+          unread_worst = int'(pairs[index].record_cycle - (cycle - UNREAD_RECORD_CYCLES));
+      end else if (!deferred_record(index)) begin
+        fail($sformatf("track %0d pair %04h, begun while its die was stopped, has no UNREAD record %0d cycles after its word 59",
+                       pairs[index].track, pairs[index].number, UNREAD_RECORD_CYCLES));
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Read channels
   // ---------------------------------------------------------------------------
@@ -694,6 +748,12 @@ module dibang_rwv_tb;
     return count;
   endfunction
 
+  // Every slot of the track holds a complete reference, or no more will come
+  function automatic bit slots_full(int track);
+    if (pending_reads(track, 1) >= TRACK_SLOTS) return 1;
+    return !format_enable || (format_left[track] == 0 && format_index[track] < 0);
+  endfunction
+
   // Oldest pair of the track still to be read, once it is on tape
   function automatic int next_readable(int track);
     for (int i = read_scan[track]; i < track_pairs[track].size(); i++) begin
@@ -707,6 +767,7 @@ module dibang_rwv_tb;
         read_scan[track]++;
       if (pairs[index].dropped || !pairs[index].readable || pairs[index].start_count >= 0) continue;
       if (pairs[index].words < PAIR_WORDS || $realtime < pairs[index].done_time + tape_delay) return -1;
+      if (full_reads && !slots_full(track)) return -1;
       return index;
     end
     return -1;
@@ -1441,7 +1502,8 @@ module dibang_rwv_tb;
     // The record of a partial pair waits for the track's next word 0
     for (int index = 0; index < pair_count; index++) begin
       int next;
-      if (pairs[index].dropped || !pairs[index].resolved || pairs[index].first_word == 0) continue;
+      if (pairs[index].dropped || !pairs[index].resolved) continue;
+      if (pairs[index].first_word == 0 && pairs[index].label != int'(PLAN_SHORT)) continue;
       next = later_pair(index);
       if (next < 0 || pairs[index].record_cycle <= pairs[next].begin_cycle)
         fail($sformatf("track %0d partial pair %04h sent its record at cycle %0d, before the next word 0",
@@ -1508,6 +1570,9 @@ module dibang_rwv_tb;
                    passed + failed + cut + unread, passed, failed, cut, unread, waiting));
     note($sformatf("summary: %0d pairs misgraded (%0d records against the expected outcome, %0d pairs without their record)",
                    record_misgraded + missing, record_misgraded, missing));
+    if (unread_worst >= 0)
+      note($sformatf("summary: UNREAD records of pairs begun while stopped came at most %0d cycles after word 59",
+                     unread_worst));
   endfunction
 
   // Running, with no stop since the last one that the bench made
@@ -1627,6 +1692,8 @@ module dibang_rwv_tb;
     failing_percent = 40;
     format_enable   = 0;
     format_ahead    = 2;
+    full_reads      = 0;
+    unread_worst    = -1;
     format_pace     = 0.0;
     format_burst_low  = 1;
     format_burst_high = 60;
@@ -1853,6 +1920,16 @@ module dibang_rwv_tb;
   // test=instep
   // ---------------------------------------------------------------------------
 
+  // A repeated write of SYM_LIMIT with the FIFOs idle leaves PEAK_FILL as read
+  task automatic peak_kept(logic [31:0] earlier);
+    logic [31:0] later;
+    ring_write_simple(REG_SYM_LIMIT, sym_limit);
+    repeat (WRITE_SEEN_BEATS) @(posedge ring_tick);
+    ring_read(REG_PEAK_FILL, later);
+    if (later != earlier)
+      fail($sformatf("PEAK_FILL reads %08h after a write of SYM_LIMIT, %08h before it", later, earlier));
+  endtask
+
   task automatic test_instep();
     localparam int PAIRS_PER_TRACK = 4;
     int          spacing [TRACKS];
@@ -1889,6 +1966,9 @@ module dibang_rwv_tb;
       fail($sformatf("a FIFO ran full: PEAK_FILL %08h", value));
     if (value[5:0] == 0 || value[13:8] == 0)
       fail($sformatf("PEAK_FILL shows no occupancy: %08h", value));
+
+    // Only a write to PEAK_FILL clears it
+    peak_kept(value);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1985,6 +2065,8 @@ module dibang_rwv_tb;
     recipes.push_back(plan(PLAN_MIXED, 2, 1));
     recipes.push_back(plan(PLAN_SCATTER, 9, 0));
     recipes.push_back(plan(PLAN_SCATTER, 12, 11));
+    // Four pairs ended early by the next pair number, one in each slot
+    for (int k = 0; k < TRACK_SLOTS; k++) common.push_back(plan(PLAN_SHORT, random_range(1, 8)));
     // Two errors per codeword at positions whose every bit is seen at 0 and
     // at 1, and a burst at the end of one pair followed by errors at the
     // start of the next, which must not join it
@@ -1993,7 +2075,13 @@ module dibang_rwv_tb;
     common.push_back(plan(PLAN_BURST, 0, 2));
     common.push_back(plan(PLAN_TWO, 87, 171));
     common.push_back(plan(PLAN_TWO, 184, 212));
+
+    // Each pair read with the three slots after it ready
+    full_reads   = 1;
+    format_ahead = TRACK_SLOTS;
     error_phase(2, 4, common, recipes);
+    full_reads   = 0;
+    format_ahead = 2;
     common.delete();
 
     // Threshold edges: at the limit and one above
@@ -2514,13 +2602,24 @@ module dibang_rwv_tb;
                      state, cause));
   endtask
 
-  // Each lane's FIFO run full by bytes with no reference, on both dies
+  // Each lane's FIFO run full by bytes with no reference, on both dies, and
+  // PEAK_FILL cleared before each one. Only that lane holds bytes, so its die
+  // must show the full FIFO less at most two bytes, and the other die none.
   task automatic overflow_sweep();
+    logic [31:0] peak;
     quiesce();
+    ring_write_simple(REG_PEAK_FILL, 0);
     for (int track = 0; track < TRACKS; track++) begin
+      int die;
+      die = track / 8;
       overflow_lane = track % 8;
-      die_stop(track / 8, STOP_OVERFLOW);
-      die_start(track / 8);
+      die_stop(die, STOP_OVERFLOW);
+      die_start(die);
+      ring_read(REG_PEAK_FILL, peak);
+      if (int'(peak[8 * die +: 6]) < FIFO_DEPTH - 2 || int'(peak[8 * die +: 6]) > FIFO_DEPTH ||
+          peak[8 * (1 - die) +: 6] != 0)
+        fail($sformatf("PEAK_FILL reads %08h after the FIFO of track %0d ran full", peak, track));
+      ring_write_simple(REG_PEAK_FILL, 0);
     end
     format_enable = 1;
   endtask
