@@ -14,8 +14,6 @@ module dibang_rwv_tb;
   // ---------------------------------------------------------------------------
 
   localparam real DRIVE_DELAY      = 1.0;
-  localparam real READ_DRIVE_DELAY = 6.0;
-  localparam real RING_DRIVE_DELAY = 5.0;
   localparam real RING_PERIOD      = 40.0;
   localparam real READ_PERIOD      = 24.5;
   localparam real SLOW_READ_PERIOD = 100.0;
@@ -189,10 +187,11 @@ module dibang_rwv_tb;
   longint ring_edge;
 
   // Edges that the bench acts on: the functional clocks, or clk_scan for all
-  // of them in test mode
-  logic       core_tick;
-  logic       ring_tick;
-  logic [1:0] read_tick;
+  // of them in test mode. Two-state, so that no falling edge is seen at time
+  // zero.
+  bit       core_tick;
+  bit       ring_tick;
+  bit [1:0] read_tick;
 
   // Edges on an absolute grid, so that rounding to the time precision never
   // accumulates into the period. A held clock skips its rising edges, and a
@@ -452,12 +451,12 @@ module dibang_rwv_tb;
 
   // Pairs of a track that are to be read back and are not yet fully read
   function automatic int pending_reads(int track, bit only_complete);
-    int count, last;
+    int count, total;
     count = 0;
-    last  = track_pairs[track].size() - 1;
-    for (int i = last; i >= 0 && i >= last - 7; i--) begin
+    total = track_pairs[track].size();
+    for (int i = total - 1; i >= 0 && i >= total - RECENT; i--) begin
       int index;
-      index = track_pairs[track][i];
+      index = track_recent[track][i % RECENT];
       if (pairs[index].dropped || !pairs[index].readable) continue;
       if (pairs[index].captured >= PAIR_BYTES) continue;
       if (only_complete && pairs[index].words < PAIR_WORDS) continue;
@@ -591,8 +590,13 @@ module dibang_rwv_tb;
     if (!rst_core_n && core_in_reset && fmt_ref_ready !== 1'b0)
       fail("fmt_ref_ready high while rst_core_n is low");
     core_in_reset = !rst_core_n;
+  end
 
-    #(DRIVE_DELAY);
+  // Inputs are driven at the falling edge of their clock, which shares its
+  // time step with the edge and so costs the simulator no step of its own.
+  // Every process of the ports waits on one edge only, so the simulator
+  // schedules it statically and none of them runs as a coroutine.
+  always @(negedge core_tick) begin
     if (!presented) format_choose();
 
     // Core reset with this word offered but not yet taken
@@ -684,9 +688,9 @@ module dibang_rwv_tb;
       if (fmt_rec_valid === 1'b1 && $isunknown(fmt_rec_data)) fail("fmt_rec_data is unknown while valid");
     end
     if (!rst_core_n && fmt_rec_valid === 1'b1) fail("fmt_rec_valid high while rst_core_n is low");
-    #(DRIVE_DELAY);
-    fmt_rec_ready <= random_chance(ready_percent);
   end
+
+  always @(negedge core_tick) fmt_rec_ready <= random_chance(ready_percent);
 
   // UNREAD records of pairs begun while stopped
   function automatic bit deferred_record(int index);
@@ -815,7 +819,6 @@ module dibang_rwv_tb;
 
   for (genvar die = 0; die < 2; die++) begin : g_read
     always @(posedge read_tick[die]) begin
-      logic [8:0] beat;
       read_edges[die]++;
       read_last_edge[die] = $realtime;
 
@@ -829,8 +832,10 @@ module dibang_rwv_tb;
         end
         if (drive_valid[track]) read_capture(track);
       end
+    end
 
-      #(READ_DRIVE_DELAY);
+    always @(negedge read_tick[die]) begin
+      logic [8:0] beat;
       for (int lane = 0; lane < 8; lane++) begin
         beat = read_next(8 * die + lane);
         read_valid[die][lane]          = beat[8];
@@ -1074,7 +1079,10 @@ module dibang_rwv_tb;
       frame = ring_flight[0];
       first = frame_first[frame];
       last  = first + longint'(frame_length[frame]) - 1;
-      if (last > n - 6) return;
+
+      // Judged two beats after its last beat came out, by when any ring reset
+      // that can cut it has been asserted
+      if (last > n - 2) return;
       open_reset = 0;
       for (int e = 0; e < reset_assert.size(); e++)
         if (reset_assert[e] - 1 <= last && reset_idle_late[e] < 0) open_reset = 1;
@@ -1111,9 +1119,9 @@ module dibang_rwv_tb;
       ring_check_beat(ring_edge - 2, out_valid, out_data);
       ring_finish_frames(ring_edge - 2);
     end
-    #(RING_DRIVE_DELAY);
-    ring_drive();
   end
+
+  always @(negedge ring_tick) ring_drive();
 
   // One access to a register of this node, as sent once
   task automatic ring_access(input bit write, input logic [7:0] address, input logic [31:0] value,
@@ -1162,7 +1170,7 @@ module dibang_rwv_tb;
   int  starts_done [2];
   int  last_cause  [2];
   int  stops_done  [2];
-  int  overflow_lane;
+  int  overflow_lane [2];
   int  probes_read;
   int  probes_unread;
 
@@ -1332,7 +1340,7 @@ module dibang_rwv_tb;
         window_end = $realtime + LOCK_STOP_CYCLES * core_period;
       end
       STOP_OVERFLOW: begin
-        garbage[8 * die + overflow_lane] = 1;
+        garbage[8 * die + overflow_lane[die]] = 1;
         window_end = $realtime + (FIFO_DEPTH + 8) * read_period[die] + 8 * core_period;
       end
       default: begin
@@ -1454,7 +1462,8 @@ module dibang_rwv_tb;
   // Lets the counted pairs begin, stops new pairs, lets every pair on tape
   // come back and the records drain
   task automatic quiesce();
-    bit busy;
+    bit busy, scanned;
+    int unread [$];
     do begin
       @(posedge core_tick);
       busy = 0;
@@ -1466,12 +1475,20 @@ module dibang_rwv_tb;
       busy = presented;
       for (int track = 0; track < TRACKS; track++) if (format_index[track] >= 0) busy = 1;
     end while (busy);
+    // No pair becomes readable while the formatter is idle, so only the pairs
+    // found unread by the first scan are watched
     do begin
       @(posedge core_tick);
-      busy = 0;
-      for (int index = 0; index < pair_count; index++)
-        if (!pairs[index].dropped && pairs[index].readable && pairs[index].captured < PAIR_BYTES) busy = 1;
-    end while (busy);
+      if (!scanned) begin
+        for (int index = 0; index < pair_count; index++)
+          if (!pairs[index].dropped && pairs[index].readable && pairs[index].captured < PAIR_BYTES)
+            unread.push_back(index);
+        scanned = 1;
+      end
+      for (int k = unread.size() - 1; k >= 0; k--)
+        if (pairs[unread[k]].dropped || !pairs[unread[k]].readable || pairs[unread[k]].captured >= PAIR_BYTES)
+          unread.delete(k);
+    end while (unread.size() > 0);
     wait_cycles(120);
     while (cycle - last_record_cycle < 120) @(posedge core_tick);
   endtask
@@ -1717,7 +1734,7 @@ module dibang_rwv_tb;
     probes_read     = 0;
     probes_unread   = 0;
     probe_track     = '{-1, -1};
-    overflow_lane   = 0;
+    overflow_lane   = '{0, 0};
     reset_armed     = 0;
     reset_word      = 0;
     stable_plans    = 0;
@@ -1997,7 +2014,7 @@ module dibang_rwv_tb;
   // Clean pairs on both tracks of one bank, with word 59 of the second track
   // taken the given number of cycles after that of the first. Both word
   // fetches start from idle, so their reads meet at the bank and one of them
-  // must wait.
+  // must wait. The bank must be idle, and the pairs are left to be read back.
   task automatic bank_read_meeting(int bank, int first_lane, int delay);
     int  track [2];
     int  index [2];
@@ -2005,7 +2022,6 @@ module dibang_rwv_tb;
 
     track[0] = 2 * bank + first_lane;
     track[1] = 2 * bank + 1 - first_lane;
-    quiesce();
     for (int k = 0; k < 2; k++) begin
       plans[track[k]].push_back(plan(PLAN_CLEAN));
       format_left[track[k]]  = 1;
@@ -2031,7 +2047,6 @@ module dibang_rwv_tb;
     end
     note($sformatf("bank %0d: word 59 of track %0d taken %0.0f cycles after that of track %0d", bank,
                    track[1], (taken[1] - taken[0]) / core_period, track[0]));
-    quiesce();
   endtask
 
   task automatic test_errors();
@@ -2125,9 +2140,14 @@ module dibang_rwv_tb;
     error_phase(255, 511, common, recipes);
 
     set_limits(2, 4);
-    // Reference reads of the two tracks of a bank in one cycle
-    for (int delay = 2; delay <= 4; delay++) bank_read_meeting(3, 0, delay);
+    // Reference reads of the two tracks of a bank in one cycle, on four banks
+    // in turn, read back together
+    quiesce();
+    bank_read_meeting(3, 0, 2);
+    bank_read_meeting(2, 0, 3);
+    bank_read_meeting(1, 0, 4);
     bank_read_meeting(7, 1, 3);
+    quiesce();
     account();
     expect_running();
   endtask
@@ -2332,6 +2352,7 @@ module dibang_rwv_tb;
 
     die = track / 8;
     die_stop(die, STOP_COMMAND);
+    restore_read_clock(die, READ_PERIOD);
     base = track_pairs[track].size();
     plans[track].push_back(plan(PLAN_CLEAN));
     plans[track].push_back(plan(PLAN_SCATTER, 1, 0));
@@ -2394,14 +2415,18 @@ module dibang_rwv_tb;
                    cause_count[STOP_COMMAND], cause_count[STOP_LOCK], cause_count[STOP_CLOCK],
                    mid_reference, probes_read, probes_unread));
 
-    // Directed stops and restarts on die A
+    // Directed stops and restarts on die A, and the slot reuse case on die B
+    // at the same time
     quiesce();
     for (int track = 0; track < TRACKS; track++) format_left[track] = 0;
     format_pace    = 0.0;
     gap_percent[0] = 0;
+    gap_percent[1] = 0;
     restore_read_clock(0, READ_PERIOD);
-    stop_after_last_byte(0);
-    unread_slot_reuse(3);
+    fork
+      stop_after_last_byte(0);
+      unread_slot_reuse(11);
+    join
     quiesce();
     account();
   endtask
@@ -2602,24 +2627,30 @@ module dibang_rwv_tb;
                      state, cause));
   endtask
 
-  // Each lane's FIFO run full by bytes with no reference, on both dies, and
-  // PEAK_FILL cleared before each one. Only that lane holds bytes, so its die
-  // must show the full FIFO less at most two bytes, and the other die none.
+  // Lane of each die run full by bytes with no reference
+  task automatic overflow_lane_of(int die, int lane);
+    overflow_lane[die] = lane;
+    die_stop(die, STOP_OVERFLOW);
+    die_start(die);
+  endtask
+
+  // Each lane's FIFO run full, the same lane of both dies at once, and
+  // PEAK_FILL cleared before each lane. Only that lane of a die holds bytes,
+  // so each die must show a full FIFO less at most two bytes. The read comes
+  // after STATUS has shown both stops, so its snapshot holds both peaks.
   task automatic overflow_sweep();
     logic [31:0] peak;
     quiesce();
-    ring_write_simple(REG_PEAK_FILL, 0);
-    for (int track = 0; track < TRACKS; track++) begin
-      int die;
-      die = track / 8;
-      overflow_lane = track % 8;
-      die_stop(die, STOP_OVERFLOW);
-      die_start(die);
-      ring_read(REG_PEAK_FILL, peak);
-      if (int'(peak[8 * die +: 6]) < FIFO_DEPTH - 2 || int'(peak[8 * die +: 6]) > FIFO_DEPTH ||
-          peak[8 * (1 - die) +: 6] != 0)
-        fail($sformatf("PEAK_FILL reads %08h after the FIFO of track %0d ran full", peak, track));
+    for (int lane = 0; lane < 8; lane++) begin
       ring_write_simple(REG_PEAK_FILL, 0);
+      fork
+        overflow_lane_of(0, lane);
+        overflow_lane_of(1, lane);
+      join
+      ring_read(REG_PEAK_FILL, peak);
+      for (int die = 0; die < 2; die++)
+        if (int'(peak[8 * die +: 6]) < FIFO_DEPTH - 2 || int'(peak[8 * die +: 6]) > FIFO_DEPTH)
+          fail($sformatf("PEAK_FILL reads %08h after the FIFOs of lane %0d ran full", peak, lane));
     end
     format_enable = 1;
   endtask
@@ -2718,7 +2749,6 @@ module dibang_rwv_tb;
     note($sformatf("pairs popped back to back on track %0d: records %03h and %03h", track,
                    pairs[first].seen_cause, pairs[second].seen_cause));
     for (int t = 0; t < TRACKS; t++) format_left[t] = -1;
-    format_enable = 1;
   endtask
 
   // Byte 478 of a pair lost to a full FIFO, with byte 479 and the next pair
@@ -2785,7 +2815,6 @@ module dibang_rwv_tb;
 
     die_start(die);
     for (int t = 0; t < TRACKS; t++) format_left[t] = -1;
-    format_enable = 1;
   endtask
 
   // A start taken while the read clock is held. STATUS can't show STARTING
@@ -2875,7 +2904,7 @@ module dibang_rwv_tb;
     stable_plans    = 1;
     tape_delay      = 200.0;
     format_enable   = 1;
-    wait_cycles(2500);
+    while (reading_tracks() < TRACKS) @(posedge core_tick);
 
     // Ring reset alone in mid-traffic, frames at once after it
     ring_background = 1;
@@ -2972,7 +3001,7 @@ module dibang_rwv_tb;
     die_start_probed(0);
     note($sformatf("pairs begun in start windows: %0d compared, %0d unread", probes_read, probes_unread));
     if (probes_read == 0) fail("no pair begun in a start window was compared");
-    wait_cycles(3000);
+    while (reading_tracks() < TRACKS) @(posedge core_tick);
 
     // Core reset with word 23 of a pair offered, a ring write at once after it
     core_reset_at_word(23, 6);
@@ -2990,6 +3019,9 @@ module dibang_rwv_tb;
     ring_write_simple(REG_SYM_LIMIT, 2);
     ring_read(REG_STATUS, value);
     if (value != 32'h0001_0000) fail($sformatf("STATUS reads %08h after a core reset", value));
+
+    // Die A, stopped by the reset, runs at full speed again
+    restore_read_clock(0, READ_PERIOD);
     wait_cycles(400);
     fork
       die_start(0);
