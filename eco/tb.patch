@@ -4,8 +4,8 @@ counter's wrap, which runs outside the sign-off bench. Made with diff -ruN
 and applied with patch -p1 by make eco-sources.
 
 diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
---- a/tb/dibang_rwv_tb.sv	2026-12-21 22:09:21.956842193 +0000
-+++ b/tb/dibang_rwv_tb.sv	2026-12-21 22:09:21.964339950 +0000
+--- a/tb/dibang_rwv_tb.sv	2026-12-21 23:36:34.418395426 +0000
++++ b/tb/dibang_rwv_tb.sv	2026-12-21 23:36:34.427739976 +0000
 @@ -46,6 +46,8 @@
    localparam logic [7:0] REG_CUTS        = 8'h07;
    localparam logic [7:0] REG_PEAK_FILL   = 8'h08;
@@ -15,7 +15,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
    localparam logic [7:0] REG_UNUSED      = 8'h41;
  
    localparam int DOMAIN_RUNNING = 2;
-@@ -3130,6 +3132,481 @@
+@@ -3138,6 +3140,481 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -497,7 +497,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
    // Main
    // ---------------------------------------------------------------------------
  
-@@ -3143,7 +3620,7 @@
+@@ -3151,7 +3628,7 @@
      random_seed(seed);
      code_setup();
      initialize();
@@ -506,7 +506,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
      if (test_mode) begin
        core_period = SCAN_PERIOD;
        read_period = '{SCAN_PERIOD, SCAN_PERIOD};
-@@ -3162,6 +3639,9 @@
+@@ -3170,6 +3647,9 @@
        "backpressure": limit = 900_000.0;
        "xcheck":       limit = 200_000.0;
        "testclock":    limit = 900_000.0;
@@ -516,7 +516,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run();
-@@ -3192,6 +3672,9 @@
+@@ -3200,6 +3680,9 @@
        "ringreset":    test_ringreset();
        "backpressure": test_backpressure();
        "testclock":    test_testclock();

@@ -2148,6 +2148,14 @@ module dibang_rwv_tb;
     bank_read_meeting(1, 0, 4);
     bank_read_meeting(7, 1, 3);
     quiesce();
+
+    // The same banks one cycle later, as a shared engine serves the two
+    // tracks of a bank on alternate cycles
+    bank_read_meeting(3, 0, 3);
+    bank_read_meeting(2, 0, 4);
+    bank_read_meeting(1, 0, 5);
+    bank_read_meeting(7, 1, 4);
+    quiesce();
     account();
     expect_running();
   endtask
