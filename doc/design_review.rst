@@ -33,10 +33,11 @@ is added with the run that measured it.
 +=======+==============================================+==========+==============================================+==============================+
 | DR-1  | A reference pair that straddled a stop was   | high     | A slot receiving at a stop, or begun while   | test=restart with stops and  |
 |       | graded unread at the stop and again at its   |          | the domain is stopped, gets the UNREAD bit   | starts at random reference   |
-|       | last word. A pair begun while stopped and    |          | and sends its one record at word 59. After a | words, slot protocol model   |
-|       | finished after the start got no record and   |          | start, read-back is matched with the first   |                              |
-|       | kept its slot, so a few restarts blocked the |          | slot begun after the start.                  |                              |
-|       | reference stream.                            |          |                                              |                              |
+|       | last word. A pair begun while stopped and    |          | and sends its one record at word 59. After a | words, with the UNREAD       |
+|       | finished after the start got no record and   |          | start, read-back is matched with the first   | record of every pair begun   |
+|       | kept its slot, so a few restarts blocked the |          | slot begun after the start.                  | while stopped due within 100 |
+|       | reference stream.                            |          |                                              | cycles of its word 59, slot  |
+|       |                                              |          |                                              | protocol model               |
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 | DR-2  | A stop inside the locator window graded a    | high     | The cut is made at the FIFO exit. A pair     | test=restart with stops at   |
 |       | pair cut that the locator path then graded   |          | whose last byte has left is graded normally. | bytes 470 to 479 and in each |
@@ -120,9 +121,10 @@ is added with the run that measured it.
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 | R2-3  | A core reset while the formatter held word   | high     | Pairs are framed by the pair number. A word  | test=resets with a core      |
 |       | 23 of a pair made the block take that word   |          | with a new number ends the receiving slot    | reset in mid-pair,           |
-|       | as word 0, and every later slot of the track |          | early as UNREAD, so a formatter that resumes | test=xcheck                  |
-|       | was shifted by 23 words.                     |          | mid-pair is re-framed at its next pair. No   |                              |
-|       |                                              |          | first-word flag is needed.                   |                              |
+|       | as word 0, and every later slot of the track |          | early as UNREAD, so a formatter that resumes | test=xcheck, test=errors     |
+|       | was shifted by 23 words.                     |          | mid-pair is re-framed at its next pair. No   | with four pairs ended early  |
+|       |                                              |          | first-word flag is needed.                   | by the next pair number on   |
+|       |                                              |          |                                              | every track                  |
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 | R2-4  | After a ring reset that swallowed a header,  | high     | ring_out_valid stays low after a ring reset  | test=ringreset with the      |
 |       | the node forwarded the two data beats of     |          | until the first idle input beat, then        | reset at every beat of a     |

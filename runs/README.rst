@@ -52,6 +52,7 @@ eco_01         ECO GDS         +1.06      0         +0.083     0         0      
 ir_coarse_12   power and IR    n/a        n/a       n/a        n/a       n/a    0.072%, 200 um      ir_coarse_12.rst
 release_1_2    release         +1.06      0         +0.083     0         0      374 cells added     release_1_2.rst
 mutants_12     mutant draw 2   n/a        n/a       n/a        n/a       n/a    22 of 30 mutants    mutants_12.rst
+mutants_core   mutant draws    n/a        n/a       n/a        n/a       n/a    27 of 30 mutants    mutants_core.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 The hold misses of the placement runs are the SRAM data and address inputs
