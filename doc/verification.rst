@@ -102,7 +102,9 @@ pointer synchronizer and a fill bit of the front ends), which read a fill of
 
 The caught counts of the draws before and after these checks are given in the
 following table (run mutants_core). The counts before are those of the same
-draws on the bench of release 1.2.
+draws on the bench of release 1.2. The sign-off draw was run on the final
+bench (runs mutants_base_final and mutants_eco_final), the seeded draws before
+the last changes of the faster bench came in.
 
 ==============  =================  ================  =================  ================
 Draw            General, before    General, after    Control, before    Control, after
@@ -111,8 +113,8 @@ base, seed 2    22 of 30           27 of 30          18 of 20           18 of 20
 ECO, seed 2     22 of 30           27 of 30          18 of 20           18 of 20
 base, seed 3    25 of 30           27 of 30          16 of 20           17 of 20
 ECO, seed 3     26 of 30           27 of 30          16 of 20           17 of 20
-base, sign-off  30 of 30           29 of 30          18 of 20           18 of 20
-ECO, sign-off   30 of 30           29 of 30          18 of 20           18 of 20
+base, sign-off  30 of 30           30 of 30          18 of 20           18 of 20
+ECO, sign-off   30 of 30           30 of 30          18 of 20           18 of 20
 ==============  =================  ================  =================  ================
 
 Mutant 4 of the sign-off draw grants both tracks of bank 3 in one cycle. It
@@ -120,7 +122,7 @@ was caught by the bank read meetings of test=errors, and survived in runs
 mutants_base_s1 and mutants_eco_s1, where the faster bench met bank 3 at one
 delay only and the new first phase had moved that meeting off the cycle in
 which both tracks request. The bench now meets bank 3 at delays 2, 3 and 4
-again, and test=errors fails on mutant 4 when run alone.
+again, and test=errors catches mutant 4 in the sign-off draw.
 
 The checks cost the simulated time below, against the faster bench without
 them (run mutants_core, the same on both configurations).

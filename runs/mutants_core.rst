@@ -40,8 +40,8 @@ base, seed 2    22 of 30              27 of 30             18 of 20             
 ECO, seed 2     22 of 30              27 of 30             18 of 20              18 of 20
 base, seed 3    25 of 30              27 of 30             16 of 20              17 of 20
 ECO, seed 3     26 of 30              27 of 30             16 of 20              17 of 20
-base, sign-off  30 of 30              29 of 30             18 of 20              18 of 20
-ECO, sign-off   30 of 30              29 of 30             18 of 20              18 of 20
+base, sign-off  30 of 30              29, then 30 of 30    18 of 20              18 of 20
+ECO, sign-off   30 of 30              29, then 30 of 30    18 of 20              18 of 20
 ==============  ====================  ===================  ====================  ===================
 
 The survivors left after the run are listed below. Those of the core side are
@@ -56,7 +56,7 @@ seed 2, both    10 (track 7), 13 (reference buffer), 19 (reset bypass), 97 (loca
                 arbiter), 107 (CUTS bit 10)
 seed 3, both    5 (syndrome engine), 6 (domain control), 18 (front end), 92 and 106
                 (compare), 97 (write acknowledge reset)
-sign-off, both  4 (bank 3 grant), 101 (bank 7 order), 108 (grader)
+sign-off, both  101 (bank 7 order), 108 (grader), and 4 (bank 3 grant) before the merge
 ==============  ==================================================================
 
 Mutant 4 of the sign-off draw, which grants both tracks of bank 3 in one
@@ -66,7 +66,10 @@ delay per bank by the faster bench, and the timing that the new first phase
 adds moved the one meeting of bank 3 off the cycle in which both reads are
 requested. A second round of meetings one cycle later made test=errors fail on
 it (commit 5450b53). The faster bench then met bank 3 at delays 2, 3 and 4
-again, which replaced that round in the merge.
+again, which replaced that round in the merge. On the merged bench the
+sign-off draw catches 30 of 30 general and 18 of 20 control mutants on both
+configurations (runs mutants_base_final and mutants_eco_final, commit 02c0cdf),
+with 101 and 108 left.
 
 The bench check of every run passed on the unchanged RTL. The simulated time
 of the runs that changed is given below, against the faster bench alone
