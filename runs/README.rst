@@ -59,6 +59,7 @@ trial_135      global route    +0.134     0         +0.149     0         n/a    
 trial135_s684  global route    +0.175     0         +0.142     0         n/a    5.36 mm2, 52%       trial_135.rst
 bench_04       bench run time  n/a        n/a       n/a        n/a       n/a    20.6 s and 21.1 s   bench_04.rst
 mutants_read   mutant draws    n/a        n/a       n/a        n/a       n/a    29 of 30 mutants    mutants_read.rst
+mutants_core   mutant draws    n/a        n/a       n/a        n/a       n/a    27 of 30 mutants    mutants_core.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 Run trial_135 and its variant trial135_s684, synthesized for 6.84 ns, are
