@@ -927,11 +927,14 @@ Workload power                      61.0 mW     60 mW     56.98 mW (record_11)  
 
 The testbench figures come from the workload and instep runs of the sign-off
 bench check (run bench_final), which the locked testbench gives unchanged in
-release 1.1. The instep run reads core-side peaks of 11 and 12 bytes in
+release 1.1. The faster testbench that followed release 1.2 gives the same
+figures (run bench_04). The instep run reads core-side peaks of 11 and 12 bytes in
 PEAK_FILL, so the write side saw at most 14 of 32 entries in use. The layout
 figures are measured on the release layout (layout r11_05, run record_11),
 the utilization on its placement by the floorplan check, and the power by the
-power check of run record_11.
+power check of run record_11. The power figure averages the whole workload run, with its
+bring-up and ramp. The sustained traffic alone draws about 62.8 mW, above the
+limit (run bench_04, Dibang-RWV Verification, section 3.3).
 
 9.4  Parameters
 ---------------

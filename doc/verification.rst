@@ -271,15 +271,20 @@ eight pairs measure it with margin. The power figure is not steady: the run
 starts with about 500 idle cycles of bring-up and a ramp while the first
 pairs are formatted, which weigh less as the run grows. From the two power
 runs, the sustained traffic between 8 and 16 pairs per track draws 62.8 mW,
-and the toggle count per cycle of that part is 6,346. A window that is long
-enough for a steady power figure is therefore one limited to the sustained
-traffic, which the power section of the sign-off configuration can give, and
-not a longer run. Either would raise the recorded figure towards 62.8 mW,
-above the workload power goal of 61.0 mW. The run therefore stays at eight
-pairs per track, and the window is left as the recorded figure was taken.
-Its power moved from 56.98 mW (run record_11) to 57.49 mW, because the
-faster register accesses shorten the idle start and the run from 115.0 us
-to 112.7 us.
+and the toggle count per cycle of that part is 6,346. A window long enough
+for a steady power figure is one limited to the sustained traffic (a power
+section of the sign-off configuration with its start after the ramp), and
+its figure would be about 62.8 mW.
+
+That figure is above the workload power goal of 61.0 mW, which the
+statement of work set for release 1.1 on the whole workload run and which
+releases 1.1 and 1.2 were signed off on. The window was therefore not
+changed in this release of the testbench, so that the recorded figure stays
+the one that the goal was set on, and the workload still runs eight pairs
+per track. The goal is met only with the bring-up and ramp in the average,
+and the sustained power above it is an open item of the block. Its power
+moved from 56.98 mW (run record_11) to 57.49 mW, because the faster register
+accesses shorten the idle start and the run from 115.0 us to 112.7 us.
 
 ===================
 4  Mutant Survivors

@@ -60,6 +60,7 @@ trial135_s684  global route    +0.175     0         +0.142     0         n/a    
 bench_04       bench run time  n/a        n/a       n/a        n/a       n/a    20.6 s and 21.1 s   bench_04.rst
 mutants_read   mutant draws    n/a        n/a       n/a        n/a       n/a    29 of 30 mutants    mutants_read.rst
 mutants_core   mutant draws    n/a        n/a       n/a        n/a       n/a    27 of 30 mutants    mutants_core.rst
+draws_02       mutant draws    n/a        n/a       n/a        n/a       n/a    27 to 30 of 30      draws_02.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 Run trial_135 and its variant trial135_s684, synthesized for 6.84 ns, are
