@@ -9,7 +9,7 @@ dibang_rwv,exceptions,15
 dibang_rwv,hold_slack_ns,0.082726
 dibang_rwv,max_delays_ns,8.333
 dibang_rwv,period_ns,8.333
-dibang_rwv,power_mw,56.9828
+dibang_rwv,power_mw,57.4903
 dibang_rwv,setup_slack_ns,1.06263
 dibang_rwv,synth_cells,55960
 dibang_rwv,timed_endpoints,92870
