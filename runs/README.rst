@@ -65,6 +65,7 @@ record check of every whole run compares with (within 2%, a slack within 2% of
 the period). Only ``make signoff-record`` writes it, after a change that moves
 the figures, and it is committed with the reason. It was written by signoff_02,
 renewed by run shift_resets_01 on the layout of commit 09ad163, renewed
-for the exception figures after commit 472fc34, and renewed for release 1.1
-by run record_11. The file is generated and is
+for the exception figures after commit 472fc34, renewed for release 1.1
+by run record_11, and renewed for the workload power of both configurations
+by run bench_04. The file is generated and is
 committed as written.

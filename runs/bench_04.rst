@@ -112,6 +112,35 @@ eleven ended with BENCH PASS, in 28 s and 32 s. ``make eco-wrap`` passed in
 
    57159443.2 ns summary: 76800 pairs graded (50857 passed, 25943 failed, 0 CUT, 0 UNREAD), 0 partial pairs waiting
 
+The workload power moved, so the record was renewed with the checks of
+``RECORD_CHECKS`` (the commands of ``make signoff-record`` and ``make
+eco-signoff-record``, with ``-j 2`` and ``-j 4``) on the release layouts and
+the bench of commit 59c3fd4:
+
+.. code-block:: text
+
+   signoff run signoff/dibang_rwv.toml --only bench,size,placement,routing,power,slack,constrained,exceptions --record -j 2 --out build/signoff/record
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=1.5991e+06 wire_length_um=5.0625e+06 power_mw=57.49 ...
+
+   signoff run signoff/dibang_rwv_eco.toml --only bench,size,placement,routing,power,slack,constrained,exceptions,frozen --record -j 4 --out build/signoff/eco_record
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=1.607e+06 wire_length_um=5.1033e+06 power_mw=57.85 ...
+
+Every check passed. The changed rows are listed below. Besides the power,
+the cell area and wire length of the ECO configuration changed. Its rows had
+been written in run eco_01, before the ECO's last change added 20 repair
+buffers, and they now give the released layout of run release_1_2.
+
+=========================  ==============  ==============
+Row                        Before          After
+=========================  ==============  ==============
+dibang_rwv power_mw        56.9828         57.4903
+dibang_rwv_eco power_mw    57.3441         57.8498
+dibang_rwv_eco cell area   1.60681e+06     1.60698e+06
+dibang_rwv_eco wire length 5.09988e+06     5.10334e+06
+=========================  ==============  ==============
+
 =====================
 3  Weaknesses
 =====================
