@@ -277,6 +277,7 @@ traffic, which the power section of the sign-off configuration can give, and
 not a longer run. Either would raise the recorded figure towards 62.8 mW,
 above the workload power goal of 61.0 mW. The run therefore stays at eight
 pairs per track, and the window is left as the recorded figure was taken.
-Its power moved from 56.98 mW (run record_11) to 57.49 mW, because the
-faster register accesses shorten the idle start and the run from 115.0 us
-to 112.7 us.
+Its power moved from 56.98 mW (run record_11) to 57.49 mW, and that of the
+release 1.2 layout from 57.34 mW to 57.85 mW, because the faster register
+accesses shorten the idle start and the run from 115.0 us to 112.7 us. Both
+figures were renewed in the record (run bench_04).

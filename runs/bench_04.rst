@@ -86,6 +86,7 @@ Simulated time, release 1.2 bench   2,473 us            2,204 us
 Cycles per track byte               2.9408              2.9408
 Record latency, cycles              12                  12
 Workload power, release 1.1 layout  56.98 mW            57.49 mW
+Workload power, release 1.2 layout  57.34 mW            57.85 mW
 Lines covered, release 1.1          99.888%             99.888%
 Branches covered, release 1.1       99.469%             99.469%
 Lines covered, release 1.2          99.891%             99.891%
@@ -95,10 +96,11 @@ Control mutants caught, both        18 of 20            18 of 20
 ==================================  ==================  ==================
 
 The coverage and mutant figures before are those of release run
-release_1_2, and the power figure before is that of run record_11. The power
-figure after is that of ``signoff run signoff/dibang_rwv.toml --only power``
-on the release 1.1 layout with the bench of commit 4b476a5, whose workload
-run is that of commit 59c3fd4 (752 s). With 16 pairs per track in the workload run, the
+release_1_2, and the power figures before are those of the record (run
+record_11 and run eco_01). The release 1.1 power after was first taken by
+``signoff run signoff/dibang_rwv.toml --only power`` on the release 1.1
+layout with the bench of commit 4b476a5, whose workload run is that of
+commit 59c3fd4 (752 s), and both were renewed below. With 16 pairs per track in the workload run, the
 same check gave 59.92 mW (799 s).
 
 The four-state runs of the release were made on commit 59c3fd4 as the
