@@ -90,10 +90,10 @@ workload       16 tracks at 24.5 ns with staggered starts,  115 / 113      3.01 
 restart        20 stops and restarts of each read clock     554 / 473      11.77 / 5.82   11.75 / 4.59
                within 50,000 core cycles by command, lock
                and clock loss, at random points, at bytes
-               470 to 479 and in the locator window, starts
-               at 10 MHz with references begun while
-               starting; stops one cycle apart after byte
-               479; slot reuse after an UNREAD pair
+               470 to 479 and in the locator window,
+               starts at 10 MHz with references begun
+               while starting; stops one cycle apart after
+               byte 479; slot reuse after an UNREAD pair
 instep         16 pairs ending in one cycle, four rounds;   70 / 67        1.36 / 0.95    1.36 / 0.72
                contended latency within 44 cycles,
                PEAK_FILL below 32
@@ -107,8 +107,8 @@ resets         ring reset alone in mid-traffic, each read   554 / 410      14.53
                every lane and at byte 478, domain commands
                in every state, pops at a pair boundary,
                start with the read clock held, core reset
-               in mid-traffic, an access in the first frame
-               after each reset
+               in mid-traffic, an access in the first
+               frame after each reset
 ringreset      ring reset at every beat of three kinds of   115 / 99       2.55 / 1.18    2.25 / 1.08
                frame and in every cycle of a write
                handshake, a write cut short

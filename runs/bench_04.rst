@@ -134,14 +134,14 @@ the cell area and wire length of the ECO configuration changed. Its rows had
 been written in run eco_01, before the ECO's last change added 20 repair
 buffers, and they now give the released layout of run release_1_2.
 
-=========================  ==============  ==============
-Row                        Before          After
-=========================  ==============  ==============
-dibang_rwv power_mw        56.9828         57.4903
-dibang_rwv_eco power_mw    57.3441         57.8498
-dibang_rwv_eco cell area   1.60681e+06     1.60698e+06
-dibang_rwv_eco wire length 5.09988e+06     5.10334e+06
-=========================  ==============  ==============
+==============================  ==============  ==============
+Row                             Before          After
+==============================  ==============  ==============
+dibang_rwv, power_mw            56.9828         57.4903
+dibang_rwv_eco, power_mw        57.3441         57.8498
+dibang_rwv_eco, cell_area_um2   1.60681e+06     1.60698e+06
+dibang_rwv_eco, wire_length_um  5.09988e+06     5.10334e+06
+==============================  ==============  ==============
 
 =====================
 3  Weaknesses
