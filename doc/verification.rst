@@ -282,9 +282,11 @@ releases 1.1 and 1.2 were signed off on. The window was therefore not
 changed in this release of the testbench, so that the recorded figure stays
 the one that the goal was set on, and the workload still runs eight pairs
 per track. The goal is met only with the bring-up and ramp in the average,
-and the sustained power above it is an open item of the block. Its power
-moved from 56.98 mW (run record_11) to 57.49 mW, because the faster register
-accesses shorten the idle start and the run from 115.0 us to 112.7 us.
+and the sustained power above it is an open item of the block. The
+recorded figure moved from 56.98 mW (run record_11) to 57.49 mW on release
+1.1 and from 57.34 mW to 57.85 mW on release 1.2 (run bench_04), because the
+faster register accesses shorten the idle start and the run from 115.0 us to
+112.7 us.
 
 ===================
 4  Mutant Survivors

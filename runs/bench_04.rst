@@ -86,6 +86,7 @@ Simulated time, release 1.2 bench   2,473 us            2,204 us
 Cycles per track byte               2.9408              2.9408
 Record latency, cycles              12                  12
 Workload power, release 1.1 layout  56.98 mW            57.49 mW
+Workload power, release 1.2 layout  57.34 mW            57.85 mW
 Lines covered, release 1.1          99.888%             99.888%
 Branches covered, release 1.1       99.469%             99.469%
 Lines covered, release 1.2          99.891%             99.891%
@@ -95,10 +96,11 @@ Control mutants caught, both        18 of 20            18 of 20
 ==================================  ==================  ==================
 
 The coverage and mutant figures before are those of release run
-release_1_2, and the power figure before is that of run record_11. The power
-figure after is that of ``signoff run signoff/dibang_rwv.toml --only power``
-on the release 1.1 layout with the bench of commit 4b476a5, whose workload
-run is that of commit 59c3fd4 (752 s). With 16 pairs per track in the workload run, the
+release_1_2, and the power figures before are those of the record (run
+record_11 and run eco_01). The release 1.1 power after was first taken by
+``signoff run signoff/dibang_rwv.toml --only power`` on the release 1.1
+layout with the bench of commit 4b476a5, whose workload run is that of
+commit 59c3fd4 (752 s), and both were renewed below. With 16 pairs per track in the workload run, the
 same check gave 59.92 mW (799 s).
 
 The four-state runs of the release were made on commit 59c3fd4 as the
@@ -111,6 +113,35 @@ eleven ended with BENCH PASS, in 28 s and 32 s. ``make eco-wrap`` passed in
 .. code-block:: text
 
    57159443.2 ns summary: 76800 pairs graded (50857 passed, 25943 failed, 0 CUT, 0 UNREAD), 0 partial pairs waiting
+
+The workload power moved, so the record was renewed with the checks of
+``RECORD_CHECKS`` (the commands of ``make signoff-record`` and ``make
+eco-signoff-record``, with ``-j 2`` and ``-j 4``) on the release layouts and
+the bench of commit 59c3fd4:
+
+.. code-block:: text
+
+   signoff run signoff/dibang_rwv.toml --only bench,size,placement,routing,power,slack,constrained,exceptions --record -j 2 --out build/signoff/record
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=1.5991e+06 wire_length_um=5.0625e+06 power_mw=57.49 ...
+
+   signoff run signoff/dibang_rwv_eco.toml --only bench,size,placement,routing,power,slack,constrained,exceptions,frozen --record -j 4 --out build/signoff/eco_record
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=1.607e+06 wire_length_um=5.1033e+06 power_mw=57.85 ...
+
+Every check passed. The changed rows are listed below. Besides the power,
+the cell area and wire length of the ECO configuration changed. Its rows had
+been written in run eco_01, before the ECO's last change added 20 repair
+buffers, and they now give the released layout of run release_1_2.
+
+==============================  ==============  ==============
+Row                             Before          After
+==============================  ==============  ==============
+dibang_rwv, power_mw            56.9828         57.4903
+dibang_rwv_eco, power_mw        57.3441         57.8498
+dibang_rwv_eco, cell_area_um2   1.60681e+06     1.60698e+06
+dibang_rwv_eco, wire_length_um  5.09988e+06     5.10334e+06
+==============================  ==============  ==============
 
 =====================
 3  Weaknesses
