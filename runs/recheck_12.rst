@@ -79,7 +79,7 @@ lock,design,bench``, load about 3 on 15 cores): 17.25 s and 23.38 s, 40.6 s
 together. In the release run the bench checks ran beside the other checks
 of the sign-off and beside the CI run, and took 18.88 s and 21.66 s, 40.5 s
 together. The two benches together stay above
-the 40 s that the issue of the testbench asked of both, though each check
+the 40 s asked of both together, though each check
 passes with no note. The wrap run counted 69,110 pairs and wrapped
 WARN_PAIRS once. The record check compared the figures with
 ``runs/signoff.csv`` as it stood at commit 05e3628, before its renewal (run
