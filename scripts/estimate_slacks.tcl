@@ -54,6 +54,13 @@ read_db $::env(ESTIMATE_DB)
 read_sdc $sdc
 source $platform/setRC.tcl
 
+# A hook can set the router's own estimate options
+if {[info exists ::env(ESTIMATE_HOOK)] && $::env(ESTIMATE_HOOK) ne ""} {
+    verdict hook [file readable $::env(ESTIMATE_HOOK)] $::env(ESTIMATE_HOOK)
+    if {$failures} give_up
+    source $::env(ESTIMATE_HOOK)
+}
+
 # ESTIMATE_CAP_SCALE gives the routing layers their slow-corner values again
 # with the capacitance scaled, as the speed trial did. Values given again are
 # read as plain values, not as the platform's fitted ones, so a scaled run is
