@@ -15,6 +15,7 @@ include tools/equivalence.mk
 include tools/views.mk
 include tools/eco.mk
 include tools/trial.mk
+include tools/estimate.mk
 
 .PHONY: help
 help:
@@ -36,6 +37,8 @@ help:
 	@echo "make eco-signoff-record  renew the ECO's rows of runs/signoff.csv"
 	@echo "make eco-wrap    four-state run of the WARN_PAIRS wrap on the patched RTL (about 10 minutes)"
 	@echo "make trial-135   speed trial at 135 MHz through global route, on a constraints copy in build/trial135"
+	@echo "make estimate-compare  the flow's timing estimates of the release 1.2 layout against sign-off, by class"
+	@echo "make estimate-case     the same comparison on damaged inputs, which must fail on exactly the planted items"
 
 # -----------------------------------------------------------------------------
 # Models
