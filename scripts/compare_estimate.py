@@ -330,7 +330,7 @@ def main():
         table_file.write("\t".join(["side", "check", "class", "span", "signoff", *labels, "endpoint", "startpoint"]) + "\n")
         for side, check, endpoint, startpoint, name, span, slack, values in records:
             span_text = "" if span is None else f"{span:.1f}"
-            table_file.write("\t".join([side, check, name, span_text, f"{slack:.4f}",
+            table_file.write("\t".join([side, check, name, span_text, f"{slack:.6f}",
                                         *[f"{value:.4f}" for value in values], endpoint, startpoint]) + "\n")
 
     lines = [f"Endpoints matched: {len(records)}, every sign-off endpoint in each estimate", ""]
@@ -363,14 +363,16 @@ def main():
             near = bounds[0]
             logic = differences(lambda record: record[6] < near and record[4] != "sram_read")
             sram = differences(lambda record: record[4] == "sram_read" if side == "max" else sram_pin(record[2], centres))
-            margins[(label, side)] = (percentile(logic, 0.95) if logic else 0.0, max(sram) if sram else 0.0, near)
-    lines.append("Margin figures (ns): 95th percentile of the near-critical endpoints without the SRAM reads, "
-                 "worst of the SRAM reads (setup) or of the SRAM pins (hold)")
+            margins[(label, side)] = (near, figures(logic), max(sram) if sram else 0.0)
+    lines.append("Margin figures (ns): the near-critical endpoints without the SRAM reads, and the worst "
+                 "of the SRAM reads (setup) or of the SRAM pins (hold); the margin is the larger of p95 and SRAM")
     lines.append("")
-    lines.append(f"{'Estimate':<20}{'Check':<7}{'Bound':>7}{'p95':>9}{'SRAM':>9}{'Margin':>9}")
-    for (label, side), (logic, sram, near) in margins.items():
-        lines.append(f"{label:<20}{'setup' if side == 'max' else 'hold':<7}{near:>7.2f}{logic:>+9.3f}{sram:>+9.3f}"
-                     f"{max(logic, sram):>+9.3f}")
+    lines.append(f"{'Estimate':<20}{'Check':<7}{'Bound':>7}{'Count':>7}{'Mean':>9}{'p95':>9}{'Worst':>9}"
+                 f"{'SRAM':>9}{'Margin':>9}")
+    for (label, side), (near, logic, sram) in margins.items():
+        count, mean, p95, worst = logic if logic else (0, 0.0, 0.0, 0.0)
+        lines.append(f"{label:<20}{'setup' if side == 'max' else 'hold':<7}{near:>7.2f}{count:>7}{mean:>+9.3f}"
+                     f"{p95:>+9.3f}{worst:>+9.3f}{sram:>+9.3f}{max(p95, sram):>+9.3f}")
     (out / "summary.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     print(f"pass  comparison               {len(records)} endpoints in {out}")
