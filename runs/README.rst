@@ -62,11 +62,14 @@ mutants_read   mutant draws    n/a        n/a       n/a        n/a       n/a    
 mutants_core   mutant draws    n/a        n/a       n/a        n/a       n/a    27 of 30 mutants    mutants_core.rst
 draws_02       mutant draws    n/a        n/a       n/a        n/a       n/a    27 to 30 of 30      draws_02.rst
 recheck_12     release         +1.06      0         +0.083     0         0      57.85 mW            recheck_12.rst
+estimate_12    estimate check  +1.06      0         +0.083     n/a       n/a    93,417 endpoints    estimate_12.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 Run trial_135 and its variant trial135_s684, synthesized for 6.84 ns, are
 release 1.1 timed at 135 MHz after global routing, on the parasitics
-estimated from their global routes.
+estimated from their global routes. Run estimate_12 gives sign-off's
+figures of release 1.2 from run recheck_12, against which the flow's own
+estimates of that layout were compared endpoint by endpoint.
 
 The hold misses of the placement runs are the SRAM data and address inputs
 before the clock tree, which the repair after the tree takes. The sign-off
