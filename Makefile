@@ -28,6 +28,7 @@ help:
 	@echo "make signoff-record  renew runs/signoff.csv from the checks in RECORD_CHECKS"
 	@echo "make release     four-state runs, then make signoff with the release bars"
 	@echo "make ir-coarse   power and IR drop of the release layout with the feed at twice its pitch"
+	@echo "make power-window  release 1.2 workload power over the sustained traffic, at 8, 12 and 16 pairs per track"
 	@echo "make readme-picture, make pin-table  README picture and pin table of the release layout"
 	@echo "make views       hand-off views of the routed layout in build/views, checked"
 	@echo "make released-views, make dropin-check  views of an earlier release, and release 1.1's abstract against the ECO's"
@@ -115,6 +116,26 @@ signoff-record:
 
 eco-signoff-record:
 	signoff run $(ECO_CONFIG) --only $(RECORD_CHECKS),frozen --record --out $(SIGNOFF_OUT)/eco_record
+
+# Workload power over the sustained traffic only, on the release 1.2 layout,
+# for the run as it is and two longer ones. The copies live under build/, so
+# the released configuration keeps its whole-run figure and goal.
+WINDOW_PAIRS ?= 8 12 16
+WINDOW_DIR    = build/power_window
+WINDOW_CORES ?= 1
+
+.PHONY: power-window
+power-window: eco-sources
+	python3 scripts/power_window.py configs --config $(ECO_CONFIG) --pairs $(WINDOW_PAIRS) --out $(WINDOW_DIR)
+	set -o pipefail; \
+	for pairs in $(WINDOW_PAIRS); do \
+	    signoff run $(WINDOW_DIR)/window_p$$pairs.toml --only power -j $(WINDOW_CORES) \
+	        --out $(SIGNOFF_OUT)/window_p$$pairs > $(WINDOW_DIR)/window_p$$pairs.log 2>&1 & \
+	done; \
+	wait; \
+	python3 scripts/power_window.py summary \
+	    $(foreach pairs,$(WINDOW_PAIRS),$(pairs)=$(SIGNOFF_OUT)/window_p$(pairs)/report.json) \
+	    | tee $(WINDOW_DIR)/summary.txt
 
 # Release: every bench run in four states on the RTL, then the whole flow,
 # scan shift, views and sign-off with the release bars, and the abstract
