@@ -79,7 +79,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
      note($sformatf("summary: die A %0d stops and %0d starts, die B %0d stops and %0d starts", stops_done[0],
                     starts_done[0], stops_done[1], starts_done[1]));
      note($sformatf("summary: %0d pairs graded (%0d passed, %0d failed, %0d CUT, %0d UNREAD), %0d partial pairs waiting",
-@@ -3210,6 +3229,488 @@
+@@ -3233,6 +3252,488 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -568,7 +568,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
    // Main
    // ---------------------------------------------------------------------------
  
-@@ -3223,7 +3724,7 @@
+@@ -3247,7 +3748,7 @@
      random_seed(seed);
      code_setup();
      initialize();
@@ -577,7 +577,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
      if (test_mode) begin
        core_period = SCAN_PERIOD;
        read_period = '{SCAN_PERIOD, SCAN_PERIOD};
-@@ -3242,6 +3743,9 @@
+@@ -3266,6 +3767,9 @@
        "backpressure": limit = 900_000.0;
        "xcheck":       limit = 200_000.0;
        "testclock":    limit = 900_000.0;
@@ -587,7 +587,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run();
-@@ -3272,6 +3776,9 @@
+@@ -3296,6 +3800,9 @@
        "ringreset":    test_ringreset();
        "backpressure": test_backpressure();
        "testclock":    test_testclock();

@@ -1864,26 +1864,32 @@ module dibang_rwv_tb;
   // test=workload
   // ---------------------------------------------------------------------------
 
+  // Eight pairs per track by default. The throughput figure is steady from
+  // four on, but the power of the whole run still rises with its length, so
+  // the default stays that of the recorded figure.
+  int workload_pairs;
+
   task automatic test_workload();
-    // Eight pairs per track. The throughput figure is steady from four on,
-    // but power averages the whole run, bring-up included, and still rises
-    // with its length, so the length stays that of the recorded figure.
-    localparam int PAIRS_PER_TRACK = 8;
     int          spacing [TRACKS];
     real         worst_rate, rate;
+    real         sustained_start, sustained_end;
     int          worst_track, latency, worst_latency, samples;
     logic [31:0] value;
 
+    if (workload_pairs < 4) begin
+      fail($sformatf("%0d pairs per track leave no sustained window, at least 4 are needed", workload_pairs));
+      return;
+    end
     bring_up();
     failing_percent = 40;
     format_burst_low  = 4;
     format_burst_high = 24;
     for (int track = 0; track < TRACKS; track++) begin
-      format_left[track] = PAIRS_PER_TRACK;
+      format_left[track] = workload_pairs;
       // Die B starts one beat later again, so that no two tracks end within two beats
       spacing[track] = track < 8 ? 2 * track : 2 * track + 1;
-      for (int k = 0; k < PAIRS_PER_TRACK; k++)
-        plans[track].push_back(k == 1 || k == PAIRS_PER_TRACK - 2 ? plan(PLAN_FAILING) : plan(PLAN_RANDOM));
+      for (int k = 0; k < workload_pairs; k++)
+        plans[track].push_back(k == 1 || k == workload_pairs - 2 ? plan(PLAN_FAILING) : plan(PLAN_RANDOM));
     end
     ring_write_simple(REG_PEAK_FILL, 0);
     format_enable = 1;
@@ -1898,13 +1904,13 @@ module dibang_rwv_tb;
     for (int track = 0; track < TRACKS; track++) begin
       int first, last;
       first = track_pairs[track][1];
-      last  = track_pairs[track][PAIRS_PER_TRACK - 2];
+      last  = track_pairs[track][workload_pairs - 2];
       if (!pairs[first].resolved || !pairs[last].resolved) begin
         fail($sformatf("track %0d: no record for a pair that bounds the sustained window", track));
         continue;
       end
       rate = real'(pairs[last].record_cycle - pairs[first].record_cycle) /
-             real'((PAIRS_PER_TRACK - 3) * PAIR_BYTES);
+             real'((workload_pairs - 3) * PAIR_BYTES);
       if (rate > worst_rate) begin
         worst_rate  = rate;
         worst_track = track;
@@ -1913,6 +1919,23 @@ module dibang_rwv_tb;
     note($sformatf("slowest track %0d", worst_track));
     $display("FIGURE cycles_per_track_byte %0.4f", worst_rate);
     if (worst_rate > 3.0) fail($sformatf("%0.4f core cycles per track byte, over 3.0", worst_rate));
+
+    // Sustained traffic, from byte 0 of the last track to begin reading to
+    // byte 479 of the first track to run out of pairs
+    sustained_start = 0.0;
+    sustained_end   = 1.0e12;
+    for (int track = 0; track < TRACKS; track++) begin
+      int first, last;
+      first = track_pairs[track][0];
+      last  = track_pairs[track][workload_pairs - 1];
+      if (pairs[first].start_time > sustained_start) sustained_start = pairs[first].start_time;
+      if (pairs[last].end_time < sustained_end)      sustained_end   = pairs[last].end_time;
+    end
+    $display("FIGURE sustained_start_ns %0d", longint'($ceil(sustained_start)));
+    $display("FIGURE sustained_end_ns %0d", longint'($floor(sustained_end)));
+    if (sustained_end <= sustained_start)
+      fail($sformatf("no sustained traffic: the last track began reading at %0.1f ns, the first ended at %0.1f ns",
+                     sustained_start, sustained_end));
 
     // The pop cannot come before the write pointer has passed the two-flop
     // synchronizer, three core edges after the FIFO write. Measured from
@@ -3220,6 +3243,7 @@ module dibang_rwv_tb;
     if (!$value$plusargs("test=%s", test_name))   test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))        seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.333;
+    if (!$value$plusargs("pairs_per_track=%d", workload_pairs)) workload_pairs = 8;
     random_seed(seed);
     code_setup();
     initialize();
@@ -3233,7 +3257,7 @@ module dibang_rwv_tb;
                    core_period));
 
     case (test_name)
-      "workload":     limit = 300_000.0;
+      "workload":     limit = 300_000.0 * (workload_pairs > 8 ? workload_pairs / 8.0 : 1.0);
       "restart":      limit = 800_000.0;
       "instep":       limit = 200_000.0;
       "errors":       limit = 600_000.0;
