@@ -15,7 +15,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
    localparam logic [7:0] REG_UNUSED      = 8'h41;
  
    localparam int DOMAIN_RUNNING = 2;
-@@ -1557,30 +1559,47 @@
+@@ -1558,30 +1560,47 @@
                     pair_count, record_total, record_cut, record_unread, record_disagree, passes));
    endtask
  
@@ -79,7 +79,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
      note($sformatf("summary: die A %0d stops and %0d starts, die B %0d stops and %0d starts", stops_done[0],
                     starts_done[0], stops_done[1], starts_done[1]));
      note($sformatf("summary: %0d pairs graded (%0d passed, %0d failed, %0d CUT, %0d UNREAD), %0d partial pairs waiting",
-@@ -3233,6 +3252,488 @@
+@@ -3234,6 +3253,488 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -320,7 +320,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
 +            pairs[track_pairs[track][base[track] + ROUNDS - 1]].words < PAIR_WORDS)
 +          waiting = 1;
 +    end while (waiting);
-+    origin = $realtime + 50.0;
++    origin = $realtime + 6 * core_period;
 +    for (int track = 0; track < TRACKS; track++) start_after[track] = origin;
 +
 +    for (int round = 0; round < ROUNDS - 1; round++) begin
@@ -352,7 +352,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
 +    warn_limit = 1;
 +    warn_total = 0;
 +    bring_up();
-+    tape_delay = 200.0;
++    tape_delay = 24 * core_period;
 +    expect_warn_reset("after the core reset");
 +    margin_open();
 +
@@ -417,7 +417,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
 +    warn_limit = 1;
 +    warn_total = 0;
 +    bring_up();
-+    tape_delay = 200.0;
++    tape_delay = 24 * core_period;
 +    expect_warn_reset("after the core reset");
 +
 +    // Counter away from zero
@@ -539,7 +539,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
 +    warn_limit = 1;
 +    warn_total = 0;
 +    bring_up();
-+    tape_delay = 200.0;
++    tape_delay = 24 * core_period;
 +    expect_warn_reset("after the core reset");
 +    margin_limits(255, 0);
 +    margin_open();
@@ -568,26 +568,26 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
    // Main
    // ---------------------------------------------------------------------------
  
-@@ -3247,7 +3748,7 @@
-     random_seed(seed);
-     code_setup();
+@@ -3252,7 +3753,7 @@
+     // whole picoseconds
+     read_top_period = $floor(100.0 * READ_CORE_CYCLES * core_period + 0.5) / 100.0;
      initialize();
 -    if (test_name == "instep") read_phase[1] = read_phase[0];
 +    if (test_name == "instep" || test_name == "margin") read_phase[1] = read_phase[0];
      if (test_mode) begin
        core_period = SCAN_PERIOD;
        read_period = '{SCAN_PERIOD, SCAN_PERIOD};
-@@ -3266,6 +3767,9 @@
-       "backpressure": limit = 900_000.0;
-       "xcheck":       limit = 200_000.0;
-       "testclock":    limit = 900_000.0;
-+      "margin":        limit = 500_000.0;
-+      "margin_resets": limit = 500_000.0;
-+      "margin_wrap":   limit = 80_000_000.0;
+@@ -3271,6 +3772,9 @@
+       "backpressure": limit = 108_000;
+       "xcheck":       limit = 24_000;
+       "testclock":    limit = 22_500;
++      "margin":        limit = 60_000;
++      "margin_resets": limit = 60_000;
++      "margin_wrap":   limit = 9_600_000;
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run();
-@@ -3296,6 +3800,9 @@
+@@ -3301,6 +3805,9 @@
        "ringreset":    test_ringreset();
        "backpressure": test_backpressure();
        "testclock":    test_testclock();

@@ -15,7 +15,7 @@ module dibang_rwv_tb;
 
   localparam real DRIVE_DELAY      = 1.0;
   localparam real RING_PERIOD      = 40.0;
-  localparam real READ_PERIOD      = 24.5;
+  localparam real READ_CORE_CYCLES = 2.94;
   localparam real SLOW_READ_PERIOD = 100.0;
   localparam real SCAN_PERIOD      = 40.0;
 
@@ -163,9 +163,9 @@ module dibang_rwv_tb;
     $finish;
   endtask
 
-  task automatic watchdog(real limit_ns);
-    #(limit_ns);
-    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit_ns));
+  task automatic watchdog(longint limit_cycles);
+    #(limit_cycles * core_period);
+    fail($sformatf("watchdog: test %s still running after %0d clock cycles", test_name, limit_cycles));
     finish_run();
   endtask
 
@@ -174,6 +174,7 @@ module dibang_rwv_tb;
   // ---------------------------------------------------------------------------
 
   longint cycle;
+  real    read_top_period;
   real    core_next_rise;
   bit     core_next_live;
   bit     core_held;
@@ -1200,7 +1201,7 @@ module dibang_rwv_tb;
     read_period[die] = period;
     read_lock[die]   = 1;
     if (!read_run[die]) begin
-      read_phase[die] = random_range(1000, 20000) / 1000.0;
+      read_phase[die] = random_range(1000, int'(1000.0 * read_top_period) - 4500) / 1000.0;
       read_run[die]   = 1;
     end
     edges = read_edges[die];
@@ -1722,7 +1723,7 @@ module dibang_rwv_tb;
     present_word    = 0;
     stall_run       = 0;
     stall_longest   = 0;
-    tape_delay      = 400.0;
+    tape_delay      = 48 * core_period;
     ready_percent   = 100;
     record_total    = 0;
     record_graded   = 0;
@@ -1763,8 +1764,8 @@ module dibang_rwv_tb;
       plans[track].delete();
     end
     for (int die = 0; die < 2; die++) begin
-      read_period[die]    = READ_PERIOD;
-      read_phase[die]     = random_range(1000, 24000) / 1000.0;
+      read_period[die]    = read_top_period;
+      read_phase[die]     = random_range(1000, int'(1000.0 * read_top_period) - 500) / 1000.0;
       read_run[die]       = 1;
       read_parked[die]    = 1;
       read_edges[die]     = 0;
@@ -1855,7 +1856,7 @@ module dibang_rwv_tb;
             pairs[track_pairs[track][0]].words < PAIR_WORDS))
           waiting = 1;
     end while (waiting);
-    origin = $realtime + tape_delay + 50.0;
+    origin = $realtime + tape_delay + 6 * core_period;
     for (int track = 0; track < TRACKS; track++)
       start_after[track] = origin + spacing[track] * read_period[track / 8];
   endtask
@@ -2080,7 +2081,7 @@ module dibang_rwv_tb;
     plan_t common  [$];
 
     bring_up();
-    tape_delay     = 200.0;
+    tape_delay     = 24 * core_period;
     gap_percent[0] = 5;
     gap_percent[1] = 5;
 
@@ -2278,7 +2279,7 @@ module dibang_rwv_tb;
         wait_cycles(random_range(20, 200));
       end
       wait_cycles(random_range(20, 120));
-      restore_read_clock(die, random_chance(15) ? SLOW_READ_PERIOD : READ_PERIOD);
+      restore_read_clock(die, random_chance(15) ? SLOW_READ_PERIOD : read_top_period);
       if (read_period[die] == SLOW_READ_PERIOD && random_chance(70)) die_start_probed(die);
       else                                                           die_start(die);
     end
@@ -2377,7 +2378,7 @@ module dibang_rwv_tb;
     end
     if (moves == 0) fail("no stop fell one cycle after a pop of byte 479");
 
-    restore_read_clock(die, READ_PERIOD);
+    restore_read_clock(die, read_top_period);
     die_start(die);
   endtask
 
@@ -2390,7 +2391,7 @@ module dibang_rwv_tb;
 
     die = track / 8;
     die_stop(die, STOP_COMMAND);
-    restore_read_clock(die, READ_PERIOD);
+    restore_read_clock(die, read_top_period);
     base = track_pairs[track].size();
     plans[track].push_back(plan(PLAN_CLEAN));
     plans[track].push_back(plan(PLAN_SCATTER, 1, 0));
@@ -2421,7 +2422,7 @@ module dibang_rwv_tb;
 
     bring_up();
     failing_percent   = 55;
-    tape_delay        = 150.0;
+    tape_delay        = 18 * core_period;
     format_burst_low  = 20;
     format_burst_high = 60;
     format_pace       = 700.0 * core_period;
@@ -2454,11 +2455,11 @@ module dibang_rwv_tb;
                    mid_reference, probes_read, probes_unread));
 
     // A die that its last restart left at 10 MHz is stopped and started again
-    // at 24.5 ns, so that the pairs on its tape are not drained at 10 MHz
+    // at the top rate, so that the pairs on its tape are not drained at 10 MHz
     for (int die = 0; die < 2; die++)
       if (read_period[die] == SLOW_READ_PERIOD) begin
         die_stop(die, STOP_COMMAND);
-        restore_read_clock(die, READ_PERIOD);
+        restore_read_clock(die, read_top_period);
         die_start(die);
       end
 
@@ -2469,7 +2470,7 @@ module dibang_rwv_tb;
     format_pace    = 0.0;
     gap_percent[0] = 0;
     gap_percent[1] = 0;
-    restore_read_clock(0, READ_PERIOD);
+    restore_read_clock(0, read_top_period);
     fork
       stop_after_last_byte(0);
       unread_slot_reuse(11);
@@ -2534,7 +2535,7 @@ module dibang_rwv_tb;
 
     bring_up();
     failing_percent = 100;
-    tape_delay      = 200.0;
+    tape_delay      = 24 * core_period;
     format_enable   = 1;
     wait_cycles(3000);
 
@@ -2727,7 +2728,7 @@ module dibang_rwv_tb;
     wait_cycles(2 * CLOCK_LOSS_CYCLES);
     ring_write(REG_CONTROL, 32'h2, end_time);
     expect_state(0, 0, STOP_LOCK, "start with the clock stopped");
-    restore_read_clock(0, READ_PERIOD);
+    restore_read_clock(0, read_top_period);
     ring_write(REG_CONTROL, 32'h3, end_time);
     wait_state(0, 3'b100, status);
     ring_write(REG_CONTROL, 32'h2, end_time);
@@ -2751,20 +2752,20 @@ module dibang_rwv_tb;
       frame = frame_new(header_of(1, REG_CONTROL), 32'h2);
       ring_queue.push_back(frame);
       while (frame_end_time[frame] < 0.0) @(posedge core_tick);
-      #(150.0 + 100.0 * step);
+      #((1.5 + step) * SLOW_READ_PERIOD);
       read_lock[0] = 0;
       while (!frame_done[frame]) @(posedge ring_tick);
       repeat (45) @(posedge ring_tick);
       ring_read(REG_STATUS, status);
       if (status_state(status, 0) != 0 ||
           !(status_cause(status, 0) inside {STOP_COMMAND, STOP_LOCK}))
-        fail($sformatf("lock lost %0.0f ns after a start: STATUS %08h", 150.0 + 100.0 * step, status));
+        fail($sformatf("lock lost %0.0f ns after a start: STATUS %08h", (1.5 + step) * SLOW_READ_PERIOD, status));
       if (status_cause(status, 0) == STOP_LOCK) while_starting++;
       read_lock[0] = 1;
     end
     note($sformatf("lock lost after a start: %0d of 4 starts taken first", while_starting));
 
-    restore_read_clock(0, READ_PERIOD);
+    restore_read_clock(0, read_top_period);
     die_start(0);
     format_enable = 1;
   endtask
@@ -2872,7 +2873,7 @@ module dibang_rwv_tb;
 
   // A start taken while the read clock is held. STATUS can't show STARTING
   // within the 32 core cycles after which a held clock counts as lost, so the
-  // core clock keeps one edge in HOLD_STRETCH (one every 500 ns) during the
+  // core clock keeps one edge in HOLD_STRETCH (444 to 500 ns apart) during the
   // hold, and the read clock runs again only once STATUS shows STARTING. Two
   // edges then open the gate and two gated edges release the domain reset, so
   // bytes offered at the third and fourth edge must not be taken (interface
@@ -2886,7 +2887,7 @@ module dibang_rwv_tb;
     track = 8 * die + lane;
     quiesce();
     die_stop(die, STOP_COMMAND);
-    restore_read_clock(die, READ_PERIOD);
+    restore_read_clock(die, read_top_period);
     hold_die(die);
 
     // Hold, start, STARTING seen
@@ -2905,14 +2906,14 @@ module dibang_rwv_tb;
     if (status_state(status, die) != 1) begin
       fail($sformatf("start with the read clock held on die %s: STATUS %08h after %0d reads in %0d core cycles",
                      die_name(die), status, reads, held_for));
-      restore_read_clock(die, READ_PERIOD);
+      restore_read_clock(die, read_top_period);
       die_start(die);
       format_enable = 1;
       return;
     end
 
     // Resume, with bytes at the third and fourth edge
-    read_phase[die] = random_range(1000, 20000) / 1000.0;
+    read_phase[die] = random_range(1000, int'(1000.0 * read_top_period) - 4500) / 1000.0;
     read_run[die]   = 1;
     resumed = cycle;
     edges   = read_edges[die];
@@ -2955,7 +2956,7 @@ module dibang_rwv_tb;
     bring_up();
     failing_percent = 30;
     stable_plans    = 1;
-    tape_delay      = 200.0;
+    tape_delay      = 24 * core_period;
     format_enable   = 1;
     while (reading_tracks() < TRACKS) @(posedge core_tick);
 
@@ -3028,14 +3029,14 @@ module dibang_rwv_tb;
       note($sformatf("domain reset of die %s: stop sent in cycle %0d with %0d tracks reading, STOPPED seen in cycle %0d, RUNNING seen in cycle %0d; byte 0 of track %0d pair %04h at the pins %0.0f ns later, %s",
                      die_name(die), stop_sent, reading, stopped, running, pairs[first].track,
                      pairs[first].number, pairs[first].start_time - running_time, outcome));
-      tape_delay = 200.0;
+      tape_delay = 24 * core_period;
     end
 
     // Read clock stopped with lock high: the domain stops by clock loss
     wait_cycles(700);
     die_stop(1, STOP_CLOCK);
     wait_cycles(100);
-    restore_read_clock(1, READ_PERIOD);
+    restore_read_clock(1, read_top_period);
     die_start(1);
 
     // Bytes on a lane with no reference fill its FIFO and stop the domain
@@ -3074,7 +3075,7 @@ module dibang_rwv_tb;
     if (value != 32'h0001_0000) fail($sformatf("STATUS reads %08h after a core reset", value));
 
     // Die A, stopped by the reset, runs at full speed again
-    restore_read_clock(0, READ_PERIOD);
+    restore_read_clock(0, read_top_period);
     wait_cycles(400);
     fork
       die_start(0);
@@ -3142,7 +3143,7 @@ module dibang_rwv_tb;
     if (value != 0) fail($sformatf("PEAK_FILL reads %08h after the core reset, before any byte was sent", value));
 
     failing_percent = 50;
-    tape_delay      = 200.0;
+    tape_delay      = 24 * core_period;
     for (int track = 0; track < TRACKS; track++) format_left[track] = 2;
     format_enable = 1;
     wait_cycles(600);
@@ -3237,7 +3238,7 @@ module dibang_rwv_tb;
   // ---------------------------------------------------------------------------
 
   initial begin
-    real limit;
+    longint limit;
 
     $timeformat(-9, 1, " ns", 12);
     if (!$value$plusargs("test=%s", test_name))   test_name = "workload";
@@ -3246,6 +3247,10 @@ module dibang_rwv_tb;
     if (!$value$plusargs("pairs_per_track=%d", workload_pairs)) workload_pairs = 8;
     random_seed(seed);
     code_setup();
+
+    // Top read clock rate, rounded to 10 ps so that both half periods are
+    // whole picoseconds
+    read_top_period = $floor(100.0 * READ_CORE_CYCLES * core_period + 0.5) / 100.0;
     initialize();
     if (test_name == "instep") read_phase[1] = read_phase[0];
     if (test_mode) begin
@@ -3253,19 +3258,19 @@ module dibang_rwv_tb;
       read_period = '{SCAN_PERIOD, SCAN_PERIOD};
     end
     check_code();
-    note($sformatf("test %s, seed %0d, %s %0.3f ns", test_name, seed, test_mode ? "clk_scan" : "clk_core",
-                   core_period));
+    note($sformatf("test %s, seed %0d, %s %0.3f ns, read clocks %0.2f ns", test_name, seed,
+                   test_mode ? "clk_scan" : "clk_core", core_period, read_period[0]));
 
     case (test_name)
-      "workload":     limit = 300_000.0 * (workload_pairs > 8 ? workload_pairs / 8.0 : 1.0);
-      "restart":      limit = 800_000.0;
-      "instep":       limit = 200_000.0;
-      "errors":       limit = 600_000.0;
-      "resets":       limit = 600_000.0;
-      "ringreset":    limit = 400_000.0;
-      "backpressure": limit = 900_000.0;
-      "xcheck":       limit = 200_000.0;
-      "testclock":    limit = 900_000.0;
+      "workload":     limit = 36_000 * (workload_pairs > 8 ? workload_pairs : 8) / 8;
+      "restart":      limit = 96_000;
+      "instep":       limit = 24_000;
+      "errors":       limit = 72_000;
+      "resets":       limit = 72_000;
+      "ringreset":    limit = 48_000;
+      "backpressure": limit = 108_000;
+      "xcheck":       limit = 24_000;
+      "testclock":    limit = 22_500;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
