@@ -6,7 +6,7 @@ and applied with patch -p1 by make eco-sources.
 diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
 --- a/tb/dibang_rwv_tb.sv	2026-12-22 00:22:57.353048103 +0000
 +++ b/tb/dibang_rwv_tb.sv	2026-12-22 00:23:00.762071036 +0000
-@@ -46,6 +46,8 @@
+@@ -47,6 +47,8 @@
    localparam logic [7:0] REG_CUTS        = 8'h07;
    localparam logic [7:0] REG_PEAK_FILL   = 8'h08;
    localparam logic [7:0] REG_DISAGREE    = 8'h09;
@@ -15,7 +15,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
    localparam logic [7:0] REG_UNUSED      = 8'h41;
  
    localparam int DOMAIN_RUNNING = 2;
-@@ -1558,30 +1560,47 @@
+@@ -1559,30 +1561,47 @@
                     pair_count, record_total, record_cut, record_unread, record_disagree, passes));
    endtask
  
@@ -79,7 +79,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
      note($sformatf("summary: die A %0d stops and %0d starts, die B %0d stops and %0d starts", stops_done[0],
                     starts_done[0], stops_done[1], starts_done[1]));
      note($sformatf("summary: %0d pairs graded (%0d passed, %0d failed, %0d CUT, %0d UNREAD), %0d partial pairs waiting",
-@@ -3234,6 +3253,488 @@
+@@ -3289,6 +3308,488 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -568,7 +568,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
    // Main
    // ---------------------------------------------------------------------------
  
-@@ -3252,7 +3753,7 @@
+@@ -3307,7 +3808,7 @@
      // whole picoseconds
      read_top_period = $floor(100.0 * READ_CORE_CYCLES * core_period + 0.5) / 100.0;
      initialize();
@@ -577,7 +577,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
      if (test_mode) begin
        core_period = SCAN_PERIOD;
        read_period = '{SCAN_PERIOD, SCAN_PERIOD};
-@@ -3271,6 +3772,9 @@
+@@ -3326,6 +3827,9 @@
        "backpressure": limit = 108_000;
        "xcheck":       limit = 24_000;
        "testclock":    limit = 22_500;
@@ -587,7 +587,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run();
-@@ -3301,6 +3805,9 @@
+@@ -3356,6 +3860,9 @@
        "ringreset":    test_ringreset();
        "backpressure": test_backpressure();
        "testclock":    test_testclock();

@@ -30,6 +30,7 @@ module dibang_rwv_tb;
   localparam int  WRITE_SEEN_BEATS  = 5 + 24 + 1;
   localparam int  ISOLATION_CYCLES  = 4;
   localparam int  CONTENDED_BOUND   = 44;
+  localparam int  RECORD_LATENCY    = 12;
   localparam int  HOLD_STRETCH      = 60;
   localparam int  UNREAD_RECORD_CYCLES = 100;
 
@@ -1617,6 +1618,59 @@ module dibang_rwv_tb;
     return 1;
   endfunction
 
+  // The uncontended latency, counted from the cycle in which byte 479 is
+  // popped, is exactly RECORD_LATENCY. Byte 479 can be popped at the earliest
+  // in the cycle that begins two core edges after its FIFO write, when the
+  // synchronized write pointer shows it. A shared engine gives the two tracks
+  // of its bank alternate cycles, so the pop then comes in that cycle or in
+  // the next, by the parity of the pair end against the turn of its track.
+  // Within a bank, pair ends of one turn phase have the same delay. The
+  // phase whose counts are lower pops at the earliest, and the other one
+  // cycle later, so every pair of a bank with both phases seen is checked
+  // exactly. A bank with one phase alone leaves its pairs unchecked.
+  task automatic exact_latency();
+    int  lowest [TRACKS / 2][2];
+    int  seen   [TRACKS / 2][2];
+    int  bank, phase, counted, latency, checked, unchecked;
+
+    for (int b = 0; b < TRACKS / 2; b++)
+      for (int p = 0; p < 2; p++) begin
+        lowest[b][p] = -1;
+        seen[b][p]   = 0;
+      end
+    for (int index = 0; index < pair_count; index++) begin
+      if (!pairs[index].resolved || pairs[index].end_cycle < 0) continue;
+      if (pairs[index].seen_cause[4:3] != 0 || !isolated(index)) continue;
+      bank    = pairs[index].track / 2;
+      phase   = int'((pairs[index].end_cycle + pairs[index].track) % 2);
+      counted = int'(pairs[index].record_cycle - (pairs[index].end_cycle + 2));
+      seen[bank][phase]++;
+      if (lowest[bank][phase] < 0 || counted < lowest[bank][phase]) lowest[bank][phase] = counted;
+    end
+
+    checked   = 0;
+    unchecked = 0;
+    for (int index = 0; index < pair_count; index++) begin
+      if (!pairs[index].resolved || pairs[index].end_cycle < 0) continue;
+      if (pairs[index].seen_cause[4:3] != 0 || !isolated(index)) continue;
+      bank  = pairs[index].track / 2;
+      phase = int'((pairs[index].end_cycle + pairs[index].track) % 2);
+      if (seen[bank][0] == 0 || seen[bank][1] == 0) begin
+        unchecked++;
+        continue;
+      end
+      latency = int'(pairs[index].record_cycle - (pairs[index].end_cycle + 2));
+      if (lowest[bank][phase] > lowest[bank][1 - phase]) latency--;
+      checked++;
+      if (latency != RECORD_LATENCY)
+        fail($sformatf("track %0d pair %04h: record latency %0d cycles, specified %0d", pairs[index].track,
+                       pairs[index].number, latency, RECORD_LATENCY));
+    end
+    note($sformatf("exact record latency checked on %0d isolated pair ends, %0d left in banks with one turn phase",
+                   checked, unchecked));
+    if (checked == 0) fail("no isolated pair end in a bank with both turn phases");
+  endtask
+
   // ---------------------------------------------------------------------------
   // Code checks against the reference model's vectors
   // ---------------------------------------------------------------------------
@@ -1955,6 +2009,7 @@ module dibang_rwv_tb;
     if (samples == 0) fail("no isolated pair end with a record");
     $display("FIGURE record_latency_cycles %0d", worst_latency);
     if (worst_latency > 13) fail($sformatf("record latency of %0d cycles, over 13", worst_latency));
+    exact_latency();
 
     ring_read(REG_PEAK_FILL, value);
     note($sformatf("PEAK_FILL die A %0d, die B %0d", value[5:0], value[13:8]));
