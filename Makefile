@@ -36,6 +36,7 @@ help:
 	@echo "make eco-signoff-record  renew the ECO's rows of runs/signoff.csv"
 	@echo "make eco-wrap    four-state run of the WARN_PAIRS wrap on the patched RTL (about 10 minutes)"
 	@echo "make trial-135   speed trial at 135 MHz through global route, on a constraints copy in build/trial135"
+	@echo "make bench-135   both benches with clk_core at 7.407 ns, on configuration copies in build/bench135"
 
 # -----------------------------------------------------------------------------
 # Models
@@ -61,6 +62,22 @@ bench-signoff:
 
 early: place-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/ci/results/3_3_place_gp.def --out $(SIGNOFF_OUT)/early
+
+# -----------------------------------------------------------------------------
+# Bench at the 135 MHz speed grade
+# -----------------------------------------------------------------------------
+# Both configurations are copied under build/ with clk_core at 7.407 ns and
+# the read clocks at 2.94 core periods, and their benches run on the RTL of
+# release 1.1 and release 1.2.
+SPEED_PERIOD = 7.407
+SPEED_BUILD  = build/bench135
+
+.PHONY: bench-135
+
+bench-135: eco-sources
+	python3 scripts/speed_grade_configs.py --period $(SPEED_PERIOD) --out $(SPEED_BUILD)
+	signoff run $(SPEED_BUILD)/dibang_rwv.toml --only design,bench --out $(SIGNOFF_OUT)/bench135
+	signoff run $(SPEED_BUILD)/dibang_rwv_eco.toml --only design,bench --out $(SIGNOFF_OUT)/bench135_eco
 
 # -----------------------------------------------------------------------------
 # Release build and sign-off
