@@ -1992,10 +1992,10 @@ module dibang_rwv_tb;
       fail($sformatf("no sustained traffic: the last track began reading at %0.1f ns, the first ended at %0.1f ns",
                      sustained_start, sustained_end));
 
-    // The pop cannot come before the write pointer has passed the two-flop
-    // synchronizer, three core edges after the FIFO write. Measured from
-    // there, the figure is the latency itself when the track pops on arrival
-    // and an upper bound of it otherwise.
+    // Counted from the third core edge after the FIFO write, the earliest
+    // edge that can register the pop of byte 479. That is one cycle short of
+    // the latency for a pop at the earliest and the latency itself for a pop
+    // one turn later, so exact_latency checks the latency proper.
     worst_latency = -1;
     samples = 0;
     for (int index = 0; index < pair_count; index++) begin
