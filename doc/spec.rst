@@ -503,10 +503,11 @@ clk_ring   25 MHz          40 ns        1.2 ns       register ring, north       
 clk_scan   25 MHz          40 ns        1.2 ns       test pin, north, shift only    all 16,182
 =========  ==============  ===========  ===========  =============================  =================
 
-The read clocks are constrained and simulated at 24.5 ns, 2% above 40 MHz,
-because a read clock follows tape speed and can run slightly fast. Their setup
-uncertainty stays at 0.75 ns, which is 3% of the 25 ns period in the
-specification's limits.
+The read clocks are constrained at 24.5 ns, 2% above 40 MHz, because a read
+clock follows tape speed and can run slightly fast. Their setup uncertainty
+stays at 0.75 ns, which is 3% of the 25 ns period in the specification's
+limits. The testbench runs them at 2.94 core periods, which is 24.5 ns with
+clk_core at 8.333 ns and 21.78 ns at the 7.407 ns of the 135 MHz speed grade.
 
 Every clock passes a clock mux (``rwv_clock_mux``) at its root, which selects
 clk_scan when ``test_mode`` is high. The read clocks then pass a test-enabled
@@ -903,7 +904,11 @@ waits and then empty again. A read that delays a bank write by one cycle costs
 the formatter stream nothing on average, because the stream has 32% spare.
 The workload run measures the cycles per track byte over the sustained window
 and expects 2.94. With SYNDROME_ENGINES at 8 every track shares its engine,
-so every track drains at the lowest rate of the table.
+so every track drains at the lowest rate of the table. The sustained traffic
+of the run lasts from the first byte of the last track to begin reading to
+the last byte of the first track to run out of pairs, while every track
+reads. The run prints both bounds in ns as ``sustained_start_ns`` and
+``sustained_end_ns``.
 
 9.3  Margins
 ------------
@@ -934,7 +939,11 @@ figures are measured on the release layout (layout r11_05, run record_11),
 the utilization on its placement by the floorplan check, and the power by the
 power check of run record_11. The power figure averages the whole workload run, with its
 bring-up and ramp. The sustained traffic alone draws about 62.8 mW, above the
-limit (run bench_04, Dibang-RWV Verification, section 3.3).
+limit (run bench_04, Dibang-RWV Verification, section 3.3). With eight pairs
+per track at 8.333 ns it lies between 14,127 and 107,413 ns of the run. The
+workload run checks the uncontended latency of every isolated pair end
+against exactly 12 cycles, and the same figures hold with clk_core at
+7.407 ns (run bench_05).
 
 9.4  Parameters
 ---------------

@@ -16,11 +16,17 @@ specification and the interface specification, and it checks the block only
 at its ports and through the register ring. The release 1.2 testbench is the
 same files with the testbench patch of release 1.2 applied.
 
-The clocks run on an absolute time grid: clk_core at 8.333 ns, clk_ring at
-40 ns, and each read clock at 24.5 ns with a random phase, at 100 ns in the
-cases that need the slowest read clock, or stopped, held or stretched where
-a case asks for it. In test mode clk_scan at 40 ns clocks every domain. The
-bench acts on the rising edge of each clock and drives the inputs at its
+The clocks run on an absolute time grid. clk_core takes its period from
+``+period_ns``, which the sign-off bench check passes from the first clock of
+the design description, 8.333 ns in release 1.2 and 7.407 ns for the 135 MHz
+speed grade. Each read clock runs at its top rate of 2.94 core periods,
+rounded to 10 ps (24.5 ns and 21.78 ns), with a random phase within its
+period, at 100 ns in the cases that need the slowest read clock, or stopped,
+held or stretched where a case asks for it. clk_ring runs at 40 ns, and in
+test mode clk_scan at 40 ns clocks every domain. Every wait, tape delay, pace
+and watchdog limit that stands for core cycles or read beats is written in
+cycles and scaled by the core period, so the same cases run at both speeds.
+The bench acts on the rising edge of each clock and drives the inputs at its
 falling edge.
 
 The formatter model sends each track's pairs as 60 words, in bursts of
@@ -62,8 +68,25 @@ difference over phases that begin and end with no pair in flight.
 The workload run prints the two figures of the sign-off configuration,
 ``FIGURE cycles_per_track_byte`` (core cycles per byte graded on the slowest
 track, taken from the records of the second and the last but one pair of
-each track) and ``FIGURE record_latency_cycles`` (the largest latency over
-pair ends with no other pair end within four cycles).
+each track) and ``FIGURE record_latency_cycles`` (the largest count over
+pair ends with no other pair end within four cycles), and the bounds of its
+sustained traffic (section 5.2). The count runs from the third core edge after
+the FIFO write of byte 479 to the record. Byte 479 can be popped in the cycle
+that begins at the second edge, when the synchronized write pointer shows it,
+and a shared engine gives its track a turn every second cycle, so the pop
+comes in that cycle or the next. The count is therefore one below the
+latency of the interface specification (section 7) for a pop at the earliest
+and equal to it for a pop one cycle later. It stays the figure of the
+configuration, with its limit of 13.
+
+Every isolated pair end must also show the specified latency of exactly 12
+cycles. The latency is counted from the earliest pop cycle, and one cycle is
+taken off for the pair ends whose pop waits for the turn. The two tracks of
+a bank take alternate turns (specification, section 3.6), so the pair ends
+of a bank fall into two turn phases by the parity of the end cycle and the
+track. All ends of one phase wait alike, and the phase with the lower counts
+is the one that pops at the earliest. A bank whose isolated ends all fall in
+one phase is left unchecked, and the run reports how many were.
 
 =======
 2  Runs
@@ -83,10 +106,11 @@ after the change.
 =============  ===========================================  =============  =============  =============
 Run            Checks                                       Simulated us   Time 1.1 (s)   Time 1.2 (s)
 =============  ===========================================  =============  =============  =============
-workload       16 tracks at 24.5 ns with staggered starts,  115 / 113      3.01 / 1.57    2.38 / 1.03
-               every beat valid, eight pairs per track;
-               throughput and latency figures, no domain
-               stop, activity for power
+workload       16 tracks at the top read rate with          115 / 113      3.01 / 1.57    2.38 / 1.03
+               staggered starts, every beat valid, eight
+               pairs per track; throughput and latency
+               figures, exact latency, sustained window,
+               no domain stop, activity for power
 restart        20 stops and restarts of each read clock     554 / 473      11.77 / 5.82   11.75 / 4.59
                within 50,000 core cycles by command, lock
                and clock loss, at random points, at bytes
@@ -274,7 +298,9 @@ runs, the sustained traffic between 8 and 16 pairs per track draws 62.8 mW,
 and the toggle count per cycle of that part is 6,346. A window long enough
 for a steady power figure is one limited to the sustained traffic (a power
 section of the sign-off configuration with its start after the ramp), and
-its figure would be about 62.8 mW.
+its figure would be about 62.8 mW. The workload run now prints the bounds of
+that traffic, and the pairs per track are a plusarg of the bench (section
+5.2).
 
 That figure is above the workload power goal of 61.0 mW, which the
 statement of work set for release 1.1 on the whole workload run and which
@@ -529,3 +555,90 @@ PEAK_FILL after each lane       resets        -11 us of 427 us, as both dies now
                                               each lane in step
 UNREAD record deadline          all           none
 ==============================  ============  =========================================
+
+===============
+5  Speed Grades
+===============
+
+5.1  Figures at Both Speeds
+---------------------------
+
+The bench runs at the core period that the sign-off bench check passes, and
+the read clocks and every cycle count of the bench follow it. Release 2.0
+keeps every cycle count of the specification at 135 MHz, so the bench must
+give the same figures at 7.407 ns. ``make bench-135`` writes copies of both
+sign-off configurations and design descriptions under ``build/bench135``
+with clk_core at 7.407 ns and the read clocks at 21.78 ns, and runs the
+design and bench checks on them. The figures of the sign-off bench check at
+both speeds are given in the following table (run bench_05).
+
+=====================================  ===============  ===============  ===============  ===============
+Figure                                 Release 1.1,     Release 1.1,     Release 1.2,     Release 1.2,
+                                       8.333 ns         7.407 ns         8.333 ns         7.407 ns
+=====================================  ===============  ===============  ===============  ===============
+Runs passed                            9 of 9           9 of 9           11 of 11         11 of 11
+cycles_per_track_byte                  2.9408           2.9408           2.9408           2.9408
+record_latency_cycles                  12               12               12               12
+Isolated pair ends checked at 12       74 of 74         69 of 69         74 of 74         69 of 69
+Contended latency (instep run)         41               41               41               41
+PEAK_FILL (instep run)                 11 and 12        11 and 12        11 and 12        11 and 12
+Sustained window (ns)                  14,127 to        13,683 to        14,127 to        13,683 to
+                                       107,413          96,626           107,413          96,626
+Bench check (``rtl_simulation_s``)     18.73 s          16.23 s          19.35 s          17.82 s
+=====================================  ===============  ===============  ===============  ===============
+
+At 8.333 ns every run of both benches prints the same log as before the
+change, apart from the new lines, so no decision of the bench moved. The
+times were taken on commit 27db050 while other jobs loaded the machine (load
+4 to 6 on 15 cores), and they move with the load by about 20%.
+
+5.2  Sustained Window
+---------------------
+
+The sustained traffic of the workload run begins when the last track to
+start reads byte 0 of its first pair and ends when the first track to run out
+of pairs reads byte 479 of its last pair. Both moments are taken at the pins,
+and every track reads in between. The run prints them as ``FIGURE
+sustained_start_ns`` and ``FIGURE sustained_end_ns``, rounded inwards to
+whole ns, and fails when the end does not follow the start. The power of
+the sustained traffic is taken over this window.
+
+``+pairs_per_track=N`` sets the pairs per track of the workload run, at
+least 4 and by default 8, which gives the recorded figures. Longer runs of
+the simulator at 8.333 ns on release 1.1 gave the windows below.
+
+===============  ==================  ==========  =====================
+Pairs per track  Window (ns)         Run (us)    cycles_per_track_byte
+===============  ==================  ==========  =====================
+8                14,127 to 107,413   112.7       2.9408
+12               14,127 to 154,453   159.6       2.9403
+16               14,127 to 201,493   206.8       2.9404
+===============  ==================  ==========  =====================
+
+5.3  Run Time
+-------------
+
+The simulated time and the processor time of each run are given in the
+following table, before the change (commit 9e246e3) and after it at both
+speeds, with the times of the release 1.2 bench. The window figures and the
+exact latency check add no simulated time, so the times at 8.333 ns are
+unchanged. At 7.407 ns a run is shorter where its length is set by core
+cycles and read beats, and keeps its length where the ring, the 10 MHz read
+clock or clk_scan sets it.
+
+=============  ============  ============  ============  ============  ============
+Run            Before (us)   8.333 ns      7.407 ns      8.333 ns (s)  7.407 ns (s)
+                             (us)          (us)
+=============  ============  ============  ============  ============  ============
+workload       112.7         112.7         101.5         1.46          0.80
+restart        472.9         472.9         420.3         4.33          3.62
+instep         69.2          69.2          63.0          0.63          0.43
+errors         319.2         319.2         286.6         2.91          2.93
+resets         393.3         393.3         391.4         3.51          3.44
+ringreset      99.0          99.0          96.4          0.67          1.06
+backpressure   259.4         259.4         254.3         2.30          2.13
+xcheck         58.6          58.6          52.2          0.49          0.44
+testclock      143.7         143.7         143.7         0.21          0.20
+margin         167.0         167.0         152.7         1.08          1.22
+margin_resets  150.3         150.3         136.2         1.78          1.55
+=============  ============  ============  ============  ============  ============
