@@ -147,5 +147,19 @@ No bench time was measured on an idle machine, against the bars of 30 s for
 the release 1.2 bench and 40 s for the release 1.1 bench. The worst time
 seen was 23.79 s for the release 1.2 bench at 7.407 ns under load. The
 coverage, mutant and gatesim checks were not run on this bench, and neither
-was the four-state simulator. The record check, which holds the main figures
-of a run to runs/signoff.csv, now sees the two window figures as well.
+was the four-state simulator.
+
+The record check holds the main figures of a run to runs/signoff.csv, and it
+failed on the two window figures, which the file did not list:
+
+.. code-block:: text
+
+   FAIL  record       2 of 3 items passed, 0 s
+           fail listed: 2 figures are not in runs/signoff.csv (--record writes them): bench_sustained_end_ns, bench_sustained_start_ns
+
+The bench figures of both configurations were renewed with ``signoff run
+signoff/dibang_rwv.toml --only bench --record`` and the same for the ECO
+configuration, which added the two rows of each (14127 and 107413) and left
+every other row as it was. The record check then passed (5 of 5 items). The
+window figures at 7.407 ns differ from these rows by more than the 2% that
+the check allows, so the release 2.0 configuration needs rows of its own.

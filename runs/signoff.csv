@@ -1,6 +1,8 @@
 name,figure,value
 dibang_rwv,bench_cycles_per_track_byte,2.9408
 dibang_rwv,bench_record_latency_cycles,12
+dibang_rwv,bench_sustained_end_ns,107413
+dibang_rwv,bench_sustained_start_ns,14127
 dibang_rwv,cell_area_um2,1.59908e+06
 dibang_rwv,core_area_um2,5.35792e+06
 dibang_rwv,die_area_um2,5.46078e+06
@@ -16,6 +18,8 @@ dibang_rwv,timed_endpoints,92870
 dibang_rwv,wire_length_um,5.06251e+06
 dibang_rwv_eco,bench_cycles_per_track_byte,2.9408
 dibang_rwv_eco,bench_record_latency_cycles,12
+dibang_rwv_eco,bench_sustained_end_ns,107413
+dibang_rwv_eco,bench_sustained_start_ns,14127
 dibang_rwv_eco,cell_area_um2,1.60698e+06
 dibang_rwv_eco,core_area_um2,5.35792e+06
 dibang_rwv_eco,die_area_um2,5.46078e+06
