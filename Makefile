@@ -40,6 +40,7 @@ help:
 	@echo "make trial-135   speed trial at 135 MHz through global route, on a constraints copy in build/trial135"
 	@echo "make estimate-compare  the flow's timing estimates of the release 1.2 layout against sign-off, by class"
 	@echo "make estimate-case     the same comparison on damaged inputs, which must fail on exactly the planted items"
+	@echo "make bench-135   both benches with clk_core at 7.407 ns, on configuration copies in build/bench135"
 
 # -----------------------------------------------------------------------------
 # Models
@@ -65,6 +66,22 @@ bench-signoff:
 
 early: place-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/ci/results/3_3_place_gp.def --out $(SIGNOFF_OUT)/early
+
+# -----------------------------------------------------------------------------
+# Bench at the 135 MHz speed grade
+# -----------------------------------------------------------------------------
+# Both configurations are copied under build/ with clk_core at 7.407 ns and
+# the read clocks at 2.94 core periods, and their benches run on the RTL of
+# release 1.1 and release 1.2.
+SPEED_PERIOD = 7.407
+SPEED_BUILD  = build/bench135
+
+.PHONY: bench-135
+
+bench-135: eco-sources
+	python3 scripts/speed_grade_configs.py --period $(SPEED_PERIOD) --out $(SPEED_BUILD)
+	signoff run $(SPEED_BUILD)/dibang_rwv.toml --only design,bench --out $(SIGNOFF_OUT)/bench135
+	signoff run $(SPEED_BUILD)/dibang_rwv_eco.toml --only design,bench --out $(SIGNOFF_OUT)/bench135_eco
 
 # -----------------------------------------------------------------------------
 # Release build and sign-off

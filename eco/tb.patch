@@ -6,7 +6,7 @@ and applied with patch -p1 by make eco-sources.
 diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
 --- a/tb/dibang_rwv_tb.sv	2026-12-22 00:22:57.353048103 +0000
 +++ b/tb/dibang_rwv_tb.sv	2026-12-22 00:23:00.762071036 +0000
-@@ -46,6 +46,8 @@
+@@ -47,6 +47,8 @@
    localparam logic [7:0] REG_CUTS        = 8'h07;
    localparam logic [7:0] REG_PEAK_FILL   = 8'h08;
    localparam logic [7:0] REG_DISAGREE    = 8'h09;
@@ -15,7 +15,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
    localparam logic [7:0] REG_UNUSED      = 8'h41;
  
    localparam int DOMAIN_RUNNING = 2;
-@@ -1557,30 +1559,47 @@
+@@ -1559,30 +1561,47 @@
                     pair_count, record_total, record_cut, record_unread, record_disagree, passes));
    endtask
  
@@ -79,7 +79,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
      note($sformatf("summary: die A %0d stops and %0d starts, die B %0d stops and %0d starts", stops_done[0],
                     starts_done[0], stops_done[1], starts_done[1]));
      note($sformatf("summary: %0d pairs graded (%0d passed, %0d failed, %0d CUT, %0d UNREAD), %0d partial pairs waiting",
-@@ -3210,6 +3229,488 @@
+@@ -3289,6 +3308,488 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -320,7 +320,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
 +            pairs[track_pairs[track][base[track] + ROUNDS - 1]].words < PAIR_WORDS)
 +          waiting = 1;
 +    end while (waiting);
-+    origin = $realtime + 50.0;
++    origin = $realtime + 6 * core_period;
 +    for (int track = 0; track < TRACKS; track++) start_after[track] = origin;
 +
 +    for (int round = 0; round < ROUNDS - 1; round++) begin
@@ -352,7 +352,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
 +    warn_limit = 1;
 +    warn_total = 0;
 +    bring_up();
-+    tape_delay = 200.0;
++    tape_delay = 24 * core_period;
 +    expect_warn_reset("after the core reset");
 +    margin_open();
 +
@@ -417,7 +417,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
 +    warn_limit = 1;
 +    warn_total = 0;
 +    bring_up();
-+    tape_delay = 200.0;
++    tape_delay = 24 * core_period;
 +    expect_warn_reset("after the core reset");
 +
 +    // Counter away from zero
@@ -539,7 +539,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
 +    warn_limit = 1;
 +    warn_total = 0;
 +    bring_up();
-+    tape_delay = 200.0;
++    tape_delay = 24 * core_period;
 +    expect_warn_reset("after the core reset");
 +    margin_limits(255, 0);
 +    margin_open();
@@ -568,26 +568,26 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
    // Main
    // ---------------------------------------------------------------------------
  
-@@ -3223,7 +3724,7 @@
-     random_seed(seed);
-     code_setup();
+@@ -3307,7 +3808,7 @@
+     // whole picoseconds
+     read_top_period = $floor(100.0 * READ_CORE_CYCLES * core_period + 0.5) / 100.0;
      initialize();
 -    if (test_name == "instep") read_phase[1] = read_phase[0];
 +    if (test_name == "instep" || test_name == "margin") read_phase[1] = read_phase[0];
      if (test_mode) begin
        core_period = SCAN_PERIOD;
        read_period = '{SCAN_PERIOD, SCAN_PERIOD};
-@@ -3242,6 +3743,9 @@
-       "backpressure": limit = 900_000.0;
-       "xcheck":       limit = 200_000.0;
-       "testclock":    limit = 900_000.0;
-+      "margin":        limit = 500_000.0;
-+      "margin_resets": limit = 500_000.0;
-+      "margin_wrap":   limit = 80_000_000.0;
+@@ -3326,6 +3827,9 @@
+       "backpressure": limit = 108_000;
+       "xcheck":       limit = 24_000;
+       "testclock":    limit = 22_500;
++      "margin":        limit = 60_000;
++      "margin_resets": limit = 60_000;
++      "margin_wrap":   limit = 9_600_000;
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run();
-@@ -3272,6 +3776,9 @@
+@@ -3356,6 +3860,9 @@
        "ringreset":    test_ringreset();
        "backpressure": test_backpressure();
        "testclock":    test_testclock();

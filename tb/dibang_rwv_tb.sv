@@ -15,7 +15,7 @@ module dibang_rwv_tb;
 
   localparam real DRIVE_DELAY      = 1.0;
   localparam real RING_PERIOD      = 40.0;
-  localparam real READ_PERIOD      = 24.5;
+  localparam real READ_CORE_CYCLES = 2.94;
   localparam real SLOW_READ_PERIOD = 100.0;
   localparam real SCAN_PERIOD      = 40.0;
 
@@ -30,6 +30,7 @@ module dibang_rwv_tb;
   localparam int  WRITE_SEEN_BEATS  = 5 + 24 + 1;
   localparam int  ISOLATION_CYCLES  = 4;
   localparam int  CONTENDED_BOUND   = 44;
+  localparam int  RECORD_LATENCY    = 12;
   localparam int  HOLD_STRETCH      = 60;
   localparam int  UNREAD_RECORD_CYCLES = 100;
 
@@ -163,9 +164,9 @@ module dibang_rwv_tb;
     $finish;
   endtask
 
-  task automatic watchdog(real limit_ns);
-    #(limit_ns);
-    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, limit_ns));
+  task automatic watchdog(longint limit_cycles);
+    #(limit_cycles * core_period);
+    fail($sformatf("watchdog: test %s still running after %0d clock cycles", test_name, limit_cycles));
     finish_run();
   endtask
 
@@ -174,6 +175,7 @@ module dibang_rwv_tb;
   // ---------------------------------------------------------------------------
 
   longint cycle;
+  real    read_top_period;
   real    core_next_rise;
   bit     core_next_live;
   bit     core_held;
@@ -1200,7 +1202,7 @@ module dibang_rwv_tb;
     read_period[die] = period;
     read_lock[die]   = 1;
     if (!read_run[die]) begin
-      read_phase[die] = random_range(1000, 20000) / 1000.0;
+      read_phase[die] = random_range(1000, int'(1000.0 * read_top_period) - 4500) / 1000.0;
       read_run[die]   = 1;
     end
     edges = read_edges[die];
@@ -1616,6 +1618,59 @@ module dibang_rwv_tb;
     return 1;
   endfunction
 
+  // The uncontended latency, counted from the cycle in which byte 479 is
+  // popped, is exactly RECORD_LATENCY. Byte 479 can be popped at the earliest
+  // in the cycle that begins two core edges after its FIFO write, when the
+  // synchronized write pointer shows it. A shared engine gives the two tracks
+  // of its bank alternate cycles, so the pop then comes in that cycle or in
+  // the next, by the parity of the pair end against the turn of its track.
+  // Within a bank, pair ends of one turn phase have the same delay. The
+  // phase whose counts are lower pops at the earliest, and the other one
+  // cycle later, so every pair of a bank with both phases seen is checked
+  // exactly. A bank with one phase alone leaves its pairs unchecked.
+  task automatic exact_latency();
+    int  lowest [TRACKS / 2][2];
+    int  seen   [TRACKS / 2][2];
+    int  bank, phase, counted, latency, checked, unchecked;
+
+    for (int b = 0; b < TRACKS / 2; b++)
+      for (int p = 0; p < 2; p++) begin
+        lowest[b][p] = -1;
+        seen[b][p]   = 0;
+      end
+    for (int index = 0; index < pair_count; index++) begin
+      if (!pairs[index].resolved || pairs[index].end_cycle < 0) continue;
+      if (pairs[index].seen_cause[4:3] != 0 || !isolated(index)) continue;
+      bank    = pairs[index].track / 2;
+      phase   = int'((pairs[index].end_cycle + pairs[index].track) % 2);
+      counted = int'(pairs[index].record_cycle - (pairs[index].end_cycle + 2));
+      seen[bank][phase]++;
+      if (lowest[bank][phase] < 0 || counted < lowest[bank][phase]) lowest[bank][phase] = counted;
+    end
+
+    checked   = 0;
+    unchecked = 0;
+    for (int index = 0; index < pair_count; index++) begin
+      if (!pairs[index].resolved || pairs[index].end_cycle < 0) continue;
+      if (pairs[index].seen_cause[4:3] != 0 || !isolated(index)) continue;
+      bank  = pairs[index].track / 2;
+      phase = int'((pairs[index].end_cycle + pairs[index].track) % 2);
+      if (seen[bank][0] == 0 || seen[bank][1] == 0) begin
+        unchecked++;
+        continue;
+      end
+      latency = int'(pairs[index].record_cycle - (pairs[index].end_cycle + 2));
+      if (lowest[bank][phase] > lowest[bank][1 - phase]) latency--;
+      checked++;
+      if (latency != RECORD_LATENCY)
+        fail($sformatf("track %0d pair %04h: record latency %0d cycles, specified %0d", pairs[index].track,
+                       pairs[index].number, latency, RECORD_LATENCY));
+    end
+    note($sformatf("exact record latency checked on %0d isolated pair ends, %0d left in banks with one turn phase",
+                   checked, unchecked));
+    if (checked == 0) fail("no isolated pair end in a bank with both turn phases");
+  endtask
+
   // ---------------------------------------------------------------------------
   // Code checks against the reference model's vectors
   // ---------------------------------------------------------------------------
@@ -1722,7 +1777,7 @@ module dibang_rwv_tb;
     present_word    = 0;
     stall_run       = 0;
     stall_longest   = 0;
-    tape_delay      = 400.0;
+    tape_delay      = 48 * core_period;
     ready_percent   = 100;
     record_total    = 0;
     record_graded   = 0;
@@ -1763,8 +1818,8 @@ module dibang_rwv_tb;
       plans[track].delete();
     end
     for (int die = 0; die < 2; die++) begin
-      read_period[die]    = READ_PERIOD;
-      read_phase[die]     = random_range(1000, 24000) / 1000.0;
+      read_period[die]    = read_top_period;
+      read_phase[die]     = random_range(1000, int'(1000.0 * read_top_period) - 500) / 1000.0;
       read_run[die]       = 1;
       read_parked[die]    = 1;
       read_edges[die]     = 0;
@@ -1855,7 +1910,7 @@ module dibang_rwv_tb;
             pairs[track_pairs[track][0]].words < PAIR_WORDS))
           waiting = 1;
     end while (waiting);
-    origin = $realtime + tape_delay + 50.0;
+    origin = $realtime + tape_delay + 6 * core_period;
     for (int track = 0; track < TRACKS; track++)
       start_after[track] = origin + spacing[track] * read_period[track / 8];
   endtask
@@ -1864,26 +1919,32 @@ module dibang_rwv_tb;
   // test=workload
   // ---------------------------------------------------------------------------
 
+  // Eight pairs per track by default. The throughput figure is steady from
+  // four on, but the power of the whole run still rises with its length, so
+  // the default stays that of the recorded figure.
+  int workload_pairs;
+
   task automatic test_workload();
-    // Eight pairs per track. The throughput figure is steady from four on,
-    // but power averages the whole run, bring-up included, and still rises
-    // with its length, so the length stays that of the recorded figure.
-    localparam int PAIRS_PER_TRACK = 8;
     int          spacing [TRACKS];
     real         worst_rate, rate;
+    real         sustained_start, sustained_end;
     int          worst_track, latency, worst_latency, samples;
     logic [31:0] value;
 
+    if (workload_pairs < 4) begin
+      fail($sformatf("%0d pairs per track leave no sustained window, at least 4 are needed", workload_pairs));
+      return;
+    end
     bring_up();
     failing_percent = 40;
     format_burst_low  = 4;
     format_burst_high = 24;
     for (int track = 0; track < TRACKS; track++) begin
-      format_left[track] = PAIRS_PER_TRACK;
+      format_left[track] = workload_pairs;
       // Die B starts one beat later again, so that no two tracks end within two beats
       spacing[track] = track < 8 ? 2 * track : 2 * track + 1;
-      for (int k = 0; k < PAIRS_PER_TRACK; k++)
-        plans[track].push_back(k == 1 || k == PAIRS_PER_TRACK - 2 ? plan(PLAN_FAILING) : plan(PLAN_RANDOM));
+      for (int k = 0; k < workload_pairs; k++)
+        plans[track].push_back(k == 1 || k == workload_pairs - 2 ? plan(PLAN_FAILING) : plan(PLAN_RANDOM));
     end
     ring_write_simple(REG_PEAK_FILL, 0);
     format_enable = 1;
@@ -1898,13 +1959,13 @@ module dibang_rwv_tb;
     for (int track = 0; track < TRACKS; track++) begin
       int first, last;
       first = track_pairs[track][1];
-      last  = track_pairs[track][PAIRS_PER_TRACK - 2];
+      last  = track_pairs[track][workload_pairs - 2];
       if (!pairs[first].resolved || !pairs[last].resolved) begin
         fail($sformatf("track %0d: no record for a pair that bounds the sustained window", track));
         continue;
       end
       rate = real'(pairs[last].record_cycle - pairs[first].record_cycle) /
-             real'((PAIRS_PER_TRACK - 3) * PAIR_BYTES);
+             real'((workload_pairs - 3) * PAIR_BYTES);
       if (rate > worst_rate) begin
         worst_rate  = rate;
         worst_track = track;
@@ -1914,10 +1975,27 @@ module dibang_rwv_tb;
     $display("FIGURE cycles_per_track_byte %0.4f", worst_rate);
     if (worst_rate > 3.0) fail($sformatf("%0.4f core cycles per track byte, over 3.0", worst_rate));
 
-    // The pop cannot come before the write pointer has passed the two-flop
-    // synchronizer, three core edges after the FIFO write. Measured from
-    // there, the figure is the latency itself when the track pops on arrival
-    // and an upper bound of it otherwise.
+    // Sustained traffic, from byte 0 of the last track to begin reading to
+    // byte 479 of the first track to run out of pairs
+    sustained_start = 0.0;
+    sustained_end   = 1.0e12;
+    for (int track = 0; track < TRACKS; track++) begin
+      int first, last;
+      first = track_pairs[track][0];
+      last  = track_pairs[track][workload_pairs - 1];
+      if (pairs[first].start_time > sustained_start) sustained_start = pairs[first].start_time;
+      if (pairs[last].end_time < sustained_end)      sustained_end   = pairs[last].end_time;
+    end
+    $display("FIGURE sustained_start_ns %0d", longint'($ceil(sustained_start)));
+    $display("FIGURE sustained_end_ns %0d", longint'($floor(sustained_end)));
+    if (sustained_end <= sustained_start)
+      fail($sformatf("no sustained traffic: the last track began reading at %0.1f ns, the first ended at %0.1f ns",
+                     sustained_start, sustained_end));
+
+    // Counted from the third core edge after the FIFO write, the earliest
+    // edge that can register the pop of byte 479. That is one cycle short of
+    // the latency for a pop at the earliest and the latency itself for a pop
+    // one turn later, so exact_latency checks the latency proper.
     worst_latency = -1;
     samples = 0;
     for (int index = 0; index < pair_count; index++) begin
@@ -1931,6 +2009,7 @@ module dibang_rwv_tb;
     if (samples == 0) fail("no isolated pair end with a record");
     $display("FIGURE record_latency_cycles %0d", worst_latency);
     if (worst_latency > 13) fail($sformatf("record latency of %0d cycles, over 13", worst_latency));
+    exact_latency();
 
     ring_read(REG_PEAK_FILL, value);
     note($sformatf("PEAK_FILL die A %0d, die B %0d", value[5:0], value[13:8]));
@@ -2057,7 +2136,7 @@ module dibang_rwv_tb;
     plan_t common  [$];
 
     bring_up();
-    tape_delay     = 200.0;
+    tape_delay     = 24 * core_period;
     gap_percent[0] = 5;
     gap_percent[1] = 5;
 
@@ -2255,7 +2334,7 @@ module dibang_rwv_tb;
         wait_cycles(random_range(20, 200));
       end
       wait_cycles(random_range(20, 120));
-      restore_read_clock(die, random_chance(15) ? SLOW_READ_PERIOD : READ_PERIOD);
+      restore_read_clock(die, random_chance(15) ? SLOW_READ_PERIOD : read_top_period);
       if (read_period[die] == SLOW_READ_PERIOD && random_chance(70)) die_start_probed(die);
       else                                                           die_start(die);
     end
@@ -2354,7 +2433,7 @@ module dibang_rwv_tb;
     end
     if (moves == 0) fail("no stop fell one cycle after a pop of byte 479");
 
-    restore_read_clock(die, READ_PERIOD);
+    restore_read_clock(die, read_top_period);
     die_start(die);
   endtask
 
@@ -2367,7 +2446,7 @@ module dibang_rwv_tb;
 
     die = track / 8;
     die_stop(die, STOP_COMMAND);
-    restore_read_clock(die, READ_PERIOD);
+    restore_read_clock(die, read_top_period);
     base = track_pairs[track].size();
     plans[track].push_back(plan(PLAN_CLEAN));
     plans[track].push_back(plan(PLAN_SCATTER, 1, 0));
@@ -2398,7 +2477,7 @@ module dibang_rwv_tb;
 
     bring_up();
     failing_percent   = 55;
-    tape_delay        = 150.0;
+    tape_delay        = 18 * core_period;
     format_burst_low  = 20;
     format_burst_high = 60;
     format_pace       = 700.0 * core_period;
@@ -2431,11 +2510,11 @@ module dibang_rwv_tb;
                    mid_reference, probes_read, probes_unread));
 
     // A die that its last restart left at 10 MHz is stopped and started again
-    // at 24.5 ns, so that the pairs on its tape are not drained at 10 MHz
+    // at the top rate, so that the pairs on its tape are not drained at 10 MHz
     for (int die = 0; die < 2; die++)
       if (read_period[die] == SLOW_READ_PERIOD) begin
         die_stop(die, STOP_COMMAND);
-        restore_read_clock(die, READ_PERIOD);
+        restore_read_clock(die, read_top_period);
         die_start(die);
       end
 
@@ -2446,7 +2525,7 @@ module dibang_rwv_tb;
     format_pace    = 0.0;
     gap_percent[0] = 0;
     gap_percent[1] = 0;
-    restore_read_clock(0, READ_PERIOD);
+    restore_read_clock(0, read_top_period);
     fork
       stop_after_last_byte(0);
       unread_slot_reuse(11);
@@ -2511,7 +2590,7 @@ module dibang_rwv_tb;
 
     bring_up();
     failing_percent = 100;
-    tape_delay      = 200.0;
+    tape_delay      = 24 * core_period;
     format_enable   = 1;
     wait_cycles(3000);
 
@@ -2704,7 +2783,7 @@ module dibang_rwv_tb;
     wait_cycles(2 * CLOCK_LOSS_CYCLES);
     ring_write(REG_CONTROL, 32'h2, end_time);
     expect_state(0, 0, STOP_LOCK, "start with the clock stopped");
-    restore_read_clock(0, READ_PERIOD);
+    restore_read_clock(0, read_top_period);
     ring_write(REG_CONTROL, 32'h3, end_time);
     wait_state(0, 3'b100, status);
     ring_write(REG_CONTROL, 32'h2, end_time);
@@ -2728,20 +2807,20 @@ module dibang_rwv_tb;
       frame = frame_new(header_of(1, REG_CONTROL), 32'h2);
       ring_queue.push_back(frame);
       while (frame_end_time[frame] < 0.0) @(posedge core_tick);
-      #(150.0 + 100.0 * step);
+      #((1.5 + step) * SLOW_READ_PERIOD);
       read_lock[0] = 0;
       while (!frame_done[frame]) @(posedge ring_tick);
       repeat (45) @(posedge ring_tick);
       ring_read(REG_STATUS, status);
       if (status_state(status, 0) != 0 ||
           !(status_cause(status, 0) inside {STOP_COMMAND, STOP_LOCK}))
-        fail($sformatf("lock lost %0.0f ns after a start: STATUS %08h", 150.0 + 100.0 * step, status));
+        fail($sformatf("lock lost %0.0f ns after a start: STATUS %08h", (1.5 + step) * SLOW_READ_PERIOD, status));
       if (status_cause(status, 0) == STOP_LOCK) while_starting++;
       read_lock[0] = 1;
     end
     note($sformatf("lock lost after a start: %0d of 4 starts taken first", while_starting));
 
-    restore_read_clock(0, READ_PERIOD);
+    restore_read_clock(0, read_top_period);
     die_start(0);
     format_enable = 1;
   endtask
@@ -2849,7 +2928,7 @@ module dibang_rwv_tb;
 
   // A start taken while the read clock is held. STATUS can't show STARTING
   // within the 32 core cycles after which a held clock counts as lost, so the
-  // core clock keeps one edge in HOLD_STRETCH (one every 500 ns) during the
+  // core clock keeps one edge in HOLD_STRETCH (444 to 500 ns apart) during the
   // hold, and the read clock runs again only once STATUS shows STARTING. Two
   // edges then open the gate and two gated edges release the domain reset, so
   // bytes offered at the third and fourth edge must not be taken (interface
@@ -2863,7 +2942,7 @@ module dibang_rwv_tb;
     track = 8 * die + lane;
     quiesce();
     die_stop(die, STOP_COMMAND);
-    restore_read_clock(die, READ_PERIOD);
+    restore_read_clock(die, read_top_period);
     hold_die(die);
 
     // Hold, start, STARTING seen
@@ -2882,14 +2961,14 @@ module dibang_rwv_tb;
     if (status_state(status, die) != 1) begin
       fail($sformatf("start with the read clock held on die %s: STATUS %08h after %0d reads in %0d core cycles",
                      die_name(die), status, reads, held_for));
-      restore_read_clock(die, READ_PERIOD);
+      restore_read_clock(die, read_top_period);
       die_start(die);
       format_enable = 1;
       return;
     end
 
     // Resume, with bytes at the third and fourth edge
-    read_phase[die] = random_range(1000, 20000) / 1000.0;
+    read_phase[die] = random_range(1000, int'(1000.0 * read_top_period) - 4500) / 1000.0;
     read_run[die]   = 1;
     resumed = cycle;
     edges   = read_edges[die];
@@ -2932,7 +3011,7 @@ module dibang_rwv_tb;
     bring_up();
     failing_percent = 30;
     stable_plans    = 1;
-    tape_delay      = 200.0;
+    tape_delay      = 24 * core_period;
     format_enable   = 1;
     while (reading_tracks() < TRACKS) @(posedge core_tick);
 
@@ -3005,14 +3084,14 @@ module dibang_rwv_tb;
       note($sformatf("domain reset of die %s: stop sent in cycle %0d with %0d tracks reading, STOPPED seen in cycle %0d, RUNNING seen in cycle %0d; byte 0 of track %0d pair %04h at the pins %0.0f ns later, %s",
                      die_name(die), stop_sent, reading, stopped, running, pairs[first].track,
                      pairs[first].number, pairs[first].start_time - running_time, outcome));
-      tape_delay = 200.0;
+      tape_delay = 24 * core_period;
     end
 
     // Read clock stopped with lock high: the domain stops by clock loss
     wait_cycles(700);
     die_stop(1, STOP_CLOCK);
     wait_cycles(100);
-    restore_read_clock(1, READ_PERIOD);
+    restore_read_clock(1, read_top_period);
     die_start(1);
 
     // Bytes on a lane with no reference fill its FIFO and stop the domain
@@ -3051,7 +3130,7 @@ module dibang_rwv_tb;
     if (value != 32'h0001_0000) fail($sformatf("STATUS reads %08h after a core reset", value));
 
     // Die A, stopped by the reset, runs at full speed again
-    restore_read_clock(0, READ_PERIOD);
+    restore_read_clock(0, read_top_period);
     wait_cycles(400);
     fork
       die_start(0);
@@ -3119,7 +3198,7 @@ module dibang_rwv_tb;
     if (value != 0) fail($sformatf("PEAK_FILL reads %08h after the core reset, before any byte was sent", value));
 
     failing_percent = 50;
-    tape_delay      = 200.0;
+    tape_delay      = 24 * core_period;
     for (int track = 0; track < TRACKS; track++) format_left[track] = 2;
     format_enable = 1;
     wait_cycles(600);
@@ -3214,14 +3293,19 @@ module dibang_rwv_tb;
   // ---------------------------------------------------------------------------
 
   initial begin
-    real limit;
+    longint limit;
 
     $timeformat(-9, 1, " ns", 12);
     if (!$value$plusargs("test=%s", test_name))   test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))        seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.333;
+    if (!$value$plusargs("pairs_per_track=%d", workload_pairs)) workload_pairs = 8;
     random_seed(seed);
     code_setup();
+
+    // Top read clock rate, rounded to 10 ps so that both half periods are
+    // whole picoseconds
+    read_top_period = $floor(100.0 * READ_CORE_CYCLES * core_period + 0.5) / 100.0;
     initialize();
     if (test_name == "instep") read_phase[1] = read_phase[0];
     if (test_mode) begin
@@ -3229,19 +3313,19 @@ module dibang_rwv_tb;
       read_period = '{SCAN_PERIOD, SCAN_PERIOD};
     end
     check_code();
-    note($sformatf("test %s, seed %0d, %s %0.3f ns", test_name, seed, test_mode ? "clk_scan" : "clk_core",
-                   core_period));
+    note($sformatf("test %s, seed %0d, %s %0.3f ns, read clocks %0.2f ns", test_name, seed,
+                   test_mode ? "clk_scan" : "clk_core", core_period, read_period[0]));
 
     case (test_name)
-      "workload":     limit = 300_000.0;
-      "restart":      limit = 800_000.0;
-      "instep":       limit = 200_000.0;
-      "errors":       limit = 600_000.0;
-      "resets":       limit = 600_000.0;
-      "ringreset":    limit = 400_000.0;
-      "backpressure": limit = 900_000.0;
-      "xcheck":       limit = 200_000.0;
-      "testclock":    limit = 900_000.0;
+      "workload":     limit = 36_000 * (workload_pairs > 8 ? workload_pairs : 8) / 8;
+      "restart":      limit = 96_000;
+      "instep":       limit = 24_000;
+      "errors":       limit = 72_000;
+      "resets":       limit = 72_000;
+      "ringreset":    limit = 48_000;
+      "backpressure": limit = 108_000;
+      "xcheck":       limit = 24_000;
+      "testclock":    limit = 22_500;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
