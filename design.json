@@ -90,7 +90,8 @@
    "+test=ringreset",
    "+test=backpressure",
    "+test=xcheck",
-   "+test=testclock"
+   "+test=testclock",
+   "+test=intake"
   ]
  },
  "spec": "doc/spec.rst",

@@ -92,7 +92,8 @@
    "+test=xcheck",
    "+test=testclock",
    "+test=margin",
-   "+test=margin_resets"
+   "+test=margin_resets",
+   "+test=intake"
   ]
  },
  "spec": "doc/spec.rst",

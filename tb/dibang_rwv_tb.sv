@@ -449,6 +449,13 @@ module dibang_rwv_tb;
   int     core_reset_track;
   int     core_reset_index;
 
+  // Directed stream: the track of each word in order, and the first cycle
+  // in which it may be offered
+  bit     script_on;
+  int     script_track [$];
+  longint script_from  [$];
+  longint stall_cycle  [$];
+
   // Pairs of a track that are to be read back and are not yet fully read
   function automatic int pending_reads(int track, bit only_complete);
     int count, total;
@@ -570,8 +577,14 @@ module dibang_rwv_tb;
 
   function automatic void format_choose();
     int track;
-    track = pick_track();
-    if (track < 0) return;
+    if (script_on) begin
+      if (script_track.size() == 0 || cycle < script_from[0]) return;
+      track = script_track.pop_front();
+      void'(script_from.pop_front());
+    end else begin
+      track = pick_track();
+      if (track < 0) return;
+    end
     if (format_index[track] < 0) begin_pair(track);
     presented     = 1;
     present_track = track;
@@ -584,6 +597,7 @@ module dibang_rwv_tb;
       format_accept();
       stall_run = 0;
     end else if (fmt_ref_valid) begin
+      if (script_on) stall_cycle.push_back(cycle - 1);
       stall_run++;
       if (stall_run > stall_longest) stall_longest = stall_run;
     end
@@ -742,6 +756,8 @@ module dibang_rwv_tb;
   int     write_index   [TRACKS];
   int     read_scan     [TRACKS];
   bit     garbage       [TRACKS];
+  int     first_index   [TRACKS];
+  longint start_cycle   [MAX_PAIRS];
 
   // Tracks with a pair being read back
   function automatic int reading_tracks(int die = -1);
@@ -785,6 +801,7 @@ module dibang_rwv_tb;
     if (position == 0) begin
       pairs[index].start_count = read_count[track];
       pairs[index].start_time  = $realtime;
+      first_index[track]       = index;
     end
     pairs[index].captured = position + 1;
     read_count[track]++;
@@ -829,6 +846,10 @@ module dibang_rwv_tb;
         if (write_index[track] >= 0) begin
           pairs[write_index[track]].end_cycle = cycle_now();
           write_index[track] = -1;
+        end
+        if (first_index[track] >= 0) begin
+          start_cycle[first_index[track]] = cycle_now();
+          first_index[track] = -1;
         end
         if (drive_valid[track]) read_capture(track);
       end
@@ -1738,6 +1759,7 @@ module dibang_rwv_tb;
     reset_armed     = 0;
     reset_word      = 0;
     stable_plans    = 0;
+    script_on       = 0;
     pairs_clear();
 
     for (int track = 0; track < TRACKS; track++) begin
@@ -1758,6 +1780,7 @@ module dibang_rwv_tb;
       drive_index[track]    = -1;
       drive_position[track] = 0;
       write_index[track]    = -1;
+      first_index[track]    = -1;
       read_scan[track]      = 0;
       garbage[track]        = 0;
       plans[track].delete();
@@ -3140,6 +3163,270 @@ module dibang_rwv_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // test=intake
+  // ---------------------------------------------------------------------------
+
+  localparam int PASS_TRACK    = 0;
+  localparam int RELEASE_TRACK = 2;
+  localparam int ONTIME_TRACK  = 3;
+  localparam int SKIP_TRACK    = 4;
+  localparam int FILL_WORDS    = 8;
+  localparam int BANK_WAIT     = 2;
+  localparam int WAIT_LIMIT    = 400;
+
+  int     fill_track;
+  longint pass_stalls [$];
+
+  function automatic void offer(int track, int count, longint from = 0);
+    for (int k = 0; k < count; k++) begin
+      script_track.push_back(track);
+      script_from.push_back(from);
+    end
+  endfunction
+
+  // Words of the second pairs of die B, whose banks see no read while they
+  // are offered, so they can wait only behind word 0
+  function automatic void offer_fill(int count, longint from = 0);
+    for (int k = 0; k < count; k++) begin
+      offer(fill_track, 1, from);
+      fill_track = fill_track == TRACKS - 1 ? TRACKS / 2 : fill_track + 1;
+    end
+  endfunction
+
+  task automatic script_drain();
+    while ((script_track.size() > 0 || presented) && stall_run < WAIT_LIMIT) @(posedge core_tick);
+    if (stall_run >= WAIT_LIMIT) begin
+      fail($sformatf("reference stream stopped: word of track %0d offered for %0d cycles", present_track,
+                     WAIT_LIMIT));
+      finish_run();
+    end
+  endtask
+
+  function automatic longint stall_runs(output int longest);
+    int run;
+    longest = 0;
+    run     = 0;
+    foreach (stall_cycle[k]) begin
+      run = k > 0 && stall_cycle[k] == stall_cycle[k - 1] + 1 ? run + 1 : 1;
+      if (run > longest) longest = run;
+    end
+    return stall_cycle.size();
+  endfunction
+
+  function automatic void expect_no_stall(string phase);
+    if (stall_cycle.size() > 0)
+      fail($sformatf("%s: fmt_ref_ready low in cycle %0d with a free slot and no bank read (%0d cycles in all)",
+                     phase, stall_cycle[0], stall_cycle.size()));
+    stall_cycle.delete();
+  endfunction
+
+  // The stream stalls once, behind word 0 of the given pair, and takes its
+  // next word in cycle resume_due, or by then when only a bound is known
+  function automatic void expect_resume(string event_name, int index, longint resume_due, bit exact,
+                                        longint stalls [$]);
+    longint taken, first, last;
+    taken = pairs[index].begin_cycle;
+    if (stalls.size() == 0) begin
+      if (exact) fail($sformatf("%s: word 0 of track %0d taken in cycle %0d did not wait for its slot",
+                                event_name, pairs[index].track, taken));
+      else note($sformatf("%s: word 0 of track %0d taken in cycle %0d without a wait (bound %0d)",
+                          event_name, pairs[index].track, taken, resume_due));
+      return;
+    end
+    first = stalls[0];
+    last  = stalls[stalls.size() - 1];
+    if (last - first + 1 != stalls.size() || first <= taken)
+      fail($sformatf("%s: fmt_ref_ready low in cycles %0d to %0d apart from the wait of word 0 taken in cycle %0d",
+                     event_name, first, last, taken));
+    if (exact ? last + 1 != resume_due : last + 1 > resume_due)
+      fail($sformatf("%s: stream moves again in cycle %0d behind word 0 of track %0d, due %s cycle %0d",
+                     event_name, last + 1, pairs[index].track, exact ? "in" : "by", resume_due));
+    note($sformatf("%s: word 0 of track %0d taken in cycle %0d, %0d words behind it, stalled %0d to %0d, due %0d",
+                   event_name, pairs[index].track, taken, first - taken - 1, first, last, resume_due));
+  endfunction
+
+  // Byte 479 enters its FIFO in cycle end and is popped in cycle end + 2, or
+  // a cycle later when that is not the track's engine turn. A shared engine
+  // serves its two tracks on alternate cycles, so a graded record of the
+  // track, valid 12 cycles after its pop, gives the parity of its turns.
+  function automatic longint pop_cycle(longint end_cycle, longint turn);
+    return (end_cycle + 2) % 2 == turn % 2 ? end_cycle + 2 : end_cycle + 3;
+  endfunction
+
+  function automatic longint turn_of(int index, string event_name);
+    longint pop;
+    pop = pairs[index].record_cycle - 12;
+    if (!pairs[index].resolved || pop - pairs[index].end_cycle < 2 || pop - pairs[index].end_cycle > 3)
+      fail($sformatf("%s: track %0d pair %04h record in cycle %0d after byte 479 in cycle %0d, not 14 or 15 cycles",
+                     event_name, pairs[index].track, pairs[index].number, pairs[index].record_cycle,
+                     pairs[index].end_cycle));
+    return pop;
+  endfunction
+
+  // No other record queued ahead, so the record leaves its slot in the cycle
+  // before it is valid
+  function automatic void expect_alone(int index, string event_name);
+    for (int other = 0; other < pair_count; other++)
+      if (other != index && pairs[other].resolved &&
+          pairs[other].record_cycle >= pairs[index].record_cycle - 16 &&
+          pairs[other].record_cycle <= pairs[index].record_cycle)
+        fail($sformatf("%s: record of track %0d in cycle %0d is not alone in the queue", event_name,
+                       pairs[other].track, pairs[other].record_cycle));
+  endfunction
+
+  // A graded pair's record, which the waits below must see
+  task automatic wait_record(int index, string event_name);
+    for (int k = 0; k < WAIT_LIMIT && !pairs[index].resolved; k++) @(posedge core_tick);
+    if (!pairs[index].resolved) begin
+      fail($sformatf("%s: no record of track %0d pair %04h", event_name, pairs[index].track, pairs[index].number));
+      finish_run();
+    end
+  endtask
+
+  task automatic test_intake();
+    int     skip_one, skip_next, release_first, release_next, ontime_first, ontime_next, pass_first, pass_next;
+    longint due, pop, free_cycle, end_cycle;
+    int     count, longest;
+
+    bring_up();
+    tape_delay = 100.0;
+    fill_track = TRACKS / 2;
+    for (int track = 0; track < TRACKS; track++) begin
+      start_after[track] = 1.0e12;
+      plans[track].push_back(plan(PLAN_RANDOM));
+      if (track >= TRACKS / 2) plans[track].push_back(plan(PLAN_RANDOM));
+    end
+    plans[PASS_TRACK]    = '{plan(PLAN_CLEAN), plan(PLAN_SHORT, 1), plan(PLAN_SHORT, 1), plan(PLAN_SHORT, 1),
+                             plan(PLAN_FAILING)};
+    plans[RELEASE_TRACK] = '{plan(PLAN_FAILING), plan(PLAN_SHORT, 1), plan(PLAN_SHORT, 1), plan(PLAN_CLEAN),
+                             plan(PLAN_RANDOM)};
+    plans[ONTIME_TRACK]  = '{plan(PLAN_FAILING), plan(PLAN_SHORT, 1), plan(PLAN_SHORT, 1), plan(PLAN_CLEAN),
+                             plan(PLAN_RANDOM)};
+    plans[SKIP_TRACK]    = '{plan(PLAN_SHORT, 2), plan(PLAN_CLEAN), plan(PLAN_SHORT, 1), plan(PLAN_SHORT, 1),
+                             plan(PLAN_RANDOM)};
+    script_on = 1;
+
+    // Full rate on all 16 tracks, read-back held. Successive words go to
+    // different banks, so a write that waits behind a read in its bank's
+    // write register never holds up the next word.
+    for (int word = 0; word < PAIR_WORDS; word++)
+      for (int k = 0; k < TRACKS; k++) begin
+        int track;
+        track = 2 * (k % 8) + k / 8;
+        if (track != SKIP_TRACK || word < 2) offer(track, 1);
+      end
+    script_drain();
+    expect_no_stall("full rate, 16 tracks");
+    for (int track = TRACKS / 2; track < TRACKS; track++) start_after[track] = $realtime;
+
+    // Runs of one track, word 59 followed by word 0 into a free slot, until
+    // the four slots of each track below are in use
+    offer(SKIP_TRACK, PAIR_WORDS + 2);
+    offer(PASS_TRACK, 3);
+    offer(RELEASE_TRACK, 2 + PAIR_WORDS - 1);
+    offer(ONTIME_TRACK, 2 + PAIR_WORDS - 1);
+    script_drain();
+    expect_no_stall("runs of one track");
+
+    // Read-back of the first pairs, their ends spaced apart
+    release_first = track_pairs[RELEASE_TRACK][0];
+    ontime_first  = track_pairs[ONTIME_TRACK][0];
+    pass_first    = track_pairs[PASS_TRACK][0];
+    start_after[RELEASE_TRACK] = $realtime + 20 * read_period[0];
+    start_after[ONTIME_TRACK]  = $realtime + 60 * read_period[0];
+    start_after[PASS_TRACK]    = $realtime + 100 * read_period[0];
+
+    // Word 0 behind an UNREAD slot, which frees once the read pointer skips it.
+    // The skip must be done by the time the next pair's byte 0 can be popped,
+    // at most three cycles after it enters its FIFO.
+    for (int track = TRACKS / 2; track < TRACKS; track++)
+      while (pairs[track_pairs[track][0]].captured < PAIR_BYTES) @(posedge core_tick);
+    wait_cycles(FILL_WORDS);
+    skip_one = track_pairs[SKIP_TRACK][1];
+    start_cycle[skip_one] = -1;
+    offer(SKIP_TRACK, 1);
+    offer_fill(FILL_WORDS);
+    wait_cycles(FILL_WORDS);
+    start_after[SKIP_TRACK] = $realtime;
+    for (int k = 0; k < WAIT_LIMIT && start_cycle[skip_one] < 0; k++) @(posedge core_tick);
+    script_drain();
+    skip_next = track_pairs[SKIP_TRACK][4];
+    expect_resume("skip", skip_next, start_cycle[skip_one] + 3 + 2, 0, stall_cycle);
+    stall_cycle.delete();
+
+    // Word 59 and word 0 back to back into a full track, freed by the
+    // scanner's release of a graded slot: the record moves into the queue in
+    // the cycle before it is valid, and word 0 is taken in the next cycle
+    while (pairs[release_first].captured < PAIR_BYTES - 10) @(posedge core_tick);
+    offer(RELEASE_TRACK, 2);
+    offer_fill(FILL_WORDS);
+    wait_record(release_first, "release");
+    script_drain();
+    release_next = track_pairs[RELEASE_TRACK][4];
+    expect_alone(release_first, "release");
+    expect_resume("release", release_next, pairs[release_first].record_cycle + 1, 1, stall_cycle);
+    stall_cycle.delete();
+    pop = turn_of(release_first, "release");
+
+    // Word 0 offered in the very cycle in which its slot is released. The
+    // sibling track of the bank takes its turns on the other parity.
+    for (int k = 0; k < 4 * PAIR_BYTES * 4 && pairs[ontime_first].end_cycle < 0; k++) @(posedge core_tick);
+    end_cycle  = pairs[ontime_first].end_cycle;
+    free_cycle = pop_cycle(end_cycle, pop + 1) + 11;
+    offer(ONTIME_TRACK, 1, free_cycle - 1);
+    offer(ONTIME_TRACK, 1, free_cycle);
+    offer_fill(FILL_WORDS, free_cycle);
+    wait_record(ontime_first, "on time");
+    script_drain();
+    ontime_next = track_pairs[ONTIME_TRACK][4];
+    expect_alone(ontime_first, "on time");
+    if (pairs[ontime_first].record_cycle != free_cycle + 1 || pairs[ontime_next].begin_cycle != free_cycle)
+      fail($sformatf("on time: word 0 in cycle %0d, slot released in cycle %0d, not the same cycle",
+                     pairs[ontime_next].begin_cycle, pairs[ontime_first].record_cycle - 1));
+    expect_no_stall("word 0 as its slot frees");
+    note($sformatf("on time: word 0 of track %0d taken in cycle %0d, as its slot is released", ONTIME_TRACK,
+                   free_cycle));
+
+    // Word 0 behind a pair that passes, so its slot frees at the grade, ten
+    // cycles after the pop of byte 479
+    for (int k = 0; k < 4 * PAIR_BYTES * 4 && pairs[pass_first].captured < PAIR_BYTES - 10; k++)
+      @(posedge core_tick);
+    offer(PASS_TRACK, 1);
+    offer_fill(FILL_WORDS);
+    for (int k = 0; k < 4 * PAIR_BYTES * 4 && pairs[pass_first].end_cycle < 0; k++) @(posedge core_tick);
+    script_drain();
+    pass_stalls = stall_cycle;
+    stall_cycle.delete();
+
+    // Every pair completed at full rate, with read-back running
+    for (int track = 0; track < TRACKS; track++) begin
+      int index;
+      index = format_index[track];
+      if (index >= 0) offer(track, PAIR_WORDS - pairs[index].words);
+    end
+    for (int track = TRACKS / 2; track < TRACKS; track++)
+      if (track_pairs[track].size() < 2) offer(track, PAIR_WORDS);
+    for (int track = 0; track < TRACKS; track++) start_after[track] = $realtime;
+    script_drain();
+    count = stall_runs(longest);
+    note($sformatf("fmt_ref_ready low in %0d cycles of bank reads, at most %0d in a row", count, longest));
+    if (longest > BANK_WAIT)
+      fail($sformatf("fmt_ref_ready low for %0d cycles in a row with no word 0 waiting", longest));
+    stall_cycle.delete();
+    script_on = 0;
+    quiesce();
+    account();
+    expect_running();
+
+    // The pass, checked once the failing pair after it gives the turn parity
+    pass_next = track_pairs[PASS_TRACK][4];
+    pop = turn_of(pass_next, "pass");
+    if (!isolated(pass_next)) fail("pass: the pair that gives the turn parity ended beside another");
+    due = pop_cycle(pairs[pass_first].end_cycle, pop) + 10 + 2;
+    expect_resume("pass", pass_next, due, 1, pass_stalls);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // test=testclock
   // ---------------------------------------------------------------------------
 
@@ -3242,6 +3529,7 @@ module dibang_rwv_tb;
       "backpressure": limit = 900_000.0;
       "xcheck":       limit = 200_000.0;
       "testclock":    limit = 900_000.0;
+      "intake":       limit = 200_000.0;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -3272,6 +3560,7 @@ module dibang_rwv_tb;
       "ringreset":    test_ringreset();
       "backpressure": test_backpressure();
       "testclock":    test_testclock();
+      "intake":       test_intake();
       default:        test_xcheck();
     endcase
     finish_run();
