@@ -70,7 +70,8 @@ pair ends with no other pair end within four cycles).
 =======
 
 Each run is one plusargs entry of the design description. The release 1.1
-bench has the first nine runs and the release 1.2 bench all eleven. The
+bench has the first nine runs and intake, and the release 1.2 bench all
+twelve. The
 time of a run is the processor time that the simulator reports for it,
 which the sign-off bench check adds up. Each pair of figures gives commit
 64f56c1 before the change and commit 59c3fd4 after it, both measured by the
@@ -124,12 +125,111 @@ margin         WARN_LIMIT and WARN_PAIRS at several limit   165 / 167      n/a  
                writes, reads until a new value shows
 margin_resets  WARN_PAIRS across ring resets, a domain      153 / 150      n/a            2.69 / 1.55
                stop and a core reset in mid-traffic
+intake         formatter stream at full rate on all 16      n/a / 54       n/a / 0.48     n/a / 0.48
+               tracks and in runs of one track, word 0
+               after word 59 as its slot frees and
+               waiting behind a pass, a released record
+               and a skipped UNREAD slot (section 2.1)
 =============  ===========================================  =============  =============  =============
+
+The intake run was added after the change, and its figures are those of
+commit e5431e1 in the sign-off bench check of each release.
 
 The wrap run of WARN_PAIRS (``margin_wrap``) grades 76,800 pairs in 50
 chunks of 96 pairs per track, counts 69,110 of them and wraps WARN_PAIRS
 once, in 57.2 ms of simulated time and 8 min 33 s in the four-state
 simulator (run bench_04).
+
+2.1  Formatter Intake
+---------------------
+
+The intake run offers the reference stream from a fixed order of tracks,
+one word in each cycle, instead of the formatter model's random choice. It
+records every cycle in which ``fmt_ref_valid`` is high and ``fmt_ref_ready``
+low. Every pair that it sends is read back and graded, so a word that is
+lost, taken twice or written into another slot makes its pair misgrade or
+lose its record. The checks rest on the interface specification, sections 2
+and 8.2, and on the specification, sections 3.4, 3.6, 4 and 5.
+
+The phases of the run and their checks are listed in the following table.
+Track 0 waits on a pass, track 2 on a released record, track 3 takes word 0
+as its slot is released and track 4 waits behind an UNREAD slot. The filler
+words behind each waiting word 0 belong to die B, whose banks see no read
+at that time.
+
+==================  ===================================================  ==========================================
+Phase               Stream                                               Check
+==================  ===================================================  ==========================================
+Full rate           one pair on each track (two words on track 4),       ``fmt_ref_ready`` high in every cycle
+                    the 16 tracks interleaved so that successive words
+                    go to different banks, read-back held
+Runs of one track   tracks 0, 2, 3 and 4 filled to four slots with       ``fmt_ref_ready`` high in every cycle
+                    short pairs, and on track 4 a whole pair whose
+                    word 59 is followed by word 0 in the next cycle
+Skip                word 0 for the slot of an UNREAD pair that has       next word taken by cycle e0 + 5
+                    sent its record, then the next pair's byte 0
+Release             word 59 and word 0 into a full track whose oldest    ready low after word 0, next word taken
+                    pair fails                                           in cycle R + 1 exactly
+On time             word 59 and word 0 into a full track, word 0         no cycle with ready low, record valid
+                    offered in the cycle in which the scanner releases   in the next cycle
+                    its slot
+Pass                word 0 into a full track whose oldest pair passes    ready low after word 0, next word taken
+                                                                         in cycle p + 12 exactly
+Completion          every pair completed, read-back running              ready low at most two cycles in a row
+==================  ===================================================  ==========================================
+
+The cycle in which a slot frees is derived from the ports. Byte 479 enters
+its FIFO in cycle e, which the bench sees at the read clock edge. It is
+popped in cycle p = e + 2, behind the two-flop synchronizer, or in e + 3 when
+e + 2 is not the track's turn at its shared engine, because a shared engine
+serves the two tracks of its bank on alternate cycles. A failing pair's
+record is valid in cycle R = p + 12, and the scanner released the slot in
+cycle R - 1. A passing pair frees its slot at its grade, in cycle p + 10. A
+slot freed in one cycle takes word 0 in the next, and ``fmt_ref_ready``
+comes from a register, so the word behind word 0 is taken one cycle after
+that, in cycle R + 1 after a release and in cycle p + 12 after a pass. The
+turn parity of track 0 is taken from the record of its fifth pair, which
+fails, and that of track 3 from the record of track 2, which takes the
+other parity.
+
+The specification does not give the cycle of a skip. Byte 0 of the next
+pair waits while a skip is due, so the skip must be done by the cycle in
+which that byte can first be popped, at most three cycles after it enters
+its FIFO in cycle e0, and the stream must move again by cycle e0 + 5. Both
+releases skip an UNREAD slot as soon as it reaches the read pointer, and
+word 0 is taken there without a wait, so this case is checked against the
+bound only.
+
+The two phases without read-back expect no wait for a bank. In the full
+rate phase a write that waits behind a read waits in its own bank's write
+register, and the next word goes to another bank. In the runs of one track
+every word goes to one bank, and a read of that bank to load a word
+register would be a legal wait. No such wait occurs there in either
+release, but a design that loads its word registers at other times would
+fail this phase without a fault.
+
+Each check was seen to fail on a copy of the release 1.1 RTL that breaks
+its behaviour. The copies are listed in the following table with the first
+error of the run.
+
+==============================================  ==============================================================
+Copy                                            First error
+==============================================  ==============================================================
+A freed slot opens for word 0 one cycle late    release: next word in cycle 3051, due in cycle 3050. The on
+                                                time and pass phases fail too.
+No word is taken in the cycle after a word 59   full rate: ``fmt_ref_ready`` low in 12 cycles. The runs of
+                                                one track and the on time phase fail too.
+Whether a new pair may open is decided once,    release: word 0 of track 2 never taken, the stream stopped
+as the word enters the head                     for 400 cycles
+A skipped UNREAD slot stays queued              skip: word 0 of track 4 never taken, the stream stopped for
+                                                400 cycles
+==============================================  ==============================================================
+
+The run takes 54 us of simulated time at 8.333 ns, most of it read-back.
+Tracks 2 and 3 each read three pairs in series (the failing pair,
+the pair whose word 59 precedes word 0, and the pair that word 0 begins),
+and each takes 11.8 us at 24.5 ns, so the read-back alone needs 35.3 us
+after the first pair is complete.
 
 ===========
 3  Run Time
