@@ -4,8 +4,8 @@ counter's wrap, which runs outside the sign-off bench. Made with diff -ruN
 and applied with patch -p1 by make eco-sources.
 
 diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
---- a/tb/dibang_rwv_tb.sv	2026-12-22 03:43:29.006799807 +0000
-+++ b/tb/dibang_rwv_tb.sv	2026-12-22 03:43:29.011036261 +0000
+--- a/tb/dibang_rwv_tb.sv	2026-12-22 03:58:24.497190226 +0000
++++ b/tb/dibang_rwv_tb.sv	2026-12-22 03:58:24.500280512 +0000
 @@ -46,6 +46,8 @@
    localparam logic [7:0] REG_CUTS        = 8'h07;
    localparam logic [7:0] REG_PEAK_FILL   = 8'h08;
@@ -79,7 +79,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
      note($sformatf("summary: die A %0d stops and %0d starts, die B %0d stops and %0d starts", stops_done[0],
                     starts_done[0], stops_done[1], starts_done[1]));
      note($sformatf("summary: %0d pairs graded (%0d passed, %0d failed, %0d CUT, %0d UNREAD), %0d partial pairs waiting",
-@@ -3497,6 +3516,488 @@
+@@ -3504,6 +3523,488 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -568,7 +568,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
    // Main
    // ---------------------------------------------------------------------------
  
-@@ -3510,7 +4011,7 @@
+@@ -3517,7 +4018,7 @@
      random_seed(seed);
      code_setup();
      initialize();
@@ -577,7 +577,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
      if (test_mode) begin
        core_period = SCAN_PERIOD;
        read_period = '{SCAN_PERIOD, SCAN_PERIOD};
-@@ -3530,6 +4031,9 @@
+@@ -3537,6 +4038,9 @@
        "xcheck":       limit = 200_000.0;
        "testclock":    limit = 900_000.0;
        "intake":       limit = 200_000.0;
@@ -587,7 +587,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run();
-@@ -3561,6 +4065,9 @@
+@@ -3568,6 +4072,9 @@
        "backpressure": test_backpressure();
        "testclock":    test_testclock();
        "intake":       test_intake();

@@ -3177,6 +3177,13 @@ module dibang_rwv_tb;
   int     fill_track;
   longint pass_stalls [$];
 
+  // The simulator ends the run only at the end of the time step, so the
+  // caller waits here instead of going on to checks that no longer apply
+  task automatic stop_run();
+    finish_run();
+    @(posedge core_tick);
+  endtask
+
   function automatic void offer(int track, int count, longint from = 0);
     for (int k = 0; k < count; k++) begin
       script_track.push_back(track);
@@ -3198,7 +3205,7 @@ module dibang_rwv_tb;
     if (stall_run >= WAIT_LIMIT) begin
       fail($sformatf("reference stream stopped: word of track %0d offered for %0d cycles", present_track,
                      WAIT_LIMIT));
-      finish_run();
+      stop_run();
     end
   endtask
 
@@ -3279,7 +3286,7 @@ module dibang_rwv_tb;
     for (int k = 0; k < WAIT_LIMIT && !pairs[index].resolved; k++) @(posedge core_tick);
     if (!pairs[index].resolved) begin
       fail($sformatf("%s: no record of track %0d pair %04h", event_name, pairs[index].track, pairs[index].number));
-      finish_run();
+      stop_run();
     end
   endtask
 
