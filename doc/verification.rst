@@ -125,7 +125,7 @@ margin         WARN_LIMIT and WARN_PAIRS at several limit   165 / 167      n/a  
                writes, reads until a new value shows
 margin_resets  WARN_PAIRS across ring resets, a domain      153 / 150      n/a            2.69 / 1.55
                stop and a core reset in mid-traffic
-intake         formatter stream at full rate on all 16      n/a / 54       n/a / 0.48     n/a / 0.48
+intake         formatter stream at full rate on all 16      n/a / 54       n/a / 0.40     n/a / 0.37
                tracks and in runs of one track, word 0
                after word 59 as its slot frees and
                waiting behind a pass, a released record
@@ -133,7 +133,7 @@ intake         formatter stream at full rate on all 16      n/a / 54       n/a /
 =============  ===========================================  =============  =============  =============
 
 The intake run was added after the change, and its figures are those of
-commit e5431e1 in the sign-off bench check of each release.
+commit 2040660 in the sign-off bench check of each release.
 
 The wrap run of WARN_PAIRS (``margin_wrap``) grades 76,800 pairs in 50
 chunks of 96 pairs per track, counts 69,110 of them and wraps WARN_PAIRS
@@ -209,8 +209,9 @@ release, but a design that loads its word registers at other times would
 fail this phase without a fault.
 
 Each check was seen to fail on a copy of the release 1.1 RTL that breaks
-its behaviour. The copies are listed in the following table with the first
-error of the run.
+its behaviour, and the check that a record is alone in the queue on a copy
+of the testbench that reads the first pairs of tracks 2 and 3 in step. The
+copies are listed in the following table with the first error of the run.
 
 ==============================================  ==============================================================
 Copy                                            First error
@@ -223,6 +224,14 @@ Whether a new pair may open is decided once,    release: word 0 of track 2 never
 as the word enters the head                     for 400 cycles
 A skipped UNREAD slot stays queued              skip: word 0 of track 4 never taken, the stream stopped for
                                                 400 cycles
+Word 0 opens a slot that the read pointer has   the failing pair of track 2 reported under the pair number
+passed, whatever its state                      of word 0, and no record of its own
+A write waits two more cycles after each read   runs of one track: ``fmt_ref_ready`` low in one cycle. The
+of its bank                                     completion phase fails with six cycles in a row.
+The scanner sees a graded slot one cycle late   release: record 16 cycles after byte 479, not 14 or 15. The
+                                                pass phase fails too.
+Testbench copy, first pairs of tracks 2 and 3   release: the record of track 3 is not alone in the queue
+read in step
 ==============================================  ==============================================================
 
 The run takes 54 us of simulated time at 8.333 ns, most of it read-back.
