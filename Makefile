@@ -157,7 +157,7 @@ power-window: eco-sources
 # Release: every bench run in four states on the RTL, then the whole flow,
 # scan shift, views and sign-off with the release bars, and the abstract
 # against that of the last release.
-RELEASE_TESTS = workload restart instep errors resets ringreset backpressure xcheck testclock
+RELEASE_TESTS = workload restart instep errors resets ringreset backpressure xcheck testclock intake
 ECO_TESTS     = margin margin_resets
 
 release:

@@ -4,8 +4,8 @@ counter's wrap, which runs outside the sign-off bench. Made with diff -ruN
 and applied with patch -p1 by make eco-sources.
 
 diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
---- a/tb/dibang_rwv_tb.sv	2026-12-22 00:22:57.353048103 +0000
-+++ b/tb/dibang_rwv_tb.sv	2026-12-22 00:23:00.762071036 +0000
+--- a/tb/dibang_rwv_tb.sv	2026-12-22 04:20:09.863247963 +0000
++++ b/tb/dibang_rwv_tb.sv	2026-12-22 04:20:09.865718769 +0000
 @@ -47,6 +47,8 @@
    localparam logic [7:0] REG_CUTS        = 8'h07;
    localparam logic [7:0] REG_PEAK_FILL   = 8'h08;
@@ -15,7 +15,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
    localparam logic [7:0] REG_UNUSED      = 8'h41;
  
    localparam int DOMAIN_RUNNING = 2;
-@@ -1559,30 +1561,47 @@
+@@ -1580,30 +1582,47 @@
                     pair_count, record_total, record_cut, record_unread, record_disagree, passes));
    endtask
  
@@ -79,7 +79,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
      note($sformatf("summary: die A %0d stops and %0d starts, die B %0d stops and %0d starts", stops_done[0],
                     starts_done[0], stops_done[1], starts_done[1]));
      note($sformatf("summary: %0d pairs graded (%0d passed, %0d failed, %0d CUT, %0d UNREAD), %0d partial pairs waiting",
-@@ -3289,6 +3308,488 @@
+@@ -3583,6 +3602,488 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -568,7 +568,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
    // Main
    // ---------------------------------------------------------------------------
  
-@@ -3307,7 +3808,7 @@
+@@ -3601,7 +4102,7 @@
      // whole picoseconds
      read_top_period = $floor(100.0 * READ_CORE_CYCLES * core_period + 0.5) / 100.0;
      initialize();
@@ -577,20 +577,20 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
      if (test_mode) begin
        core_period = SCAN_PERIOD;
        read_period = '{SCAN_PERIOD, SCAN_PERIOD};
-@@ -3326,6 +3827,9 @@
-       "backpressure": limit = 108_000;
+@@ -3621,6 +4122,9 @@
        "xcheck":       limit = 24_000;
        "testclock":    limit = 22_500;
+       "intake":       limit = 24_000;
 +      "margin":        limit = 60_000;
 +      "margin_resets": limit = 60_000;
 +      "margin_wrap":   limit = 9_600_000;
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run();
-@@ -3356,6 +3860,9 @@
-       "ringreset":    test_ringreset();
+@@ -3652,6 +4156,9 @@
        "backpressure": test_backpressure();
        "testclock":    test_testclock();
+       "intake":       test_intake();
 +      "margin":        test_margin();
 +      "margin_resets": test_margin_resets();
 +      "margin_wrap":   test_margin_wrap();
