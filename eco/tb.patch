@@ -4,8 +4,8 @@ counter's wrap, which runs outside the sign-off bench. Made with diff -ruN
 and applied with patch -p1 by make eco-sources.
 
 diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
---- a/tb/dibang_rwv_tb.sv	2026-12-22 00:22:57.353048103 +0000
-+++ b/tb/dibang_rwv_tb.sv	2026-12-22 00:23:00.762071036 +0000
+--- a/tb/dibang_rwv_tb.sv	2026-12-22 03:25:52.204859621 +0000
++++ b/tb/dibang_rwv_tb.sv	2026-12-22 03:25:52.209076880 +0000
 @@ -46,6 +46,8 @@
    localparam logic [7:0] REG_CUTS        = 8'h07;
    localparam logic [7:0] REG_PEAK_FILL   = 8'h08;
@@ -15,7 +15,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
    localparam logic [7:0] REG_UNUSED      = 8'h41;
  
    localparam int DOMAIN_RUNNING = 2;
-@@ -1557,30 +1559,47 @@
+@@ -1583,30 +1585,47 @@
                     pair_count, record_total, record_cut, record_unread, record_disagree, passes));
    endtask
  
@@ -79,7 +79,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
      note($sformatf("summary: die A %0d stops and %0d starts, die B %0d stops and %0d starts", stops_done[0],
                     starts_done[0], stops_done[1], starts_done[1]));
      note($sformatf("summary: %0d pairs graded (%0d passed, %0d failed, %0d CUT, %0d UNREAD), %0d partial pairs waiting",
-@@ -3210,6 +3229,488 @@
+@@ -3333,6 +3352,488 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -568,7 +568,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
    // Main
    // ---------------------------------------------------------------------------
  
-@@ -3223,7 +3724,7 @@
+@@ -3346,7 +3847,7 @@
      random_seed(seed);
      code_setup();
      initialize();
@@ -577,7 +577,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
      if (test_mode) begin
        core_period = SCAN_PERIOD;
        read_period = '{SCAN_PERIOD, SCAN_PERIOD};
-@@ -3242,6 +3743,9 @@
+@@ -3365,6 +3866,9 @@
        "backpressure": limit = 900_000.0;
        "xcheck":       limit = 200_000.0;
        "testclock":    limit = 900_000.0;
@@ -587,7 +587,7 @@ diff -ruN a/tb/dibang_rwv_tb.sv b/tb/dibang_rwv_tb.sv
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run();
-@@ -3272,6 +3776,9 @@
+@@ -3395,6 +3899,9 @@
        "ringreset":    test_ringreset();
        "backpressure": test_backpressure();
        "testclock":    test_testclock();

@@ -1325,7 +1325,6 @@ module dibang_rwv_tb;
     int          count_start [8];
     bit          drained     [8];
     real         window_start, window_end, end_time;
-    logic [31:0] status;
 
     die_phase[die] = PHASE_STOPPING;
     window_start   = $realtime;
@@ -1353,6 +1352,12 @@ module dibang_rwv_tb;
     endcase
 
     if (window_end > $realtime) #(window_end - $realtime);
+    die_stopped(die, count_start, drained);
+    expect_stopped(die, cause);
+  endtask
+
+  // Outcomes of the die's pairs once its stop window has closed
+  function automatic void die_stopped(int die, int count_start [8], bit drained [8]);
     read_live[die] = 0;
     for (int lane = 0; lane < 8; lane++) begin
       int track, low;
@@ -1369,12 +1374,33 @@ module dibang_rwv_tb;
     die_phase[die] = PHASE_STOPPED;
     stops_done[die]++;
     take_deferred(die);
+  endfunction
 
+  task automatic expect_stopped(int die, int cause);
+    logic [31:0] status;
     wait_state(die, 3'b001, status);
     if (status_cause(status, die) != cause)
       fail($sformatf("die %s stopped with cause %0d, expected %0d", die_name(die),
                      status_cause(status, die), cause));
     last_cause[die] = cause;
+  endtask
+
+  // Both dies stopped by one CONTROL write, so that their slots are marked
+  // in one cycle
+  task automatic dies_stop_together();
+    int  count_start [2][8];
+    bit  drained     [2][8];
+    real window_end, end_time;
+
+    for (int die = 0; die < 2; die++) begin
+      die_phase[die] = PHASE_STOPPING;
+      snapshot(die, $realtime, count_start[die], drained[die]);
+    end
+    ring_write(REG_CONTROL, 32'h5, end_time);
+    window_end = end_time + (WRITE_DONE_BEATS + 1) * RING_PERIOD + 4 * core_period;
+    if (window_end > $realtime) #(window_end - $realtime);
+    for (int die = 0; die < 2; die++) die_stopped(die, count_start[die], drained[die]);
+    for (int die = 0; die < 2; die++) expect_stopped(die, STOP_COMMAND);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1950,21 +1976,128 @@ module dibang_rwv_tb;
       fail($sformatf("PEAK_FILL reads %08h after a write of SYM_LIMIT, %08h before it", later, earlier));
   endtask
 
+  // Pairs of one round, by the place of the round in each track's order
+  function automatic bit round_reached(int round, bit want_end);
+    for (int track = 0; track < TRACKS; track++) begin
+      int index;
+      if (track_pairs[track].size() <= round) return 0;
+      index = track_pairs[track][round];
+      if (want_end ? pairs[index].end_cycle < 0 : pairs[index].start_count < 0) return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic bit rounds_written(int first, int count);
+    for (int track = 0; track < TRACKS; track++) begin
+      if (track_pairs[track].size() < first + count) return 0;
+      for (int round = first; round < first + count; round++)
+        if (pairs[track_pairs[track][round]].words < PAIR_WORDS) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Every slot graded UNREAD by one stop of both dies. The records must leave
+  // one per cycle, because the scanner moves one per cycle while the queue
+  // has room (interface specification, section 8.2).
+  task automatic full_table_stop(int first_round);
+    longint earliest, latest;
+    int     sent;
+
+    dies_stop_together();
+    for (int wait_count = 0; wait_count < 4 * TRACKS * TRACK_SLOTS; wait_count++) begin
+      sent = 0;
+      for (int track = 0; track < TRACKS; track++)
+        for (int round = first_round; round < first_round + TRACK_SLOTS; round++)
+          if (pairs[track_pairs[track][round]].resolved) sent++;
+      if (sent == TRACKS * TRACK_SLOTS) break;
+      @(posedge core_tick);
+    end
+
+    earliest = -1;
+    latest   = -1;
+    for (int track = 0; track < TRACKS; track++)
+      for (int round = first_round; round < first_round + TRACK_SLOTS; round++) begin
+        int index;
+        index = track_pairs[track][round];
+        if (!pairs[index].resolved) continue;
+        if (earliest < 0 || pairs[index].record_cycle < earliest) earliest = pairs[index].record_cycle;
+        if (pairs[index].record_cycle > latest) latest = pairs[index].record_cycle;
+      end
+    note($sformatf("full slot table: %0d of %0d UNREAD records, cycles %0d to %0d",
+                   sent, TRACKS * TRACK_SLOTS, earliest, latest));
+    if (sent != TRACKS * TRACK_SLOTS)
+      fail($sformatf("only %0d of %0d slots sent their UNREAD record after both dies stopped",
+                     sent, TRACKS * TRACK_SLOTS));
+    else if (latest - earliest != TRACKS * TRACK_SLOTS - 1)
+      fail($sformatf("%0d UNREAD records of a full slot table took %0d cycles, not one per cycle",
+                     sent, latest - earliest + 1));
+  endtask
+
+  // Rounds one to four fail on every track. The scanner takes graded slots in
+  // rotating order (specification, section 3.8), but where its search starts
+  // is not seen at the ports. Taken as a round robin that starts after the
+  // slot it took last, these rounds start one search after each of the 64
+  // slots, since a track's four pairs take its four slots in turn (section
+  // 3.4). Round five sends records from half the tracks and releases the
+  // other slots without one. Four more pairs per track then fill every slot,
+  // and one stop grades all 64 together, so that the search start passes
+  // every slot again with all of them waiting.
   task automatic test_instep();
     localparam int PAIRS_PER_TRACK = 4;
+    localparam int RELEASE_ROUND   = PAIRS_PER_TRACK;
+    localparam int FILL_ROUND      = RELEASE_ROUND + 1;
     int          spacing [TRACKS];
-    int          latency, worst;
+    int          latency, worst, passes;
+    longint      last_end;
     logic [31:0] value;
 
     bring_up();
     failing_percent = 100;
+    format_ahead    = TRACK_SLOTS;
     for (int track = 0; track < TRACKS; track++) begin
-      format_left[track] = PAIRS_PER_TRACK;
+      format_left[track] = FILL_ROUND + TRACK_SLOTS;
       spacing[track]     = 0;
+      for (int round = 0; round < PAIRS_PER_TRACK; round++) plans[track].push_back(plan(PLAN_RANDOM));
+      plans[track].push_back(track % 2 == 0 ? plan(PLAN_PASSING) : plan(PLAN_FAILING));
+      for (int round = 0; round < TRACK_SLOTS; round++) plans[track].push_back(plan(PLAN_CLEAN));
     end
     ring_write_simple(REG_PEAK_FILL, 0);
     format_enable = 1;
     start_reading(spacing);
+
+    // Release round, the pairs behind it held on tape
+    while (!round_reached(RELEASE_ROUND, 0)) @(posedge core_tick);
+    for (int track = 0; track < TRACKS; track++) start_after[track] = 1.0e12;
+    while (!round_reached(RELEASE_ROUND, 1)) @(posedge core_tick);
+    last_end = -1;
+    for (int track = 0; track < TRACKS; track++)
+      if (pairs[track_pairs[track][RELEASE_ROUND]].end_cycle > last_end)
+        last_end = pairs[track_pairs[track][RELEASE_ROUND]].end_cycle;
+    while (cycle <= last_end + 3 + CONTENDED_BOUND) @(posedge core_tick);
+    passes = 0;
+    for (int track = 0; track < TRACKS; track++)
+      if (pairs[track_pairs[track][RELEASE_ROUND]].normal_cause == 0) passes++;
+    note($sformatf("release round: %0d of %0d pairs pass", passes, TRACKS));
+    if (passes == 0 || passes == TRACKS) fail("release round without both passing and failing pairs");
+
+    ring_read(REG_PEAK_FILL, value);
+    $display("PEAK_FILL die A %0d, die B %0d of %0d entries", value[5:0], value[13:8], FIFO_DEPTH);
+    if (int'(value[5:0]) >= FIFO_DEPTH || int'(value[13:8]) >= FIFO_DEPTH)
+      fail($sformatf("a FIFO ran full: PEAK_FILL %08h", value));
+    if (value[5:0] == 0 || value[13:8] == 0)
+      fail($sformatf("PEAK_FILL shows no occupancy: %08h", value));
+
+    // Only a write to PEAK_FILL clears it
+    peak_kept(value);
+
+    // Full slot table
+    while (!rounds_written(FILL_ROUND, TRACK_SLOTS)) @(posedge core_tick);
+    full_table_stop(FILL_ROUND);
+    fork
+      die_start(0);
+      die_start(1);
+    join
+
     quiesce();
     account();
     expect_running();
@@ -1979,16 +2112,6 @@ module dibang_rwv_tb;
                        pairs[index].track, pairs[index].number, latency, CONTENDED_BOUND));
     end
     note($sformatf("largest in-step record latency %0d cycles (bound %0d)", worst, CONTENDED_BOUND));
-
-    ring_read(REG_PEAK_FILL, value);
-    $display("PEAK_FILL die A %0d, die B %0d of %0d entries", value[5:0], value[13:8], FIFO_DEPTH);
-    if (int'(value[5:0]) >= FIFO_DEPTH || int'(value[13:8]) >= FIFO_DEPTH)
-      fail($sformatf("a FIFO ran full: PEAK_FILL %08h", value));
-    if (value[5:0] == 0 || value[13:8] == 0)
-      fail($sformatf("PEAK_FILL shows no occupancy: %08h", value));
-
-    // Only a write to PEAK_FILL clears it
-    peak_kept(value);
   endtask
 
   // ---------------------------------------------------------------------------
