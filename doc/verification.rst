@@ -96,7 +96,10 @@ restart        20 stops and restarts of each read clock     554 / 473      11.77
                byte 479; slot reuse after an UNREAD pair
 instep         16 pairs ending in one cycle, four rounds;   70 / 67        1.36 / 0.95    1.36 / 0.72
                contended latency within 44 cycles,
-               PEAK_FILL below 32
+               PEAK_FILL below 32; a fifth round in
+               which half the slots pass without a
+               record; all 64 slots graded UNREAD by one
+               stop of both dies, one record per cycle
 errors         0 to 60 errors per codeword, bursts of 1 to  286 / 267      7.78 / 3.11    7.60 / 3.46
                250 bytes, corrupted references, two errors
                at given positions, at four threshold
@@ -130,6 +133,70 @@ The wrap run of WARN_PAIRS (``margin_wrap``) grades 76,800 pairs in 50
 chunks of 96 pairs per track, counts 69,110 of them and wraps WARN_PAIRS
 once, in 57.2 ms of simulated time and 8 min 33 s in the four-state
 simulator (run bench_04).
+
+The figures of the instep run in the table are those of the change they
+compare. The record scanner check of section 2.1 has since been added to
+the run, and its figures on the current bench are given there.
+
+2.1  Record Scanner
+-------------------
+
+The record scanner moves one graded slot with a nonzero cause per cycle
+into the grading queue, in rotating order over the 64 slots of the slot
+table (specification, section 3.8). The interface specification leaves the
+order of records free (section 3) and bounds their latency (section 7), so
+the check holds the scanner to what the ports show: every pair that expects
+a record sends it exactly once with its own cause, none is sent for a pair
+that passes, and every record keeps its latency bound. The instep run
+checks this in three parts, listed in the following table.
+
+=====================  ==================================  ==========================================
+Part                   Slots and causes                    Check
+=====================  ==================================  ==========================================
+Rounds 1 to 4          16 pairs ending in one cycle per    record within 44 cycles of the pair end
+                       round, every pair failing, each     (specification, section 4)
+                       round in the next slot of every
+                       track
+Round 5                16 pairs ending in one cycle, even  records of the odd tracks within 44
+                       tracks pass and odd tracks fail     cycles, no record for a pass
+Full slot table        four complete references per track  64 UNREAD records, one per cycle with no
+                       in all 64 slots, both dies stopped  gap, each pair once (specification,
+                       by one CONTROL write                section 5, interface section 8.2)
+=====================  ==================================  ==========================================
+
+A track takes its four slots in turn (specification, section 3.4), so the
+first four rounds send one record from every slot, each while no other
+record waits. Where the scanner starts its search is not stated and is not
+seen at the ports. For a round robin that starts after the slot it took
+last, the first four rounds start one search after each of the 64 slots
+with a single slot to find, and the full slot table starts one search at
+each slot with all of them waiting, whatever the start was before the
+stop. A scanner that loses a slot from one start then leaves a pair
+without its record, and one that stalls leaves a gap in the records of the
+full table. The order within a round is not checked.
+
+One CONTROL write stops both dies, and the queue drains one record per cycle
+while ``fmt_rec_ready`` is high, so the 64 records must come in 64
+consecutive cycles. The bound of 44 cycles does not apply to them, because
+they are graded by a stop (interface specification, section 7).
+
+The check was seen to fail on a copy of the release 1.1 slot table whose
+scanner ignored slot 60 while its search started at slot 60, the start of
+the last search of the full slot table. The run without the check passes on
+that copy (run scanner_01). The check adds the simulated time and run time
+below to the instep run, from the sign-off bench check with the instep run
+alone, each pair of figures before and after the check. The run time is
+the least of nine runs of each bench binary on a shared machine, where
+single runs varied by up to 60%.
+
+======================  ==========  ===================  ===================
+Configuration           clk_core    Simulated us         Run time (s)
+======================  ==========  ===================  ===================
+Release 1.1             8.333 ns    69.2 / 90.0          0.44 / 0.53
+Release 1.2             8.333 ns    69.2 / 90.0          0.45 / 0.52
+Release 1.1             7.407 ns    67.3 / 87.4          0.45 / 0.59
+Release 1.2             7.407 ns    67.3 / 87.4          0.44 / 0.55
+======================  ==========  ===================  ===================
 
 ===========
 3  Run Time

@@ -62,6 +62,7 @@ mutants_read   mutant draws    n/a        n/a       n/a        n/a       n/a    
 mutants_core   mutant draws    n/a        n/a       n/a        n/a       n/a    27 of 30 mutants    mutants_core.rst
 draws_02       mutant draws    n/a        n/a       n/a        n/a       n/a    27 to 30 of 30      draws_02.rst
 recheck_12     release         +1.06      0         +0.083     0         0      57.85 mW            recheck_12.rst
+scanner_01     bench, instep   n/a        n/a       n/a        n/a       n/a    64 of 64 records    scanner_01.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 Run trial_135 and its variant trial135_s684, synthesized for 6.84 ns, are
