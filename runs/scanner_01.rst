@@ -52,6 +52,7 @@ Release 1.1         7.407 ns    24.5 ns      PASS, 8 of 8 items
 Release 1.2         7.407 ns    24.5 ns      PASS, 8 of 8 items
 Slot 60 copy        8.333 ns    24.5 ns      FAIL, run fails
 Slot 60 copy, old   8.333 ns    24.5 ns      PASS, 8 of 8 items
+Spacing copy        8.333 ns    24.5 ns      FAIL, run fails
 ==================  ==========  ===========  ================================================
 
 Every passing run gave the same lines for the new parts at each clock, for
@@ -76,7 +77,30 @@ check passed on the same copy with its largest latency of 41 cycles.
    88747.2 ns ERROR track 15 pair 1717 got no record, expected unread (words 60, bytes read 0)
    BENCH FAIL 2 errors, first: only 63 of 64 slots sent their UNREAD record after both dies stopped
 
-Both whole benches were then run once on the final testbench:
+The spacing check of the full slot table was seen to fail on a second copy
+of the release 1.1 RTL, in which the scanner moves no record in the cycle
+after one it moved. The rounds before kept their largest latency of 41
+cycles.
+
+.. code-block:: text
+
+   -  assign record_push  = scan_found && record_room;
+   +  assign record_push  = scan_found && record_room && !pushed_last;
+   (pushed_last is record_push delayed by one clock)
+
+   84003.2 ns full slot table: 64 of 64 UNREAD records, cycles 9937 to 10063
+   84003.2 ns ERROR 64 UNREAD records of a full slot table took 127 cycles, not one per cycle
+
+The release round's own condition was seen to fail on a copy of the
+testbench in which every pair of round 5 fails:
+
+.. code-block:: text
+
+   76839.3 ns release round: 0 of 16 pairs pass
+   76839.3 ns ERROR release round without both passing and failing pairs
+
+Both copies were deleted after their runs. Both whole benches were then run
+once on the final testbench:
 
 .. code-block:: text
 
