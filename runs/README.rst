@@ -64,6 +64,7 @@ draws_02       mutant draws    n/a        n/a       n/a        n/a       n/a    
 recheck_12     release         +1.06      0         +0.083     0         0      57.85 mW            recheck_12.rst
 estimate_12    estimate check  +1.06      0         +0.083     n/a       n/a    93,417 endpoints    estimate_12.rst
 bench_05       bench, 135 MHz  n/a        n/a       n/a        n/a       n/a    40 of 40 runs       bench_05.rst
+scanner_01     bench, instep   n/a        n/a       n/a        n/a       n/a    64 of 64 records    scanner_01.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 Run trial_135 and its variant trial135_s684, synthesized for 6.84 ns, are
