@@ -20,7 +20,10 @@ specification (Dibang-RWV Protocol Models, section 4). Cases R11-1 to R11-3
 come from the review of the release 1.1 change, which gates the FIFO storage,
 and R12-1 to R12-5 from the review of the release 1.2 ECO, whose first draft
 held a per-track rewrite mask cleared by writing ones. Two of its cases led
-to the margin counter that release 1.2 holds.
+to the margin counter that release 1.2 holds. Cases R20-1 to R20-3 come
+from the review of the plan for the 135 MHz speed grade of release 2.0. Their
+bench checks were added before the bench is locked for that release, and
+their timing and power runs belong to its layout.
 Every case held for the plan or the specification as it then stood, and each
 was fixed or settled in the specification. No fix eases a requirement.
 
@@ -202,6 +205,31 @@ is added with the run that measured it.
 |       | fanout limit of 8.                           |          | buffers above the leaves.                    | report of the ECO layout     |
 |       |                                              |          |                                              | (run eco_01 and the release  |
 |       |                                              |          |                                              | run)                         |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| R20-1 | The draft of the 135 MHz intake kept a       | high     | Only the pair-number compare is registered   | test=intake: word 59 and     |
+|       | per-track open flag decided as word 0 enters |          | at head entry. The slot table keeps a        | word 0 back to back, and a   |
+|       | the head. With the four slots of a track     |          | per-track open flag loaded from its          | waiting word 0 taken in the  |
+|       | full and word 0 waiting, a slot freed later  |          | next-state logic at the edge of the slot     | cycle after its slot frees   |
+|       | by the scanner's release, a grade with no    |          | states, and the take decision is a one-bit   | by a pass or a release,      |
+|       | cause or the byte 0 skip is never seen, and  |          | select made in every cycle.                  | behind a skip against a      |
+|       | the whole reference stream stops.            |          |                                              | bound (fails on a copy that  |
+|       |                                              |          |                                              | decides the flag once);      |
+|       |                                              |          |                                              | intake timing in the release |
+|       |                                              |          |                                              | 2.0 layout, not yet run      |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| R20-2 | Clock gates on the slot state fields put the | medium   | Only the cause fields are gated (1.59 of the | make power-window (run       |
+|       | scanner's release of the picked slot on a    |          | 2.44 mW of ungated fields). The state fields | power_window_12 gives the    |
+|       | gate enable, which needs more setup than a   |          | stay ungated, and gate endpoints are counted | sustained baseline); slot    |
+|       | flop and is clocked earlier, about -0.45 to  |          | in the scanner's closure figures.            | table timing with gate       |
+|       | -0.55 ns at 135 MHz in the trial.            |          |                                              | endpoints in the release 2.0 |
+|       |                                              |          |                                              | layout, not yet run          |
++-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
+| R20-3 | The bench printed the uncontended latency    | medium   | The workload run checks every isolated pair  | workload run, all 74         |
+|       | and failed only above 13, so a scanner with  |          | end against exactly 12 cycles before the     | isolated pair ends at 8.333  |
+|       | a fallback cycle (13 and 42 cycles) passed   |          | bench is locked. A fallback cycle then fails | ns and 69 at 7.407 ns; fails |
+|       | every check while the specification kept 12  |          | that check and stands as a listed miss.      | on a copy with a register    |
+|       | and 44.                                      |          |                                              | before the grading queue     |
+|       |                                              |          |                                              | (run bench_05)               |
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 
 The review of the change also asked for two figures that the release 1.0

@@ -316,9 +316,14 @@ No other pair end within the locator window          12 cycles
 Any pattern of pair ends, up to all 16 in one cycle  44 cycles
 ===================================================  ==========
 
-The workload run reports the first bound as ``record_latency_cycles`` with
-track starts staggered by at least two beats, and the in-step run checks the
-second. The measured figures are given in the specification, section 9.3.
+With track starts staggered by at least two beats, the workload run checks
+that every pair end with no other pair end within four cycles has a latency
+of exactly 12 cycles, the count of the pipeline in the specification,
+section 4. Its figure ``record_latency_cycles`` is the testbench's own count
+from the FIFO write of byte 479, which reads one cycle low for a byte popped
+at the earliest (Dibang-RWV Verification, section 1). The in-step run checks
+the second bound. The measured figures are given in the specification,
+section 9.3.
 
 ======================
 8  Concurrent Requests

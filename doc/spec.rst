@@ -254,8 +254,10 @@ SYNDROME_ENGINES (E, 8 to 16) sets the number of engines. Engine e, for
 e = 0 to 15 - E, serves the two tracks of bank e on alternate cycles, and the
 remaining engines serve one track each, in track order. A shared engine gives
 each of its tracks a byte every second cycle, which is the lowest drain rate
-allowed (section 9.2). After byte 479 the engine holds the final syndromes
-until the locator takes them, and the track's FIFO absorbs the wait.
+allowed (section 9.2). The turn changes in every cycle from the release of
+the core reset, so the two tracks of a shared engine take opposite phases
+that never move. After byte 479 the engine holds the final syndromes until
+the locator takes them, and the track's FIFO absorbs the wait.
 
 3.7  Locator
 ------------
@@ -325,7 +327,10 @@ section 3, together with CUT and UNREAD, which the slot table sets.
 
 The record scanner takes one graded slot with a nonzero cause
 per cycle, in rotating order, and moves it into the 16-entry grading queue,
-which drives the formatter record port. A record waits in its slot while the
+which drives the formatter record port. The slots are numbered four times
+the track plus the slot (0 to 63). A search starts at the slot after the one
+that was moved last and wraps at 63, and after a core reset it starts at
+slot 0. A record waits in its slot while the
 queue is full and is never dropped, so the slot stays occupied until the
 record is queued.
 
