@@ -184,7 +184,8 @@ as its slot is released and track 4 waits behind an UNREAD slot. The filler
 words behind each waiting word 0 belong to die B, whose banks see no read
 at that time.
 
-==================  ===================================================  ===================================Phase               Stream                                               Check
+==================  ===================================================  ==========================================
+Phase               Stream                                               Check
 ==================  ===================================================  ==========================================
 Full rate           one pair on each track (two words on track 4),       ``fmt_ref_ready`` high in every cycle
                     the 16 tracks interleaved so that successive words
@@ -265,7 +266,7 @@ Tracks 2 and 3 each read three pairs in series (the failing pair,
 the pair whose word 59 precedes word 0, and the pair that word 0 begins),
 and each takes 11.8 us at 24.5 ns, so the read-back alone needs 35.3 us
 after the first pair is complete.
-=======
+
 The figures of the instep run in the table are those of the change they
 compare. The record scanner check of section 2.2 has since been added to
 the run, and its figures on the current bench are given there.
