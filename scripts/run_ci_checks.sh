@@ -50,6 +50,9 @@ step early-signoff    signoff_step build/ci/early.log run signoff/dibang_rwv.tom
 step eco-sources      make --no-print-directory eco-sources
 step eco-bench        signoff_step build/ci/eco_bench.log run signoff/dibang_rwv_eco.toml --only lock,design,bench --out build/signoff/eco_bench
 
+# Both benches again at the 135 MHz speed grade
+step bench-135        make --no-print-directory bench-135
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
