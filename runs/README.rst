@@ -66,6 +66,7 @@ estimate_12    estimate check  +1.06      0         +0.083     n/a       n/a    
 bench_05       bench, 135 MHz  n/a        n/a       n/a        n/a       n/a    40 of 40 runs       bench_05.rst
 scanner_01     bench, instep   n/a        n/a       n/a        n/a       n/a    64 of 64 records    scanner_01.rst
 intake_01      bench, intake   n/a        n/a       n/a        n/a       n/a    8 of 8 copies fail  intake_01.rst
+window_12      power window    n/a        n/a       n/a        n/a       n/a    62.32 mW, 0.75%     window_12.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 Run trial_135 and its variant trial135_s684, synthesized for 6.84 ns, are
