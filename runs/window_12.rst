@@ -2,9 +2,9 @@
 .. window_12.rst  -  release 1.2 power over the sustained traffic
 .. ============================================================================
 
-######################################################
+#######################################################
 Run window_12: Release 1.2 Power over Sustained Traffic
-######################################################
+#######################################################
 
 =============
 1  The Run
