@@ -943,9 +943,10 @@ PEAK_FILL, so the write side saw at most 14 of 32 entries in use. The layout
 figures are measured on the release layout (layout r11_05, run record_11),
 the utilization on its placement by the floorplan check, and the power by the
 power check of run record_11. The power figure averages the whole workload run, with its
-bring-up and ramp. The sustained traffic alone draws about 62.8 mW, above the
-limit (run bench_04, Dibang-RWV Verification, section 3.3). With eight pairs
-per track at 8.333 ns it lies between 14,127 and 107,413 ns of the run. The
+bring-up and ramp. The sustained traffic alone, between 14,127 and 107,413 ns
+of the run with eight pairs per track at 8.333 ns, draws 62.32 mW, above the
+limit, and 62.63 and 62.78 mW with 12 and 16 pairs (run window_12). That
+figure is the baseline of the power goal of the 135 MHz speed grade. The
 workload run checks the uncontended latency of every isolated pair end
 against exactly 12 cycles, and the same figures hold with clk_core at
 7.407 ns (run bench_05).
