@@ -475,8 +475,9 @@ and the toggle count per cycle of that part is 6,346. A window long enough
 for a steady power figure is one limited to the sustained traffic (a power
 section of the sign-off configuration with its start after the ramp), and
 its figure would be about 62.8 mW. The workload run now prints the bounds of
-that traffic, and the pairs per track are a plusarg of the bench (section
-5.2).
+that traffic, the pairs per track are a plusarg of the bench, and the power
+over the window was measured on release 1.2 as 62.32 mW (section 5.2, run
+window_12).
 
 That figure is above the workload power goal of 61.0 mW, which the
 statement of work set for release 1.1 on the whole workload run and which
@@ -712,6 +713,10 @@ base, sign-off  30 of 30           30 of 30          18 of 20           18 of 20
 ECO, sign-off   30 of 30           30 of 30          18 of 20           18 of 20
 ==============  =================  ================  =================  ================
 
+The bench that release 2.0 will lock, with the intake run and the scanner
+and exact latency checks, gives the same counts and the same survivors in
+the three draws on both configurations (run draws_03).
+
 Mutant 4 of the sign-off draw grants both tracks of bank 3 in one cycle. It
 was caught by the bank read meetings of test=errors, and survived in runs
 mutants_base_s1 and mutants_eco_s1, where the faster bench met bank 3 at one
@@ -780,16 +785,24 @@ whole ns, and fails when the end does not follow the start. The power of
 the sustained traffic is taken over this window.
 
 ``+pairs_per_track=N`` sets the pairs per track of the workload run, at
-least 4 and by default 8, which gives the recorded figures. Longer runs of
-the simulator at 8.333 ns on release 1.1 gave the windows below.
+least 4 and by default 8, which gives the recorded figures. Longer runs at
+8.333 ns gave the windows below, the same on both releases.
 
-===============  ==================  ==========  =====================
-Pairs per track  Window (ns)         Run (us)    cycles_per_track_byte
-===============  ==================  ==========  =====================
-8                14,127 to 107,413   112.7       2.9408
-12               14,127 to 154,453   159.6       2.9403
-16               14,127 to 201,493   206.8       2.9404
-===============  ==================  ==========  =====================
+===============  ==================  ==========  =====================  ===========
+Pairs per track  Window (ns)         Run (us)    cycles_per_track_byte  Power (mW)
+===============  ==================  ==========  =====================  ===========
+8                14,127 to 107,413   112.7       2.9408                 62.32
+12               14,127 to 154,453   159.6       2.9403                 62.63
+16               14,127 to 201,493   206.8       2.9404                 62.78
+===============  ==================  ==========  =====================  ===========
+
+The power column is the power check of sign-off over the window, on the
+release 1.2 layout at the typical corner, through copies of its
+configuration with a power section (``make power-window``, run window_12).
+The three figures lie within 0.75% of each other, so the window gives a
+stable figure, and that of eight pairs is the baseline of the speed grade's
+power goal. The released configurations keep the whole-run figure of
+57.85 mW and the goal of 61.0 mW, which the sustained traffic exceeds.
 
 5.3  Run Time
 -------------
