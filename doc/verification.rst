@@ -14,7 +14,8 @@ The testbench ``dibang_rwv_tb`` holds the block once, as ``dut``, and drives
 every port from models of its neighbours. It is written from the
 specification and the interface specification, and it checks the block only
 at its ports and through the register ring. The release 1.2 testbench is the
-same files with the testbench patch of release 1.2 applied.
+same files with the testbench patch of release 1.2 applied, and as it stands
+at commit 580e5a6 it is the testbench of release 2.0.
 
 The clocks run on an absolute time grid. clk_core takes its period from
 ``+period_ns``, which the sign-off bench check passes from the first clock of
@@ -93,74 +94,73 @@ one phase is left unchecked, and the run reports how many were.
 =======
 
 Each run is one plusargs entry of the design description. The release 1.1
-bench has the first nine runs and intake, and the release 1.2 bench all
-twelve. The
-time of a run is the processor time that the simulator reports for it,
-which the sign-off bench check adds up. Each pair of figures gives commit
-64f56c1 before the change and commit 59c3fd4 after it, both measured by the
-sign-off bench check on the same machine (run bench_04).
+bench has ten runs, all but the two margin runs, and the release 1.2 bench
+all twelve, the most that the sign-off bench check takes. The time of a run
+is the processor time that the simulator reports for it, which the sign-off
+bench check adds up.
 
-The runs are listed in the following table, with the simulated time and
-the time of each run in the release 1.1 and release 1.2 benches, before and
-after the change.
+The runs are listed in the following table. The simulated time is given at
+8.333 ns and 7.407 ns, and the time of each run in the release 1.1 and
+release 1.2 benches at 8.333 ns, from the sign-off bench check of the
+testbench of commit 580e5a6 on an idle machine (run bench_06). The times
+before the faster testbench are given in run bench_04, and those at 7.407 ns
+in section 5.3.
 
 =============  ===========================================  =============  =============  =============
 Run            Checks                                       Simulated us   Time 1.1 (s)   Time 1.2 (s)
 =============  ===========================================  =============  =============  =============
-workload       16 tracks at the top read rate with          115 / 113      3.01 / 1.57    2.38 / 1.03
+workload       16 tracks at the top read rate with          113 / 101      1.85           1.27
                staggered starts, every beat valid, eight
                pairs per track; throughput and latency
                figures, exact latency, sustained window,
                no domain stop, activity for power
-restart        20 stops and restarts of each read clock     554 / 473      11.77 / 5.82   11.75 / 4.59
+restart        20 stops and restarts of each read clock     473 / 420      3.75           4.72
                within 50,000 core cycles by command, lock
                and clock loss, at random points, at bytes
                470 to 479 and in the locator window,
                starts at 10 MHz with references begun
                while starting; stops one cycle apart after
                byte 479; slot reuse after an UNREAD pair
-instep         16 pairs ending in one cycle, four rounds;   70 / 67        1.36 / 0.95    1.36 / 0.72
+instep         16 pairs ending in one cycle, four rounds;   90 / 82        1.24           0.94
                contended latency within 44 cycles,
                PEAK_FILL below 32; a fifth round in
                which half the slots pass without a
                record; all 64 slots graded UNREAD by one
                stop of both dies, one record per cycle
-errors         0 to 60 errors per codeword, bursts of 1 to  286 / 267      7.78 / 3.11    7.60 / 3.46
+errors         0 to 60 errors per codeword, bursts of 1 to  319 / 287      2.89           4.95
                250 bytes, corrupted references, two errors
                at given positions, at four threshold
                settings; bank read meetings on banks 3 and
                7
-resets         ring reset alone in mid-traffic, each read   554 / 410      14.53 / 4.44   15.66 / 3.88
+resets         ring reset alone in mid-traffic, each read   393 / 391      2.79           4.00
                domain reset alone, clock loss, overflow of
                every lane and at byte 478, domain commands
                in every state, pops at a pair boundary,
                start with the read clock held, core reset
                in mid-traffic, an access in the first
                frame after each reset
-ringreset      ring reset at every beat of three kinds of   115 / 99       2.55 / 1.18    2.25 / 1.08
+ringreset      ring reset at every beat of three kinds of   99 / 96        1.06           1.10
                frame and in every cycle of a write
                handshake, a write cut short
-backpressure   records held for five pair times, rotating   253 / 259      6.46 / 2.75    5.43 / 2.39
+backpressure   records held for five pair times, rotating   259 / 254      1.98           2.62
                record order, read clocks at 10 MHz with
                records taken at random
-xcheck         core reset in mid-pair and restarts, no      55 / 52        1.10 / 0.57    1.16 / 0.56
+xcheck         core reset in mid-pair and restarts, no      59 / 52        0.45           0.59
                unknown control output
-testclock      test mode on clk_scan: starts stay           153 / 147      0.50 / 0.26    0.37 / 0.24
+testclock      test mode on clk_scan: starts stay           144 / 144      0.22           0.32
                STARTING, stop commands, core reset
-margin         WARN_LIMIT and WARN_PAIRS at several limit   165 / 167      n/a            3.62 / 1.62
+margin         WARN_LIMIT and WARN_PAIRS at several limit   167 / 153      n/a            1.41
                settings, back-to-back grades, repeated
                writes, reads until a new value shows
-margin_resets  WARN_PAIRS across ring resets, a domain      153 / 150      n/a            2.69 / 1.55
+margin_resets  WARN_PAIRS across ring resets, a domain      150 / 136      n/a            1.58
                stop and a core reset in mid-traffic
-intake         formatter stream at full rate on all 16      n/a / 54       n/a / 0.40     n/a / 0.37
+intake         formatter stream at full rate on all 16      54 / 49        0.39           0.58
                tracks and in runs of one track, word 0
                after word 59 as its slot frees and
                waiting behind a pass, a released record
                and a skipped UNREAD slot (section 2.1)
+total                                                                      16.62          24.06
 =============  ===========================================  =============  =============  =============
-
-The intake run was added after the change, and its figures are those of
-commit 2040660 in the sign-off bench check of each release.
 
 The wrap run of WARN_PAIRS (``margin_wrap``) grades 76,800 pairs in 50
 chunks of 96 pairs per track, counts 69,110 of them and wraps WARN_PAIRS
@@ -266,10 +266,6 @@ Tracks 2 and 3 each read three pairs in series (the failing pair,
 the pair whose word 59 precedes word 0, and the pair that word 0 begins),
 and each takes 11.8 us at 24.5 ns, so the read-back alone needs 35.3 us
 after the first pair is complete.
-
-The figures of the instep run in the table are those of the change they
-compare. The record scanner check of section 2.2 has since been added to
-the run, and its figures on the current bench are given there.
 
 2.2  Record Scanner
 -------------------
@@ -750,28 +746,29 @@ keeps every cycle count of the specification at 135 MHz, so the bench must
 give the same figures at 7.407 ns. ``make bench-135`` writes copies of both
 sign-off configurations and design descriptions under ``build/bench135``
 with clk_core at 7.407 ns and the read clocks at 21.78 ns, and runs the
-design and bench checks on them. The figures of the sign-off bench check at
-both speeds are given in the following table (run bench_05).
+design and bench checks on them. CI runs it too. The figures of the sign-off
+bench check of the testbench of commit 580e5a6 at both speeds are given in
+the following table (runs bench_05 and bench_06).
 
 =====================================  ===============  ===============  ===============  ===============
 Figure                                 Release 1.1,     Release 1.1,     Release 1.2,     Release 1.2,
                                        8.333 ns         7.407 ns         8.333 ns         7.407 ns
 =====================================  ===============  ===============  ===============  ===============
-Runs passed                            9 of 9           9 of 9           11 of 11         11 of 11
+Runs passed                            10 of 10         10 of 10         12 of 12         12 of 12
 cycles_per_track_byte                  2.9408           2.9408           2.9408           2.9408
 record_latency_cycles                  12               12               12               12
 Isolated pair ends checked at 12       74 of 74         69 of 69         74 of 74         69 of 69
 Contended latency (instep run)         41               41               41               41
-PEAK_FILL (instep run)                 11 and 12        11 and 12        11 and 12        11 and 12
+64 UNREAD records (instep run)         64 cycles        64 cycles        64 cycles        64 cycles
 Sustained window (ns)                  14,127 to        13,683 to        14,127 to        13,683 to
                                        107,413          96,626           107,413          96,626
-Bench check (``rtl_simulation_s``)     18.73 s          16.23 s          19.35 s          17.82 s
+Bench check, idle machine              16.62 s          20.45 s          24.06 s          23.19 s
 =====================================  ===============  ===============  ===============  ===============
 
-At 8.333 ns every run of both benches prints the same log as before the
-change, apart from the new lines, so no decision of the bench moved. The
-times were taken on commit 27db050 while other jobs loaded the machine (load
-4 to 6 on 15 cores), and they move with the load by about 20%.
+At 8.333 ns every run that the bench had before prints the same log as
+before the period was made a parameter, apart from the new lines, so no
+decision of the bench moved. The times were taken on an idle machine, and
+they move by about 20% from one run to the next.
 
 5.2  Sustained Window
 ---------------------
@@ -808,26 +805,37 @@ power goal. The released configurations keep the whole-run figure of
 -------------
 
 The simulated time and the processor time of each run are given in the
-following table, before the change (commit 9e246e3) and after it at both
-speeds, with the times of the release 1.2 bench. The window figures and the
-exact latency check add no simulated time, so the times at 8.333 ns are
-unchanged. At 7.407 ns a run is shorter where its length is set by core
-cycles and read beats, and keeps its length where the ring, the 10 MHz read
-clock or clk_scan sets it.
+following table, before the change (commit 9e246e3) and for the testbench of
+commit 580e5a6 at both speeds, on an idle machine (run bench_06). A run is
+shorter at 7.407 ns where its length is set by core cycles and read beats,
+and keeps its length where the ring, the 10 MHz read clock or clk_scan sets
+it. The instep run is longer by the record scanner check and the intake run
+is new.
 
-=============  ============  ============  ============  ============  ============
-Run            Before (us)   8.333 ns      7.407 ns      8.333 ns (s)  7.407 ns (s)
-                             (us)          (us)
-=============  ============  ============  ============  ============  ============
-workload       112.7         112.7         101.5         1.46          0.80
-restart        472.9         472.9         420.3         4.33          3.62
-instep         69.2          69.2          63.0          0.63          0.43
-errors         319.2         319.2         286.6         2.91          2.93
-resets         393.3         393.3         391.4         3.51          3.44
-ringreset      99.0          99.0          96.4          0.67          1.06
-backpressure   259.4         259.4         254.3         2.30          2.13
-xcheck         58.6          58.6          52.2          0.49          0.44
-testclock      143.7         143.7         143.7         0.21          0.20
-margin         167.0         167.0         152.7         1.08          1.22
-margin_resets  150.3         150.3         136.2         1.78          1.55
-=============  ============  ============  ============  ============  ============
+=============  ==========  =============  ===============  ===============
+Run            Before      Simulated us,  Time 1.1 (s),    Time 1.2 (s),
+               (us)        8.333 / 7.407  8.333 / 7.407    8.333 / 7.407
+=============  ==========  =============  ===============  ===============
+workload       112.7       113 / 101      1.85 / 1.28      1.27 / 1.33
+restart        472.9       473 / 420      3.75 / 3.86      4.72 / 4.20
+instep         69.2        90 / 82        1.24 / 1.29      0.94 / 1.02
+errors         319.2       319 / 287      2.89 / 3.80      4.95 / 3.16
+resets         393.3       393 / 391      2.79 / 4.21      4.00 / 4.43
+ringreset      99.0        99 / 96        1.06 / 1.34      1.10 / 1.47
+backpressure   259.4       259 / 254      1.98 / 2.96      2.62 / 2.65
+xcheck         58.6        59 / 52        0.45 / 0.71      0.59 / 0.62
+testclock      143.7       144 / 144      0.22 / 0.24      0.32 / 0.33
+margin         167.0       167 / 153      n/a              1.41 / 1.47
+margin_resets  150.3       150 / 136      n/a              1.58 / 1.92
+intake         n/a         54 / 49        0.39 / 0.76      0.58 / 0.59
+total                                     16.62 / 20.45    24.06 / 23.19
+=============  ==========  =============  ===============  ===============
+
+The processor time of one run moves by up to a factor of 1.7 between the two
+benches, which run the same cases on RTL that differs only by the margin
+counter, so a
+single figure is good to about 20% only. The bars of the sign-off bench
+check of release 2.0 are 30 s for the release 1.2 bench, which becomes the
+only bench of that release, and 40 s for the release 1.1 bench. Both are
+met at both speeds, against 17.25 s and 23.38 s before the change (run
+recheck_12).

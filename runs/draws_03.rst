@@ -34,10 +34,10 @@ draws_02 (commit 05e3628) unchanged. They are given below.
 =============  ======  ================  ================  ================  ================
 Configuration  Seed    General before    General after     Control before    Control after
 =============  ======  ================  ================  ================  ================
-base           none    30 of 30          SIGNOFF_BASE_G    18 of 20          SIGNOFF_BASE_C
+base           none    30 of 30          30 of 30    18 of 20          18 of 20
 base           2       27 of 30          27 of 30          18 of 20          18 of 20
 base           3       29 of 30          29 of 30          18 of 20          18 of 20
-ECO            none    30 of 30          SIGNOFF_ECO_G     18 of 20          SIGNOFF_ECO_C
+ECO            none    30 of 30          30 of 30     18 of 20          18 of 20
 ECO            2       27 of 30          27 of 30          18 of 20          18 of 20
 ECO            3       29 of 30          29 of 30          18 of 20          18 of 20
 =============  ======  ================  ================  ================  ================
@@ -54,7 +54,7 @@ Lines of the seed-2 report of the base configuration follow:
            note: survivor 107 (control): rtl/rwv_core_regs.sv:157: u_core_regs.cut_records[10] stuck at 0 ...
 
 The survivors are those of run draws_02 on both configurations, each listed
-with its reason in the verification notes, section 4: SIGNOFF_SURVIVORS
+with its reason in the verification notes, section 4: 101 and 108
 (sign-off draw), 10, 13, 19, 97 and 107 (seed 2), and 5, 92 and 97 (seed 3).
 Survivor 13, in the reference head's UNREAD flag, is not caught by the new
 intake run either, and stays with the reason given before.
