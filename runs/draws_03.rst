@@ -34,10 +34,10 @@ draws_02 (commit 05e3628) unchanged. They are given below.
 =============  ======  ================  ================  ================  ================
 Configuration  Seed    General before    General after     Control before    Control after
 =============  ======  ================  ================  ================  ================
-base           none    30 of 30          30 of 30    18 of 20          18 of 20
+base           none    30 of 30          30 of 30          18 of 20          18 of 20
 base           2       27 of 30          27 of 30          18 of 20          18 of 20
 base           3       29 of 30          29 of 30          18 of 20          18 of 20
-ECO            none    30 of 30          30 of 30     18 of 20          18 of 20
+ECO            none    30 of 30          30 of 30          18 of 20          18 of 20
 ECO            2       27 of 30          27 of 30          18 of 20          18 of 20
 ECO            3       29 of 30          29 of 30          18 of 20          18 of 20
 =============  ======  ================  ================  ================  ================
