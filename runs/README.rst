@@ -68,6 +68,7 @@ scanner_01     bench, instep   n/a        n/a       n/a        n/a       n/a    
 intake_01      bench, intake   n/a        n/a       n/a        n/a       n/a    8 of 8 copies fail  intake_01.rst
 window_12      power window    n/a        n/a       n/a        n/a       n/a    62.32 mW, 0.75%     window_12.rst
 draws_03       mutant draws    n/a        n/a       n/a        n/a       n/a    27 to 30 of 30      draws_03.rst
+bench_06       bench, gatesim  n/a        n/a       n/a        n/a       n/a    16.6 s and 24.1 s   bench_06.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 Run trial_135 and its variant trial135_s684, synthesized for 6.84 ns, are
