@@ -949,7 +949,10 @@ limit, and 62.63 and 62.78 mW with 12 and 16 pairs (run window_12). That
 figure is the baseline of the power goal of the 135 MHz speed grade. The
 workload run checks the uncontended latency of every isolated pair end
 against exactly 12 cycles, and the same figures hold with clk_core at
-7.407 ns (run bench_05).
+7.407 ns (run bench_05). The intake run checks that a waiting word 0 is taken
+in the cycle after its slot frees, and the instep run that all 64 slots send
+their records one per cycle and each exactly once (Dibang-RWV Verification,
+sections 2.1 and 2.2, runs intake_01 and scanner_01).
 
 9.4  Parameters
 ---------------
