@@ -78,10 +78,16 @@ SPEED_BUILD  = build/bench135
 
 .PHONY: bench-135
 
+# Both configurations run side by side, and either failing fails the target.
 bench-135: eco-sources
 	python3 scripts/speed_grade_configs.py --period $(SPEED_PERIOD) --out $(SPEED_BUILD)
-	signoff run $(SPEED_BUILD)/dibang_rwv.toml --only design,bench --out $(SIGNOFF_OUT)/bench135
-	signoff run $(SPEED_BUILD)/dibang_rwv_eco.toml --only design,bench --out $(SIGNOFF_OUT)/bench135_eco
+	signoff run $(SPEED_BUILD)/dibang_rwv.toml --only design,bench --out $(SIGNOFF_OUT)/bench135 \
+	    > $(SPEED_BUILD)/bench135.log 2>&1 & base=$$!; \
+	signoff run $(SPEED_BUILD)/dibang_rwv_eco.toml --only design,bench --out $(SIGNOFF_OUT)/bench135_eco \
+	    > $(SPEED_BUILD)/bench135_eco.log 2>&1 & eco=$$!; \
+	status=0; wait $$base || status=1; wait $$eco || status=1; \
+	tail -n 4 $(SPEED_BUILD)/bench135.log $(SPEED_BUILD)/bench135_eco.log; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Release build and sign-off
