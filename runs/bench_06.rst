@@ -70,7 +70,9 @@ The figures before are those of commit 05e3628 in run recheck_12. The
 coverage and the sign-off draw are unchanged, with the same survivors 101
 and 108. The CI run ended with 12 passed and 0 failed in 1,253 s of steps,
 at a lower priority beside other work, of which the new step at 135 MHz took
-278 s.
+278 s. With the two configurations of that step run side by side (commit
+39a780f), ``.ci/run`` in a clean clone with an empty HOME on an idle machine
+ended with 12 passed and 0 failed in 1,080 s, the step taking 192 s.
 
 =====================
 3  Record and Gaps
@@ -84,6 +86,6 @@ other recorded figures were not measured again. The workload run at
 was not repeated, so the recorded workload power stays that of run
 recheck_12.
 
-CI now takes about 21 minutes of steps, over the 20 minutes that it aims
-at. The bench times move by about 20% between runs, and the release 1.2
-bench keeps about 6 s below its bar.
+CI takes 18 minutes on an idle machine, inside the 20 minutes that it aims
+at, and about 21 minutes beside other work. The bench times move by about
+20% between runs, and the release 1.2 bench keeps about 6 s below its bar.
