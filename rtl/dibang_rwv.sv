@@ -185,6 +185,7 @@ module dibang_rwv
   logic                 snap_ack;
   logic [7:0]           sym_limit;
   logic [8:0]           burst_limit;
+  logic [7:0]           warn_limit;
   logic                 rec_fire;
   logic [4:0]           rec_cause;
 
@@ -192,6 +193,7 @@ module dibang_rwv
   logic [3:0]           grade_track;
   logic [1:0]           grade_slot;
   logic [2:0]           grade_cause;
+  logic                 grade_warn;
 
   rwv_ring_node #(
     .RING_NODE (RING_NODE)
@@ -224,6 +226,7 @@ module dibang_rwv
     .snap_ack_raw (snap_ack),
     .sym_limit    (sym_limit),
     .burst_limit  (burst_limit),
+    .warn_limit   (warn_limit),
     .cmd_stop_a   (cmd_stop[0]),
     .cmd_start_a  (cmd_start[0]),
     .cmd_stop_b   (cmd_stop[1]),
@@ -236,7 +239,8 @@ module dibang_rwv
     .fill_b       (fill[1]),
     .rec_fire     (rec_fire),
     .rec_cause    (rec_cause),
-    .grade_fire   (grade_valid)
+    .grade_fire   (grade_valid),
+    .grade_warn   (grade_warn)
   );
 
   // ===========================================================================
@@ -529,6 +533,7 @@ module dibang_rwv
     .rst_n        (rst_n),
     .sym_limit    (sym_limit),
     .burst_limit  (burst_limit),
+    .warn_limit   (warn_limit),
     .result_valid (result_valid),
     .result_cw    (result_cw),
     .result_track (result_track),
@@ -539,7 +544,8 @@ module dibang_rwv
     .grade_valid  (grade_valid),
     .grade_track  (grade_track),
     .grade_slot   (grade_slot),
-    .grade_cause  (grade_cause)
+    .grade_cause  (grade_cause),
+    .grade_warn   (grade_warn)
   );
 
 endmodule

@@ -22,6 +22,7 @@ module rwv_core_regs
   input  logic                  snap_ack_raw,
   output logic [7:0]            sym_limit,
   output logic [8:0]            burst_limit,
+  output logic [7:0]            warn_limit,
   output logic                  cmd_stop_a,
   output logic                  cmd_start_a,
   output logic                  cmd_stop_b,
@@ -34,7 +35,8 @@ module rwv_core_regs
   input  logic [LANES-1:0][5:0] fill_b,
   input  logic                  rec_fire,
   input  logic [4:0]            rec_cause,
-  input  logic                  grade_fire
+  input  logic                  grade_fire,
+  input  logic                  grade_warn
 );
 
   localparam logic [7:0] ADDR_CONTROL     = 8'h01;
@@ -46,9 +48,12 @@ module rwv_core_regs
   localparam logic [7:0] ADDR_CUTS        = 8'h07;
   localparam logic [7:0] ADDR_PEAK_FILL   = 8'h08;
   localparam logic [7:0] ADDR_DISAGREE    = 8'h09;
+  localparam logic [7:0] ADDR_WARN_LIMIT  = 8'h0A;
+  localparam logic [7:0] ADDR_WARN_PAIRS  = 8'h0B;
 
   localparam logic [7:0] SYM_LIMIT_RESET   = 8'd2;
   localparam logic [8:0] BURST_LIMIT_RESET = 9'd4;
+  localparam logic [7:0] WARN_LIMIT_RESET  = 8'd1;
 
   // ===========================================================================
   // Crossings
@@ -129,6 +134,14 @@ module rwv_core_regs
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      warn_limit <= WARN_LIMIT_RESET;
+    end else if (capture && wr_addr == ADDR_WARN_LIMIT) begin
+      warn_limit <= wr_data[7:0];
+    end
+  end
+
   // Commands
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -153,6 +166,7 @@ module rwv_core_regs
   logic [15:0] cut_records;
   logic [15:0] unread_records;
   logic [15:0] disagree_records;
+  logic [15:0] warn_pairs;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,12 +175,16 @@ module rwv_core_regs
       cut_records      <= '0;
       unread_records   <= '0;
       disagree_records <= '0;
+      warn_pairs       <= '0;
     end else begin
       if (rec_fire) begin
         records <= records + 1'b1;
       end
       if (grade_fire) begin
         pairs <= pairs + 1'b1;
+      end
+      if (grade_fire && grade_warn) begin
+        warn_pairs <= warn_pairs + 1'b1;
       end
       if (rec_fire && rec_cause[CAUSE_CUT]) begin
         cut_records <= cut_records + 1'b1;
@@ -257,6 +275,8 @@ module rwv_core_regs
   logic [5:0]  snap_peak_a;
   logic [5:0]  snap_peak_b;
   logic [15:0] snap_disagree_records;
+  logic [7:0]  snap_warn_limit;
+  logic [15:0] snap_warn_pairs;
   logic        snap_load;
 
   assign snap_load = !snap_req && !snap_ack_seen && settled;
@@ -286,6 +306,8 @@ module rwv_core_regs
       snap_peak_a           <= '0;
       snap_peak_b           <= '0;
       snap_disagree_records <= '0;
+      snap_warn_limit       <= '0;
+      snap_warn_pairs       <= '0;
     end else if (snap_load) begin
       snap_state_a          <= state_a;
       snap_state_b          <= state_b;
@@ -300,6 +322,8 @@ module rwv_core_regs
       snap_peak_a           <= peak_a;
       snap_peak_b           <= peak_b;
       snap_disagree_records <= disagree_records;
+      snap_warn_limit       <= warn_limit;
+      snap_warn_pairs       <= warn_pairs;
     end
   end
 
@@ -318,6 +342,8 @@ module rwv_core_regs
     snap_data[32*ADDR_PEAK_FILL   +  0 +: 6]  = snap_peak_a;
     snap_data[32*ADDR_PEAK_FILL   +  8 +: 6]  = snap_peak_b;
     snap_data[32*ADDR_DISAGREE    +  0 +: 16] = snap_disagree_records;
+    snap_data[32*ADDR_WARN_LIMIT  +  0 +: 8]  = snap_warn_limit;
+    snap_data[32*ADDR_WARN_PAIRS  +  0 +: 16] = snap_warn_pairs;
   end
 
 endmodule

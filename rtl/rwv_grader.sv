@@ -10,6 +10,7 @@ module rwv_grader
 
   input  logic [7:0] sym_limit,
   input  logic [8:0] burst_limit,
+  input  logic [7:0] warn_limit,
 
   input  logic       result_valid,
   input  logic       result_cw,
@@ -22,7 +23,8 @@ module rwv_grader
   output logic       grade_valid,
   output logic [3:0] grade_track,
   output logic [1:0] grade_slot,
-  output logic [2:0] grade_cause
+  output logic [2:0] grade_cause,
+  output logic       grade_warn
 );
 
   // ---------------------------------------------------------------------------
@@ -58,6 +60,13 @@ module rwv_grader
   assign grade_cause[CAUSE_SYMBOLS]  = count0_q > sym_limit || result_count > sym_limit;
   assign grade_cause[CAUSE_BURST]    = result_burst > burst_limit;
   assign grade_cause[CAUSE_DISAGREE] = !agree0_q || !result_agree;
+
+  // Margin: the larger count above the warning limit, the pair still passing
+  // on symbol errors
+  logic over_warn;
+
+  assign over_warn  = count0_q > warn_limit || result_count > warn_limit;
+  assign grade_warn = over_warn && !grade_cause[CAUSE_SYMBOLS];
 
   // ---------------------------------------------------------------------------
   // Checks

@@ -13,7 +13,7 @@ package rwv_pkg;
   localparam int PAIR_WORDS = 60;
   localparam int CW_BYTES   = 240;
   localparam int CHECK_BYTES = 10;
-  localparam int SNAP_BITS  = 320;
+  localparam int SNAP_BITS  = 384;
 
   // Record cause bits
   localparam int CAUSE_SYMBOLS  = 0;

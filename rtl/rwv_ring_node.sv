@@ -36,6 +36,8 @@ module rwv_ring_node
   localparam logic [7:0] ADDR_CUTS        = 8'h07;
   localparam logic [7:0] ADDR_PEAK_FILL   = 8'h08;
   localparam logic [7:0] ADDR_DISAGREE    = 8'h09;
+  localparam logic [7:0] ADDR_WARN_LIMIT  = 8'h0A;
+  localparam logic [7:0] ADDR_WARN_PAIRS  = 8'h0B;
 
   localparam int ACK_BIT = 10;
 
@@ -106,6 +108,8 @@ module rwv_ring_node
   logic [5:0]  peak_a;
   logic [5:0]  peak_b;
   logic [15:0] disagree;
+  logic [7:0]  warn_limit;
+  logic [15:0] warn_pairs;
 
   assign snap_capture = snap_req_seen && !snap_ack;
 
@@ -131,6 +135,8 @@ module rwv_ring_node
       peak_a      <= '0;
       peak_b      <= '0;
       disagree    <= '0;
+      warn_limit  <= '0;
+      warn_pairs  <= '0;
     end else if (snap_capture) begin
       state_a     <= snap_data[32*ADDR_STATUS      +  0 +: 2];
       state_b     <= snap_data[32*ADDR_STATUS      +  2 +: 2];
@@ -144,6 +150,8 @@ module rwv_ring_node
       peak_a      <= snap_data[32*ADDR_PEAK_FILL   +  0 +: 6];
       peak_b      <= snap_data[32*ADDR_PEAK_FILL   +  8 +: 6];
       disagree    <= snap_data[32*ADDR_DISAGREE    +  0 +: 16];
+      warn_limit  <= snap_data[32*ADDR_WARN_LIMIT  +  0 +: 8];
+      warn_pairs  <= snap_data[32*ADDR_WARN_PAIRS  +  0 +: 16];
     end
   end
 
@@ -183,6 +191,8 @@ module rwv_ring_node
       ADDR_CUTS:        register_value = cuts;
       ADDR_PEAK_FILL:   register_value = {18'd0, peak_b, 2'd0, peak_a};
       ADDR_DISAGREE:    register_value = {16'd0, disagree};
+      ADDR_WARN_LIMIT:  register_value = {24'd0, warn_limit};
+      ADDR_WARN_PAIRS:  register_value = {16'd0, warn_pairs};
       default:          register_value = '0;
     endcase
   end

@@ -1,4 +1,4 @@
-# Dibang-RWV sign-off limits, from the statement of work
+# Dibang-RWV sign-off limits, from the statement of work: the 135 MHz speed grade
 kind = "block"
 kit = "ihp-sg13g2"
 cells = 62000
@@ -10,24 +10,25 @@ ir_drop_pct = 3.0
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
 
-# Functional clocks: setup uncertainty 3% of the period, hold 50 ps
+# Functional clocks: setup uncertainty 3% of the period, hold 50 ps;
+# core at 135 MHz, read clocks up to 45 MHz
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 8.333
-uncertainty_ns = [0.05, 0.25]
+period_ns = 7.407
+uncertainty_ns = [0.05, 0.222]
 
 [[timing.clock]]
 name = "clk_rda"
 modes = ["func"]
-period_ns = 25.0
-uncertainty_ns = [0.05, 0.75]
+period_ns = 22.222
+uncertainty_ns = [0.05, 0.667]
 
 [[timing.clock]]
 name = "clk_rdb"
 modes = ["func"]
-period_ns = 25.0
-uncertainty_ns = [0.05, 0.75]
+period_ns = 22.222
+uncertainty_ns = [0.05, 0.667]
 
 [[timing.clock]]
 name = "clk_ring"
