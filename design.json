@@ -30,18 +30,18 @@
  "clocks": [
   {
    "port": "clk_core",
-   "period_ns": 8.333,
-   "target_ns": 8.333
+   "period_ns": 7.407,
+   "target_ns": 7.407
   },
   {
    "port": "clk_rda",
-   "period_ns": 24.5,
-   "target_ns": 24.5
+   "period_ns": 21.78,
+   "target_ns": 21.78
   },
   {
    "port": "clk_rdb",
-   "period_ns": 24.5,
-   "target_ns": 24.5
+   "period_ns": 21.78,
+   "target_ns": 21.78
   },
   {
    "port": "clk_ring",
@@ -91,6 +91,8 @@
    "+test=backpressure",
    "+test=xcheck",
    "+test=testclock",
+   "+test=margin",
+   "+test=margin_resets",
    "+test=intake"
   ]
  },

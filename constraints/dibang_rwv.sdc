@@ -24,20 +24,21 @@ set scan_outputs [get_ports {scan_out[*]}]
 # -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
-# The read clocks follow tape speed and are constrained 2% above 40 MHz.
+# The read clocks follow tape speed. They are constrained at 2.94 core
+# periods, 2% above 45 MHz, as the testbench runs them.
 if {$functional} {
-    create_clock -name clk_core -period  8.333 [get_ports clk_core]
-    create_clock -name clk_rda  -period 24.500 [get_ports clk_rda]
-    create_clock -name clk_rdb  -period 24.500 [get_ports clk_rdb]
+    create_clock -name clk_core -period  7.407 [get_ports clk_core]
+    create_clock -name clk_rda  -period 21.780 [get_ports clk_rda]
+    create_clock -name clk_rdb  -period 21.780 [get_ports clk_rdb]
     create_clock -name clk_ring -period 40.000 [get_ports clk_ring]
 
-    set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
-    set_clock_uncertainty -setup 0.75 [get_clocks {clk_rda clk_rdb}]
-    set_clock_uncertainty -setup 1.20 [get_clocks clk_ring]
+    set_clock_uncertainty -setup 0.222 [get_clocks clk_core]
+    set_clock_uncertainty -setup 0.667 [get_clocks {clk_rda clk_rdb}]
+    set_clock_uncertainty -setup 1.200 [get_clocks clk_ring]
 }
 if {$shift} {
     create_clock -name clk_scan -period 40.000 [get_ports clk_scan]
-    set_clock_uncertainty -setup 1.20 [get_clocks clk_scan]
+    set_clock_uncertainty -setup 1.200 [get_clocks clk_scan]
 }
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -144,7 +145,7 @@ if {$functional} {
     if {$shift} {
         set synchronizer_capture [list -to [get_clocks {clk_core clk_rda clk_rdb clk_ring}]]
     }
-    set_max_delay 8.333 -ignore_clock_latency -from $async_inputs {*}$synchronizer_capture
+    set_max_delay 7.407 -ignore_clock_latency -from $async_inputs {*}$synchronizer_capture
     set_false_path -hold -from $async_inputs {*}$synchronizer_capture
 }
 
@@ -165,7 +166,7 @@ if {$functional} {
         clk_core clk_ring
     } {
         # Synchronized crossing, bounded to one core cycle without a hold check
-        set_max_delay 8.333 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+        set_max_delay 7.407 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
         # Synchronized crossing, no hold relation between the clocks
         set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
     }
@@ -217,6 +218,6 @@ if {$::constraint_mode eq "shift"} {
 if {$::constraint_mode ne "flow"} {
     # Unsampled outputs keep a bound of one core cycle on their wires and
     # need no hold check.
-    set_max_delay 8.333 -ignore_clock_latency -to $unsampled
+    set_max_delay 7.407 -ignore_clock_latency -to $unsampled
     set_false_path -hold -to $unsampled
 }

@@ -1,119 +1,0 @@
-{
- "top": "dibang_rwv",
- "files": [
-  "build/eco/src/rtl/rwv_pkg.sv",
-  "build/eco/src/rtl/rwv_gf_pkg.sv",
-  "build/eco/src/rtl/dibang_rwv.sv",
-  "build/eco/src/rtl/rwv_async_fifo.sv",
-  "build/eco/src/rtl/rwv_clock_gate.sv",
-  "build/eco/src/rtl/rwv_clock_mux.sv",
-  "build/eco/src/rtl/rwv_compare.sv",
-  "build/eco/src/rtl/rwv_core_regs.sv",
-  "build/eco/src/rtl/rwv_domain_ctrl.sv",
-  "build/eco/src/rtl/rwv_front_end.sv",
-  "build/eco/src/rtl/rwv_grader.sv",
-  "build/eco/src/rtl/rwv_locator.sv",
-  "build/eco/src/rtl/rwv_locator_arbiter.sv",
-  "build/eco/src/rtl/rwv_record_queue.sv",
-  "build/eco/src/rtl/rwv_ref_bank.sv",
-  "build/eco/src/rtl/rwv_ref_buffer.sv",
-  "build/eco/src/rtl/rwv_reset_sync.sv",
-  "build/eco/src/rtl/rwv_ring_node.sv",
-  "build/eco/src/rtl/rwv_slot_table.sv",
-  "build/eco/src/rtl/rwv_sram.sv",
-  "build/eco/src/rtl/rwv_sync.sv",
-  "build/eco/src/rtl/rwv_syndrome_engine.sv",
-  "build/eco/src/rtl/rwv_track.sv",
-  "build/eco/src/rtl/rwv_word_feeder.sv"
- ],
- "inc": [],
- "clocks": [
-  {
-   "port": "clk_core",
-   "period_ns": 8.333,
-   "target_ns": 8.333
-  },
-  {
-   "port": "clk_rda",
-   "period_ns": 24.5,
-   "target_ns": 24.5
-  },
-  {
-   "port": "clk_rdb",
-   "period_ns": 24.5,
-   "target_ns": 24.5
-  },
-  {
-   "port": "clk_ring",
-   "period_ns": 40.0,
-   "target_ns": 40.0
-  },
-  {
-   "port": "clk_scan",
-   "period_ns": 40.0,
-   "target_ns": 40.0
-  }
- ],
- "reset": {
-  "port": "rst_core_n",
-  "active": "low",
-  "sync": false
- },
- "more_resets": [
-  {
-   "port": "rst_ring_n",
-   "active": "low",
-   "sync": false
-  }
- ],
- "bench": {
-  "top": "dibang_rwv_tb",
-  "files": [
-   "build/eco/src/tb/rwv_tb_code_pkg.sv",
-   "build/eco/src/tb/rwv_tb_pairs_pkg.sv",
-   "build/eco/src/tb/dibang_rwv_tb.sv"
-  ],
-  "inc": [],
-  "data": [
-   "tests/cases/rs_codewords.hex",
-   "tests/cases/locator_cases.hex",
-   "tests/cases/grading_cases.hex"
-  ],
-  "seconds": 40,
-  "timescale": "1ns/1ps",
-  "plusargs": [
-   "+test=workload",
-   "+test=restart",
-   "+test=instep",
-   "+test=errors",
-   "+test=resets",
-   "+test=ringreset",
-   "+test=backpressure",
-   "+test=xcheck",
-   "+test=testclock",
-   "+test=margin",
-   "+test=margin_resets",
-   "+test=intake"
-  ]
- },
- "spec": "doc/spec.rst",
- "model": "model/rwv_model/__init__.py",
- "macros": [
-  "RM_IHPSG13_1P_512x64_c2_bm_bist"
- ],
- "platform": "ihp-sg13g2",
- "flow": {
-  "config": "flow/config.mk",
-  "sdc": [
-   "constraints/dibang_rwv.sdc"
-  ]
- },
- "goal": {
-  "figure": "bench_cycles_per_track_byte",
-  "claimed": null
- },
- "lineage": {
-  "kind": "own",
-  "documents": []
- }
-}
