@@ -4,7 +4,7 @@
 
 SIM_BUILD   ?= build/sim
 SIM_TESTS   ?= xcheck resets
-SIM_PERIOD  ?= 8.333
+SIM_PERIOD  ?= 7.407
 SIM_THREADS ?= 2
 RTL_SOURCES ?= rtl/rwv_pkg.sv $(filter-out rtl/rwv_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 

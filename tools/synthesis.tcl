@@ -75,13 +75,14 @@ set_clock_gating -cells sg13g2_slgcp_1 -min_bits 8 -except {
 # -----------------------------------------------------------------------------
 # gatesyn gates no register whose clock runs from an SDC clock through a clock
 # mux (SEQ-011 "no enable can be taken"), and every register here sits behind
-# a root mux. The logic is therefore built for one period of 7.7 ns, the core
-# period less its setup uncertainty and late derate, and the constraints are
-# read after synthesis for the reports alone.
+# a root mux. The logic is therefore built for one period of 6.84 ns, the
+# core period of 7.407 ns less its setup uncertainty of 0.222 ns and the late
+# derate of 5%, and the constraints are read after synthesis for the reports
+# alone.
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-synthesize -period 7.7
+synthesize -period 6.84
 
 read_sdc -read_dir /opt/signoff constraints/dibang_rwv.sdc
 
