@@ -6,15 +6,12 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 SIGNOFF_CONFIG = signoff/dibang_rwv.toml
-ECO_CONFIG     = signoff/dibang_rwv_eco.toml
 SIGNOFF_OUT    = build/signoff
 
 include tools/flow.mk
 include tools/sim.mk
 include tools/equivalence.mk
 include tools/views.mk
-include tools/eco.mk
-include tools/trial.mk
 include tools/estimate.mk
 
 .PHONY: help
@@ -26,21 +23,16 @@ help:
 	@echo "make scan-shift  flush every scan chain of the routed netlist"
 	@echo "make signoff     layout, scan shift and views from a clean checkout, then the whole sign-off"
 	@echo "make signoff-record  renew runs/signoff.csv from the checks in RECORD_CHECKS"
-	@echo "make release     four-state runs, then make signoff with the release bars"
 	@echo "make ir-coarse   power and IR drop of the release layout with the feed at twice its pitch"
-	@echo "make power-window  release 1.2 workload power over the sustained traffic, at 8, 12 and 16 pairs per track"
 	@echo "make readme-picture, make pin-table  README picture and pin table of the release layout"
+	@echo "make release     four-state runs, then make signoff with the release bars, and the drop-in check"
+	@echo "make power-whole workload power over the whole workload run, beside the goal's sustained window"
+	@echo "make power-window  workload power over the sustained window at 8, 12 and 16 pairs per track"
+	@echo "make release-1.2  release 1.2 rebuilt from its tag in build/release-1.2, to its final DEF (outside CI)"
+	@echo "make dropin-check, make models-compare  abstract and timing models against those of release 1.2"
+	@echo "make models-case, make dropin-case  the same comparisons on damaged inputs, which must fail as planted"
+	@echo "make estimate-compare, make estimate-case  the flow's timing estimates against sign-off, by class"
 	@echo "make views       hand-off views of the routed layout in build/views, checked"
-	@echo "make released-views, make dropin-check  views of an earlier release, and release 1.1's abstract against the ECO's"
-	@echo "make models-compare  release 1.1's timing models against the ECO's, arc by arc"
-	@echo "make models-case     the same comparison on a damaged model, which must fail on exactly the planted items"
-	@echo "make eco-layout  release 1.2: patched RTL and bench, synthesis, and the ECO stages on the release 1.1 layout"
-	@echo "make eco-signoff-record  renew the ECO's rows of runs/signoff.csv"
-	@echo "make eco-wrap    four-state run of the WARN_PAIRS wrap on the patched RTL (about 10 minutes)"
-	@echo "make trial-135   speed trial at 135 MHz through global route, on a constraints copy in build/trial135"
-	@echo "make estimate-compare  the flow's timing estimates of the release 1.2 layout against sign-off, by class"
-	@echo "make estimate-case     the same comparison on damaged inputs, which must fail on exactly the planted items"
-	@echo "make bench-135   both benches with clk_core at 7.407 ns, on configuration copies in build/bench135"
 
 # -----------------------------------------------------------------------------
 # Models
@@ -68,28 +60,6 @@ early: place-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/ci/results/3_3_place_gp.def --out $(SIGNOFF_OUT)/early
 
 # -----------------------------------------------------------------------------
-# Bench at the 135 MHz speed grade
-# -----------------------------------------------------------------------------
-# Both configurations are copied under build/ with clk_core at 7.407 ns and
-# the read clocks at 2.94 core periods, and their benches run on the RTL of
-# release 1.1 and release 1.2.
-SPEED_PERIOD = 7.407
-SPEED_BUILD  = build/bench135
-
-.PHONY: bench-135
-
-# Both configurations run side by side, and either failing fails the target.
-bench-135: eco-sources
-	python3 scripts/speed_grade_configs.py --period $(SPEED_PERIOD) --out $(SPEED_BUILD)
-	signoff run $(SPEED_BUILD)/dibang_rwv.toml --only design,bench --out $(SIGNOFF_OUT)/bench135 \
-	    > $(SPEED_BUILD)/bench135.log 2>&1 & base=$$!; \
-	signoff run $(SPEED_BUILD)/dibang_rwv_eco.toml --only design,bench --out $(SIGNOFF_OUT)/bench135_eco \
-	    > $(SPEED_BUILD)/bench135_eco.log 2>&1 & eco=$$!; \
-	status=0; wait $$base || status=1; wait $$eco || status=1; \
-	tail -n 4 $(SPEED_BUILD)/bench135.log $(SPEED_BUILD)/bench135_eco.log; \
-	exit $$status
-
-# -----------------------------------------------------------------------------
 # Release build and sign-off
 # -----------------------------------------------------------------------------
 # Synthesis and the layout are made afresh from the committed files, the scan
@@ -106,28 +76,16 @@ signoff-layout:
 	$(MAKE) --no-print-directory layout LAYOUT_RUN=signoff
 	python3 scripts/power_sources.py $(FLOW_BUILD)/signoff/results/6_final.def > signoff/power_sources.toml
 
-# Release 1.1 is the base that the ECO of release 1.2 starts from. Both are
-# built, and both configurations are run.
 signoff: signoff-layout
-	$(MAKE) --no-print-directory scan-shift views pin-table
-	$(MAKE) --no-print-directory eco-layout eco-reports eco-scan-shift eco-views readme-picture
+	$(MAKE) --no-print-directory scan-shift views pin-table readme-picture
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dibang_rwv
-	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/dibang_rwv_eco
 
-.PHONY: eco-scan-shift eco-views eco-signoff-record eco-wrap
+.PHONY: margin-wrap
 
 # The wrap of WARN_PAIRS takes 65,536 counted pairs, too long for the sign-off
 # bench, so it is a four-state run of its own.
-eco-wrap: eco-sources
-	$(MAKE) --no-print-directory sim-four-state SIM_TESTS=margin_wrap SIM_BUILD=build/sim_eco_wrap \
-	    RTL_SOURCES="$(ECO_RTL_SOURCES)" TB_SOURCES="$(addprefix $(ECO_SRC)/,$(TB_SOURCES))"
-
-eco-scan-shift:
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_RESULTS)/6_final.v \
-	    SCAN_REPORT=$(ECO_STAGES)/scan_chains.rpt SCAN_RUN=eco
-
-eco-views:
-	$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO_RESULTS) VIEWS_DIR=build/eco/views
+margin-wrap:
+	$(MAKE) --no-print-directory sim-four-state SIM_TESTS=margin_wrap SIM_BUILD=build/sim_wrap
 
 # Renews the record from the checks whose figures a change has moved, on the
 # layout already built. Run it only after such a change, and commit
@@ -137,19 +95,27 @@ RECORD_CHECKS ?= bench,size,placement,routing,power,slack,constrained,exceptions
 signoff-record:
 	signoff run $(SIGNOFF_CONFIG) --only $(RECORD_CHECKS) --record --out $(SIGNOFF_OUT)/record
 
-eco-signoff-record:
-	signoff run $(ECO_CONFIG) --only $(RECORD_CHECKS),frozen --record --out $(SIGNOFF_OUT)/eco_record
+# The power goal is taken over the workload run's sustained traffic. The
+# whole run is measured beside it on a copy of the configuration without the
+# window, under build/.
+POWER_WHOLE_DIR = build/power_whole
 
-# Workload power over the sustained traffic only, on the release 1.2 layout,
-# for the run as it is and two longer ones. The copies live under build/, so
-# the released configuration keeps its whole-run figure and goal.
+.PHONY: power-whole
+power-whole:
+	mkdir -p $(POWER_WHOLE_DIR)
+	python3 scripts/power_window.py whole --config $(SIGNOFF_CONFIG) --out $(POWER_WHOLE_DIR)/dibang_rwv.toml
+	signoff run $(POWER_WHOLE_DIR)/dibang_rwv.toml --only power --out $(SIGNOFF_OUT)/power_whole \
+	    > $(POWER_WHOLE_DIR)/power.log 2>&1; status=$$?; tail -n 3 $(POWER_WHOLE_DIR)/power.log; exit $$status
+
+# The window's power at 8, 12 and 16 pairs per track, which must agree
+# within 1%, so that the goal does not depend on the run's length.
 WINDOW_PAIRS ?= 8 12 16
 WINDOW_DIR    = build/power_window
 WINDOW_CORES ?= 1
 
 .PHONY: power-window
-power-window: eco-sources
-	python3 scripts/power_window.py configs --config $(ECO_CONFIG) --pairs $(WINDOW_PAIRS) --out $(WINDOW_DIR)
+power-window:
+	python3 scripts/power_window.py configs --config $(SIGNOFF_CONFIG) --pairs $(WINDOW_PAIRS) --out $(WINDOW_DIR)
 	set -o pipefail; \
 	for pairs in $(WINDOW_PAIRS); do \
 	    signoff run $(WINDOW_DIR)/window_p$$pairs.toml --only power -j $(WINDOW_CORES) \
@@ -162,36 +128,47 @@ power-window: eco-sources
 
 # Release: every bench run in four states on the RTL, then the whole flow,
 # scan shift, views and sign-off with the release bars, and the abstract
-# against that of the last release.
-RELEASE_TESTS = workload restart instep errors resets ringreset backpressure xcheck testclock intake
-ECO_TESTS     = margin margin_resets
+# against that of release 1.2, which is built again from its tag first.
+RELEASE_TESTS = workload restart instep errors resets ringreset backpressure xcheck testclock margin \
+                margin_resets intake
 
 release:
 	$(MAKE) --no-print-directory sim-four-state SIM_TESTS="$(RELEASE_TESTS)" SIM_BUILD=build/sim_release
-	$(MAKE) --no-print-directory eco-sources
-	$(MAKE) --no-print-directory sim-four-state SIM_TESTS="$(RELEASE_TESTS) $(ECO_TESTS)" SIM_BUILD=build/sim_eco \
-	    RTL_SOURCES="$(ECO_RTL_SOURCES)" TB_SOURCES="$(addprefix $(ECO_SRC)/,$(TB_SOURCES))"
-	$(MAKE) --no-print-directory eco-wrap
+	$(MAKE) --no-print-directory margin-wrap
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
-	$(MAKE) --no-print-directory dropin-check
+	$(MAKE) --no-print-directory release-1.2 dropin-check
+
+# -----------------------------------------------------------------------------
+# Release 1.2 from its tag
+# -----------------------------------------------------------------------------
+# Release 1.2 is release 1.1 with the margin counter added as an ECO on its
+# routed database. Its tag is checked out in a worktree of its own and built
+# there with its own scripts, ECO and views included, and its final DEF must
+# be the released one.
+RELEASE_12_TAG = release-1.2
+RELEASE_12_DIR = build/release-1.2
+RELEASE_12_DEF = $(RELEASE_12_DIR)/build/eco/flow/results/6_final.def
+RELEASE_12_SHA = 49e9c0e2
+
+.PHONY: release-1.2
+release-1.2:
+	test -d $(RELEASE_12_DIR) || git worktree add --detach $(RELEASE_12_DIR) $(RELEASE_12_TAG)
+	test "$$(git -C $(RELEASE_12_DIR) rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_12_TAG)^{commit})"
+	$(MAKE) -C $(RELEASE_12_DIR) --no-print-directory signoff-layout views eco-layout eco-views
+	sha=$$(sha256sum $(RELEASE_12_DEF) | cut -c1-64); \
+	case $$sha in $(RELEASE_12_SHA)*) echo "PASS  release 1.2 rebuilt, final DEF $$sha";; \
+	    *) echo "FAIL  release 1.2 final DEF $$sha, released $(RELEASE_12_SHA)"; exit 1;; esac
 
 # -----------------------------------------------------------------------------
 # Drop-in against the last release
 # -----------------------------------------------------------------------------
 # A release keeps the outline, pins, supply straps and obstructions of the one
-# before, so its abstract is compared with the released one. Release 1.1 is
-# the base that make builds, and release 1.2 its ECO. released-views builds
-# an earlier release from its tag in a worktree of its own.
-RELEASED_TAG ?= release-1.0
-RELEASED_DIR  = build/$(RELEASED_TAG)
-DROPIN_OLD   ?= build/views/dibang_rwv.lef
-DROPIN_NEW   ?= build/eco/views/dibang_rwv.lef
+# before, so its abstract is compared with that of release 1.2, which
+# make release-1.2 builds from its tag.
+DROPIN_OLD   ?= $(RELEASE_12_DIR)/build/eco/views/dibang_rwv.lef
+DROPIN_NEW   ?= build/views/dibang_rwv.lef
 DROPIN_CASE_FAILS = pin_names pin_shapes obstructions
-.PHONY: released-views dropin-check dropin-case
-
-released-views:
-	test -d $(RELEASED_DIR) || git worktree add --detach $(RELEASED_DIR) $(RELEASED_TAG)
-	$(MAKE) -C $(RELEASED_DIR) --no-print-directory signoff-layout views
+.PHONY: dropin-check dropin-case
 
 dropin-check:
 	python3 scripts/compare_lef.py $(DROPIN_OLD) $(DROPIN_NEW)
@@ -212,8 +189,8 @@ dropin-case:
 # Every pin, arc and table value of each mode and corner is compared. A value
 # beyond the tolerance passes only as a move listed, with its reason, in the
 # file of expected moves.
-MODELS_OLD           ?= build/views
-MODELS_NEW           ?= build/eco/views
+MODELS_OLD           ?= $(RELEASE_12_DIR)/build/eco/views
+MODELS_NEW           ?= build/views
 MODELS_TOLERANCE     ?= 0.005
 MODELS_CAP_TOLERANCE ?= 0.0005
 MODELS_EXPECTED       = tests/cases/models_expected.txt
@@ -255,7 +232,7 @@ README_PICTURE = build/readme/layout.png
 .PHONY: readme-picture
 
 readme-picture:
-	python3 scripts/readme_picture.py --def $(ECO_RESULTS)/6_final.def --out $(README_PICTURE)
+	python3 scripts/readme_picture.py --def $(FLOW_BUILD)/signoff/results/6_final.def --out $(README_PICTURE)
 
 # Power and IR drop of the release layout with the chip's TopMetal2 pairs at
 # twice the pitch that the committed feed points assume.
@@ -275,30 +252,6 @@ ir-coarse:
 pin-table:
 	python3 scripts/pin_table.py $(FLOW_BUILD)/signoff/results/6_final.def > doc/integration_pins.rst.tmp
 	mv doc/integration_pins.rst.tmp doc/integration_pins.rst
-
-# -----------------------------------------------------------------------------
-# Speed trial
-# -----------------------------------------------------------------------------
-# The constraints copy must stop on a release SDC whose clock line it cannot
-# find, and on a port delay written as a share of a period.
-TRIAL_CONSTRAINTS_CASE = build/trial_constraints_case
-.PHONY: trial-constraints-case
-
-trial-constraints-case:
-	rm -rf $(TRIAL_CONSTRAINTS_CASE)
-	mkdir -p $(TRIAL_CONSTRAINTS_CASE)/clock $(TRIAL_CONSTRAINTS_CASE)/delay
-	cp -r constraints flow $(TRIAL_CONSTRAINTS_CASE)/clock/
-	cp -r constraints flow $(TRIAL_CONSTRAINTS_CASE)/delay/
-	sed -i 's/-period  8.333/-period  8.000/' $(TRIAL_CONSTRAINTS_CASE)/clock/constraints/dibang_rwv.sdc
-	sed -i 's/-max 3.3 $$fmt_inputs/-max [expr {0.396 * 8.333}] $$fmt_inputs/' \
-	    $(TRIAL_CONSTRAINTS_CASE)/delay/constraints/dibang_rwv.sdc
-	for case in clock delay; do \
-	    ! python3 scripts/trial_constraints.py --source $(TRIAL_CONSTRAINTS_CASE)/$$case \
-	        --out $(TRIAL_CONSTRAINTS_CASE)/$$case/out 2> $(TRIAL_CONSTRAINTS_CASE)/$$case.log || exit 1; \
-	    cat $(TRIAL_CONSTRAINTS_CASE)/$$case.log; \
-	done
-	grep -q "0 lines match .*clk_core" $(TRIAL_CONSTRAINTS_CASE)/clock.log
-	grep -q "derives a delay from a period" $(TRIAL_CONSTRAINTS_CASE)/delay.log
 
 # -----------------------------------------------------------------------------
 # CI

@@ -15,13 +15,27 @@ END_FIGURE   = "sustained_end_ns"
 # -----------------------------------------------------------------------------
 # Configuration copies
 # -----------------------------------------------------------------------------
-# Each copy is the released configuration with a [power] table added. The
-# released files stay as they are, so the recorded power and its goal keep
-# the whole-run window.
+# Each copy is the configuration with its [power] table, if any, taken out and
+# a window for the given run length put in. The committed file stays as it is.
+def without_power(text):
+    lines = text.splitlines(keepends=True)
+    out = []
+    inside = False
+    found = 0
+    for line in lines:
+        stripped = line.strip()
+        if stripped.startswith("["):
+            inside = stripped == "[power]"
+            found += inside
+        if not inside:
+            out.append(line)
+    if found > 1:
+        sys.exit("more than one [power] table")
+    return "".join(out), found
+
+
 def write_configs(config, pairs_list, out):
-    text = pathlib.Path(config).read_text()
-    if "\n[power]" in text:
-        sys.exit(f"{config} already has a [power] table")
+    text, _ = without_power(pathlib.Path(config).read_text())
     out.mkdir(parents=True, exist_ok=True)
     for pairs in pairs_list:
         workload = "test=workload" if pairs == 8 else f"+test=workload +pairs_per_track={pairs}"
@@ -33,6 +47,16 @@ def write_configs(config, pairs_list, out):
         name = out / f"window_p{pairs}.toml"
         name.write_text(text + window)
         print(name)
+
+
+# The whole workload run, measured beside the goal's window
+def write_whole(config, out):
+    text, found = without_power(pathlib.Path(config).read_text())
+    if not found:
+        sys.exit(f"{config} has no [power] table, so its power is already the whole run's")
+    out.parent.mkdir(parents=True, exist_ok=True)
+    out.write_text(text)
+    print(out)
 
 
 # -----------------------------------------------------------------------------
@@ -85,6 +109,9 @@ def main():
     configs.add_argument("--config", required=True)
     configs.add_argument("--pairs", type=int, nargs="+", required=True)
     configs.add_argument("--out", type=pathlib.Path, required=True)
+    whole = commands.add_parser("whole")
+    whole.add_argument("--config", required=True)
+    whole.add_argument("--out", type=pathlib.Path, required=True)
     summary = commands.add_parser("summary")
     summary.add_argument("--limit-pct", type=float, default=1.0)
     summary.add_argument("reports", nargs="+", help="PAIRS=report.json")
@@ -92,6 +119,9 @@ def main():
 
     if args.command == "configs":
         write_configs(args.config, args.pairs, args.out)
+        return 0
+    if args.command == "whole":
+        write_whole(args.config, args.out)
         return 0
     return summarize(args.reports, args.limit_pct)
 

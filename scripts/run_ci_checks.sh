@@ -46,13 +46,6 @@ step floorplan-bad    make --no-print-directory floorplan-check-case FLOW_RUN=ci
 step equivalence      make --no-print-directory equivalence
 step early-signoff    signoff_step build/ci/early.log run signoff/dibang_rwv.toml --early build/flow/ci/results/3_5_place_dp.def --out build/signoff/early
 
-# Release 1.2: the patched RTL and bench, under the ECO's configuration
-step eco-sources      make --no-print-directory eco-sources
-step eco-bench        signoff_step build/ci/eco_bench.log run signoff/dibang_rwv_eco.toml --only lock,design,bench --out build/signoff/eco_bench
-
-# Both benches again at the 135 MHz speed grade
-step bench-135        make --no-print-directory bench-135
-
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -107,9 +107,20 @@ modes  = ["func"]
 reason = "chain ends reach scan_out, which is read only in shift mode, where every chain is clocked by clk_scan"
 
 # -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+# Taken over the workload run's sustained traffic only, between the two
+# figures that the run prints, so that bring-up and the ramp do not dilute it
+[power]
+workload = "test=workload"
+from_ns  = "sustained_start_ns"
+to_ns    = "sustained_end_ns"
+
+# -----------------------------------------------------------------------------
 # Goals of the design
 # -----------------------------------------------------------------------------
-# Workload power at typical with the FIFO storage behind entry gates
+# Workload power at typical over the sustained window: release 1.2's 62.32 mW
+# over the same window times 135/120 (specification, section 9.3)
 [[goal]]
 figure = "power_mw"
-max    = 61.0
+max    = 70.1
