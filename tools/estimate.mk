@@ -3,10 +3,10 @@
 # =============================================================================
 
 ESTIMATE_DIR      = build/estimate
-ESTIMATE_LAYOUT  ?= build/eco/flow/results
-ESTIMATE_SIGNOFF ?= build/signoff/dibang_rwv_eco
+ESTIMATE_LAYOUT  ?= build/release-1.2/build/eco/flow/results
+ESTIMATE_SIGNOFF ?= build/release-1.2/build/signoff/dibang_rwv_eco
 ESTIMATE_THREADS ?= 4
-ESTIMATE_DEF_SHA  = 49e9c0e2
+ESTIMATE_DEF_SHA ?= 49e9c0e2
 ESTIMATE_LIBS     = $(ESTIMATE_DIR)/lib
 ESTIMATE_LEFS     = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
                     $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
