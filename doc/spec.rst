@@ -20,11 +20,13 @@ locator result disagrees with the compare, or that a domain stop cut or left
 unread, is reported to the formatter in a 32-bit rewrite record.
 
 The block is one flat level, ``dibang_rwv``, in IHP SG13G2. It runs its
-grading logic on a 120 MHz core clock and holds the reference data in eight
+grading logic on a 135 MHz core clock and holds the reference data in eight
 single-port SRAMs (RM_IHPSG13_1P_512x64_c2_bm_bist). Each of the two read
 channels keeps its own clock, which stops and restarts while the rest of the
 block runs. Thresholds, counters and domain commands sit on the controller's
-register ring.
+register ring. This specification describes release 2.0, the 135 MHz speed
+grade of release 1.2, with the same function, ports and registers
+(section 10).
 
 The block contains the units below.
 
@@ -150,28 +152,81 @@ A domain is stopped by a ring stop command, by loss of lock, by a FIFO
 overflow, or by loss of its clock. A FIFO overflow counts only in RUNNING,
 where its synchronizer has been cleared by the domain reset since the last
 stop. Loss of clock is the absence of any
-toggle of the ungated read clock for 32 core cycles (267 ns) while STARTING
-or RUNNING. At the slowest read clock of 10 MHz a toggle comes every 12 core
-cycles. In the first cycle of STOPPED the gate enable is cleared and the
+toggle of the ungated read clock for 32 core cycles (237 ns) while STARTING
+or RUNNING. At the slowest read clock of 10 MHz a toggle comes every 13.5
+core cycles, so the timeout spans more than two read clock periods. In the
+first cycle of STOPPED the gate enable is cleared and the
 domain reset asserted, both asynchronously from the core register, the FIFO
 read side is held clear, and the track byte counters return to pair byte 0.
 
 3.3  Reference Buffer and Banks
 -------------------------------
 
-The formatter stream is registered at the south pins and distributed to the
-bank of its track. Bank b holds tracks 2b and 2b+1, so each SRAM output feeds
-only two compare units. The word address is {track bit, slot[1:0], word[5:0]}.
-Words 0 to 59 of a slot hold the pair and words 60 to 63 are unused, so the
-buffer holds 4 x 16 x 60 = 3,840 of its 4,096 words.
+Bank b holds tracks 2b and 2b+1, so each SRAM output feeds only two compare
+units. The word address is {track bit, slot[1:0], word[5:0]}. Words 0 to 59
+of a slot hold the pair and words 60 to 63 are unused, so the buffer holds
+4 x 16 x 60 = 3,840 of its 4,096 words.
+
+Every formatter input is registered at the south pins by an input stage.
+From there a word moves into the head register, or into a skid register
+beside it while the head is held, so the stream runs at one word per cycle
+with ``fmt_ref_ready`` driven from a flop. The input stage adds one cycle
+between the port and the slot table. The intake lies outside the record
+latency of section 4, and no cycle count of the specification changes. A
+word is marked UNREAD when its domain is stopped at its acceptance or at any
+time before it reaches the slot table, and the mark travels with the word
+through the input stage, the skid and the head.
+
+For each track the slot table keeps registered copies of the write pointer,
+an open flag, a receiving flag and the pair number of the receiving slot. The
+open flag is set while the slot at the write pointer is FREE and no longer
+queued (section 3.4). Every copy is loaded at the edge of the slot states
+from their next-state logic, so it never lags the slots. Three events free
+the slot at the write pointer and set the open flag: a grade with an empty
+cause mask, the scanner's release of a GRADED slot, and the skip of an UNREAD
+slot that has already sent its record. The pop of byte 0 moves a slot from
+READY to READING and frees nothing.
+
+The head word is taken when its bank is free and the word either continues
+the track's receiving slot or starts a pair in an open slot. No lookup of
+the slot table lies in the cycle of the take, because the choice is made in
+two steps:
+
+1. As a word enters the head register, its pair number is compared with the
+   copy of its track's receiving pair number, and the result is held with
+   the word. A word that follows a word of the same track which opens a slot
+   is compared with the pair number of that word instead, because the copy
+   is loaded only at the edge at which both words move.
+2. In every cycle the take is a one-bit select from registered bits. A word
+   whose pair number matched continues the slot while the track's receiving
+   flag is set, and any other word starts a pair once the track's open flag
+   is set. A waiting word 0 is therefore taken in the cycle after its slot
+   frees (interface specification, section 8.2).
 
 Each bank has one arbiter for its single port. A read has priority over a
-write, and the write waits in the bank's write register. The SRAM read path is
-6.4 to 6.7 ns at the slow corner, so the data of a read issued in cycle t is
-captured at the next edge in registers placed along the SRAM pin edge, and
-loaded into the track's 64-bit word register one cycle later. The SRAM input
-hold at the slow corner is about 1 ns and must be covered by the hold budget
-of the write and address registers.
+write, and the write waits in the bank's write register. The data of a read
+issued in cycle t is captured at the next edge in registers placed along the
+SRAM pin edge, and loaded into the track's 64-bit word register one cycle
+later. The read path has no logic, and its budget at the slow corner is
+given below.
+
+==============================================================  ==============
+Term                                                            ns
+==============================================================  ==============
+Core period                                                     7.407
+Setup uncertainty                                               -0.222
+Setup of the capture register                                   -0.327
+SRAM clock-to-output with the 5% late derate (run trial_135)    -6.792
+Slack with the SRAM and the capture register clocked together   +0.066
+Capture clock later than the SRAM clock (section 8.4)           +0.2 to +0.3
+Slack as planned                                                +0.27 to +0.37
+==============================================================  ==============
+
+At 120 MHz the same path kept 0.96 ns with both clocked together. A read
+over two core cycles would gain a whole period, but it needs a multicycle
+exception with its proof and one more cycle of lead in the word feeder, so
+it is not used. The SRAM input hold at the slow corner is about 1 ns and
+must be covered by the hold budget of the write and address registers.
 
 Every SRAM is instantiated through ``rwv_sram``, with A_DLY tied high, A_BM
 all ones and the BIST pins tied off.
@@ -181,13 +236,22 @@ all ones and the BIST pins tied off.
 
 Each track has four slots, allocated in order by a write pointer and read
 back in order by a read pointer. A slot holds its state, an UNREAD bit, a
-queued bit and the pair number from its word 0. Its states and transitions
-are given in section 5.
+queued bit, the pair number from its word 0 and its cause mask. Its states
+and transitions are given in section 5.
+
+The cause mask is written only by the intake (cleared at allocation, set to
+UNREAD at an early end), by a stop and by the grade, never by the record
+scanner. Each slot's 5-bit cause field is therefore clocked through a clock
+gate of its own, enabled by those events (section 7.1). The state fields
+stay ungated, because the scanner releases the picked slot in the cycle of
+its pick, and a gate there would end the scanner's path on an early-clocked
+gate enable.
 
 A slot is queued from its allocation until the read pointer has passed it,
 by the pop of its byte 0 or by a skip. The read pointer skips a slot that is
 marked UNREAD, and byte 0 of the track waits while a skip is due. A slot is
-allocated again only when it is FREE and no longer queued. An UNREAD slot
+allocated again only when it is FREE and no longer queued, which is the
+open flag of section 3.3. An UNREAD slot
 that has already sent its record therefore stays out of use until the read
 pointer passes it. Without this rule the write pointer can overtake the read
 pointer after a restart, and every later pair of the track is compared with
@@ -252,7 +316,9 @@ serves.
 
 SYNDROME_ENGINES (E, 8 to 16) sets the number of engines. Engine e, for
 e = 0 to 15 - E, serves the two tracks of bank e on alternate cycles, and the
-remaining engines serve one track each, in track order. A shared engine gives
+remaining engines serve one track each, in track order. The RTL takes every
+value from 8 to 16, but at 135 MHz only E = 8, where every track shares its
+engine, keeps the overflow margin of section 6.2. A shared engine gives
 each of its tracks a byte every second cycle, which is the lowest drain rate
 allowed (section 9.2). The turn changes in every cycle from the release of
 the core reset, so the two tracks of a shared engine take opposite phases
@@ -325,14 +391,30 @@ DISAGREE when the locator disagrees with the compare in either codeword. The
 cause bits and the record format are given in the interface specification,
 section 3, together with CUT and UNREAD, which the slot table sets.
 
-The record scanner takes one graded slot with a nonzero cause
-per cycle, in rotating order, and moves it into the 16-entry grading queue,
-which drives the formatter record port. The slots are numbered four times
-the track plus the slot (0 to 63). A search starts at the slot after the one
-that was moved last and wraps at 63, and after a core reset it starts at
-slot 0. A record waits in its slot while the
-queue is full and is never dropped, so the slot stays occupied until the
-record is queued.
+The grader also compares the larger of the two codeword counts with
+WARN_LIMIT in the grade cycle, from the same counts that SYMBOLS uses. A
+pair lies in the margin when that count exceeds WARN_LIMIT and SYMBOLS is not
+set. The margin flag is registered beside the grade event that PAIRS counts,
+and WARN_PAIRS counts it at the same edge, so the flag and the event always
+belong to one pair. WARN_LIMIT and WARN_PAIRS sit in the core register block
+with the other registers and reach the ring through its snapshot and two
+more shadows (interface specification, section 6).
+
+The record scanner takes one graded slot with a nonzero cause per cycle, in
+rotating order, and moves it into the 16-entry grading queue, which drives
+the formatter record port. The slots are numbered four times the track plus
+the slot (0 to 63). A search starts at the slot after the one that was moved
+last and wraps at 63, and after a core reset it starts at slot 0.
+
+The search start is held as a 64-bit rotation mask of the slots at and
+above it. The mask is a register, decoded from the new start in the cycle in
+which a record is moved, so no decode of the start lies on the search. One
+parallel priority search over the GRADED slots ranks the masked slots ahead
+of the others, and its one-hot result takes the pair number and cause of the
+picked slot by an and-or select. Search, select and the write into the queue
+finish in cycle 11 of section 4, so the restructuring adds no cycle. A record
+waits in its slot while the queue is full and is never dropped, so the slot
+stays occupied until the record is queued.
 
 3.9  Ring Node
 --------------
