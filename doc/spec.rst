@@ -508,8 +508,10 @@ locator request of a READING pair in the cycle of the stop.
 ----------
 
 FIFO_DEPTH is derived from the worst normal case, all 16 pairs ending in one
-cycle, with the read clocks at 24.5 ns. A read clock then delivers one byte
-per 24.5 / 8.333 = 2.94 core cycles. The last track to be granted pops no byte
+cycle, with the read clocks at 21.78 ns (section 7.1). A read clock then
+delivers one byte per 21.78 / 7.407 = 2.94 core cycles, the ratio of release
+1.2 (24.5 / 8.333), so every term below is counted in core cycles as before.
+The last track to be granted pops no byte
 of its next pair until its request is taken, and its write side sees the freed
 entries only after the read pointer has crossed back. The time in which the
 write side of that track sees no entry freed is counted below.
@@ -553,21 +555,37 @@ The write side sees the read pointer two read clock edges late, so the bytes
 ahead of the gap are FIFO_DEPTH less the pops of that time. The overflow flag
 reaches domain control through a two-flop synchronizer, and the pops of the
 die stop at the latest at the fourth core edge after the loss, when the domain
-is STOPPED and the pair being read is cut. The margin at both ends of the
-read clock range is given below for a track with an engine of its own, which
-pops at most once per core cycle, counting one more edge for a synchronizer
-that resolves late.
+is STOPPED and the pair being read is cut. A track with an engine of its own
+pops at most once per core cycle. With one more edge counted for a
+synchronizer that resolves late, a read period T_r and a core period T_c,
+that track makes at most floor(2 T_r / T_c) + 2 pops that the write side has
+not seen, and at most 4 before the stop. A track on a shared engine pops at
+most every second cycle, which halves both counts, rounded up. The stop is
+safe while the bytes ahead of the gap are at least the pops before the stop.
 
-==========  =============================  ======================  ===================
-Read clock  Pops not seen by the write     Bytes ahead of the gap  Pops before the
-            side                                                   stop
-==========  =============================  ======================  ===================
-24.5 ns     at most 7                      at least 25             at most 4
-100 ns      at most 26                     at least 6              at most 4
-==========  =============================  ======================  ===================
+The margin at both ends of the read clock range is given in the following
+table for both core clocks.
 
-A track on a shared engine pops at most every second cycle, which halves both
-pop counts.
+==========  ==========  ======  ===================  ==============  ===============  =====
+Core clock  Read clock  Engine  Pops not seen by     Bytes ahead of  Pops before the  Safe
+                                the write side       the gap         stop
+==========  ==========  ======  ===================  ==============  ===============  =====
+120 MHz     24.5 ns     own     5 + 2 = 7            25              4                yes
+120 MHz     100 ns      own     24 + 2 = 26          6               4                yes
+135 MHz     21.78 ns    own     5 + 2 = 7            25              4                yes
+135 MHz     100 ns      own     27 + 2 = 29          3               4                no
+135 MHz     100 ns      shared  15                   17              2                yes
+==========  ==========  ======  ===================  ==============  ===============  =====
+
+A track with its own engine is safe only while floor(2 T_r / T_c) is at most
+26, that is while T_r is below 13.5 core periods. That bound is 112.5 ns
+(8.9 MHz) at 120 MHz but 100.0 ns at 135 MHz, so at 10 MHz such a track is
+one byte short. With E engines, 2E - 16 tracks have an engine of their own,
+so every setting from 9 to 16 has at least two tracks that fail at 10 MHz.
+With SYNDROME_ENGINES at 8 every track shares its engine, and a shared
+track is safe at every read period below 29.5 core periods (218 ns,
+4.6 MHz), where its 30 unseen pops leave just the 2 bytes that the stop
+needs.
 
 ===========================
 7  Clocks, Resets and Modes
