@@ -598,21 +598,21 @@ The clocks are listed in the following table. The setup uncertainty given is
 3% of the period in the specification's limits, the hold uncertainty is 50 ps,
 and each port is named after its clock.
 
-=========  ==============  ===========  ===========  =============================  =================
-Clock      Frequency       Constrained  Uncertainty  Source and edge                Flops
-=========  ==============  ===========  ===========  =============================  =================
-clk_core   120 MHz         8.333 ns     0.25 ns      chip tree, south               11,304 and 8 SRAMs
-clk_rda    10 to 40 MHz    24.5 ns      0.75 ns      read channel A, west           2,321
-clk_rdb    10 to 40 MHz    24.5 ns      0.75 ns      read channel B, east           2,321
-clk_ring   25 MHz          40 ns        1.2 ns       register ring, north           236
-clk_scan   25 MHz          40 ns        1.2 ns       test pin, north, shift only    all 16,182
-=========  ==============  ===========  ===========  =============================  =================
+=========  ==============  ===========  ===========  ==============================
+Clock      Frequency       Constrained  Uncertainty  Source and edge
+=========  ==============  ===========  ===========  ==============================
+clk_core   135 MHz         7.407 ns     0.222 ns     chip tree, south
+clk_rda    10 to 45 MHz    21.78 ns     0.667 ns     read channel A, west
+clk_rdb    10 to 45 MHz    21.78 ns     0.667 ns     read channel B, east
+clk_ring   25 MHz          40 ns        1.2 ns       register ring, north
+clk_scan   25 MHz          40 ns        1.2 ns       test pin, north, shift only
+=========  ==============  ===========  ===========  ==============================
 
-The read clocks are constrained at 24.5 ns, 2% above 40 MHz, because a read
-clock follows tape speed and can run slightly fast. Their setup uncertainty
-stays at 0.75 ns, which is 3% of the 25 ns period in the specification's
-limits. The testbench runs them at 2.94 core periods, which is 24.5 ns with
-clk_core at 8.333 ns and 21.78 ns at the 7.407 ns of the 135 MHz speed grade.
+A read clock follows tape speed and can run slightly fast, so the read clocks
+are constrained and simulated at 2.94 core periods, 21.78 ns, which is 2%
+above 45 MHz. Their setup uncertainty stays at 0.667 ns, 3% of the 22.222 ns
+period of 45 MHz in the specification's limits. The flops of each domain are
+counted in section 7.4.
 
 Every clock passes a clock mux (``rwv_clock_mux``) at its root, which selects
 clk_scan when ``test_mode`` is high. The read clocks then pass a test-enabled
@@ -621,8 +621,8 @@ GATE and ``scan_en`` on SCE). clk_core and clk_ring have no root gate and
 never stop.
 
 Below the roots, synthesis infers a test-enabled clock gate of the same cell
-for every group of eight or more register bits with a common enable, 1,185
-in all: 1,159 on clk_core and 26 on clk_ring. No synchronizer is gated.
+for every group of eight or more register bits with a common enable (1,185 in
+release 1.2, 1,159 of them on clk_core). No synchronizer is gated.
 Synthesis ties the test enable of an inferred gate low, and the layout flow
 joins each one to ``scan_en``, so every gate is open while the chains shift.
 
@@ -632,10 +632,18 @@ RTL with ``scan_en`` on SCE (section 3.1). A restarted domain opens its root
 gate while the domain reset holds every write pointer and valid bit low, so
 the first edges of the fresh tree write no entry.
 
+The slot table clocks the 5-bit cause field of each slot through a gate of
+its own, 64 gates in all, instantiated in the RTL through ``rwv_clock_gate``
+with ``scan_en`` on SCE (section 3.4). At 120 MHz the cause fields drew
+1.59 mW of the 2.44 mW of the slot table's ungated fields (run power_01).
+
 All functional clocks are asynchronous to each other. Every crossing is one of
 the following: a two-flop synchronizer (``rwv_sync``), a Gray-coded FIFO
 pointer, a reset synchronizer (``rwv_reset_sync``), or data held stable under
-a four-phase handshake.
+a four-phase handshake. Every path of a crossing, and every path from an
+asynchronous input to its first synchronizer stage, is bounded to one core
+period, 7.407 ns. The worst of them took 3.48 ns in the placed trial at
+135 MHz (run trial_135).
 
 7.2  Resets
 -----------
@@ -644,15 +652,15 @@ Two resets enter the block. ``rst_core_n`` resets the core domain and, through
 the domain controls, both read domains. ``rst_ring_n`` resets the ring domain
 alone. Both are asserted asynchronously and released through a two-flop
 synchronizer. The core reset net is as large as the clock net, so it is
-distributed as a buffered tree and its recovery is timed at 120 MHz. The stop
+distributed as a buffered tree and its recovery is timed at 135 MHz. The stop
 of a read domain is that domain's reset.
 
 The core reset is released by one stage for the whole core, not by one stage
 per band and one for the centre as planned, because the buffered tree of a
-single stage meets recovery. The worst recovery slack is +1.41 ns as placed
-(placement run place_cg_04), and at the slow corner on the final layout it is
-+2.37 ns in release 1.0 (sign-off run signoff_03) and +3.06 ns in release 1.1
-(run record_11), where the sign-off slack check passed.
+single stage meets recovery. At 120 MHz the worst recovery slack at the slow
+corner was +3.06 ns on the final layout of release 1.1 (run record_11). The
+placed trial at 135 MHz, with the netlist mapped for 6.84 ns, gave +1.215 ns
+on the flow's estimate after global routing (run trial_135).
 
 The effect of each reset on its own is given in the following table. While the
 logic behind a port is in reset, that port accepts no transfer.
@@ -709,25 +717,31 @@ gives for any stop. The testbench's test-mode run checks this behaviour.
 7.4  Scan
 ---------
 
-Full scan uses 16 chains over all 16,182 flops. No chain crosses a clock
-domain, and no chain ends on the first stage of a synchronizer. The ring
-domain has one chain, and the other 15 are shared among the other domains so
-that the longest chain is as short as possible. The 15 chains must stay within
-10% of their mean length. The chains as built are listed below.
+Full scan uses 16 chains over every flop. No chain crosses a clock domain,
+and no chain ends on the first stage of a synchronizer. The ring domain has
+one chain, and the other 15 are shared among the other domains so that the
+longest chain is as short as possible. The 15 chains must stay within 10% of
+their mean length. The chains are stitched by location after the first
+global placement. In the RTL ``scan_out`` is tied low.
 
-=========  ======  ======  ===============
-Domain     Flops   Chains  Flops per chain
-=========  ======  ======  ===============
-clk_core   11,304  11      1,027 to 1,028
-clk_rda    2,321   2       1,160 to 1,161
-clk_rdb    2,321   2       1,160 to 1,161
-clk_ring   236     1       236
-=========  ======  ======  ===============
+The retimed intake and scanner add about 470 core flops: 320 in the
+per-track copies of section 3.3 (16 x 20 bits), 86 in the input stage and 64
+in the rotation mask. The flops of release 1.2 and the chains that follow
+for release 2.0 from this estimate are given below. The chains as built are
+listed in the run record of release 2.0.
 
-The mean of the 15 chains is 1,063 flops, and the longest is 9.2% above it. A
-load of the longest chain takes 1,161 x 40 ns = 46.4 us. The chains are
-stitched by location after the first global placement. In the RTL
-``scan_out`` is tied low.
+=========  ===========  =============  ======  ==========================
+Domain     Release 1.2  Release 2.0    Chains  Flops per chain, release
+                        (estimate)             2.0 (estimate)
+=========  ===========  =============  ======  ==========================
+clk_core   11,352       11,822         11      1,074 to 1,075
+clk_rda    2,321        2,321          2       1,160 to 1,161
+clk_rdb    2,321        2,321          2       1,160 to 1,161
+clk_ring   260          260            1       260
+=========  ===========  =============  ======  ==========================
+
+The 15 chains would average 1,098 flops, and the longest would be 5.8% above
+that mean. A load of the longest chain takes 1,161 x 40 ns = 46.4 us.
 
 =========================
 8  Floorplan and Clocking
