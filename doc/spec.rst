@@ -747,8 +747,11 @@ that mean. A load of the longest chain takes 1,161 x 40 ns = 46.4 us.
 8  Floorplan and Clocking
 =========================
 
-The sizes in this section are those of the layout settings. Figures taken
-from a routed layout are marked measured, with the run that gave them.
+The sizes in this section are those of the layout settings. Release 2.0
+keeps the die, the core, the SRAM positions and orientations, the keep-outs,
+the pins, the supply straps and the clock trunk entries of release 1.2
+exactly, so its LEF abstract equals that of release 1.2. Figures taken from
+a routed layout are marked measured, with the run that gave them.
 
 8.1  Core and Macros
 --------------------
@@ -787,10 +790,27 @@ and band 2-3 is 559.98 um. A keep-out of 20 um lies along each SRAM pin edge and
 8.2  Regions
 ------------
 
-Besides the SRAMs and their keep-outs, the placer is given no region or
-fence. It is given the pins, the SRAM columns and the clock trunks of section
-8.4, and places the units by their connections. The placement as built (layout
-picture of the README, release 1.1) is described below.
+Besides the SRAMs and their keep-outs, the placer is given the pins, the
+SRAM columns, the clock trunks of section 8.4 and three placement regions.
+The regions shorten the two long paths between units that the placed trial
+at 135 MHz found (run trial_135), and are listed below. The gains are the
+trial's estimates.
+
+=======================  =====================================  ==========================================
+Region                   Placed                                 Path and gain
+=======================  =====================================  ==========================================
+Grading queue            against the slot table's pair          record scanner into the queue, 700 to
+                         registers, south of the centre column  760 um with 11 to 15 buffers in the trial,
+                                                                about 200 um and 0.3 ns less
+Half arbiter, die A      between the west bands and the         track request and syndromes into the
+                         locator                                arbiter, 569 um with 6 buffers, about
+                                                                0.2 ns less
+Half arbiter, die B      between the east bands and the         as for die A
+                         locator
+=======================  =====================================  ==========================================
+
+Every other unit is placed by its connections. The placement of release 1.2,
+which had no region, is described below (layout picture of the README).
 
 ===========================  ==============================================
 Region                       Units as placed
@@ -823,8 +843,9 @@ registers closes without delay cells. The
 clk_core sinks lie within the reach of the four trunk taps, which keeps the
 insertion at 2.26 ns and the skew at 0.30 ns. The longest core paths run
 between neighbouring units of the centre column, and setup is met with
-+1.06 ns at the slow corner. The figures are those of the release 1.1 layout
-(section 8.4).
++1.06 ns at the slow corner. The figures are those of the release 1.2 layout
+at 120 MHz (section 8.4). The same pins, macros and trunks give release 2.0
+the same arrangement, apart from the units that the regions move.
 
 8.3  Pins
 ---------
@@ -851,6 +872,17 @@ number. The tree builder works below the taps, through the inferred clock
 gates. The insertion budget is 2.5 ns at the slow corner with derates,
 0.2 ns under the limit of 2.7 ns, and skew within a domain is at most 0.6 ns.
 
+Release 2.0 gives clk_core one planned skew. The SRAM read capture registers
+are clocked 0.2 to 0.3 ns later than the clock pins of their SRAM, set in
+the clock tree script, which gives the SRAM read the slack of section 3.3.
+The SRAM clock pins are taken earlier, not the capture registers later, so
+the latest clk_core sink is held near the 2.26 ns of release 1.2 and the mean
+arrival that the chip balances against (integration notes, section 3.2)
+moves little. Skew is counted over every sink of the domain, the SRAM clock
+pins included, so the early SRAM pins must stay within 0.6 ns of the latest
+sink. The earlier SRAM clock takes the same 0.2 to 0.3 ns from the setup of
+the SRAM inputs, which had +4.47 ns in the trial, and adds it to their hold.
+
 The trunks are placed once, in the release 1.0 layout. A later release places
 every trunk buffer of the core and read clocks where release 1.0 has it, from
 a file generated from that layout, so that its trunks are those of release
@@ -871,23 +903,28 @@ them against the ungated sinks and puts an inverter pair below each gate, so
 the worst clock slew at a storage register is 85 ps at the slow corner (run
 record_11).
 
-The trees of the release 1.1 layout (run record_11), measured at the slow
-corner on extracted parasitics, are given below with those of release 1.0
-(sign-off run signoff_03).
+The trees of the release 1.2 layout, measured at the slow corner on
+extracted parasitics (release run release_1_2), are given below with the
+plan of release 2.0. The limits are 2.7 ns of insertion and 0.6 ns of skew
+on every functional clock, and the trees of release 2.0 as measured are
+given in its run record.
 
-=========  ======  =================  =====  =================  =====  ===========
-Clock      Sinks   Release 1.0 (ns)   Skew   Release 1.1 (ns)   Skew   Limit (ns)
-=========  ======  =================  =====  =================  =====  ===========
-clk_core   11,312  1.90 to 2.33       0.43   1.95 to 2.26       0.30   2.7 and 0.6
-clk_rda    2,321   1.44 to 1.50       0.06   1.55 to 1.66       0.11   2.7 and 0.6
-clk_rdb    2,321   1.40 to 1.47       0.08   1.51 to 1.59       0.08   2.7 and 0.6
-clk_ring   236     0.90 to 0.93       0.03   0.96 to 0.98       0.02   2.7 and 0.6
-=========  ======  =================  =====  =================  =====  ===========
+=========  ======  ============  =====  ====================================
+Clock      Sinks   Release 1.2   Skew   Release 2.0, plan
+                   (ns)          (ns)
+=========  ======  ============  =====  ====================================
+clk_core   11,360  1.95 to 2.26  0.30   latest sink near 2.26 ns, SRAM pins
+                                        0.2 to 0.3 ns ahead of their capture
+                                        registers, skew at most 0.6 ns
+clk_rda    2,321   1.55 to 1.66  0.11   insertion about 1.8 ns
+clk_rdb    2,321   1.51 to 1.59  0.08   insertion about 1.8 ns
+clk_ring   260     0.96 to 1.05  0.09   small tree, as in release 1.2
+=========  ======  ============  =====  ====================================
 
 The clk_core sinks include the eight SRAMs. In shift mode clk_scan reaches the
 registers behind the four root muxes with mean arrivals of 2.50 to 2.75 ns at
-the slow corner in release 1.1 (2.63 to 2.92 ns in release 1.0), and its mean
-arrival at the port registers is 2.693 ns (2.861 ns).
+the slow corner in release 1.1, and its mean arrival at the port registers
+is 2.693 ns in releases 1.1 and 1.2.
 
 8.5  Power Grid
 ---------------
@@ -912,6 +949,48 @@ The SRAM supply pins (VDD!, VDDARRAY! and VSS!) are vertical Metal4 bars, and
 VDD! is only 38.8 um tall. The Metal5 straps over an SRAM are therefore placed
 at half the pitch, so that each bar is crossed at least twice. VDD! and
 VDDARRAY! both join VDD.
+
+8.6  Timing Closure
+-------------------
+
+Synthesis maps the logic for (7.407 - 0.222) / 1.05 = 6.84 ns, the core
+period less its setup uncertainty and the 5% late derate, by the rule that
+gave 7.7 ns at 120 MHz. In the placed trial this took the intake and the
+locator arbiter out of the failing set at 1.12 times the wire capacitance
+(run trial_135).
+
+The repairs of the flow judge slack on the flow's own estimate of the wires.
+Run estimate_12 compared that estimate with sign-off's extraction on the
+release 1.2 layout, endpoint by endpoint. Each repair margin covers the 95th
+percentile of the estimate's optimism over the near-critical endpoints other
+than the SRAM reads, or the worst SRAM read (setup) or SRAM pin (hold) where
+that is larger. The margins are given below with the optimism measured
+(ns).
+
+========================  ========================  ======  =====  ===================  ==================
+Repair stage              Parasitics                Setup   Hold   Setup optimism, p95  Hold optimism, SRAM
+                                                                                        pins
+========================  ========================  ======  =====  ===================  ==================
+After the clock tree      placement estimate        0.30    0.15   +0.154               +0.138
+After global routing      global route estimate     0.30    0.15   +0.284               +0.081
+After detailed routing    final extraction          0.25    0.06   +0.244               +0.052
+========================  ========================  ======  =====  ===================  ==================
+
+The flow takes one setup and one hold margin for the first two stages, so
+both take the larger figure. Release 1.2 had no repair after detailed
+routing. Release 2.0 adds a repair stage on the routed database, timed on
+the final extraction with the margins of the last row.
+
+A margin at the 95th percentile leaves a tail. On the release 1.2 layout 25
+of the 541 near-critical endpoints were read more than 0.30 ns optimistic
+after global routing, by up to 1.013 ns at a locator arbiter output, and 18
+more than 0.25 ns on the final extraction, by up to 0.319 ns. The 25 lie in
+the slot table, the locator arbiters, the intake and the margin counter.
+The long paths between units are therefore judged after the repair on the
+routed database and in sign-off's own report, not on the estimate. The
+trial's timing at 1.12 times the wire capacitance is no bound either,
+because it was pessimistic on 98.7% of the near-critical logic and still
+optimistic on seven endpoints and on the SRAM reads.
 
 ====================
 9  Sizes and Margins
