@@ -177,6 +177,14 @@ word is marked UNREAD when its domain is stopped at its acceptance or at any
 time before it reaches the slot table, and the mark travels with the word
 through the input stage, the skid and the head.
 
+The formatter's input and output delays stay at 3.3 ns, so a formatter path
+has 7.407 - 3.3 = 4.1 ns inside the block, 3.9 ns after the setup
+uncertainty, against 5.0 ns at 120 MHz. The input stage leaves only the pin
+wire and a register setup in that budget for the reference inputs, and the
+outputs come from registers. ``fmt_rec_ready``, which the grading queue uses
+in the same cycle, had +0.935 ns through 11 levels in the placed trial
+(run trial_135).
+
 For each track the slot table keeps registered copies of the write pointer,
 an open flag, a receiving flag and the pair number of the receiving slot. The
 open flag is set while the slot at the write pointer is FREE and no longer
@@ -1007,16 +1015,12 @@ the inferred gates of section 7.1, among them 16,182 registers. The outline of
 section 8.1 was set from that plan at the RTL freeze of release 1.0, and it is
 kept by every later release.
 
-Release 1.0 built the FIFO storage of the read domains (4,096 registers in 16
-lanes of 32 bytes) from registers with a write enable and no clock gate. Its
-registers drew 5.53 mW of the 64.48 mW of the workload at the typical corner,
-and 7.97 mW with the leaf clock buffers that served only them (run power_01,
-from the power report of sign-off run signoff_03). Release 1.1 gives each
-entry its own clock gate and holds the write data from the groups of entries
-that are not being written (section 3.1). Synthesis then gives 55,960 cells
-instead of 65,664 (sign-off size check). The size by unit, from a synthesis
-that keeps every module, is given below (``scripts/module_cells.py`` on the
-log of ``make synth-modules``).
+Release 1.1 gave each entry of the FIFO storage its own clock gate (section
+3.1), and synthesis then gave 55,960 cells instead of 65,664 (sign-off size
+check). The size by unit, from a synthesis of release 1.1 that keeps every
+module, is given below (``scripts/module_cells.py`` on the log of ``make
+synth-modules``). Release 1.2 added the margin counter, planned at 250 to 300
+cells.
 
 ======================================  ======
 Unit                                    Cells
@@ -1043,46 +1047,42 @@ synthesis gives 82,219, 82,711 and 83,058 cells at 8, 12 and 16 engines,
 because each track keeps its own syndrome state and a shared engine saves
 only the update logic.
 
-The targets of release 1.1 for the storage, taken from the by-instance power
-report of one run before and one after, are met as follows.
-
-==================================  ==========  ===========  ===========
-Figure (workload, typical)          Target      Release 1.0  Release 1.1
-==================================  ==========  ===========  ===========
-FIFO storage with its entry gates   <= 2.5 mW   5.53 mW      1.49 mW
-Whole workload                      <= 61.0 mW  64.48 mW     56.98 mW
-==================================  ==========  ===========  ===========
-
-The release 1.0 figures are those of sign-off run signoff_03 (run power_01),
-and the release 1.1 figures those of its release layout (run record_11). The
-storage figure sums the storage registers and their 512 entry gates. With the
-clock buffers and logic that serve only the storage, it is 2.07 mW in release
-1.1 against 8.60 mW. The storage is no longer an open item.
+Release 2.0 is synthesized for 6.84 ns (section 8.6), which gave 56,115 cells
+for the RTL of release 1.1, 147 more than for 7.7 ns (run trial_135). The
+retiming adds about 1,200 cells: the 470 flops of section 7.4, about 700
+cells of compare, bypass and select logic in the intake (estimate of run
+trial_135), the decode of the scanner's mask and the 64 cause-field gates.
+With the margin counter, release 2.0 is expected at about 57,600 cells at
+synthesis. Its run record gives the size measured.
 
 Placement adds scan, buffering and repair. The utilization counts cells and
-SRAMs over the core, as follows.
+SRAMs over the core, 5.3579 mm2 of which the eight SRAMs take 1.2008 mm2.
+The trial at 135 MHz held 1.600 mm2 of cells after global routing. The
+margin counter and the retiming add about 1,500 cells, which at the 21.8 um2
+mean cell of the release 1.1 layout (1.599 mm2 over 73,417 cells) is
+0.033 mm2, or 0.6 points. The figures are given in the following table.
 
-===========================================  ==================  ==================
-Quantity                                     Release 1.0         Release 1.1
-===========================================  ==================  ==================
-Eight SRAMs                                  1.2008 mm2          1.2008 mm2
-Core, 2,834.88 x 1,890.00 um                 5.3579 mm2          5.3579 mm2
-Cells as placed                              1.5811 mm2          1.5259 mm2
-Utilization as placed                        51.9%               50.9%
-===========================================  ==================  ==================
+=========================================  ==============  ===================
+Utilization                                Value           Source
+=========================================  ==============  ===================
+Release 1.2, as placed and final           50.9%, 52.4%    release run
+                                                           release_1_2
+Release 1.1 at 135 MHz, global routing     52.3%           run trial_135
+Release 2.0, global routing (estimate)     about 52.9%     52.3% + 0.6 points
+Limit as placed                            52% +- 2        floorplan check
+=========================================  ==============  ===================
 
-Release 1.1 frees 0.055 mm2 of cell area as placed, which is left as
-placement and routing margin, and the utilization stays inside the 52% +- 2
-of the floorplan check. The clock trees, hold repair and antenna diodes add
-about 0.07 mm2 after placement, and the final layout holds 73,417 cells of
-1.599 mm2, 52.3% of the core (run record_11).
+Release 2.0 is therefore expected inside the limit, lower as placed than
+after global routing.
 
 9.2  Throughput
 ---------------
 
 The required throughput is one byte per track every three core cycles, which
-equals a 40 MHz read clock with every beat valid. The loads that follow from
-the read clocks at 24.5 ns are listed below.
+at 135 MHz equals a 45 MHz read clock with every beat valid. The loads that
+follow from the read clocks at 21.78 ns are listed below. They are those of
+release 1.2 at 24.5 ns and 8.333 ns, because the ratio of the two clocks is
+the same.
 
 =========================================  ==================================
 Quantity                                   Value
@@ -1090,7 +1090,8 @@ Quantity                                   Value
 Offered rate per track                     one byte per 2.94 core cycles
 Lowest drain rate per track (shared        one byte per 2 core cycles, 1.47
 engine)                                    times the offered rate
-Pair time                                  480 x 2.94 = 1,411 core cycles
+Pair time                                  480 x 2.94 = 1,411 core cycles,
+                                           10.45 us
 Locator load, 32 codewords per pair time   2.3%
 Bank load, two tracks                      two reads and two writes per 23.5
                                            cycles, busy 17%
@@ -1111,40 +1112,54 @@ reads. The run prints both bounds in ns as ``sustained_start_ns`` and
 9.3  Margins
 ------------
 
-The main targets, their planned and measured values and the margins are
-listed below. The margin is taken from the measured value where there is one.
+The main targets of release 2.0 are listed below with their planned values
+and planned margins, and with the figures measured on release 1.2, at
+7.407 ns where the testbench gives one. The measured figures of release 2.0
+are given in its run record.
 
-==================================  ==========  ========  ========================  ==========
-Target                              Limit       Planned   Measured                  Margin
-==================================  ==========  ========  ========================  ==========
-Cycles per track byte               3.0         2.94      2.9408 (workload run)     2%
-Record latency, uncontended         13 cycles   12        12 (workload run)         1 cycle
-Record latency, contended           44 cycles   44        41 (instep run)           3 cycles
-Free FIFO entries at the peak       4           15        at least 18 (instep run)  14 entries
-clk_core insertion                  2.7 ns      2.5 ns    2.26 ns (record_11)       0.44 ns
-Read clock insertion                2.7 ns      1.8 ns    1.66 ns (record_11)       1.04 ns
-Utilization as placed               52% +- 2    52%       50.9% (record_11)         1.1 points
-FIFO storage with its gates         2.5 mW      2.1 mW    1.49 mW (record_11)       1.01 mW
-Workload power                      61.0 mW     60 mW     56.98 mW (record_11)      4.02 mW
-==================================  ==========  ========  ========================  ==========
+==================================  ===========  =========================  ===========================  ============
+Target                              Limit        Planned, release 2.0       Release 1.2                  Margin
+                                                                                                         planned
+==================================  ===========  =========================  ===========================  ============
+Cycles per track byte               3.0          2.94                       2.9408 at 7.407 ns           2%
+                                                                            (bench_05)
+Record latency, uncontended         13 cycles    12                         12 at 7.407 ns (bench_05)    1 cycle
+Record latency, contended           44 cycles    44                         41 (instep run)              0 cycles
+Free FIFO entries at the peak       4            15                         at least 18 (instep run)     11 entries
+Overflow stop at 10 MHz, bytes      pops before  17 against 2               19 against 2 at 120 MHz      15 bytes
+ahead of the gap                    the stop     (section 6.2)
+SRAM read setup slack               0 ns         +0.27 to +0.37 ns          +1.063 ns at 120 MHz         0.27 ns
+                                                 (section 3.3)              (recheck_12)
+clk_core insertion                  2.7 ns       near 2.26 ns               2.26 ns (release_1_2)        0.44 ns
+clk_core skew, SRAM pins included   0.6 ns       at most 0.6 ns             0.30 ns (release_1_2)        none planned
+Read clock insertion                2.7 ns       1.8 ns                     1.66 ns (release_1_2)        0.9 ns
+Utilization as placed               52% +- 2     about 52.9% at global      50.9% (release_1_2)          1.1 points
+                                                 routing
+Workload power, sustained window    70.1 mW      about 69.3 mW (estimate)   62.32 mW at 120 MHz          0.8 mW
+                                                                            (window_12)
+==================================  ===========  =========================  ===========================  ============
 
-The testbench figures come from the workload and instep runs of the sign-off
-bench check (run bench_final), which the locked testbench gives unchanged in
-release 1.1. The faster testbench that followed release 1.2 gives the same
-figures (run bench_04). The instep run reads core-side peaks of 11 and 12 bytes in
-PEAK_FILL, so the write side saw at most 14 of 32 entries in use. The layout
-figures are measured on the release layout (layout r11_05, run record_11),
-the utilization on its placement by the floorplan check, and the power by the
-power check of run record_11. The power figure averages the whole workload run, with its
-bring-up and ramp. The sustained traffic alone, between 14,127 and 107,413 ns
-of the run with eight pairs per track at 8.333 ns, draws 62.32 mW, above the
-limit, and 62.63 and 62.78 mW with 12 and 16 pairs (run window_12). That
-figure is the baseline of the power goal of the 135 MHz speed grade. The
-workload run checks the uncontended latency of every isolated pair end
-against exactly 12 cycles, and the same figures hold with clk_core at
-7.407 ns (run bench_05). The intake run checks that a waiting word 0 is taken
-in the cycle after its slot frees, and the instep run that all 64 slots send
-their records one per cycle and each exactly once (Dibang-RWV Verification,
+The power goal is taken over the sustained traffic of the workload run only,
+between its figures ``sustained_start_ns`` and ``sustained_end_ns``, at the
+typical corner. Over that window release 1.2 draws 62.32 mW with eight pairs
+per track at 8.333 ns, and 62.63 and 62.78 mW with 12 and 16 pairs, within
+0.75% of each other (run window_12). Dynamic power scales with the clock, so
+the goal keeps the energy per byte of release 1.2 at 62.32 x 135 / 120 =
+70.1 mW. It replaces the goal of 61.0 mW of release 1.2 over the whole run,
+which averaged in the bring-up and the ramp. The cause-field gates recover at
+most 1.59 x 135 / 120 = 1.79 mW. The added flops were not estimated by a
+power run. At release 1.2's mean of 1.9 uW per flop at 120 MHz (31.27 mW of
+sequential power over 16,254 flops, run window_12), the 470 flops of section
+7.4 would add about 1.0 mW at 135 MHz, so the plan comes to about
+70.1 - 1.8 + 1.0 = 69.3 mW.
+
+The instep run reads core-side peaks of 11 and 12 bytes in PEAK_FILL, so the
+write side saw at most 14 of 32 entries in use. The workload run checks the
+uncontended latency of every isolated pair end against exactly 12 cycles,
+and the same bench figures hold with clk_core at 8.333 ns and at 7.407 ns
+(run bench_05). The intake run checks that a waiting word 0 is taken in the
+cycle after its slot frees, and the instep run that all 64 slots send their
+records one per cycle and each exactly once (Dibang-RWV Verification,
 sections 2.1 and 2.2, runs intake_01 and scanner_01).
 
 9.4  Parameters
@@ -1155,164 +1170,102 @@ The parameters of the top level are listed below.
 ==================  ===========  ==========================================
 Parameter           Value        Range and use
 ==================  ===========  ==========================================
-SYNDROME_ENGINES    8            8 to 16, set by the first synthesis
+SYNDROME_ENGINES    8            8 to 16 in the RTL, 8 at 135 MHz
+                                 (section 6.2)
 FIFO_DEPTH          32           bytes per track FIFO, a power of two
 RING_NODE           4'h3         node number on the register ring
 ==================  ===========  ==========================================
 
-==============================
-10  Release 1.2 Margin Counter
-==============================
+=============
+10  Releases
+=============
 
-Release 1.2 adds the symbol-error margin threshold WARN_LIMIT and the counter
-WARN_PAIRS (interface specification, section 6) to release 1.1 as a
-functional ECO on its routed database. The chip keeps the placed and routed
-block it already holds, with the same outline, pins, supply grid, start cells
-and clock tree. No port, clock, mode, memory, crossing scheme or other
-register changes.
+10.1  Release 2.0
+-----------------
 
-10.1  Function
---------------
+Release 2.0 is the 135 MHz speed grade of release 1.2 (commit 1aee3bf),
+implemented anew from RTL as a drop-in replacement for it. The drive's
+faster tape speed returns up to 45 MHz of read clock, and the grader must
+still take one byte per track every three core cycles. The function, the
+ports, the registers, the outline and every cycle count stay those of
+release 1.2: the record latency of 12 cycles uncontended and 44 contended,
+FIFO_DEPTH of 32, the clock-loss timeout of 32 core cycles and the UNREAD
+record rules. The timing figures of the two releases are compared below.
 
-The grader compares the larger of the two codeword counts with WARN_LIMIT in
-the grade cycle, from the same codeword 0 count and codeword 1 count that the
-SYMBOLS cause uses. A pair lies in the margin when either count exceeds
-WARN_LIMIT and SYMBOLS is not set. The flag is counted into WARN_PAIRS at the
-same clock edge as PAIRS, from the same grade event, so that the flag and the
-event always belong to one pair. WARN_LIMIT is a plain value written by the
-ring and WARN_PAIRS a 16-bit counter that wraps, so a repeated ring write
-does no harm.
+=============================================  ========================  ========================
+Item                                           Release 1.2               Release 2.0
+=============================================  ========================  ========================
+clk_core                                       120 MHz, 8.333 ns,        135 MHz, 7.407 ns,
+                                               0.25 ns                   0.222 ns
+clk_rda, clk_rdb                               10 to 40 MHz, 24.5 ns,    10 to 45 MHz, 21.78 ns,
+                                               0.75 ns                   0.667 ns
+Read clock period in the limits                25.0 ns                   22.222 ns
+Bound on crossings and asynchronous inputs     8.333 ns                  7.407 ns
+Clock-loss timeout, 32 core cycles             267 ns                    237 ns
+Formatter budget inside the block              8.333 - 3.3 = 5.0 ns      7.407 - 3.3 = 4.1 ns
+Synthesis target                               7.7 ns                    6.84 ns
+clk_ring, clk_scan, hold uncertainty           40 ns (1.2 ns), 50 ps     unchanged
+=============================================  ========================  ========================
 
-The core register block takes both registers into its snapshot beside the
-other registers, and the ring node holds them in two more shadows, answered
-at addresses 0x0A and 0x0B. The new logic is listed below.
+The changes of the design are the following:
 
-======================  ======  =========  =============================================
-Register                Flops   Clock      Reset
-======================  ======  =========  =============================================
-WARN_LIMIT              8       clk_core   core reset, to 1
-WARN_PAIRS              16      clk_core   core reset, to 0
-Snapshot of both        24      clk_core   core reset, to 0
-Shadows of both         24      clk_ring   ring reset, to 0
-======================  ======  =========  =============================================
+* The formatter inputs are registered at the pins, the slot table keeps
+  per-track copies of the write pointer, the open and receiving flags and
+  the receiving pair number, and the take is a one-bit select in every
+  cycle (section 3.3).
+* The slot table's cause fields are clock-gated, and its state fields are
+  not (sections 3.4 and 7.1).
+* The record scanner uses a registered rotation mask, one priority search
+  and an and-or select, in the same cycle (section 3.8).
+* The margin counter, an ECO patch in release 1.2, is part of the RTL and is
+  synthesized with the rest (section 3.8).
+* The SRAM capture registers are clocked later than their SRAMs, three
+  regions place the grading queue and the half arbiters, and a repair stage
+  runs on the routed database (sections 8.2, 8.4 and 8.6).
+* The power goal is 70.1 mW over the sustained window, in place of 61.0 mW
+  over the whole workload run (section 9.3).
 
-10.2  Build
------------
+Release 1.2 stays buildable from its tag. ``make release-1.2`` builds it in a
+worktree under ``build/`` and checks that its final DEF comes out with the
+SHA-256 beginning 49e9c0e2.
 
-The RTL and testbench of release 1.1 stay as they are, and make still builds
-the release 1.1 database from them. The change is held as two patches, one
-for the RTL and one for the testbench, which make applies to a copy. The
-patched RTL is synthesized with the release script, and its netlist is the
-reference of the equivalence check.
+10.2  Release 1.2
+-----------------
 
-The ECO runs as stages on the routed release 1.1 database, each writing a
-database of its own so that a run restarts from the stage that changed. The
-stages are given in the following table.
+Release 1.2 added WARN_LIMIT and WARN_PAIRS (section 3.8) to the signed-off
+release 1.1 as a functional ECO on its routed database, so that the chip kept
+the placed and routed block that it held. The RTL and testbench changes were
+patches that make applied to a copy of the release 1.1 sources. The ECO was a
+staged script on the release 1.1 database. It placed the new cells in free
+sites with every start cell locked, tapped the new flops from leaf buffers of
+at most eight sinks, stitched them into the shortest chains, and repaired and
+rerouted only the touched nets. Its bounds, derived from its plan before its
+first run, and its results are given below (release run release_1_2).
 
-=======  ================================================================
-Stage    Work
-=======  ================================================================
-netlist  cells of the new registers' cones copied from the patched
-         netlist, new registers as scan flops, read-mux entries joined
-place    new cells placed near the logic they serve, start cells locked
-clock    new flops tapped from the clock trees (section 10.4)
-scan     new flops stitched into the shortest chains (section 10.5)
-repair   slew, fanout, setup and hold repaired on the touched nets only
-route    incremental global and detailed routing of the touched nets,
-         antenna repair and fill cells
-finish   metal fill, final reports and GDS as for release 1.1
-=======  ================================================================
+=================  =====  ===========  ==============================================
+Figure             Bound  Release 1.2  Derivation of the bound
+=================  =====  ===========  ==============================================
+cells_moved        0      0            every start cell locked while new cells are
+                                       legalized
+cells_added        600    374          twice the planned 250 to 300 cells
+cells_resized      0      0            every start cell held during repair
+nets_rerouted      770    585          411 new cells with an output and twice the
+                                       180 start nets joined, 411 + 2 x 180 = 771
+=================  =====  ===========  ==============================================
 
-The cones are copied for the 72 registers that only the patched netlist has.
-Their boundaries are registers of the release. A new load of a release signal
-(a register output, a reset, scan_en or an address bit) is joined to the
-nearest leaf net of that signal's buffer tree with room under the fanout
-limit, never to a net that drives buffers, because a load there would slow
-every branch below it. The release's read mux already reads
-0 at the two new addresses, so its bits 15:0 are not copied: each new entry is
-ORed into the read value ahead of its register, which costs 39 cells where a
-copy of the mux would replace over 100. The synthesized patched RTL gates the
-enables of its new registers with clock gates. The ECO builds each enable as
-a multiplexer in front of the flop instead, because a new gate would add a
-branch to the frozen tree. The equivalence check pairs the two forms.
+The frozen check compared the ports, pin shapes, pin order, outline,
+placement and clock tree with release 1.1, and left out only the six new
+leaf buffers and the 72 new flops.
 
-10.3  Placement
----------------
+10.3  Releases 1.0 and 1.1
+--------------------------
 
-Each new cell starts at the mean position of the release cells that drive
-its signals and of the new cells that share its nets, and is then legalized
-into a free site with every cell of the release locked. Fill cells are
-removed first and drawn again after routing. The metal fill is removed and
-drawn again in the finish stage.
-
-10.4  Clocking
---------------
-
-A new flop taps the nearest leaf buffer of its domain's tree that has a free
-slot under the fanout limit of 8, within 80 um. The others are grouped by
-position, at most eight to a group, and each group gets a new leaf buffer of
-the same cell as its neighbours. The new leaf hangs on the nearest branch
-buffer that drives only leaves and has a free slot, so that its flops see as
-many tree levels as the flops around them. The leaf buffers, their branches
-and their sinks are listed by the clock stage in its tap table.
-
-10.5  Scan
-----------
-
-The 48 new core flops are split by position into two groups of 24, each
-stitched into the shortest core chain left, at the link between two
-neighbouring flops that adds the least wire. Only links without buffers are
-cut, so no cell is removed. The 24 ring flops join the ring chain. The
-lengths of the chains are given below.
-
-=====================  ===========  ===========
-Chains                 Release 1.1  Release 1.2
-=====================  ===========  ===========
-Core, 11 chains        1027-1028    1027-1051
-Read domains, 4        1160-1161    1160-1161
-Ring, 1                236          260
-=====================  ===========  ===========
-
-The 15 core and read-domain chains average 1066.3 flops, and each stays
-within 10% of that mean (959.6 to 1172.9). The scan stage stops with an
-error if a chain leaves that range.
-
-10.6  Targets of the ECO
-------------------------
-
-The sign-off configuration of the ECO holds the ECO to the targets below, in
-addition to every limit of the block. The bounds on resized cells and
-rerouted nets are derived here from the plan.
-
-=================  =====  ==================================================
-Figure             Bound  Derivation
-=================  =====  ==================================================
-cells_moved        0      every start cell is locked while new cells are
-                          legalized
-cells_added        600    twice the planned 250 to 300 cells
-cells_resized      0      every start cell is held during repair, and the
-                          router sizes no cell
-nets_rerouted      770    new nets plus twice the start nets that the plan
-                          touches (below)
-=================  =====  ==================================================
-
-The plan adds at most 411 cells with an output each: 127 cone cells, 72 flops,
-64 enable multiplexers, 39 read-mux cells, nine leaf buffers (72 flops at
-eight a leaf) and 100 repair buffers. It joins at most 180 nets of the start:
-98 register outputs at the cone boundaries, 16 old read values and their 16
-register inputs, 8 address bits, 9 reset nets, 9 scan-enable nets, 18 leaf and
-branch nets of the clock trees and 6 scan links. The router can also move
-wires of nets next to the new ones, and the same number again is allowed for
-these. The bound is 411 + 2 x 180 = 771, taken as 770.
-
-10.7  Frozen Items
-------------------
-
-The ports, pin shapes, pin order, outline, placement and clock tree of
-release 1.1 are held, and the sign-off configuration compares each with the
-release 1.1 database. The clock-tree comparison leaves out only the new leaf
-buffers and the 72 new flops, which are new sinks of the tree. No start cell
-is removed.
+Release 1.0 is the first release. Release 1.1 gave each entry of the FIFO
+storage its own clock gate (section 3.1) with the outline, pins, straps and
+trunks of release 1.0. Over the whole workload at typical, the storage with
+its gates fell from 5.53 mW to 1.49 mW against a target of 2.5 mW, and the
+block from 64.48 mW to 56.98 mW against a target of 61.0 mW (runs power_01
+and record_11).
 
 ==============
 11  References
