@@ -248,8 +248,8 @@ queued bit, the pair number from its word 0 and its cause mask. Its states
 and transitions are given in section 5.
 
 The cause mask is written only by the intake (cleared at allocation, set to
-UNREAD at an early end), by a stop and by the grade, never by the record
-scanner. Each slot's 5-bit cause field is therefore clocked through a clock
+UNREAD at an early end or at word 59 of an UNREAD pair), by a stop and by the
+grade, never by the record scanner. Each slot's 5-bit cause field is therefore clocked through a clock
 gate of its own, enabled by those events (section 7.1). The state fields
 stay ungated, because the scanner releases the picked slot in the cycle of
 its pick, and a gate there would end the scanner's path on an early-clocked
@@ -259,9 +259,8 @@ A slot is queued from its allocation until the read pointer has passed it,
 by the pop of its byte 0 or by a skip. The read pointer skips a slot that is
 marked UNREAD, and byte 0 of the track waits while a skip is due. A slot is
 allocated again only when it is FREE and no longer queued, which is the
-open flag of section 3.3. An UNREAD slot
-that has already sent its record therefore stays out of use until the read
-pointer passes it. Without this rule the write pointer can overtake the read
+open flag of section 3.3. An UNREAD slot that has already sent its record
+therefore stays out of use until the read pointer passes it. Without this rule the write pointer can overtake the read
 pointer after a restart, and every later pair of the track is compared with
 another pair's reference.
 
