@@ -20,7 +20,7 @@ the port registers. Every port is driven by an sg13g2_buf_4 and loaded with
 ==================  =====  ===  ========  =====  ===============================================
 Port                Width  Dir  Clock     Edge   Timing
 ==================  =====  ===  ========  =====  ===============================================
-clk_rda             1      in   (clock)   west   10 to 40 MHz, period at least 24.5 ns
+clk_rda             1      in   (clock)   west   10 to 45 MHz, period at least 21.78 ns
 rda_data            64     in   clk_rda   west   valid 2.0 to 11.0 ns after the rising edge
 rda_valid           8      in   clk_rda   west   valid 2.0 to 11.0 ns after the rising edge
 rda_lock            1      in   none      west   asynchronous, synchronized in the core
@@ -28,7 +28,7 @@ clk_rdb             1      in   (clock)   east   as clk_rda
 rdb_data            64     in   clk_rdb   east   as rda_data
 rdb_valid           8      in   clk_rdb   east   as rda_valid
 rdb_lock            1      in   none      east   as rda_lock
-clk_core            1      in   (clock)   south  120 MHz
+clk_core            1      in   (clock)   south  135 MHz
 rst_core_n          1      in   none      south  asserted asynchronously, released through a
                                                  synchronizer
 fmt_ref_valid       1      in   clk_core  south  3.3 ns input delay
@@ -88,6 +88,12 @@ section 3.4). A word that has been taken is never lost. With a free slot on
 every track the intake sustains 0.68 words per cycle, the stream load at full
 tape speed.
 
+The block registers the formatter inputs at the pins. A word taken in cycle
+c is written into its slot at the end of cycle c + 2 at the earliest, one
+cycle later than in release 1.2, and no rule of this section depends on that
+count. A word is judged against the state of its domain in the cycle in
+which it is taken (section 8.2).
+
 The formatter writes a pair to tape only after all 60 of its reference words
 have been taken. It must take records independently of its own reference
 stream, because a record that waits keeps its slot and can hold
@@ -140,9 +146,11 @@ stalls once a track has no free slot.
 
 A read-back byte is taken at a rising edge of the forwarded clock when its
 lane's valid bit is high. Data and valid are valid from 2.0 ns to 11.0 ns
-after the rising edge at the pin. The clock runs at 10 to 40 MHz and its
-period is never shorter than 24.5 ns. A clock that shows no edge for 32 core
-cycles (267 ns) while the domain is STARTING or RUNNING is taken as stopped.
+after the rising edge at the pin. The clock runs at 10 to 45 MHz and its
+period is never shorter than 21.78 ns. A clock that shows no edge for 32 core
+cycles while the domain is STARTING or RUNNING is taken as stopped. That is
+237 ns at 135 MHz, and 267 ns at the 120 MHz of release 1.2, both more than
+two periods of the slowest read clock.
 
 Each track returns the 480 bytes of each pair in pair byte order, and its
 pairs in the order of their references. Beats with valid low may fall
@@ -224,8 +232,9 @@ come from one shadow register, so a 32-bit value is never torn.
 After a write the write channel is busy while the write passes to the core
 and the core's acknowledge returns. This takes at least the five beats that
 follow the last data beat, so a write header for this node that arrives
-within them comes back with acknowledge 0. With clk_core at 120 MHz and the
-core out of reset, the channel is idle again from the sixth beat. A core
+within them comes back with acknowledge 0. With clk_core at 135 MHz, as at
+120 MHz, and the core out of reset, the channel is idle again from the sixth
+beat. A core
 reset during the handshake keeps the channel busy until the core has left
 reset and answered the request.
 
