@@ -12,11 +12,14 @@ Dibang-RWV Integration Notes
 
 Dibang-RWV is delivered as one hard macro, ``dibang_rwv``, with eight SRAMs
 inside and no hierarchy below it. These notes describe release 1.2, which is
-the release 1.1 layout with the functional ECO of section 10. Sizes and pin
-regions are those of the layout settings. Pin positions are those of release
-1.1, which release 1.2 keeps. Clock and power figures are given for release
-1.1 and, where the ECO moved them, for release 1.2, and every figure names
-the run that gave it. The block is summarized in the following table.
+the release 1.1 layout with the functional ECO of section 10, and release 2.0,
+its 135 MHz speed grade, which keeps its outline, pins and function (section
+11.2). Sizes and pin regions are those of the layout settings. Pin positions
+are those of release 1.1, which releases 1.2 and 2.0 keep. Clock and power
+figures are given for release 1.1 and, where the ECO moved them, for release
+1.2, and every figure names the run that gave it. The measured figures of
+release 2.0 are given in its release run record. The block is summarized in
+the following table.
 
 =========================  ===================================================
 Item                       Value
@@ -183,11 +186,12 @@ rst_core_n, rst_ring_n      none      asynchronous, synchronized      any time
 scan_out                    none      not sampled in func
 ==========================  ========  ==============================  ===============  ===============
 
-The read clocks are timed at 24.5 ns, the core clock at 8.333 ns and the ring
-clock at 40 ns. The wires from the asynchronous inputs to their synchronizers
-are bounded to one core cycle inside the block. Recovery and removal at every
-reset pin are met in func with at least +3.059 ns and +0.375 ns over the three
-corners (run record_11). ``scan_out`` carries the chain ends in func and must not be used.
+In release 2.0 the read clocks are timed at 21.78 ns, the core clock at
+7.407 ns and the ring clock at 40 ns (24.5 ns and 8.333 ns in release 1.2).
+The wires from the asynchronous inputs to their synchronizers are bounded to
+one core cycle inside the block. In release 1.1 recovery and removal at every
+reset pin were met in func with at least +3.059 ns and +0.375 ns over the
+three corners (run record_11). ``scan_out`` carries the chain ends in func and must not be used.
 
 4.2  Shift Mode
 ---------------
@@ -492,8 +496,9 @@ Item                  In the block                           Left to the chip
 TopMetal2             nothing, no fill                       the supply straps of section 5.1 and
                                                              all TopMetal2 fill over the block
 Decoupling            no decap cells, because they break     supply decoupling for the block's
-                      the kit's rule M1.b, so the rows hold  48 mA (typical workload)
-                      plain filler
+                      the kit's rule M1.b, so the rows hold  current (48 mA in release 1.2,
+                      plain filler                           typical workload, section 11.3 for
+                                                             release 2.0)
 Density fill          fill on Metal1 to TopMetal1 by the     the density check over the block,
                       kit's fill rules                       which the block's DRC did not make
 IR drop               below 0.08% of the 3% (section 5.2)    the drop of its grid to the crossings
@@ -525,9 +530,11 @@ WARN_PAIRS   0       pairs graded in the margin, 16 bits, read by difference
 With the reset limits (SYM_LIMIT 2, WARN_LIMIT 1), a pair is counted when its
 worse codeword has exactly two symbol errors. WARN_PAIRS counts at the same
 point as PAIRS, so the two can be read together and their differences
-compared. At full tape speed the block grades up to 16 pairs in 12 us, so
-WARN_PAIRS can wrap in 49 ms if every pair lies in the margin. Firmware must
-read it more often than that to keep its difference exact. A write of
+compared. At full tape speed the block grades up to 16 pairs per pair time,
+10.45 us with the read clocks at 21.78 ns in release 2.0 (about 12 us at
+24.5 ns in release 1.2), so WARN_PAIRS can wrap in 4,096 pair times, 43 ms (49 ms), if every pair
+lies in the margin. Firmware must read it more often than that to keep its
+difference exact. A write of
 WARN_LIMIT can be repeated without harm, and a read soon after it can still
 return the old value, as for every register (interface specification,
 section 5.3).
@@ -613,6 +620,9 @@ those of release 1.1 (release run release_1_2).
 11  Releases
 ==============
 
+11.1  Released
+--------------
+
 The releases of the block are listed below, newest first. Each was made by
 ``make release`` from a clean checkout of its commit, and its release run
 record gives every figure and note of the sign-off.
@@ -629,13 +639,76 @@ Release  Commit   Tag              Release run   Content
 =======  =======  ===============  ============  =================================================
 
 Release 1.2 is a drop-in replacement for release 1.1 (section 10). Its RTL
-and testbench changes are patches that make applies to a copy of release
-1.1's sources, so release 1.1 stays the base that every checkout builds, and
-its final DEF comes out identical (SHA-256 beginning 64d0cff7, runs
-rebuild_11 and release_1_2). The final DEF of release 1.2 begins 49e9c0e2.
-Release 1.0 is rebuilt from its tag in a worktree of its own
-(``make released-views``), and its final DEF came out identical to that of
-its own release run (release run release_1_1).
+and testbench changes were patches that make applied to a copy of release
+1.1's sources, and its build rebuilt the release 1.1 database with the final
+DEF beginning 64d0cff7 (runs rebuild_11 and release_1_2). The final DEF of
+release 1.2 begins 49e9c0e2. From release 2.0 on, a checkout builds release
+2.0 from its own RTL, and ``make release-1.2`` rebuilds release 1.2 from its
+tag in a worktree under ``build/`` and checks that its final DEF begins
+49e9c0e2. Release 1.0 is rebuilt from its tag in a worktree of its own, and
+its final DEF came out identical to that of its own release run (release run
+release_1_1).
+
+11.2  Release 2.0
+-----------------
+
+Release 2.0 is the 135 MHz speed grade of release 1.2, built afresh from RTL
+as a drop-in replacement for it, so that the grader keeps up with read
+clocks of up to 45 MHz (specification, section 10.1). It is released by
+``make release`` like the releases above, which compares its LEF abstract
+with that of release 1.2 (``make dropin-check``), and its release run record
+gives its commit, its tag and every figure measured on its layout. Release
+2.0 against release 1.2 is summarized in the following table.
+
+======================================  ==========================================================
+Item                                    Release 2.0 against release 1.2
+======================================  ==========================================================
+Function, ports, registers and modes    unchanged, WARN_LIMIT and WARN_PAIRS included
+Cycle counts                            unchanged: record latency 12 and 44 cycles, FIFO depth 32,
+                                        clock-loss timeout 32 core cycles
+Die, core, SRAMs, keep-outs             unchanged
+Signal pins, pin order, supply straps   unchanged, so the LEF abstract equals that of release 1.2
+and TopMetal2 feed points
+Clock trunk entries                     unchanged, with the trees below them built afresh
+clk_core                                135 MHz (7.407 ns) instead of 120 MHz (8.333 ns)
+clk_rda, clk_rdb                        10 to 45 MHz, timed at 21.78 ns, instead of 10 to 40 MHz
+                                        at 24.5 ns
+Clock-loss time of a read clock         237 ns instead of 267 ns
+Port budgets                            unchanged in ns (section 4)
+Placement, routing, scan chains         made afresh, so the netlist, SPEF, timing models and
+                                        GDS are new
+Power goal at typical                   70.1 mW over the workload's sustained traffic, in place
+                                        of 61.0 mW over the whole workload run
+======================================  ==========================================================
+
+11.3  Changes for the Chip
+--------------------------
+
+A chip that holds release 1.2 keeps its floorplan, its pin connections and
+its supply feed when it takes release 2.0, and changes the following:
+
+1. Run clk_core at 135 MHz. The formatter budgets stay at 3.3 ns and are not
+   a share of the period, so the formatter keeps the time that it had, and
+   the block's own part of the 7.407 ns falls from 5.0 ns to 4.1 ns.
+2. Allow the read clocks up to 45 MHz. The block is timed with them at
+   21.78 ns, 2% above 45 MHz, and the read-back window of 2.0 to 11.0 ns
+   stays.
+3. Take the clock-loss time as 237 ns. A read clock that shows no edge for
+   32 core cycles while its domain is starting or running stops the domain,
+   and that is 237 ns at 135 MHz instead of 267 ns. It is still more than two
+   periods of a 10 MHz read clock.
+4. Read the timing models, netlist and SPEF of release 2.0 in place of those
+   of release 1.2, and balance the clk_core tap against the mean arrival
+   that its release run gives. The SRAM clock pins of release 2.0 are clocked
+   early by plan (specification, section 8.4), so the mean arrival can move
+   from the 2.160 ns of section 3.2.
+5. Size the supply decoupling and the current budget from the power that the
+   release run of release 2.0 measures. Its goal is 70.1 mW at typical over
+   the sustained traffic, 58 mA from 1.2 V. The static IR drop of the block
+   grows with its current, and at 70.1 / 57.34 = 1.22 times the figures of
+   release 1.2 it would be about 0.05% (VDD) and 0.09% (VSS) at the assumed
+   pitch (estimate), still far inside the 3%.
+6. Read WARN_PAIRS at least every 43 ms at full tape speed (section 10.1).
 
 =========================
 12  Notes of the Sign-off
