@@ -518,9 +518,9 @@ FIFO_DEPTH is derived from the worst normal case, all 16 pairs ending in one
 cycle, with the read clocks at 21.78 ns (section 7.1). A read clock then
 delivers one byte per 21.78 / 7.407 = 2.94 core cycles, the ratio of release
 1.2 (24.5 / 8.333), so every term below is counted in core cycles as before.
-The last track to be granted pops no byte
-of its next pair until its request is taken, and its write side sees the freed
-entries only after the read pointer has crossed back. The time in which the
+The last track to be granted pops no byte of its next pair until its request
+is taken, and its write side sees the freed entries only after the read
+pointer has crossed back. The time in which the
 write side of that track sees no entry freed is counted below.
 
 =================================================================  ===========
@@ -641,8 +641,7 @@ the first edges of the fresh tree write no entry.
 
 The slot table clocks the 5-bit cause field of each slot through a gate of
 its own, 64 gates in all, instantiated in the RTL through ``rwv_clock_gate``
-with ``scan_en`` on SCE (section 3.4). At 120 MHz the cause fields drew
-1.59 mW of the 2.44 mW of the slot table's ungated fields (run power_01).
+with ``scan_en`` on SCE (section 3.4). The state fields stay ungated.
 
 All functional clocks are asynchronous to each other. Every crossing is one of
 the following: a two-flop synchronizer (``rwv_sync``), a Gray-coded FIFO
@@ -846,9 +845,9 @@ them, at the north end.
 This placement meets the targets for the following reasons. Each read domain
 stays on its own side of the die, in the strip and the outer half of its
 bands, so its tree has an insertion of at most 1.66 ns and hold at the pin
-registers closes without delay cells. The
-clk_core sinks lie within the reach of the four trunk taps, which keeps the
-insertion at 2.26 ns and the skew at 0.30 ns. The longest core paths run
+registers closes without delay cells. The clk_core sinks lie within the reach
+of the four trunk taps, which keeps the insertion at 2.26 ns and the skew at
+0.30 ns. The longest core paths run
 between neighbouring units of the centre column, and setup is met with
 +1.06 ns at the slow corner. The figures are those of the release 1.2 layout
 at 120 MHz (section 8.4). The same pins, macros and trunks give release 2.0
@@ -912,9 +911,8 @@ record_11).
 
 The trees of the release 1.2 layout, measured at the slow corner on
 extracted parasitics (release run release_1_2), are given below with the
-plan of release 2.0. The limits are 2.7 ns of insertion and 0.6 ns of skew
-on every functional clock, and the trees of release 2.0 as measured are
-given in its run record.
+plan of release 2.0. The trees of release 2.0 as measured are given in its
+run record.
 
 =========  ======  ============  =====  ====================================
 Clock      Sinks   Release 1.2   Skew   Release 2.0, plan
@@ -1145,8 +1143,9 @@ per track at 8.333 ns, and 62.63 and 62.78 mW with 12 and 16 pairs, within
 0.75% of each other (run window_12). Dynamic power scales with the clock, so
 the goal keeps the energy per byte of release 1.2 at 62.32 x 135 / 120 =
 70.1 mW. It replaces the goal of 61.0 mW of release 1.2 over the whole run,
-which averaged in the bring-up and the ramp. The cause-field gates recover at
-most 1.59 x 135 / 120 = 1.79 mW. The added flops were not estimated by a
+which averaged in the bring-up and the ramp. At 120 MHz the cause fields
+drew 1.59 mW of the 2.44 mW of the slot table's ungated fields (run
+power_01), so their gates recover at most 1.59 x 135 / 120 = 1.79 mW. The added flops were not estimated by a
 power run. At release 1.2's mean of 1.9 uW per flop at 120 MHz (31.27 mW of
 sequential power over 16,254 flops, run window_12), the 470 flops of section
 7.4 would add about 1.0 mW at 135 MHz, so the plan comes to about
