@@ -1141,12 +1141,12 @@ between its figures ``sustained_start_ns`` and ``sustained_end_ns``, at the
 typical corner. Over that window release 1.2 draws 62.32 mW with eight pairs
 per track at 8.333 ns, and 62.63 and 62.78 mW with 12 and 16 pairs, within
 0.75% of each other (run window_12). Dynamic power scales with the clock, so
-the goal keeps the energy per byte of release 1.2 at 62.32 x 135 / 120 =
-70.1 mW. It replaces the goal of 61.0 mW of release 1.2 over the whole run,
-which averaged in the bring-up and the ramp. At 120 MHz the cause fields
-drew 1.59 mW of the 2.44 mW of the slot table's ungated fields (run
-power_01), so their gates recover at most 1.59 x 135 / 120 = 1.79 mW. The added flops were not estimated by a
-power run. At release 1.2's mean of 1.9 uW per flop at 120 MHz (31.27 mW of
+the goal of 62.32 x 135 / 120 = 70.1 mW keeps the energy per byte of release
+1.2. It replaces the goal of 61.0 mW of release 1.2 over the whole run, which
+averaged in the bring-up and the ramp. At 120 MHz the cause fields drew
+1.59 mW of the 2.44 mW of the slot table's ungated fields (run power_01), so
+their gates recover at most 1.59 x 135 / 120 = 1.79 mW. The added flops were
+not estimated by a power run. At release 1.2's mean of 1.9 uW per flop at 120 MHz (31.27 mW of
 sequential power over 16,254 flops, run window_12), the 470 flops of section
 7.4 would add about 1.0 mW at 135 MHz, so the plan comes to about
 70.1 - 1.8 + 1.0 = 69.3 mW.
