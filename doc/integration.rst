@@ -501,7 +501,8 @@ Decoupling            no decap cells, because they break     supply decoupling f
                                                              release 2.0)
 Density fill          fill on Metal1 to TopMetal1 by the     the density check over the block,
                       kit's fill rules                       which the block's DRC did not make
-IR drop               below 0.08% of the 3% (section 5.2)    the drop of its grid to the crossings
+IR drop               below 0.08% of the 3% in release 1.2   the drop of its grid to the crossings
+                      (sections 5.2 and 11.3)
 SRAM layout           merged into the GDS, black boxes in    DRC and LVS with the SRAM layouts
                       the block's DRC and LVS                in place
 Clock balancing       the block's own trees (section 3)      taps balanced to the mean arrivals
