@@ -20,11 +20,13 @@ locator result disagrees with the compare, or that a domain stop cut or left
 unread, is reported to the formatter in a 32-bit rewrite record.
 
 The block is one flat level, ``dibang_rwv``, in IHP SG13G2. It runs its
-grading logic on a 120 MHz core clock and holds the reference data in eight
+grading logic on a 135 MHz core clock and holds the reference data in eight
 single-port SRAMs (RM_IHPSG13_1P_512x64_c2_bm_bist). Each of the two read
 channels keeps its own clock, which stops and restarts while the rest of the
 block runs. Thresholds, counters and domain commands sit on the controller's
-register ring.
+register ring. This specification describes release 2.0, the 135 MHz speed
+grade of release 1.2, with the same function, ports and registers
+(section 10).
 
 The block contains the units below.
 
@@ -150,28 +152,89 @@ A domain is stopped by a ring stop command, by loss of lock, by a FIFO
 overflow, or by loss of its clock. A FIFO overflow counts only in RUNNING,
 where its synchronizer has been cleared by the domain reset since the last
 stop. Loss of clock is the absence of any
-toggle of the ungated read clock for 32 core cycles (267 ns) while STARTING
-or RUNNING. At the slowest read clock of 10 MHz a toggle comes every 12 core
-cycles. In the first cycle of STOPPED the gate enable is cleared and the
+toggle of the ungated read clock for 32 core cycles (237 ns) while STARTING
+or RUNNING. At the slowest read clock of 10 MHz a toggle comes every 13.5
+core cycles, so the timeout spans more than two read clock periods. In the
+first cycle of STOPPED the gate enable is cleared and the
 domain reset asserted, both asynchronously from the core register, the FIFO
 read side is held clear, and the track byte counters return to pair byte 0.
 
 3.3  Reference Buffer and Banks
 -------------------------------
 
-The formatter stream is registered at the south pins and distributed to the
-bank of its track. Bank b holds tracks 2b and 2b+1, so each SRAM output feeds
-only two compare units. The word address is {track bit, slot[1:0], word[5:0]}.
-Words 0 to 59 of a slot hold the pair and words 60 to 63 are unused, so the
-buffer holds 4 x 16 x 60 = 3,840 of its 4,096 words.
+Bank b holds tracks 2b and 2b+1, so each SRAM output feeds only two compare
+units. The word address is {track bit, slot[1:0], word[5:0]}. Words 0 to 59
+of a slot hold the pair and words 60 to 63 are unused, so the buffer holds
+4 x 16 x 60 = 3,840 of its 4,096 words.
+
+Every formatter input is registered at the south pins by an input stage.
+From there a word moves into the head register, or into a skid register
+beside it while the head is held, so the stream runs at one word per cycle
+with ``fmt_ref_ready`` driven from a flop. The input stage adds one cycle
+between the port and the slot table. The intake lies outside the record
+latency of section 4, and no cycle count of the specification changes. A
+word is marked UNREAD when its domain is stopped at its acceptance or at any
+time before it reaches the slot table, and the mark travels with the word
+through the input stage, the skid and the head.
+
+The formatter's input and output delays stay at 3.3 ns, so a formatter path
+has 7.407 - 3.3 = 4.1 ns inside the block, 3.9 ns after the setup
+uncertainty, against 5.0 ns at 120 MHz. The input stage leaves only the pin
+wire and a register setup in that budget for the reference inputs, and the
+outputs come from registers. ``fmt_rec_ready``, which the grading queue uses
+in the same cycle, had +0.935 ns through 11 levels in the placed trial
+(run trial_135).
+
+For each track the slot table keeps registered copies of the write pointer,
+an open flag, a receiving flag and the pair number of the receiving slot. The
+open flag is set while the slot at the write pointer is FREE and no longer
+queued (section 3.4). Every copy is loaded at the edge of the slot states
+from their next-state logic, so it never lags the slots. Three events free
+the slot at the write pointer and set the open flag: a grade with an empty
+cause mask, the scanner's release of a GRADED slot, and the skip of an UNREAD
+slot that has already sent its record. The pop of byte 0 moves a slot from
+READY to READING and frees nothing.
+
+The head word is taken when its bank is free and the word either continues
+the track's receiving slot or starts a pair in an open slot. No lookup of
+the slot table lies in the cycle of the take, because the choice is made in
+two steps:
+
+1. As a word enters the head register, its pair number is compared with the
+   copy of its track's receiving pair number, and the result is held with
+   the word. A word that follows a word of the same track which opens a slot
+   is compared with the pair number of that word instead, because the copy
+   is loaded only at the edge at which both words move.
+2. In every cycle the take is a one-bit select from registered bits. A word
+   whose pair number matched continues the slot while the track's receiving
+   flag is set, and any other word starts a pair once the track's open flag
+   is set. A waiting word 0 is therefore taken in the cycle after its slot
+   frees (interface specification, section 8.2).
 
 Each bank has one arbiter for its single port. A read has priority over a
-write, and the write waits in the bank's write register. The SRAM read path is
-6.4 to 6.7 ns at the slow corner, so the data of a read issued in cycle t is
-captured at the next edge in registers placed along the SRAM pin edge, and
-loaded into the track's 64-bit word register one cycle later. The SRAM input
-hold at the slow corner is about 1 ns and must be covered by the hold budget
-of the write and address registers.
+write, and the write waits in the bank's write register. The data of a read
+issued in cycle t is captured at the next edge in registers placed along the
+SRAM pin edge, and loaded into the track's 64-bit word register one cycle
+later. The read path has no logic, and its budget at the slow corner is
+given below.
+
+==============================================================  ==============
+Term                                                            ns
+==============================================================  ==============
+Core period                                                     7.407
+Setup uncertainty                                               -0.222
+Setup of the capture register                                   -0.327
+SRAM clock-to-output with the 5% late derate (run trial_135)    -6.792
+Slack with the SRAM and the capture register clocked together   +0.066
+Capture clock later than the SRAM clock (section 8.4)           +0.2 to +0.3
+Slack as planned                                                +0.27 to +0.37
+==============================================================  ==============
+
+At 120 MHz the same path kept 0.96 ns with both clocked together. A read
+over two core cycles would gain a whole period, but it needs a multicycle
+exception with its proof and one more cycle of lead in the word feeder, so
+it is not used. The SRAM input hold at the slow corner is about 1 ns and
+must be covered by the hold budget of the write and address registers.
 
 Every SRAM is instantiated through ``rwv_sram``, with A_DLY tied high, A_BM
 all ones and the BIST pins tied off.
@@ -181,15 +244,23 @@ all ones and the BIST pins tied off.
 
 Each track has four slots, allocated in order by a write pointer and read
 back in order by a read pointer. A slot holds its state, an UNREAD bit, a
-queued bit and the pair number from its word 0. Its states and transitions
-are given in section 5.
+queued bit, the pair number from its word 0 and its cause mask. Its states
+and transitions are given in section 5.
+
+The cause mask is written only by the intake (cleared at allocation, set to
+UNREAD at an early end or at word 59 of an UNREAD pair), by a stop and by the
+grade, never by the record scanner. Each slot's 5-bit cause field is therefore clocked through a clock
+gate of its own, enabled by those events (section 7.1). The state fields
+stay ungated, because the scanner releases the picked slot in the cycle of
+its pick, and a gate there would end the scanner's path on an early-clocked
+gate enable.
 
 A slot is queued from its allocation until the read pointer has passed it,
 by the pop of its byte 0 or by a skip. The read pointer skips a slot that is
 marked UNREAD, and byte 0 of the track waits while a skip is due. A slot is
-allocated again only when it is FREE and no longer queued. An UNREAD slot
-that has already sent its record therefore stays out of use until the read
-pointer passes it. Without this rule the write pointer can overtake the read
+allocated again only when it is FREE and no longer queued, which is the
+open flag of section 3.3. An UNREAD slot that has already sent its record
+therefore stays out of use until the read pointer passes it. Without this rule the write pointer can overtake the read
 pointer after a restart, and every later pair of the track is compared with
 another pair's reference.
 
@@ -252,7 +323,9 @@ serves.
 
 SYNDROME_ENGINES (E, 8 to 16) sets the number of engines. Engine e, for
 e = 0 to 15 - E, serves the two tracks of bank e on alternate cycles, and the
-remaining engines serve one track each, in track order. A shared engine gives
+remaining engines serve one track each, in track order. The RTL takes every
+value from 8 to 16, but at 135 MHz only E = 8, where every track shares its
+engine, keeps the overflow margin of section 6.2. A shared engine gives
 each of its tracks a byte every second cycle, which is the lowest drain rate
 allowed (section 9.2). The turn changes in every cycle from the release of
 the core reset, so the two tracks of a shared engine take opposite phases
@@ -325,14 +398,30 @@ DISAGREE when the locator disagrees with the compare in either codeword. The
 cause bits and the record format are given in the interface specification,
 section 3, together with CUT and UNREAD, which the slot table sets.
 
-The record scanner takes one graded slot with a nonzero cause
-per cycle, in rotating order, and moves it into the 16-entry grading queue,
-which drives the formatter record port. The slots are numbered four times
-the track plus the slot (0 to 63). A search starts at the slot after the one
-that was moved last and wraps at 63, and after a core reset it starts at
-slot 0. A record waits in its slot while the
-queue is full and is never dropped, so the slot stays occupied until the
-record is queued.
+The grader also compares the larger of the two codeword counts with
+WARN_LIMIT in the grade cycle, from the same counts that SYMBOLS uses. A
+pair lies in the margin when that count exceeds WARN_LIMIT and SYMBOLS is not
+set. The margin flag is registered beside the grade event that PAIRS counts,
+and WARN_PAIRS counts it at the same edge, so the flag and the event always
+belong to one pair. WARN_LIMIT and WARN_PAIRS sit in the core register block
+with the other registers and reach the ring through its snapshot and two
+more shadows (interface specification, section 6).
+
+The record scanner takes one graded slot with a nonzero cause per cycle, in
+rotating order, and moves it into the 16-entry grading queue, which drives
+the formatter record port. The slots are numbered four times the track plus
+the slot (0 to 63). A search starts at the slot after the one that was moved
+last and wraps at 63, and after a core reset it starts at slot 0.
+
+The search start is held as a 64-bit rotation mask of the slots at and
+above it. The mask is a register, decoded from the new start in the cycle in
+which a record is moved, so no decode of the start lies on the search. One
+parallel priority search over the GRADED slots ranks the masked slots ahead
+of the others, and its one-hot result takes the pair number and cause of the
+picked slot by an and-or select. Search, select and the write into the queue
+finish in cycle 11 of section 4, so the restructuring adds no cycle. A record
+waits in its slot while the queue is full and is never dropped, so the slot
+stays occupied until the record is queued.
 
 3.9  Ring Node
 --------------
@@ -426,10 +515,12 @@ locator request of a READING pair in the cycle of the stop.
 ----------
 
 FIFO_DEPTH is derived from the worst normal case, all 16 pairs ending in one
-cycle, with the read clocks at 24.5 ns. A read clock then delivers one byte
-per 24.5 / 8.333 = 2.94 core cycles. The last track to be granted pops no byte
-of its next pair until its request is taken, and its write side sees the freed
-entries only after the read pointer has crossed back. The time in which the
+cycle, with the read clocks at 21.78 ns (section 7.1). A read clock then
+delivers one byte per 21.78 / 7.407 = 2.94 core cycles, the ratio of release
+1.2 (24.5 / 8.333), so every term below is counted in core cycles as before.
+The last track to be granted pops no byte of its next pair until its request
+is taken, and its write side sees the freed entries only after the read
+pointer has crossed back. The time in which the
 write side of that track sees no entry freed is counted below.
 
 =================================================================  ===========
@@ -471,21 +562,37 @@ The write side sees the read pointer two read clock edges late, so the bytes
 ahead of the gap are FIFO_DEPTH less the pops of that time. The overflow flag
 reaches domain control through a two-flop synchronizer, and the pops of the
 die stop at the latest at the fourth core edge after the loss, when the domain
-is STOPPED and the pair being read is cut. The margin at both ends of the
-read clock range is given below for a track with an engine of its own, which
-pops at most once per core cycle, counting one more edge for a synchronizer
-that resolves late.
+is STOPPED and the pair being read is cut. A track with an engine of its own
+pops at most once per core cycle. With one more edge counted for a
+synchronizer that resolves late, a read period T_r and a core period T_c,
+that track makes at most floor(2 T_r / T_c) + 2 pops that the write side has
+not seen, and at most 4 before the stop. A track on a shared engine pops at
+most every second cycle, which halves both counts, rounded up. The stop is
+safe while the bytes ahead of the gap are at least the pops before the stop.
 
-==========  =============================  ======================  ===================
-Read clock  Pops not seen by the write     Bytes ahead of the gap  Pops before the
-            side                                                   stop
-==========  =============================  ======================  ===================
-24.5 ns     at most 7                      at least 25             at most 4
-100 ns      at most 26                     at least 6              at most 4
-==========  =============================  ======================  ===================
+The margin at both ends of the read clock range is given in the following
+table for both core clocks.
 
-A track on a shared engine pops at most every second cycle, which halves both
-pop counts.
+==========  ==========  ======  ===================  ==============  ===============  =====
+Core clock  Read clock  Engine  Pops not seen by     Bytes ahead of  Pops before the  Safe
+                                the write side       the gap         stop
+==========  ==========  ======  ===================  ==============  ===============  =====
+120 MHz     24.5 ns     own     5 + 2 = 7            25              4                yes
+120 MHz     100 ns      own     24 + 2 = 26          6               4                yes
+135 MHz     21.78 ns    own     5 + 2 = 7            25              4                yes
+135 MHz     100 ns      own     27 + 2 = 29          3               4                no
+135 MHz     100 ns      shared  15                   17              2                yes
+==========  ==========  ======  ===================  ==============  ===============  =====
+
+A track with its own engine is safe only while floor(2 T_r / T_c) is at most
+26, that is while T_r is below 13.5 core periods. That bound is 112.5 ns
+(8.9 MHz) at 120 MHz but 100.0 ns at 135 MHz, so at 10 MHz such a track is
+one byte short. With E engines, 2E - 16 tracks have an engine of their own,
+so every setting from 9 to 16 has at least two tracks that fail at 10 MHz.
+With SYNDROME_ENGINES at 8 every track shares its engine, and a shared
+track is safe at every read period below 29.5 core periods (218 ns,
+4.6 MHz), where its 30 unseen pops leave just the 2 bytes that the stop
+needs.
 
 ===========================
 7  Clocks, Resets and Modes
@@ -498,21 +605,21 @@ The clocks are listed in the following table. The setup uncertainty given is
 3% of the period in the specification's limits, the hold uncertainty is 50 ps,
 and each port is named after its clock.
 
-=========  ==============  ===========  ===========  =============================  =================
-Clock      Frequency       Constrained  Uncertainty  Source and edge                Flops
-=========  ==============  ===========  ===========  =============================  =================
-clk_core   120 MHz         8.333 ns     0.25 ns      chip tree, south               11,304 and 8 SRAMs
-clk_rda    10 to 40 MHz    24.5 ns      0.75 ns      read channel A, west           2,321
-clk_rdb    10 to 40 MHz    24.5 ns      0.75 ns      read channel B, east           2,321
-clk_ring   25 MHz          40 ns        1.2 ns       register ring, north           236
-clk_scan   25 MHz          40 ns        1.2 ns       test pin, north, shift only    all 16,182
-=========  ==============  ===========  ===========  =============================  =================
+=========  ==============  ===========  ===========  ==============================
+Clock      Frequency       Constrained  Uncertainty  Source and edge
+=========  ==============  ===========  ===========  ==============================
+clk_core   135 MHz         7.407 ns     0.222 ns     chip tree, south
+clk_rda    10 to 45 MHz    21.78 ns     0.667 ns     read channel A, west
+clk_rdb    10 to 45 MHz    21.78 ns     0.667 ns     read channel B, east
+clk_ring   25 MHz          40 ns        1.2 ns       register ring, north
+clk_scan   25 MHz          40 ns        1.2 ns       test pin, north, shift only
+=========  ==============  ===========  ===========  ==============================
 
-The read clocks are constrained at 24.5 ns, 2% above 40 MHz, because a read
-clock follows tape speed and can run slightly fast. Their setup uncertainty
-stays at 0.75 ns, which is 3% of the 25 ns period in the specification's
-limits. The testbench runs them at 2.94 core periods, which is 24.5 ns with
-clk_core at 8.333 ns and 21.78 ns at the 7.407 ns of the 135 MHz speed grade.
+A read clock follows tape speed and can run slightly fast, so the read clocks
+are constrained and simulated at 2.94 core periods, 21.78 ns, which is 2%
+above 45 MHz. Their setup uncertainty stays at 0.667 ns, 3% of the 22.222 ns
+period of 45 MHz in the specification's limits. The flops of each domain are
+counted in section 7.4.
 
 Every clock passes a clock mux (``rwv_clock_mux``) at its root, which selects
 clk_scan when ``test_mode`` is high. The read clocks then pass a test-enabled
@@ -521,8 +628,8 @@ GATE and ``scan_en`` on SCE). clk_core and clk_ring have no root gate and
 never stop.
 
 Below the roots, synthesis infers a test-enabled clock gate of the same cell
-for every group of eight or more register bits with a common enable, 1,185
-in all: 1,159 on clk_core and 26 on clk_ring. No synchronizer is gated.
+for every group of eight or more register bits with a common enable (1,185 in
+release 1.2, 1,159 of them on clk_core). No synchronizer is gated.
 Synthesis ties the test enable of an inferred gate low, and the layout flow
 joins each one to ``scan_en``, so every gate is open while the chains shift.
 
@@ -532,10 +639,17 @@ RTL with ``scan_en`` on SCE (section 3.1). A restarted domain opens its root
 gate while the domain reset holds every write pointer and valid bit low, so
 the first edges of the fresh tree write no entry.
 
+The slot table clocks the 5-bit cause field of each slot through a gate of
+its own, 64 gates in all, instantiated in the RTL through ``rwv_clock_gate``
+with ``scan_en`` on SCE (section 3.4). The state fields stay ungated.
+
 All functional clocks are asynchronous to each other. Every crossing is one of
 the following: a two-flop synchronizer (``rwv_sync``), a Gray-coded FIFO
 pointer, a reset synchronizer (``rwv_reset_sync``), or data held stable under
-a four-phase handshake.
+a four-phase handshake. Every path of a crossing, and every path from an
+asynchronous input to its first synchronizer stage, is bounded to one core
+period, 7.407 ns. The worst of them took 3.48 ns in the placed trial at
+135 MHz (run trial_135).
 
 7.2  Resets
 -----------
@@ -544,15 +658,15 @@ Two resets enter the block. ``rst_core_n`` resets the core domain and, through
 the domain controls, both read domains. ``rst_ring_n`` resets the ring domain
 alone. Both are asserted asynchronously and released through a two-flop
 synchronizer. The core reset net is as large as the clock net, so it is
-distributed as a buffered tree and its recovery is timed at 120 MHz. The stop
+distributed as a buffered tree and its recovery is timed at 135 MHz. The stop
 of a read domain is that domain's reset.
 
 The core reset is released by one stage for the whole core, not by one stage
 per band and one for the centre as planned, because the buffered tree of a
-single stage meets recovery. The worst recovery slack is +1.41 ns as placed
-(placement run place_cg_04), and at the slow corner on the final layout it is
-+2.37 ns in release 1.0 (sign-off run signoff_03) and +3.06 ns in release 1.1
-(run record_11), where the sign-off slack check passed.
+single stage meets recovery. At 120 MHz the worst recovery slack at the slow
+corner was +3.06 ns on the final layout of release 1.1 (run record_11). The
+placed trial at 135 MHz, with the netlist mapped for 6.84 ns, gave +1.215 ns
+on the flow's estimate after global routing (run trial_135).
 
 The effect of each reset on its own is given in the following table. While the
 logic behind a port is in reset, that port accepts no transfer.
@@ -609,32 +723,41 @@ gives for any stop. The testbench's test-mode run checks this behaviour.
 7.4  Scan
 ---------
 
-Full scan uses 16 chains over all 16,182 flops. No chain crosses a clock
-domain, and no chain ends on the first stage of a synchronizer. The ring
-domain has one chain, and the other 15 are shared among the other domains so
-that the longest chain is as short as possible. The 15 chains must stay within
-10% of their mean length. The chains as built are listed below.
+Full scan uses 16 chains over every flop. No chain crosses a clock domain,
+and no chain ends on the first stage of a synchronizer. The ring domain has
+one chain, and the other 15 are shared among the other domains so that the
+longest chain is as short as possible. The 15 chains must stay within 10% of
+their mean length. The chains are stitched by location after the first
+global placement. In the RTL ``scan_out`` is tied low.
 
-=========  ======  ======  ===============
-Domain     Flops   Chains  Flops per chain
-=========  ======  ======  ===============
-clk_core   11,304  11      1,027 to 1,028
-clk_rda    2,321   2       1,160 to 1,161
-clk_rdb    2,321   2       1,160 to 1,161
-clk_ring   236     1       236
-=========  ======  ======  ===============
+The retimed intake and scanner add about 470 core flops: 320 in the
+per-track copies of section 3.3 (16 x 20 bits), 86 in the input stage and 64
+in the rotation mask. The flops of release 1.2 and the chains that follow
+for release 2.0 from this estimate are given below. The chains as built are
+listed in the run record of release 2.0.
 
-The mean of the 15 chains is 1,063 flops, and the longest is 9.2% above it. A
-load of the longest chain takes 1,161 x 40 ns = 46.4 us. The chains are
-stitched by location after the first global placement. In the RTL
-``scan_out`` is tied low.
+=========  ===========  =============  ======  ==========================
+Domain     Release 1.2  Release 2.0    Chains  Flops per chain, release
+                        (estimate)             2.0 (estimate)
+=========  ===========  =============  ======  ==========================
+clk_core   11,352       11,822         11      1,074 to 1,075
+clk_rda    2,321        2,321          2       1,160 to 1,161
+clk_rdb    2,321        2,321          2       1,160 to 1,161
+clk_ring   260          260            1       260
+=========  ===========  =============  ======  ==========================
+
+The 15 chains would average 1,098 flops, and the longest would be 5.8% above
+that mean. A load of the longest chain takes 1,161 x 40 ns = 46.4 us.
 
 =========================
 8  Floorplan and Clocking
 =========================
 
-The sizes in this section are those of the layout settings. Figures taken
-from a routed layout are marked measured, with the run that gave them.
+The sizes in this section are those of the layout settings. Release 2.0
+keeps the die, the core, the SRAM positions and orientations, the keep-outs,
+the pins, the supply straps and the clock trunk entries of release 1.2
+exactly, so its LEF abstract equals that of release 1.2. Figures taken from
+a routed layout are marked measured, with the run that gave them.
 
 8.1  Core and Macros
 --------------------
@@ -673,10 +796,27 @@ and band 2-3 is 559.98 um. A keep-out of 20 um lies along each SRAM pin edge and
 8.2  Regions
 ------------
 
-Besides the SRAMs and their keep-outs, the placer is given no region or
-fence. It is given the pins, the SRAM columns and the clock trunks of section
-8.4, and places the units by their connections. The placement as built (layout
-picture of the README, release 1.1) is described below.
+Besides the SRAMs and their keep-outs, the placer is given the pins, the
+SRAM columns, the clock trunks of section 8.4 and three placement regions.
+The regions shorten the two long paths between units that the placed trial
+at 135 MHz found (run trial_135), and are listed below. The gains are the
+trial's estimates.
+
+=======================  =====================================  ==========================================
+Region                   Placed                                 Path and gain
+=======================  =====================================  ==========================================
+Grading queue            against the slot table's pair          record scanner into the queue, 700 to
+                         registers, south of the centre column  760 um with 11 to 15 buffers in the trial,
+                                                                about 200 um and 0.3 ns less
+Half arbiter, die A      between the west bands and the         track request and syndromes into the
+                         locator                                arbiter, 569 um with 6 buffers, about
+                                                                0.2 ns less
+Half arbiter, die B      between the east bands and the         as for die A
+                         locator
+=======================  =====================================  ==========================================
+
+Every other unit is placed by its connections. The placement of release 1.2,
+which had no region, is described below (layout picture of the README).
 
 ===========================  ==============================================
 Region                       Units as placed
@@ -705,12 +845,13 @@ them, at the north end.
 This placement meets the targets for the following reasons. Each read domain
 stays on its own side of the die, in the strip and the outer half of its
 bands, so its tree has an insertion of at most 1.66 ns and hold at the pin
-registers closes without delay cells. The
-clk_core sinks lie within the reach of the four trunk taps, which keeps the
-insertion at 2.26 ns and the skew at 0.30 ns. The longest core paths run
+registers closes without delay cells. The clk_core sinks lie within the reach
+of the four trunk taps, which keeps the insertion at 2.26 ns and the skew at
+0.30 ns. The longest core paths run
 between neighbouring units of the centre column, and setup is met with
-+1.06 ns at the slow corner. The figures are those of the release 1.1 layout
-(section 8.4).
++1.06 ns at the slow corner. The figures are those of the release 1.2 layout
+at 120 MHz (section 8.4). The same pins, macros and trunks give release 2.0
+the same arrangement, apart from the units that the regions move.
 
 8.3  Pins
 ---------
@@ -737,6 +878,17 @@ number. The tree builder works below the taps, through the inferred clock
 gates. The insertion budget is 2.5 ns at the slow corner with derates,
 0.2 ns under the limit of 2.7 ns, and skew within a domain is at most 0.6 ns.
 
+Release 2.0 gives clk_core one planned skew. The SRAM read capture registers
+are clocked 0.2 to 0.3 ns later than the clock pins of their SRAM, set in
+the clock tree script, which gives the SRAM read the slack of section 3.3.
+The SRAM clock pins are taken earlier, not the capture registers later, so
+the latest clk_core sink is held near the 2.26 ns of release 1.2 and the mean
+arrival that the chip balances against (integration notes, section 3.2)
+moves little. Skew is counted over every sink of the domain, the SRAM clock
+pins included, so the early SRAM pins must stay within 0.6 ns of the latest
+sink. The earlier SRAM clock takes the same 0.2 to 0.3 ns from the setup of
+the SRAM inputs, which had +4.47 ns in the trial, and adds it to their hold.
+
 The trunks are placed once, in the release 1.0 layout. A later release places
 every trunk buffer of the core and read clocks where release 1.0 has it, from
 a file generated from that layout, so that its trunks are those of release
@@ -757,23 +909,27 @@ them against the ungated sinks and puts an inverter pair below each gate, so
 the worst clock slew at a storage register is 85 ps at the slow corner (run
 record_11).
 
-The trees of the release 1.1 layout (run record_11), measured at the slow
-corner on extracted parasitics, are given below with those of release 1.0
-(sign-off run signoff_03).
+The trees of the release 1.2 layout, measured at the slow corner on
+extracted parasitics (release run release_1_2), are given below with the
+plan of release 2.0. The trees of release 2.0 as measured are given in its
+run record.
 
-=========  ======  =================  =====  =================  =====  ===========
-Clock      Sinks   Release 1.0 (ns)   Skew   Release 1.1 (ns)   Skew   Limit (ns)
-=========  ======  =================  =====  =================  =====  ===========
-clk_core   11,312  1.90 to 2.33       0.43   1.95 to 2.26       0.30   2.7 and 0.6
-clk_rda    2,321   1.44 to 1.50       0.06   1.55 to 1.66       0.11   2.7 and 0.6
-clk_rdb    2,321   1.40 to 1.47       0.08   1.51 to 1.59       0.08   2.7 and 0.6
-clk_ring   236     0.90 to 0.93       0.03   0.96 to 0.98       0.02   2.7 and 0.6
-=========  ======  =================  =====  =================  =====  ===========
+=========  ======  ============  =====  ====================================
+Clock      Sinks   Release 1.2   Skew   Release 2.0, plan
+                   (ns)          (ns)
+=========  ======  ============  =====  ====================================
+clk_core   11,360  1.95 to 2.26  0.30   latest sink near 2.26 ns, SRAM pins
+                                        0.2 to 0.3 ns ahead of their capture
+                                        registers, skew at most 0.6 ns
+clk_rda    2,321   1.55 to 1.66  0.11   insertion about 1.8 ns
+clk_rdb    2,321   1.51 to 1.59  0.08   insertion about 1.8 ns
+clk_ring   260     0.96 to 1.05  0.09   small tree, as in release 1.2
+=========  ======  ============  =====  ====================================
 
 The clk_core sinks include the eight SRAMs. In shift mode clk_scan reaches the
 registers behind the four root muxes with mean arrivals of 2.50 to 2.75 ns at
-the slow corner in release 1.1 (2.63 to 2.92 ns in release 1.0), and its mean
-arrival at the port registers is 2.693 ns (2.861 ns).
+the slow corner in release 1.1, and its mean arrival at the port registers
+is 2.693 ns in releases 1.1 and 1.2.
 
 8.5  Power Grid
 ---------------
@@ -799,6 +955,48 @@ VDD! is only 38.8 um tall. The Metal5 straps over an SRAM are therefore placed
 at half the pitch, so that each bar is crossed at least twice. VDD! and
 VDDARRAY! both join VDD.
 
+8.6  Timing Closure
+-------------------
+
+Synthesis maps the logic for (7.407 - 0.222) / 1.05 = 6.84 ns, the core
+period less its setup uncertainty and the 5% late derate, by the rule that
+gave 7.7 ns at 120 MHz. In the placed trial this took the intake and the
+locator arbiter out of the failing set at 1.12 times the wire capacitance
+(run trial_135).
+
+The repairs of the flow judge slack on the flow's own estimate of the wires.
+Run estimate_12 compared that estimate with sign-off's extraction on the
+release 1.2 layout, endpoint by endpoint. Each repair margin covers the 95th
+percentile of the estimate's optimism over the near-critical endpoints other
+than the SRAM reads, or the worst SRAM read (setup) or SRAM pin (hold) where
+that is larger. The margins are given below with the optimism measured
+(ns).
+
+========================  ========================  ======  =====  ===================  ==================
+Repair stage              Parasitics                Setup   Hold   Setup optimism, p95  Hold optimism, SRAM
+                                                                                        pins
+========================  ========================  ======  =====  ===================  ==================
+After the clock tree      placement estimate        0.30    0.15   +0.154               +0.138
+After global routing      global route estimate     0.30    0.15   +0.284               +0.081
+After detailed routing    final extraction          0.25    0.06   +0.244               +0.052
+========================  ========================  ======  =====  ===================  ==================
+
+The flow takes one setup and one hold margin for the first two stages, so
+both take the larger figure. Release 1.2 had no repair after detailed
+routing. Release 2.0 adds a repair stage on the routed database, timed on
+the final extraction with the margins of the last row.
+
+A margin at the 95th percentile leaves a tail. On the release 1.2 layout 25
+of the 541 near-critical endpoints were read more than 0.30 ns optimistic
+after global routing, by up to 1.013 ns at a locator arbiter output, and 18
+more than 0.25 ns on the final extraction, by up to 0.319 ns. The 25 lie in
+the slot table, the locator arbiters, the intake and the margin counter.
+The long paths between units are therefore judged after the repair on the
+routed database and in sign-off's own report, not on the estimate. The
+trial's timing at 1.12 times the wire capacitance is no bound either,
+because it was pessimistic on 98.7% of the near-critical logic and still
+optimistic on seven endpoints and on the SRAM reads.
+
 ====================
 9  Sizes and Margins
 ====================
@@ -814,16 +1012,12 @@ the inferred gates of section 7.1, among them 16,182 registers. The outline of
 section 8.1 was set from that plan at the RTL freeze of release 1.0, and it is
 kept by every later release.
 
-Release 1.0 built the FIFO storage of the read domains (4,096 registers in 16
-lanes of 32 bytes) from registers with a write enable and no clock gate. Its
-registers drew 5.53 mW of the 64.48 mW of the workload at the typical corner,
-and 7.97 mW with the leaf clock buffers that served only them (run power_01,
-from the power report of sign-off run signoff_03). Release 1.1 gives each
-entry its own clock gate and holds the write data from the groups of entries
-that are not being written (section 3.1). Synthesis then gives 55,960 cells
-instead of 65,664 (sign-off size check). The size by unit, from a synthesis
-that keeps every module, is given below (``scripts/module_cells.py`` on the
-log of ``make synth-modules``).
+Release 1.1 gave each entry of the FIFO storage its own clock gate (section
+3.1), and synthesis then gave 55,960 cells instead of 65,664 (sign-off size
+check). The size by unit, from a synthesis of release 1.1 that keeps every
+module, is given below (``scripts/module_cells.py`` on the log of ``make
+synth-modules``). Release 1.2 added the margin counter, planned at 250 to 300
+cells.
 
 ======================================  ======
 Unit                                    Cells
@@ -850,46 +1044,42 @@ synthesis gives 82,219, 82,711 and 83,058 cells at 8, 12 and 16 engines,
 because each track keeps its own syndrome state and a shared engine saves
 only the update logic.
 
-The targets of release 1.1 for the storage, taken from the by-instance power
-report of one run before and one after, are met as follows.
-
-==================================  ==========  ===========  ===========
-Figure (workload, typical)          Target      Release 1.0  Release 1.1
-==================================  ==========  ===========  ===========
-FIFO storage with its entry gates   <= 2.5 mW   5.53 mW      1.49 mW
-Whole workload                      <= 61.0 mW  64.48 mW     56.98 mW
-==================================  ==========  ===========  ===========
-
-The release 1.0 figures are those of sign-off run signoff_03 (run power_01),
-and the release 1.1 figures those of its release layout (run record_11). The
-storage figure sums the storage registers and their 512 entry gates. With the
-clock buffers and logic that serve only the storage, it is 2.07 mW in release
-1.1 against 8.60 mW. The storage is no longer an open item.
+Release 2.0 is synthesized for 6.84 ns (section 8.6), which gave 56,115 cells
+for the RTL of release 1.1, 147 more than for 7.7 ns (run trial_135). The
+retiming adds about 1,200 cells: the 470 flops of section 7.4, about 700
+cells of compare, bypass and select logic in the intake (estimate of run
+trial_135), the decode of the scanner's mask and the 64 cause-field gates.
+With the margin counter, release 2.0 is expected at about 57,600 cells at
+synthesis. Its run record gives the size measured.
 
 Placement adds scan, buffering and repair. The utilization counts cells and
-SRAMs over the core, as follows.
+SRAMs over the core, 5.3579 mm2 of which the eight SRAMs take 1.2008 mm2.
+The trial at 135 MHz held 1.600 mm2 of cells after global routing. The
+margin counter and the retiming add about 1,500 cells, which at the 21.8 um2
+mean cell of the release 1.1 layout (1.599 mm2 over 73,417 cells) is
+0.033 mm2, or 0.6 points. The figures are given in the following table.
 
-===========================================  ==================  ==================
-Quantity                                     Release 1.0         Release 1.1
-===========================================  ==================  ==================
-Eight SRAMs                                  1.2008 mm2          1.2008 mm2
-Core, 2,834.88 x 1,890.00 um                 5.3579 mm2          5.3579 mm2
-Cells as placed                              1.5811 mm2          1.5259 mm2
-Utilization as placed                        51.9%               50.9%
-===========================================  ==================  ==================
+=========================================  ==============  ===================
+Utilization                                Value           Source
+=========================================  ==============  ===================
+Release 1.2, as placed and final           50.9%, 52.4%    release run
+                                                           release_1_2
+Release 1.1 at 135 MHz, global routing     52.3%           run trial_135
+Release 2.0, global routing (estimate)     about 52.9%     52.3% + 0.6 points
+Limit as placed                            52% +- 2        floorplan check
+=========================================  ==============  ===================
 
-Release 1.1 frees 0.055 mm2 of cell area as placed, which is left as
-placement and routing margin, and the utilization stays inside the 52% +- 2
-of the floorplan check. The clock trees, hold repair and antenna diodes add
-about 0.07 mm2 after placement, and the final layout holds 73,417 cells of
-1.599 mm2, 52.3% of the core (run record_11).
+Release 2.0 is therefore expected inside the limit, lower as placed than
+after global routing.
 
 9.2  Throughput
 ---------------
 
 The required throughput is one byte per track every three core cycles, which
-equals a 40 MHz read clock with every beat valid. The loads that follow from
-the read clocks at 24.5 ns are listed below.
+at 135 MHz equals a 45 MHz read clock with every beat valid. The loads that
+follow from the read clocks at 21.78 ns are listed below. They are those of
+release 1.2 at 24.5 ns and 8.333 ns, because the ratio of the two clocks is
+the same.
 
 =========================================  ==================================
 Quantity                                   Value
@@ -897,7 +1087,8 @@ Quantity                                   Value
 Offered rate per track                     one byte per 2.94 core cycles
 Lowest drain rate per track (shared        one byte per 2 core cycles, 1.47
 engine)                                    times the offered rate
-Pair time                                  480 x 2.94 = 1,411 core cycles
+Pair time                                  480 x 2.94 = 1,411 core cycles,
+                                           10.45 us
 Locator load, 32 codewords per pair time   2.3%
 Bank load, two tracks                      two reads and two writes per 23.5
                                            cycles, busy 17%
@@ -918,40 +1109,55 @@ reads. The run prints both bounds in ns as ``sustained_start_ns`` and
 9.3  Margins
 ------------
 
-The main targets, their planned and measured values and the margins are
-listed below. The margin is taken from the measured value where there is one.
+The main targets of release 2.0 are listed below with their planned values
+and planned margins, and with the figures measured on release 1.2, at
+7.407 ns where the testbench gives one. The measured figures of release 2.0
+are given in its run record.
 
-==================================  ==========  ========  ========================  ==========
-Target                              Limit       Planned   Measured                  Margin
-==================================  ==========  ========  ========================  ==========
-Cycles per track byte               3.0         2.94      2.9408 (workload run)     2%
-Record latency, uncontended         13 cycles   12        12 (workload run)         1 cycle
-Record latency, contended           44 cycles   44        41 (instep run)           3 cycles
-Free FIFO entries at the peak       4           15        at least 18 (instep run)  14 entries
-clk_core insertion                  2.7 ns      2.5 ns    2.26 ns (record_11)       0.44 ns
-Read clock insertion                2.7 ns      1.8 ns    1.66 ns (record_11)       1.04 ns
-Utilization as placed               52% +- 2    52%       50.9% (record_11)         1.1 points
-FIFO storage with its gates         2.5 mW      2.1 mW    1.49 mW (record_11)       1.01 mW
-Workload power                      61.0 mW     60 mW     56.98 mW (record_11)      4.02 mW
-==================================  ==========  ========  ========================  ==========
+==================================  ===========  =========================  ===========================  ============
+Target                              Limit        Planned, release 2.0       Release 1.2                  Margin
+                                                                                                         planned
+==================================  ===========  =========================  ===========================  ============
+Cycles per track byte               3.0          2.94                       2.9408 at 7.407 ns           2%
+                                                                            (bench_05)
+Record latency, uncontended         13 cycles    12                         12 at 7.407 ns (bench_05)    1 cycle
+Record latency, contended           44 cycles    44                         41 (instep run)              0 cycles
+Free FIFO entries at the peak       4            15                         at least 18 (instep run)     11 entries
+Overflow stop at 10 MHz, bytes      pops before  17 against 2               19 against 2 at 120 MHz      15 bytes
+ahead of the gap                    the stop     (section 6.2)
+SRAM read setup slack               0 ns         +0.27 to +0.37 ns          +1.063 ns at 120 MHz         0.27 ns
+                                                 (section 3.3)              (recheck_12)
+clk_core insertion                  2.7 ns       near 2.26 ns               2.26 ns (release_1_2)        0.44 ns
+clk_core skew, SRAM pins included   0.6 ns       at most 0.6 ns             0.30 ns (release_1_2)        none planned
+Read clock insertion                2.7 ns       1.8 ns                     1.66 ns (release_1_2)        0.9 ns
+Utilization as placed               52% +- 2     about 52.9% at global      50.9% (release_1_2)          1.1 points
+                                                 routing
+Workload power, sustained window    70.1 mW      about 69.3 mW (estimate)   62.32 mW at 120 MHz          0.8 mW
+                                                                            (window_12)
+==================================  ===========  =========================  ===========================  ============
 
-The testbench figures come from the workload and instep runs of the sign-off
-bench check (run bench_final), which the locked testbench gives unchanged in
-release 1.1. The faster testbench that followed release 1.2 gives the same
-figures (run bench_04). The instep run reads core-side peaks of 11 and 12 bytes in
-PEAK_FILL, so the write side saw at most 14 of 32 entries in use. The layout
-figures are measured on the release layout (layout r11_05, run record_11),
-the utilization on its placement by the floorplan check, and the power by the
-power check of run record_11. The power figure averages the whole workload run, with its
-bring-up and ramp. The sustained traffic alone, between 14,127 and 107,413 ns
-of the run with eight pairs per track at 8.333 ns, draws 62.32 mW, above the
-limit, and 62.63 and 62.78 mW with 12 and 16 pairs (run window_12). That
-figure is the baseline of the power goal of the 135 MHz speed grade. The
-workload run checks the uncontended latency of every isolated pair end
-against exactly 12 cycles, and the same figures hold with clk_core at
-7.407 ns (run bench_05). The intake run checks that a waiting word 0 is taken
-in the cycle after its slot frees, and the instep run that all 64 slots send
-their records one per cycle and each exactly once (Dibang-RWV Verification,
+The power goal is taken over the sustained traffic of the workload run only,
+between its figures ``sustained_start_ns`` and ``sustained_end_ns``, at the
+typical corner. Over that window release 1.2 draws 62.32 mW with eight pairs
+per track at 8.333 ns, and 62.63 and 62.78 mW with 12 and 16 pairs, within
+0.75% of each other (run window_12). Dynamic power scales with the clock, so
+the goal of 62.32 x 135 / 120 = 70.1 mW keeps the energy per byte of release
+1.2. It replaces the goal of 61.0 mW of release 1.2 over the whole run, which
+averaged in the bring-up and the ramp. At 120 MHz the cause fields drew
+1.59 mW of the 2.44 mW of the slot table's ungated fields (run power_01), so
+their gates recover at most 1.59 x 135 / 120 = 1.79 mW. The added flops were
+not estimated by a power run. At release 1.2's mean of 1.9 uW per flop at 120 MHz (31.27 mW of
+sequential power over 16,254 flops, run window_12), the 470 flops of section
+7.4 would add about 1.0 mW at 135 MHz, so the plan comes to about
+70.1 - 1.8 + 1.0 = 69.3 mW.
+
+The instep run reads core-side peaks of 11 and 12 bytes in PEAK_FILL, so the
+write side saw at most 14 of 32 entries in use. The workload run checks the
+uncontended latency of every isolated pair end against exactly 12 cycles,
+and the same bench figures hold with clk_core at 8.333 ns and at 7.407 ns
+(run bench_05). The intake run checks that a waiting word 0 is taken in the
+cycle after its slot frees, and the instep run that all 64 slots send their
+records one per cycle and each exactly once (Dibang-RWV Verification,
 sections 2.1 and 2.2, runs intake_01 and scanner_01).
 
 9.4  Parameters
@@ -962,164 +1168,102 @@ The parameters of the top level are listed below.
 ==================  ===========  ==========================================
 Parameter           Value        Range and use
 ==================  ===========  ==========================================
-SYNDROME_ENGINES    8            8 to 16, set by the first synthesis
+SYNDROME_ENGINES    8            8 to 16 in the RTL, 8 at 135 MHz
+                                 (section 6.2)
 FIFO_DEPTH          32           bytes per track FIFO, a power of two
 RING_NODE           4'h3         node number on the register ring
 ==================  ===========  ==========================================
 
-==============================
-10  Release 1.2 Margin Counter
-==============================
+=============
+10  Releases
+=============
 
-Release 1.2 adds the symbol-error margin threshold WARN_LIMIT and the counter
-WARN_PAIRS (interface specification, section 6) to release 1.1 as a
-functional ECO on its routed database. The chip keeps the placed and routed
-block it already holds, with the same outline, pins, supply grid, start cells
-and clock tree. No port, clock, mode, memory, crossing scheme or other
-register changes.
+10.1  Release 2.0
+-----------------
 
-10.1  Function
---------------
+Release 2.0 is the 135 MHz speed grade of release 1.2 (commit 1aee3bf),
+implemented anew from RTL as a drop-in replacement for it. The drive's
+faster tape speed returns up to 45 MHz of read clock, and the grader must
+still take one byte per track every three core cycles. The function, the
+ports, the registers, the outline and every cycle count stay those of
+release 1.2: the record latency of 12 cycles uncontended and 44 contended,
+FIFO_DEPTH of 32, the clock-loss timeout of 32 core cycles and the UNREAD
+record rules. The timing figures of the two releases are compared below.
 
-The grader compares the larger of the two codeword counts with WARN_LIMIT in
-the grade cycle, from the same codeword 0 count and codeword 1 count that the
-SYMBOLS cause uses. A pair lies in the margin when either count exceeds
-WARN_LIMIT and SYMBOLS is not set. The flag is counted into WARN_PAIRS at the
-same clock edge as PAIRS, from the same grade event, so that the flag and the
-event always belong to one pair. WARN_LIMIT is a plain value written by the
-ring and WARN_PAIRS a 16-bit counter that wraps, so a repeated ring write
-does no harm.
+=============================================  ========================  ========================
+Item                                           Release 1.2               Release 2.0
+=============================================  ========================  ========================
+clk_core                                       120 MHz, 8.333 ns,        135 MHz, 7.407 ns,
+                                               0.25 ns                   0.222 ns
+clk_rda, clk_rdb                               10 to 40 MHz, 24.5 ns,    10 to 45 MHz, 21.78 ns,
+                                               0.75 ns                   0.667 ns
+Read clock period in the limits                25.0 ns                   22.222 ns
+Bound on crossings and asynchronous inputs     8.333 ns                  7.407 ns
+Clock-loss timeout, 32 core cycles             267 ns                    237 ns
+Formatter budget inside the block              8.333 - 3.3 = 5.0 ns      7.407 - 3.3 = 4.1 ns
+Synthesis target                               7.7 ns                    6.84 ns
+clk_ring, clk_scan, hold uncertainty           40 ns (1.2 ns), 50 ps     unchanged
+=============================================  ========================  ========================
 
-The core register block takes both registers into its snapshot beside the
-other registers, and the ring node holds them in two more shadows, answered
-at addresses 0x0A and 0x0B. The new logic is listed below.
+The changes of the design are the following:
 
-======================  ======  =========  =============================================
-Register                Flops   Clock      Reset
-======================  ======  =========  =============================================
-WARN_LIMIT              8       clk_core   core reset, to 1
-WARN_PAIRS              16      clk_core   core reset, to 0
-Snapshot of both        24      clk_core   core reset, to 0
-Shadows of both         24      clk_ring   ring reset, to 0
-======================  ======  =========  =============================================
+* The formatter inputs are registered at the pins, the slot table keeps
+  per-track copies of the write pointer, the open and receiving flags and
+  the receiving pair number, and the take is a one-bit select in every
+  cycle (section 3.3).
+* The slot table's cause fields are clock-gated, and its state fields are
+  not (sections 3.4 and 7.1).
+* The record scanner uses a registered rotation mask, one priority search
+  and an and-or select, in the same cycle (section 3.8).
+* The margin counter, an ECO patch in release 1.2, is part of the RTL and is
+  synthesized with the rest (section 3.8).
+* The SRAM capture registers are clocked later than their SRAMs, three
+  regions place the grading queue and the half arbiters, and a repair stage
+  runs on the routed database (sections 8.2, 8.4 and 8.6).
+* The power goal is 70.1 mW over the sustained window, in place of 61.0 mW
+  over the whole workload run (section 9.3).
 
-10.2  Build
------------
+Release 1.2 stays buildable from its tag. ``make release-1.2`` builds it in a
+worktree under ``build/`` and checks that its final DEF comes out with the
+SHA-256 beginning 49e9c0e2.
 
-The RTL and testbench of release 1.1 stay as they are, and make still builds
-the release 1.1 database from them. The change is held as two patches, one
-for the RTL and one for the testbench, which make applies to a copy. The
-patched RTL is synthesized with the release script, and its netlist is the
-reference of the equivalence check.
+10.2  Release 1.2
+-----------------
 
-The ECO runs as stages on the routed release 1.1 database, each writing a
-database of its own so that a run restarts from the stage that changed. The
-stages are given in the following table.
+Release 1.2 added WARN_LIMIT and WARN_PAIRS (section 3.8) to the signed-off
+release 1.1 as a functional ECO on its routed database, so that the chip kept
+the placed and routed block that it held. The RTL and testbench changes were
+patches that make applied to a copy of the release 1.1 sources. The ECO was a
+staged script on the release 1.1 database. It placed the new cells in free
+sites with every start cell locked, tapped the new flops from leaf buffers of
+at most eight sinks, stitched them into the shortest chains, and repaired and
+rerouted only the touched nets. Its bounds, derived from its plan before its
+first run, and its results are given below (release run release_1_2).
 
-=======  ================================================================
-Stage    Work
-=======  ================================================================
-netlist  cells of the new registers' cones copied from the patched
-         netlist, new registers as scan flops, read-mux entries joined
-place    new cells placed near the logic they serve, start cells locked
-clock    new flops tapped from the clock trees (section 10.4)
-scan     new flops stitched into the shortest chains (section 10.5)
-repair   slew, fanout, setup and hold repaired on the touched nets only
-route    incremental global and detailed routing of the touched nets,
-         antenna repair and fill cells
-finish   metal fill, final reports and GDS as for release 1.1
-=======  ================================================================
+=================  =====  ===========  ==============================================
+Figure             Bound  Release 1.2  Derivation of the bound
+=================  =====  ===========  ==============================================
+cells_moved        0      0            every start cell locked while new cells are
+                                       legalized
+cells_added        600    374          twice the planned 250 to 300 cells
+cells_resized      0      0            every start cell held during repair
+nets_rerouted      770    585          411 new cells with an output and twice the
+                                       180 start nets joined, 411 + 2 x 180 = 771
+=================  =====  ===========  ==============================================
 
-The cones are copied for the 72 registers that only the patched netlist has.
-Their boundaries are registers of the release. A new load of a release signal
-(a register output, a reset, scan_en or an address bit) is joined to the
-nearest leaf net of that signal's buffer tree with room under the fanout
-limit, never to a net that drives buffers, because a load there would slow
-every branch below it. The release's read mux already reads
-0 at the two new addresses, so its bits 15:0 are not copied: each new entry is
-ORed into the read value ahead of its register, which costs 39 cells where a
-copy of the mux would replace over 100. The synthesized patched RTL gates the
-enables of its new registers with clock gates. The ECO builds each enable as
-a multiplexer in front of the flop instead, because a new gate would add a
-branch to the frozen tree. The equivalence check pairs the two forms.
+The frozen check compared the ports, pin shapes, pin order, outline,
+placement and clock tree with release 1.1, and left out only the six new
+leaf buffers and the 72 new flops.
 
-10.3  Placement
----------------
+10.3  Releases 1.0 and 1.1
+--------------------------
 
-Each new cell starts at the mean position of the release cells that drive
-its signals and of the new cells that share its nets, and is then legalized
-into a free site with every cell of the release locked. Fill cells are
-removed first and drawn again after routing. The metal fill is removed and
-drawn again in the finish stage.
-
-10.4  Clocking
---------------
-
-A new flop taps the nearest leaf buffer of its domain's tree that has a free
-slot under the fanout limit of 8, within 80 um. The others are grouped by
-position, at most eight to a group, and each group gets a new leaf buffer of
-the same cell as its neighbours. The new leaf hangs on the nearest branch
-buffer that drives only leaves and has a free slot, so that its flops see as
-many tree levels as the flops around them. The leaf buffers, their branches
-and their sinks are listed by the clock stage in its tap table.
-
-10.5  Scan
-----------
-
-The 48 new core flops are split by position into two groups of 24, each
-stitched into the shortest core chain left, at the link between two
-neighbouring flops that adds the least wire. Only links without buffers are
-cut, so no cell is removed. The 24 ring flops join the ring chain. The
-lengths of the chains are given below.
-
-=====================  ===========  ===========
-Chains                 Release 1.1  Release 1.2
-=====================  ===========  ===========
-Core, 11 chains        1027-1028    1027-1051
-Read domains, 4        1160-1161    1160-1161
-Ring, 1                236          260
-=====================  ===========  ===========
-
-The 15 core and read-domain chains average 1066.3 flops, and each stays
-within 10% of that mean (959.6 to 1172.9). The scan stage stops with an
-error if a chain leaves that range.
-
-10.6  Targets of the ECO
-------------------------
-
-The sign-off configuration of the ECO holds the ECO to the targets below, in
-addition to every limit of the block. The bounds on resized cells and
-rerouted nets are derived here from the plan.
-
-=================  =====  ==================================================
-Figure             Bound  Derivation
-=================  =====  ==================================================
-cells_moved        0      every start cell is locked while new cells are
-                          legalized
-cells_added        600    twice the planned 250 to 300 cells
-cells_resized      0      every start cell is held during repair, and the
-                          router sizes no cell
-nets_rerouted      770    new nets plus twice the start nets that the plan
-                          touches (below)
-=================  =====  ==================================================
-
-The plan adds at most 411 cells with an output each: 127 cone cells, 72 flops,
-64 enable multiplexers, 39 read-mux cells, nine leaf buffers (72 flops at
-eight a leaf) and 100 repair buffers. It joins at most 180 nets of the start:
-98 register outputs at the cone boundaries, 16 old read values and their 16
-register inputs, 8 address bits, 9 reset nets, 9 scan-enable nets, 18 leaf and
-branch nets of the clock trees and 6 scan links. The router can also move
-wires of nets next to the new ones, and the same number again is allowed for
-these. The bound is 411 + 2 x 180 = 771, taken as 770.
-
-10.7  Frozen Items
-------------------
-
-The ports, pin shapes, pin order, outline, placement and clock tree of
-release 1.1 are held, and the sign-off configuration compares each with the
-release 1.1 database. The clock-tree comparison leaves out only the new leaf
-buffers and the 72 new flops, which are new sinks of the tree. No start cell
-is removed.
+Release 1.0 is the first release. Release 1.1 gave each entry of the FIFO
+storage its own clock gate (section 3.1) with the outline, pins, straps and
+trunks of release 1.0. Over the whole workload at typical, the storage with
+its gates fell from 5.53 mW to 1.49 mW against a target of 2.5 mW, and the
+block from 64.48 mW to 56.98 mW against a target of 61.0 mW (runs power_01
+and record_11).
 
 ==============
 11  References
