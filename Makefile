@@ -150,11 +150,15 @@ RELEASE_12_DIR = build/release-1.2
 RELEASE_12_DEF = $(RELEASE_12_DIR)/build/eco/flow/results/6_final.def
 RELEASE_12_SHA = 49e9c0e2
 
-.PHONY: release-1.2
+.PHONY: release-1.2 release-1.2-check
 release-1.2:
 	test -d $(RELEASE_12_DIR) || git worktree add --detach $(RELEASE_12_DIR) $(RELEASE_12_TAG)
 	test "$$(git -C $(RELEASE_12_DIR) rev-parse HEAD)" = "$$(git rev-parse $(RELEASE_12_TAG)^{commit})"
 	$(MAKE) -C $(RELEASE_12_DIR) --no-print-directory signoff-layout views eco-layout eco-views
+	$(MAKE) --no-print-directory release-1.2-check
+
+release-1.2-check:
+	test -f $(RELEASE_12_DEF)
 	sha=$$(sha256sum $(RELEASE_12_DEF) | cut -c1-64); \
 	case $$sha in $(RELEASE_12_SHA)*) echo "PASS  release 1.2 rebuilt, final DEF $$sha";; \
 	    *) echo "FAIL  release 1.2 final DEF $$sha, released $(RELEASE_12_SHA)"; exit 1;; esac
