@@ -258,16 +258,16 @@ module dibang_rwv
 
   assign stop_track = {{LANES{stop_pulse[1]}}, {LANES{stop_pulse[0]}}};
 
-  logic [3:0]  intake_track;
-  logic [1:0]  intake_slot;
-  logic        intake_open;
-  logic        intake_receiving;
-  logic [15:0] intake_pair;
-  logic        intake_alloc;
-  logic        intake_unread;
-  logic [15:0] intake_new_pair;
-  logic        intake_finish;
-  logic        intake_abort;
+  logic [3:0]              intake_track;
+  logic [TRACKS-1:0][1:0]  track_slot;
+  logic [TRACKS-1:0]       track_open;
+  logic [TRACKS-1:0]       track_receiving;
+  logic [TRACKS-1:0][15:0] track_pair;
+  logic                    intake_alloc;
+  logic                    intake_unread;
+  logic [15:0]             intake_new_pair;
+  logic                    intake_finish;
+  logic                    intake_abort;
 
   logic        record_room;
   logic        record_push;
@@ -285,10 +285,10 @@ module dibang_rwv
     .fmt_ref_pair     (fmt_ref_pair),
     .stopped          (stopped),
     .intake_track     (intake_track),
-    .intake_slot      (intake_slot),
-    .intake_open      (intake_open),
-    .intake_receiving (intake_receiving),
-    .intake_pair      (intake_pair),
+    .track_slot       (track_slot),
+    .track_open       (track_open),
+    .track_receiving  (track_receiving),
+    .track_pair       (track_pair),
     .intake_alloc     (intake_alloc),
     .intake_unread    (intake_unread),
     .intake_new_pair  (intake_new_pair),
@@ -306,10 +306,10 @@ module dibang_rwv
     .clk              (clk),
     .rst_n            (rst_n),
     .intake_track     (intake_track),
-    .intake_slot      (intake_slot),
-    .intake_open      (intake_open),
-    .intake_receiving (intake_receiving),
-    .intake_pair      (intake_pair),
+    .track_slot       (track_slot),
+    .track_open       (track_open),
+    .track_receiving  (track_receiving),
+    .track_pair       (track_pair),
     .intake_alloc     (intake_alloc),
     .intake_unread    (intake_unread),
     .intake_new_pair  (intake_new_pair),

@@ -9,42 +9,42 @@ module rwv_slot_table
   import rwv_pkg::CAUSE_CUT;
   import rwv_pkg::CAUSE_UNREAD;
 (
-  input  logic                   clk,
-  input  logic                   rst_n,
+  input  logic                    clk,
+  input  logic                    rst_n,
 
   // Intake port
-  input  logic [3:0]             intake_track,
-  output logic [1:0]             intake_slot,
-  output logic                   intake_open,
-  output logic                   intake_receiving,
-  output logic [15:0]            intake_pair,
-  input  logic                   intake_alloc,
-  input  logic                   intake_unread,
-  input  logic [15:0]            intake_new_pair,
-  input  logic                   intake_finish,
-  input  logic                   intake_abort,
+  input  logic [3:0]              intake_track,
+  output logic [TRACKS-1:0][1:0]  track_slot,
+  output logic [TRACKS-1:0]       track_open,
+  output logic [TRACKS-1:0]       track_receiving,
+  output logic [TRACKS-1:0][15:0] track_pair,
+  input  logic                    intake_alloc,
+  input  logic                    intake_unread,
+  input  logic [15:0]             intake_new_pair,
+  input  logic                    intake_finish,
+  input  logic                    intake_abort,
 
   // Read domains, die A in bit 0
-  input  logic [1:0]             stop_pulse,
+  input  logic [1:0]              stop_pulse,
 
   // Tracks
-  input  logic [TRACKS-1:0]      pair_begin,
-  input  logic [TRACKS-1:0]      pair_last,
-  output logic [TRACKS-1:0][1:0] rd_slot,
-  output logic [TRACKS-1:0]      rd_slot_valid,
+  input  logic [TRACKS-1:0]       pair_begin,
+  input  logic [TRACKS-1:0]       pair_last,
+  output logic [TRACKS-1:0][1:0]  rd_slot,
+  output logic [TRACKS-1:0]       rd_slot_valid,
 
   // Grader
-  input  logic                   grade_valid,
-  input  logic [3:0]             grade_track,
-  input  logic [1:0]             grade_slot,
-  input  logic [2:0]             grade_cause,
+  input  logic                    grade_valid,
+  input  logic [3:0]              grade_track,
+  input  logic [1:0]              grade_slot,
+  input  logic [2:0]              grade_cause,
 
   // Record queue
-  input  logic                   record_room,
-  output logic                   record_push,
-  output logic [3:0]             record_track,
-  output logic [15:0]            record_pair,
-  output logic [4:0]             record_cause
+  input  logic                    record_room,
+  output logic                    record_push,
+  output logic [3:0]              record_track,
+  output logic [15:0]             record_pair,
+  output logic [4:0]              record_cause
 );
 
   localparam int ENTRIES = TRACKS * SLOTS;
@@ -74,18 +74,27 @@ module rwv_slot_table
   logic        [ENTRIES-1:0][15:0] pair;
   logic        [ENTRIES-1:0][4:0]  cause;
 
+  slot_state_t [ENTRIES-1:0]       state_next;
+  logic        [ENTRIES-1:0]       queued_next;
+
   // ---------------------------------------------------------------------------
   // Track pointers
   // ---------------------------------------------------------------------------
 
   logic [TRACKS-1:0][1:0] write_pointer;
+  logic [TRACKS-1:0][1:0] write_next;
   logic [TRACKS-1:0][1:0] read_pointer;
   logic [TRACKS-1:0][1:0] reading_slot;
   logic [TRACKS-1:0]      skip;
 
+  assign track_slot = write_pointer;
+
   for (genvar track = 0; track < TRACKS; track++) begin : g_track
+    logic       alloc_track;
     logic [5:0] read_index;
 
+    assign alloc_track          = intake_alloc && intake_track == 4'(track);
+    assign write_next[track]    = write_pointer[track] + 2'(alloc_track);
     assign read_index           = {4'(track), read_pointer[track]};
     assign rd_slot[track]       = read_pointer[track];
     assign rd_slot_valid[track] = queued[read_index] && !unread[read_index] && state[read_index] == READY;
@@ -97,9 +106,7 @@ module rwv_slot_table
         read_pointer[track]  <= '0;
         reading_slot[track]  <= '0;
       end else begin
-        if (intake_alloc && intake_track == 4'(track)) begin
-          write_pointer[track] <= write_pointer[track] + 1'b1;
-        end
+        write_pointer[track] <= write_next[track];
         if (pair_begin[track]) begin
           reading_slot[track] <= read_pointer[track];
         end
@@ -108,22 +115,30 @@ module rwv_slot_table
         end
       end
     end
+
+    // Intake flags
+    logic [5:0] open_index;
+    logic [5:0] receive_index;
+
+    assign open_index    = {4'(track), write_next[track]};
+    assign receive_index = {4'(track), write_next[track] - 2'd1};
+
+    // The flags are loaded with the slot states from their next values, so a
+    // slot freed at an edge reads open in the cycle after it.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        track_open[track]      <= 1'b1;
+        track_receiving[track] <= 1'b0;
+        track_pair[track]      <= '0;
+      end else begin
+        track_open[track]      <= state_next[open_index] == FREE && !queued_next[open_index];
+        track_receiving[track] <= state_next[receive_index] == RECEIVING;
+        if (alloc_track) begin
+          track_pair[track] <= intake_new_pair;
+        end
+      end
+    end
   end
-
-  // ---------------------------------------------------------------------------
-  // Intake lookup
-  // ---------------------------------------------------------------------------
-
-  logic [5:0] open_index;
-  logic [5:0] receive_index;
-
-  assign intake_slot   = write_pointer[intake_track];
-  assign open_index    = {intake_track, intake_slot};
-  assign receive_index = {intake_track, intake_slot - 2'd1};
-
-  assign intake_open      = state[open_index] == FREE && !queued[open_index];
-  assign intake_receiving = state[receive_index] == RECEIVING;
-  assign intake_pair      = pair[receive_index];
 
   // ---------------------------------------------------------------------------
   // Record scanner
@@ -216,74 +231,103 @@ module rwv_slot_table
     assign skip_here   = skip[TRACK] && read_pointer[TRACK] == SLOT;
     assign stop_here   = stop_pulse[DIE];
 
+    // Next state
+    slot_state_t next_state;
+    logic        next_unread;
+    logic        next_queued;
+    logic        cause_load;
+    logic [4:0]  next_cause;
+
+    always_comb begin
+      next_state  = state[index];
+      next_unread = unread[index];
+      next_queued = queued[index] && !skip_here;
+      cause_load  = 1'b0;
+      next_cause  = '0;
+
+      case (state[index])
+        FREE: begin
+          if (alloc_here) begin
+            next_state  = RECEIVING;
+            next_unread = intake_unread;
+            next_queued = 1'b1;
+            cause_load  = 1'b1;
+          end
+        end
+
+        RECEIVING: begin
+          if (abort_here || (finish_here && (unread[index] || stop_here))) begin
+            next_state  = GRADED;
+            next_unread = 1'b1;
+            cause_load  = 1'b1;
+            next_cause  = MASK_UNREAD;
+          end else if (finish_here) begin
+            next_state  = READY;
+          end else if (stop_here) begin
+            next_unread = 1'b1;
+          end
+        end
+
+        READY: begin
+          if (stop_here) begin
+            next_state  = GRADED;
+            next_unread = 1'b1;
+            cause_load  = 1'b1;
+            next_cause  = MASK_UNREAD;
+          end else if (begin_here) begin
+            next_state  = READING;
+            next_queued = 1'b0;
+          end
+        end
+
+        READING: begin
+          if (stop_here) begin
+            next_state  = GRADED;
+            cause_load  = 1'b1;
+            next_cause  = MASK_CUT;
+          end else if (last_here) begin
+            next_state  = GRADING;
+          end
+        end
+
+        GRADING: begin
+          if (grade_here) begin
+            next_state  = grade_cause == '0 ? FREE : GRADED;
+            cause_load  = 1'b1;
+            next_cause  = {2'b00, grade_cause};
+          end
+        end
+
+        GRADED: begin
+          if (scan_here) begin
+            next_state  = FREE;
+          end
+        end
+
+        default: ;
+      endcase
+    end
+
+    assign state_next[index]  = next_state;
+    assign queued_next[index] = next_queued;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         state[index]  <= FREE;
         unread[index] <= 1'b0;
         queued[index] <= 1'b0;
-        cause[index]  <= '0;
       end else begin
-        if (skip_here) begin
-          queued[index] <= 1'b0;
-        end
+        state[index]  <= next_state;
+        unread[index] <= next_unread;
+        queued[index] <= next_queued;
+      end
+    end
 
-        case (state[index])
-          FREE: begin
-            if (alloc_here) begin
-              state[index]  <= RECEIVING;
-              unread[index] <= intake_unread;
-              queued[index] <= 1'b1;
-              cause[index]  <= '0;
-            end
-          end
-
-          RECEIVING: begin
-            if (abort_here || (finish_here && (unread[index] || stop_here))) begin
-              state[index]  <= GRADED;
-              unread[index] <= 1'b1;
-              cause[index]  <= MASK_UNREAD;
-            end else if (finish_here) begin
-              state[index]  <= READY;
-            end else if (stop_here) begin
-              unread[index] <= 1'b1;
-            end
-          end
-
-          READY: begin
-            if (stop_here) begin
-              state[index]  <= GRADED;
-              unread[index] <= 1'b1;
-              cause[index]  <= MASK_UNREAD;
-            end else if (begin_here) begin
-              state[index]  <= READING;
-              queued[index] <= 1'b0;
-            end
-          end
-
-          READING: begin
-            if (stop_here) begin
-              state[index]  <= GRADED;
-              cause[index]  <= MASK_CUT;
-            end else if (last_here) begin
-              state[index]  <= GRADING;
-            end
-          end
-
-          GRADING: begin
-            if (grade_here) begin
-              state[index]  <= grade_cause == '0 ? FREE : GRADED;
-              cause[index]  <= {2'b00, grade_cause};
-            end
-          end
-
-          GRADED: begin
-            if (scan_here) begin
-              state[index]  <= FREE;
-            end
-          end
-
-          default: ;
-        endcase
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cause[index] <= '0;
+      end else if (cause_load) begin
+        cause[index] <= next_cause;
       end
     end
 
