@@ -305,6 +305,7 @@ module dibang_rwv
   rwv_slot_table u_slot_table (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_enable      (scan_en),
     .intake_track     (intake_track),
     .track_slot       (track_slot),
     .track_open       (track_open),

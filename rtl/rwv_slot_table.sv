@@ -11,6 +11,7 @@ module rwv_slot_table
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_enable,
 
   // Intake port
   input  logic [3:0]              intake_track,
@@ -323,13 +324,26 @@ module rwv_slot_table
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // Cause field, clocked only when it is written
+    logic       cause_clk;
+    logic [4:0] cause_field;
+
+    rwv_clock_gate u_cause_gate (
+      .clk_in      (clk),
+      .enable      (cause_load),
+      .test_enable (test_enable),
+      .clk_out     (cause_clk)
+    );
+
+    always_ff @(posedge cause_clk or negedge rst_n) begin
       if (!rst_n) begin
-        cause[index] <= '0;
-      end else if (cause_load) begin
-        cause[index] <= next_cause;
+        cause_field <= '0;
+      end else begin
+        cause_field <= next_cause;
       end
     end
+
+    assign cause[index] = cause_field;
 
     always_ff @(posedge clk) begin
       if (alloc_here) begin
