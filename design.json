@@ -15,6 +15,7 @@
   "rtl/rwv_locator.sv",
   "rtl/rwv_locator_arbiter.sv",
   "rtl/rwv_record_queue.sv",
+  "rtl/rwv_record_scanner.sv",
   "rtl/rwv_ref_bank.sv",
   "rtl/rwv_ref_buffer.sv",
   "rtl/rwv_reset_sync.sv",

@@ -1,5 +1,5 @@
 // =============================================================================
-// rwv_slot_table.sv  -  reference slot states and record scanner
+// rwv_slot_table.sv  -  reference slot states, intake flags and record scanner
 // =============================================================================
 
 module rwv_slot_table
@@ -146,60 +146,25 @@ module rwv_slot_table
   // ---------------------------------------------------------------------------
 
   logic [ENTRIES-1:0] graded;
-  logic [5:0]         scan_base;
-  logic [5:0]         scan_pick;
-  logic               scan_found;
+  logic [ENTRIES-1:0] record_slot;
 
   for (genvar index = 0; index < ENTRIES; index++) begin : g_graded
     assign graded[index] = state[index] == GRADED;
   end
 
-  // Lowest set bit, searched in eight groups of eight to keep the depth low
-  function automatic logic [6:0] first_set(input logic [ENTRIES-1:0] vector);
-    logic [7:0]      group_any;
-    logic [7:0][2:0] group_first;
-    logic [6:0]      result;
-    group_any   = '0;
-    group_first = '0;
-    for (int group = 0; group < 8; group++) begin
-      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
-        if (vector[8*group + bit_index]) begin
-          group_first[group] = 3'(bit_index);
-        end
-      end
-      group_any[group] = |vector[8*group +: 8];
-    end
-    result = '0;
-    for (int group = 7; group >= 0; group--) begin
-      if (group_any[group]) begin
-        result = {1'b1, 3'(group), group_first[group]};
-      end
-    end
-    return result;
-  endfunction
-
-  logic [ENTRIES-1:0] upper_mask;
-  logic [6:0]         upper_first;
-  logic [6:0]         any_first;
-
-  assign upper_mask  = {ENTRIES{1'b1}} << scan_base;
-  assign upper_first = first_set(graded & upper_mask);
-  assign any_first   = first_set(graded);
-  assign scan_found  = any_first[6];
-  assign scan_pick   = upper_first[6] ? upper_first[5:0] : any_first[5:0];
-
-  assign record_push  = scan_found && record_room;
-  assign record_track = scan_pick[5:2];
-  assign record_pair  = pair[scan_pick];
-  assign record_cause = cause[scan_pick];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scan_base <= '0;
-    end else if (record_push) begin
-      scan_base <= scan_pick + 1'b1;
-    end
-  end
+  rwv_record_scanner u_record_scanner (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .graded       (graded),
+    .slot_pair    (pair),
+    .slot_cause   (cause),
+    .record_room  (record_room),
+    .record_push  (record_push),
+    .record_slot  (record_slot),
+    .record_track (record_track),
+    .record_pair  (record_pair),
+    .record_cause (record_cause)
+  );
 
   // ---------------------------------------------------------------------------
   // Slot state machines
@@ -217,7 +182,6 @@ module rwv_slot_table
     logic begin_here;
     logic last_here;
     logic grade_here;
-    logic scan_here;
     logic skip_here;
     logic stop_here;
 
@@ -228,7 +192,6 @@ module rwv_slot_table
     assign begin_here  = pair_begin[TRACK] && read_pointer[TRACK] == SLOT;
     assign last_here   = pair_last[TRACK]  && reading_slot[TRACK] == SLOT;
     assign grade_here  = grade_valid && grade_track == 4'(TRACK) && grade_slot == SLOT;
-    assign scan_here   = record_push && scan_pick == 6'(index);
     assign skip_here   = skip[TRACK] && read_pointer[TRACK] == SLOT;
     assign stop_here   = stop_pulse[DIE];
 
@@ -300,7 +263,7 @@ module rwv_slot_table
         end
 
         GRADED: begin
-          if (scan_here) begin
+          if (record_slot[index]) begin
             next_state  = FREE;
           end
         end
