@@ -47,8 +47,6 @@ module rwv_ref_buffer
   // Input stage
   // ---------------------------------------------------------------------------
 
-  // The unread flag of a word records a stopped domain at acceptance or at
-  // any time after it, before the word reaches the slot table.
   logic        in_valid;
   logic [63:0] in_data;
   logic [3:0]  in_track;
@@ -86,6 +84,8 @@ module rwv_ref_buffer
   assign skid_load = in_valid && (head_free ? skid_valid : !skid_valid);
   assign skid_next = head_free ? (skid_valid && in_valid) : (skid_valid || in_valid);
 
+  // The unread flag of a word records a stopped domain at acceptance or at
+  // any time after it, before the word reaches the slot table.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fmt_ref_ready <= 1'b0;
