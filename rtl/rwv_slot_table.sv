@@ -125,7 +125,9 @@ module rwv_slot_table
     assign receive_index = {4'(track), write_next[track] - 2'd1};
 
     // The flags are loaded with the slot states from their next values, so a
-    // slot freed at an edge reads open in the cycle after it.
+    // slot freed at an edge reads open in the cycle that the edge starts. The
+    // receiving slot is always the one allocated last, so its pair number is
+    // taken at allocation.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         track_open[track]      <= 1'b1;
