@@ -1,0 +1,59 @@
+# =============================================================================
+# unit.mk  -  scanner and intake unit benches with Poppy
+# =============================================================================
+
+UNIT_BUILD   ?= build/unit
+UNIT_RTL     ?= rtl
+UNIT_THREADS ?= 2
+UNIT_SEED    ?= 1
+UNIT_CASES    = tests/cases/unit_bad
+
+SCANNER_UNIT_RTL = rwv_pkg.sv rwv_record_scanner.sv
+INTAKE_UNIT_RTL  = rwv_pkg.sv rwv_clock_gate.sv rwv_sram.sv rwv_word_feeder.sv rwv_ref_bank.sv \
+                   rwv_record_scanner.sv rwv_slot_table.sv rwv_ref_buffer.sv
+
+UNIT_SIM = poppy sim --threads $(UNIT_THREADS) --timescale 1ns/1ps --seed $(UNIT_SEED)
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+# A bench passes only when the simulator exits 0 and its last line is
+# UNIT PASS. The log keeps the whole output either way.
+.PHONY: unit unit-scanner unit-intake unit-case
+
+unit: unit-scanner unit-intake
+
+unit-scanner:
+	mkdir -p $(UNIT_BUILD)
+	$(UNIT_SIM) --top rwv_record_scanner_tb $(addprefix $(UNIT_RTL)/,$(SCANNER_UNIT_RTL)) \
+	    tests/unit/rwv_record_scanner_tb.sv > $(UNIT_BUILD)/scanner.log 2>&1 || (tail -20 $(UNIT_BUILD)/scanner.log; exit 1)
+	tail -1 $(UNIT_BUILD)/scanner.log | grep -qx "UNIT PASS" || (tail -20 $(UNIT_BUILD)/scanner.log; exit 1)
+	grep -v ERROR $(UNIT_BUILD)/scanner.log | tail -6
+
+unit-intake:
+	mkdir -p $(UNIT_BUILD)
+	$(UNIT_SIM) --top rwv_intake_tb +define+FUNCTIONAL $(addprefix -v ,$(KIT_MODELS)) \
+	    $(addprefix $(UNIT_RTL)/,$(INTAKE_UNIT_RTL)) tests/unit/rwv_intake_tb.sv \
+	    > $(UNIT_BUILD)/intake.log 2>&1 || (tail -20 $(UNIT_BUILD)/intake.log; exit 1)
+	tail -1 $(UNIT_BUILD)/intake.log | grep -qx "UNIT PASS" || (tail -20 $(UNIT_BUILD)/intake.log; exit 1)
+	grep -v ERROR $(UNIT_BUILD)/intake.log | tail -12
+
+# -----------------------------------------------------------------------------
+# Damaged copies
+# -----------------------------------------------------------------------------
+# Each bench must fail on its damaged copy of the RTL, with the message that
+# the damage calls for.
+SCANNER_CASE_MESSAGE = ERROR .* every base: moved slot [0-9]* .*, expected slot [0-9]* .*(search from base [1-9]
+INTAKE_CASE_MESSAGE  = ERROR .* grade with no cause: word 0 of track [0-9]* still waiting
+
+unit-case:
+	$(UNIT_CASES)/damage.sh $(UNIT_CASES)/scanner_no_rotation.sed rtl $(UNIT_BUILD)/case_scanner/rtl
+	! $(MAKE) --no-print-directory -s unit-scanner UNIT_RTL=$(UNIT_BUILD)/case_scanner/rtl \
+	    UNIT_BUILD=$(UNIT_BUILD)/case_scanner > /dev/null
+	tail -1 $(UNIT_BUILD)/case_scanner/scanner.log | grep "^UNIT FAIL"
+	grep -m 1 "$(SCANNER_CASE_MESSAGE)" $(UNIT_BUILD)/case_scanner/scanner.log
+	$(UNIT_CASES)/damage.sh $(UNIT_CASES)/intake_open_at_entry.sed rtl $(UNIT_BUILD)/case_intake/rtl
+	! $(MAKE) --no-print-directory -s unit-intake UNIT_RTL=$(UNIT_BUILD)/case_intake/rtl \
+	    UNIT_BUILD=$(UNIT_BUILD)/case_intake > /dev/null
+	tail -1 $(UNIT_BUILD)/case_intake/intake.log | grep "^UNIT FAIL"
+	grep -m 1 "$(INTAKE_CASE_MESSAGE)" $(UNIT_BUILD)/case_intake/intake.log
