@@ -24,19 +24,21 @@ module rwv_intake_tb;
   localparam int  WAIT_LIMIT   = 200;
   localparam int  HOLD_CYCLES  = 6;
   localparam int  FILL_WORDS   = 6;
+  localparam int  FOLLOW_WORDS = 3;
   localparam int  RESET_AFTER  = 1000;
   localparam int  LIMIT_CYCLES = 40_000;
   localparam int  ERROR_LINES  = 30;
 
-  // Tracks of the waiting cases, all on die A, and die B tracks for the
-  // words queued behind them
-  localparam int GRADE_TRACK   = 1;
-  localparam int RELEASE_TRACK = 2;
-  localparam int SKIP_TRACK    = 3;
-  localparam int BOUNDARY_TRACK = 6;
-  localparam int ABORT_TRACK   = 7;
-  localparam int FILL_TRACK    = 12;
-  localparam int FIRST_TRACK   = 5;
+  // The waiting cases use die A, whose stop marks their slots, and queue die
+  // B words behind the waiting word
+  localparam int  FIRST_TRACK    = 5;
+  localparam int  GRADE_TRACK    = 1;
+  localparam int  RELEASE_TRACK  = 2;
+  localparam int  SKIP_TRACK     = 3;
+  localparam int  HELD_TRACK     = 4;
+  localparam int  BOUNDARY_TRACK = 6;
+  localparam int  ABORT_TRACK    = 7;
+  localparam int  FILL_TRACK     = 12;
 
   // ---------------------------------------------------------------------------
   // Reference buffer and slot table
@@ -454,9 +456,9 @@ module rwv_intake_tb;
     stalls.delete();
   endtask
 
-  task automatic wait_drained();
+  task automatic wait_drained(int limit = LIMIT_CYCLES / 4);
     int count;
-    for (count = 0; count < LIMIT_CYCLES && (script.size() > 0 || presented); count++) step();
+    for (count = 0; count < limit && (script.size() > 0 || presented); count++) step();
     if (script.size() > 0) fail($sformatf("%0d words not taken", script.size()));
     step(intake_delay + 2);
   endtask
@@ -581,11 +583,11 @@ module rwv_intake_tb;
     if (track_open[track] !== 1'b0) fail($sformatf("track_open of track %0d high with its four slots full", track));
   endtask
 
-  // Word 0 of the next pair waits in the head with die B words behind it,
-  // until the stream stalls
+  // Word 0 of the next pair waits in the head, with the next words of its
+  // pair and die B words behind it, until the stream stalls
   task automatic queue_waiting_word(int track, logic [15:0] pair, output longint wait_from);
     int run;
-    offer(track, pair, 0, 0);
+    offer(track, pair, 0, FOLLOW_WORDS);
     offer(FILL_TRACK, pair_number(FILL_TRACK, 9, track), 0, FILL_WORDS - 1);
     wait_from = cycle;
     for (int count = 0; count < WAIT_LIMIT && run < 3; count++) begin
@@ -613,10 +615,12 @@ module rwv_intake_tb;
                      event_name, track, free_edge));
 
     taken_at = alloc_cycle(track, pair);
-    if (taken_at < 0)
+    if (taken_at < 0) begin
       fail($sformatf("%s: word 0 of track %0d still waiting in cycle %0d, due in cycle %0d after its slot frees at edge %0d",
                      event_name, track, cycle, free_edge, free_edge));
-    else if (taken_at != free_edge)
+      return;
+    end
+    if (taken_at != free_edge)
       fail($sformatf("%s: word 0 of track %0d taken in cycle %0d, due in cycle %0d after its slot frees at edge %0d",
                      event_name, track, taken_at, free_edge, free_edge));
     foreach (allocs[index])
@@ -635,6 +639,14 @@ module rwv_intake_tb;
                      resumed, free_edge + 1, track));
     note($sformatf("%s: slot of track %0d freed at edge %0d, word 0 taken in cycle %0d, stream again in cycle %0d",
                    event_name, track, free_edge, taken_at, resumed));
+
+    wait_drained();
+    foreach (stalls[index])
+      if (resumed >= 0 && stalls[index] >= resumed) begin
+        fail($sformatf("%s: fmt_ref_ready low again in cycle %0d, after the stream moved in cycle %0d", event_name,
+                       stalls[index], resumed));
+        break;
+      end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -865,6 +877,47 @@ module rwv_intake_tb;
                        records[index].pair, records[index].cause));
   endtask
 
+  // The same stop with the queue full: the read pointer skips the GRADED
+  // slots first, and the slot at the write pointer frees when its record moves
+  task automatic test_wait_held_record();
+    logic [15:0] pair;
+    longint      wait_from, stop_cycle, pushed, skipped;
+    phase = "release after skip";
+    core_reset();
+    fill_track(HELD_TRACK, 7);
+    pair = pair_number(HELD_TRACK, 7, SLOTS);
+    queue_waiting_word(HELD_TRACK, pair, wait_from);
+
+    record_room   = 1'b0;
+    stop_pulse[0] = 1'b1;
+    stop_cycle    = cycle;
+    step();
+    stop_pulse[0] = 1'b0;
+    stopped[0]    = 1'b1;
+    skipped       = -1;
+    for (int count = 0; count < WAIT_LIMIT && skipped < 0; count++) begin
+      step();
+      if (rd_slot_at[cycle - 1][HELD_TRACK] !== rd_slot_at[stop_cycle][HELD_TRACK]) skipped = cycle - 1;
+    end
+    if (skipped < 0) begin
+      fail($sformatf("read pointer of track %0d did not move after the stop in cycle %0d", HELD_TRACK, stop_cycle));
+      return;
+    end
+    step(HOLD_CYCLES);
+    if (alloc_cycle(HELD_TRACK, pair) >= 0 || track_open[HELD_TRACK] !== 1'b0)
+      fail($sformatf("track %0d opened by the skip at edge %0d while the record waits", HELD_TRACK, skipped));
+
+    record_room = 1'b1;
+    step(HOLD_CYCLES);
+    pushed = push_cycle(HELD_TRACK, pair_number(HELD_TRACK, 7, 0));
+    if (pushed < 0) begin
+      fail($sformatf("record of track %0d slot 0 not moved when room rose", HELD_TRACK));
+      return;
+    end
+    note($sformatf("skipped at edge %0d, record of slot 0 moved at edge %0d", skipped, pushed + 1));
+    expect_take("record moved after the skip", HELD_TRACK, pair, wait_from, pushed + 1, 1'b1);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
@@ -893,6 +946,7 @@ module rwv_intake_tb;
     test_wait_grade();
     test_wait_release();
     test_wait_skip();
+    test_wait_held_record();
 
     if (errors > 0) $error("intake: %0d errors", errors);
     $finish;
