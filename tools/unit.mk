@@ -8,6 +8,9 @@ UNIT_THREADS ?= 2
 UNIT_SEED    ?= 1
 UNIT_CASES    = tests/cases/unit_bad
 
+SCANNER_UNIT_BENCH ?= tests/unit/rwv_record_scanner_tb.sv
+INTAKE_UNIT_BENCH  ?= tests/unit/rwv_intake_tb.sv
+
 SCANNER_UNIT_RTL = rwv_pkg.sv rwv_record_scanner.sv
 INTAKE_UNIT_RTL  = rwv_pkg.sv rwv_clock_gate.sv rwv_sram.sv rwv_word_feeder.sv rwv_ref_bank.sv \
                    rwv_record_scanner.sv rwv_slot_table.sv rwv_ref_buffer.sv
@@ -26,14 +29,14 @@ unit: unit-scanner unit-intake
 unit-scanner:
 	mkdir -p $(UNIT_BUILD)
 	$(UNIT_SIM) --top rwv_record_scanner_tb $(addprefix $(UNIT_RTL)/,$(SCANNER_UNIT_RTL)) \
-	    tests/unit/rwv_record_scanner_tb.sv > $(UNIT_BUILD)/scanner.log 2>&1 || (tail -20 $(UNIT_BUILD)/scanner.log; exit 1)
+	    $(SCANNER_UNIT_BENCH) > $(UNIT_BUILD)/scanner.log 2>&1 || (tail -20 $(UNIT_BUILD)/scanner.log; exit 1)
 	tail -1 $(UNIT_BUILD)/scanner.log | grep -qx "UNIT PASS" || (tail -20 $(UNIT_BUILD)/scanner.log; exit 1)
 	grep -v ERROR $(UNIT_BUILD)/scanner.log | tail -6
 
 unit-intake:
 	mkdir -p $(UNIT_BUILD)
 	$(UNIT_SIM) --top rwv_intake_tb +define+FUNCTIONAL $(addprefix -v ,$(KIT_MODELS)) \
-	    $(addprefix $(UNIT_RTL)/,$(INTAKE_UNIT_RTL)) tests/unit/rwv_intake_tb.sv \
+	    $(addprefix $(UNIT_RTL)/,$(INTAKE_UNIT_RTL)) $(INTAKE_UNIT_BENCH) \
 	    > $(UNIT_BUILD)/intake.log 2>&1 || (tail -20 $(UNIT_BUILD)/intake.log; exit 1)
 	tail -1 $(UNIT_BUILD)/intake.log | grep -qx "UNIT PASS" || (tail -20 $(UNIT_BUILD)/intake.log; exit 1)
 	grep -v ERROR $(UNIT_BUILD)/intake.log | tail -12
@@ -42,9 +45,11 @@ unit-intake:
 # Damaged copies
 # -----------------------------------------------------------------------------
 # Each bench must fail on its damaged copy of the RTL, with the message that
-# the damage calls for.
+# the damage calls for. The intake copy must leave the waiting word 0 behind
+# in all four cases that free its slot, and fail nothing else.
 SCANNER_CASE_MESSAGE = ERROR .* every base: moved slot [0-9]* .*, expected slot [0-9]* .*(search from base [1-9]
-INTAKE_CASE_MESSAGE  = ERROR .* grade with no cause: word 0 of track [0-9]* still waiting
+INTAKE_CASE_MESSAGE  = ERROR .*: word 0 of track [0-9]* still waiting in cycle
+INTAKE_CASE_COUNT    = 4
 
 unit-case:
 	$(UNIT_CASES)/damage.sh $(UNIT_CASES)/scanner_no_rotation.sed rtl $(UNIT_BUILD)/case_scanner/rtl
@@ -55,5 +60,7 @@ unit-case:
 	$(UNIT_CASES)/damage.sh $(UNIT_CASES)/intake_open_at_entry.sed rtl $(UNIT_BUILD)/case_intake/rtl
 	! $(MAKE) --no-print-directory -s unit-intake UNIT_RTL=$(UNIT_BUILD)/case_intake/rtl \
 	    UNIT_BUILD=$(UNIT_BUILD)/case_intake > /dev/null
-	tail -1 $(UNIT_BUILD)/case_intake/intake.log | grep "^UNIT FAIL"
-	grep -m 1 "$(INTAKE_CASE_MESSAGE)" $(UNIT_BUILD)/case_intake/intake.log
+	tail -1 $(UNIT_BUILD)/case_intake/intake.log | grep "^UNIT FAIL $(INTAKE_CASE_COUNT) errors"
+	grep "$(INTAKE_CASE_MESSAGE)" $(UNIT_BUILD)/case_intake/intake.log
+	test "$$(grep -c "$(INTAKE_CASE_MESSAGE)" $(UNIT_BUILD)/case_intake/intake.log)" -eq $(INTAKE_CASE_COUNT) || \
+	    { echo "unit-case: the intake copy must leave word 0 waiting in $(INTAKE_CASE_COUNT) cases"; exit 1; }
