@@ -16,6 +16,7 @@ include tools/views.mk
 include tools/eco.mk
 include tools/trial.mk
 include tools/estimate.mk
+include tools/unit.mk
 
 .PHONY: help
 help:

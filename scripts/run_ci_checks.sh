@@ -37,6 +37,8 @@ signoff_step() {
 mkdir -p build/ci
 
 step model-tests      python3 -m pytest -q model/tests
+step unit-benches     make --no-print-directory unit
+step unit-bad         make --no-print-directory unit-case
 step bench-coverage-mutants signoff_step build/ci/bench.log run signoff/dibang_rwv.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 step placement        make --no-print-directory place-ci
 step scan-shift       make --no-print-directory scan-shift-ci
