@@ -13,6 +13,7 @@ include tools/sim.mk
 include tools/equivalence.mk
 include tools/views.mk
 include tools/estimate.mk
+include tools/unit.mk
 
 .PHONY: help
 help:
