@@ -13,6 +13,7 @@ set mode     [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func
 # register clock pin, SRAM clock pins among them.
 set insertion_limit 2.7
 set skew_limit      0.6
+set sram_lead       {0.2 0.3}
 set functional_clocks {clk_core clk_rda clk_rdb clk_ring}
 
 # -----------------------------------------------------------------------------
@@ -127,6 +128,37 @@ if {$mode eq "func"} {
             [format "%.3f ns, limit %.1f" $high $insertion_limit]
         verdict skew_$clock [expr {$high - $low <= $skew_limit}] \
             [format "%.3f ns, limit %.1f" [expr {$high - $low}] $skew_limit]
+    }
+
+    # Each SRAM clock pin runs ahead of the earliest capture register of its
+    # bank, which gives the read that much more of the cycle.
+    lassign $sram_lead lead_low lead_high
+    puts ""
+    puts [format "%-34s %8s %8s %8s" "SRAM read" sram capture lead]
+    set leads {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set bank [regsub {\.u_sram\.u_macro$} [$inst getName] {}]
+        set label [string map {\\ {}} $bank]
+        set sram_arrival [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]
+        set captures {}
+        foreach pin [get_pins -hierarchical $bank.g_feeder*.capture_data*/CLK] {
+            lappend captures [get_property $pin arrival_max_rise]
+        }
+        if {$sram_arrival eq "" || ![llength $captures]} {
+            verdict sram_lead 0 "$label has no clock at its SRAM or no capture registers"
+            continue
+        }
+        set lead [expr {[tcl::mathfunc::min {*}$captures] - $sram_arrival}]
+        puts [format "%-34s %8.3f %8.3f %8.3f" $label $sram_arrival [tcl::mathfunc::min {*}$captures] $lead]
+        lappend leads $label $lead
+    }
+    foreach {label lead} $leads {
+        verdict sram_lead [expr {$lead >= $lead_low && $lead <= $lead_high}] \
+            [format "%s %.3f ns, planned %.1f to %.1f" $label $lead $lead_low $lead_high]
+    }
+    if {[llength $leads] != 16} {
+        verdict sram_lead 0 "[expr {[llength $leads] / 2}] SRAM banks timed, 8 expected"
     }
 } else {
     verdict roots_clk_scan [expr {[llength [dict keys $figures]] == 4}] \

@@ -29,3 +29,22 @@ foreach inst [$block getInsts] {
         break
     }
 }
+
+# -----------------------------------------------------------------------------
+# Bank 3 SRAM clocked with its capture registers
+# -----------------------------------------------------------------------------
+set sram    [$block findInst {u_ref_buffer.g_bank\[3\].u_bank.u_sram.u_macro}]
+set capture ""
+foreach inst [$block getInsts] {
+    if {[string match {u_ref_buffer.g_bank\\\[3\\\].u_bank.g_feeder*.capture_data*} [$inst getName]]
+        && [$inst findITerm CLK] ne "NULL"} {
+        set capture $inst
+        break
+    }
+}
+if {$sram eq "NULL" || $capture eq ""} {
+    error "No bank 3 SRAM or capture register found."
+}
+set sram_clock [$sram findITerm A_CLK]
+$sram_clock disconnect
+$sram_clock connect [[$capture findITerm CLK] getNet]
