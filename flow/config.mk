@@ -56,8 +56,10 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 # -----------------------------------------------------------------------------
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_checks.tcl
+export PRE_RESIZE_TCL                = $(FLOW_SCRIPTS)/regions_release.tcl
 
 export RWV_SCAN_CHAINS = 16
 
