@@ -78,10 +78,23 @@ export CTS_BUF_DISTANCE        = 100
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(FLOW_SCRIPTS)/post_cts.tcl
 
-# Hold into the SRAM data and address pins closes narrowly at the fast corner,
-# and sign-off's extraction read it 52 ps below the flow's final report after
-# a repair to 0.1 ns. The margin leaves about 50 ps at sign-off.
+# -----------------------------------------------------------------------------
+# Repair margins
+# -----------------------------------------------------------------------------
+# The repairs after the clock tree and after global routing read these, and
+# so does the floorplan's setup repair, where ideal clocks and wire load
+# models make any margin moot. Against sign-off's extraction, the estimates of
+# those stages read near-critical logic up to 0.28 ns better at the 95th
+# percentile, and hold at the SRAM pins up to 0.14 ns better, so each margin
+# covers the larger figure of the two stages.
+export SETUP_SLACK_MARGIN      = 0.30
 export HOLD_SLACK_MARGIN       = 0.15
+
+# The repair on the routed database times the final extraction, which reads
+# near-critical logic 0.244 ns better than sign-off at the 95th percentile,
+# and hold at the SRAM pins up to 0.052 ns better.
+export RWV_ROUTED_SETUP_MARGIN = 0.25
+export RWV_ROUTED_HOLD_MARGIN  = 0.06
 
 # -----------------------------------------------------------------------------
 # Routing
