@@ -77,6 +77,7 @@ export CTS_CLUSTER_SIZE        = 8
 export CTS_BUF_DISTANCE        = 100
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(FLOW_SCRIPTS)/post_cts.tcl
+export RWV_SRAM_CLOCK_LEAD     = 0.25
 
 # -----------------------------------------------------------------------------
 # Repair margins

@@ -165,6 +165,20 @@ set root_y    [lindex [$core_mux getLocation] 1]
 set middle_x  [expr {([$core xMin] + [$core xMax]) / 2}]
 set middle_y  [expr {([$core yMin] + [$core yMax]) / 2}]
 
+# The SRAM clock pins stay off the register tree. The tree is built for the
+# registers alone, and post_cts.tcl hangs each SRAM on it ahead of its own
+# capture registers.
+set sram_clocks 0
+foreach iterm [loads $root_net] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        $iterm disconnect
+        incr sram_clocks
+    }
+}
+if {$sram_clocks != 8} {
+    utl::error FLW 957 "clk_core reaches $sram_clocks SRAM clock pins, not 8."
+}
+
 # Sinks by quadrant, and a tap at the centre of each quadrant's sinks
 set quadrants {south_west north_west south_east north_east}
 foreach quadrant $quadrants {
