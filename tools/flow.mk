@@ -101,6 +101,22 @@ floorplan-check:
 	CHECK_DEF=$(RUN_RESULTS)/$(CHECK_STAGE).def CHECK_CONFIG=flow/config.mk CHECK_SCAN=1 \
 	    $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl
 
+# Slack by clock and unit crossing after global routing, on the router's
+# estimate with the tree propagated, to judge a change before detailed
+# routing.
+.PHONY: grt-timing
+grt-timing:
+	for mode in func shift; do \
+	    TIMING_DB=$(RUN_RESULTS)/5_1_grt.odb TIMING_ESTIMATE=global_routing TIMING_MODE=$$mode \
+	        TIMING_DIR=$(RUN_REPORTS)/grt_$$mode \
+	        $(LAYPNR) -exit scripts/placed_timing.tcl > $(RUN_LOGS)/grt_timing_$$mode.log 2>&1 \
+	        || { tail -30 $(RUN_LOGS)/grt_timing_$$mode.log; exit 1; }; \
+	    cat $(RUN_REPORTS)/grt_$$mode/summary.txt; \
+	done
+	CLOCK_MODE=func CLOCK_DB=$(RUN_RESULTS)/4_cts.odb \
+	    $(LAYPNR) -exit scripts/clock_report.tcl > $(RUN_REPORTS)/clock_cts_func.txt 2>&1; \
+	    status=$$?; grep -A30 "^Clock latency" $(RUN_REPORTS)/clock_cts_func.txt; exit $$status
+
 # Slack by clock of the placed layout, in each sign-off mode.
 .PHONY: place-timing
 place-timing:
@@ -133,7 +149,8 @@ floorplan-check-case:
 # layout-from-place, is taken up from there on. A netlist that is already
 # there is used as it is, even if synthesis has changed since.
 LAYOUT_RUN ?= route_01
-LAYOUT_STAGES = place cts grt route fill final gds
+LAYOUT_STAGES = place cts grt route repair fill final gds
+LAYOUT_DEF_STAGES = 3_5_place_dp 4_cts 5_1_grt 5_2_detail 5_2_repair
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it, and
 # it chooses its own buffer distance: the 100 um of the settings, which
@@ -143,7 +160,8 @@ LAYOUT_CTS_ARGS = -sink_clustering_size 8 -max_skew 0.3
 .PHONY: layout layout-stages layout-reports $(addprefix layout-from-,$(LAYOUT_STAGES))
 
 layout:
-	$(MAKE) -f tools/flow.mk layout-stages layout-reports FLOW_RUN=$(LAYOUT_RUN)
+	$(MAKE) -f tools/flow.mk layout-stages FLOW_RUN=$(LAYOUT_RUN)
+	$(MAKE) -f tools/flow.mk layout-defs layout-reports FLOW_RUN=$(LAYOUT_RUN) PLACE_STAGES="$(LAYOUT_DEF_STAGES)"
 
 layout-stages: $(RUN_DIR)/stage_gds
 
@@ -151,15 +169,18 @@ $(addprefix layout-from-,$(LAYOUT_STAGES)): layout-from-%:
 	rm -f $(FLOW_BUILD)/$(LAYOUT_RUN)/stage_$*
 	$(MAKE) -f tools/flow.mk layout LAYOUT_RUN=$(LAYOUT_RUN)
 
-# One ORFS stage: the stamp file stage_NAME marks that it ended well.
+# One ORFS stage, and any commands after it: the stamp file stage_NAME marks
+# that it ended well.
 define layout_stage
 	mkdir -p $(RUN_LOGS) $(RUN_REPORTS) $(RUN_DIR)/objects
 	$(ORFS) $(2) > $(RUN_DIR)/make_$(1).log 2>&1 || (tail -40 $(RUN_DIR)/make_$(1).log; exit 1)
+	$(3)
 	touch $(RUN_DIR)/stage_$(1)
 endef
 
 PLACE_HOOKS = flow/macros.tcl flow/pdn.tcl flow/pins.tcl flow/pins_release.tcl flow/tracks.tcl flow/scan_swap.tcl \
-              flow/scan_stitch.tcl flow/place_checks.tcl constraints/dibang_rwv.sdc
+              flow/scan_stitch.tcl flow/place_checks.tcl flow/regions.tcl flow/regions_release.tcl \
+              constraints/dibang_rwv.sdc
 
 $(RUN_DIR)/stage_place: $(PLACE_HOOKS)
 	test -f $(SYNTH_NETLIST) || $(MAKE) -f tools/flow.mk synth
@@ -171,10 +192,18 @@ $(RUN_DIR)/stage_cts: $(RUN_DIR)/stage_place flow/cts.tcl flow/trunks_release.tc
 $(RUN_DIR)/stage_grt: $(RUN_DIR)/stage_cts flow/global_route.tcl
 	$(call layout_stage,grt,do-5_1_grt)
 
+# The router's database is kept as 5_2_detail.odb. The repair stage reads it
+# and writes its own, 5_2_repair.odb, which the fill stage takes under the
+# name that ORFS reads, so that the repair can run again from the router's
+# result.
 $(RUN_DIR)/stage_route: $(RUN_DIR)/stage_grt
-	$(call layout_stage,route,do-5_2_route)
+	$(call layout_stage,route,do-5_2_route,mv $(RUN_RESULTS)/5_2_route.odb $(RUN_RESULTS)/5_2_detail.odb)
 
-$(RUN_DIR)/stage_fill: $(RUN_DIR)/stage_route
+$(RUN_DIR)/stage_repair: $(RUN_DIR)/stage_route flow/route_repair.tcl
+	$(call layout_stage,repair,run RUN_SCRIPT=$(abspath flow/route_repair.tcl) RUN_LOG_NAME_STEM=5_2_repair)
+
+$(RUN_DIR)/stage_fill: $(RUN_DIR)/stage_repair
+	cp $(RUN_RESULTS)/5_2_repair.odb $(RUN_RESULTS)/5_2_route.odb
 	$(call layout_stage,fill,do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(RUN_DIR)/stage_final: $(RUN_DIR)/stage_fill flow/fill.tcl
@@ -203,6 +232,7 @@ layout-reports:
 	  grep -h -A9 "Final congestion report" $(RUN_LOGS)/5_1_grt.log | tail -9; \
 	  grep -h "GRT-9010" $(RUN_LOGS)/5_1_grt.log | tail -1; \
 	  grep -h "Number of violations" $(RUN_LOGS)/5_2_route.log | tail -1; \
+	  grep -h "FLW-098[23]\|Number of violations" $(RUN_LOGS)/5_2_repair.log | tail -3; \
 	  grep -h "ANT-000[12]" $(RUN_LOGS)/5_2_route.log | tail -2; \
 	  grep -h "^Design area" $(RUN_LOGS)/6_report.log; \
 	  grep -H "^Elapsed time" $(RUN_LOGS)/[1-6]_*.log | sed 's|.*/||; s|:Elapsed time: | |; s|\[h:\]min:sec.*||'; \
@@ -211,7 +241,7 @@ layout-reports:
 
 # The clock report must fail on the faults of its bad input, each by name.
 CLOCK_CASE_DIR   = tests/cases/clock_bad
-CLOCK_CASE_FAILS = insertion_clk_core skew_clk_core clocked_pins
+CLOCK_CASE_FAILS = insertion_clk_core skew_clk_core clocked_pins sram_lead
 CLOCK_CASE_LOG   = $(FLOW_BUILD)/$(LAYOUT_RUN)/reports/clock_report_case.log
 
 .PHONY: clock-report-case
