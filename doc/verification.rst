@@ -13,14 +13,15 @@ Dibang-RWV Verification
 The testbench ``dibang_rwv_tb`` holds the block once, as ``dut``, and drives
 every port from models of its neighbours. It is written from the
 specification and the interface specification, and it checks the block only
-at its ports and through the register ring. The release 1.2 testbench is the
-same files with the testbench patch of release 1.2 applied, and as it stands
-at commit 580e5a6 it is the testbench of release 2.0.
+at its ports and through the register ring. The testbench of release 2.0 is
+that of release 1.2, which was a patch on the release 1.1 files, as it stood
+at commit 580e5a6. It is held in ``tb/`` unchanged and is locked for the
+release.
 
 The clocks run on an absolute time grid. clk_core takes its period from
 ``+period_ns``, which the sign-off bench check passes from the first clock of
-the design description, 8.333 ns in release 1.2 and 7.407 ns for the 135 MHz
-speed grade. Each read clock runs at its top rate of 2.94 core periods,
+the design description, 7.407 ns in release 2.0 and 8.333 ns in release
+1.2. Each read clock runs at its top rate of 2.94 core periods,
 rounded to 10 ps (24.5 ns and 21.78 ns), with a random phase within its
 period, at 100 ns in the cases that need the slowest read clock, or stopped,
 held or stretched where a case asks for it. clk_ring runs at 40 ns, and in
@@ -326,6 +327,56 @@ Release 1.2             8.333 ns    69.2 / 90.0          0.45 / 0.52
 Release 1.1             7.407 ns    67.3 / 87.4          0.45 / 0.59
 Release 1.2             7.407 ns    67.3 / 87.4          0.44 / 0.55
 ======================  ==========  ===================  ===================
+
+2.3  Unit Benches
+-----------------
+
+The intake and the record scanner of release 2.0 also have benches of their
+own, in ``tests/unit``, written from the specification and the agreed port
+lists of the two units. They close two weaknesses of the top-level bench,
+which cannot see where the scanner starts its search, and sees a waiting
+word 0 behind a skip only against a bound. ``make unit`` runs both, and
+``make unit-case`` runs each on a damaged copy of the RTL, which must fail
+with the message given below. Both targets are steps of CI. The checks of
+each bench are listed in the following table.
+
+=============================  ==================================================================
+Bench                          Checks
+=============================  ==================================================================
+Record scanner, alone          A reference model gives the slot that must move in every cycle.
+                               Every slot from reset, one per cycle, starting at slot 0; a full
+                               sweep and a mixed case from each of the 64 bases; 20,000 random
+                               cycles with the queue full in some of them (no move, no record
+                               lost); a core reset with the base at 37 and at 63. Track, pair
+                               number and cause must come from exactly the slot moved, and the
+                               one-hot slot output must name it.
+Intake (reference buffer,      Alloc, finish and abort of every word in the cycle the framing
+slot table and scanner, with   rules give; the per-track flags against the slot states. Full
+the kit's SRAM model)          rate on 16 tracks, 3,840 words in 3,840 cycles; word 59 then
+                               word 0, and word 0 after word 0, one per cycle. A waiting word 0
+                               on a full track taken in the cycle that begins at the edge that
+                               frees its slot, and the stream moving in the next cycle, for a
+                               grade with no cause (after a byte 0 pop that frees nothing), the
+                               scanner's release, a stop with the skip and the release at one
+                               edge, and a release after the skip.
+=============================  ==================================================================
+
+The damaged copies are made by sed scripts in ``tests/cases/unit_bad``, which
+stop when a script does not change the number of lines that it declares. A
+scanner whose search always starts at slot 0 fails the scanner bench
+("moved slot 0 (track 0 slot 0), expected slot 1 (track 0 slot 1) (search
+from base 1)"). An intake whose open flag is set once as the word enters the
+head register fails the intake bench on exactly its four waiting cases
+("word 0 of track 1 still waiting in cycle 7408, due in cycle 7402 after its
+slot frees at edge 7402"). Both benches take under four seconds.
+
+Two limits remain. The reads of the banks are held idle in the intake bench,
+so a word that waits behind a bank read is seen only in the top-level bench.
+A skip that frees the slot of a waiting word 0 as the last of the freeing
+events cannot be reached in this design, because with the four slots of a
+track in use the slot at the write pointer is the one at the read pointer,
+and the skip then comes at the edge of the release or before it. The bench
+reports which event came last in each case.
 
 ===========
 3  Run Time
