@@ -58,6 +58,8 @@ drc_extra_12   DRC, all        n/a        n/a       n/a        n/a       0      
 trial_135      global route    +0.134     0         +0.149     0         n/a    5.36 mm2, 52%       trial_135.rst
 trial135_s684  global route    +0.175     0         +0.142     0         n/a    5.36 mm2, 52%       trial_135.rst
 bench_04       bench run time  n/a        n/a       n/a        n/a       n/a    20.6 s and 21.1 s   bench_04.rst
+r08            GDS, timing     +0.27      0         +0.126     0         0      5.36 mm2, 52.5%     layout_135.rst
+so_slack_r08   slack, elec.    +0.259     0         +0.099     n/a       n/a    42 and 19 items     layout_135.rst
 mutants_read   mutant draws    n/a        n/a       n/a        n/a       n/a    29 of 30 mutants    mutants_read.rst
 mutants_core   mutant draws    n/a        n/a       n/a        n/a       n/a    27 of 30 mutants    mutants_core.rst
 draws_02       mutant draws    n/a        n/a       n/a        n/a       n/a    27 to 30 of 30      draws_02.rst
