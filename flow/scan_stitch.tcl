@@ -117,6 +117,40 @@ dict for {inst facts} $flops {
 }
 utl::info FLW 921 "[dict size $second_of] synchronizer first stages held ahead of their second stages."
 
+# A flop whose output reaches a flop of another domain launches a crossing.
+# No chain ends on one: its output would then also drive the scan output
+# port, a load that is no synchronizer, and the crossing would no longer end
+# in synchronizers alone.
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set out [[$inst findITerm X] getNet]
+            if {$out ne "NULL"} {
+                lappend loads {*}[loads_of $out]
+            }
+        } else {
+            lappend loads $inst
+        }
+    }
+    return $loads
+}
+
+set launches {}
+dict for {inst facts} $flops {
+    set q_net [[$inst findITerm Q] getNet]
+    if {$q_net eq "NULL"} continue
+    foreach load [loads_of $q_net] {
+        if {[dict exists $flops $load] && [dict get $flops $load domain] ne [dict get $facts domain]} {
+            dict set launches $inst 1
+            break
+        }
+    }
+}
+utl::info FLW 923 "[dict size $launches] flops launch a crossing and end no chain."
+
 # -----------------------------------------------------------------------------
 # Chains per domain
 # -----------------------------------------------------------------------------
@@ -241,6 +275,12 @@ foreach domain [lsort [dict keys $chains_of]] {
     foreach slab $slabs {
         lassign [split_even [lsort -real -index $long $slab] 2] outward homeward
         set walked [concat [walk $outward $short $long 1] [walk $homeward $short $long 0]]
+        # The last unit that launches no crossing goes to the chain's end.
+        set last [expr {[llength $walked] - 1}]
+        for {set i $last} {$i > 0 && [dict exists $launches [lindex $walked $i 2 end]]} {incr i -1} {}
+        if {$i < $last} {
+            set walked [concat [lreplace $walked $i $i] [list [lindex $walked $i]]]
+        }
         set members {}
         foreach unit $walked {
             lappend members {*}[lindex $unit 2]
