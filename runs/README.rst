@@ -71,6 +71,8 @@ intake_01      bench, intake   n/a        n/a       n/a        n/a       n/a    
 window_12      power window    n/a        n/a       n/a        n/a       n/a    62.32 mW, 0.75%     window_12.rst
 draws_03       mutant draws    n/a        n/a       n/a        n/a       n/a    27 to 30 of 30      draws_03.rst
 bench_06       bench, gatesim  n/a        n/a       n/a        n/a       n/a    16.6 s and 24.1 s   bench_06.rst
+signoff_20a    sign-off        +0.209     0         +0.100     0         0      68.64 mW            signoff_20a.rst
+scan01         GDS, crossings  n/a        n/a       n/a        n/a       n/a    crossings pass      signoff_20a.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 Run trial_135 and its variant trial135_s684, synthesized for 6.84 ns, are
