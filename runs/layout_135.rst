@@ -25,21 +25,17 @@ routing at the slow corner (ns), by path group of ``scripts/placed_timing.tcl``;
 clk_core is the rest of that clock. Insertion and skew of clk_core are from
 the clock report after the tree, on the placement estimate.
 
-=====  ==================================  ======  ======  =======  =======  =======  ====  ==========  =====
-Run    Change                              SRAM    Intake  Scanner  Arbiter  clk_core Hold  clk_core    Skew
-                                           read                                       fast  insertion
-=====  ==================================  ======  ======  =======  =======  =======  ====  ==========  =====
-r01    release 1.2 flow                    +0.17   +0.50   +0.35    +0.84    +0.44    0.15  2.326       0.387
-r02    regions kept through legalization   +0.167  +0.523  +0.266   +0.817   +0.711   0.149 2.355       0.410
-r03    regions in global placement only    +0.228  +0.515  +0.457   +0.676   +0.471   0.149 2.293       0.403
-r04    r03, margins, first SRAM hook-up    +0.170  +0.766  +0.681   +1.088   +0.856   0.149 2.380       0.460
-r05    r04 with SRAM branches within       +0.272  +0.627  +0.442   +1.176   +0.537   0.150 2.271       0.415
-       200 um, routed to GDS
-r07    r05, SRAM leads cut by a buffer     +0.148  +0.622  +0.559   +0.805   +0.657   0.132 n/a         n/a
-       (extracted, routed)
-r08    r05, best of five branches tried,   +0.271  +0.693  +0.694   +0.988   +0.932   0.131 2.271       0.415
-       routed to GDS (extracted)
-=====  ==================================  ======  ======  =======  =======  =======  ====  ==========  =====
+===  =======================================  =========  ======  =======  =======  ========  =========  =========  =====
+Run  Change                                   SRAM read  Intake  Scanner  Arbiter  clk_core  Hold fast  Insertion  Skew
+===  =======================================  =========  ======  =======  =======  ========  =========  =========  =====
+r01  release 1.2 flow                         +0.17      +0.50   +0.35    +0.84    +0.44     0.15       2.326      0.387
+r02  regions kept through legalization        +0.167     +0.523  +0.266   +0.817   +0.711    0.149      2.355      0.410
+r03  regions in global placement only         +0.228     +0.515  +0.457   +0.676   +0.471    0.149      2.293      0.403
+r04  r03, margins, first SRAM hook-up         +0.170     +0.766  +0.681   +1.088   +0.856    0.149      2.380      0.460
+r05  r04, SRAM branches within 200 um, GDS    +0.272     +0.627  +0.442   +1.176   +0.537    0.150      2.271      0.415
+r07  r05, SRAM leads cut by a buffer (extr.)  +0.148     +0.622  +0.559   +0.805   +0.657    0.132      n/a        n/a
+r08  r05, best of five branches, GDS (extr.)  +0.271     +0.693  +0.694   +0.988   +0.932    0.131      2.271      0.415
+===  =======================================  =========  ======  =======  =======  ========  =========  =========  =====
 
 Global routing left 1 to 29 gcell edges over their adjusted capacity in every
 run, all with free tracks. Placed utilization is 51.1% (floorplan check on
