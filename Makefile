@@ -8,6 +8,12 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG = signoff/dibang_rwv.toml
 SIGNOFF_OUT    = build/signoff
 
+# The SRAM clock lead misses its planned 0.2 to 0.3 ns window by up to
+# 0.015 ns on some banks, because the clock branches near each SRAM offer
+# leads about 0.15 ns apart. The layout goes on with the miss reported, and
+# the README lists it as open. Every other clock check still stops the layout.
+export CLOCK_LISTED_MISSES = sram_lead
+
 include tools/flow.mk
 include tools/sim.mk
 include tools/equivalence.mk
@@ -257,6 +263,17 @@ ir-coarse:
 pin-table:
 	python3 scripts/pin_table.py $(FLOW_BUILD)/signoff/results/6_final.def > doc/integration_pins.rst.tmp
 	mv doc/integration_pins.rst.tmp doc/integration_pins.rst
+
+# The listed misses must pass exactly the listed checks, and fail an unlisted
+# one and a report that does not end on its count of failures.
+LISTED_MISSES_CASE = tests/cases/listed_misses
+.PHONY: listed-misses-case
+
+listed-misses-case:
+	python3 scripts/listed_misses.py --listed sram_lead $(LISTED_MISSES_CASE)/listed.txt
+	! python3 scripts/listed_misses.py --listed sram_lead $(LISTED_MISSES_CASE)/unlisted.txt
+	! python3 scripts/listed_misses.py --listed sram_lead $(LISTED_MISSES_CASE)/cut_off.txt
+	! python3 scripts/listed_misses.py --listed sram_lead $(LISTED_MISSES_CASE)/missing.txt
 
 # -----------------------------------------------------------------------------
 # CI

@@ -45,6 +45,7 @@ step scan-shift       make --no-print-directory scan-shift-ci
 step scan-shift-bad   make --no-print-directory scan-shift-case-ci
 step floorplan-check  make --no-print-directory floorplan-check FLOW_RUN=ci
 step floorplan-bad    make --no-print-directory floorplan-check-case FLOW_RUN=ci
+step listed-misses-bad make --no-print-directory listed-misses-case
 step equivalence      make --no-print-directory equivalence
 step early-signoff    signoff_step build/ci/early.log run signoff/dibang_rwv.toml --early build/flow/ci/results/3_5_place_dp.def --out build/signoff/early
 
