@@ -213,14 +213,20 @@ $(RUN_DIR)/stage_gds: $(RUN_DIR)/stage_final
 	$(call layout_stage,gds,do-gds)
 
 # Clock insertion and skew after the tree and on the routed design, slack by
-# clock at both corners, and a picture of the routed layout.
+# clock at both corners, and a picture of the routed layout. A clock report
+# that fails passes here only if each of its failed checks is named in
+# CLOCK_LISTED_MISSES.
+LISTED_MISSES = python3 scripts/listed_misses.py --listed "$(CLOCK_LISTED_MISSES)"
+
 layout-reports:
 	status=0; \
 	for mode in func shift; do \
 	    CLOCK_MODE=$$mode CLOCK_DB=$(RUN_RESULTS)/4_cts.odb \
-	        $(LAYPNR) -exit scripts/clock_report.tcl > $(RUN_REPORTS)/clock_cts_$$mode.txt 2>&1 || status=1; \
+	        $(LAYPNR) -exit scripts/clock_report.tcl > $(RUN_REPORTS)/clock_cts_$$mode.txt 2>&1 || \
+	        $(LISTED_MISSES) $(RUN_REPORTS)/clock_cts_$$mode.txt || status=1; \
 	    CLOCK_MODE=$$mode CLOCK_DB=$(RUN_RESULTS)/6_final.odb CLOCK_SPEF=$(RUN_RESULTS)/6_final.spef \
-	        $(LAYPNR) -exit scripts/clock_report.tcl > $(RUN_REPORTS)/clock_final_$$mode.txt 2>&1 || status=1; \
+	        $(LAYPNR) -exit scripts/clock_report.tcl > $(RUN_REPORTS)/clock_final_$$mode.txt 2>&1 || \
+	        $(LISTED_MISSES) $(RUN_REPORTS)/clock_final_$$mode.txt || status=1; \
 	    TIMING_DB=$(RUN_RESULTS)/6_final.odb TIMING_SPEF=$(RUN_RESULTS)/6_final.spef TIMING_MODE=$$mode \
 	        TIMING_DIR=$(RUN_REPORTS)/timing_$$mode \
 	        $(LAYPNR) -exit scripts/placed_timing.tcl > $(RUN_LOGS)/timing_$$mode.log 2>&1 || status=1; \
