@@ -794,10 +794,11 @@ UNREAD record deadline          all           none
 The bench runs at the core period that the sign-off bench check passes, and
 the read clocks and every cycle count of the bench follow it. Release 2.0
 keeps every cycle count of the specification at 135 MHz, so the bench must
-give the same figures at 7.407 ns. ``make bench-135`` writes copies of both
-sign-off configurations and design descriptions under ``build/bench135``
-with clk_core at 7.407 ns and the read clocks at 21.78 ns, and runs the
-design and bench checks on them. CI runs it too. The figures of the sign-off
+give the same figures at 7.407 ns. At commit 580e5a6, ``make bench-135``
+wrote copies of both sign-off configurations and design descriptions with
+clk_core at 7.407 ns and the read clocks at 21.78 ns, and ran the design and
+bench checks on them. Main's configuration now sets those periods itself, so
+the target is gone and CI's bench check runs at 7.407 ns. The figures of the sign-off
 bench check of the testbench of commit 580e5a6 at both speeds are given in
 the following table (runs bench_05 and bench_06).
 

@@ -17,6 +17,10 @@ stages, one of the clock taps and one of the reset loads were mended before
 the layout that the release builds. All stages of one layout take about a
 minute, and the finishing stage with metal fill and GDS about 45 s.
 
+The ECO stages, their make targets and the ``build/eco`` paths named below
+are those of tag release-1.2. Main no longer holds them, and ``make
+release-1.2`` runs them in a worktree of that tag.
+
 ==================
 2  Netlist Names
 ==================
