@@ -73,6 +73,8 @@ draws_03       mutant draws    n/a        n/a       n/a        n/a       n/a    
 bench_06       bench, gatesim  n/a        n/a       n/a        n/a       n/a    16.6 s and 24.1 s   bench_06.rst
 signoff_20a    sign-off        +0.209     0         +0.100     0         0      68.64 mW            signoff_20a.rst
 scan01         GDS, crossings  n/a        n/a       n/a        n/a       n/a    crossings pass      signoff_20a.rst
+lead02         GDS, SRAM lead  +0.24      0         +0.128     0         0      3 lead misses       lead03.rst
+lead03         GDS, SRAM lead  +0.19      0         +0.129     0         0      4 lead misses       lead03.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 Run trial_135 and its variant trial135_s684, synthesized for 6.84 ns, are
