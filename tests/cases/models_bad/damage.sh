@@ -40,14 +40,15 @@ awk '
     }
     { print }
 ' | awk '
-    # First cell_rise value of the second fmt_rec_valid arc moved by 0.1 ns
+    # First cell_rise value of the second fmt_rec_valid arc moved by 1 ns, beyond
+    # any expected move of that arc
     /^    pin\("fmt_rec_valid"\) \{$/ { in_pin = 1 }
     in_pin && /^    \}$/ { in_pin = 0 }
     in_pin && /^      timing\(\) \{$/ { arcs++ }
     in_pin && arcs == 2 && /^        cell_rise\(/ { in_table = 1 }
     in_table && /^ values\("/ {
         split(substr($0, 10), numbers, ",")
-        sub(/^ values\("[0-9.]+/, sprintf(" values(\"%.5f", numbers[1] + 0.1))
+        sub(/^ values\("[0-9.]+/, sprintf(" values(\"%.5f", numbers[1] + 1.0))
         in_table = 0
         moved = 1
     }
