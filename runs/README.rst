@@ -75,6 +75,8 @@ signoff_20a    sign-off        +0.209     0         +0.100     0         0      
 scan01         GDS, crossings  n/a        n/a       n/a        n/a       n/a    crossings pass      signoff_20a.rst
 lead02         GDS, SRAM lead  +0.24      0         +0.128     0         0      3 lead misses       lead03.rst
 lead03         GDS, SRAM lead  +0.19      0         +0.129     0         0      4 lead misses       lead03.rst
+signoff_20b    sign-off        +0.227     0         +0.101     0         0      68.23 mW            signoff_20b.rst
+models_20      timing models   n/a        n/a       n/a        n/a       n/a    6 of 6 models       models_20.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 Run trial_135 and its variant trial135_s684, synthesized for 6.84 ns, are
@@ -95,5 +97,6 @@ the figures, and it is committed with the reason. It was written by signoff_02,
 renewed by run shift_resets_01 on the layout of commit 09ad163, renewed
 for the exception figures after commit 472fc34, renewed for release 1.1
 by run record_11, and renewed for the workload power of both configurations
-by run bench_04. The file is generated and is
-committed as written.
+by run bench_04. For release 2.0 it was written afresh on the layout of run
+signoff_20b, with the rows of the retired ECO configuration left out. The
+file is generated and is committed as written.
