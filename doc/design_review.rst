@@ -214,22 +214,27 @@ is added with the run that measured it.
 |       | cause or the byte 0 skip is never seen, and  |          | select made in every cycle.                  | behind a skip against a      |
 |       | the whole reference stream stops.            |          |                                              | bound (fails on a copy that  |
 |       |                                              |          |                                              | decides the flag once);      |
-|       |                                              |          |                                              | intake timing in the release |
-|       |                                              |          |                                              | 2.0 layout, not yet run      |
+|       |                                              |          |                                              | intake paths +0.990 ns at    |
+|       |                                              |          |                                              | slow on the routed 2.0       |
+|       |                                              |          |                                              | layout, sign-off setup       |
+|       |                                              |          |                                              | +0.227 ns (run signoff_20b)  |
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
-| R20-2 | Clock gates on the slot state fields put the | medium   | Only the cause fields are gated (1.59 of the | make power-window (run       |
-|       | scanner's release of the picked slot on a    |          | 2.44 mW of ungated fields). The state fields | power_window_12 gives the    |
-|       | gate enable, which needs more setup than a   |          | stay ungated, and gate endpoints are counted | sustained baseline); slot    |
-|       | flop and is clocked earlier, about -0.45 to  |          | in the scanner's closure figures.            | table timing with gate       |
-|       | -0.55 ns at 135 MHz in the trial.            |          |                                              | endpoints in the release 2.0 |
-|       |                                              |          |                                              | layout, not yet run          |
+| R20-2 | Clock gates on the slot state fields put the | medium   | Only the cause fields are gated (1.59 of the | run window_12 gives the      |
+|       | scanner's release of the picked slot on a    |          | 2.44 mW of ungated fields). The state fields | sustained baseline; scanner  |
+|       | gate enable, which needs more setup than a   |          | stay ungated, and gate endpoints are counted | paths with the gate          |
+|       | flop and is clocked earlier, about -0.45 to  |          | in the scanner's closure figures.            | endpoints +0.977 ns at slow  |
+|       | -0.55 ns at 135 MHz in the trial.            |          |                                              | on the routed 2.0 layout;    |
+|       |                                              |          |                                              | cause fields and gates 0.13  |
+|       |                                              |          |                                              | mW (run signoff_20b)         |
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 | R20-3 | The bench printed the uncontended latency    | medium   | The workload run checks every isolated pair  | workload run, all 74         |
 |       | and failed only above 13, so a scanner with  |          | end against exactly 12 cycles before the     | isolated pair ends at 8.333  |
 |       | a fallback cycle (13 and 42 cycles) passed   |          | bench is locked. A fallback cycle then fails | ns and 69 at 7.407 ns; fails |
 |       | every check while the specification kept 12  |          | that check and stands as a listed miss.      | on a copy with a register    |
 |       | and 44.                                      |          |                                              | before the grading queue     |
-|       |                                              |          |                                              | (run bench_05)               |
+|       |                                              |          |                                              | (run bench_05); passes on    |
+|       |                                              |          |                                              | the 2.0 RTL (run             |
+|       |                                              |          |                                              | signoff_20b)                 |
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 
 The review of the change also asked for two figures that the release 1.0

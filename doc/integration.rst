@@ -115,6 +115,20 @@ The specification limits insertion to 2.7 ns on every functional clock, so
 that the block matches its neighbours, and skew within a domain to 0.6 ns.
 The clk_core sinks include the eight SRAMs.
 
+Release 2.0 builds its trees afresh below the same trunk entries. Its trees,
+measured the same way on the layout of run signoff_20b, are given below. The
+SRAM clock pins are hung on branches 0.23 to 0.32 ns ahead of their capture
+registers, and arrive at 1.77 to 1.84 ns, inside the clk_core range.
+
+=========  ======  ==============  =========
+Clock      Sinks   Insertion (ns)  Skew (ns)
+=========  ======  ==============  =========
+clk_core   11,792  1.77 to 2.19    0.42
+clk_rda    2,321   1.48 to 1.54    0.05
+clk_rdb    2,321   1.83 to 1.93    0.11
+clk_ring   260     0.84 to 0.87    0.04
+=========  ======  ==============  =========
+
 3.2  Arrival for Tree Balancing
 -------------------------------
 
@@ -142,6 +156,21 @@ chip's tree and the block's insertion differ over the corners, the difference
 counts against the 3.3 ns budget. The timing models of section 8 contain the
 same insertion, and the constraints delivered with them begin with the mean
 arrival of every clock per corner.
+
+The mean arrivals of release 2.0 on the layout of run signoff_20b are given
+below. A chip that balanced its trees to release 1.2 must balance them again,
+because the clk_core mean moved from 2.160 to 2.062 ns and the clk_rdb mean
+from 1.508 to 1.843 ns at the slow corner.
+
+=========  =====  =========  ============  =========  ===================
+Clock      Mode   Slow (ns)  Typical (ns)  Fast (ns)  Port registers (ns)
+=========  =====  =========  ============  =========  ===================
+clk_core   func   2.062      1.307         0.892      0.064
+clk_rda    func   1.469      0.937         0.638      0.021
+clk_rdb    func   1.843      1.186         0.808      0.058
+clk_ring   func   0.824      0.526         0.358      0.021
+clk_scan   shift  2.663      1.712         1.184      0.192
+=========  =====  =========  ============  =========  ===================
 
 clk_scan reaches the four root muxes with matched arrival, so the registers
 behind them have mean arrivals of 2.50 to 2.75 ns at the slow corner (clock
@@ -262,6 +291,7 @@ is given below for each release.
 =======  ==========  ======================  ================  ================  ============
 Release  Pitch (um)  Feed points (VDD, VSS)  VDD drop          VSS drop          Run
 =======  ==========  ======================  ================  ================  ============
+2.0      100         703, 722                0.042%, 0.499 mV  0.048%, 0.581 mV  signoff_20b
 1.2      100         703, 722                0.037%, 0.443 mV  0.070%, 0.838 mV  release_1_2
 1.2      200         370, 342                0.040%, 0.481 mV  0.072%, 0.862 mV  ir_coarse_12
 1.1      100         703, 722                0.037%, 0.443 mV  0.070%, 0.838 mV  release_1_1
@@ -275,6 +305,10 @@ Release 1.2's workload draws 57.34 mW (release run release_1_2), about
 1.0. Release 1.2 keeps release 1.1's grid, and its worst points are those of
 release 1.1. The worst VSS drop lies at a leaf buffer below the south-east
 tap of the clk_core trunk at both pitches.
+Release 2.0 draws 68.23 mW over the workload's sustained traffic and
+62.91 mW over the whole run (run signoff_20b), about 57 mA and 52 mA from
+1.2 V. Its own grid is release 1.2's, and its worst VSS point lies in the
+logic near the centre. The coarse feed was not run on release 2.0.
 At either pitch the block takes less than 0.08% of the 3%, so the chip keeps
 more than 2.92% for its own grid down to the crossings. The drop hardly
 depends on the pitch, because most of it lies below the TopMetal1 straps. A
@@ -700,15 +734,13 @@ its supply feed when it takes release 2.0, and changes the following:
    periods of a 10 MHz read clock.
 4. Read the timing models, netlist and SPEF of release 2.0 in place of those
    of release 1.2, and balance the clk_core tap against the mean arrival
-   that its release run gives. The SRAM clock pins of release 2.0 are clocked
-   early by plan (specification, section 8.4), so the mean arrival can move
-   from the 2.160 ns of section 3.2.
-5. Size the supply decoupling and the current budget from the power that the
-   release run of release 2.0 measures. Its goal is 70.1 mW at typical over
-   the sustained traffic, 58 mA from 1.2 V. The static IR drop of the block
-   grows with its current, and at 70.1 / 57.34 = 1.22 times the figures of
-   release 1.2 it would be about 0.05% (VDD) and 0.09% (VSS) at the assumed
-   pitch (estimate), still far inside the 3%.
+   that its release run gives, 2.062 ns at the slow corner in place of
+   2.160 ns (section 3.2). The SRAM clock pins of release 2.0 are clocked
+   early by plan (specification, section 8.4).
+5. Size the supply decoupling and the current budget from the power that
+   release 2.0 draws: 68.23 mW at typical over the sustained traffic
+   (goal 70.1 mW), 57 mA from 1.2 V. Its static IR drop is 0.042% (VDD)
+   and 0.048% (VSS) at the assumed pitch (section 5.2).
 6. Read WARN_PAIRS at least every 43 ms at full tape speed (section 10.1).
 
 =========================
