@@ -665,6 +665,8 @@ record gives every figure and note of the sign-off.
 =======  =======  ===============  ============  =================================================
 Release  Commit   Tag              Release run   Content
 =======  =======  ===============  ============  =================================================
+2.0      173d1cf  release-2.0      release_2_0   135 MHz speed grade built afresh from RTL, same
+                                                 outline, pins, straps and trunks as release 1.2
 1.2      1aee3bf  release-1.2      release_1_2   release 1.1's routed layout with the margin
                                                  counter added by a functional ECO (WARN_LIMIT,
                                                  WARN_PAIRS), 374 cells added, none moved
@@ -692,8 +694,10 @@ as a drop-in replacement for it, so that the grader keeps up with read
 clocks of up to 45 MHz (specification, section 10.1). It is released by
 ``make release`` like the releases above, which compares its LEF abstract
 with that of release 1.2 (``make dropin-check``), and its release run record
-gives its commit, its tag and every figure measured on its layout. Release
-2.0 against release 1.2 is summarized in the following table.
+gives its commit, its tag and every figure measured on its layout. It was
+released from commit 173d1cf (release run release_2_0, final DEF SHA-256
+beginning aeb42adb). Release 2.0 against release 1.2 is summarized in the
+following table.
 
 ======================================  ==========================================================
 Item                                    Release 2.0 against release 1.2

@@ -77,6 +77,7 @@ lead02         GDS, SRAM lead  +0.24      0         +0.128     0         0      
 lead03         GDS, SRAM lead  +0.19      0         +0.129     0         0      4 lead misses       lead03.rst
 signoff_20b    sign-off        +0.227     0         +0.101     0         0      68.23 mW            signoff_20b.rst
 models_20      timing models   n/a        n/a       n/a        n/a       n/a    6 of 6 models       models_20.rst
+release_2_0    release         +0.227     0         +0.101     0         0      SIGNOFF PASS        release_2_0.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 Run trial_135 and its variant trial135_s684, synthesized for 6.84 ns, are

@@ -112,6 +112,11 @@ FLOW_RUN=signoff``) passed every item, placed utilization included:
    pass  chain_synchronizers    215 first stages, each followed by its second stage
    0 failed
 
+``make equivalence``, pointed at the routed database of this layout
+(``6_final.odb``) in place of the CI placement, proved the routed netlist
+equal to the RTL with scan_en and test_mode at 0, in 17 s. The make
+variables that select the database are given in ``tools/README.rst``.
+
 Scan shift passed 16 of 16 chains, the views check passed every item, and
 the abstract equals release 1.2's (``make dropin-check``, 8 of 8 items,
 against release 1.2 rebuilt from its tag to DEF 49e9c0e2).
