@@ -42,6 +42,7 @@ module rwv_ref_buffer
 );
 
   localparam logic [5:0] LAST_WORD = 6'(PAIR_WORDS - 1);
+  localparam int         ENTRIES   = 3;
 
   // ---------------------------------------------------------------------------
   // Input stage
@@ -52,56 +53,24 @@ module rwv_ref_buffer
   logic [3:0]  in_track;
   logic [15:0] in_pair;
   logic        in_unread;
-
-  logic        skid_valid;
-  logic [63:0] skid_data;
-  logic [3:0]  skid_track;
-  logic [15:0] skid_pair;
-  logic        skid_unread;
-
-  logic        head_valid;
-  logic [63:0] head_data;
-  logic [3:0]  head_track;
-  logic [15:0] head_pair;
-  logic        head_unread;
-  logic        head_match;
-
   logic        port_fire;
-  logic        head_take;
-  logic        head_free;
-  logic        in_hold;
-  logic        in_next;
-  logic        skid_load;
-  logic        skid_next;
 
-  // A word held in the input stage never meets a transfer at the pins,
-  // because fmt_ref_ready is high only while the skid or the input stage is
-  // empty.
   assign port_fire = fmt_ref_valid && fmt_ref_ready;
-  assign head_free = !head_valid || head_take;
-  assign in_hold   = in_valid && skid_valid && !head_free;
-  assign in_next   = port_fire || in_hold;
-  assign skid_load = in_valid && (head_free ? skid_valid : !skid_valid);
-  assign skid_next = head_free ? (skid_valid && in_valid) : (skid_valid || in_valid);
 
   // The unread flag of a word records a stopped domain at acceptance or at
   // any time after it, before the word reaches the slot table.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fmt_ref_ready <= 1'b0;
-      in_valid      <= 1'b0;
-      in_track      <= '0;
-      in_pair       <= '0;
-      in_unread     <= 1'b0;
+      in_valid  <= 1'b0;
+      in_track  <= '0;
+      in_pair   <= '0;
+      in_unread <= 1'b0;
     end else begin
-      fmt_ref_ready <= !(skid_next && in_next);
-      in_valid      <= in_next;
+      in_valid <= port_fire;
       if (port_fire) begin
         in_track  <= fmt_ref_track;
         in_pair   <= fmt_ref_pair;
         in_unread <= stopped[fmt_ref_track[3]];
-      end else begin
-        in_unread <= in_unread || stopped[in_track[3]];
       end
     end
   end
@@ -113,69 +82,200 @@ module rwv_ref_buffer
   end
 
   // ---------------------------------------------------------------------------
-  // Skid and head registers
+  // Word pool
   // ---------------------------------------------------------------------------
 
-  logic        source_valid;
-  logic [63:0] source_data;
-  logic [3:0]  source_track;
-  logic [15:0] source_pair;
-  logic        source_unread;
-  logic        source_match;
+  // At most three words are held, counting the input stage, so the word in
+  // the input stage always finds a free entry. Words of one track leave in
+  // order, and a word that waits for its track's slot never holds up a word
+  // of another track.
+  logic [ENTRIES-1:0]        entry_valid;
+  logic [ENTRIES-1:0][63:0]  entry_data;
+  logic [ENTRIES-1:0][3:0]   entry_track;
+  logic [ENTRIES-1:0][15:0]  entry_pair;
+  logic [ENTRIES-1:0]        entry_unread;
+  logic [ENTRIES-1:0]        entry_match;
+  logic [ENTRIES-1:0][ENTRIES-1:0] entry_older;
 
-  assign source_valid  = skid_valid || in_valid;
-  assign source_data   = skid_valid ? skid_data : in_data;
-  assign source_track  = skid_valid ? skid_track : in_track;
-  assign source_pair   = skid_valid ? skid_pair : in_pair;
-  assign source_unread = (skid_valid ? skid_unread : in_unread) || stopped[source_track[3]];
+  logic [ENTRIES-1:0] entry_behind;
+  logic [ENTRIES-1:0] entry_continuing;
+  logic [ENTRIES-1:0] entry_open;
+  logic [ENTRIES-1:0] entry_last;
+  logic [ENTRIES-1:0] entry_eligible;
+  logic [ENTRIES-1:0] entry_waiting;
+  logic [ENTRIES-1:0] pick;
+  logic [ENTRIES-1:0] fill;
 
-  // Pair compare on entry to the head. A word that follows one of its own
-  // track which opens a slot in this cycle is compared with that word's pair
-  // number, because track_pair shows the new slot only from the next cycle.
-  assign source_match = intake_alloc && source_track == head_track ? source_pair == head_pair
-                                                                   : source_pair == track_pair[source_track];
+  logic [TRACKS-1:0][5:0] word_count;
+  logic [BANKS-1:0]       bank_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      skid_valid  <= 1'b0;
-      skid_track  <= '0;
-      skid_pair   <= '0;
-      skid_unread <= 1'b0;
-      head_valid  <= 1'b0;
-      head_track  <= '0;
-      head_pair   <= '0;
-      head_unread <= 1'b0;
-      head_match  <= 1'b0;
-    end else begin
-      skid_valid <= skid_next;
-      if (skid_load) begin
-        skid_track  <= in_track;
-        skid_pair   <= in_pair;
-        skid_unread <= in_unread || stopped[in_track[3]];
-      end else begin
-        skid_unread <= skid_unread || stopped[skid_track[3]];
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_state
+    logic [ENTRIES-1:0] same_older;
+    logic [ENTRIES-1:0] eligible_older;
+
+    for (genvar other = 0; other < ENTRIES; other++) begin : g_other
+      if (other == entry) begin : g_self
+        assign same_older[other]     = 1'b0;
+        assign eligible_older[other] = 1'b0;
+      end else begin : g_pair
+        assign same_older[other]     = entry_valid[other] && entry_older[other][entry]
+                                    && entry_track[other] == entry_track[entry];
+        assign eligible_older[other] = entry_eligible[other] && entry_older[other][entry];
       end
+    end
 
-      if (head_free) begin
-        head_valid <= source_valid;
+    assign entry_behind[entry]     = |same_older;
+    assign entry_continuing[entry] = track_receiving[entry_track[entry]] && entry_match[entry];
+    assign entry_open[entry]       = track_open[entry_track[entry]];
+    assign entry_last[entry]       = word_count[entry_track[entry]] == LAST_WORD;
+
+    // The open flag is read in every cycle, so a waiting word 0 is taken in
+    // the cycle after its slot frees.
+    assign entry_eligible[entry] = entry_valid[entry] && !entry_behind[entry]
+                                && (entry_continuing[entry] || entry_open[entry])
+                                && bank_ready[entry_track[entry][3:1]];
+    assign entry_waiting[entry]  = entry_valid[entry] && !pick[entry]
+                                && !entry_continuing[entry] && !entry_open[entry];
+
+    assign pick[entry] = entry_eligible[entry] && !(|eligible_older);
+  end
+
+  // The input stage fills the lowest entry that was free at the edge
+  always_comb begin
+    fill = '0;
+    for (int entry = ENTRIES - 1; entry >= 0; entry--) begin
+      if (!entry_valid[entry]) begin
+        fill = ENTRIES'(1) << entry;
       end
-      if (head_free && source_valid) begin
-        head_track  <= source_track;
-        head_pair   <= source_pair;
-        head_unread <= source_unread;
-        head_match  <= source_match;
-      end else begin
-        head_unread <= head_unread || stopped[head_track[3]];
+    end
+    if (!in_valid) begin
+      fill = '0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Picked word
+  // ---------------------------------------------------------------------------
+
+  logic        take;
+  logic [63:0] take_data;
+  logic [3:0]  take_track;
+  logic [15:0] take_pair;
+  logic        take_unread;
+  logic        take_continuing;
+  logic        take_last;
+
+  always_comb begin
+    take_data       = '0;
+    take_track      = '0;
+    take_pair       = '0;
+    take_unread     = 1'b0;
+    take_continuing = 1'b0;
+    take_last       = 1'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (pick[entry]) begin
+        take_data       = take_data       | entry_data[entry];
+        take_track      = take_track      | entry_track[entry];
+        take_pair       = take_pair       | entry_pair[entry];
+        take_unread     = take_unread     | entry_unread[entry];
+        take_continuing = take_continuing | entry_continuing[entry];
+        take_last       = take_last       | entry_last[entry];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_load) begin
-      skid_data <= in_data;
+  assign take = |pick;
+
+  // ---------------------------------------------------------------------------
+  // Ready and pool registers
+  // ---------------------------------------------------------------------------
+
+  logic [2:0] held_count;
+  logic [2:0] held_next;
+
+  always_comb begin
+    held_count = 3'(in_valid);
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      held_count = held_count + 3'(entry_valid[entry]);
     end
-    if (head_free && source_valid) begin
-      head_data <= source_data;
+  end
+
+  assign held_next = held_count - 3'(take) + 3'(port_fire);
+
+  // Ready falls while a word waits for a slot at its track's write pointer,
+  // and stays low until that word is taken.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fmt_ref_ready <= 1'b0;
+    end else begin
+      fmt_ref_ready <= held_next < 3'd3 && !(|entry_waiting);
+    end
+  end
+
+  // A word that enters behind a word of its own track which opens a slot in
+  // this cycle is compared with that word's pair number, because track_pair
+  // shows the new slot only from the next cycle. A waiting word is compared
+  // again whenever a word of its track opens a slot.
+  logic take_alloc;
+
+  assign take_alloc = take && !take_continuing;
+
+  for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+    logic opened_here;
+
+    assign opened_here = take_alloc && !pick[entry] && take_track == entry_track[entry];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_valid[entry]  <= 1'b0;
+        entry_track[entry]  <= '0;
+        entry_pair[entry]   <= '0;
+        entry_unread[entry] <= 1'b0;
+        entry_match[entry]  <= 1'b0;
+      end else if (fill[entry]) begin
+        entry_valid[entry]  <= 1'b1;
+        entry_track[entry]  <= in_track;
+        entry_pair[entry]   <= in_pair;
+        entry_unread[entry] <= in_unread || stopped[in_track[3]];
+        entry_match[entry]  <= take_alloc && take_track == in_track ? in_pair == take_pair
+                                                                    : in_pair == track_pair[in_track];
+      end else begin
+        if (pick[entry]) begin
+          entry_valid[entry] <= 1'b0;
+        end
+        entry_unread[entry] <= entry_unread[entry] || stopped[entry_track[entry][3]];
+        if (opened_here) begin
+          entry_match[entry] <= entry_pair[entry] == take_pair;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (fill[entry]) begin
+        entry_data[entry] <= in_data;
+      end
+    end
+
+    // Every other entry is older than the one being filled
+    for (genvar other = 0; other < ENTRIES; other++) begin : g_age
+      if (other == entry) begin : g_self
+        assign entry_older[other][entry] = 1'b0;
+      end else if (other < entry) begin : g_kept
+        logic older_q;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            older_q <= 1'b0;
+          end else if (fill[entry]) begin
+            older_q <= 1'b1;
+          end else if (fill[other]) begin
+            older_q <= 1'b0;
+          end
+        end
+
+        assign entry_older[other][entry] = older_q;
+        assign entry_older[entry][other] = !older_q;
+      end
     end
   end
 
@@ -183,43 +283,31 @@ module rwv_ref_buffer
   // Framing and slot allocation
   // ---------------------------------------------------------------------------
 
-  logic [TRACKS-1:0][5:0] word_count;
-  logic [5:0]             head_word;
-  logic [1:0]             head_slot;
-  logic [2:0]             head_bank;
-  logic [BANKS-1:0]       bank_ready;
-  logic                   head_receiving;
-  logic                   continuing;
-  logic                   starting;
+  logic [5:0] take_word;
+  logic [1:0] take_slot;
+  logic [2:0] take_bank;
 
-  assign intake_track    = head_track;
-  assign intake_new_pair = head_pair;
-  assign intake_unread   = head_unread || stopped[head_track[3]];
+  assign intake_track    = take_track;
+  assign intake_new_pair = take_pair;
+  assign intake_unread   = take_unread || stopped[take_track[3]];
 
-  assign head_word      = word_count[head_track];
-  assign head_slot      = track_slot[head_track];
-  assign head_bank      = head_track[3:1];
-  assign head_receiving = track_receiving[head_track];
-
-  // The open flag is read in every cycle, so a waiting word 0 is taken in the
-  // cycle after its slot frees.
-  assign continuing = head_valid && head_receiving && head_match;
-  assign starting   = head_valid && !continuing && track_open[head_track];
+  assign take_word = word_count[take_track];
+  assign take_slot = track_slot[take_track];
+  assign take_bank = take_track[3:1];
 
   // A word with a new pair number ends the receiving slot early, in the
   // cycle in which it is taken as word 0 of the next slot.
-  assign head_take     = bank_ready[head_bank] && (continuing || starting);
-  assign intake_alloc  = starting && bank_ready[head_bank];
-  assign intake_abort  = intake_alloc && head_receiving;
-  assign intake_finish = continuing && bank_ready[head_bank] && (head_word == LAST_WORD);
+  assign intake_alloc  = take_alloc;
+  assign intake_abort  = take_alloc && track_receiving[take_track];
+  assign intake_finish = take && take_continuing && take_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_count <= '0;
-    end else if (intake_alloc) begin
-      word_count[head_track] <= 6'd1;
-    end else if (head_take) begin
-      word_count[head_track] <= head_word + 1'b1;
+    end else if (take_alloc) begin
+      word_count[take_track] <= 6'd1;
+    end else if (take) begin
+      word_count[take_track] <= take_word + 1'b1;
     end
   end
 
@@ -229,16 +317,16 @@ module rwv_ref_buffer
 
   logic [8:0] write_address;
 
-  assign write_address = continuing ? {head_track[0], head_slot - 2'd1, head_word}
-                                    : {head_track[0], head_slot, 6'd0};
+  assign write_address = take_continuing ? {take_track[0], take_slot - 2'd1, take_word}
+                                         : {take_track[0], take_slot, 6'd0};
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     rwv_ref_bank u_bank (
       .clk            (clk),
       .rst_n          (rst_n),
-      .write_load     (head_take && (head_bank == 3'(bank))),
+      .write_load     (take && take_bank == 3'(bank)),
       .write_address  (write_address),
-      .write_data     (head_data),
+      .write_data     (take_data),
       .write_ready    (bank_ready[bank]),
       .stop_track     (stop_track[2*bank +: 2]),
       .rd_slot        (rd_slot[2*bank +: 2]),
