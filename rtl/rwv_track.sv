@@ -92,9 +92,11 @@ module rwv_track
       held_index_q     <= '0;
     end else begin
       held_valid_q     <= pop;
-      held_data_q      <= head_data;
       held_reference_q <= ref_word[8*index_q[2:0] +: 8];
       held_index_q     <= index_q;
+      if (pop) begin
+        held_data_q <= head_data;
+      end
     end
   end
 
