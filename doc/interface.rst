@@ -90,9 +90,12 @@ tape speed.
 
 The block registers the formatter inputs at the pins. A word taken in cycle
 c is written into its slot at the end of cycle c + 2 at the earliest, one
-cycle later than in release 1.2, and no rule of this section depends on that
-count. A word is judged against the state of its domain in the cycle in
-which it is taken (section 8.2).
+cycle later than in release 1.2, and at the end of cycle c + 10 at the
+latest, unless it waits for a free slot at its track's write pointer or
+follows a word of its own track that does. A word that waits for a slot
+never holds up a word of another track, so a read channel may begin a pair
+as soon as its last word is taken. A word is judged against the state of
+its domain in the cycle in which it is taken (section 8.2).
 
 The formatter writes a pair to tape only after all 60 of its reference words
 have been taken. It must take records independently of its own reference

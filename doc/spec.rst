@@ -168,14 +168,16 @@ of a slot hold the pair and words 60 to 63 are unused, so the buffer holds
 4 x 16 x 60 = 3,840 of its 4,096 words.
 
 Every formatter input is registered at the south pins by an input stage.
-From there a word moves into the head register, or into a skid register
-beside it while the head is held, so the stream runs at one word per cycle
-with ``fmt_ref_ready`` driven from a flop. The input stage adds one cycle
-between the port and the slot table. The intake lies outside the record
-latency of section 4, and no cycle count of the specification changes. A
-word is marked UNREAD when its domain is stopped at its acceptance or at any
-time before it reaches the slot table, and the mark travels with the word
-through the input stage, the skid and the head.
+From there a word moves into one of three pool entries, from which one word
+per cycle is written into its slot. The input stage and the pool hold at
+most three words, because ``fmt_ref_ready`` is driven from a flop that is
+set only while at most two will be held after the edge. The word in the
+input stage therefore always finds a free entry, and the stream runs at one
+word per cycle. The input stage adds one cycle between the port and the slot
+table. The intake lies outside the record latency of section 4. A word is
+marked UNREAD when its domain is stopped at its acceptance or at any time
+before it reaches the slot table, and the mark travels with the word through
+the input stage and the pool.
 
 The formatter's input and output delays stay at 3.3 ns, so a formatter path
 has 7.407 - 3.3 = 4.1 ns inside the block, 3.9 ns after the setup
@@ -195,21 +197,36 @@ cause mask, the scanner's release of a GRADED slot, and the skip of an UNREAD
 slot that has already sent its record. The pop of byte 0 moves a slot from
 READY to READING and frees nothing.
 
-The head word is taken when its bank is free and the word either continues
-the track's receiving slot or starts a pair in an open slot. No lookup of
-the slot table lies in the cycle of the take, because the choice is made in
-two steps:
+A pool entry can be taken when its bank is free, no older entry of its track
+is in the pool, and its word either continues the track's receiving slot or
+starts a pair in an open slot. Of those entries the oldest is taken. Words
+of one track therefore keep their order, and a word 0 that waits for a free
+slot at its track's write pointer is passed by the words of other tracks.
+While such a word waits, ``fmt_ref_ready`` is held low, and it rises at the
+edge after the word is taken. No lookup of the slot table lies in the cycle
+of the take beyond the registered flags, because the choice is made in two
+steps:
 
-1. As a word enters the head register, its pair number is compared with the
-   copy of its track's receiving pair number, and the result is held with
-   the word. A word that follows a word of the same track which opens a slot
-   is compared with the pair number of that word instead, because the copy
-   is loaded only at the edge at which both words move.
-2. In every cycle the take is a one-bit select from registered bits. A word
-   whose pair number matched continues the slot while the track's receiving
-   flag is set, and any other word starts a pair once the track's open flag
-   is set. A waiting word 0 is therefore taken in the cycle after its slot
-   frees (interface specification, section 8.2).
+1. As a word enters the pool, its pair number is compared with the copy of
+   its track's receiving pair number, and the result is held with the word.
+   A word that enters as a word of its own track opens a slot is compared
+   with the pair number of that word instead, because the copy is loaded
+   only at that edge. A word that waits is compared again whenever a word of
+   its track opens a slot.
+2. In every cycle the take of each entry is a select from registered bits. A
+   word whose pair number matched continues the slot while the track's
+   receiving flag is set, and any other word starts a pair once the track's
+   open flag is set. A waiting word 0 is therefore taken in the cycle after
+   its slot frees (interface specification, section 8.2).
+
+The latest cycle of the interface specification, section 2, follows from
+the bank arbiter below. A feeder is granted a read at most once in three
+cycles, so each bank has a cycle without a read in any three consecutive
+cycles, and in that cycle its write register empties and can be loaded
+again. A word taken at the pins in cycle c enters the pool in cycle c + 2
+with at most two older words. In the worst case all three go to one bank
+whose write register is full, and they are taken by the ends of cycles
+c + 4, c + 7 and c + 10.
 
 Each bank has one arbiter for its single port. A read has priority over a
 write, and the write waits in the bank's write register. The data of a read
