@@ -97,10 +97,13 @@ module rwv_ref_buffer
   logic [ENTRIES-1:0]        entry_match;
   logic [ENTRIES-1:0][ENTRIES-1:0] entry_older;
 
-  logic [ENTRIES-1:0] entry_behind;
-  logic [ENTRIES-1:0] entry_continuing;
-  logic [ENTRIES-1:0] entry_open;
-  logic [ENTRIES-1:0] entry_last;
+  logic [ENTRIES-1:0]       entry_behind;
+  logic [ENTRIES-1:0]       entry_receiving;
+  logic [ENTRIES-1:0]       entry_continuing;
+  logic [ENTRIES-1:0]       entry_open;
+  logic [ENTRIES-1:0][5:0]  entry_word;
+  logic [ENTRIES-1:0][1:0]  entry_slot;
+  logic [ENTRIES-1:0]       entry_last;
   logic [ENTRIES-1:0] entry_eligible;
   logic [ENTRIES-1:0] entry_waiting;
   logic [ENTRIES-1:0] pick;
@@ -124,10 +127,15 @@ module rwv_ref_buffer
       end
     end
 
+    // Track state is looked up for every entry, so that the pick only
+    // selects among ready values
     assign entry_behind[entry]     = |same_older;
-    assign entry_continuing[entry] = track_receiving[entry_track[entry]] && entry_match[entry];
+    assign entry_receiving[entry]  = track_receiving[entry_track[entry]];
+    assign entry_continuing[entry] = entry_receiving[entry] && entry_match[entry];
     assign entry_open[entry]       = track_open[entry_track[entry]];
-    assign entry_last[entry]       = word_count[entry_track[entry]] == LAST_WORD;
+    assign entry_word[entry]       = word_count[entry_track[entry]];
+    assign entry_slot[entry]       = track_slot[entry_track[entry]];
+    assign entry_last[entry]       = entry_word[entry] == LAST_WORD;
 
     // The open flag is read in every cycle, so a waiting word 0 is taken in
     // the cycle after its slot frees.
@@ -162,24 +170,33 @@ module rwv_ref_buffer
   logic [3:0]  take_track;
   logic [15:0] take_pair;
   logic        take_unread;
+  logic        take_receiving;
   logic        take_continuing;
   logic        take_last;
+  logic [5:0]  take_word;
+  logic [1:0]  take_slot;
 
   always_comb begin
     take_data       = '0;
     take_track      = '0;
     take_pair       = '0;
     take_unread     = 1'b0;
+    take_receiving  = 1'b0;
     take_continuing = 1'b0;
     take_last       = 1'b0;
+    take_word       = '0;
+    take_slot       = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (pick[entry]) begin
         take_data       = take_data       | entry_data[entry];
         take_track      = take_track      | entry_track[entry];
         take_pair       = take_pair       | entry_pair[entry];
         take_unread     = take_unread     | entry_unread[entry];
+        take_receiving  = take_receiving  | entry_receiving[entry];
         take_continuing = take_continuing | entry_continuing[entry];
         take_last       = take_last       | entry_last[entry];
+        take_word       = take_word       | entry_word[entry];
+        take_slot       = take_slot       | entry_slot[entry];
       end
     end
   end
@@ -283,31 +300,33 @@ module rwv_ref_buffer
   // Framing and slot allocation
   // ---------------------------------------------------------------------------
 
-  logic [5:0] take_word;
-  logic [1:0] take_slot;
   logic [2:0] take_bank;
 
   assign intake_track    = take_track;
   assign intake_new_pair = take_pair;
   assign intake_unread   = take_unread || stopped[take_track[3]];
 
-  assign take_word = word_count[take_track];
-  assign take_slot = track_slot[take_track];
   assign take_bank = take_track[3:1];
 
   // A word with a new pair number ends the receiving slot early, in the
   // cycle in which it is taken as word 0 of the next slot.
   assign intake_alloc  = take_alloc;
-  assign intake_abort  = take_alloc && track_receiving[take_track];
+  assign intake_abort  = take_alloc && take_receiving;
   assign intake_finish = take && take_continuing && take_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_count <= '0;
-    end else if (take_alloc) begin
-      word_count[take_track] <= 6'd1;
-    end else if (take) begin
-      word_count[take_track] <= take_word + 1'b1;
+  for (genvar track = 0; track < TRACKS; track++) begin : g_count
+    logic [ENTRIES-1:0] picked_here;
+
+    for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
+      assign picked_here[entry] = pick[entry] && entry_track[entry] == 4'(track);
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        word_count[track] <= '0;
+      end else if (|picked_here) begin
+        word_count[track] <= take_continuing ? take_word + 1'b1 : 6'd1;
+      end
     end
   end
 
