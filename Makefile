@@ -8,11 +8,11 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG = signoff/dibang_rwv.toml
 SIGNOFF_OUT    = build/signoff
 
-# The SRAM clock lead misses its planned 0.2 to 0.3 ns window by up to
-# 0.015 ns on some banks, because the clock branches near each SRAM offer
-# leads about 0.15 ns apart. The layout goes on with the miss reported, and
-# the README lists it as open. Every other clock check still stops the layout.
-export CLOCK_LISTED_MISSES = sram_lead
+# An SRAM clock lead up to 0.015 ns above its planned 0.2 to 0.3 ns window is
+# a listed miss, because the free clock branches near each SRAM lie about
+# 0.15 ns apart and leave bank 6 at 0.315 ns (run lead03). A larger lead, a
+# lead below the window and every other failed clock check stop the layout.
+export CLOCK_LISTED_MISSES = sram_lead:0.015
 
 include tools/flow.mk
 include tools/sim.mk
@@ -264,16 +264,31 @@ pin-table:
 	python3 scripts/pin_table.py $(FLOW_BUILD)/signoff/results/6_final.def > doc/integration_pins.rst.tmp
 	mv doc/integration_pins.rst.tmp doc/integration_pins.rst
 
-# The listed misses must pass exactly the listed checks, and fail an unlisted
-# one and a report that does not end on its count of failures.
+# Listed misses on good and bad reports
 LISTED_MISSES_CASE = tests/cases/listed_misses
-.PHONY: listed-misses-case
 
+# Each bad report must exit 1 and print its own failure, so that a crash or
+# another fault in the same report cannot pass for it.
+define listed_misses_fails
+	@echo "$(1) must fail on: $(2)"
+	@out=$$(python3 scripts/listed_misses.py --listed "$(CLOCK_LISTED_MISSES)" $(LISTED_MISSES_CASE)/$(1) 2>&1); status=$$?; \
+	    echo "$$out"; [ $$status -eq 1 ] && grep -qF -- '$(2)' <<< "$$out"
+endef
+
+.PHONY: listed-misses-case
 listed-misses-case:
-	python3 scripts/listed_misses.py --listed sram_lead $(LISTED_MISSES_CASE)/listed.txt
-	! python3 scripts/listed_misses.py --listed sram_lead $(LISTED_MISSES_CASE)/unlisted.txt
-	! python3 scripts/listed_misses.py --listed sram_lead $(LISTED_MISSES_CASE)/cut_off.txt
-	! python3 scripts/listed_misses.py --listed sram_lead $(LISTED_MISSES_CASE)/missing.txt
+	python3 scripts/listed_misses.py --listed "$(CLOCK_LISTED_MISSES)" $(LISTED_MISSES_CASE)/listed.txt
+	$(call listed_misses_fails,unlisted.txt,FAIL  skew_clk_core)
+	$(call listed_misses_fails,cut_off.txt,does not end on the count)
+	$(call listed_misses_fails,missing.txt,No such file)
+	$(call listed_misses_fails,no_capture.txt,FAIL  sram_clock)
+	$(call listed_misses_fails,seven_banks.txt,FAIL  sram_banks)
+	$(call listed_misses_fails,lead_below.txt,below its plan)
+	$(call listed_misses_fails,lead_over.txt,0.020 ns over its plan)
+	$(call listed_misses_fails,not_a_lead.txt,not a lead against its plan)
+	@echo "sram_lead without a figure must be refused"
+	@out=$$(python3 scripts/listed_misses.py --listed sram_lead $(LISTED_MISSES_CASE)/listed.txt 2>&1); status=$$?; \
+	    echo "$$out"; [ $$status -eq 2 ] && grep -qF -- 'has no figure' <<< "$$out"
 
 # -----------------------------------------------------------------------------
 # CI

@@ -146,7 +146,7 @@ if {$mode eq "func"} {
             lappend captures [get_property $pin arrival_max_rise]
         }
         if {$sram_arrival eq "" || ![llength $captures]} {
-            verdict sram_lead 0 "$label has no clock at its SRAM or no capture registers"
+            verdict sram_clock 0 "$label has no clock at its SRAM or no capture registers"
             continue
         }
         set lead [expr {[tcl::mathfunc::min {*}$captures] - $sram_arrival}]
@@ -158,7 +158,7 @@ if {$mode eq "func"} {
             [format "%s %.3f ns, planned %.1f to %.1f" $label $lead $lead_low $lead_high]
     }
     if {[llength $leads] != 16} {
-        verdict sram_lead 0 "[expr {[llength $leads] / 2}] SRAM banks timed, 8 expected"
+        verdict sram_banks 0 "[expr {[llength $leads] / 2}] SRAM banks timed, 8 expected"
     }
 } else {
     verdict roots_clk_scan [expr {[llength [dict keys $figures]] == 4}] \
