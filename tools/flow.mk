@@ -215,7 +215,8 @@ $(RUN_DIR)/stage_gds: $(RUN_DIR)/stage_final
 # Clock insertion and skew after the tree and on the routed design, slack by
 # clock at both corners, and a picture of the routed layout. A clock report
 # that fails passes here only if each of its failed checks is named in
-# CLOCK_LISTED_MISSES.
+# CLOCK_LISTED_MISSES and its lead lies above the planned window by no more
+# than the figure listed with it.
 LISTED_MISSES = python3 scripts/listed_misses.py --listed "$(CLOCK_LISTED_MISSES)"
 
 layout-reports:
