@@ -318,8 +318,7 @@ Release 1.1 has neither register, and reads 0 at addresses 0x0A and 0x0B.
 
 The latency of a record is counted in core cycles from the cycle in which the
 pair's last byte is popped from its FIFO to the cycle in which the record is
-valid at ``fmt_rec_data``. It holds while ``fmt_rec_ready`` is high and no stop
-of a domain is being graded. The bounds are given below.
+valid at ``fmt_rec_data``. The bounds are given below.
 
 ===================================================  ==========
 Case                                                 Bound
@@ -327,6 +326,11 @@ Case                                                 Bound
 No other pair end within the locator window          12 cycles
 Any pattern of pair ends, up to all 16 in one cycle  44 cycles
 ===================================================  ==========
+
+The bounds hold for a pair whose last byte is popped after every record that
+waited while ``fmt_rec_ready`` was low, and every CUT or UNREAD record of an
+earlier stop, has been sent, while ``fmt_rec_ready`` stays high and no stop
+takes effect until its record.
 
 With track starts staggered by at least two beats, the workload run checks
 that every pair end with no other pair end within four cycles has a latency
