@@ -330,7 +330,9 @@ Any pattern of pair ends, up to all 16 in one cycle  44 cycles
 The bounds hold for a pair whose last byte is popped after every record that
 waited while ``fmt_rec_ready`` was low, and every CUT or UNREAD record of an
 earlier stop, has been sent, while ``fmt_rec_ready`` stays high and no stop
-takes effect until its record.
+takes effect until its record. Each UNREAD record of an early end, or of a
+pair begun while its domain is stopped, that the record port sends between
+the pop and the record adds one cycle to either bound.
 
 With track starts staggered by at least two beats, the workload run checks
 that every pair end with no other pair end within four cycles has a latency

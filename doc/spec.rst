@@ -482,7 +482,11 @@ one beat, so pair ends that coincide are normal. With all 16 pairs ending in
 one cycle, the last pair waits for 15 others, and its record is valid within
 12 + 2 x 15 + 2 = 44 cycles. The last two cycles cover the alternation of the
 half arbiters. The bound holds for any pattern of pair ends, because each
-track has at most one request outstanding.
+track has at most one request outstanding. The record scanner and the
+grading queue also carry the UNREAD records of early ends and of pairs begun
+while their domain is stopped, one per cycle, so each such record sent
+between the pop and a graded record can hold that record back by one cycle
+(interface specification, section 7).
 
 ==============
 5  Slot States
@@ -1138,7 +1142,9 @@ Target                              Limit        Planned, release 2.0       Rele
 Cycles per track byte               3.0          2.94                       2.9408 at 7.407 ns           2%
                                                                             (bench_05)
 Record latency, uncontended         13 cycles    12                         12 at 7.407 ns (bench_05)    1 cycle
-Record latency, contended           44 cycles    44                         41 (instep run)              0 cycles
+Record latency, contended           44 + n       44 + n, for n UNREAD       41 (instep run)              0 cycles
+                                    cycles       records sent meanwhile
+                                                 (section 4)
 Free FIFO entries at the peak       4            15                         at least 18 (instep run)     11 entries
 Overflow stop at 10 MHz, bytes      pops before  17 against 2               19 against 2 at 120 MHz      15 bytes
 ahead of the gap                    the stop     (section 6.2)
