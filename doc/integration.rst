@@ -732,8 +732,8 @@ its supply feed when it takes release 2.0, and changes the following:
 2. Allow the read clocks up to 45 MHz. The block is timed with them at
    21.78 ns, 2% above 45 MHz, and the read-back window of 2.0 to 11.0 ns
    stays.
-3. Take the clock-loss time as 237 ns. A read clock that shows no edge for
-   32 core cycles while its domain is starting or running stops the domain,
+3. Take the clock-loss time as 237 ns. A read clock that shows no rising edge
+   for 32 core cycles while its domain is starting or running stops the domain,
    and that is 237 ns at 135 MHz instead of 267 ns. It is still more than two
    periods of a 10 MHz read clock.
 4. Read the timing models, netlist and SPEF of release 2.0 in place of those

@@ -150,10 +150,10 @@ stalls once a track has no free slot.
 A read-back byte is taken at a rising edge of the forwarded clock when its
 lane's valid bit is high. Data and valid are valid from 2.0 ns to 11.0 ns
 after the rising edge at the pin. The clock runs at 10 to 45 MHz and its
-period is never shorter than 21.78 ns. A clock that shows no edge for 32 core
-cycles while the domain is STARTING or RUNNING is taken as stopped. That is
-237 ns at 135 MHz, and 267 ns at the 120 MHz of release 1.2, both more than
-two periods of the slowest read clock.
+period is never shorter than 21.78 ns. A clock that shows no rising edge for
+32 core cycles while the domain is STARTING or RUNNING is taken as stopped.
+That is 237 ns at 135 MHz, and 267 ns at the 120 MHz of release 1.2, both
+more than two periods of the slowest read clock.
 
 Each track returns the 480 bytes of each pair in pair byte order, and its
 pairs in the order of their references. Beats with valid low may fall
@@ -360,7 +360,7 @@ State       Start                                  Stop           Start and stop
                                                                   one cycle
 ==========  =====================================  =============  ==================
 STOPPED     to STARTING, if lock is high and the   ignored        as a start alone
-            clock toggled in the last 32 cycles,
+            clock rose in the last 32 cycles,
             otherwise ignored
 STARTING    ignored                                to STOPPED     to STOPPED
 RUNNING     ignored                                to STOPPED     to STOPPED

@@ -127,8 +127,9 @@ the domain because pair framing is lost. The margin on which that stop relies
 is given in section 6.2.
 
 The root of each read clock holds a clock mux for scan followed by a
-test-enabled clock gate. A toggle detector runs on the ungated clock, so the
-core can tell that the clock is running before the gate is opened.
+test-enabled clock gate. A toggle flop on the ungated clock changes at every
+rising edge, so the core can tell that the clock is running before the gate
+is opened.
 
 3.2  Domain Control
 -------------------
@@ -137,9 +138,9 @@ Each die has one domain control in the core. Its state is STOPPED (the reset
 state), STARTING or RUNNING. The outcome of every command in every state is
 given in the interface specification, section 8.
 
-A start is taken in STOPPED only with the lock pin high and a toggle of the
-ungated read clock seen in the last 32 core cycles. The start then runs as
-follows:
+A start is taken in STOPPED only with the lock pin high and a rising edge of
+the ungated read clock seen in the last 32 core cycles. The start then runs
+as follows:
 
 1. The gate enable is set and passes a two-flop synchronizer on the ungated
    read clock, which opens the gate.
@@ -151,13 +152,13 @@ follows:
 A domain is stopped by a ring stop command, by loss of lock, by a FIFO
 overflow, or by loss of its clock. A FIFO overflow counts only in RUNNING,
 where its synchronizer has been cleared by the domain reset since the last
-stop. Loss of clock is the absence of any
-toggle of the ungated read clock for 32 core cycles (237 ns) while STARTING
-or RUNNING. At the slowest read clock of 10 MHz a toggle comes every 13.5
-core cycles, so the timeout spans more than two read clock periods. In the
-first cycle of STOPPED the gate enable is cleared and the
-domain reset asserted, both asynchronously from the core register, the FIFO
-read side is held clear, and the track byte counters return to pair byte 0.
+stop. Loss of clock is the absence of any rising edge of the ungated read
+clock for 32 core cycles (237 ns) while STARTING or RUNNING. At the slowest
+read clock of 10 MHz a rising edge comes once per period, every 13.5 core
+cycles, so the timeout spans more than two read clock periods. In the first
+cycle of STOPPED the gate enable is cleared and the domain reset asserted,
+both asynchronously from the core register, the FIFO read side is held
+clear, and the track byte counters return to pair byte 0.
 
 3.3  Reference Buffer and Banks
 -------------------------------
