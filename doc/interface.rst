@@ -290,8 +290,9 @@ shadows are valid. The last stop cause is coded 1 for a command, 2 for loss of
 lock, 3 for a FIFO overflow and 4 for loss of clock. When several causes come
 in one cycle, the lowest code is recorded, so a command goes ahead of lock
 loss, lock loss ahead of an overflow, and an overflow ahead of clock loss.
-Addresses not listed read 0, and writes to them have no effect. Both are
-acknowledged under the rules of section 5.2.
+Addresses not listed read 0. Writes to them, to registers of access R, and
+to bits not listed have no effect. All of these accesses are acknowledged
+under the rules of section 5.2.
 
 RECORDS, CUTS and DISAGREE count one cycle after the transfer of a record on
 the record port, and PAIRS counts when the grader grades a pair. PEAK_FILL
