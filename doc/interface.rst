@@ -237,9 +237,9 @@ and the core's acknowledge returns. This takes at least the five beats that
 follow the last data beat, so a write header for this node that arrives
 within them comes back with acknowledge 0. With clk_core at 135 MHz, as at
 120 MHz, and the core out of reset, the channel is idle again from the sixth
-beat. A core
-reset during the handshake keeps the channel busy until the core has left
-reset and answered the request.
+beat. A write frame cut short leaves the write channel idle. A core reset
+during the handshake keeps the channel busy until the core has left reset
+and answered the request.
 
 5.3  Shadows
 ------------
