@@ -444,7 +444,8 @@ following table.
 ==================  ===============================  =============================================
 Port                During its reset                 After release
 ==================  ===============================  =============================================
-fmt_ref_ready       low (core reset)                 can rise from the next clk_core edge
+fmt_ref_ready       low (core reset)                 rises at the next clk_core edge unless a word
+                                                     waits
 fmt_ref_valid and   ignored (core reset)             a word offered in the first cycle is taken
 word                                                 once ``fmt_ref_ready`` is high
 fmt_rec_valid       low (core reset)                 low until a pair is graded
