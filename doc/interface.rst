@@ -434,12 +434,13 @@ below.
 9  Reset Behaviour
 ==================
 
-The core reset is released at the second rising edge of clk_core after
-``rst_core_n`` rises, and the ring reset at the second rising edge of
-clk_ring after ``rst_ring_n`` rises. A domain reset is released two edges of
-the gated read clock after its gate opens. In shift mode every reset pin
-follows its port directly. The behaviour of each port is given in the
-following table.
+A reset must stay asserted for at least two cycles of its clock (clk_core
+for ``rst_core_n``, clk_ring for ``rst_ring_n``). The core reset is released
+at the second rising edge of clk_core after ``rst_core_n`` rises, and the
+ring reset at the second rising edge of clk_ring after ``rst_ring_n`` rises.
+A domain reset is released two edges of the gated read clock after its gate
+opens. In shift mode every reset pin follows its port directly. The
+behaviour of each port is given in the following table.
 
 ==================  ===============================  =============================================
 Port                During its reset                 After release
