@@ -51,7 +51,7 @@ proc matched {kind pattern} {
 }
 set slot_gates [matched pins {clockgate*/GATE}]
 group_path -name sram_read -from [matched cells {*u_sram.u_macro}]
-group_path -name intake    -from [matched cells {u_ref_buffer.head_*}] \
+group_path -name intake    -from [matched cells {u_ref_buffer.entry_*}] \
     -to [concat [matched cells {u_slot_table.*}] $slot_gates]
 group_path -name scanner   -from [matched cells {u_slot_table.*}] \
     -to [concat [matched cells {u_record_queue.*}] [matched ports {fmt_rec_data*}]]
