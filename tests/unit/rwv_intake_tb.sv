@@ -9,6 +9,7 @@ module rwv_intake_tb;
   import rwv_pkg::TRACKS;
   import rwv_pkg::SLOTS;
   import rwv_pkg::LANES;
+  import rwv_pkg::BANKS;
   import rwv_pkg::PAIR_WORDS;
   import rwv_pkg::CAUSE_SYMBOLS;
   import rwv_pkg::CAUSE_UNREAD;
@@ -29,6 +30,11 @@ module rwv_intake_tb;
   localparam int  LIMIT_CYCLES = 40_000;
   localparam int  ERROR_LINES  = 30;
 
+  // Cycles from the port to the slot of a word that waits for no slot
+  // of its own track
+  localparam int  EARLIEST_DELAY = 2;
+  localparam int  LATEST_DELAY   = 10;
+
   // The waiting cases use die A, whose stop marks their slots, and queue die
   // B words behind the waiting word
   localparam int  FIRST_TRACK    = 5;
@@ -39,6 +45,11 @@ module rwv_intake_tb;
   localparam int  BOUNDARY_TRACK = 6;
   localparam int  ABORT_TRACK    = 7;
   localparam int  FILL_TRACK     = 12;
+
+  // Word 59 of a passing track's pair is taken right behind word 0 of a
+  // blocked track whose four slots are in use
+  localparam int  BLOCKED_TRACK  = 5;
+  localparam int  PASSING_TRACK  = 7;
 
   // ---------------------------------------------------------------------------
   // Reference buffer and slot table
@@ -269,9 +280,10 @@ module rwv_intake_tb;
   taken_t                  finishes   [$];
   record_t                 records    [$];
   longint                  stalls     [$];
-  logic [TRACKS-1:0]       open_at    [longint];
-  logic [TRACKS-1:0][1:0]  rd_slot_at [longint];
-  logic                    ready_at   [longint];
+  logic [TRACKS-1:0]       open_at     [longint];
+  logic [TRACKS-1:0][1:0]  rd_slot_at  [longint];
+  logic                    ready_at    [longint];
+  logic [TRACKS-1:0]       readable_at [longint];
 
   logic [TRACKS-1:0][1:0]  slot_before;
   logic [TRACKS-1:0]       receiving_before;
@@ -388,14 +400,17 @@ module rwv_intake_tb;
     longint now;
     now = cycle;
 
-    open_at[now]    = track_open;
-    rd_slot_at[now] = rd_slot;
-    ready_at[now]   = fmt_ref_ready;
-    accepted        = fmt_ref_valid && fmt_ref_ready;
+    open_at[now]     = track_open;
+    rd_slot_at[now]  = rd_slot;
+    ready_at[now]    = fmt_ref_ready;
+    readable_at[now] = rd_slot_valid;
+    accepted         = fmt_ref_valid && fmt_ref_ready;
 
     if (!rst_n) begin
       if (fmt_ref_ready !== 1'b0) fail("fmt_ref_ready is not low in reset");
       watch_armed = 1'b0;
+      pending.delete();
+      port_receiving = '{default: 1'b0};
       return;
     end
 
@@ -409,6 +424,8 @@ module rwv_intake_tb;
     if (fmt_ref_valid && !fmt_ref_ready) stalls.push_back(now);
     if (accepted) begin
       taken.push_back('{now, script[0].track, script[0].pair, script[0].word});
+      pending.push_back('{now, script[0].track, script[0].pair, script[0].word,
+                          port_opens(script[0].track, script[0].pair), 1'b0, 1'b0});
       if (model_on) model_word(now, script[0].track, script[0].pair);
     end
 
@@ -417,6 +434,7 @@ module rwv_intake_tb;
     if (intake_alloc) allocs.push_back('{now, intake_track, intake_new_pair, intake_unread, intake_abort});
     if (intake_finish) finishes.push_back('{now, intake_track, track_pair[intake_track], 0});
     if (model_on) check_model(now);
+    check_slot_writes(now);
 
     if (record_push && !record_room) fail("record_push with record_room low");
     if (record_push) records.push_back('{now, record_track, record_pair, record_cause});
@@ -433,6 +451,101 @@ module rwv_intake_tb;
   endtask
 
   always @(negedge clk) sample();
+
+  // ---------------------------------------------------------------------------
+  // Slot writes
+  // ---------------------------------------------------------------------------
+
+  // Only word 0 and word 59 show at the slot table port, so the take of every
+  // word is seen where it is loaded into its bank, inside the reference buffer.
+  logic [BANKS-1:0]       bank_load;
+  logic [BANKS-1:0][63:0] bank_data;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_probe
+    assign bank_load[bank] = u_ref_buffer.g_bank[bank].u_bank.write_load;
+    assign bank_data[bank] = u_ref_buffer.g_bank[bank].u_bank.write_data;
+  end
+
+  typedef struct {
+    longint      cycle;
+    int          track;
+    logic [15:0] pair;
+    int          word;
+    bit          opens;
+    bit          waits;
+    bit          late;
+  } pending_t;
+
+  pending_t    pending        [$];
+  bit          port_receiving [TRACKS];
+  logic [15:0] port_pair      [TRACKS];
+  int          port_count     [TRACKS];
+  int          written_words;
+  int          longest_delay;
+
+  // Pair framing of the words taken at the port, in every phase
+  function automatic bit port_opens(int track, logic [15:0] pair);
+    bit opens;
+    opens = !port_receiving[track] || port_pair[track] != pair;
+    if (opens) begin
+      port_receiving[track] = 1'b1;
+      port_pair[track]      = pair;
+      port_count[track]     = 0;
+    end
+    port_count[track]++;
+    if (port_count[track] == PAIR_WORDS) port_receiving[track] = 1'b0;
+    return opens;
+  endfunction
+
+  function automatic void check_slot_writes(longint now);
+    // Words loaded into their banks
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int          track, word, found;
+      logic [15:0] pair;
+      longint      delay;
+      if (bank_load[bank] !== 1'b1) continue;
+      pair  = bank_data[bank][63:48];
+      track = int'(bank_data[bank][47:36]);
+      word  = int'(bank_data[bank][35:28]);
+      found = -1;
+      foreach (pending[index])
+        if (found < 0 && pending[index].track == track && pending[index].pair == pair && pending[index].word == word)
+          found = index;
+      if (found < 0) begin
+        fail($sformatf("word %0d of track %0d pair %04h written to bank %0d, not taken at the port", word, track,
+                       pair, bank));
+        continue;
+      end
+      delay = now - pending[found].cycle;
+      if (delay < EARLIEST_DELAY)
+        fail($sformatf("word %0d of track %0d pair %04h taken in cycle %0d, in its slot at the end of cycle %0d, before cycle %0d",
+                       word, track, pair, pending[found].cycle, now, pending[found].cycle + EARLIEST_DELAY));
+      if (!pending[found].waits && delay > longest_delay) longest_delay = int'(delay);
+      written_words++;
+      pending.delete(found);
+    end
+
+    // A word 0 that could have been taken waits for a slot while its track's
+    // open flag is low, and so do the later words of its track
+    for (int track = 0; track < TRACKS; track++) begin
+      bit behind;
+      behind = 1'b0;
+      if (track_open[track] !== 1'b0) continue;
+      foreach (pending[index])
+        if (pending[index].track == track) begin
+          if (pending[index].opens && now - pending[index].cycle >= EARLIEST_DELAY) behind = 1'b1;
+          if (behind) pending[index].waits = 1'b1;
+        end
+    end
+
+    foreach (pending[index])
+      if (!pending[index].waits && !pending[index].late && now - pending[index].cycle > LATEST_DELAY) begin
+        pending[index].late = 1'b1;
+        fail($sformatf("word %0d of track %0d pair %04h taken in cycle %0d, not in its slot by the end of cycle %0d",
+                       pending[index].word, pending[index].track, pending[index].pair, pending[index].cycle,
+                       pending[index].cycle + LATEST_DELAY));
+      end
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Helpers
@@ -596,6 +709,46 @@ module rwv_intake_tb;
     end
     if (run < 3) fail($sformatf("stream did not stall behind word 0 of track %0d with four slots full", track));
     if (alloc_cycle(track, pair) >= 0) fail($sformatf("word 0 of track %0d taken with four slots full", track));
+  endtask
+
+  // The passing pair's words 0 to 58 go in first. Then word 0 of the blocked
+  // track, word 59 of the passing pair and word 1 of the blocked track are
+  // taken in three consecutive cycles, and the passing pair must be READY
+  // once word 59 has had its latest cycle.
+  task automatic pass_waiting_word(logic [15:0] waiting_pair, logic [15:0] passing_pair, output longint wait_from);
+    longint earlier_taken, first_taken, last_taken, next_taken, readable, due;
+    offer(PASSING_TRACK, passing_pair, 0, PAIR_WORDS - 2);
+    wait_taken(PASSING_TRACK, passing_pair, PAIR_WORDS - 2, earlier_taken, PAIR_WORDS + WAIT_LIMIT);
+    step(intake_delay + 2);
+    if (track_open[BLOCKED_TRACK] !== 1'b0)
+      fail($sformatf("track_open of track %0d high with its four slots in use", BLOCKED_TRACK));
+
+    offer(BLOCKED_TRACK, waiting_pair, 0, 0);
+    offer(PASSING_TRACK, passing_pair, PAIR_WORDS - 1, PAIR_WORDS - 1);
+    offer(BLOCKED_TRACK, waiting_pair, 1, FOLLOW_WORDS);
+    wait_from = cycle;
+    wait_taken(BLOCKED_TRACK, waiting_pair, 0, first_taken);
+    wait_taken(PASSING_TRACK, passing_pair, PAIR_WORDS - 1, last_taken);
+    wait_taken(BLOCKED_TRACK, waiting_pair, 1, next_taken);
+    if (first_taken < 0 || last_taken != first_taken + 1 || next_taken != last_taken + 1) begin
+      fail($sformatf("words taken in cycles %0d, %0d and %0d, expected three consecutive cycles", first_taken,
+                     last_taken, next_taken));
+      return;
+    end
+
+    due = last_taken + LATEST_DELAY + 1;
+    while (cycle <= due) step();
+    readable = -1;
+    for (longint now = last_taken + 1; now <= due && readable < 0; now++)
+      if (readable_at[now][PASSING_TRACK] === 1'b1) readable = now;
+    if (readable < 0)
+      fail($sformatf("track %0d pair %04h not ready for read-back in cycle %0d, its word 59 taken in cycle %0d behind a waiting word 0 of track %0d",
+                     PASSING_TRACK, passing_pair, due, last_taken, BLOCKED_TRACK));
+    else
+      note($sformatf("track %0d pair %04h ready for read-back in cycle %0d, its word 59 taken in cycle %0d behind word 0 of track %0d",
+                     PASSING_TRACK, passing_pair, readable, last_taken, BLOCKED_TRACK));
+    if (alloc_cycle(BLOCKED_TRACK, waiting_pair) >= 0)
+      fail($sformatf("word 0 of track %0d taken with four slots in use", BLOCKED_TRACK));
   endtask
 
   // Word 0 waiting since wait_from must be taken in the cycle that starts at
@@ -918,6 +1071,52 @@ module rwv_intake_tb;
     expect_take("record moved after the skip", HELD_TRACK, pair, wait_from, pushed + 1, 1'b1);
   endtask
 
+  // Word 59 of another track passes a word 0 that waits behind four pairs
+  // not yet read back, which a grade with no cause then frees
+  task automatic test_pass_unread();
+    logic [15:0] pair;
+    longint      wait_from, pop, grade_cycle;
+    phase = "passing unread pairs";
+    core_reset();
+    fill_track(BLOCKED_TRACK, 10);
+    pair = pair_number(BLOCKED_TRACK, 10, SLOTS);
+    pass_waiting_word(pair, pair_number(PASSING_TRACK, 10, 0), wait_from);
+
+    pop_byte0(BLOCKED_TRACK, pop);
+    pop_byte479(BLOCKED_TRACK);
+    grade(BLOCKED_TRACK, 0, 3'b000, grade_cycle);
+    expect_take("grade with no cause", BLOCKED_TRACK, pair, wait_from, grade_cycle + 1, 1'b0);
+  endtask
+
+  // The same with four graded records held in their slots by a full queue,
+  // freed when the record of slot 0 moves
+  task automatic test_pass_held_records();
+    logic [15:0] pair;
+    longint      wait_from, pop, grade_cycle, pushed;
+    phase = "passing held records";
+    core_reset();
+    record_room = 1'b0;
+    fill_track(BLOCKED_TRACK, 11);
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      pop_byte0(BLOCKED_TRACK, pop);
+      pop_byte479(BLOCKED_TRACK);
+      grade(BLOCKED_TRACK, slot, 3'(1 << CAUSE_SYMBOLS), grade_cycle);
+    end
+    step(HOLD_CYCLES);
+    if (records.size() != 0) fail($sformatf("%0d records moved with record_room low", records.size()));
+    pair = pair_number(BLOCKED_TRACK, 11, SLOTS);
+    pass_waiting_word(pair, pair_number(PASSING_TRACK, 11, 0), wait_from);
+
+    record_room = 1'b1;
+    step(HOLD_CYCLES);
+    pushed = push_cycle(BLOCKED_TRACK, pair_number(BLOCKED_TRACK, 11, 0));
+    if (pushed < 0) begin
+      fail($sformatf("record of track %0d slot 0 not moved when room rose", BLOCKED_TRACK));
+      return;
+    end
+    expect_take("record moved into the queue", BLOCKED_TRACK, pair, wait_from, pushed + 1, 1'b0);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
@@ -947,6 +1146,13 @@ module rwv_intake_tb;
     test_wait_release();
     test_wait_skip();
     test_wait_held_record();
+    test_pass_unread();
+    test_pass_held_records();
+
+    phase = "slot writes";
+    step(LATEST_DELAY + 1);
+    note($sformatf("%0d words in their slots, at most %0d cycles after the port unless waiting for their own track",
+                   written_words, longest_delay));
 
     if (errors > 0) $error("intake: %0d errors", errors);
     $finish;
