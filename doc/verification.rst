@@ -336,8 +336,8 @@ own, in ``tests/unit``, written from the specification and the agreed port
 lists of the two units. They close two weaknesses of the top-level bench,
 which cannot see where the scanner starts its search, and sees a waiting
 word 0 behind a skip only against a bound. ``make unit`` runs both, and
-``make unit-case`` runs each on a damaged copy of the RTL, which must fail
-with the message given below. Both targets are steps of CI. The checks of
+``make unit-case`` runs them on damaged copies of the RTL, which must fail
+with the messages given below. Both targets are steps of CI. The checks of
 each bench are listed in the following table.
 
 =============================  ==================================================================
@@ -358,25 +358,47 @@ the kit's SRAM model)          rate on 16 tracks, 3,840 words in 3,840 cycles; w
                                frees its slot, and the stream moving in the next cycle, for a
                                grade with no cause (after a byte 0 pop that frees nothing), the
                                scanner's release, a stop with the skip and the release at one
-                               edge, and a release after the skip.
+                               edge, and a release after the skip. Word 59 of track 7 taken in
+                               the cycle after a waiting word 0 of track 5, with word 1 of track
+                               5 behind it, while track 5 holds four pairs not read back or four
+                               records held by a full queue. The pair of track 7 must be READY
+                               by the end of cycle c + 10, counted from word 59, and the waiting
+                               word 0, once freed, must be taken as above. In every phase, each
+                               word taken at the port is loaded into its bank from cycle c + 2
+                               to c + 10, unless it or an earlier word of its own track waits
+                               for a slot.
 =============================  ==================================================================
 
-The damaged copies are made by sed scripts in ``tests/cases/unit_bad``, which
-stop when a script does not change the number of lines that it declares. A
-scanner whose search always starts at slot 0 fails the scanner bench
-("moved slot 0 (track 0 slot 0), expected slot 1 (track 0 slot 1) (search
-from base 1)"). An intake whose open flag is set once as the word enters the
-head register fails the intake bench on exactly its four waiting cases
-("word 0 of track 1 still waiting in cycle 7408, due in cycle 7402 after its
-slot frees at edge 7402"). Both benches take under four seconds.
+The bounds of c + 2 and c + 10 are those of the interface specification,
+section 2. Only word 0 and word 59 show at the slot table port, so the bench
+sees the take of every word at the write port of its bank inside the
+reference buffer. A word that starts a pair counts as waiting for a slot once
+it has been held for two cycles while its track's open flag is low, and the
+later words of its track are exempt with it.
+
+The damaged copies are made in ``tests/cases/unit_bad``, by sed scripts that
+stop when they do not change the number of lines that they declare, or by a
+whole file that replaces an RTL file. A scanner whose search always
+starts at slot 0 fails the scanner bench ("moved slot 0 (track 0 slot 0),
+expected slot 1 (track 0 slot 1) (search from base 1)"). An intake whose
+pool entries keep the open flag from the cycle in which they were filled
+fails the intake bench on exactly its six waiting cases ("word 0 of track 1
+still waiting in cycle 7408, due in cycle 7402 after its slot frees at edge
+7402"). The intake of release 2.0 fails both passing cases and nothing else,
+with two errors each ("word 59 of track 7 pair 7a00 taken in cycle 8566, not
+in its slot by the end of cycle 8576" and "track 7 pair 7a00 not ready for
+read-back in cycle 8577, its word 59 taken in cycle 8566 behind a waiting
+word 0 of track 5"). Both benches take under four seconds.
 
 Two limits remain. The reads of the banks are held idle in the intake bench,
 so a word that waits behind a bank read is seen only in the top-level bench.
-A skip that frees the slot of a waiting word 0 as the last of the freeing
-events cannot be reached in this design, because with the four slots of a
-track in use the slot at the write pointer is the one at the read pointer,
-and the skip then comes at the edge of the release or before it. The bench
-reports which event came last in each case.
+For the same reason every word that waits for no slot is loaded two cycles
+after the port, and the worst case of c + 10, three words for one busy bank,
+is never reached. A skip that frees the slot of a waiting word 0 as the last
+of the freeing events cannot be reached in this design, because with the
+four slots of a track in use the slot at the write pointer is the one at the
+read pointer, and the skip then comes at the edge of the release or before
+it. The bench reports which event came last in each case.
 
 ===========
 3  Run Time
