@@ -39,17 +39,25 @@ unit-intake:
 	    $(addprefix $(UNIT_RTL)/,$(INTAKE_UNIT_RTL)) $(INTAKE_UNIT_BENCH) \
 	    > $(UNIT_BUILD)/intake.log 2>&1 || (tail -20 $(UNIT_BUILD)/intake.log; exit 1)
 	tail -1 $(UNIT_BUILD)/intake.log | grep -qx "UNIT PASS" || (tail -20 $(UNIT_BUILD)/intake.log; exit 1)
-	grep -v ERROR $(UNIT_BUILD)/intake.log | tail -12
+	grep -v ERROR $(UNIT_BUILD)/intake.log | tail -16
 
 # -----------------------------------------------------------------------------
 # Damaged copies
 # -----------------------------------------------------------------------------
 # Each bench must fail on its damaged copy of the RTL, with the message that
 # the damage calls for. The intake copy must leave the waiting word 0 behind
-# in all four cases that free its slot, and fail nothing else.
+# in all six cases that free its slot, and fail nothing else. The release 2.0
+# intake must fail both passing cases, each also with the late word 59 that
+# the slot writes show, and nothing else.
 SCANNER_CASE_MESSAGE = ERROR .* every base: moved slot [0-9]* .*, expected slot [0-9]* .*(search from base [1-9]
 INTAKE_CASE_MESSAGE  = ERROR .*: word 0 of track [0-9]* still waiting in cycle
-INTAKE_CASE_COUNT    = 4
+INTAKE_CASE_COUNT    = 6
+PASSING_CASE_INPUT   = $(UNIT_CASES)/release_2_0/rwv_ref_buffer.sv
+PASSING_CASE_MESSAGE = ERROR cycle [0-9]*, passing [a-z ]*: track [0-9]* pair [0-9a-f]* not ready for read-back in cycle
+PASSING_CASE_LATE    = ERROR cycle [0-9]*, passing [a-z ]*: word 59 of track [0-9]* pair [0-9a-f]* taken in cycle [0-9]*, not in its slot by
+PASSING_CASE_PHASES  = "unread pairs" "held records"
+PASSING_CASE_COUNT   = 4
+PASSING_CASE_LOG     = $(UNIT_BUILD)/case_release_2_0/intake.log
 
 unit-case:
 	$(UNIT_CASES)/damage.sh $(UNIT_CASES)/scanner_no_rotation.sed rtl $(UNIT_BUILD)/case_scanner/rtl
@@ -64,3 +72,15 @@ unit-case:
 	grep "$(INTAKE_CASE_MESSAGE)" $(UNIT_BUILD)/case_intake/intake.log
 	test "$$(grep -c "$(INTAKE_CASE_MESSAGE)" $(UNIT_BUILD)/case_intake/intake.log)" -eq $(INTAKE_CASE_COUNT) || \
 	    { echo "unit-case: the intake copy must leave word 0 waiting in $(INTAKE_CASE_COUNT) cases"; exit 1; }
+	$(UNIT_CASES)/damage.sh $(PASSING_CASE_INPUT) rtl $(UNIT_BUILD)/case_release_2_0/rtl
+	! $(MAKE) --no-print-directory -s unit-intake UNIT_RTL=$(UNIT_BUILD)/case_release_2_0/rtl \
+	    UNIT_BUILD=$(UNIT_BUILD)/case_release_2_0 > /dev/null
+	tail -1 $(PASSING_CASE_LOG) | grep "^UNIT FAIL $(PASSING_CASE_COUNT) errors"
+	grep "$(PASSING_CASE_MESSAGE)" $(PASSING_CASE_LOG)
+	for phase in $(PASSING_CASE_PHASES); do \
+	    test "$$(grep -c "$${phase}: .* not ready for read-back in cycle" $(PASSING_CASE_LOG))" -eq 1 || \
+	    { echo "unit-case: the release 2.0 intake must fail the passing case '$$phase' once"; exit 1; }; \
+	done
+	if grep "ERROR cycle" $(PASSING_CASE_LOG) | grep -v -e "$(PASSING_CASE_MESSAGE)" -e "$(PASSING_CASE_LATE)"; then \
+	    echo "unit-case: the release 2.0 intake fails other checks"; exit 1; \
+	fi
