@@ -134,9 +134,9 @@ is added with the run that measured it.
 |       | that frame, and the next node could decode   |          | forwarding and framing start together. An    | frame                        |
 |       | the first as a header.                       |          | idle beat inside a frame ends it.            |                              |
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
-| R2-5  | A read clock that stopped at a wrap turn     | high     | No toggle of the ungated read clock for 32   | test=restart with the clock  |
-|       | with lock high left the domain running with  |          | core cycles while STARTING or RUNNING stops  | stopped and lock high        |
-|       | a pair in reading, so the next wrap was      |          | the domain with cause 4.                     |                              |
+| R2-5  | A read clock that stopped at a wrap turn     | high     | No rising edge of the ungated read clock for | test=restart with the clock  |
+|       | with lock high left the domain running with  |          | 32 core cycles while STARTING or RUNNING     | stopped and lock high        |
+|       | a pair in reading, so the next wrap was      |          | stops the domain with cause 4.               |                              |
 |       | compared against the old pair and the next   |          |                                              |                              |
 |       | start was ignored.                           |          |                                              |                              |
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
