@@ -366,7 +366,12 @@ the kit's SRAM model)          rate on 16 tracks, 3,840 words in 3,840 cycles; w
                                word 0, once freed, must be taken as above. In every phase, each
                                word taken at the port is loaded into its bank from cycle c + 2
                                to c + 10, unless it or an earlier word of its own track waits
-                               for a slot.
+                               for a slot. Bank reads: both feeders of bank 4 read three
+                               preloaded pairs each at one word in three cycles, and the later
+                               pairs as they complete, while tracks 8 and 9 stream in runs of
+                               one track, word by word and mixed with track 10. Every word read
+                               back must be the one written, and at least one must be loaded
+                               after c + 2.
 =============================  ==================================================================
 
 The bounds of c + 2 and c + 10 are those of the interface specification,
@@ -390,11 +395,15 @@ in its slot by the end of cycle 8576" and "track 7 pair 7a00 not ready for
 read-back in cycle 8577, its word 59 taken in cycle 8566 behind a waiting
 word 0 of track 5"). Both benches take under four seconds.
 
-Two limits remain. The reads of the banks are held idle in the intake bench,
-so a word that waits behind a bank read is seen only in the top-level bench.
-For the same reason every word that waits for no slot is loaded two cycles
-after the port, and the worst case of c + 10, three words for one busy bank,
-is never reached. A skip that frees the slot of a waiting word 0 as the last
+The banks read only in the bank read phase, where the latest word is loaded
+at c + 8, the most that this intake allows. A word is taken only while at
+most two others are held, so the older of them is in the pool by cycle c. A
+bank has a cycle without a read in any three (specification, section 3.3),
+so that word is loaded by the end of cycle c + 2, the next by c + 5 and the
+word itself by c + 8. The c + 10 of the interface specification is therefore
+not reached.
+
+One limit remains. A skip that frees the slot of a waiting word 0 as the last
 of the freeing events cannot be reached in this design, because with the
 four slots of a track in use the slot at the write pointer is the one at the
 read pointer, and the skip then comes at the edge of the release or before

@@ -51,6 +51,16 @@ module rwv_intake_tb;
   localparam int  BLOCKED_TRACK  = 5;
   localparam int  PASSING_TRACK  = 7;
 
+  // Both feeders of bank 4 read as often as they can while words for that
+  // bank stream in, alone and mixed with words for bank 5
+  localparam int  READ_BANK      = 4;
+  localparam int  READ_TRACK     = 2 * READ_BANK;
+  localparam int  MIX_TRACK      = 10;
+  localparam int  READ_SERIES    = 12;
+  localparam int  READ_PAIRS     = 6;
+  localparam int  PRELOAD_PAIRS  = 3;
+  localparam int  READ_INTERVAL  = 3;
+
   // ---------------------------------------------------------------------------
   // Reference buffer and slot table
   // ---------------------------------------------------------------------------
@@ -101,10 +111,13 @@ module rwv_intake_tb;
 
   assign stop_track = {{LANES{stop_pulse[1]}}, {LANES{stop_pulse[0]}}};
 
-  // The word feeders are held idle, so that no bank read meets a formatter
-  // write and every stall comes from the intake itself.
-  assign feeder_slot_valid = '0;
-  assign word_next         = '0;
+  // The word feeders are held idle outside the bank read phase, so that no
+  // bank read meets a formatter write and every stall comes from the intake
+  // itself. A reading track takes each word in the cycle in which it shows.
+  logic [TRACKS-1:0]       feeder_on;
+
+  assign feeder_slot_valid = rd_slot_valid & feeder_on;
+  assign word_next         = ref_word_valid & feeder_on;
 
   rwv_ref_buffer u_ref_buffer (
     .clk             (clk),
@@ -483,6 +496,11 @@ module rwv_intake_tb;
   int          written_words;
   int          longest_delay;
 
+  // Delays of the words written since the last clear, and the words that
+  // waited for a slot and so were exempt from the latest cycle
+  int          delay_words    [int];
+  int          exempt_words;
+
   // Pair framing of the words taken at the port, in every phase
   function automatic bit port_opens(int track, logic [15:0] pair);
     bit opens;
@@ -520,7 +538,13 @@ module rwv_intake_tb;
       if (delay < EARLIEST_DELAY)
         fail($sformatf("word %0d of track %0d pair %04h taken in cycle %0d, in its slot at the end of cycle %0d, before cycle %0d",
                        word, track, pair, pending[found].cycle, now, pending[found].cycle + EARLIEST_DELAY));
-      if (!pending[found].waits && delay > longest_delay) longest_delay = int'(delay);
+      if (pending[found].waits) begin
+        exempt_words++;
+      end
+      else begin
+        if (delay > longest_delay) longest_delay = int'(delay);
+        delay_words[int'(delay)]++;
+      end
       written_words++;
       pending.delete(found);
     end
@@ -684,6 +708,56 @@ module rwv_intake_tb;
     grade_track = '0;
     grade_slot  = '0;
     grade_cause = '0;
+  endtask
+
+  // A reading track takes each word as it shows, pops byte 0 with word 0 and
+  // byte 479 with word 59, and leaves the slot for a grade with no cause
+  typedef struct {
+    int track;
+    int slot;
+  } grade_due_t;
+
+  grade_due_t grades_due   [$];
+  int         words_read;
+  int         readers_done;
+  longint     first_read   [TRACKS];
+  longint     preload_read [TRACKS];
+
+  task automatic read_pairs(int track, int series, int pairs);
+    for (int index = 0; index < pairs; index++) begin
+      logic [15:0] pair;
+      int          word, slot;
+      pair = pair_number(track, series, index);
+      word = 0;
+      for (int count = 0; count < LIMIT_CYCLES / 4 && word < PAIR_WORDS; count++) begin
+        if (ref_word_valid[track] === 1'b1) begin
+          if (ref_word[track] !== word_data('{track, pair, word}))
+            fail($sformatf("track %0d pair %04h word %0d read back as track %0d pair %04h word %0d", track, pair,
+                           word, ref_word[track][47:36], ref_word[track][63:48], ref_word[track][35:28]));
+          if (index == 0 && word == 0) first_read[track] = cycle;
+          if (index == PRELOAD_PAIRS - 1 && word == PAIR_WORDS - 1) preload_read[track] = cycle;
+          if (word == 0) begin
+            if (rd_slot_valid[track] !== 1'b1)
+              fail($sformatf("track %0d pair %04h: word 0 read back with no READY slot at the read pointer",
+                             track, pair));
+            slot              = rd_slot[track];
+            pair_begin[track] = 1'b1;
+          end
+          if (word == PAIR_WORDS - 1) pair_last[track] = 1'b1;
+          word++;
+          words_read++;
+        end
+        step();
+        pair_begin[track] = 1'b0;
+        pair_last[track]  = 1'b0;
+      end
+      if (word < PAIR_WORDS) begin
+        fail($sformatf("track %0d pair %04h: %0d of %0d words read back", track, pair, word, PAIR_WORDS));
+        break;
+      end
+      grades_due.push_back('{track, slot});
+    end
+    readers_done++;
   endtask
 
   // Four complete pairs fill the four slots of a track
@@ -1117,6 +1191,91 @@ module rwv_intake_tb;
     expect_take("record moved into the queue", BLOCKED_TRACK, pair, wait_from, pushed + 1, 1'b0);
   endtask
 
+  // Both feeders of one bank read as often as they can, which leaves the bank
+  // one cycle without a read in three. Meanwhile its two tracks stream in
+  // runs of one track, word by word, and each mixed with a track of the next
+  // bank. Every word must still be in its slot by the end of cycle c + 10.
+  task automatic test_bank_reads();
+    int     tracks [2];
+    int     later, longest, count;
+    longint from;
+    string  spread;
+    phase  = "bank reads";
+    core_reset();
+    tracks = '{READ_TRACK, READ_TRACK + 1};
+    foreach (tracks[index])
+      for (int pair = 0; pair < PRELOAD_PAIRS; pair++)
+        offer(tracks[index], pair_number(tracks[index], READ_SERIES, pair), 0, PAIR_WORDS - 1);
+    wait_drained();
+
+    delay_words.delete();
+    grades_due.delete();
+    exempt_words = 0;
+    words_read   = 0;
+    readers_done = 0;
+    from         = cycle;
+    feeder_on[READ_TRACK +: 2] = 2'b11;
+    fork
+      read_pairs(READ_TRACK, READ_SERIES, READ_PAIRS);
+      read_pairs(READ_TRACK + 1, READ_SERIES, READ_PAIRS);
+    join_none
+
+    foreach (tracks[index])
+      offer(tracks[index], pair_number(tracks[index], READ_SERIES, PRELOAD_PAIRS), 0, PAIR_WORDS - 1);
+    for (int word = 0; word < PAIR_WORDS; word++)
+      foreach (tracks[index])
+        offer(tracks[index], pair_number(tracks[index], READ_SERIES, PRELOAD_PAIRS + 1), word, word);
+    foreach (tracks[index])
+      for (int word = 0; word < PAIR_WORDS; word++) begin
+        offer(tracks[index], pair_number(tracks[index], READ_SERIES, PRELOAD_PAIRS + 2), word, word);
+        offer(MIX_TRACK, pair_number(MIX_TRACK, READ_SERIES, index), word, word);
+      end
+
+    // One grade per cycle, in the order in which the pairs end
+    for (count = 0; count < LIMIT_CYCLES / 4 && (readers_done < 2 || grades_due.size() > 0); count++) begin
+      if (grades_due.size() > 0) begin
+        grade_due_t due;
+        longint     grade_cycle;
+        due = grades_due.pop_front();
+        grade(due.track, due.slot, 3'b000, grade_cycle);
+      end
+      else begin
+        step();
+      end
+    end
+    if (readers_done < 2) fail($sformatf("%0d of 2 tracks read back their pairs in %0d cycles", readers_done, count));
+    note($sformatf("%0d words read back from bank %0d in %0d cycles", words_read, READ_BANK, cycle - from));
+
+    // The preloaded pairs are READY throughout, so each feeder reads them at
+    // its full rate
+    foreach (tracks[index]) begin
+      longint span;
+      span = preload_read[tracks[index]] - first_read[tracks[index]];
+      if (readers_done == 2 && span != READ_INTERVAL * (PRELOAD_PAIRS * PAIR_WORDS - 1))
+        fail($sformatf("track %0d read its %0d preloaded words in cycles %0d to %0d, not one in %0d cycles",
+                       tracks[index], PRELOAD_PAIRS * PAIR_WORDS, first_read[tracks[index]],
+                       preload_read[tracks[index]], READ_INTERVAL));
+    end
+    feeder_on = '0;
+    wait_drained();
+    if (records.size() != 0) fail($sformatf("%0d records after grades with no cause", records.size()));
+
+    if (exempt_words > 0)
+      fail($sformatf("%0d words waited for a slot, so their latest cycle was not checked", exempt_words));
+    foreach (delay_words[delay]) begin
+      spread  = {spread, spread.len() > 0 ? ", " : "", $sformatf("%0d at c + %0d", delay_words[delay], delay)};
+      longest = delay;
+      if (delay > EARLIEST_DELAY) later += delay_words[delay];
+    end
+    note($sformatf("words in their slots: %s", spread));
+    if (later == 0)
+      fail($sformatf("every word in its slot at the end of cycle c + %0d, none waited for bank %0d while it read",
+                     EARLIEST_DELAY, READ_BANK));
+    else
+      note($sformatf("latest word in its slot at the end of cycle c + %0d after %0d cycles waiting for its bank, %0d words later than c + %0d",
+                     longest, longest - EARLIEST_DELAY, later, EARLIEST_DELAY));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
@@ -1130,6 +1289,7 @@ module rwv_intake_tb;
     stop_pulse  = '0;
     pair_begin  = '0;
     pair_last   = '0;
+    feeder_on   = '0;
     grade_valid = 1'b0;
     grade_track = '0;
     grade_slot  = '0;
@@ -1148,6 +1308,7 @@ module rwv_intake_tb;
     test_wait_held_record();
     test_pass_unread();
     test_pass_held_records();
+    test_bank_reads();
 
     phase = "slot writes";
     step(LATEST_DELAY + 1);
