@@ -393,7 +393,11 @@ still waiting in cycle 7408, due in cycle 7402 after its slot frees at edge
 with two errors each ("word 59 of track 7 pair 7a00 taken in cycle 8566, not
 in its slot by the end of cycle 8576" and "track 7 pair 7a00 not ready for
 read-back in cycle 8577, its word 59 taken in cycle 8566 behind a waiting
-word 0 of track 5"). Both benches take under four seconds.
+word 0 of track 5"). A bank whose write also waits in the cycle after a read
+gets no cycle for it while both feeders read, and fails only the bank read
+phase, with nine late words ("word 1 of track 8 pair 8c03 taken in cycle
+9325, not in its slot by the end of cycle 9335"). Both benches take under
+four seconds.
 
 The banks read only in the bank read phase, where the latest word is loaded
 at c + 8, the most that this intake allows. A word is taken only while at
