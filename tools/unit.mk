@@ -39,7 +39,7 @@ unit-intake:
 	    $(addprefix $(UNIT_RTL)/,$(INTAKE_UNIT_RTL)) $(INTAKE_UNIT_BENCH) \
 	    > $(UNIT_BUILD)/intake.log 2>&1 || (tail -20 $(UNIT_BUILD)/intake.log; exit 1)
 	tail -1 $(UNIT_BUILD)/intake.log | grep -qx "UNIT PASS" || (tail -20 $(UNIT_BUILD)/intake.log; exit 1)
-	grep -v ERROR $(UNIT_BUILD)/intake.log | tail -16
+	grep -v ERROR $(UNIT_BUILD)/intake.log | tail -19
 
 # -----------------------------------------------------------------------------
 # Damaged copies
@@ -48,7 +48,8 @@ unit-intake:
 # the damage calls for. The intake copy must leave the waiting word 0 behind
 # in all six cases that free its slot, and fail nothing else. The release 2.0
 # intake must fail both passing cases, each also with the late word 59 that
-# the slot writes show, and nothing else.
+# the slot writes show, and nothing else. The bank copy must fail only the
+# bank read phase, and only with words late in their slots.
 SCANNER_CASE_MESSAGE = ERROR .* every base: moved slot [0-9]* .*, expected slot [0-9]* .*(search from base [1-9]
 INTAKE_CASE_MESSAGE  = ERROR .*: word 0 of track [0-9]* still waiting in cycle
 INTAKE_CASE_COUNT    = 6
@@ -58,6 +59,9 @@ PASSING_CASE_LATE    = ERROR cycle [0-9]*, passing [a-z ]*: word 59 of track [0-
 PASSING_CASE_PHASES  = "unread pairs" "held records"
 PASSING_CASE_COUNT   = 4
 PASSING_CASE_LOG     = $(UNIT_BUILD)/case_release_2_0/intake.log
+BANK_CASE_INPUT      = $(UNIT_CASES)/bank_write_after_read.sed
+BANK_CASE_MESSAGE    = ERROR cycle [0-9]*, bank reads: word [0-9]* of track [0-9]* pair [0-9a-f]* taken in cycle [0-9]*, not in its slot by the end of cycle
+BANK_CASE_LOG        = $(UNIT_BUILD)/case_bank/intake.log
 
 unit-case:
 	$(UNIT_CASES)/damage.sh $(UNIT_CASES)/scanner_no_rotation.sed rtl $(UNIT_BUILD)/case_scanner/rtl
@@ -83,4 +87,12 @@ unit-case:
 	done
 	if grep "ERROR cycle" $(PASSING_CASE_LOG) | grep -v -e "$(PASSING_CASE_MESSAGE)" -e "$(PASSING_CASE_LATE)"; then \
 	    echo "unit-case: the release 2.0 intake fails other checks"; exit 1; \
+	fi
+	$(UNIT_CASES)/damage.sh $(BANK_CASE_INPUT) rtl $(UNIT_BUILD)/case_bank/rtl
+	! $(MAKE) --no-print-directory -s unit-intake UNIT_RTL=$(UNIT_BUILD)/case_bank/rtl \
+	    UNIT_BUILD=$(UNIT_BUILD)/case_bank > /dev/null
+	tail -1 $(BANK_CASE_LOG) | grep "^UNIT FAIL"
+	grep -m 1 "$(BANK_CASE_MESSAGE)" $(BANK_CASE_LOG)
+	if grep "ERROR cycle" $(BANK_CASE_LOG) | grep -v -e "$(BANK_CASE_MESSAGE)"; then \
+	    echo "unit-case: the bank copy fails other checks"; exit 1; \
 	fi
