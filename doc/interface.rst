@@ -90,7 +90,7 @@ tape speed.
 
 The block registers the formatter inputs at the pins. A word taken in cycle
 c is written into its slot at the end of cycle c + 2 at the earliest, one
-cycle later than in release 1.2, and at the end of cycle c + 10 at the
+cycle later than in release 1.2, and at the end of cycle c + 8 at the
 latest, unless it waits for a free slot at its track's write pointer or
 follows a word of its own track that does. A word that waits for a slot
 never holds up a word of another track, so a read channel may begin a pair

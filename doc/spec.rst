@@ -221,13 +221,14 @@ steps:
    its slot frees (interface specification, section 8.2).
 
 The latest cycle of the interface specification, section 2, follows from
-the bank arbiter below. A feeder is granted a read at most once in three
-cycles, so each bank has a cycle without a read in any three consecutive
-cycles, and in that cycle its write register empties and can be loaded
-again. A word taken at the pins in cycle c enters the pool in cycle c + 2
-with at most two older words. In the worst case all three go to one bank
-whose write register is full, and they are taken by the ends of cycles
-c + 4, c + 7 and c + 10.
+the ready rule and the bank arbiter below. A feeder is granted a read at
+most once in three cycles, so each bank has a cycle without a read in any
+three consecutive cycles, and in that cycle its write register empties and
+can be loaded again. A word taken at the pins in cycle c was offered
+while at most two older words were held, so the older of them is in the
+pool by cycle c and the other by cycle c + 1. In the worst case all three
+go to one bank whose write register is full, and they are taken by the
+ends of cycles c + 2, c + 5 and c + 8.
 
 Each bank has one arbiter for its single port. A read has priority over a
 write, and the write waits in the bank's write register. The data of a read

@@ -362,10 +362,10 @@ the kit's SRAM model)          rate on 16 tracks, 3,840 words in 3,840 cycles; w
                                the cycle after a waiting word 0 of track 5, with word 1 of track
                                5 behind it, while track 5 holds four pairs not read back or four
                                records held by a full queue. The pair of track 7 must be READY
-                               by the end of cycle c + 10, counted from word 59, and the waiting
+                               by the end of cycle c + 8, counted from word 59, and the waiting
                                word 0, once freed, must be taken as above. In every phase, each
                                word taken at the port is loaded into its bank from cycle c + 2
-                               to c + 10, unless it or an earlier word of its own track waits
+                               to c + 8, unless it or an earlier word of its own track waits
                                for a slot. Bank reads: both feeders of bank 4 read three
                                preloaded pairs each at one word in three cycles, and the later
                                pairs as they complete, while tracks 8 and 9 stream in runs of
@@ -374,7 +374,7 @@ the kit's SRAM model)          rate on 16 tracks, 3,840 words in 3,840 cycles; w
                                after c + 2.
 =============================  ==================================================================
 
-The bounds of c + 2 and c + 10 are those of the interface specification,
+The bounds of c + 2 and c + 8 are those of the interface specification,
 section 2. Only word 0 and word 59 show at the slot table port, so the bench
 sees the take of every word at the write port of its bank inside the
 reference buffer. A word that starts a pair counts as waiting for a slot once
@@ -391,21 +391,16 @@ fails the intake bench on exactly its six waiting cases ("word 0 of track 1
 still waiting in cycle 7408, due in cycle 7402 after its slot frees at edge
 7402"). The intake of release 2.0 fails both passing cases and nothing else,
 with two errors each ("word 59 of track 7 pair 7a00 taken in cycle 8566, not
-in its slot by the end of cycle 8576" and "track 7 pair 7a00 not ready for
-read-back in cycle 8577, its word 59 taken in cycle 8566 behind a waiting
+in its slot by the end of cycle 8574" and "track 7 pair 7a00 not ready for
+read-back in cycle 8575, its word 59 taken in cycle 8566 behind a waiting
 word 0 of track 5"). A bank whose write also waits in the cycle after a read
 gets no cycle for it while both feeders read, and fails only the bank read
 phase, with nine late words ("word 1 of track 8 pair 8c03 taken in cycle
-9325, not in its slot by the end of cycle 9335"). Both benches take under
+9321, not in its slot by the end of cycle 9329"). Both benches take under
 four seconds.
 
 The banks read only in the bank read phase, where the latest word is loaded
-at c + 8, the most that this intake allows. A word is taken only while at
-most two others are held, so the older of them is in the pool by cycle c. A
-bank has a cycle without a read in any three (specification, section 3.3),
-so that word is loaded by the end of cycle c + 2, the next by c + 5 and the
-word itself by c + 8. The c + 10 of the interface specification is therefore
-not reached.
+at c + 8, the bound itself (specification, section 3.3).
 
 One limit remains. A skip that frees the slot of a waiting word 0 as the last
 of the freeing events cannot be reached in this design, because with the

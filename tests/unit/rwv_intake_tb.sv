@@ -33,7 +33,7 @@ module rwv_intake_tb;
   // Cycles from the port to the slot of a word that waits for no slot
   // of its own track
   localparam int  EARLIEST_DELAY = 2;
-  localparam int  LATEST_DELAY   = 10;
+  localparam int  LATEST_DELAY   = 8;
 
   // The waiting cases use die A, whose stop marks their slots, and queue die
   // B words behind the waiting word
@@ -1194,7 +1194,7 @@ module rwv_intake_tb;
   // Both feeders of one bank read as often as they can, which leaves the bank
   // one cycle without a read in three. Meanwhile its two tracks stream in
   // runs of one track, word by word, and each mixed with a track of the next
-  // bank. Every word must still be in its slot by the end of cycle c + 10.
+  // bank. Every word must still be in its slot by the end of cycle c + 8.
   task automatic test_bank_reads();
     int     tracks [2];
     int     later, longest, count;
