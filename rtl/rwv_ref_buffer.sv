@@ -176,6 +176,25 @@ module rwv_ref_buffer
   logic [5:0]  take_word;
   logic [1:0]  take_slot;
 
+  assign take = |pick;
+
+  // The word and pair number of the last picked entry stay on the bank and
+  // slot table inputs in cycles without a take, so that their wide loads do
+  // not toggle while the intake is idle. The track stays on the pick, which
+  // is the intake's latest path into the slot table.
+  logic [ENTRIES-1:0] shown;
+  logic [ENTRIES-1:0] shown_q;
+
+  assign shown = take ? pick : shown_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shown_q <= '0;
+    end else begin
+      shown_q <= shown;
+    end
+  end
+
   always_comb begin
     take_data       = '0;
     take_track      = '0;
@@ -187,10 +206,12 @@ module rwv_ref_buffer
     take_word       = '0;
     take_slot       = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (shown[entry]) begin
+        take_data = take_data | entry_data[entry];
+        take_pair = take_pair | entry_pair[entry];
+      end
       if (pick[entry]) begin
-        take_data       = take_data       | entry_data[entry];
         take_track      = take_track      | entry_track[entry];
-        take_pair       = take_pair       | entry_pair[entry];
         take_unread     = take_unread     | entry_unread[entry];
         take_receiving  = take_receiving  | entry_receiving[entry];
         take_continuing = take_continuing | entry_continuing[entry];
@@ -200,8 +221,6 @@ module rwv_ref_buffer
       end
     end
   end
-
-  assign take = |pick;
 
   // ---------------------------------------------------------------------------
   // Ready and pool registers
