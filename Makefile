@@ -8,11 +8,11 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG = signoff/dibang_rwv.toml
 SIGNOFF_OUT    = build/signoff
 
-# An SRAM clock lead up to 0.020 ns above its planned 0.2 to 0.3 ns window is
+# An SRAM clock lead up to 0.016 ns above its planned 0.2 to 0.3 ns window is
 # a listed miss, because the free clock branches near each SRAM lie about
-# 0.15 ns apart and leave bank 2 at 0.320 ns (run layout_21). A larger lead, a
+# 0.15 ns apart and leave bank 1 at 0.316 ns (run layout_21). A larger lead, a
 # lead below the window and every other failed clock check stop the layout.
-export CLOCK_LISTED_MISSES = sram_lead:0.020
+export CLOCK_LISTED_MISSES = sram_lead:0.016
 
 include tools/flow.mk
 include tools/sim.mk
