@@ -755,7 +755,9 @@ global placement. In the RTL ``scan_out`` is tied low.
 
 The retimed intake and scanner add about 470 core flops: 320 in the
 per-track copies of section 3.3 (16 x 20 bits), 86 in the input stage and 64
-in the rotation mask. The flops of release 1.2 and the chains that follow
+in the rotation mask. The word pool of release 2.1 adds 94 flops to the
+intake, three 87-bit entries, three age flags and three flags of the last
+pick in place of the skid and head registers. The flops of release 1.2 and the chains that follow
 for release 2.0 from this estimate are given below. The chains as built are
 listed in the run record of release 2.0.
 
@@ -1093,7 +1095,9 @@ Limit as placed                            52% +- 2        floorplan check
 =========================================  ==============  ===================
 
 Release 2.0 is therefore expected inside the limit, lower as placed than
-after global routing.
+after global routing. The word pool of release 2.1 (section 3.3) adds 1,025
+cells at synthesis, 56,438 against 55,413, of which 94 are registers, and
+release 2.1 is placed at 51.8% (run layout_21).
 
 9.2  Throughput
 ---------------

@@ -79,8 +79,9 @@ signoff_20b    sign-off        +0.227     0         +0.101     0         0      
 models_20      timing models   n/a        n/a       n/a        n/a       n/a    6 of 6 models       models_20.rst
 release_2_0    release         +0.227     0         +0.101     0         0      SIGNOFF PASS        release_2_0.rst
 intake_02      unit benches    n/a        n/a       n/a        n/a       n/a    c + 8 latest        intake_02.rst
-r21_01         GDS, timing     +0.238     0         +0.092     0         0      5.36 mm2, 53%       layout_21.rst
-record_21      record          +0.238     0         +0.092     0         n/a    69.95 mW            layout_21.rst
+r21_01         GDS, timing     +0.238     0         +0.092     0         0      69.95 mW            layout_21.rst
+r21_02         GDS, timing     +0.226     0         +0.093     0         0      5.36 mm2, 53%       layout_21.rst
+record_21      record          +0.226     0         +0.093     0         n/a    69.85 mW            layout_21.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 Run trial_135 and its variant trial135_s684, synthesized for 6.84 ns, are
@@ -103,5 +104,5 @@ for the exception figures after commit 472fc34, renewed for release 1.1
 by run record_11, and renewed for the workload power of both configurations
 by run bench_04. For release 2.0 it was written afresh on the layout of run
 signoff_20b, with the rows of the retired ECO configuration left out, and
-for release 2.1 it was renewed on the layout of run layout_21 (run
+for release 2.1 it was renewed on the layout of run r21_02 (run
 record_21). The file is generated and is committed as written.

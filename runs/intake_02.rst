@@ -30,6 +30,9 @@ same ready rule as before, so the input stage always finds a free entry.
 ``fmt_ref_ready`` falls while a word waits for a slot and rises at the edge
 after it is taken. Each entry looks up its own track's flags, word count
 and write slot, so the pick selects among values that are already there.
+The word and pair number of the last pick stay on the bank and slot table
+inputs in idle cycles, so that those wide loads do not toggle (run
+layout_21).
 The latest cycle at which a taken word is in its slot, c + 8, is derived
 in the specification, section 3.3, and stated in the interface
 specification, section 2.
@@ -98,10 +101,11 @@ Other track's pair behind a waiting    never ready       ready 3 cycles
 word 0                                                   after its word 59
 Words behind a waiting word 0          held until its    taken
                                        slot frees
-Cells after synthesis                  55,421            57,237
-Registers                              16,686            16,777
-Synthesis estimate at 6.84 ns          0.66 ns short     0.59 ns short
-(latest path)                          (locator)         (locator)
+Cells after synthesis                  55,413            56,438
+Registers                              16,686            16,780
+Synthesis estimate at 6.84 ns          0.66 ns short     0.64 ns short
+(latest path)                          (locator)         (intake into the
+                                                         open flags)
 =====================================  ================  ================
 
 =====================
