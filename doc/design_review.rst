@@ -207,17 +207,20 @@ is added with the run that measured it.
 |       |                                              |          |                                              | run)                         |
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 | R20-1 | The draft of the 135 MHz intake kept a       | high     | Only the pair-number compare is registered   | test=intake: word 59 and     |
-|       | per-track open flag decided as word 0 enters |          | at head entry. The slot table keeps a        | word 0 back to back, and a   |
-|       | the head. With the four slots of a track     |          | per-track open flag loaded from its          | waiting word 0 taken in the  |
+|       | per-track open flag decided as word 0 enters |          | as a word enters the pool. The slot table    | word 0 back to back, and a   |
+|       | the head. With the four slots of a track     |          | keeps a per-track open flag loaded from its  | waiting word 0 taken in the  |
 |       | full and word 0 waiting, a slot freed later  |          | next-state logic at the edge of the slot     | cycle after its slot frees   |
-|       | by the scanner's release, a grade with no    |          | states, and the take decision is a one-bit   | by a pass or a release,      |
-|       | cause or the byte 0 skip is never seen, and  |          | select made in every cycle.                  | behind a skip against a      |
+|       | by the scanner's release, a grade with no    |          | states, and the take decision is a select    | by a pass or a release,      |
+|       | cause or the byte 0 skip is never seen, and  |          | from registered bits made in every cycle.    | behind a skip against a      |
 |       | the whole reference stream stops.            |          |                                              | bound (fails on a copy that  |
-|       |                                              |          |                                              | decides the flag once);      |
-|       |                                              |          |                                              | intake paths +0.990 ns at    |
-|       |                                              |          |                                              | slow on the routed 2.0       |
+|       |                                              |          |                                              | decides the flag once); the  |
+|       |                                              |          |                                              | intake bench's six waiting   |
+|       |                                              |          |                                              | cases (run intake_02);       |
+|       |                                              |          |                                              | intake paths +0.980 ns at    |
+|       |                                              |          |                                              | slow on the routed 2.1       |
 |       |                                              |          |                                              | layout, sign-off setup       |
-|       |                                              |          |                                              | +0.227 ns (run signoff_20b)  |
+|       |                                              |          |                                              | +0.226 ns (release run       |
+|       |                                              |          |                                              | release_2_1)                 |
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 | R20-2 | Clock gates on the slot state fields put the | medium   | Only the cause fields are gated (1.59 of the | run window_12 gives the      |
 |       | scanner's release of the picked slot on a    |          | 2.44 mW of ungated fields). The state fields | sustained baseline; scanner  |
@@ -225,7 +228,8 @@ is added with the run that measured it.
 |       | flop and is clocked earlier, about -0.45 to  |          | in the scanner's closure figures.            | endpoints +0.977 ns at slow  |
 |       | -0.55 ns at 135 MHz in the trial.            |          |                                              | on the routed 2.0 layout;    |
 |       |                                              |          |                                              | cause fields and gates 0.13  |
-|       |                                              |          |                                              | mW (run signoff_20b)         |
+|       |                                              |          |                                              | mW (runs signoff_20b and     |
+|       |                                              |          |                                              | record_21)                   |
 +-------+----------------------------------------------+----------+----------------------------------------------+------------------------------+
 | R20-3 | The bench printed the uncontended latency    | medium   | The workload run checks every isolated pair  | workload run, all 74         |
 |       | and failed only above 13, so a scanner with  |          | end against exactly 12 cycles before the     | isolated pair ends at 8.333  |

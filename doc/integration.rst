@@ -12,14 +12,15 @@ Dibang-RWV Integration Notes
 
 Dibang-RWV is delivered as one hard macro, ``dibang_rwv``, with eight SRAMs
 inside and no hierarchy below it. These notes describe release 1.2, which is
-the release 1.1 layout with the functional ECO of section 10, and release 2.0,
-its 135 MHz speed grade, which keeps its outline, pins and function (section
-11.2). Sizes and pin regions are those of the layout settings. Pin positions
-are those of release 1.1, which releases 1.2 and 2.0 keep. Clock and power
-figures are given for release 1.1 and, where the ECO moved them, for release
-1.2, and every figure names the run that gave it. The measured figures of
-release 2.0 are given in its release run record. The block is summarized in
-the following table.
+the release 1.1 layout with the functional ECO of section 10, and release 2.1,
+its 135 MHz speed grade, which keeps its outline, pins and function (sections
+11.2 and 11.3). Release 2.1 replaces release 2.0, whose formatter intake it
+repairs. Sizes and pin regions are those of the layout settings. Pin
+positions are those of release 1.1, which releases 1.2, 2.0 and 2.1 keep.
+Clock and power figures are given for release 1.1 and, where a later release
+moved them, for that release, and every figure names the run that gave it.
+The measured figures of release 2.1 are given in its release run record. The
+block is summarized in the following table.
 
 =========================  ===================================================
 Item                       Value
@@ -115,18 +116,19 @@ The specification limits insertion to 2.7 ns on every functional clock, so
 that the block matches its neighbours, and skew within a domain to 0.6 ns.
 The clk_core sinks include the eight SRAMs.
 
-Release 2.0 builds its trees afresh below the same trunk entries. Its trees,
-measured the same way on the layout of run signoff_20b, are given below. The
-SRAM clock pins are hung on branches 0.23 to 0.32 ns ahead of their capture
-registers, and arrive at 1.77 to 1.84 ns, inside the clk_core range.
+Release 2.1 builds its trees afresh below the same trunk entries, as release
+2.0 did. Its trees, measured the same way on its release layout (release run
+release_2_1), are given below. The SRAM clock pins are hung on branches 0.26
+to 0.32 ns ahead of their capture registers, and arrive at 1.84 to 1.88 ns,
+inside the clk_core range.
 
 =========  ======  ==============  =========
 Clock      Sinks   Insertion (ns)  Skew (ns)
 =========  ======  ==============  =========
-clk_core   11,792  1.77 to 2.19    0.42
-clk_rda    2,321   1.48 to 1.54    0.05
-clk_rdb    2,321   1.83 to 1.93    0.11
-clk_ring   260     0.84 to 0.87    0.04
+clk_core   11,886  1.84 to 2.28    0.44
+clk_rda    2,321   1.53 to 1.62    0.09
+clk_rdb    2,321   1.54 to 1.61    0.08
+clk_ring   260     0.86 to 0.89    0.04
 =========  ======  ==============  =========
 
 3.2  Arrival for Tree Balancing
@@ -157,19 +159,20 @@ counts against the 3.3 ns budget. The timing models of section 8 contain the
 same insertion, and the constraints delivered with them begin with the mean
 arrival of every clock per corner.
 
-The mean arrivals of release 2.0 on the layout of run signoff_20b are given
-below. A chip that balanced its trees to release 1.2 must balance them again,
-because the clk_core mean moved from 2.160 to 2.062 ns and the clk_rdb mean
-from 1.508 to 1.843 ns at the slow corner.
+The mean arrivals of release 2.1 on its release layout (release run
+release_2_1) are given below. A chip that balanced its trees to release 1.2
+or 2.0 must balance them again, because the clk_core mean is 2.149 ns at the
+slow corner, against 2.160 ns in release 1.2 and 2.062 ns in release 2.0,
+and the clk_rdb mean 1.539 ns, against 1.508 and 1.843 ns.
 
 =========  =====  =========  ============  =========  ===================
 Clock      Mode   Slow (ns)  Typical (ns)  Fast (ns)  Port registers (ns)
 =========  =====  =========  ============  =========  ===================
-clk_core   func   2.062      1.307         0.892      0.064
-clk_rda    func   1.469      0.937         0.638      0.021
-clk_rdb    func   1.843      1.186         0.808      0.058
-clk_ring   func   0.824      0.526         0.358      0.021
-clk_scan   shift  2.663      1.712         1.184      0.192
+clk_core   func   2.149      1.365         0.929      0.044
+clk_rda    func   1.541      0.985         0.675      0.049
+clk_rdb    func   1.539      0.980         0.664      0.031
+clk_ring   func   0.862      0.555         0.385      0.018
+clk_scan   shift  2.772      1.777         1.223      0.249
 =========  =====  =========  ============  =========  ===================
 
 clk_scan reaches the four root muxes with matched arrival, so the registers
@@ -291,6 +294,7 @@ is given below for each release.
 =======  ==========  ======================  ================  ================  ============
 Release  Pitch (um)  Feed points (VDD, VSS)  VDD drop          VSS drop          Run
 =======  ==========  ======================  ================  ================  ============
+2.1      100         703, 722                0.043%, 0.511 mV  0.060%, 0.715 mV  release_2_1
 2.0      100         703, 722                0.042%, 0.499 mV  0.048%, 0.581 mV  signoff_20b
 1.2      100         703, 722                0.037%, 0.443 mV  0.070%, 0.838 mV  release_1_2
 1.2      200         370, 342                0.040%, 0.481 mV  0.072%, 0.862 mV  ir_coarse_12
@@ -307,8 +311,11 @@ release 1.1. The worst VSS drop lies at a leaf buffer below the south-east
 tap of the clk_core trunk at both pitches.
 Release 2.0 draws 68.23 mW over the workload's sustained traffic and
 62.91 mW over the whole run (run signoff_20b), about 57 mA and 52 mA from
-1.2 V. Its own grid is release 1.2's, and its worst VSS point lies in the
-logic near the centre. The coarse feed was not run on release 2.0.
+1.2 V. Release 2.1 draws 69.85 and 64.33 mW (release run release_2_1 and
+run record_21), about 58 mA and 54 mA. Both keep release 1.2's grid. The
+worst VSS point of release 2.0 lies in the logic near the centre, and that
+of release 2.1 at a clk_core buffer of the south-west quadrant. The coarse
+feed was not run on release 2.0 or 2.1.
 At either pitch the block takes less than 0.08% of the 3%, so the chip keeps
 more than 2.92% for its own grid down to the crossings. The drop hardly
 depends on the pitch, because most of it lies below the TopMetal1 straps. A
@@ -531,12 +538,12 @@ TopMetal2             nothing, no fill                       the supply straps o
                                                              all TopMetal2 fill over the block
 Decoupling            no decap cells, because they break     supply decoupling for the block's
                       the kit's rule M1.b, so the rows hold  current (48 mA in release 1.2,
-                      plain filler                           typical workload, section 11.3 for
-                                                             release 2.0)
+                      plain filler                           typical workload, section 11.4 for
+                                                             release 2.1)
 Density fill          fill on Metal1 to TopMetal1 by the     the density check over the block,
                       kit's fill rules                       which the block's DRC did not make
 IR drop               below 0.08% of the 3% in release 1.2   the drop of its grid to the crossings
-                      (sections 5.2 and 11.3)
+                      (sections 5.2 and 11.4)
 SRAM layout           merged into the GDS, black boxes in    DRC and LVS with the SRAM layouts
                       the block's DRC and LVS                in place
 Clock balancing       the block's own trees (section 3)      taps balanced to the mean arrivals
@@ -665,6 +672,9 @@ record gives every figure and note of the sign-off.
 =======  =======  ===============  ============  =================================================
 Release  Commit   Tag              Release run   Content
 =======  =======  ===============  ============  =================================================
+2.1      fc3ad6d  release-2.1      release_2_1   release 2.0 with the word pool intake and the
+                                                 track byte register loaded on a pop, laid out
+                                                 afresh with the flow of release 2.0
 2.0      173d1cf  release-2.0      release_2_0   135 MHz speed grade built afresh from RTL, same
                                                  outline, pins, straps and trunks as release 1.2
 1.2      1aee3bf  release-1.2      release_1_2   release 1.1's routed layout with the margin
@@ -685,6 +695,17 @@ tag in a worktree under ``build/`` and checks that its final DEF begins
 49e9c0e2. Release 1.0 is rebuilt from its tag in a worktree of its own, and
 its final DEF came out identical to that of its own release run (release run
 release_1_1).
+
+Release 2.0 and release 1.2 take a word 0 whose track has all four slots in
+use into an in-order head register, where it waits until that track's slot
+frees, and the words taken behind it wait with it (one word in release 1.2,
+two in release 2.0). When one of them is the last word of another track's
+pair, that pair is not made ready for read-back, its FIFO overflows, and its
+domain stops with cause 3. The formatter cannot avoid this, so both
+releases must be replaced by release 2.1. Release 2.0 was seen to fail the
+intake bench's cases for it (run intake_02). Release 1.2 has the same
+in-order head and skid registers, which was found by reading its RTL and was
+not simulated.
 
 11.2  Release 2.0
 -----------------
@@ -720,11 +741,41 @@ Power goal at typical                   70.1 mW over the workload's sustained tr
                                         of 61.0 mW over the whole workload run
 ======================================  ==========================================================
 
-11.3  Changes for the Chip
+11.3  Release 2.1
+-----------------
+
+Release 2.1 repairs the formatter intake of release 2.0 and is a drop-in
+replacement for it. A word 0 that waits for a free slot at its track's write
+pointer is held in a pool entry and passed by the words of other tracks
+(specification, section 3.3), and the track's byte register loads only on a
+pop. The layout was made afresh from RTL with the flow of release 2.0. It
+was released from commit fc3ad6d (release run release_2_1, final DEF SHA-256
+beginning 00355f10). Release 2.1 against release 2.0 is summarized in the
+following table.
+
+======================================  ==========================================================
+Item                                    Release 2.1 against release 2.0
+======================================  ==========================================================
+Function, ports, registers and modes    unchanged
+Formatter reference stream              a taken word is in its slot by the end of cycle c + 8
+                                        unless it waits for its own track's slot (interface
+                                        specification, section 2), and no word waits for
+                                        another track's slot
+Cycle counts                            unchanged: record latency 12 and 44 cycles, FIFO depth 32,
+                                        clock-loss timeout 32 core cycles
+Die, core, SRAMs, pins, straps, feed    unchanged, so the LEF abstract equals that of release 1.2
+points and clock trunk entries
+Placement, routing, scan chains         made afresh, so the netlist, SPEF, timing models and
+                                        GDS are new
+Power at typical, sustained traffic     69.85 mW against 68.23 mW (goal 70.1 mW)
+======================================  ==========================================================
+
+11.4  Changes for the Chip
 --------------------------
 
 A chip that holds release 1.2 keeps its floorplan, its pin connections and
-its supply feed when it takes release 2.0, and changes the following:
+its supply feed when it takes release 2.1, and changes the following. A chip
+that holds release 2.0 changes only items 4 and 5.
 
 1. Run clk_core at 135 MHz. The formatter budgets stay at 3.3 ns and are not
    a share of the period, so the formatter keeps the time that it had, and
@@ -736,15 +787,16 @@ its supply feed when it takes release 2.0, and changes the following:
    for 32 core cycles while its domain is starting or running stops the domain,
    and that is 237 ns at 135 MHz instead of 267 ns. It is still more than two
    periods of a 10 MHz read clock.
-4. Read the timing models, netlist and SPEF of release 2.0 in place of those
-   of release 1.2, and balance the clk_core tap against the mean arrival
-   that its release run gives, 2.062 ns at the slow corner in place of
-   2.160 ns (section 3.2). The SRAM clock pins of release 2.0 are clocked
-   early by plan (specification, section 8.4).
+4. Read the timing models, netlist and SPEF of release 2.1 in place of those
+   of release 1.2 or 2.0, and balance the clk_core tap against the mean
+   arrival that its release run gives, 2.149 ns at the slow corner in
+   place of 2.160 ns in release 1.2 and 2.062 ns in release 2.0 (section
+   3.2). The SRAM clock pins are clocked early by plan (specification,
+   section 8.4).
 5. Size the supply decoupling and the current budget from the power that
-   release 2.0 draws: 68.23 mW at typical over the sustained traffic
-   (goal 70.1 mW), 57 mA from 1.2 V. Its static IR drop is 0.042% (VDD)
-   and 0.048% (VSS) at the assumed pitch (section 5.2).
+   release 2.1 draws: 69.85 mW at typical over the sustained traffic
+   (goal 70.1 mW), 58 mA from 1.2 V. Its static IR drop is 0.043% (VDD)
+   and 0.060% (VSS) at the assumed pitch (section 5.2).
 6. Read WARN_PAIRS at least every 43 ms at full tape speed (section 10.1).
 
 =========================

@@ -93,8 +93,8 @@ c is written into its slot at the end of cycle c + 2 at the earliest, one
 cycle later than in release 1.2, and at the end of cycle c + 8 at the
 latest, unless it waits for a free slot at its track's write pointer or
 follows a word of its own track that does. A word that waits for a slot
-never holds up a word of another track, so a read channel may begin a pair
-as soon as its last word is taken. A word is judged against the state of
+never holds up a taken word of another track, so a read channel may begin a
+pair as soon as its last word is taken. A word is judged against the state of
 its domain in the cycle in which it is taken (section 8.2).
 
 The formatter writes a pair to tape only after all 60 of its reference words

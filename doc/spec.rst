@@ -24,9 +24,10 @@ grading logic on a 135 MHz core clock and holds the reference data in eight
 single-port SRAMs (RM_IHPSG13_1P_512x64_c2_bm_bist). Each of the two read
 channels keeps its own clock, which stops and restarts while the rest of the
 block runs. Thresholds, counters and domain commands sit on the controller's
-register ring. This specification describes release 2.0, the 135 MHz speed
+register ring. This specification describes release 2.1, the 135 MHz speed
 grade of release 1.2, with the same function, ports and registers
-(section 10).
+(section 10). Release 2.1 replaces release 2.0, whose formatter intake
+(section 3.3) it repairs.
 
 The block contains the units below.
 
@@ -1138,8 +1139,8 @@ reads. The run prints both bounds in ns as ``sustained_start_ns`` and
 
 The main targets of release 2.0 are listed below with their planned values
 and planned margins, and with the figures measured on release 1.2, at
-7.407 ns where the testbench gives one. The measured figures of release 2.0
-are given in its run record.
+7.407 ns where the testbench gives one. The measured figures of releases 2.0
+and 2.1 are given in their release run records.
 
 ==================================  ===========  =========================  ===========================  ============
 Target                              Limit        Planned, release 2.0       Release 1.2                  Margin
