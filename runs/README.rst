@@ -82,6 +82,7 @@ intake_02      unit benches    n/a        n/a       n/a        n/a       n/a    
 r21_01         GDS, timing     +0.238     0         +0.092     0         0      69.95 mW            layout_21.rst
 r21_02         GDS, timing     +0.226     0         +0.093     0         0      5.36 mm2, 53%       layout_21.rst
 record_21      record          +0.226     0         +0.093     0         n/a    69.85 mW            layout_21.rst
+models_21      timing models   n/a        n/a       n/a        n/a       n/a    6 of 6 models       models_21.rst
 release_2_1    release         +0.226     0         +0.093     0         0      SIGNOFF PASS        release_2_1.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
