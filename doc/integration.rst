@@ -767,6 +767,11 @@ Die, core, SRAMs, pins, straps, feed    unchanged, so the LEF abstract equals th
 points and clock trunk entries
 Placement, routing, scan chains         made afresh, so the netlist, SPEF, timing models and
                                         GDS are new
+Timing models                           every move against release 1.2 lies in a class with a
+                                        traced cause (run models_21). The clock-to-output of
+                                        fmt_ref_ready is up to 0.78 ns later than in release 1.2,
+                                        because its register lies far from the pin, and its
+                                        output budget keeps 2.07 ns at the slow corner.
 Power at typical, sustained traffic     69.85 mW against 68.23 mW (goal 70.1 mW)
 ======================================  ==========================================================
 

@@ -31,7 +31,9 @@ word fell to zero in every cycle without a take and toggled the D pins of
 1,024 pair registers, 256 receiving pair copies and the bank write
 registers. Holding the last pick on those inputs brought the slot table back
 to 2.351 mW, but the clk_core tree of the second layout drew 0.32 mW more
-than that of the first, so the whole fell by 0.10 mW only.
+than that of the first, so the whole fell by 0.10 mW only. In the second
+layout the 320 cause registers of the slot table draw 0.002 mW and their 64
+clock gates 0.129 mW, as in release 2.0.
 
 The second layout came out the same at six and eight threads (final DEF
 SHA-256 beginning 00355f106efea7b0), and ``make signoff-layout`` made it
@@ -62,6 +64,8 @@ clk_core, rest  +0.553     +0.126
 Global routing left two gcell edges over their adjusted capacity, with free
 tracks, and detailed routing ended with no violation and no antenna fault.
 The floorplan check passed every item, with 51.8% placed utilization.
+``make equivalence EQCHECK_RUN=signoff EQCHECK_STAGE=6_final`` proved the
+routed netlist equal to the RTL with scan_en and test_mode at 0, in 17 s.
 
 =============
 2  Clocks
