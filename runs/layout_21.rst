@@ -64,8 +64,9 @@ clk_core, rest  +0.553     +0.126
 Global routing left two gcell edges over their adjusted capacity, with free
 tracks, and detailed routing ended with no violation and no antenna fault.
 The floorplan check passed every item, with 51.8% placed utilization.
-``make equivalence EQCHECK_RUN=signoff EQCHECK_STAGE=6_final`` proved the
-routed netlist equal to the RTL with scan_en and test_mode at 0, in 17 s.
+``make equivalence``, pointed at the routed database of this layout by the
+make variables that ``tools/README.rst`` gives, proved the routed netlist
+equal to the RTL with scan_en and test_mode at 0, in 17 s.
 
 =============
 2  Clocks
