@@ -689,8 +689,8 @@ Release 1.2 is a drop-in replacement for release 1.1 (section 10). Its RTL
 and testbench changes were patches that make applied to a copy of release
 1.1's sources, and its build rebuilt the release 1.1 database with the final
 DEF beginning 64d0cff7 (runs rebuild_11 and release_1_2). The final DEF of
-release 1.2 begins 49e9c0e2. From release 2.0 on, a checkout builds release
-2.0 from its own RTL, and ``make release-1.2`` rebuilds release 1.2 from its
+release 1.2 begins 49e9c0e2. From release 2.0 on, a checkout builds its
+release from its own RTL, and ``make release-1.2`` rebuilds release 1.2 from its
 tag in a worktree under ``build/`` and checks that its final DEF begins
 49e9c0e2. Release 1.0 is rebuilt from its tag in a worktree of its own, and
 its final DEF came out identical to that of its own release run (release run
