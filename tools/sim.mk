@@ -32,6 +32,27 @@ $(SIM_BUILD)/%.log: $(RTL_SOURCES) $(TB_SOURCES) $(TB_DATA)
 	mv $@.tmp $@
 
 # -----------------------------------------------------------------------------
+# Copies of the RTL
+# -----------------------------------------------------------------------------
+# Each run is COPY/TEST, and the copy's RTL lies in COPY/rtl under COPY_DIR.
+# The log and the exit status are kept whatever the result, and
+# scripts/engine_runs.py judges them.
+COPY_DIR    ?= build/engines
+COPY_RUNS   ?=
+COPY_PERIOD ?= 8.333
+
+.PHONY: sim-copies
+
+sim-copies: $(foreach run,$(COPY_RUNS),$(COPY_DIR)/$(run).status)
+
+$(COPY_DIR)/%.status: $(TB_SOURCES) $(TB_DATA)
+	mkdir -p $(@D)
+	status=0; poppy sim --top dibang_rwv_tb --threads $(SIM_THREADS) --timescale 1ns/1ps +define+FUNCTIONAL \
+	    $(addprefix -v ,$(KIT_MODELS)) $(addprefix $(@D)/rtl/,$(notdir $(RTL_SOURCES))) $(TB_SOURCES) \
+	    +test=$(notdir $*) +period_ns=$(COPY_PERIOD) > $(COPY_DIR)/$*.log 2>&1 || status=$$?; \
+	echo $$status > $@
+
+# -----------------------------------------------------------------------------
 # Scan shift
 # -----------------------------------------------------------------------------
 # The netlist runs from X on the kit's cell models with -nospecify. Each run
