@@ -33,6 +33,8 @@ help:
 	@echo "make ir-coarse   power and IR drop of the release layout with the feed at twice its pitch"
 	@echo "make readme-picture, make pin-table  README picture and pin table of the release layout"
 	@echo "make release     four-state runs, then make signoff with the release bars, and the drop-in check"
+	@echo "make engines     bench runs in four states with 9, 12 and 16 syndrome engines"
+	@echo "make engines-case, make engines-judge-case  the same on a damaged copy and on bad logs, which must fail"
 	@echo "make power-whole workload power over the whole workload run, beside the goal's sustained window"
 	@echo "make power-window  workload power over the sustained window at 8, 12 and 16 pairs per track"
 	@echo "make release-1.2  release 1.2 rebuilt from its tag in build/release-1.2, to its final DEF (outside CI)"
@@ -132,6 +134,63 @@ power-window:
 	python3 scripts/power_window.py summary \
 	    $(foreach pairs,$(WINDOW_PAIRS),$(pairs)=$(SIGNOFF_OUT)/window_p$(pairs)/report.json) \
 	    | tee $(WINDOW_DIR)/summary.txt
+
+# -----------------------------------------------------------------------------
+# Engine counts
+# -----------------------------------------------------------------------------
+# The RTL takes SYNDROME_ENGINES from 8 to 16 and the releases use 8, which the
+# sign-off bench runs. The twelve runs are repeated in four states on copies of
+# the RTL whose top has 9, 12 or 16 as its default, at 120 MHz, where every
+# setting keeps its overflow margin. The intake run with 16 engines is a
+# listed miss, because two of its checks predict the pop of byte 479 from a
+# shared engine's turn.
+ENGINE_COUNTS  = 9 12 16
+ENGINE_DIR     = build/engines
+ENGINE_PERIOD  = 8.333
+ENGINE_JOBS   ?= 8
+ENGINE_LISTED  = 16:intake
+ENGINE_JUDGE   = python3 scripts/engine_runs.py --tests "$(RELEASE_TESTS)"
+
+# A copy with the lane 1 turn taken for the single engines, which stops their
+# tracks, must fail with UNREAD records for pairs that expect another cause
+ENGINE_CASE         = tests/cases/engines_bad
+ENGINE_CASE_MESSAGE = ERROR record for track [0-9]* pair [0-9a-f]* at cycle [0-9]*: cause 010, expected
+
+.PHONY: engines engines-case engines-judge-case
+
+engines:
+	rm -rf $(ENGINE_DIR)
+	for count in $(ENGINE_COUNTS); do scripts/engine_copy.sh $$count rtl $(ENGINE_DIR)/$$count/rtl || exit 1; done
+	$(MAKE) --no-print-directory -s -j $(ENGINE_JOBS) sim-copies COPY_DIR=$(ENGINE_DIR) SIM_THREADS=1 \
+	    COPY_PERIOD=$(ENGINE_PERIOD) COPY_RUNS="$(foreach count,$(ENGINE_COUNTS),$(addprefix $(count)/,$(RELEASE_TESTS)))"
+	$(ENGINE_JUDGE) --listed $(ENGINE_LISTED) $(addprefix $(ENGINE_DIR)/,$(ENGINE_COUNTS))
+
+engines-case:
+	rm -rf $(ENGINE_DIR)/case
+	scripts/engine_copy.sh 16 rtl $(ENGINE_DIR)/case/source
+	tests/cases/unit_bad/damage.sh $(ENGINE_CASE)/engine_turn_lane_1.sed $(ENGINE_DIR)/case/source \
+	    $(ENGINE_DIR)/case/16/rtl
+	$(MAKE) --no-print-directory -s -j $(ENGINE_JOBS) sim-copies COPY_DIR=$(ENGINE_DIR)/case SIM_THREADS=1 \
+	    COPY_PERIOD=$(ENGINE_PERIOD) COPY_RUNS="$(addprefix 16/,$(RELEASE_TESTS))"
+	! $(ENGINE_JUDGE) --listed $(ENGINE_LISTED) $(ENGINE_DIR)/case/16 > $(ENGINE_DIR)/case/judge.log
+	cat $(ENGINE_DIR)/case/judge.log
+	grep -m 1 "$(ENGINE_CASE_MESSAGE)" $(ENGINE_DIR)/case/16/workload.log
+
+# Each bad log of the listed intake run must be refused with its own reason
+define engine_judge_fails
+	@echo "$(1) must fail on: $(2)"
+	@out=$$(python3 scripts/engine_runs.py --tests intake --listed $(1):intake $(ENGINE_CASE)/judge/$(1) 2>&1); \
+	    status=$$?; echo "$$out"; [ $$status -eq 1 ] && grep -qF -- '$(2)' <<< "$$out"
+endef
+
+engines-judge-case:
+	$(call engine_judge_fails,listed_passes,its listed miss must be removed)
+	$(call engine_judge_fails,third_error,not on the 2 listed errors)
+	$(call engine_judge_fails,two_cycles,is not one cycle ahead)
+	$(call engine_judge_fails,assertion,but exit status 1)
+	$(call engine_judge_fails,assertion_status_0,%Error: rtl/rwv_syndrome_engine.sv:133: Assertion failed)
+	$(call engine_judge_fails,cut_off,ns summary: 0 pairs misgraded)
+	$(call engine_judge_fails,no_log,No such file or directory)
 
 # Release: every bench run in four states on the RTL, then the whole flow,
 # scan shift, views and sign-off with the release bars, and the abstract

@@ -39,6 +39,8 @@ mkdir -p build/ci
 step model-tests      python3 -m pytest -q model/tests
 step unit-benches     make --no-print-directory unit
 step unit-bad         make --no-print-directory unit-case
+step engine-counts    make --no-print-directory engines
+step engine-counts-bad make --no-print-directory engines-case engines-judge-case
 step bench-coverage-mutants signoff_step build/ci/bench.log run signoff/dibang_rwv.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 step placement        make --no-print-directory place-ci
 step scan-shift       make --no-print-directory scan-shift-ci
