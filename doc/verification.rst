@@ -408,6 +408,60 @@ four slots of a track in use the slot at the write pointer is the one at the
 read pointer, and the skip then comes at the edge of the release or before
 it. The bench reports which event came last in each case.
 
+2.4  Other Engine Counts
+------------------------
+
+The RTL takes every setting of SYNDROME_ENGINES from 8 to 16 (specification,
+section 9.4), and the releases use 8, the only setting that the sign-off
+bench check runs. The single engines, which serve one track each, exist only
+above 8, so ``make engines`` repeats the twelve runs of section 2 in the
+four-state simulator on three copies of the RTL whose top has 9, 12 or 16 as
+the default of SYNDROME_ENGINES. The testbench sets no parameter and runs as
+it is locked. clk_core runs at 8.333 ns, where every setting keeps the
+overflow margin of specification section 6.2. The tracks with engines of
+their own are given in the following table.
+
+=======  ==================  ==========================================
+Engines  Own engine          Result (run engines_01)
+=======  ==================  ==========================================
+9        tracks 14 and 15    12 of 12 runs pass
+12       tracks 8 to 15      12 of 12 runs pass
+16       every track         11 of 12 runs pass, intake a listed miss
+=======  ==================  ==========================================
+
+The intake run with 16 engines fails two checks. Both predict the pop of
+byte 479 of a pair from a shared engine's turn, which comes every second
+cycle, and in both cases the predicted turn misses the earliest cycle, so the
+pop is expected one cycle later. A track with an engine of its own pops at
+the earliest cycle, and its slot is freed one cycle before the prediction:
+
+.. code-block:: text
+
+   ERROR on time: word 0 in cycle 3166, slot released in cycle 3165, not the same cycle
+   ERROR pass: stream moves again in cycle 3283 behind word 0 of track 0, due in cycle 3284
+
+At 9 and 12 engines the tracks of these cases (0 to 3) share their engines,
+and the run passes. ``scripts/engine_runs.py`` passes the listed run only
+with exit status 0, exactly these two errors, each with the design exactly
+one cycle ahead, and no error line of the simulator. It fails the listing
+once the run passes. Every other run must end with BENCH PASS and exit
+status 0.
+
+The check was seen to fail on a copy with 16 engines in which each single
+engine's track takes the turn of the idle lane 1 (``make engines-case``,
+``tests/cases/engines_bad``). Those tracks never pop, and eleven runs fail
+with UNREAD records for pairs that expect another cause ("record for track 0
+pair 3e00 at cycle 1702: cause 010, expected cause 004" in the workload run).
+The testclock run passes, because no domain leaves STARTING in test mode.
+The same fault at 9 and at 12 engines fails the same eleven runs (run
+engines_01). ``make engines-judge-case`` runs the judge on seven damaged
+logs of the listed run, each of which must fail with its own reason. All
+three targets are steps of CI, and ``make engines`` takes 17 s on eight
+cores.
+
+Coverage, mutants, the gate-level runs and the layout are made only with 8
+engines. The settings of 10, 11 and 13 to 15 are not run.
+
 ===========
 3  Run Time
 ===========

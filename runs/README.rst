@@ -85,6 +85,7 @@ record_21      record          +0.226     0         +0.093     0         n/a    
 models_21      timing models   n/a        n/a       n/a        n/a       n/a    6 of 6 models       models_21.rst
 release_2_1    release         +0.226     0         +0.093     0         0      SIGNOFF PASS        release_2_1.rst
 drc_extra_21   DRC, all        n/a        n/a       n/a        n/a       0      862 rules           drc_extra_21.rst
+engines_01     four-state sim  n/a        n/a       n/a        n/a       n/a    35 of 36, 1 listed  engines_01.rst
 =============  ==============  =========  ========  =========  ========  =====  ==================  ====================
 
 Run trial_135 and its variant trial135_s684, synthesized for 6.84 ns, are
