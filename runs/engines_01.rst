@@ -67,6 +67,10 @@ The testclock run passes on every copy, because in test mode no domain
 leaves STARTING, so no byte is popped. ``make engines-judge-case`` passes,
 with each of the seven damaged logs refused for its own reason.
 
+A CI run (``.ci/run`` on a clean clone of commit ab55eb8, with an empty home
+folder) passed 14 of 14 steps in 542 s. The two new steps took 19 s
+(``engine-counts``) and 6 s (``engine-counts-bad``).
+
 =====================
 3  Not Checked
 =====================
